@@ -1,0 +1,127 @@
+Drongo-CE design review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and later a second time on the same basis. Each
+finding below was worked through as a concrete case, and the plan was changed
+where the case held. Severity is given by section for the first review and by column for the
+second. The last column names the bench run (``+test=NAME`` of the
+top-level testbench), the assertion or the flow run that shows the fix.
+
+First review, serious findings
+------------------------------
+
+====  ============================================================  ===========================================================  ====================================
+id    failing case                                                  fix                                                          covered by
+====  ============================================================  ===========================================================  ====================================
+R1    A 128-bit chunk-table entry on two single-ported macros,      Two halves addressed apart: the request half is written at   ``workload`` (98% read and write);
+      written at split and at response and read at drain, needs     split and read only after a fault or AXI error; the write    the wrappers' assertion that no
+      1.5 to 2 accesses a cycle; the rate tops out at 50 to 67%.    half holds the destination PA, written at the response and   macro is asked for a read and a
+                                                                    read by the drain only for chunks that start a page.         write in one cycle
+R2    Presence snooped only at head and next misses a third         Presence per tag and beat in flops, set only when the beat   ``reorder`` (reversed and
+      chunk's early return, and a beat still in the write skid is   is written into its bank; the window loads it a cycle ahead  interleaved returns, skid
+      taken for present, so the drain reads the slot's previous     and compares with the same cycle's commit.                   collisions); the drain pipeline
+      data.                                                                                                                      model (*Protocol model check*)
+R3    Single-ported staging that writes every beat and reads it     Beats pass to W on a flop path; the staging memory takes     ``misaligned`` (random WREADY,
+      back needs two accesses a cycle after one cycle of            beats only under back-pressure and is read while the drain   then 98% on W with WREADY high)
+      back-pressure, halving W for good.                            holds; a flop skid takes beats already past the grant.
+R4    Bank = beat index: eight first beats in a row all go to       Bank = source address bit 6 and a drain that reads the       ``workload`` (runs of eight),
+      bank 0 against a drain that alternates banks, holding R at    banks in alternate cycles (see also S4 below).               ``reorder``
+      about 80%.
+R5    A core reset alone in mid-traffic: a stale R beat lands on    ``rst_n`` also resets the fabric hub's port and the MMU's    ``reset_core``
+      a reused tag, a stale B retires a new chunk, and the hub      side of the MMU ports, as AXI4 resets both ends together.
+      pairs a new W with an old AW.                                 The integration notes and the bench models follow it.
+R6    A synchronous reset through a two-flop synchronizer leaves    The synchronizer asserts at once for the AXI4 and MMU        ``reset_core``: no handshake on
+      ready high for up to three cycles after ``rst_n`` falls, so   ports; the logic and ``desc_ready`` enter reset together on  those ports from the reset edge,
+      descriptors are accepted and then wiped.                      a clock edge (see S5).                                       none on ``desc_`` from the second
+                                                                                                                                 edge, until release
+R7    Change (b) keyed on the fault flag acts only after the MMU    Rev A keeps a per-stream flag set while any chunk of the     Rev B bench run with
+      answers, by when up to 100 later chunks have passed.          stream is at the MMU or faulted; change (b) masks            ``HOLD_ON_MISS`` set and a fault
+                                                                    eligibility with it.                                         storm (with the Rev B patch)
+R8    Change (a) built from scattered spares costs 300 to 430 ps    The spare mux is AO22x1 with the group's inverter; Rev A     Rev B dry run on the first routed
+      against a 250 ps reserve; the grant also forms the macro      presents the change's inputs as sized flops, registers the   database (gate count and slack)
+      address.                                                      grant before the address, keeps ``NUM_STREAMS`` + 2
+                                                                    low-Vt spare groups within 15 um, and reserves the dry
+                                                                    run's cost plus 100 ps.
+R9    With one fault on stream 0 and eight streams running, the     A ring register, ``TAG_SHARE`` (reset 64), caps the tags     ``unserviced``
+      stream takes all 256 tags within about 4 us and stops the     of a stream with a pending fault.
+      others until the replay.
+====  ============================================================  ===========================================================  ====================================
+
+First review, moderate findings
+-------------------------------
+
+====  ============================================================  ===========================================================  ====================================
+id    failing case                                                  fix                                                          covered by
+====  ============================================================  ===========================================================  ====================================
+R10   With the IR source model unstated, a point source per bump    Bump grid stated (50 um per rail, 16 um pads), each bump     sign-off ``ir`` on the routed
+      50 um apart read 2.7% against 2%.                             fed as points under its pad, mesh up to M9.                  design
+R11   A hand-built M7 trunk kept from the tree builder leaves       The tree builder roots at the pin, with clock wire           own insertion and skew script over
+      gated branches unbalanced (84 ps against 80).                 estimated on M5.                                             registers and macro clock pins
+R12   The reserved bit's synchronizer at the ring node is about     The synchronizer stands beside the splitter, last stage      Rev B dry run, slew on the
+      215 um from the splitter; an x1 flop then gives about 400     sized for the change's load.                                 changed nets
+      ps of slew against 320.
+R13   A release chunk has no read beat, so a drain that waits for   A release is ready once it is its stream's oldest            every run ends copies with a
+      a present beat never drains it.                               unretired chunk and is translated.                           release; the scoreboard checks the
+                                                                                                                                 order
+R14   300 cycles of read, 200 of write response and 20 of           The interface states the latencies for which full rate       ``workload``; ``long_latency``
+      translation exceed the 512 cycles that 256 tags cover at      holds, and the bench models stay inside them.                reports its rate
+      full rate.
+R15   Staging strobes, addresses and IDs for 64 beats are about     Strobes kept as first and last byte; AW issued as the beat   first synthesis cell count
+      7,000 flops that no budget counts.                            enters the write path, so no address is staged.
+====  ============================================================  ===========================================================  ====================================
+
+First review, lesser points
+---------------------------
+
+===============================================================  ===========================================================  ====================================
+case                                                             fix                                                          covered by
+===============================================================  ===========================================================  ====================================
+A ring register written again before its handshake completes     A dirty bit sends it again; the core ends with the last      ``ring`` (two writes in a row)
+was lost.                                                        value.
+Ring reads return in the same flit.                              Status and counters come from ring-side snapshots no older   ``ring``
+                                                                 than 16 ``ring_clk`` cycles.
+A register behind a closed clock gate missed the synchronous     The reset is ORed into every clock-gate enable.              gate-level runs from random starts
+reset.
+An ICG with its test enable held at 1 passes no edge in          The flow's constraints leave ``scan_en`` free.               sign-off ``timing`` in both modes
+OpenSTA.
+AXI4 error responses had no path.                                One record of its own kind at retirement, and a status bit   ``faults``
+                                                                 in the copy's release.
+A replay for a tag that is not waiting had no rule.              Dropped and counted; the replay port never waits on the      ``faults`` (stray replays)
+                                                                 request port.
+"Above 12 streams would not fit" was wrong.                      Change (b) at two gates a stream fits up to 15; 6 to 12      none needed
+                                                                 stand.
+Hold buffers at the macro inputs were not counted.               Counted in the area at placement.                            placement run records
+98% needs copies of about 3 KiB or more when each ends with a    The workload uses copies of 4 KiB or more.                   ``workload``
+release.
+With ``AWID`` = stream, one stream's writes share an ID.         The integration notes state the hub's ordering that full     *Integration notes*
+                                                                 rate assumes.
+===============================================================  ===========================================================  ====================================
+
+Second review
+-------------
+
+====  ========  ============================================================  ===========================================================  ====================================
+id    severity  failing case                                                  fix                                                          covered by
+====  ========  ============================================================  ===========================================================  ====================================
+S1    serious   Stream 0 alone, with a 300-cycle page walk, takes all 256     Every stream has 2 tags reserved at all times, whether or    ``unserviced`` (stream 0 alone
+                tags before its first fault is known; the tag share then      not a fault is pending; 2 because a chunk whose last bytes   first, then the others arrive)
+                frees nothing, and a copy on stream 1 that would bring in     share a destination block with the next chunk retires only
+                the missing page never gets a tag.                            after that chunk.
+S2    serious   Copy 2 (Y to Z) reads Y before copy 1 (X to Y) of the same    A descriptor flag, ``fence``, holds a copy until every       ``fence``
+                stream has written it.                                        earlier copy of its stream has retired; without it the
+                                                                              outcome of overlapping copies is undefined (stated in
+                                                                              *Drongo-CE interface*).
+S3    serious   With ``mmu_flt_ready`` low, AXI error records of retired      The fault buffer is addressed by tag with one unsent record  ``faults`` (``mmu_flt_ready`` low
+                chunks pile up in a 256-record FIFO while their tags are      per tag; an AXI error record is written at retirement and    for long stretches)
+                reused, and it overflows.                                     the tag is freed only when the record has been sent; a
+                                                                              replay is accepted only after the fault record has left.
+S4    serious   With bank = beat XOR parity, eight streams in step drain one  Bank = source address bit 6, so every stream's beats         ``workload``, ``reorder``
+                bank for 16 beats, then the other, while R beats wait for     alternate banks, and the drain reads the banks in
+                the busy bank; about 73% of the rate.                         alternate cycles with requests masked by bank before
+                                                                              their register; R writes the other bank.
+S5    moderate  ``desc_ready`` gated by the asynchronously asserted reset     The logic's reset and the ``desc_ready`` gate are taken two  ``reset_core`` (checks that
+                can fall anywhere in a cycle while the descriptor source,     flops after the synchronizer, so both change on a clock      ``desc_ready`` falls on the
+                which is not reset, samples it; its pointer and count can     edge. The AXI4 and MMU ports keep the asynchronous gate,     second edge)
+                then disagree.                                                because their far ends are reset together with the core.
+====  ========  ============================================================  ===========================================================  ====================================

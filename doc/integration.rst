@@ -1,0 +1,72 @@
+Drongo-CE integration notes
+===========================
+
+These notes are for the chip team that places Drongo-CE. The GPU has eight
+copy engines, each with one instance of the block. Port behaviour is in
+*Drongo-CE interface*; this page covers what the surroundings must provide.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 200 MHz, asynchronous to each other.
+In scan shift both ports carry the 100 MHz shift clock. The block's clock tree
+is built from the ``clk`` pin at the middle of the north edge, with at most
+350 ps of insertion and 80 ps of skew over every register and the 16 macro
+clock pins, so that it matches the fabric hub's and the MMU's trees. Port
+budgets (AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns) count from
+the mean clock arrival at the block's registers, and every port is registered
+next to its pin.
+
+Resets
+------
+
+``rst_n`` must be the same reset as the fabric hub's AXI4 port and the MMU's
+side of the translation, fault record and replay ports. AXI4 resets both ends
+of an interface together; if the hub kept an outstanding read across a core
+reset, its data would land on a tag that the block has given out again. The
+descriptor source is not reset with the core: it sees ``desc_ready`` fall on a
+clock edge and may lose the descriptors in flight, as does the block.
+``ring_rst_n`` resets the whole register ring. Either reset may be asserted
+alone.
+
+Fabric hub
+----------
+
+- Reads are INCR bursts of one or two 64-byte beats with ``ARID`` = tag (256
+  IDs). The hub may return beats of different IDs interleaved in any order.
+- Writes are single 64-byte beats with ``AWID`` = stream. The hub must accept
+  AWs up to 72 beats ahead of their W data, and W data ahead of its AW, as AXI4
+  allows.
+- For full rate the hub must keep one stream's writes in flight back to back
+  (same ID) and return their B responses in order within 128 cycles of the W
+  beat; it must not hold a write until an earlier write of the same ID has
+  completed.
+- Read data must return within 256 cycles of the AR, and translations within
+  64 cycles, for the rates of *Drongo-CE interface*, section *Rates and
+  latencies*. Longer latencies lower the rate but never the correctness.
+
+MMU
+---
+
+The MMU answers each translation request once, in any order, and keeps a
+page's mapping fixed while a copy uses it, since the block translates only
+the first chunk of each destination page of a copy. It receives one fault
+record per faulted translation and per chunk with an AXI error, and replays a
+tag only after it has received that tag's fault record.
+
+Power
+-----
+
+Signals use M1 to M7. M8 and M9 carry power as a mesh, fed from the chip's
+bumps: each rail (VDD and VSS) on a 50 um grid with pads of 16 um. The block's
+static IR drop is judged with each bump fed as points under its pad. The
+requirement of 2% per rail (12.6 mV at 0.63 V) is the whole chip's; the block
+is closed against that figure at its own level, and the chip's share above it
+must be added when the levels are combined.
+
+Hand-off
+--------
+
+``make handoff`` builds the views for each revision: GDS, LEF, Liberty (slow,
+typical and fast), the final netlist, SPEF and the SDC by mode, with the pin
+order as placed.

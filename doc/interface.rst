@@ -1,0 +1,370 @@
+Drongo-CE interface
+===================
+
+This page fixes what is seen at the ports and registers of ``drongo_ce``:
+every field and width, the order of events, and the outcome wherever two
+requests can meet on one tag, slot, bank or register. The testbench and the
+reference model are written from it. Internal structure is in the
+specification; only what an outside observer can see is binding here.
+
+Conventions
+-----------
+
+Every handshake port is AXI-style valid/ready: a transfer happens on a rising
+edge of ``clk`` at which both are high, and a source holds its payload stable
+while valid is high and ready low. Multi-byte data is little-endian: byte
+``i`` of a 512-bit beat is bits ``8*i+7 : 8*i``. Addresses are byte addresses.
+Virtual addresses (VA) have 49 bits and physical addresses (PA) 47 bits, both
+with a 4 KiB page. ``NUM_STREAMS`` (8 in this implementation, 6 to 12
+allowed) is a parameter of the top level.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  =====  ====================================================
+port              dir    width  description
+================  =====  =====  ====================================================
+``clk``           in     1      core clock, 1.0 GHz
+``rst_n``         in     1      core reset, active low, asynchronous assertion
+``ring_clk``      in     1      register ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``    in     1      ring reset, active low, asynchronous assertion
+``scan_en``       in     1      scan shift enable (0 in functional operation)
+``test_mode``     in     1      scan test mode (0 in functional operation)
+``scan_in``       in     16     scan chain inputs
+``scan_out``      out    16     scan chain outputs (0 in the RTL; chains are
+                                stitched during layout)
+================  =====  =====  ====================================================
+
+Descriptor port (west)
+~~~~~~~~~~~~~~~~~~~~~~
+
+================  =====  =====  ==================================
+port              dir    width  description
+================  =====  =====  ==================================
+``desc_valid``    in     1
+``desc_ready``    out    1
+``desc_data``     in     256    one copy descriptor, fields below
+================  =====  =====  ==================================
+
+===========  =========  ==============================================================
+bits         field      meaning
+===========  =========  ==============================================================
+3:0          stream     stream number, below ``NUM_STREAMS``
+4            release    end the copy with a semaphore release write
+5            fence      start the copy only after every earlier copy of its stream
+                        has retired
+7:6          (reserved) ignored
+56:8         src_va     first source byte
+105:57       dst_va     first destination byte
+137:106      length     bytes to copy, 0 to 2\ :sup:`32`-1
+186:138      sem_va     semaphore address; bits 2:0 are ignored (taken as 0)
+218:187      payload    32-bit value written by the release
+255:219      (reserved) ignored
+===========  =========  ==============================================================
+
+A descriptor whose stream is ``NUM_STREAMS`` or above is accepted and dropped,
+and counts in ``COUNT_BAD_DESC``. A descriptor with ``length`` 0 and
+``release`` clear is accepted and has no further effect. A copy with
+``length`` 0 and ``release`` set makes only the release write. Source and
+destination may have any byte alignment, must not overlap each other, and must
+not wrap the top of the address space; otherwise the destination contents are
+undefined.
+
+``desc_ready`` is high while a descriptor slot is free (256 slots are shared by
+all streams) and the core is out of reset.
+
+Translation port (north)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ====================================================
+port                   dir    width  description
+=====================  =====  =====  ====================================================
+``mmu_req_valid``      out    1
+``mmu_req_ready``      in     1
+``mmu_req_tag``        out    8      chunk tag
+``mmu_req_stream``     out    4      stream of the chunk
+``mmu_req_src_va``     out    49     VA of the chunk's first source byte
+``mmu_req_dst_va``     out    49     VA of the chunk's first destination byte
+``mmu_rsp_valid``      in     1
+``mmu_rsp_ready``      out    1
+``mmu_rsp_tag``        in     8
+``mmu_rsp_fault``      in     1      1: the translation faulted
+``mmu_rsp_code``       in     8      fault code, copied into the fault record
+``mmu_rsp_src_pa``     in     47     PA of the source byte (valid without fault)
+``mmu_rsp_dst_pa``     in     47     PA of the destination byte (valid without fault)
+=====================  =====  =====  ====================================================
+
+There is one request per chunk, and one more each time the chunk is replayed.
+For a release chunk both VAs are the semaphore address. Responses may come in
+any order. The block uses bits 46:12 of each PA and takes the page offset from
+the VA. A response whose tag is not waiting for a translation is dropped and
+counts in ``COUNT_STRAY_RSP``. Within one copy, the block translates only the
+first chunk of each destination page and reuses that page's PA for the rest of
+the page, so the MMU must keep a mapping fixed while a copy uses it.
+
+Fault record port (north)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ======================
+port                   dir    width  description
+=====================  =====  =====  ======================
+``mmu_flt_valid``      out    1
+``mmu_flt_ready``      in     1
+``mmu_flt_data``       out    128    one record, below
+=====================  =====  =====  ======================
+
+=========  ========  ===============================================================
+bits       field     meaning
+=========  ========  ===============================================================
+1:0        kind      0 translation fault, 1 read error, 2 write error
+9:2        tag       tag of the chunk
+13:10      stream    stream of the chunk
+21:14      code      kind 0: ``mmu_rsp_code``; kinds 1 and 2: the AXI response
+                     (``RRESP`` or ``BRESP``) in bits 15:14, zero above
+22         release   the chunk is a release chunk
+71:23      src_va    VA of the chunk's first source byte
+120:72     dst_va    VA of the chunk's first destination byte
+127:121    (zero)
+=========  ========  ===============================================================
+
+Each tag holds at most one record that has not been sent. Records of different
+tags may leave in any order. A translation fault logs its record when the
+response arrives. An AXI error logs one record for the chunk when the chunk
+retires (a read error takes precedence over a write error in ``kind``), and the
+chunk's tag is freed only after that record has been sent. The fault buffer
+therefore never overflows, and ``mmu_flt_ready`` held low stops only the chunks
+that have records to send.
+
+Replay port (north)
+~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ===========================================
+port                   dir    width  description
+=====================  =====  =====  ===========================================
+``mmu_rpl_valid``      in     1
+``mmu_rpl_ready``      out    1      high whenever the core is out of reset
+``mmu_rpl_data``       in     16     bits 7:0 tag; bits 15:8 reserved, ignored
+=====================  =====  =====  ===========================================
+
+A replay is accepted when its tag is faulted, the tag's fault record has been
+sent, and no replay is already pending for the tag. An accepted replay
+re-issues the chunk's translation request (same tag, stream and VAs), ahead of
+new chunks, and counts in ``COUNT_REPLAYS``. Any other replay is dropped and
+counts in ``COUNT_REPLAY_DROPS``. A re-issued translation may fault again, and
+then logs a new record.
+
+AXI4 manager (south)
+~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =====  ========================================================
+port                   dir    width  description
+=====================  =====  =====  ========================================================
+``axi_arvalid``        out    1
+``axi_arready``        in     1
+``axi_arid``           out    8      chunk tag
+``axi_araddr``         out    47     64-byte aligned
+``axi_arlen``          out    8      0 or 1 (one or two beats)
+``axi_arsize``         out    3      always 6 (64 bytes)
+``axi_arburst``        out    2      always 1 (INCR)
+``axi_rvalid``         in     1
+``axi_rready``         out    1
+``axi_rid``            in     8
+``axi_rdata``          in     512
+``axi_rresp``          in     2      any value other than 0 (OKAY) is an error
+``axi_rlast``          in     1      not used; the block counts beats by ``axi_arlen``
+``axi_awvalid``        out    1
+``axi_awready``        in     1
+``axi_awid``           out    4      stream
+``axi_awaddr``         out    47     64-byte aligned
+``axi_awlen``          out    8      always 0
+``axi_awsize``         out    3      always 6
+``axi_awburst``        out    2      always 1 (INCR)
+``axi_wvalid``         out    1
+``axi_wready``         in     1
+``axi_wdata``          out    512
+``axi_wstrb``          out    64     a contiguous run of bytes
+``axi_wlast``          out    1      always 1
+``axi_bvalid``         in     1
+``axi_bready``         out    1      high whenever the core is out of reset
+``axi_bid``            in     4
+``axi_bresp``          in     2      any value other than 0 (OKAY) is an error
+=====================  =====  =====  ========================================================
+
+Reads. Each data chunk lies inside one 128-byte source block, so its read is
+one or two beats of one INCR burst, ``ARID`` = tag. Beats of one ID return in
+order; beats of different IDs may interleave in any way. The subordinate must
+return exactly ``ARLEN`` + 1 beats for each AR.
+
+Writes. Every write is a single beat to one 64-byte destination block,
+``AWID`` = stream, with the strobes set for exactly the bytes that the copy
+writes in that block. W beats follow AW order (AXI4 has no WID); an AW may be
+issued before or after its W beat, and AWs may lead their W beats by up to 72
+beats. A stream's B responses return in AW order, as AXI4 requires for one ID.
+Bytes without a strobe carry undefined data.
+
+Release write. One beat to the 64-byte block that holds ``sem_va``'s
+translation, with strobes on the eight bytes at ``sem_pa[5:3]``. Bytes 0 to 3
+of those eight hold ``payload``, byte 4 holds the copy's status (bit 0: some
+read of the copy returned an error; bit 1: some write of the copy returned an
+error), and bytes 5 to 7 are zero.
+
+Register ring
+~~~~~~~~~~~~~
+
+====================  =====  =====  ================================================
+port                  dir    width  description
+====================  =====  =====  ================================================
+``ring_in_valid``     in     1      a flit is present
+``ring_in_done``      in     1      the flit was already served by an earlier node
+``ring_in_hop``       in     4      hops left to the target node
+``ring_in_write``     in     1      1 write, 0 read
+``ring_in_addr``      in     8      register address
+``ring_in_data``      in     32     write data, or read data once served
+``ring_out_*``        out           the same six fields, toward the next node
+====================  =====  =====  ================================================
+
+All ring ports are on ``ring_clk``. A flit with ``valid`` set and ``done``
+clear is served by this node when ``hop`` is 0: a write updates the register, a
+read replaces ``data`` with the register's value, and the flit leaves with
+``done`` set and ``hop`` 0. Such a flit with ``hop`` above 0 leaves with
+``hop`` one lower. A flit with ``done`` set leaves unchanged. Every flit leaves
+on ``ring_out_*`` exactly two ``ring_clk`` cycles after it arrives; there is no
+back-pressure. A write to a read-only or unused address has no effect, and a
+read of an unused address returns 0.
+
+Registers
+---------
+
+Control registers live on the ring side and are copied to the core. Status
+registers and counters are read from ring-side snapshots that the core side
+refreshes continuously: a value read on the ring was taken by the core at most
+16 ``ring_clk`` cycles earlier. Two cases are exempt. From a ring reset until
+the first snapshot after it, status and counters read their reset values. While
+the core is in reset, and until its first snapshot after the reset, reads
+return the last snapshot taken before the reset. Counters are 32 bits, wrap, and are cleared only
+by a core reset.
+
+=======  ======================  ======  =========  ======================================================
+address  name                    access  reset      description
+=======  ======================  ======  =========  ======================================================
+0x00     ``ID``                  RO      see text   bits 7:0 ``NUM_STREAMS``, bits 15:8 revision (1 in Rev A,
+                                                    2 in Rev B), bits 31:16 0xDCE0
+0x01     ``CONTROL``             RW      0          bit 0 ``HOLD_ON_MISS``; other bits read 0
+0x02     ``TAG_SHARE``           RW      64         bits 8:0: tags that a stream with a pending fault
+                                                    may hold, 2 to 256 (values below 2 act as 2)
+0x10     ``STREAM_FAULT``        RO      0          bit s: stream s has a faulted chunk not yet
+                                                    translated again
+0x11     ``STREAM_AT_MMU``       RO      0          bit s: some chunk of stream s is at the MMU or
+                                                    faulted
+0x12     ``TAGS_FREE``           RO      256        free tags
+0x13     ``SLOTS_FREE``          RO      256        free descriptor slots
+0x20     ``COUNT_COPIES``        RO      0          copies retired
+0x21     ``COUNT_FAULTS``        RO      0          translation fault records sent
+0x22     ``COUNT_REPLAYS``       RO      0          replays accepted
+0x23     ``COUNT_REPLAY_DROPS``  RO      0          replays dropped
+0x24     ``COUNT_AXI_ERRORS``    RO      0          read and write error records sent
+0x25     ``COUNT_STRAY_RSP``     RO      0          translation responses dropped
+0x26     ``COUNT_REPLAY_WAIT``   RO      0          cycles in which a stream whose head chunk is a
+                                                    replay asked the drain for a beat and another
+                                                    stream, whose head chunk is not, was served
+0x27     ``COUNT_BAD_DESC``      RO      0          descriptors dropped for a stream out of range
+=======  ======================  ======  =========  ======================================================
+
+``HOLD_ON_MISS`` is reserved in Rev A: it is stored, synchronized to ``clk`` and
+has no effect. In Rev B it stops a stream at the splitter while any earlier
+chunk of the stream is at the MMU or faulted. A write to ``TAG_SHARE`` reaches
+the core within 16 ``ring_clk`` cycles; a second write before the first has
+reached the core is not lost, and the core ends with the last value written.
+
+Operation and ordering
+----------------------
+
+Chunks. A copy is cut, in address order, into chunks. A chunk ends at the
+copy's end, at a 128-byte source boundary and at a 4 KiB destination
+boundary, whichever comes first, so a data chunk is 1 to 128 bytes. A copy
+with ``release`` set ends with a release chunk. Each chunk takes a tag (256
+tags are shared by all streams) from the cycle it is cut until it retires.
+
+Streams run independently. Within one stream:
+
+- copies are cut in descriptor order, and a copy's chunks in address order;
+- translations and reads may run ahead of writes and may complete in any order;
+- writes are issued in stream order, beat by beat, so a faulted chunk stops its
+  stream's writes until the chunk has been replayed and read;
+- chunks retire in stream order, a chunk when the B of the write that carries
+  its last byte has returned;
+- the release write is issued only after every earlier chunk of its copy has
+  retired, so every replayed chunk of the copy lands before its release;
+- a copy without ``fence`` may read its source before earlier copies of its
+  stream have written it, so the outcome of overlapping copies is undefined
+  unless the later copy has ``fence`` set. With ``fence`` the copy's first
+  translation request is sent only after every earlier copy of its stream has
+  retired.
+
+Tags. A stream may take a tag only while the free tags left after it would
+still give every other stream 2 tags of its own (a stream's own tags count
+toward its 2). A stream with a pending fault (``STREAM_FAULT``) may not take a
+tag while it holds ``TAG_SHARE`` tags or more. A single stream can therefore
+hold at most 256 - 2 x (``NUM_STREAMS`` - 1) tags, and one stream's
+unserviced fault never stops the others.
+
+Meeting on one resource. Two translation responses, or two replays, for the
+same tag cannot be outstanding at once in correct operation; the second is
+dropped and counted. A replay and a new chunk's request that are ready in the
+same cycle leave in the order replay first. Two streams with a beat ready in
+the same cycle are served round-robin; which one goes first is free. The order
+of fault records of different tags is free. A ring write and a core-side update
+of the same control register cannot happen: control registers are written only
+from the ring.
+
+Rates and latencies
+-------------------
+
+With no back-pressure, a read beat that completes a chunk at the head of its
+stream appears on W at most 9 ``clk`` cycles after its R handshake. The block
+accepts one R beat and issues one W beat each cycle. Full rate (98% of cycles
+with an R beat and with a W beat, over a steady window) holds when copies are
+4 KiB or more, at least four streams are active, the MMU answers within 64
+cycles, read data returns within 256 cycles of AR and write responses within 128
+cycles of the last W beat, because 256 tags then cover the round trip at one
+chunk every two cycles. A copy adds one drain cycle for its release and one for
+a final partial destination block.
+
+Resets
+------
+
+``rst_n`` is the reset of the core and also of the fabric hub's AXI4 port and of
+the MMU's side of the three MMU ports: AXI4 resets both ends of an interface
+together, and a stale response would otherwise land on a reused tag.
+
+Core reset. The falling edge of ``rst_n`` is synchronized: the core logic
+enters reset on the second rising edge of ``clk`` after it, and every AXI4 and
+MMU valid and ready output is low from the falling edge itself (asynchronously),
+as AXI4 asks of a manager in reset. ``desc_ready`` falls together with the core
+logic's reset, on a clock edge, because the descriptor source is not reset with
+the core and must see a clean synchronous edge; a descriptor accepted before
+that edge is lost with the rest of the core's state. While the core is in
+reset, no port accepts or offers a transfer. After ``rst_n`` rises, the core
+leaves reset on the fourth rising edge of ``clk``, and its ports may transfer
+from that cycle on. A core reset loses every copy, tag, record and counter
+in the core, and leaves the register ring running: reads return the last
+snapshot, the ring side sends every control register to the core again once the
+core is out of reset, and the counters read 0 once a new snapshot has arrived.
+
+Ring reset. ``ring_rst_n`` falls asynchronously; the ring logic enters reset on the second rising
+edge of ``ring_clk`` after the fall and leaves reset on
+the fourth rising edge of ``ring_clk`` after it rises. While the ring is in
+reset, ``ring_out_valid`` is low and incoming flits are lost. Control registers
+return to their reset values and are sent to the core again; the core keeps
+copying with its old control values until the new ones arrive. Nothing else in
+the core is disturbed.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are 0 in functional operation. In scan shift both
+clock ports carry the 100 MHz shift clock; sixteen chains run from
+``scan_in[i]`` to ``scan_out[i]``, fifteen on ``clk`` and one on ``ring_clk``.

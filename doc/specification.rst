@@ -1,0 +1,294 @@
+Drongo-CE specification
+=======================
+
+Drongo-CE is the fault-replay copy queue of one GPU copy engine. Copy
+descriptors arrive from the west. Each copy is cut into chunks of up to 128
+bytes, the chunks are translated by the MMU on the north edge, read over a
+512-bit AXI4 manager on the south edge, realigned, and written back through the
+same port in stream order. A chunk whose translation faults is logged and
+replayed later while the rest of its stream goes on. The block is one flat
+level, ``drongo_ce``, closed on ASAP7 at 1.0 GHz with spare cells (Rev A) and
+then respun metal-only (Rev B).
+
+What is seen at the ports and registers is fixed in *Drongo-CE interface*.
+This page explains how the block does it, and derives its sizes, clocks and
+floorplan.
+
+Data flow
+---------
+
+A chunk goes through these steps, each in its own unit:
+
+#. **Descriptor intake** registers the descriptor, takes a free slot from a
+   256-bit free map, writes the descriptor into the descriptor memory and links
+   the slot to its stream's queue.
+#. **Splitter.** Each stream has a split cursor (source and destination VA,
+   bytes left). The splitter picks one eligible stream a cycle, round-robin,
+   cuts the next chunk, takes a tag, writes the chunk table's request half and
+   queues a translation request.
+#. **Translation** sends requests (replays first) and takes responses. A good
+   response of a data chunk queues an AR straight from the source PA; a chunk
+   that starts a destination page also writes its destination PA into the chunk
+   table's write half. A faulted response hands the tag to the fault log.
+#. **Fault log** builds the 128-bit record into the fault buffer at the tag's
+   address, sends it on ``mmu_flt_``, takes replays and re-issues the
+   translation from the stored record.
+#. **Read issue** sends ARs (``ARID`` = tag) and takes R beats into the reorder
+   buffer through a small skid per bank.
+#. **Drain** keeps, for every stream, a window of its head and next chunks with
+   their beat presence, grants one stream a cycle and reads the head beat.
+#. **Align** rotates the beat by the copy's source-to-destination offset,
+   merges it with the stream's carry and forms one destination block.
+#. **Write staging** passes the block to W on a flop path and issues its AW; it
+   parks beats in the staging memory only while W is back-pressured.
+#. **Completion** counts B responses per stream, retires chunks in stream
+   order, frees tags and descriptor slots, and makes a release chunk ready once
+   every earlier chunk of its copy has retired.
+
+The register ring node, with its crossings to ``clk``, sits beside the intake
+on the west edge.
+
+Memories
+--------
+
+Every memory sits behind a wrapper (``sram_256x128``, ``sram_256x64``,
+``sram_64x256``), so the RTL never names a macro. The three macros ship
+typical timing only: sign-off derates them by 10%, and every figure that rests
+on them is an estimate. Their pins lie on one edge (M4), and clock to output is
+218 ps before derating.
+
+=================  ===================  =====  ===============================================  ==========
+memory             macro                count  arrangement                                      area um2
+=================  ===================  =====  ===============================================  ==========
+reorder buffer     ``fakeram_256x128``  8      2 banks x 4 lanes of 128 bits, address = tag     11,236
+descriptors        ``fakeram_256x128``  2      256 slots of 256 bits                            2,809
+chunk table        ``fakeram_256x64``   2      request half and write half, addressed apart     1,404
+fault buffer       ``fakeram_256x64``   2      256 records of 128 bits, address = tag           1,404
+write staging      ``fakeram7_64x256``  2      64 beats of 512 bits                             3,112
+=================  ===================  =====  ===============================================  ==========
+
+The 16 macros take 19,966 um2. Every macro is single-ported, so each has one
+owner that arbitrates its accesses, and no macro is ever asked for two
+accesses in one cycle (the testbench asserts this at every wrapper).
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+A chunk has one or two source beats, each a 64-byte source block. The bank of
+a beat is bit 6 of its source address, so the beats of a stream alternate
+between the banks, and the slot address is the tag. A bank is written from R
+and read by the drain. The drain reads bank 0 in even cycles and bank 1 in odd
+cycles (a global toggle): a stream may ask for its head beat only in a cycle of
+that beat's bank. R writes go to the bank that the drain does not read in that
+cycle, or to either bank when the drain reads nothing; a beat that finds its
+bank busy waits in that bank's skid, written the next cycle. This keeps both
+banks busy at full rate whatever the order of returns. Each skid holds four
+beats, which covers runs of eight returns to one bank, the longest that the
+fabric's interleaving produces; ``axi_rready`` falls when a skid has fewer than
+two free entries.
+
+A beat is marked present (a bit per tag and beat, in flops) only in the cycle
+it is written into its bank, so the drain never reads a slot before its data
+is there, and never finds the previous owner's data. Presence is cleared when
+the tag is given out again.
+
+Chunk table
+~~~~~~~~~~~
+
+One 128-bit entry read and written at split, at response and at drain would
+need 1.5 to 2 accesses a cycle at one chunk every two cycles. The table is
+therefore two single-ported macros, addressed apart:
+
+- The request half holds the chunk's descriptor slot and its byte offset in the
+  copy. It is written at split and read only when the chunk faults or logs an
+  AXI error, to rebuild the chunk's VAs for the record.
+- The write half holds the destination PA. It is written at the response of a
+  chunk that starts a destination page (the copy's first chunk, a chunk at a 4
+  KiB destination boundary, and every release chunk), and read by the drain
+  when such a chunk reaches its stream's window.
+
+Each half then sees well under one access a cycle. The source PA goes from the
+response straight into the AR queue.
+
+Fault buffer
+~~~~~~~~~~~~
+
+The fault buffer is addressed by tag and holds at most one unsent record per
+tag, with a 256-bit map of unsent records. A pipelined finder picks the next
+record to send. The stored record also carries the chunk's VAs, so an accepted
+replay rebuilds its translation request by reading the record back. Because a
+tag's error record must leave before the tag is freed, and a replay is accepted
+only after the tag's fault record has left, no tag ever needs two records and
+the buffer cannot overflow.
+
+Write staging
+~~~~~~~~~~~~~
+
+Beats reach W through flops. The staging memory takes beats only while W is
+back-pressured and the flop path is full. While it holds beats the drain stops
+granting, and the memory is read one beat a cycle into the flop path; beats
+already past the grant wait in a flop skid behind it, so order is kept and the
+memory never has to write and read in one cycle. Byte strobes are kept as a
+first and last byte (every destination block is written as one run of bytes),
+and the AW of each beat is issued as the beat enters the write path, so the
+memory holds only data.
+
+Streams, tags and slots
+-----------------------
+
+Each stream has a split cursor, a drain cursor and a retire pointer, all in
+flops. Their state is the main area term and grows with ``NUM_STREAMS``.
+
+- The split cursor holds the current copy's source and destination VA, bytes
+  left, descriptor slot, offset and flags.
+- The drain cursor holds the copy that the drain is working through: source
+  and destination offsets, bytes left, the rotation (destination minus source,
+  modulo 64), payload, the destination page's PA, and the alignment carry (512
+  data bits, first and last valid byte, and the count of chunks whose last byte
+  it holds).
+- The drain window holds the head and next tags with their presence and chunk
+  flags.
+- The retire side holds the retire pointer, B counts, and the copy's error
+  status.
+
+A stream's chunks are linked in split order by a 256 x 8-bit next-tag array,
+and its copies by a 256 x 8-bit next-slot array. A per-stream queue of up to
+four descriptor slots holds the copies that have been started but not retired,
+so the drain and completion find each copy's descriptor without a lookup.
+
+Tags are held from split to retirement. The splitter gives a stream a tag only
+if the free tags left after it still cover every other stream's reserve of 2,
+and a stream with a pending fault only while it holds fewer than ``TAG_SHARE``
+tags. The reserve keeps one stream from taking every tag before its first fault
+is known (a stream alone, with a 300-cycle page walk, would otherwise hold all
+256 tags by the time the fault arrives). It is two and not one because a chunk
+whose last bytes share a destination block with the next chunk retires only
+after that next chunk has been drained.
+
+Full rate needs 256 tags to cover a chunk's round trip at one chunk every two
+cycles: 512 cycles of translation, read, drain and write response. The rates
+stated in *Drongo-CE interface*, section *Rates and latencies*, are chosen
+inside that bound.
+
+Drain
+-----
+
+The drain arbiter grants one stream a cycle. A stream asks for its head beat
+when the beat is present and belongs to the bank of the read cycle, for a flush
+when its copy's last partial block is still in the carry, and for a release
+when its head is a translated release chunk and equals its retire pointer (every
+earlier chunk of the copy has retired). Flushes and releases read no bank.
+
+The loop of request, grant, pointer update and next request reads only flops:
+the request vector is a register, each stream's next request is prepared both
+for "granted" and "not granted", and the grant selects between them. The grant
+is registered before it forms the reorder buffer address, so the address path
+carries no arbiter logic. Each stream's window loads the presence of a tag
+entering it one cycle before that tag can become head, and compares it with
+the write committed in the same cycle, so an early return is never missed and
+no 256-entry lookup sits in the loop.
+
+In-order beat path, no contention (cycle 0 is the R handshake):
+
+=====  ==================================================
+cycle  step
+=====  ==================================================
+0      R handshake
+1      R register to reorder buffer write; presence set
+2      grant (3 if the beat's bank is not that cycle's)
+3      registered read address at the macro
+4      bank mux register
+5      rotator, first three byte-shift stages
+6      rotator, last three stages, merge with the carry
+7      W register
+8      ``axi_wvalid`` high (9 at most)
+=====  ==================================================
+
+Rev B preparation
+-----------------
+
+Each Rev B change must fit 30 spare gates with no cell added, moved or resized,
+so Rev A already carries the signals it needs, as registers or kept nets that
+serve a Rev A purpose.
+
+Change (a) gives precedence in the drain to a stream whose oldest pending
+chunk is a replay. Rev A presents at the start of the drain cycle, as flop
+outputs with drivers sized for their Rev B loads: the request vector, each
+stream's head-is-replay flag, the request vector masked by those flags, the OR
+of that masked vector and its complement. In Rev A they drive
+``COUNT_REPLAY_WAIT``. The change is one AO22 per stream in front of the
+arbiter (masked request and OR, or request and complement) and an inverter, 9
+gates at 8 streams.
+
+Change (b) stops a stream at the splitter while any earlier chunk of it is at
+the MMU or faulted, when ``CONTROL.HOLD_ON_MISS`` is set. Rev A keeps per
+stream a flag that is set while any chunk of the stream is at the MMU or
+faulted (``STREAM_AT_MMU``), the splitter's eligibility vector as a register,
+and ``HOLD_ON_MISS`` synchronized to ``clk`` by a synchronizer that stands
+beside the splitter with its last stage sized for the change's load. Holding
+on the fault flag alone would act only after the MMU answered, by when many
+later chunks have passed. The change is about one AOI22 and one inverter per
+stream, 16 gates at 8 streams.
+
+At least ``NUM_STREAMS`` + 2 spare groups lie within 15 um of the drain
+arbiter, and as many within 15 um of the splitter, with low-Vt cells. Both
+changes are tried as netlist edits on the first routed database before RTL
+freeze, and Rev A then keeps the dry run's cost plus 100 ps of setup slack at
+every endpoint that the changed nets reach. Until that figure exists the
+drain loop, and every endpoint that the grant reaches, keep 300 ps, and the
+splitter's eligibility loop 150 ps.
+
+Clocks, resets and test
+-----------------------
+
+=============  =========  ========  =============================================
+clock          port       period    use
+=============  =========  ========  =============================================
+``clk``        ``clk``    1.000 ns  the core; one PCIe 5.0 x16 direction is
+                                    64 GB/s, 64 bytes a cycle at 1.0 GHz
+``ring_clk``   ring_clk   5.000 ns  register ring, asynchronous to ``clk``
+=============  =========  ========  =============================================
+
+In scan shift both clock ports carry the 100 MHz shift clock, and the clock
+names stay ``clk`` and ``ring_clk``.
+
+Each reset input goes through a reset synchronizer in its own domain. Its first
+two flops assert at once and release on the clock (DFFASRHQNx1, kept out of the
+scan chains and held inactive in ``test_mode``); their output gates the AXI4 and
+MMU valid and ready outputs, which must fall as soon as the reset input does.
+Two further plain flops give the synchronous reset that the logic uses, because
+no ASAP7 scan flop has an asynchronous reset, and that also gates
+``desc_ready``: the descriptor source is not reset with the core, so its ready
+must change only on a clock edge. The reset is ORed into every clock-gate
+enable, so a gated register still resets.
+
+Ring registers reach ``clk`` through two-flop synchronizers (single bits) or a
+request and acknowledge handshake that qualifies held data (multi-bit values).
+A register written again before its handshake completes keeps a dirty bit and
+is sent again. Status and counters travel the other way as one snapshot, taken
+by the core whenever the previous one has been acknowledged.
+
+Full scan uses 16 chains, 15 on ``clk`` and 1 on ``ring_clk``, so no chain
+crosses a domain and none ends on a synchronizer's first stage. Clock gates
+(ICG behind the ``clock_gate`` wrapper) take ``scan_en`` as their test enable.
+Spare flops join the chain of their nearest clock leaf.
+
+Budgets at SS, 0.63 V, 100 C
+----------------------------
+
+===================  ===========================================================
+item                 figure
+===================  ===========================================================
+period               1000 ps, less 30 ps uncertainty, 5% derate on cells and nets
+port budgets         AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns, from
+                     the mean clock arrival; every port is registered next to its
+                     pin
+drain loop           the Rev B dry run's cost plus 100 ps of setup slack
+cells                48,000 planned at ``NUM_STREAMS`` = 8, counted at synthesis
+SLVT                 at most 32% of cells
+clock tree           insertion at most 350 ps, skew within 80 ps, over every
+                     register and the 16 macro clock pins
+IR drop              2% of 0.63 V (12.6 mV) per rail
+throughput           98% of cycles with a read beat and with a write beat over
+                     the workload's steady window
+===================  ===========================================================
