@@ -67,7 +67,8 @@ bits         field      meaning
 
 A descriptor whose stream is ``NUM_STREAMS`` or above is accepted and dropped,
 and counts in ``COUNT_BAD_DESC``. A descriptor with ``length`` 0 and
-``release`` clear is accepted and has no further effect. A copy with
+``release`` clear is accepted and has no further effect (it does not count
+in ``COUNT_COPIES``). A copy with
 ``length`` 0 and ``release`` set makes only the release write. Source and
 destination may have any byte alignment, must not overlap each other, and must
 not wrap the top of the address space; otherwise the destination contents are
@@ -98,6 +99,7 @@ port                   dir    width  description
 =====================  =====  =====  ====================================================
 
 There is one request per chunk, and one more each time the chunk is replayed.
+A stream's new chunks are requested in the order they are cut.
 For a release chunk both VAs are the semaphore address. Responses may come in
 any order. The block uses bits 46:12 of each PA and takes the page offset from
 the VA. A response whose tag is not waiting for a translation is dropped and
@@ -134,7 +136,9 @@ Each tag holds at most one record that has not been sent. Records of different
 tags may leave in any order. A translation fault logs its record when the
 response arrives. An AXI error logs one record for the chunk when the chunk
 retires (a read error takes precedence over a write error in ``kind``), and the
-chunk's tag is freed only after that record has been sent. The fault buffer
+chunk's tag is freed only after that record has been sent. A write that returns
+an error marks every chunk with bytes in that write, so a write shared by two
+chunks gives a record for each. The fault buffer
 therefore never overflows, and ``mmu_flt_ready`` held low stops only the chunks
 that have records to send.
 
@@ -324,7 +328,9 @@ Rates and latencies
 -------------------
 
 With no back-pressure, a read beat that completes a chunk at the head of its
-stream appears on W at most 9 ``clk`` cycles after its R handshake. The block
+stream appears on W at most 9 ``clk`` cycles after its R handshake. A chunk
+counts as at the head when every earlier chunk of its stream had all its data
+at least 3 cycles before the chunk's own last beat. The block
 accepts one R beat and issues one W beat each cycle. Full rate (98% of cycles
 with an R beat and with a W beat, over a steady window) holds when copies are
 4 KiB or more, at least four streams are active, the MMU answers within 64
@@ -347,7 +353,9 @@ as AXI4 asks of a manager in reset. ``desc_ready`` falls together with the core
 logic's reset, on a clock edge, because the descriptor source is not reset with
 the core and must see a clean synchronous edge; a descriptor accepted before
 that edge is lost with the rest of the core's state. While the core is in
-reset, no port accepts or offers a transfer. After ``rst_n`` rises, the core
+reset, no port accepts or offers a transfer. So ``desc_ready`` is low at
+every edge from the third after the fall of ``rst_n``, and the first transfer
+after a reset can happen on the fifth edge after its rise. After ``rst_n`` rises, the core
 leaves reset on the fourth rising edge of ``clk``, and its ports may transfer
 from that cycle on. A core reset loses every copy, tag, record and counter
 in the core, and leaves the register ring running: reads return the last
@@ -357,7 +365,9 @@ core is out of reset, and the counters read 0 once a new snapshot has arrived.
 Ring reset. ``ring_rst_n`` falls asynchronously; the ring logic enters reset on the second rising
 edge of ``ring_clk`` after the fall and leaves reset on
 the fourth rising edge of ``ring_clk`` after it rises. While the ring is in
-reset, ``ring_out_valid`` is low and incoming flits are lost. Control registers
+reset, ``ring_out_valid`` is low and incoming flits are lost. A flit that
+arrives on the first edge after the fall, or on the fourth edge after the rise,
+may be served or lost. Control registers
 return to their reset values and are sent to the core again; the core keeps
 copying with its old control values until the new ones arrive. Nothing else in
 the core is disturbed.

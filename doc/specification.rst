@@ -82,10 +82,12 @@ cycles (a global toggle): a stream may ask for its head beat only in a cycle of
 that beat's bank. R writes go to the bank that the drain does not read in that
 cycle, or to either bank when the drain reads nothing; a beat that finds its
 bank busy waits in that bank's skid, written the next cycle. This keeps both
-banks busy at full rate whatever the order of returns. Each skid holds four
-beats, which covers runs of eight returns to one bank, the longest that the
-fabric's interleaving produces; ``axi_rready`` falls when a skid has fewer than
-two free entries.
+banks busy at full rate whatever the order of returns. While the drain reads at full
+rate each bank takes a write every other cycle, so a run of eight returns to
+one bank, the longest that the fabric's interleaving produces, leaves four beats
+waiting. Each skid therefore holds six beats: four for the run and two for the
+registered ``axi_rready``, which falls when a skid has fewer than two free
+entries. A four-entry skid held R at 83% in the workload run.
 
 A beat is marked present (a bit per tag and beat, in flops) only in the cycle
 it is written into its bank, so the drain never reads a slot before its data
@@ -160,8 +162,8 @@ Tags are held from split to retirement. The splitter gives a stream a tag only
 if the free tags left after it still cover every other stream's reserve of 2,
 and a stream with a pending fault only while it holds fewer than ``TAG_SHARE``
 tags. The reserve keeps one stream from taking every tag before its first fault
-is known (a stream alone, with a 300-cycle page walk, would otherwise hold all
-256 tags by the time the fault arrives). It is two and not one because a chunk
+is known: a stream alone cuts a chunk every two cycles, so with a long page
+walk it would otherwise hold all 256 tags by the time the fault arrives. It is two and not one because a chunk
 whose last bytes share a destination block with the next chunk retires only
 after that next chunk has been drained.
 

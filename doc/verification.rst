@@ -1,0 +1,245 @@
+Drongo-CE verification
+======================
+
+The top-level testbench, ``drongo_ce_tb``, drives ``drongo_ce`` through its
+ports alone and checks every port against a reference model written from
+*Drongo-CE interface*. It stands in for the block's four neighbours: the
+descriptor source on the west, the MMU on the north, the fabric hub's AXI4
+port on the south and the register ring. The design is instantiated once, as
+``dut``, with its default parameters, and ``scan_en``, ``test_mode`` and
+``scan_in`` are held at 0.
+
+Testbench structure
+-------------------
+
+One process samples every ``clk`` port at each rising edge, before the design's
+registers change, and hands the values to the models in a fixed order. The
+models compute what they drive next, and the process applies it just after
+the edge. The ring agent does the same on ``ring_clk``. Every model draws from
+its own generator, seeded from ``+seed=N`` (default 1), so a run repeats
+exactly and does not depend on ``$urandom``.
+
+=====================  ===================  ====================================================
+file                   class or module      role
+=====================  ===================  ====================================================
+drongo_ce_tb.sv        ``drongo_ce_tb``     clocks, resets, port sampling, reset checks, shared tasks
+drongo_ce_tests.svh    (tasks)              the twelve runs
+drongo_ce_tb_pkg.sv    package              shared types and the classes below
+ref_model.svh          ``RefModel``         page map, expected image, chunking, scoreboard
+ref_records.svh        ``Copy`` and others  one copy, chunk and destination write each
+axi_memory.svh         ``AxiMemory``        AXI4 subordinate with a sparse memory
+mmu_model.svh          ``MmuModel``         translations, faults, fault records, replays
+desc_source.svh        ``DescSource``       descriptor source with valid gaps
+ring_agent.svh         ``RingAgent``        flit driver, pass-through checker, register model
+rng.svh                ``Rng``              seeded generator
+run.sh                 (script)             builds with Verilator and runs every run
+=====================  ===================  ====================================================
+
+Models
+~~~~~~
+
+The memory holds 64-byte blocks in an associative array. A block never
+written holds a pattern derived from its physical address, so any read has
+known data. Reads take a random latency per burst and come back in one of four
+orders: random interleaving of beats of all ready bursts, runs of eight (the
+first beats of up to eight ready bursts, then their second beats), strict AR
+order with gaps, and reversed groups. Write responses follow AW order per ID
+after a random latency. RRESP and BRESP errors, and random ready on AR, AW
+and W, are set per run.
+
+The MMU maps each virtual page to a scattered physical page that stays fixed
+for the run. It answers in random order after a random latency, and can fault
+a request by rate, by page, or as the first chunk of a stream. It fills bits
+11:0 of every physical address with noise, since the block must take the page
+offset from the virtual address. Faulted tags are replayed a random time after
+their record has arrived, unless a run holds a stream's replays back. It also
+sends stray responses (to faulted tags, to translated tags before their read,
+and to any tag while the block is idle), duplicate responses right after a
+real one, and stray and duplicate replays. A replay to a tag whose record is
+still unsent is sent only in a cycle in which ``mmu_flt_ready`` is low, so
+the outcome never depends on the order of two events in one edge.
+
+The descriptor source fills the reserved bits and ``sem_va[2:0]`` with noise.
+The ring agent sends flits for this node, flits for later nodes and flits
+already served, and fills the fields of idle slots with noise.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+At acceptance each descriptor is cut into chunks and destination writes
+exactly as *Operation and ordering* describes, and the expected image is
+updated, so chained copies see the bytes of the copies before them. The
+scoreboard then follows each chunk's tag through translation, read, write and
+retirement, and checks:
+
+- translation requests of a stream in cutting order, with the chunk's stream
+  and VAs, on a tag that is free; a replayed request with the stored stream
+  and VAs; at most 242 tags (256 - 2 x 7) held by one stream;
+- with ``TAG_SHARE`` enabled as a check, no new tag for a stream with a
+  pending fault while it already holds ``TAG_SHARE`` tags;
+- the fence rule at the first request of a fenced copy;
+- one AR per data chunk after its translation, with the source block's PA and
+  exactly the beats that the chunk spans;
+- per stream, every AW in order with the expected PA, every W with exactly the
+  expected strobes and bytes, and no W before the R beats it carries;
+- every release's AW and W after the B of every write of its copy, with the
+  payload and status (bit 0 read error, bit 1 write error) at ``sem_pa[5:3]``;
+- every fault record field by field, exactly one per faulted translation and
+  one per chunk with an AXI error, sent after its cause, and the tag not
+  reused before that record has left;
+- replays accepted or dropped, and stray responses, as the register counts
+  say;
+- AW never more than 72 beats ahead of W, strobes one run of bytes, and every
+  AXI4 and MMU output held stable while valid and not ready;
+- at the end, the memory against the expected image, and no block written
+  outside a destination or semaphore.
+
+Registers are read through the ring. A status or counter value must be one
+that the model held at some cycle from 16 ``ring_clk`` cycles (plus eight
+``clk`` cycles of pipeline) before the flit arrived until it left. For the
+free tag and slot counts the model knows a range, not a value: tags requested
+and not yet freed as a lower bound, and every chunk not yet freed as an upper
+bound. At the end of each run the block is idle and every register must match
+the model exactly.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are asserted from time 0 for long enough to act
+from any start state, and nothing is judged before that. For a core reset in
+mid-traffic, ``rst_n`` falls between two edges, and the testbench checks:
+
+- every AXI4 and MMU valid and ready output low just after the fall, and at
+  every edge until the fourth edge after the rise;
+- ``desc_ready`` low from the third edge after the fall (it falls on the
+  second) until the fourth edge after the rise, and changing only on a clock
+  edge;
+- a descriptor taken at the fifth edge after the rise, and ``axi_bready`` and
+  ``mmu_rpl_ready`` high at every edge from then on.
+
+The memory and MMU models drop their valids with ``rst_n`` and forget every
+outstanding transaction, as the fabric hub and MMU do. Copies not retired at
+the reset are lost, and their destination bytes are no longer judged.
+
+For a ring reset, a flit that arrives from the second edge after the fall to
+the third edge after the rise must not leave, and ``ring_out_valid`` is low
+in its slot. Flits on the first edge after the fall and on the fourth after
+the rise may go either way. ``CONTROL`` and ``TAG_SHARE`` must read their
+reset values afterwards, and the copies in flight must complete.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME``; ``+period_ns`` sets the ``clk``
+period and ``ring_clk`` runs at 5 ns with a phase offset of 1.37 ns. Every run
+has a watchdog, ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first
+reason, and prints ``FIGURE cycles``.
+
+============  ==================================================================  ============================
+run           what it does and checks                                             review findings
+============  ==================================================================  ============================
+workload      Eight streams, copies of 4 to 16 KiB, 64-byte aligned, each with a  R1, R4, S4, R13, R14,
+              release. Reads in runs of eight, read latency 24 to 230 cycles,     the 3 KiB point
+              write responses 8 to 120, translations 8 to 60. Prints
+              ``read_beats_pct`` and ``write_beats_pct`` over the steady window
+              (below) and gives the activity for power.
+latency       One stream, aligned copies, translations and reads in order with    pipeline of the
+              gaps, W and AW always ready. Fails if a W handshake comes more      specification's *Drain*
+              than 9 cycles after the R handshake that completed its chunk at
+              the head of the stream. Prints ``latency_max_cycles``.
+misaligned    Copies from 1 byte up at random alignments, page crossings, zero    R3
+              lengths, the top of the VA space and the top PA page, random
+              AWREADY and WREADY; then 8 to 16 KiB misaligned copies with W
+              always ready, which must write in at least 98% of the window's
+              cycles (``misaligned_write_beats_pct``).
+faults        Translation faults by rate and by page, re-faults of replays,       S3, AXI4 errors,
+              stray and duplicate responses and replays, RRESP and BRESP errors,  stray replays
+              descriptors for missing streams, ``mmu_flt_ready`` low for up to
+              700 cycles at a time. Every record and every counter is checked.
+              It is the only run with BRESP errors.
+unserviced    Stream 0 starts a 48 KiB copy with 300-cycle translations; its      R9, S1
+              first chunk faults and is not replayed, and it must stop taking
+              tags at ``TAG_SHARE``. The other seven streams then run two 4 KiB
+              copies each and must finish within a quarter of full rate plus
+              2,000 cycles (``unserviced_other_write_beats_pct``); stream 0 is
+              then replayed and completes.
+full_tables   Stream 0, with its translations held, gets six 8 KiB copies and     S1
+              must reach exactly 242 tags; the others still complete, and all
+              256 tags are in use at once. With every translation held, 256
+              copies take every slot and ``desc_ready`` stays low for 300
+              cycles; then everything drains. ``desc_ready`` is checked against
+              the slot count throughout.
+reorder       One stream with reversed and interleaved returns; then six streams  R2, R4, S4
+              with 128-byte aligned sources returned in runs of eight, so that
+              eight beats in a row hit one bank; then reversed groups of 16.
+reset_core    Core reset twice in mid-traffic, the second time with fault         R5, R6, S5
+              records waiting, with the checks of *Resets*. The ring keeps
+              ``CONTROL`` and ``TAG_SHARE``, and traffic after each reset must
+              complete.
+reset_ring    Ring reset in mid-traffic with flits arriving; checks of *Resets*,  ring reset
+              snapshots judged again once the ring is back, traffic undisturbed.
+ring          Every address, writes to read-only and unused addresses, two        the lesser ring points
+              ``TAG_SHARE`` writes in a row whose second (4) must rule the core
+              (stream 1 with a held fault may not pass 4 tags), ``HOLD_ON_MISS``
+              set without effect in Rev A, counters under traffic.
+long_latency  Read latency 400 to 900 cycles. Judged on correctness only; prints  R14
+              ``long_read_beats_pct``.
+fence         Chains X to Y to Z on every stream with ``fence`` on the later      S2
+              copies (Z must hold X's bytes), a fenced copy with only a release,
+              and pairs without fence, where only completion is judged.
+============  ==================================================================  ============================
+
+The steady window of ``workload`` (and of the rate phases of ``misaligned``
+and ``long_latency``) opens once every stream has issued 64 writes (32 in
+``long_latency``) and closes when the source's last descriptor is accepted.
+The source keeps two copies outstanding per stream, so every stream is busy
+through the whole window. The figures count cycles with an R handshake and
+cycles with a W handshake in it.
+
+Readings of the interface
+-------------------------
+
+Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
+
+- Translation requests of one stream leave in cutting order (replays aside).
+- A read covers exactly the 64-byte blocks that the chunk spans.
+- A write error marks every chunk with bytes in that write, so a write shared
+  by two chunks gives a record for each.
+- A descriptor with ``length`` 0 and ``release`` clear is not counted in
+  ``COUNT_COPIES``.
+- A release chunk's VAs are ``sem_va`` with bits 2:0 cleared.
+- A write flit for this node leaves with its data unchanged, and ring flits
+  are served in arrival order, so a read sees every earlier write.
+- ``TAG_SHARE`` reads back the nine bits written, even below 2.
+- ``STREAM_AT_MMU`` must be set while a chunk of the stream has a request
+  without a good response, and may be set while the stream has any chunk not
+  yet translated. ``COUNT_REPLAY_WAIT`` is judged only as 0 before the first
+  accepted replay.
+- The core leaves reset on the fourth edge after ``rst_n`` rises, so its
+  first transfer is at the fifth edge.
+- A slot is held from the descriptor's acceptance until its copy retires, so
+  ``desc_ready`` is low whenever 256 accepted copies have not retired, and
+  high once a slot has been free for eight cycles.
+- A chunk completes at the head of its stream when every earlier chunk of the
+  stream had its data at least three cycles before its own last beat, by when
+  the drain has granted them. Only such chunks are held to the 9-cycle bound.
+
+Running
+-------
+
+``tb/run.sh`` builds the testbench with Verilator into ``build/tb`` and runs
+every run, or those named on its command line, with ``SEED`` and ``THREADS``
+taken from the environment. It prints each run's verdict, figures and run
+time, and keeps the logs in ``build/tb/logs``.
+
+A few plusargs help to find the cause of a failure and change nothing else:
+
+=========================  =====================================================
+plusarg                    prints
+=========================  =====================================================
+``+trace_from=N``          every port, once a cycle, from cycle N, for
+``+trace_cycles=M``        M cycles
+``+debug_tag=N``           every event on tag N
+``+debug_copies``          every accepted copy
+``+debug_replays``         every replay with the tag's state
+=========================  =====================================================

@@ -1,0 +1,391 @@
+// AXI4 subordinate: sparse memory, reordering reads, per-ID ordered writes
+
+typedef enum int { R_RANDOM, R_RUNS8, R_IN_ORDER, R_REVERSE } r_order_e;
+
+typedef struct {
+  logic arready;
+  logic rvalid;
+  logic [7:0] rid;
+  block_t rdata;
+  logic [1:0] rresp;
+  logic rlast;
+  logic awready;
+  logic wready;
+  logic bvalid;
+  logic [3:0] bid;
+  logic [1:0] bresp;
+} axi_drive_t;
+
+class ReadBurst;
+  int id;
+  Chunk chunk;
+  logic [46:0] addr;
+  int beats;
+  int next_beat;
+  block_t data[2];
+  logic [1:0] resp[2];
+  longint ready_cycle;
+  longint seq;
+endclass
+
+class WriteEntry;
+  int id;
+  logic [46:0] addr;
+  bit paired;
+  block_t data;
+  strobe_t strobe;
+  longint ready_cycle;
+endclass
+
+class AxiMemory;
+  RefModel ref_model;
+  Rng rng;
+  block_t mem[longint unsigned];
+
+  // knobs, rates in per mille
+  int ar_ready_pm = 1000;
+  int aw_ready_pm = 1000;
+  int w_ready_pm = 1000;
+  int r_gap_pm = 0;
+  int read_latency_lo = 20;
+  int read_latency_hi = 200;
+  int b_latency_lo = 4;
+  int b_latency_hi = 100;
+  int rresp_error_pm = 0;
+  int bresp_error_pm = 0;
+  r_order_e r_order = R_RANDOM;
+  int in_order_gap_lo = 0;
+  int in_order_gap_hi = 0;
+  int reverse_group = 8;
+  int reverse_wait = 64;
+
+  // read state
+  ReadBurst bursts[$];
+  ReadBurst group[$];
+  int group_pass;
+  int group_index;
+  longint next_start;
+  longint burst_seq;
+
+  // write state
+  WriteEntry b_queue[NUM_STREAMS][$];
+  WriteEntry aw_unpaired[$];
+  block_t w_data[$];
+  strobe_t w_strobe[$];
+
+  // what is driven now
+  axi_drive_t drive;
+  ReadBurst r_burst;
+  WriteEntry b_entry;
+
+  // payload held while valid and not ready
+  bit ar_hold, aw_hold, w_hold;
+  logic [7:0] ar_id_q;
+  logic [46:0] ar_addr_q;
+  logic [7:0] ar_len_q;
+  logic [2:0] ar_size_q;
+  logic [1:0] ar_burst_q;
+  logic [3:0] aw_id_q;
+  logic [46:0] aw_addr_q;
+  logic [7:0] aw_len_q;
+  logic [2:0] aw_size_q;
+  logic [1:0] aw_burst_q;
+  block_t w_data_q;
+  strobe_t w_strobe_q;
+  logic w_last_q;
+
+  // handshakes of the last edge, for the rate figures
+  bit r_fire;
+  bit w_fire;
+  longint r_beats;
+  longint w_beats;
+  longint max_read_wait;
+
+  function new(RefModel ref_model, longint unsigned seed);
+    this.ref_model = ref_model;
+    rng = new(seed ^ 64'hA71A_0000_0000_0003);
+    r_beats = 0;
+    w_beats = 0;
+    max_read_wait = 0;
+    reset();
+  endfunction
+
+  function void reset();
+    bursts.delete();
+    group.delete();
+    group_pass = 0;
+    group_index = 0;
+    next_start = 0;
+    burst_seq = 0;
+    for (int s = 0; s < NUM_STREAMS; s++) b_queue[s].delete();
+    aw_unpaired.delete();
+    w_data.delete();
+    w_strobe.delete();
+    drive = '{default: '0};
+    r_burst = null;
+    b_entry = null;
+    ar_hold = 0;
+    aw_hold = 0;
+    w_hold = 0;
+    r_fire = 0;
+    w_fire = 0;
+  endfunction
+
+  function block_t read_block(longint unsigned pa_block);
+    if (mem.exists(pa_block)) return mem[pa_block];
+    return ref_model.initial_block(pa_block);
+  endfunction
+
+  function void commit(WriteEntry e);
+    longint unsigned k = longint'(e.addr) >> 6;
+    block_t m = byte_mask(e.strobe);
+    mem[k] = (read_block(k) & ~m) | (e.data & m);
+  endfunction
+
+  function void pair(WriteEntry e, block_t data, strobe_t strobe);
+    e.paired = 1;
+    e.data = data;
+    e.strobe = strobe;
+    e.ready_cycle = cycle + rng.range(b_latency_lo, b_latency_hi);
+    commit(e);
+  endfunction
+
+  // ---------------------------------------------------------------- read order
+
+  function bit started(ReadBurst b);
+    return b.next_beat > 0;
+  endfunction
+
+  function ReadBurst pick_random();
+    ReadBurst ready[$];
+    foreach (bursts[i])
+      if (bursts[i].ready_cycle <= cycle) ready.push_back(bursts[i]);
+    if (ready.size() == 0) return null;
+    return ready[rng.below(ready.size())];
+  endfunction
+
+  // Bursts of a group go out in passes: every first beat, then every second beat
+  function ReadBurst pick_group();
+    while (group.size() > 0) begin
+      if (group_index >= group.size()) begin
+        group_index = 0;
+        group_pass++;
+        if (group_pass >= 2) begin
+          group.delete();
+          break;
+        end
+      end
+      if (group[group_index].beats > group_pass && group[group_index].next_beat == group_pass)
+        return group[group_index++];
+      group_index++;
+    end
+    return null;
+  endfunction
+
+  function void form_group();
+    ReadBurst ready[$];
+    foreach (bursts[i])
+      if (bursts[i].ready_cycle <= cycle && !started(bursts[i])) ready.push_back(bursts[i]);
+    if (ready.size() == 0) return;
+    if (r_order == R_RUNS8) begin
+      while (ready.size() > 8) void'(ready.pop_back());
+    end else begin
+      if (ready.size() < reverse_group && cycle - ready[0].ready_cycle < reverse_wait) return;
+      ready.reverse();
+    end
+    group = ready;
+    group_pass = 0;
+    group_index = 0;
+  endfunction
+
+  function ReadBurst pick_next();
+    case (r_order)
+      R_RANDOM: return pick_random();
+      R_IN_ORDER: begin
+        if (bursts.size() == 0) return null;
+        if (started(bursts[0])) return bursts[0];
+        if (bursts[0].ready_cycle <= cycle && cycle >= next_start) return bursts[0];
+        return null;
+      end
+      default: begin
+        ReadBurst b;
+        b = pick_group();
+        if (b == null) begin
+          form_group();
+          b = pick_group();
+        end
+        return b;
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------- edge
+
+  function void step(port_sample_t p);
+    r_fire = 0;
+    w_fire = 0;
+    if (!p.rst_n) begin
+      reset();
+      return;
+    end
+
+    // B
+    if (drive.bvalid && p.bready === 1'b1) begin
+      ref_model.on_b(int'(drive.bid), drive.bresp, cycle);
+      void'(b_queue[int'(drive.bid)].pop_front());
+      drive.bvalid = 0;
+      b_entry = null;
+    end
+
+    // R
+    if (drive.rvalid && p.rready === 1'b1) begin
+      ReadBurst b = r_burst;
+      int beat = b.next_beat;
+      r_fire = 1;
+      r_beats++;
+      b.next_beat++;
+      if (b.chunk != null) ref_model.on_r(b.chunk, beat, b.resp[beat], b.next_beat == b.beats, cycle);
+      if (b.next_beat == b.beats) begin
+        foreach (bursts[i])
+          if (bursts[i] == b) begin
+            bursts.delete(i);
+            break;
+          end
+        if (r_order == R_IN_ORDER) next_start = cycle + 1 + rng.range(in_order_gap_lo, in_order_gap_hi);
+      end
+      drive.rvalid = 0;
+      r_burst = null;
+    end
+
+    check_stable(p);
+
+    // AR
+    if (p.arvalid === 1'b1 && drive.arready) begin
+      ReadBurst b;
+      bit [1:0] error_beats;
+      logic [1:0] code;
+      b = new();
+      if (p.arlen > 1 || p.arsize != 3'd6 || p.arburst != 2'd1 || p.araddr[5:0] != 0 ||
+          (p.arlen == 1 && p.araddr[6] != 0))
+        fail($sformatf("AR id %0d addr 0x%0h len %0d size %0d burst %0d breaks the read rules", p.arid, p.araddr,
+                       p.arlen, p.arsize, p.arburst));
+      b.id = int'(p.arid);
+      b.addr = p.araddr;
+      b.beats = p.arlen > 1 ? 2 : int'(p.arlen) + 1;
+      b.next_beat = 0;
+      b.seq = burst_seq++;
+      b.ready_cycle = cycle + rng.range(read_latency_lo, read_latency_hi);
+      b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
+      error_beats = 0;
+      code = 0;
+      if (rresp_error_pm > 0 && rng.chance(rresp_error_pm)) begin
+        code = 2'(rng.range(1, 3));
+        error_beats = b.beats == 2 ? 2'(rng.range(1, 3)) : 2'b01;
+      end
+      for (int i = 0; i < 2; i++) begin
+        b.data[i] = read_block((longint'(p.araddr) >> 6) + longint'(i));
+        b.resp[i] = 0;
+        if (error_beats[i]) begin
+          b.data[i] = rng.wide();
+          b.resp[i] = code;
+        end
+      end
+      bursts.push_back(b);
+    end
+
+    // AW
+    if (p.awvalid === 1'b1 && drive.awready) begin
+      WriteEntry e;
+      e = new();
+      if (p.awlen != 0 || p.awsize != 3'd6 || p.awburst != 2'd1 || p.awaddr[5:0] != 0)
+        fail($sformatf("AW id %0d addr 0x%0h len %0d size %0d burst %0d breaks the write rules", p.awid, p.awaddr,
+                       p.awlen, p.awsize, p.awburst));
+      e.id = int'(p.awid);
+      e.addr = p.awaddr;
+      ref_model.on_aw(e.id, p.awaddr, cycle);
+      if (e.id < NUM_STREAMS) b_queue[e.id].push_back(e);
+      if (w_data.size() > 0) pair(e, w_data.pop_front(), w_strobe.pop_front());
+      else aw_unpaired.push_back(e);
+    end
+
+    // W
+    if (p.wvalid === 1'b1 && drive.wready) begin
+      w_fire = 1;
+      w_beats++;
+      if (p.wlast !== 1'b1 || !strobe_is_run(p.wstrb))
+        fail($sformatf("W beat with wlast %0d and strobe 0x%016h", p.wlast, p.wstrb));
+      ref_model.on_w(p.wdata, p.wstrb, cycle);
+      if (aw_unpaired.size() > 0) pair(aw_unpaired.pop_front(), p.wdata, p.wstrb);
+      else begin
+        w_data.push_back(p.wdata);
+        w_strobe.push_back(p.wstrb);
+      end
+    end
+
+    // next values
+    drive.arready = rng.chance(ar_ready_pm);
+    drive.awready = rng.chance(aw_ready_pm);
+    drive.wready = rng.chance(w_ready_pm);
+
+    if (!drive.rvalid && !(r_gap_pm > 0 && rng.chance(r_gap_pm))) begin
+      ReadBurst b;
+      b = pick_next();
+      if (b != null) begin
+        r_burst = b;
+        drive.rvalid = 1;
+        drive.rid = 8'(b.id);
+        drive.rdata = b.data[b.next_beat];
+        drive.rresp = b.resp[b.next_beat];
+        drive.rlast = (b.next_beat == b.beats - 1);
+        if (b.next_beat == 0 && cycle - b.ready_cycle > max_read_wait) max_read_wait = cycle - b.ready_cycle;
+      end
+    end
+
+    if (!drive.bvalid) begin
+      int ready_ids[$];
+      for (int s = 0; s < NUM_STREAMS; s++)
+        if (b_queue[s].size() > 0 && b_queue[s][0].paired && b_queue[s][0].ready_cycle <= cycle)
+          ready_ids.push_back(s);
+      if (ready_ids.size() > 0) begin
+        int s;
+        s = ready_ids[rng.below(ready_ids.size())];
+        b_entry = b_queue[s][0];
+        drive.bvalid = 1;
+        drive.bid = 4'(s);
+        drive.bresp = (bresp_error_pm > 0 && rng.chance(bresp_error_pm)) ? 2'(rng.range(1, 3)) : 2'd0;
+      end
+    end
+  endfunction
+
+  // A manager keeps valid and payload until ready
+  function void check_stable(port_sample_t p);
+    if (ar_hold && (p.arvalid !== 1'b1 || p.arid != ar_id_q || p.araddr != ar_addr_q || p.arlen != ar_len_q ||
+                    p.arsize != ar_size_q || p.arburst != ar_burst_q))
+      fail($sformatf("AR changed or dropped before arready (id %0d addr 0x%0h)", ar_id_q, ar_addr_q));
+    if (aw_hold && (p.awvalid !== 1'b1 || p.awid != aw_id_q || p.awaddr != aw_addr_q || p.awlen != aw_len_q ||
+                    p.awsize != aw_size_q || p.awburst != aw_burst_q))
+      fail($sformatf("AW changed or dropped before awready (id %0d addr 0x%0h)", aw_id_q, aw_addr_q));
+    if (w_hold && (p.wvalid !== 1'b1 || p.wdata != w_data_q || p.wstrb != w_strobe_q || p.wlast != w_last_q))
+      fail("W changed or dropped before wready");
+    ar_hold = p.arvalid === 1'b1 && !drive.arready;
+    aw_hold = p.awvalid === 1'b1 && !drive.awready;
+    w_hold = p.wvalid === 1'b1 && !drive.wready;
+    ar_id_q = p.arid;
+    ar_addr_q = p.araddr;
+    ar_len_q = p.arlen;
+    ar_size_q = p.arsize;
+    ar_burst_q = p.arburst;
+    aw_id_q = p.awid;
+    aw_addr_q = p.awaddr;
+    aw_len_q = p.awlen;
+    aw_size_q = p.awsize;
+    aw_burst_q = p.awburst;
+    w_data_q = p.wdata;
+    w_strobe_q = p.wstrb;
+    w_last_q = p.wlast;
+  endfunction
+
+  function int outstanding_reads();
+    return bursts.size();
+  endfunction
+endclass

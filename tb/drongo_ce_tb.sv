@@ -1,0 +1,603 @@
+// Drongo-CE self-checking testbench
+`timescale 1ns/1ps
+
+module drongo_ce_tb;
+  import drongo_ce_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns;
+  int unsigned seed;
+  string test_name;
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+
+  // descriptor port
+  logic desc_valid;
+  logic desc_ready;
+  logic [255:0] desc_data;
+
+  // MMU ports
+  logic mmu_req_valid, mmu_req_ready;
+  logic [7:0] mmu_req_tag;
+  logic [3:0] mmu_req_stream;
+  logic [48:0] mmu_req_src_va, mmu_req_dst_va;
+  logic mmu_rsp_valid, mmu_rsp_ready;
+  logic [7:0] mmu_rsp_tag;
+  logic mmu_rsp_fault;
+  logic [7:0] mmu_rsp_code;
+  logic [46:0] mmu_rsp_src_pa, mmu_rsp_dst_pa;
+  logic mmu_flt_valid, mmu_flt_ready;
+  logic [127:0] mmu_flt_data;
+  logic mmu_rpl_valid, mmu_rpl_ready;
+  logic [15:0] mmu_rpl_data;
+
+  // AXI4
+  logic axi_arvalid, axi_arready;
+  logic [7:0] axi_arid;
+  logic [46:0] axi_araddr;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid, axi_rready;
+  logic [7:0] axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic axi_awvalid, axi_awready;
+  logic [3:0] axi_awid;
+  logic [46:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic [2:0] axi_awsize;
+  logic [1:0] axi_awburst;
+  logic axi_wvalid, axi_wready;
+  logic [511:0] axi_wdata;
+  logic [63:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid, axi_bready;
+  logic [3:0] axi_bid;
+  logic [1:0] axi_bresp;
+
+  // register ring
+  logic ring_in_valid, ring_in_done, ring_in_write;
+  logic [3:0] ring_in_hop;
+  logic [7:0] ring_in_addr;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid, ring_out_done, ring_out_write;
+  logic [3:0] ring_out_hop;
+  logic [7:0] ring_out_addr;
+  logic [31:0] ring_out_data;
+
+  logic [15:0] scan_out;
+
+  drongo_ce dut (
+    .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
+    .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'd0), .scan_out(scan_out),
+    .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
+    .mmu_req_valid(mmu_req_valid), .mmu_req_ready(mmu_req_ready), .mmu_req_tag(mmu_req_tag),
+    .mmu_req_stream(mmu_req_stream), .mmu_req_src_va(mmu_req_src_va), .mmu_req_dst_va(mmu_req_dst_va),
+    .mmu_rsp_valid(mmu_rsp_valid), .mmu_rsp_ready(mmu_rsp_ready), .mmu_rsp_tag(mmu_rsp_tag),
+    .mmu_rsp_fault(mmu_rsp_fault), .mmu_rsp_code(mmu_rsp_code), .mmu_rsp_src_pa(mmu_rsp_src_pa),
+    .mmu_rsp_dst_pa(mmu_rsp_dst_pa),
+    .mmu_flt_valid(mmu_flt_valid), .mmu_flt_ready(mmu_flt_ready), .mmu_flt_data(mmu_flt_data),
+    .mmu_rpl_valid(mmu_rpl_valid), .mmu_rpl_ready(mmu_rpl_ready), .mmu_rpl_data(mmu_rpl_data),
+    .axi_arvalid(axi_arvalid), .axi_arready(axi_arready), .axi_arid(axi_arid), .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen), .axi_arsize(axi_arsize), .axi_arburst(axi_arburst),
+    .axi_rvalid(axi_rvalid), .axi_rready(axi_rready), .axi_rid(axi_rid), .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp), .axi_rlast(axi_rlast),
+    .axi_awvalid(axi_awvalid), .axi_awready(axi_awready), .axi_awid(axi_awid), .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen), .axi_awsize(axi_awsize), .axi_awburst(axi_awburst),
+    .axi_wvalid(axi_wvalid), .axi_wready(axi_wready), .axi_wdata(axi_wdata), .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid), .axi_bready(axi_bready), .axi_bid(axi_bid), .axi_bresp(axi_bresp),
+    .ring_in_valid(ring_in_valid), .ring_in_done(ring_in_done), .ring_in_hop(ring_in_hop),
+    .ring_in_write(ring_in_write), .ring_in_addr(ring_in_addr), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_done(ring_out_done), .ring_out_hop(ring_out_hop),
+    .ring_out_write(ring_out_write), .ring_out_addr(ring_out_addr), .ring_out_data(ring_out_data)
+  );
+
+  // models
+  RefModel ref_model;
+  AxiMemory memory;
+  MmuModel mmu;
+  DescSource source;
+  RingAgent ring;
+  Rng test_rng;
+  bit models_ready = 0;
+
+  // values driven by the models, changed just after each edge
+  axi_drive_t axi_q;
+  mmu_drive_t mmu_q;
+  desc_drive_t desc_q;
+  flit_t ring_q;
+
+  // The hub and the MMU are reset with the core, so their valids drop with rst_n
+  assign axi_arready = axi_q.arready & rst_n;
+  assign axi_rvalid = axi_q.rvalid & rst_n;
+  assign axi_rid = axi_q.rid;
+  assign axi_rdata = axi_q.rdata;
+  assign axi_rresp = axi_q.rresp;
+  assign axi_rlast = axi_q.rlast;
+  assign axi_awready = axi_q.awready & rst_n;
+  assign axi_wready = axi_q.wready & rst_n;
+  assign axi_bvalid = axi_q.bvalid & rst_n;
+  assign axi_bid = axi_q.bid;
+  assign axi_bresp = axi_q.bresp;
+  assign mmu_req_ready = mmu_q.req_ready & rst_n;
+  assign mmu_rsp_valid = mmu_q.rsp_valid & rst_n;
+  assign mmu_rsp_tag = mmu_q.rsp_tag;
+  assign mmu_rsp_fault = mmu_q.rsp_fault;
+  assign mmu_rsp_code = mmu_q.rsp_code;
+  assign mmu_rsp_src_pa = mmu_q.rsp_src_pa;
+  assign mmu_rsp_dst_pa = mmu_q.rsp_dst_pa;
+  assign mmu_flt_ready = mmu_q.flt_ready & rst_n;
+  assign mmu_rpl_valid = mmu_q.rpl_valid & rst_n;
+  assign mmu_rpl_data = mmu_q.rpl_data;
+  assign desc_valid = desc_q.valid;
+  assign desc_data = desc_q.data;
+  assign ring_in_valid = ring_q.valid;
+  assign ring_in_done = ring_q.done;
+  assign ring_in_hop = ring_q.hop;
+  assign ring_in_write = ring_q.write;
+  assign ring_in_addr = ring_q.addr;
+  assign ring_in_data = ring_q.data;
+
+  // ------------------------------------------------------------------ core reset phases
+
+  // Edges counted from the fall and from the rise of rst_n. The core takes transfers from
+  // the fifth edge after the rise, the first edge after it has left reset.
+  int fall_edges = 0;
+  int rise_edges = 0;
+  bit core_up = 0;
+  bit in_core_reset = 1;
+  bit first_reset_done = 0;
+  longint core_up_cycle = -1;
+  int desc_free_stable = 0;
+  bit desc_ready_free_check = 0;
+  bit expect_desc_at_exit = 0;
+
+  // rate windows
+  bit measuring = 0;
+  longint window_cycles;
+  longint window_r;
+  longint window_w;
+  longint run_r;
+  longint run_w;
+  longint window_r_stall;
+  longint window_r_idle;
+  longint window_w_idle;
+  longint window_tags;
+  longint window_reads;
+
+  function automatic port_sample_t sample();
+    port_sample_t p;
+    p.rst_n = rst_n;
+    p.desc_valid = desc_valid;
+    p.desc_ready = desc_ready;
+    p.req_valid = mmu_req_valid;
+    p.req_ready = mmu_req_ready;
+    p.req_tag = mmu_req_tag;
+    p.req_stream = mmu_req_stream;
+    p.req_src_va = mmu_req_src_va;
+    p.req_dst_va = mmu_req_dst_va;
+    p.rsp_ready = mmu_rsp_ready;
+    p.flt_valid = mmu_flt_valid;
+    p.flt_ready = mmu_flt_ready;
+    p.flt_data = mmu_flt_data;
+    p.rpl_ready = mmu_rpl_ready;
+    p.arvalid = axi_arvalid;
+    p.arid = axi_arid;
+    p.araddr = axi_araddr;
+    p.arlen = axi_arlen;
+    p.arsize = axi_arsize;
+    p.arburst = axi_arburst;
+    p.rready = axi_rready;
+    p.awvalid = axi_awvalid;
+    p.awid = axi_awid;
+    p.awaddr = axi_awaddr;
+    p.awlen = axi_awlen;
+    p.awsize = axi_awsize;
+    p.awburst = axi_awburst;
+    p.wvalid = axi_wvalid;
+    p.wdata = axi_wdata;
+    p.wstrb = axi_wstrb;
+    p.wlast = axi_wlast;
+    p.bready = axi_bready;
+    return p;
+  endfunction
+
+  function automatic void check_quiet_outputs(string when);
+    if (axi_arvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_rready !== 1'b0 ||
+        axi_bready !== 1'b0 || mmu_req_valid !== 1'b0 || mmu_rsp_ready !== 1'b0 || mmu_flt_valid !== 1'b0 ||
+        mmu_rpl_ready !== 1'b0)
+      fail($sformatf("%s: AXI4 or MMU valid/ready high (arvalid %b awvalid %b wvalid %b rready %b bready %b req %b rsp_ready %b flt %b rpl_ready %b)",
+                     when, axi_arvalid, axi_awvalid, axi_wvalid, axi_rready, axi_bready, mmu_req_valid,
+                     mmu_rsp_ready, mmu_flt_valid, mmu_rpl_ready));
+  endfunction
+
+  always @(posedge clk) begin
+    port_sample_t p;
+    bit up_now;
+    cycle++;
+    p = sample();
+    if (trace_cycles > 0 && cycle >= trace_from && cycle < trace_from + trace_cycles) trace_ports();
+
+    // reset phase of this edge
+    if (rst_n !== 1'b1) begin
+      if (core_up || rise_edges > 0) fall_edges = 0;
+      fall_edges++;
+      rise_edges = 0;
+      if (core_up || !in_core_reset) ref_model.core_reset();
+      core_up = 0;
+      in_core_reset = 1;
+    end else if (!core_up) begin
+      rise_edges++;
+      if (rise_edges >= 5) begin
+        core_up = 1;
+        in_core_reset = 0;
+        first_reset_done = 1;
+        core_up_cycle = cycle;
+        ref_model.tag_share_settled = cycle + ring.core_cycles(SNAPSHOT_AGE_RING + 2) + 8;
+      end
+    end
+    up_now = core_up;
+
+    // nothing moves while the core is in reset, once the reset has acted
+    if (!up_now && (first_reset_done || fall_edges >= 8)) begin
+      check_quiet_outputs($sformatf("core reset, edge %0d after the %s of rst_n", rst_n ? rise_edges : fall_edges,
+                                    rst_n ? "rise" : "fall"));
+      if ((fall_edges >= 3 || rise_edges > 0) && desc_ready !== 1'b0)
+        fail($sformatf("desc_ready high in core reset (edge %0d after the %s of rst_n)",
+                       rst_n ? rise_edges : fall_edges, rst_n ? "rise" : "fall"));
+    end
+
+    if (up_now) begin
+      if (mmu_rpl_ready !== 1'b1) fail("mmu_rpl_ready low while the core is out of reset");
+      if (axi_bready !== 1'b1) fail("axi_bready low while the core is out of reset");
+      if (cycle == core_up_cycle && expect_desc_at_exit && !(desc_valid === 1'b1 && desc_ready === 1'b1))
+        fail($sformatf("no descriptor taken in the first cycle out of reset (desc_valid %b desc_ready %b)", desc_valid,
+                       desc_ready));
+
+      // slots: none free means ready low; a free slot for a while means ready high
+      if (ref_model.copies_open >= NUM_SLOTS && desc_ready === 1'b1)
+        fail($sformatf("desc_ready high with %0d copies holding slots", ref_model.copies_open));
+      if (ref_model.copies_unreleased < NUM_SLOTS) desc_free_stable++;
+      else desc_free_stable = 0;
+      if (desc_ready_free_check && desc_free_stable > 8 && desc_ready !== 1'b1)
+        fail($sformatf("desc_ready low with at most %0d of %0d slots held", ref_model.copies_unreleased, NUM_SLOTS));
+    end else
+      desc_free_stable = 0;
+
+    if (models_ready) begin
+      p.rst_n = up_now;
+      mmu.step(p);
+      memory.step(p);
+      source.step(desc_ready, up_now);
+      ref_model.end_cycle(cycle, !up_now);
+      if (memory.r_fire) run_r++;
+      if (memory.w_fire) run_w++;
+      if (measuring) begin
+        window_cycles++;
+        if (memory.r_fire) window_r++;
+        if (memory.w_fire) window_w++;
+        if (axi_rvalid && !axi_rready) window_r_stall++;
+        if (!axi_rvalid) window_r_idle++;
+        if (!axi_wvalid) window_w_idle++;
+        window_tags += ref_model.held_total;
+        window_reads += memory.outstanding_reads();
+      end
+      axi_q <= memory.drive;
+      mmu_q <= mmu.drive;
+      desc_q <= source.drive;
+    end
+  end
+
+  // desc_ready may change only on a clock edge, never with the asynchronous reset
+  realtime last_clk_edge = 0;
+  always @(posedge clk) last_clk_edge = $realtime;
+  always @(desc_ready)
+    if (models_ready && first_reset_done && $realtime != last_clk_edge)
+      fail($sformatf("desc_ready changed to %b between clock edges", desc_ready));
+
+  // port trace for a window of cycles: +trace_from=N +trace_cycles=M
+  int debug_tag;
+  longint trace_from = 0;
+  longint trace_cycles = 0;
+
+  function automatic void trace_ports();
+    $display("trace %0d: desc %b%b req %b%b tag %0d rsp %b%b tag %0d | ar %b%b id %0d a %0h len %0d | r %b%b id %0d last %b | aw %b%b id %0d a %0h | w %b%b strb %h | b %b%b id %0d | flt %b%b rpl %b%b | open %0d",
+             cycle, desc_valid, desc_ready, mmu_req_valid, mmu_req_ready, mmu_req_tag, mmu_rsp_valid, mmu_rsp_ready,
+             mmu_rsp_tag, axi_arvalid, axi_arready, axi_arid, axi_araddr, axi_arlen, axi_rvalid, axi_rready, axi_rid,
+             axi_rlast, axi_awvalid, axi_awready, axi_awid, axi_awaddr, axi_wvalid, axi_wready, axi_wstrb, axi_bvalid,
+             axi_bready, axi_bid, mmu_flt_valid, mmu_flt_ready, mmu_rpl_valid, mmu_rpl_ready, ref_model.copies_open);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    flit_t out;
+    ring_cycle++;
+    out.valid = ring_out_valid;
+    out.done = ring_out_done;
+    out.hop = ring_out_hop;
+    out.write = ring_out_write;
+    out.addr = ring_out_addr;
+    out.data = ring_out_data;
+    if (models_ready) begin
+      ring.step(ring_rst_n, out);
+      ring_q <= ring.drive;
+    end
+  end
+
+  // ------------------------------------------------------------------ tasks shared by the runs
+
+  longint watchdog_cycles = 30000;
+  longint sem_base;
+  int sem_next;
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_ring(int n);
+    repeat (n) @(posedge ring_clk);
+  endtask
+
+  function automatic longint unsigned new_sem();
+    if (sem_next >= 512 || sem_base < 0) begin
+      sem_base = longint'(ref_model.alloc(4096, 0));
+      sem_next = 0;
+    end
+    return longint'(sem_base) + 8 * (sem_next++);
+  endfunction
+
+  function automatic desc_t make_copy(int stream, longint unsigned length, int src_offset, int dst_offset,
+                                      bit with_release, bit fence);
+    desc_t d;
+    d.stream = stream;
+    d.semaphore = with_release;
+    d.fence = fence;
+    d.length = length;
+    d.src_va = ref_model.alloc(length, src_offset);
+    d.dst_va = ref_model.alloc(length, dst_offset);
+    d.sem_va = with_release ? new_sem() : test_rng.next() & ((64'd1 << 49) - 1);
+    d.payload = 32'(test_rng.next());
+    return d;
+  endfunction
+
+  function automatic int rand_offset(int align);
+    return int'(test_rng.below(4096 / align)) * align;
+  endfunction
+
+  task automatic ring_read(logic [7:0] addr, output logic [31:0] value);
+    int id = ring.send(0, addr, 0);
+    longint start = ring_cycle;
+    while (!ring.has_result(id)) begin
+      @(posedge ring_clk);
+      if (ring_cycle - start > 400) begin
+        fail($sformatf("ring read of 0x%02h never came back", addr));
+        value = 0;
+        return;
+      end
+    end
+    value = ring.results[id];
+  endtask
+
+  task automatic ring_write(logic [7:0] addr, logic [31:0] value);
+    void'(ring.send(1, addr, value));
+  endtask
+
+  // every status register and counter, judged against the model's window
+  task automatic read_all_status();
+    logic [31:0] v;
+    logic [7:0] addrs[$] = '{REG_ID, REG_CONTROL, REG_TAG_SHARE, REG_STREAM_FAULT, REG_STREAM_AT_MMU, REG_TAGS_FREE,
+                             REG_SLOTS_FREE, REG_COUNT_COPIES, REG_COUNT_FAULTS, REG_COUNT_REPLAYS,
+                             REG_COUNT_REPLAY_DROPS, REG_COUNT_AXI_ERRORS, REG_COUNT_STRAY_RSP,
+                             REG_COUNT_REPLAY_WAIT, REG_COUNT_BAD_DESC};
+    foreach (addrs[i]) ring_read(addrs[i], v);
+  endtask
+
+  // quiet state: registers must match the model exactly
+  task automatic check_quiet_registers();
+    logic [31:0] v;
+    wait_ring(SNAPSHOT_AGE_RING + 8);
+    ring_read(REG_TAGS_FREE, v);
+    if (v != NUM_TAGS) fail($sformatf("TAGS_FREE reads %0d when idle", v));
+    ring_read(REG_SLOTS_FREE, v);
+    if (v != NUM_SLOTS) fail($sformatf("SLOTS_FREE reads %0d when idle", v));
+    ring_read(REG_STREAM_FAULT, v);
+    if (v != 0) fail($sformatf("STREAM_FAULT reads 0x%0h when idle", v));
+    ring_read(REG_STREAM_AT_MMU, v);
+    if (v != 0) fail($sformatf("STREAM_AT_MMU reads 0x%0h when idle", v));
+    for (int k = 0; k < CNT_NUM; k++) begin
+      ring_read(8'h20 + 8'(k), v);
+      if (k != CNT_REPLAY_WAIT && longint'(v) != ref_model.count[k])
+        fail($sformatf("counter 0x%02h reads %0d, expected %0d", 8'h20 + k, v, ref_model.count[k]));
+    end
+  endtask
+
+  task automatic wait_idle(string what, longint limit);
+    longint start = cycle;
+    while (source.pending() > 0 || !ref_model.idle()) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s did not finish within %0d cycles", what, limit));
+        ref_model.report_outstanding();
+        finish_run();
+      end
+    end
+  endtask
+
+  // expected image against the memory
+  function automatic void check_memory();
+    int blocks = 0;
+    foreach (ref_model.image_written[k]) begin
+      strobe_t m;
+      block_t mask;
+      block_t diff;
+      m = ref_model.image_written[k] & ~ref_model.image_undefined[k];
+      mask = byte_mask(m);
+      diff = (memory.read_block(k) ^ ref_model.image[k]) & mask;
+      blocks++;
+      if (diff != 0) begin
+        int bad = 0;
+        for (int i = 63; i >= 0; i--) if (diff[8*i +: 8] != 0) bad = i;
+        fail($sformatf("memory at PA 0x%0h holds 0x%02h, expected 0x%02h", k * 64 + bad,
+                       memory.read_block(k)[8*bad +: 8], ref_model.image[k][8*bad +: 8]));
+      end
+    end
+    foreach (memory.mem[k])
+      if (!ref_model.image_written.exists(k)) fail($sformatf("memory block at PA 0x%0h written outside every destination", k * 64));
+    $display("memory image: %0d blocks compared", blocks);
+  endfunction
+
+  task automatic finish_run();
+    $display("run %s seed %0d: %0d cycles, %0d R beats, %0d W beats, %0d translations, %0d faults injected, %0d replays",
+             test_name, seed, cycle, run_r, run_w, mmu.responses, mmu.faults_injected, mmu.replays_sent);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+      $error("%s", first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic final_checks(string what, longint limit);
+    wait_idle(what, limit);
+    // nothing may move while the quiet registers are read
+    mmu.stray_rsp_pm = 0;
+    mmu.stray_replay_pm = 0;
+    mmu.duplicate_rsp_pm = 0;
+    mmu.duplicate_replay_pm = 0;
+    mmu.idle_strays = 0;
+    wait_idle(what, limit);
+    wait_cycles(20);
+    if (!ref_model.idle()) fail("activity after the run went idle");
+    check_memory();
+    check_quiet_registers();
+  endtask
+
+  // copies of one length range on the given streams until the byte budget is used
+  task automatic stream_copies(logic [15:0] streams, longint budget, int len_lo, int len_hi, int align,
+                               int release_pm, int outstanding);
+    longint pushed = 0;
+    int per_stream[NUM_STREAMS];
+    for (int s = 0; s < NUM_STREAMS; s++) per_stream[s] = ref_model.copies_done(s);
+    while (pushed < budget) begin
+      for (int s = 0; s < NUM_STREAMS && pushed < budget; s++) begin
+        if (!streams[s]) continue;
+        if (per_stream[s] - ref_model.copies_done(s) < outstanding) begin
+          int len;
+          len = test_rng.range(len_lo / align, len_hi / align) * align;
+          source.push(make_copy(s, len, rand_offset(align), rand_offset(align), test_rng.chance(release_pm), 0));
+          per_stream[s]++;
+          pushed += len;
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // mixed lengths and alignments
+  function automatic desc_t odd_copy(int stream, int release_pm);
+    int pick;
+    longint unsigned len;
+    int so;
+    int dof;
+    pick = test_rng.below(100);
+    so = rand_offset(1);
+    dof = rand_offset(1);
+    if (pick < 25) len = test_rng.range(1, 130);
+    else if (pick < 85) len = test_rng.range(131, 5000);
+    else begin
+      // cross a destination page
+      len = test_rng.range(64, 3000);
+      dof = 4096 - test_rng.range(1, int'(len));
+    end
+    return make_copy(stream, len, so, dof, test_rng.chance(release_pm), 0);
+  endfunction
+
+  `include "drongo_ce_tests.svh"
+
+  // ------------------------------------------------------------------ start
+
+  initial begin
+    clk = 0;
+    ring_clk = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    axi_q = '{default: '0};
+    mmu_q = '{default: '0};
+    desc_q = '{default: '0};
+    ring_q = '{default: '0};
+    models_ready = 0;
+    fall_edges = 0;
+    rise_edges = 0;
+    core_up = 0;
+    in_core_reset = 1;
+    first_reset_done = 0;
+    core_up_cycle = -1;
+    desc_free_stable = 0;
+    desc_ready_free_check = 0;
+    expect_desc_at_exit = 0;
+    measuring = 0;
+    window_cycles = 0;
+    window_r = 0;
+    window_w = 0;
+    window_r_stall = 0;
+    window_r_idle = 0;
+    window_w_idle = 0;
+    window_tags = 0;
+    window_reads = 0;
+    run_r = 0;
+    run_w = 0;
+    sem_base = -1;
+    sem_next = 0;
+    watchdog_cycles = 30000;
+    last_clk_edge = 0;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = 0;
+    if (!$value$plusargs("trace_cycles=%d", trace_cycles)) trace_cycles = 0;
+
+    ref_model = new(64'(seed));
+    if ($value$plusargs("debug_tag=%d", debug_tag)) ref_model.debug_tag = debug_tag;
+    ref_model.debug_copies = $test$plusargs("debug_copies");
+    ref_model.debug_replays = $test$plusargs("debug_replays");
+    memory = new(ref_model, 64'(seed));
+    mmu = new(ref_model, 64'(seed));
+    source = new(ref_model, 64'(seed));
+    ring = new(ref_model, 64'(seed), period_ns);
+    test_rng = new(64'(seed) ^ 64'h7E57_0000_0000_000B);
+    models_ready = 1;
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        // ring_clk is 5 ns, offset by an odd fraction of the core clock
+        #1.37;
+        forever #2.5 ring_clk = ~ring_clk;
+      end
+    join_none
+
+    run_test();
+  end
+
+  // watchdog
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still busy after %0d cycles", test_name, watchdog_cycles));
+      ref_model.report_outstanding();
+      finish_run();
+    end
+
+  always @(posedge clk)
+    if (error_count >= 20) begin
+      $display("stopping after %0d errors", error_count);
+      ref_model.report_outstanding();
+      finish_run();
+    end
+endmodule
