@@ -1,0 +1,96 @@
+# Layout from floorplan to placement, one database and DEF a stage in $(PNR_DIR)
+
+PNR_DIR        := $(BUILD)/pnr
+PLACED_DEF     := $(PNR_DIR)/$(DESIGN).placed.def
+PLACED_NETLIST := $(PNR_DIR)/$(DESIGN).placed.v
+OPENROAD       ?= openroad
+PICTURE_STAGE  ?= 7_place_repair
+PICTURE_WIDTH  ?= 1600
+
+-include tools/pnr.mk
+
+PNR_COMMON = flow/common.tcl flow/settings.tcl
+PNR_ENV    = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_THREADS=$(THREADS) \
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) NUM_STREAMS=$(NUM_STREAMS) \
+	PNR_HOOK_REPAIR='$(PNR_HOOK_REPAIR)'
+FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard constraints/clocks.sdc constraints/interfaces.sdc)
+
+# One stage: $(1) is the checkpoint's name, $(2) the script
+define pnr_stage
+	@mkdir -p $(PNR_DIR)
+	@echo "layout: $(1), log in $(PNR_DIR)/$(1).log"
+	@start=$$(date +%s); $(PNR_ENV) $(PNR_CMD) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+		|| { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
+	echo "layout: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: floorplan place ci-place picture check-floorplan check-floorplan-bad clean-pnr
+
+floorplan: $(PNR_DIR)/2_pdn.odb
+place: $(PNR_DIR)/7_place_repair.odb
+
+$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_COMMON) $(SYNTH_NETLIST)
+	$(call pnr_stage,1_floorplan,floorplan)
+	@sed -n '/^Floorplan derivation/,/^  core /p' $(PNR_DIR)/1_floorplan.log
+
+$(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb
+	$(call pnr_stage,2_pdn,pdn)
+
+$(PNR_DIR)/3_scan_swap.odb: flow/scan_swap.tcl $(PNR_COMMON) $(PNR_DIR)/2_pdn.odb
+	$(call pnr_stage,3_scan_swap,scan_swap)
+	@grep '^Scan swap' $(PNR_DIR)/3_scan_swap.log
+
+$(PNR_DIR)/4_place.odb: flow/place.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(PNR_DIR)/3_scan_swap.odb
+	$(call pnr_stage,4_place,place)
+
+$(PNR_DIR)/5_spares.odb: flow/spares.tcl $(PNR_COMMON) $(PNR_DIR)/4_place.odb
+	$(call pnr_stage,5_spares,spares)
+	@grep '^Spare' $(PNR_DIR)/5_spares.log
+
+$(PNR_DIR)/6_scan_stitch.odb: flow/scan_stitch.tcl $(PNR_COMMON) $(PNR_DIR)/5_spares.odb
+	$(call pnr_stage,6_scan_stitch,scan_stitch)
+	@grep '^Chain' $(PNR_DIR)/6_scan_stitch.log
+
+$(PNR_DIR)/7_place_repair.odb: flow/place_repair.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(wildcard tools/pnr.mk) \
+		$(PNR_DIR)/6_scan_stitch.odb
+	$(call pnr_stage,7_place_repair,place_repair)
+	@sed -n '/^Placed timing/,/^End of placed timing/p' $(PNR_DIR)/7_place_repair.log
+
+# CI takes the synthesis output in and the placed, stitched design out, held to
+# its constraints, supplies, legality and floorplan targets.
+$(PLACED_DEF) $(PLACED_NETLIST) &: flow/place_checks.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(PNR_DIR)/6_scan_stitch.odb
+	$(call pnr_stage,place_checks,place_checks)
+	@sed -n '/^Placement checks/,$$p' $(PNR_DIR)/place_checks.log
+
+check-floorplan: $(PLACED_DEF)
+	FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_THREADS=$(THREADS) NUM_STREAMS=$(NUM_STREAMS) \
+	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The check must run to its end on the bad case and fail there; a crash is no
+# pass of this target either.
+check-floorplan-bad:
+	@mkdir -p $(PNR_DIR)
+	@if FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_THREADS=$(THREADS) NUM_STREAMS=$(NUM_STREAMS) \
+		CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) -no_splash -exit -threads $(THREADS) \
+		scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_bad.log 2>&1; then \
+		cat $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
+	elif ! grep -qE '^check_floorplan: [1-9][0-9]* failed' $(PNR_DIR)/check_floorplan_bad.log; then \
+		tail -n 20 $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: the check did not finish"; exit 1; \
+	else \
+		grep -E '^FAIL' $(PNR_DIR)/check_floorplan_bad.log; echo "check-floorplan-bad: failed as it must"; \
+	fi
+
+ci-place: $(PLACED_DEF) $(PLACED_NETLIST) check-floorplan check-floorplan-bad
+
+picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
+	FLOW_PLATFORM=$(PLATFORM_DIR) PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE).def \
+	PICTURE_PNG=$(PNR_DIR)/$(PICTURE_STAGE).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_LAYERS=$(PICTURE_LAYERS) PICTURE_AREA=$(PICTURE_AREA) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
+
+CI_STEPS += ci-place
+
+clean-pnr:
+	rm -rf $(PNR_DIR)

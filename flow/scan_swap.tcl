@@ -1,0 +1,56 @@
+# Scan swap of every plain flop to its scan twin, shifted by scan_en
+
+source [file dirname [info script]]/common.tcl
+open_stage 2_pdn
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+
+# DFFASRHQNx1 has no scan twin (no ASAP7 scan flop has a reset), so the reset
+# synchronizers' first two stages stay plain and out of the chains.
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(\w+)$} $name -> size vt]} {
+        if {[regexp {^DFF} $name]} {
+            lappend kept [$inst getName]
+        }
+        continue
+    }
+    set scan_master [$db findMaster SDFH${size}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+        error "no scan twin for $name"
+    }
+    # The masters differ in pins, so the flop is rebuilt under its own name.
+    set inst_name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $scan_master $inst_name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+    [$inst findITerm SE] connect $scan_enable
+    incr swapped
+}
+global_connect
+
+puts "Scan swap: $swapped flops swapped, [llength $kept] kept plain"
+foreach name $kept {
+    puts "  kept $name"
+}
+if {$swapped == 0} {
+    error "no flop was swapped"
+}
+
+save_stage 3_scan_swap

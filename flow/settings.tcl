@@ -1,0 +1,101 @@
+# Drongo-CE layout settings, by stage
+
+# Design and kit
+set design drongo_ce
+set platform_dir $::env(FLOW_PLATFORM)
+set pnr_dir $::env(PNR_DIR)
+set thread_count $::env(FLOW_THREADS)
+set num_streams [expr {[info exists ::env(NUM_STREAMS)] ? $::env(NUM_STREAMS) : 8}]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+    }
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+foreach master $macro_masters {
+    lappend cell_lefs $platform_dir/lef/$master.lef
+    lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Layers
+# Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set top_supply_layer M9
+set clock_wire_layer M5
+
+# Floorplan
+# The channels and halos are derived in the flow's README.
+set target_utilization 0.52
+set core_aspect 1.6
+set core_margin 2.16
+set south_band 10.0
+set lane_channel 16.0
+set desc_channel 16.0
+set north_channel 16.0
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set pin_keepout 2.16
+set tap_cell TAPCELL_ASAP7_75t_R
+# Taps alternate between rows, so no cell is more than half this (20 um) from a
+# tap on either well, against the kit's 30 um.
+set tap_distance 40
+
+# Pins
+# West and east pins sit above the memories' M4 obstructions.
+set pin_layer_north_south M5
+set pin_layer_east_west M6
+set pin_corner_keepout 6.0
+
+# Power grid
+# M8 and M9 repeat every 10 um for each rail, so a 16 um bump pad always covers
+# a whole strap of its rail, wherever the chip puts its 50 um bump grid.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.224 pitch 10.8 offset 1.0}
+set mesh_strap {width 1.6 spacing 3.4 pitch 10.0 offset 2.5}
+set macro_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.0}
+set via_cut_pitch_m6_m7 0.078
+set via_cut_pitch_m7_m8 0.078
+set via_cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains_clk 15
+set scan_chain_ring 15
+set scan_band 5.4
+set sync_first_stage_pattern {stage1_q}
+
+# Spares
+set spare_area_share 0.02
+set spare_reach 30.0
+set spare_cluster_reach 15.0
+set spare_cluster_units {u_drain u_split}
+set spare_group {NAND2x1 NOR2x1 INVx1 AOI22x1 AO22x1 SDFHx1 SDFHx1 ICGx1}
+set spare_tie TIELOx1
+set spare_vt_grid R
+set spare_vt_cluster L
+
+# Placement
+# Repairs may size scan flops and clock gates but never make plain flops again.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFL* SDFL*}
+set place_density 0.60
+set place_seed 1
+
+# Placement repair
+# Repair already aims about 1% of the period past the margin for the wires to come.
+set setup_margin 0.0
+set repair_max_utilization 70
+set worst_count 20
+# A quarter of every layer's tracks stays free for the detailed router.
+set route_reserve 0.25
