@@ -1,0 +1,541 @@
+// Drain: grants one stream a cycle and reads its head beat from the reorder
+// buffer. Each stream's request is a register prepared a cycle ahead by its
+// drain_stream, and the grant loads the operation register that addresses the
+// reorder buffer in the next cycle. A page-start operation reads its page
+// address from the chunk table in that cycle as well, and every operation's
+// page leaves a cycle later. Shared pipelines load window entries from the
+// chunk lists and each stream's next copy from the descriptor memory.
+module drain
+  import drongo_ce_pkg::*;
+#(
+  parameter int NUM_STREAMS = 8
+) (
+  input  logic                           clk,
+  input  logic                           reset,
+  input  logic                           scan_en,
+
+  // chunks cut by the splitter
+  input  logic                           append_valid,
+  input  logic [3:0]                     append_stream,
+  input  logic [7:0]                     append_tag,
+
+  // window loads
+  output logic [7:0]                     load_read_tag,
+  input  logic                           load_page_start,
+  input  logic                           load_replayed,
+  input  logic                           load_translated,
+  input  logic [7:0]                     load_link,
+  input  logic [1:0]                     load_present,
+
+  // events
+  input  logic [1:0]                     commit_skid,
+  input  logic [1:0][7:0]                commit_skid_tag,
+  input  logic [1:0]                     commit_direct,
+  input  logic [7:0]                     commit_direct_tag,
+  input  logic                           translated_valid,
+  input  logic [7:0]                     translated_tag,
+  input  logic                           replayed_valid,
+  input  logic [7:0]                     replayed_tag,
+
+  // chunk table write half, read in the cycle after a page-start grant
+  output logic                           pa_read_valid,
+  output logic [7:0]                     pa_read_tag,
+  input  logic [34:0]                    pa_read_data,
+
+  // copies started by the splitter
+  input  logic [NUM_STREAMS-1:0]         copy_avail,
+  input  logic [NUM_STREAMS-1:0][7:0]    copy_slot,
+  output logic                           copy_take,
+  output logic [3:0]                     copy_take_stream,
+  output logic                           desc_read_valid,
+  output logic [7:0]                     desc_read_slot,
+  input  logic                           desc_read_ready,
+  input  logic                           desc_read_done,
+  input  logic [255:0]                   desc_read_data,
+
+  // completion
+  input  logic [NUM_STREAMS-1:0]         retire_valid,
+  input  logic [NUM_STREAMS-1:0][7:0]    retire_tag,
+  input  logic [NUM_STREAMS-1:0][1:0]    copy_status,
+  input  logic [NUM_STREAMS-1:0]         credit_ok,
+
+  // write staging
+  input  logic                           hold,
+
+  // granted operation
+  output logic                           op_valid,
+  output logic [3:0]                     op_stream,
+  output logic [1:0]                     op_kind,
+  output logic [7:0]                     op_tag,
+  output logic                           op_bank,
+  output logic [6:0]                     op_count,
+  output logic [5:0]                     op_offset,
+  output logic                           op_chunk_end,
+  output logic [5:0]                     op_rotation,
+  output logic [5:0]                     op_block,
+  output logic [31:0]                    op_payload,
+  output logic [1:0]                     op_status,
+  output logic [34:0]                    op_page,
+
+  output logic [31:0]                    count_replay_wait
+);
+
+  localparam int N = NUM_STREAMS;
+
+  logic                parity_q;
+
+  // per-stream wiring
+  logic [N-1:0]        copy_want;
+  logic [N-1:0]        copy_load;
+  logic [N-1:0]        append_hit;
+  logic [N-1:0]        load_want;
+  logic [N-1:0][7:0]   load_tag;
+  logic [N-1:0]        load_select;
+  logic [N-1:0]        load_deliver;
+  logic [N-1:0]        grant;
+  logic [N-1:0]        req_next;
+  logic [N-1:0]        head_replay_next;
+  logic [N-1:0][1:0]   stream_kind;
+  logic [N-1:0][7:0]   stream_tag;
+  logic [N-1:0]        stream_bank;
+  logic [N-1:0][6:0]   stream_count;
+  logic [N-1:0][5:0]   stream_offset;
+  logic [N-1:0]        stream_chunk_end;
+  logic [N-1:0][5:0]   stream_rotation;
+  logic [N-1:0][5:0]   stream_block;
+  logic [N-1:0]        stream_takes_page;
+  logic [N-1:0][31:0]  stream_payload;
+
+  // Rev B precedence inputs, kept as flops
+  (* keep *) logic [N-1:0] req_q;
+  (* keep *) logic [N-1:0] head_replay_q;
+  (* keep *) logic [N-1:0] req_replay_q;
+  (* keep *) logic         replay_any_q;
+  (* keep *) logic         replay_none_q;
+
+  // copy loader state
+  logic [1:0]   copy_state_q;
+  logic [3:0]   copy_stream_q;
+  logic [7:0]   copy_slot_q;
+  logic [1:0]   calc_phase_q;
+  logic [6:0]   calc_src_q;
+  logic [11:0]  calc_dst_q;
+  logic [26:0]  calc_beats_q;
+  logic [6:0]   calc_end_q;
+  logic [5:0]   calc_rotation_q;
+  logic [5:0]   calc_back_q;
+  logic         calc_flush_q;
+  logic [5:0]   calc_flush_block_q;
+  logic         calc_release_q;
+  logic [31:0]  calc_payload_q;
+  logic [8:0]   calc_sem_q;
+
+  // window load pipeline
+  logic         load1_valid_q;
+  logic [3:0]   load1_stream_q;
+  logic [7:0]   load1_tag_q;
+
+  localparam logic [1:0] COPY_IDLE = 2'd0;
+  localparam logic [1:0] COPY_READ = 2'd1;
+  localparam logic [1:0] COPY_WAIT = 2'd2;
+  localparam logic [1:0] COPY_CALC = 2'd3;
+
+  // streams
+  for (genvar s = 0; s < N; s++) begin : g_stream
+    assign append_hit[s]    = append_valid & (append_stream == s[3:0]);
+    assign load_deliver[s]  = load1_valid_q & (load1_stream_q == s[3:0]);
+    assign copy_load[s]     = (copy_state_q == COPY_CALC) & (copy_stream_q == s[3:0]);
+
+    drain_stream u_stream (
+      .clk                (clk),
+      .reset              (reset),
+      .scan_en            (scan_en),
+      .parity             (parity_q),
+      .credit_ok          (credit_ok[s]),
+      .copy_want          (copy_want[s]),
+      .copy_load          (copy_load[s]),
+      .copy_phase         (calc_phase_q),
+      .copy_src           (calc_src_q),
+      .copy_dst           (calc_dst_q),
+      .copy_beats         (calc_beats_q),
+      .copy_last_beat     (calc_beats_q == 27'd1),
+      .copy_next_last     (calc_beats_q == 27'd2),
+      .copy_end           (calc_end_q),
+      .copy_rotation      (calc_rotation_q),
+      .copy_back          (calc_back_q),
+      .copy_flush         (calc_flush_q),
+      .copy_flush_block   (calc_flush_block_q),
+      .copy_release       (calc_release_q),
+      .copy_payload       (calc_payload_q),
+      .copy_sem           (calc_sem_q),
+      .append_valid       (append_hit[s]),
+      .append_tag         (append_tag),
+      .load_want          (load_want[s]),
+      .load_tag           (load_tag[s]),
+      .load_select        (load_select[s]),
+      .load_link          (load_link),
+      .load_deliver       (load_deliver[s]),
+      .deliver_tag        (load1_tag_q),
+      .deliver_page_start (load_page_start),
+      .deliver_replayed   (load_replayed),
+      .deliver_translated (load_translated),
+      .deliver_present    (load_present),
+      .commit_skid        (commit_skid),
+      .commit_skid_tag    (commit_skid_tag),
+      .commit_direct      (commit_direct),
+      .commit_direct_tag  (commit_direct_tag),
+      .translated_valid   (translated_valid),
+      .translated_tag     (translated_tag),
+      .replayed_valid     (replayed_valid),
+      .replayed_tag       (replayed_tag),
+      .retire_valid       (retire_valid[s]),
+      .retire_tag         (retire_tag[s]),
+      .grant              (grant[s]),
+      .req_next           (req_next[s]),
+      .head_replay_next   (head_replay_next[s]),
+      .op_kind            (stream_kind[s]),
+      .op_tag             (stream_tag[s]),
+      .op_bank            (stream_bank[s]),
+      .op_count           (stream_count[s]),
+      .op_offset          (stream_offset[s]),
+      .op_chunk_end       (stream_chunk_end[s]),
+      .op_rotation        (stream_rotation[s]),
+      .op_block           (stream_block[s]),
+      .op_takes_page      (stream_takes_page[s]),
+      .issued_payload     (stream_payload[s])
+    );
+  end
+
+  // read bank toggle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parity_q <= 1'b0;
+    end else begin
+      parity_q <= ~parity_q;
+    end
+  end
+
+  // arbiter
+  logic [N-1:0] arbiter_grant;
+
+  rr_arbiter #(.WIDTH(N)) u_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .req     (req_q),
+    .advance (~hold),
+    .grant   (arbiter_grant),
+    .any     ()
+  );
+
+  assign grant = hold ? '0 : arbiter_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_q         <= '0;
+      head_replay_q <= '0;
+      req_replay_q  <= '0;
+      replay_any_q  <= 1'b0;
+      replay_none_q <= 1'b1;
+    end else begin
+      req_q         <= req_next;
+      head_replay_q <= head_replay_next;
+      req_replay_q  <= req_next & head_replay_next;
+      replay_any_q  <= |(req_next & head_replay_next);
+      replay_none_q <= ~|(req_next & head_replay_next);
+    end
+  end
+
+  // a replay head waited while a stream without one was served
+  logic replay_wait;
+
+  assign replay_wait = replay_any_q & |(grant & ~head_replay_q);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_replay_wait <= '0;
+    end else if (replay_wait) begin
+      count_replay_wait <= count_replay_wait + 32'd1;
+    end
+  end
+
+  // operation register, loaded by the grant; the page, payload and status
+  // are taken from the granted stream a cycle later, off the grant's load
+  logic [3:0]   grant_stream;
+  logic [1:0]   grant_kind;
+  logic [7:0]   grant_tag;
+  logic         grant_bank;
+  logic [6:0]   grant_count;
+  logic [5:0]   grant_offset;
+  logic         grant_chunk_end;
+  logic [5:0]   grant_rotation;
+  logic [5:0]   grant_block;
+  logic         grant_takes_page;
+  logic [N-1:0] grant_q;
+  logic         op_takes_page_q;
+
+  always_comb begin
+    grant_stream    = '0;
+    grant_kind      = '0;
+    grant_tag       = '0;
+    grant_bank      = '0;
+    grant_count     = '0;
+    grant_offset    = '0;
+    grant_chunk_end = '0;
+    grant_rotation  = '0;
+    grant_block     = '0;
+    grant_takes_page = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      if (grant[s]) begin
+        grant_stream    = grant_stream | s[3:0];
+        grant_kind      = grant_kind | stream_kind[s];
+        grant_tag       = grant_tag | stream_tag[s];
+        grant_bank      = grant_bank | stream_bank[s];
+        grant_count     = grant_count | stream_count[s];
+        grant_offset    = grant_offset | stream_offset[s];
+        grant_chunk_end = grant_chunk_end | stream_chunk_end[s];
+        grant_rotation  = grant_rotation | stream_rotation[s];
+        grant_block     = grant_block | stream_block[s];
+        grant_takes_page = grant_takes_page | stream_takes_page[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      op_valid <= 1'b0;
+      grant_q  <= '0;
+    end else begin
+      op_valid <= |grant;
+      grant_q  <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|grant) begin
+      op_stream    <= grant_stream;
+      op_kind      <= grant_kind;
+      op_tag       <= grant_tag;
+      op_bank      <= grant_bank;
+      op_count     <= grant_count;
+      op_offset    <= grant_offset;
+      op_chunk_end <= grant_chunk_end;
+      op_rotation  <= grant_rotation;
+      op_block     <= grant_block;
+      op_takes_page_q <= grant_takes_page;
+    end
+  end
+
+  always_comb begin
+    op_payload = '0;
+    op_status  = '0;
+    for (int s = 0; s < N; s++) begin
+      if (grant_q[s]) begin
+        op_payload = op_payload | stream_payload[s];
+        op_status  = op_status | copy_status[s];
+      end
+    end
+  end
+
+  // page address: read for a page-start operation, else the stream's page
+  // register, which takes the address read for that stream
+  logic [N-1:0]      page_stream_q;
+  logic              page_read_q;
+  logic [N-1:0][34:0] page_pa_q;
+
+  assign pa_read_valid = op_valid & op_takes_page_q;
+  assign pa_read_tag   = op_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      page_stream_q <= '0;
+      page_read_q   <= 1'b0;
+    end else begin
+      page_stream_q <= grant_q;
+      page_read_q   <= pa_read_valid;
+    end
+  end
+
+  always_comb begin
+    op_page = '0;
+    for (int s = 0; s < N; s++) begin
+      if (page_stream_q[s]) begin
+        op_page = op_page | page_pa_q[s];
+      end
+    end
+    if (page_read_q) begin
+      op_page = pa_read_data;
+    end
+  end
+
+  for (genvar s = 0; s < N; s++) begin : g_page
+    always_ff @(posedge clk) begin
+      if (page_read_q && page_stream_q[s]) begin
+        page_pa_q[s] <= pa_read_data;
+      end
+    end
+  end
+
+  // window loads: pick, read the tag's flags and link, deliver
+  logic [N-1:0] load_grant;
+  logic         load_any;
+  logic [3:0]   load_pick_stream;
+  logic [7:0]   load_pick_tag;
+
+  rr_arbiter #(.WIDTH(N)) u_load_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .req     (load_want),
+    .advance (1'b1),
+    .grant   (load_grant),
+    .any     (load_any)
+  );
+
+  assign load_select = load_grant;
+
+  always_comb begin
+    load_pick_stream = '0;
+    load_pick_tag    = '0;
+    for (int s = 0; s < N; s++) begin
+      if (load_grant[s]) begin
+        load_pick_stream = load_pick_stream | s[3:0];
+        load_pick_tag    = load_pick_tag | load_tag[s];
+      end
+    end
+  end
+
+  assign load_read_tag = load1_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load1_valid_q <= 1'b0;
+    end else begin
+      load1_valid_q <= load_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load1_stream_q <= load_pick_stream;
+    load1_tag_q    <= load_pick_tag;
+  end
+
+  // next copy of each stream
+  logic [N-1:0] copy_grant;
+  logic         copy_any;
+  logic [3:0]   copy_pick_stream;
+  logic [7:0]   copy_pick_slot;
+
+  rr_arbiter #(.WIDTH(N)) u_copy_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .req     (copy_want & copy_avail),
+    .advance (copy_state_q == COPY_IDLE),
+    .grant   (copy_grant),
+    .any     (copy_any)
+  );
+
+  always_comb begin
+    copy_pick_stream = '0;
+    copy_pick_slot   = '0;
+    for (int s = 0; s < N; s++) begin
+      if (copy_grant[s]) begin
+        copy_pick_stream = copy_pick_stream | s[3:0];
+        copy_pick_slot   = copy_pick_slot | copy_slot[s];
+      end
+    end
+  end
+
+  assign copy_take        = (copy_state_q == COPY_IDLE) & copy_any;
+  assign copy_take_stream = copy_pick_stream;
+  assign desc_read_valid  = (copy_state_q == COPY_READ);
+  assign desc_read_slot   = copy_slot_q;
+
+  // descriptor fields
+  logic [48:0] desc_src;
+  logic [48:0] desc_dst;
+  logic [31:0] desc_length;
+  logic        desc_release;
+  logic [48:0] desc_sem;
+  logic [31:0] desc_payload;
+  logic [32:0] desc_beat_sum;
+  logic [5:0]  desc_end;
+  logic [5:0]  desc_dst_end;
+  logic [11:0] desc_last_byte;
+
+  assign desc_release   = desc_read_data[4];
+  assign desc_src       = desc_read_data[56:8];
+  assign desc_dst       = desc_read_data[105:57];
+  assign desc_length    = desc_read_data[137:106];
+  assign desc_sem       = desc_read_data[186:138];
+  assign desc_payload   = desc_read_data[218:187];
+  assign desc_beat_sum  = {27'd0, desc_src[5:0]} + {1'b0, desc_length} + 33'd63;
+  assign desc_end       = desc_src[5:0] + desc_length[5:0];
+  assign desc_dst_end   = desc_dst[5:0] + desc_length[5:0];
+  assign desc_last_byte = desc_dst[11:0] + desc_length[11:0] - 12'd1;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_state_q  <= COPY_IDLE;
+      copy_stream_q <= '0;
+      copy_slot_q   <= '0;
+    end else begin
+      case (copy_state_q)
+        COPY_IDLE: begin
+          if (copy_any) begin
+            copy_state_q  <= COPY_READ;
+            copy_stream_q <= copy_pick_stream;
+            copy_slot_q   <= copy_pick_slot;
+          end
+        end
+        COPY_READ: begin
+          if (desc_read_ready) begin
+            copy_state_q <= COPY_WAIT;
+          end
+        end
+        COPY_WAIT: begin
+          if (desc_read_done) begin
+            copy_state_q <= COPY_CALC;
+          end
+        end
+        default: begin
+          copy_state_q <= COPY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((copy_state_q == COPY_WAIT) && desc_read_done) begin
+      calc_phase_q       <= (desc_length != 32'd0) ? PHASE_DATA : PHASE_RELEASE;
+      calc_src_q         <= desc_src[6:0];
+      calc_dst_q         <= desc_dst[11:0];
+      calc_beats_q       <= desc_beat_sum[32:6];
+      calc_end_q         <= {(desc_end == 6'd0), desc_end};
+      calc_rotation_q    <= desc_dst[5:0] - desc_src[5:0];
+      calc_back_q        <= desc_src[5:0] - desc_dst[5:0];
+      calc_flush_q       <= (desc_length != 32'd0) & (desc_dst_end != 6'd0);
+      calc_flush_block_q <= desc_last_byte[11:6];
+      calc_release_q     <= desc_release;
+      calc_payload_q     <= desc_payload;
+      calc_sem_q         <= desc_sem[11:3];
+    end
+  end
+
+  // assertions count from the first reset
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !reset) begin
+      a_grant_one_hot: assert ($onehot0(grant));
+      a_grant_requested: assert ((grant & ~req_q) == '0);
+      a_replay_flags: assert (replay_none_q == ~replay_any_q);
+      a_replay_requests: assert (req_replay_q == (req_q & head_replay_q));
+    end
+  end
+
+endmodule

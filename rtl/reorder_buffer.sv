@@ -1,0 +1,299 @@
+// Reorder buffer: two banks of four 128-bit lanes, addressed by tag. An R beat
+// goes straight into its bank unless the drain reads that bank in the same
+// cycle or older beats wait in the bank's skid, and then waits in the skid. Five
+// skid entries cover a run of eight returns to one bank (four left waiting) and
+// one more beat in flight behind the registered axi_rready. A beat is present
+// from the cycle it is written, or already from the cycle it enters an empty
+// skid, as it is then written in the next cycle while the drain reads the
+// other bank, before any read that its presence allows. Presence is kept per tag
+// and bank, since the two beats of a chunk lie in different banks.
+module reorder_buffer (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+
+  // R beat from the read port register
+  input  logic            beat_valid,
+  input  logic [7:0]      beat_tag,
+  input  logic            beat_bank,
+  input  logic [511:0]    beat_data,
+  input  logic            beat_taken,
+  output logic            beat_ready,
+
+  // drain read, one bank per cycle
+  input  logic            read_valid,
+  input  logic [7:0]      read_tag,
+  input  logic            read_bank,
+  output logic [511:0]    read_data,
+
+  // beats now present: a skid's head written, or the R beat written or sure to
+  // be written next cycle
+  output logic [1:0]      commit_skid,
+  output logic [1:0][7:0] commit_skid_tag,
+  output logic [1:0]      commit_direct,
+  output logic [7:0]      commit_direct_tag,
+
+  // presence per tag and bank
+  input  logic            clear_valid,
+  input  logic [7:0]      clear_tag,
+  input  logic [7:0]      lookup_tag,
+  output logic [1:0]      lookup_present
+);
+
+  localparam int SKID = 5;
+
+  logic [1:0]                 bank_busy;
+  logic [1:0]                 to_bank;
+  logic [1:0]                 skid_busy;
+  logic [1:0]                 write_skid;
+  logic [1:0]                 write_direct;
+  logic [1:0]                 skid_push;
+  logic [1:0]                 skid_pop;
+  logic [1:0][2:0]            skid_count_q;
+  logic [1:0][2:0]            skid_count_next;
+  logic [1:0][2:0]            skid_write_q;
+  logic [1:0][2:0]            skid_read_q;
+  logic [1:0][SKID-1:0][7:0]  skid_tag_q;
+  logic [1:0][SKID-1:0][511:0] skid_data_q;
+  logic [1:0][SKID-1:0]       skid_clk;
+  logic [1:0]                 ram_write;
+  logic [1:0]                 ram_read;
+  logic [1:0][7:0]            ram_addr;
+  logic [1:0][7:0]            write_tag;
+  logic [1:0][511:0]          write_data;
+  logic [1:0][511:0]          bank_data;
+  logic                       beat_ready_q;
+  logic                       read_q;
+  logic                       read_bank_q;
+  logic [511:0]               read_data_q;
+  logic [255:0][1:0]          present_q;
+
+  // skid heads
+  logic [1:0][7:0]   skid_head_tag;
+  logic [1:0][511:0] skid_head_data;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      skid_head_tag[b]  = '0;
+      skid_head_data[b] = '0;
+      for (int e = 0; e < SKID; e++) begin
+        if (skid_read_q[b] == 3'(e)) begin
+          skid_head_tag[b]  = skid_head_tag[b] | skid_tag_q[b][e];
+          skid_head_data[b] = skid_head_data[b] | skid_data_q[b][e];
+        end
+      end
+    end
+  end
+
+  // bank choice
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_busy[b]       = read_valid & (read_bank == b[0]);
+      to_bank[b]         = beat_valid & (beat_bank == b[0]);
+      skid_busy[b]       = (skid_count_q[b] != 3'd0);
+      write_skid[b]      = skid_busy[b] & ~bank_busy[b];
+      write_direct[b]    = to_bank[b] & ~skid_busy[b] & ~bank_busy[b];
+      skid_push[b]       = to_bank[b] & ~write_direct[b];
+      skid_pop[b]        = write_skid[b];
+      skid_count_next[b] = skid_count_q[b] + {2'b0, skid_push[b]} - {2'b0, skid_pop[b]};
+      ram_write[b]       = write_skid[b] | write_direct[b];
+      ram_read[b]        = bank_busy[b];
+      write_tag[b]       = skid_busy[b] ? skid_head_tag[b] : beat_tag;
+      write_data[b]      = skid_busy[b] ? skid_head_data[b] : beat_data;
+      ram_addr[b]        = ram_read[b] ? read_tag : write_tag[b];
+    end
+  end
+
+  assign commit_skid_tag   = skid_head_tag;
+  assign commit_skid       = write_skid;
+  assign commit_direct     = to_bank & ~skid_busy;
+  assign commit_direct_tag = beat_tag;
+
+  logic [1:0] skid_room;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      skid_room[b] = ({1'b0, skid_count_next[b]} + {3'd0, beat_taken}) <= 4'(SKID);
+    end
+  end
+
+  // skid pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_count_q <= '0;
+      skid_write_q <= '0;
+      skid_read_q  <= '0;
+      beat_ready_q <= 1'b1;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        skid_count_q[b] <= skid_count_next[b];
+        if (skid_push[b]) begin
+          skid_write_q[b] <= (skid_write_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_write_q[b] + 3'd1;
+        end
+        if (skid_pop[b]) begin
+          skid_read_q[b] <= (skid_read_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_read_q[b] + 3'd1;
+        end
+      end
+      // The drain never reads one bank two cycles running, so a skid that is
+      // not empty writes an entry within two cycles. Ready for the next cycle
+      // then needs room only for the beat taken now.
+      beat_ready_q <= &skid_room;
+    end
+  end
+
+  assign beat_ready = beat_ready_q;
+
+  // skid entries
+  for (genvar b = 0; b < 2; b++) begin : g_skid_bank
+    for (genvar e = 0; e < SKID; e++) begin : g_entry
+      logic load;
+
+      assign load = skid_push[b] & (skid_write_q[b] == e[2:0]);
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load | reset),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk[b][e])
+      );
+
+      logic [7:0]   tag_q;
+      logic [511:0] data_q;
+
+      always_ff @(posedge skid_clk[b][e]) begin
+        tag_q  <= beat_tag;
+        data_q <= beat_data;
+      end
+
+      assign skid_tag_q[b][e]  = tag_q;
+      assign skid_data_q[b][e] = data_q;
+    end
+  end
+
+  // bank 0
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b0_l0 (
+    .clk        (clk),
+    .read_en    (ram_read[0]),
+    .write_en   (ram_write[0]),
+    .addr       (ram_addr[0]),
+    .write_data (write_data[0][127:0]),
+    .read_data  (bank_data[0][127:0])
+  );
+
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b0_l1 (
+    .clk        (clk),
+    .read_en    (ram_read[0]),
+    .write_en   (ram_write[0]),
+    .addr       (ram_addr[0]),
+    .write_data (write_data[0][255:128]),
+    .read_data  (bank_data[0][255:128])
+  );
+
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b0_l2 (
+    .clk        (clk),
+    .read_en    (ram_read[0]),
+    .write_en   (ram_write[0]),
+    .addr       (ram_addr[0]),
+    .write_data (write_data[0][383:256]),
+    .read_data  (bank_data[0][383:256])
+  );
+
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b0_l3 (
+    .clk        (clk),
+    .read_en    (ram_read[0]),
+    .write_en   (ram_write[0]),
+    .addr       (ram_addr[0]),
+    .write_data (write_data[0][511:384]),
+    .read_data  (bank_data[0][511:384])
+  );
+
+  // bank 1
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b1_l0 (
+    .clk        (clk),
+    .read_en    (ram_read[1]),
+    .write_en   (ram_write[1]),
+    .addr       (ram_addr[1]),
+    .write_data (write_data[1][127:0]),
+    .read_data  (bank_data[1][127:0])
+  );
+
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b1_l1 (
+    .clk        (clk),
+    .read_en    (ram_read[1]),
+    .write_en   (ram_write[1]),
+    .addr       (ram_addr[1]),
+    .write_data (write_data[1][255:128]),
+    .read_data  (bank_data[1][255:128])
+  );
+
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b1_l2 (
+    .clk        (clk),
+    .read_en    (ram_read[1]),
+    .write_en   (ram_write[1]),
+    .addr       (ram_addr[1]),
+    .write_data (write_data[1][383:256]),
+    .read_data  (bank_data[1][383:256])
+  );
+
+  sram_256x128 #(.HOLD_READ_DATA(1'b0)) u_ram_b1_l3 (
+    .clk        (clk),
+    .read_en    (ram_read[1]),
+    .write_en   (ram_write[1]),
+    .addr       (ram_addr[1]),
+    .write_data (write_data[1][511:384]),
+    .read_data  (bank_data[1][511:384])
+  );
+
+  // bank mux register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_q      <= 1'b0;
+      read_bank_q <= 1'b0;
+    end else begin
+      read_q      <= read_valid;
+      read_bank_q <= read_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_q) begin
+      read_data_q <= read_bank_q ? bank_data[1] : bank_data[0];
+    end
+  end
+
+  assign read_data = read_data_q;
+
+  // Presence is cleared when the tag is given out, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (clear_valid) begin
+      present_q[clear_tag] <= 2'b00;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (commit_skid[b]) begin
+        present_q[commit_skid_tag[b]][b] <= 1'b1;
+      end
+      if (commit_direct[b]) begin
+        present_q[beat_tag][b] <= 1'b1;
+      end
+    end
+  end
+
+  assign lookup_present = present_q[lookup_tag];
+
+  // assertions count from the first reset
+  logic reset_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen_q && !reset) begin
+      a_skid_bound: assert ((skid_count_next[0] <= 3'(SKID)) && (skid_count_next[1] <= 3'(SKID)));
+      a_read_matches_parity_bank: assert (!(ram_read[0] && ram_read[1]));
+    end
+  end
+
+endmodule
