@@ -304,9 +304,21 @@ Streams run independently. Within one stream:
   retired, so every replayed chunk of the copy lands before its release;
 - a copy without ``fence`` may read its source before earlier copies of its
   stream have written it, so the outcome of overlapping copies is undefined
-  unless the later copy has ``fence`` set. With ``fence`` the copy's first
-  translation request is sent only after every earlier copy of its stream has
-  retired.
+  unless the later copy has ``fence`` set. A copy with ``fence`` waits at the
+  splitter, holding no tag, until every earlier copy of its stream has retired,
+  so its first translation request comes after the last B of those copies. It
+  waits for retirement, not success: if an earlier write failed, that copy's
+  release reports it.
+
+Read errors. A chunk whose read returns an error is still written in order,
+and its destination bytes are undefined afterwards; its fault record and the
+copy's release status report the error.
+
+Descriptor slots. The 256 slots are shared, and the descriptor port cannot skip
+a descriptor that waits for a slot, so a stream whose fault is not serviced can
+fill every slot and stop the other streams at the port. Software that relies on
+one stream's fault not stopping the others keeps at most 256 / ``NUM_STREAMS``
+copies outstanding in each stream.
 
 Tags. A stream may take a tag only while the free tags left after it would
 still give every other stream 2 tags of its own (a stream's own tags count

@@ -85,14 +85,20 @@ bank busy waits in that bank's skid, written the next cycle. This keeps both
 banks busy at full rate whatever the order of returns. While the drain reads at full
 rate each bank takes a write every other cycle, so a run of eight returns to
 one bank, the longest that the fabric's interleaving produces, leaves four beats
-waiting. Each skid therefore holds six beats: four for the run and two for the
-registered ``axi_rready``, which falls when a skid has fewer than two free
-entries. A four-entry skid held R at 83% in the workload run.
+waiting. Each skid therefore holds five beats: four for the run and one more
+that can arrive behind the registered ``axi_rready``, which is high only while
+each skid's count plus the beat being taken is at most five. A four-entry skid
+held R at 92.5% in the workload run.
 
-A beat is marked present (a bit per tag and beat, in flops) only in the cycle
-it is written into its bank, so the drain never reads a slot before its data
-is there, and never finds the previous owner's data. Presence is cleared when
-the tag is given out again.
+Presence is a bit per tag and bank, in flops, since the two beats of a chunk
+lie in different banks. A beat is marked present in the cycle it is written
+into its bank, or already in the cycle it enters an empty skid: the drain then
+reads the other bank in the next cycle, so the beat is written before any read
+that its presence allows. The drain therefore never reads a slot before its
+data is there, and never finds the previous owner's data. Without the early
+mark the in-order path took 10 to 11 cycles. The early mark rests on the drain
+never reading one bank in two cycles running. Presence is cleared when the tag
+is given out again.
 
 Chunk table
 ~~~~~~~~~~~
@@ -101,13 +107,16 @@ One 128-bit entry read and written at split, at response and at drain would
 need 1.5 to 2 accesses a cycle at one chunk every two cycles. The table is
 therefore two single-ported macros, addressed apart:
 
-- The request half holds the chunk's descriptor slot and its byte offset in the
-  copy. It is written at split and read only when the chunk faults or logs an
+- The request half holds the chunk's descriptor slot and the copy's bytes left
+  at the chunk, from which the chunk's offset is the copy's length less that
+  count. It is written at split and read only when the chunk faults or logs an
   AXI error, to rebuild the chunk's VAs for the record.
 - The write half holds the destination PA. It is written at the response of a
   chunk that starts a destination page (the copy's first chunk, a chunk at a 4
-  KiB destination boundary, and every release chunk), and read by the drain
-  when such a chunk reaches its stream's window.
+  KiB destination boundary, and every release chunk), and read by the drain in
+  the cycle after it grants the first operation of such a chunk. That read has
+  priority, and a translation write waits for it. The page reaches the align
+  stage one cycle after the beat, which is still in time for the merge.
 
 Each half then sees well under one access a cycle. The source PA goes from the
 response straight into the AR queue.
@@ -167,6 +176,14 @@ walk it would otherwise hold all 256 tags by the time the fault arrives. It is t
 whose last bytes share a destination block with the next chunk retires only
 after that next chunk has been drained.
 
+The splitter keeps one set of adders. The picked stream's cursor advances in
+the cut stage, so a stream is picked at most once every three cycles, and one
+stream alone cuts about 43 bytes a cycle; the full rate of the interface
+assumes at least four active streams. A fenced copy waits at the splitter,
+holding no tag, until its stream holds no tag. It waits for the earlier copies
+to retire, not for their writes to succeed: a failed write is reported by the
+earlier copy's release.
+
 Full rate needs 256 tags to cover a chunk's round trip at one chunk every two
 cycles: 512 cycles of translation, read, drain and write response. The rates
 stated in *Drongo-CE interface*, section *Rates and latencies*, are chosen
@@ -189,6 +206,13 @@ carries no arbiter logic. Each stream's window loads the presence of a tag
 entering it one cycle before that tag can become head, and compares it with
 the write committed in the same cycle, so an early return is never missed and
 no 256-entry lookup sits in the loop.
+
+Completion keeps, per stream, a 64-entry queue of the retire codes of the
+writes issued (which chunks end in each write), and a stream asks the drain
+for a beat only while it has at most 60 operations in flight. A stream holds
+one release at a time. A chunk whose read returned an error is still written
+in order; its destination bytes are undefined, and its record and the copy's
+status report the error.
 
 In-order beat path, no contention (cycle 0 is the R handshake):
 

@@ -1,0 +1,458 @@
+-- Drongo-CE reorder buffer and drain pipeline, one clock cycle per rule firing
+
+const
+  STREAMS: 1;
+  TAGS: 4;
+  SKID: 2;             -- entries in each bank's write skid
+  READY_MARGIN: 2;     -- axi_rready falls when a skid has fewer free entries
+
+type
+  Stream: 0..STREAMS-1;
+  Tag: scalarset(TAGS);
+  TagCount: 0..TAGS;
+  Bank: 0..1;
+  Beat: 0..1;
+  BeatCount: 0..2;
+
+  TagEntry: record
+    held: boolean;
+    stream: Stream;
+    beats: 1..2;
+    first_bank: Bank;       -- source address bit 6 of the first beat
+    present: array [Beat] of boolean;
+    arrived: BeatCount;     -- beats taken on R
+    read: BeatCount;        -- beats read by the drain
+  end;
+
+  BeatRef: record
+    valid: boolean;
+    tag: Tag;
+    beat: Beat;
+  end;
+
+  Window: record
+    present: array [Beat] of boolean;
+  end;
+
+  StreamEntry: record
+    chunks: array [0..TAGS-1] of Tag;
+    count: TagCount;
+    drained: TagCount;      -- chunks whose every beat has been granted
+    head_beat: Beat;
+    head: Window;
+    next: Window;
+    request: boolean;
+  end;
+
+  GrantEntry: record
+    valid: boolean;
+    tag: Tag;
+    beat: Beat;
+    bank: Bank;
+  end;
+
+  Skid: record
+    entries: array [0..SKID-1] of BeatRef;
+    count: 0..SKID;
+  end;
+
+  SplitInput: record
+    valid: boolean;
+    tag: Tag;
+    beats: 1..2;
+    first_bank: Bank;
+    stream: Stream;
+  end;
+
+  Stage: enum { PICK_R, PICK_SPLIT, CLOCK };
+
+  Commits: array [Bank] of BeatRef;
+  Flops: array [Tag] of array [Beat] of boolean;
+
+var
+  -- inputs of the cycle, picked one at a time before the clock edge
+  stage: Stage;
+  r_input: BeatRef;
+  split_input: SplitInput;
+
+  phase: Bank;                              -- bank the drain may read this cycle
+  tags: array [Tag] of TagEntry;
+  streams: array [Stream] of StreamEntry;
+  -- a slot is undefined while it holds no data of the tag's current chunk
+  banks: array [Bank] of array [Tag] of boolean;
+  skids: array [Bank] of Skid;
+  r_register: BeatRef;
+  r_ready: boolean;
+  grant: GrantEntry;
+
+function bank_of(t: Tag; k: Beat): Bank;
+begin
+  if k = 0 then return tags[t].first_bank; endif;
+  return 1 - tags[t].first_bank;
+end;
+
+function head_valid(s: Stream): boolean;
+begin
+  return streams[s].drained < streams[s].count;
+end;
+
+function next_valid(s: Stream): boolean;
+begin
+  return streams[s].drained + 1 < streams[s].count;
+end;
+
+procedure pop_skid(b: Bank);
+begin
+  for i: 0..SKID-2 do
+    if i + 1 < skids[b].count then
+      skids[b].entries[i] := skids[b].entries[i + 1];
+    endif;
+  endfor;
+  skids[b].count := skids[b].count - 1;
+  undefine skids[b].entries[skids[b].count];
+  skids[b].entries[skids[b].count].valid := false;
+end;
+
+procedure push_skid(b: Bank; entry: BeatRef);
+begin
+  assert skids[b].count < SKID "write skid overflow";
+  skids[b].entries[skids[b].count] := entry;
+  skids[b].count := skids[b].count + 1;
+end;
+
+function committed(commits: Commits; t: Tag; k: Beat): boolean;
+begin
+  return exists b: Bank do
+    commits[b].valid & commits[b].tag = t & commits[b].beat = k
+  endexists;
+end;
+
+procedure load_window(var window: Window; t: Tag; flops: Flops);
+begin
+  for k: Beat do
+    window.present[k] := flops[t][k];
+  endfor;
+end;
+
+procedure clear_window(var window: Window);
+begin
+  for k: Beat do
+    window.present[k] := false;
+  endfor;
+end;
+
+startstate
+begin
+  stage := PICK_R;
+  undefine r_input;
+  r_input.valid := false;
+  undefine split_input;
+  split_input.valid := false;
+  phase := 0;
+  undefine tags;
+  undefine banks;
+  for t: Tag do
+    tags[t].held := false;
+  endfor;
+  undefine streams;
+  for s: Stream do
+    streams[s].count := 0;
+    streams[s].drained := 0;
+    streams[s].head_beat := 0;
+    streams[s].request := false;
+  endfor;
+  undefine skids;
+  for b: Bank do
+    skids[b].count := 0;
+    for i: 0..SKID-1 do
+      skids[b].entries[i].valid := false;
+    endfor;
+  endfor;
+  undefine r_register;
+  r_register.valid := false;
+  r_ready := true;
+  undefine grant;
+  grant.valid := false;
+end;
+
+-- inputs of the cycle
+
+ruleset t: Tag do
+  rule "R beat offered"
+    stage = PICK_R & r_ready & tags[t].held & tags[t].arrived < tags[t].beats
+  ==>
+  begin
+    r_input.valid := true;
+    r_input.tag := t;
+    r_input.beat := tags[t].arrived;
+    stage := PICK_SPLIT;
+  end;
+end;
+
+rule "no R beat"
+  stage = PICK_R
+==>
+begin
+  stage := PICK_SPLIT;
+end;
+
+ruleset t: Tag; beats: 1..2; first_bank: Bank; s: Stream do
+  rule "chunk split"
+    stage = PICK_SPLIT & !tags[t].held & streams[s].count < TAGS
+  ==>
+  begin
+    split_input.valid := true;
+    split_input.tag := t;
+    split_input.beats := beats;
+    split_input.first_bank := first_bank;
+    split_input.stream := s;
+    stage := CLOCK;
+  end;
+end;
+
+rule "no chunk split"
+  stage = PICK_SPLIT
+==>
+begin
+  stage := CLOCK;
+end;
+
+-- The clock edge. Its own parameters are a retirement (retire, retire_stream)
+-- and the arbiter's pick among the registered requests (granted, pick).
+ruleset retire: boolean; retire_stream: Stream; granted: boolean; pick: Stream do
+rule "clock"
+  stage = CLOCK
+  & (retire -> (streams[retire_stream].drained > 0
+                & tags[streams[retire_stream].chunks[0]].read
+                  = tags[streams[retire_stream].chunks[0]].beats))
+  & (!retire -> retire_stream = 0)
+  & (granted -> streams[pick].request)
+  & (!granted -> (pick = 0 & forall s: Stream do !streams[s].request endforall))
+==>
+var
+  flops: Flops;
+  commits: Commits;
+  reading: boolean;
+  r_placed: boolean;
+  t: Tag;
+  k: Beat;
+  b: Bank;
+  split_stream: Stream;
+  loaded: boolean;
+  next_grant: GrantEntry;
+begin
+  -- presence flops as they stand at the start of the cycle
+  for u: Tag do
+    for j: Beat do
+      flops[u][j] := tags[u].held & tags[u].present[j];
+    endfor;
+  endfor;
+
+  -- drain read, addressed by last cycle's registered grant
+  reading := grant.valid;
+  if grant.valid then
+    t := grant.tag;
+    k := grant.beat;
+    assert grant.bank = phase "drain reads the bank of the other phase";
+    assert tags[t].held & tags[t].present[k] "drain reads a slot whose beat is not present";
+    assert !isundefined(banks[grant.bank][t]) "drain reads an older chunk's data";
+    tags[t].read := tags[t].read + 1;
+  endif;
+
+  -- bank writes: skid first, then the R register, never the bank being read
+  undefine commits;
+  for c: Bank do
+    commits[c].valid := false;
+  endfor;
+  r_placed := false;
+  for c: Bank do
+    if !(reading & c = phase) then
+      if skids[c].count > 0 then
+        commits[c] := skids[c].entries[0];
+        pop_skid(c);
+      elsif r_register.valid & bank_of(r_register.tag, r_register.beat) = c then
+        commits[c] := r_register;
+        r_placed := true;
+      endif;
+    endif;
+  endfor;
+  if r_register.valid & !r_placed then
+    push_skid(bank_of(r_register.tag, r_register.beat), r_register);
+  endif;
+  for c: Bank do
+    if commits[c].valid then
+      t := commits[c].tag;
+      k := commits[c].beat;
+      assert !(reading & c = phase) "bank asked for a read and a write in one cycle";
+      assert tags[t].held & bank_of(t, k) = c "beat written to the wrong bank";
+      banks[c][t] := true;
+      tags[t].present[k] := true;
+      cover "a beat lands while its chunk is third or later in its stream"
+        exists i: 0..TAGS-1 do
+          i >= streams[tags[t].stream].drained + 2 & i < streams[tags[t].stream].count
+          & streams[tags[t].stream].chunks[i] = t
+        endexists;
+    endif;
+  endfor;
+
+  -- arbiter: the registered grant and the stream's pointer update
+  undefine next_grant;
+  next_grant.valid := false;
+  loaded := false;
+  if granted then
+    t := streams[pick].chunks[streams[pick].drained];
+    k := streams[pick].head_beat;
+    b := bank_of(t, k);
+    assert streams[pick].head.present[k] "grant for a beat that is not present";
+    assert b != phase "grant for the bank of the wrong phase";
+    next_grant.valid := true;
+    next_grant.tag := t;
+    next_grant.beat := k;
+    next_grant.bank := b;
+    if k + 1 < tags[t].beats then
+      streams[pick].head_beat := k + 1;
+    else
+      streams[pick].drained := streams[pick].drained + 1;
+      streams[pick].head_beat := 0;
+      if head_valid(pick) then
+        streams[pick].head := streams[pick].next;
+      else
+        undefine streams[pick].head;
+      endif;
+      if next_valid(pick) then
+        -- the new next chunk is loaded from the flops a cycle before it can be head
+        load_window(streams[pick].next, streams[pick].chunks[streams[pick].drained + 1], flops);
+        loaded := true;
+      else
+        undefine streams[pick].next;
+      endif;
+    endif;
+  endif;
+  grant := next_grant;
+
+  -- retirement frees the tag; its slots no longer hold a live chunk
+  if retire then
+    t := streams[retire_stream].chunks[0];
+    for i: 0..TAGS-2 do
+      if i + 1 < streams[retire_stream].count then
+        streams[retire_stream].chunks[i] := streams[retire_stream].chunks[i + 1];
+      endif;
+    endfor;
+    streams[retire_stream].count := streams[retire_stream].count - 1;
+    undefine streams[retire_stream].chunks[streams[retire_stream].count];
+    streams[retire_stream].drained := streams[retire_stream].drained - 1;
+    undefine tags[t];
+    tags[t].held := false;
+    for c: Bank do
+      undefine banks[c][t];
+    endfor;
+  endif;
+
+  -- splitter: a new chunk takes the tag, presence is cleared and its AR leaves
+  if split_input.valid then
+    t := split_input.tag;
+    split_stream := split_input.stream;
+    tags[t].held := true;
+    tags[t].stream := split_stream;
+    tags[t].beats := split_input.beats;
+    tags[t].first_bank := split_input.first_bank;
+    tags[t].present[0] := false;
+    tags[t].present[1] := false;
+    tags[t].arrived := 0;
+    tags[t].read := 0;
+    streams[split_stream].chunks[streams[split_stream].count] := t;
+    if streams[split_stream].count = streams[split_stream].drained then
+      clear_window(streams[split_stream].head);
+    elsif streams[split_stream].count = streams[split_stream].drained + 1 then
+      clear_window(streams[split_stream].next);
+    endif;
+    streams[split_stream].count := streams[split_stream].count + 1;
+  endif;
+
+  -- window compare with this cycle's commits, then the request register
+  for s: Stream do
+    if head_valid(s) then
+      t := streams[s].chunks[streams[s].drained];
+      for j: Beat do
+        if committed(commits, t, j) then streams[s].head.present[j] := true; endif;
+      endfor;
+      k := streams[s].head_beat;
+      -- a grant next cycle reads the cycle after, in the bank of this phase
+      streams[s].request := streams[s].head.present[k] & bank_of(t, k) = phase;
+    else
+      streams[s].request := false;
+    endif;
+    if next_valid(s) then
+      t := streams[s].chunks[streams[s].drained + 1];
+      for j: Beat do
+        if committed(commits, t, j) then
+          cover "the window takes a beat committed in the cycle it loads" loaded & s = pick;
+          streams[s].next.present[j] := true;
+        endif;
+      endfor;
+    endif;
+  endfor;
+
+  -- R handshake into the R register
+  r_register := r_input;
+  if r_input.valid then
+    tags[r_input.tag].arrived := tags[r_input.tag].arrived + 1;
+  endif;
+  undefine r_input;
+  r_input.valid := false;
+  undefine split_input;
+  split_input.valid := false;
+  stage := PICK_R;
+
+  r_ready := forall c: Bank do SKID - skids[c].count >= READY_MARGIN endforall;
+  phase := 1 - phase;
+end;
+end;
+
+-- properties
+
+invariant "the drain window agrees with the presence flops"
+  forall s: Stream do
+    (head_valid(s)
+     -> forall j: Beat do
+          j < tags[streams[s].chunks[streams[s].drained]].beats
+          -> streams[s].head.present[j] = tags[streams[s].chunks[streams[s].drained]].present[j]
+        endforall)
+    & (next_valid(s)
+       -> forall j: Beat do
+            j < tags[streams[s].chunks[streams[s].drained + 1]].beats
+            -> streams[s].next.present[j] = tags[streams[s].chunks[streams[s].drained + 1]].present[j]
+          endforall)
+  endforall;
+
+invariant "a beat is present only once it is in its bank"
+  forall t: Tag do
+    tags[t].held
+    -> forall j: Beat do
+         j < tags[t].beats & tags[t].present[j]
+         -> !isundefined(banks[bank_of(t, j)][t])
+       endforall
+  endforall;
+
+invariant "every held tag sits once in its stream's chunk list"
+  forall t: Tag do
+    tags[t].held
+    -> exists i: 0..TAGS-1 do
+         i < streams[tags[t].stream].count & streams[tags[t].stream].chunks[i] = t
+       endexists
+  endforall;
+
+cover "the head beat waits in a skid while its slot holds no data"
+  exists c: Bank do
+    exists i: 0..SKID-1 do
+      i < skids[c].count
+      & streams[tags[skids[c].entries[i].tag].stream].drained
+        < streams[tags[skids[c].entries[i].tag].stream].count
+      & streams[tags[skids[c].entries[i].tag].stream].chunks[
+          streams[tags[skids[c].entries[i].tag].stream].drained] = skids[c].entries[i].tag
+      & streams[tags[skids[c].entries[i].tag].stream].head_beat = skids[c].entries[i].beat
+    endexists
+  endexists;
+
+liveness "every chunk can drain and retire"
+  forall t: Tag do !tags[t].held endforall;
