@@ -14,10 +14,27 @@ Testbench structure
 
 One process samples every ``clk`` port at each rising edge, before the design's
 registers change, and hands the values to the models in a fixed order. The
-models compute what they drive next, and the process applies it just after
-the edge. The ring agent does the same on ``ring_clk``. Every model draws from
-its own generator, seeded from ``+seed=N`` (default 1), so a run repeats
-exactly and does not depend on ``$urandom``.
+models compute what they drive next, and a second process applies it a fifth
+of a period after the edge (0.2 ns at 1 GHz). The ring agent does the same on
+``ring_clk``, whose inputs change 1 ns after its edge. Only the two resets
+change at other times.
+
+Inputs must not change at the edge itself. The design has flops on gated
+clocks, and a clock-gate cell delivers its edge a delta cycle after ``clk`` in
+simulation, so such a flop would take a value that the testbench drove at the
+same edge. With nonblocking assignments at the edge, a core reset once showed
+one descriptor taken twice, and ``full_tables`` saw a descriptor accepted in a
+cycle in which ``desc_valid`` was low at the port.
+
+Every model draws from its own generator, seeded from ``+seed=N`` (default 1),
+so a run repeats exactly and does not depend on ``$urandom``.
+
+Every run reads ``ID`` as soon as both resets have ended. If bits 7:0 differ
+from the testbench's ``NUM_STREAMS`` (6, set in ``drongo_ce_tb_pkg``), the run
+stops at once with ``BENCH FAIL`` and a message that gives both values, since
+every later check would fail for that reason alone. The ring agent repeats the
+check on every later read of ``ID``. Stream masks and per-stream loops all
+derive from ``NUM_STREAMS``.
 
 =====================  ===================  ====================================================
 file                   class or module      role
@@ -74,7 +91,8 @@ retirement, and checks:
 
 - translation requests of a stream in cutting order, with the chunk's stream
   and VAs, on a tag that is free; a replayed request with the stored stream
-  and VAs; at most 242 tags (256 - 2 x 7) held by one stream;
+  and VAs; at most 256 - 2 x (``NUM_STREAMS`` - 1) tags, 246 with six
+  streams, held by one stream;
 - with ``TAG_SHARE`` enabled as a check, no new tag for a stream with a
   pending fault while it already holds ``TAG_SHARE`` tags;
 - the fence rule at the first request of a fenced copy;
@@ -138,8 +156,8 @@ reason, and prints ``FIGURE cycles``.
 ============  ==================================================================  ============================
 run           what it does and checks                                             review findings
 ============  ==================================================================  ============================
-workload      Eight streams, copies of 4 to 16 KiB, 64-byte aligned, each with a  R1, R4, S4, R13, R14,
-              release. Reads in runs of eight, read latency 24 to 230 cycles,     the 3 KiB point
+workload      All six streams, copies of 4 to 16 KiB, 64-byte aligned, each with  R1, R4, S4, R13, R14,
+              a release. Reads in runs of eight, read latency 24 to 230 cycles,   the 3 KiB point
               write responses 8 to 120, translations 8 to 60. Prints
               ``read_beats_pct`` and ``write_beats_pct`` over the steady window
               (below) and gives the activity for power.
@@ -149,8 +167,8 @@ latency       One stream, aligned copies, translations and reads in order with  
               the head of the stream. Prints ``latency_max_cycles``.
 misaligned    Copies from 1 byte up at random alignments, page crossings, zero    R3
               lengths, the top of the VA space and the top PA page, random
-              AWREADY and WREADY; then 8 to 16 KiB misaligned copies with W
-              always ready, which must write in at least 98% of the window's
+              AWREADY and WREADY, judged on correctness. Then the full-rate
+              phase (below), which must write in at least 98% of the window's
               cycles (``misaligned_write_beats_pct``).
 faults        Translation faults by rate and by page, re-faults of replays,       S3, AXI4 errors,
               stray and duplicate responses and replays, RRESP and BRESP errors,  stray replays
@@ -159,19 +177,20 @@ faults        Translation faults by rate and by page, re-faults of replays,     
               It is the only run with BRESP errors.
 unserviced    Stream 0 starts a 48 KiB copy with 300-cycle translations; its      R9, S1
               first chunk faults and is not replayed, and it must stop taking
-              tags at ``TAG_SHARE``. The other seven streams then run two 4 KiB
+              tags at ``TAG_SHARE``. The other five streams then run two 4 KiB
               copies each and must finish within a quarter of full rate plus
               2,000 cycles (``unserviced_other_write_beats_pct``); stream 0 is
               then replayed and completes.
 full_tables   Stream 0, with its translations held, gets six 8 KiB copies and     S1
-              must reach exactly 242 tags; the others still complete, and all
+              must reach exactly 246 tags; the others still complete, and all
               256 tags are in use at once. With every translation held, 256
               copies take every slot and ``desc_ready`` stays low for 300
               cycles; then everything drains. ``desc_ready`` is checked against
               the slot count throughout.
-reorder       One stream with reversed and interleaved returns; then six streams  R2, R4, S4
-              with 128-byte aligned sources returned in runs of eight, so that
-              eight beats in a row hit one bank; then reversed groups of 16.
+reorder       One stream with reversed and interleaved returns; then every        R2, R4, S4
+              stream with 128-byte aligned sources returned in runs of eight, so
+              that eight beats in a row hit one bank; then reversed groups of 16
+              on streams 0, 1, 4 and 5.
 reset_core    Core reset twice in mid-traffic, the second time with fault         R5, R6, S5
               records waiting, with the checks of *Resets*. The ring keeps
               ``CONTROL`` and ``TAG_SHARE``, and traffic after each reset must
@@ -196,6 +215,41 @@ The source keeps two copies outstanding per stream, so every stream is busy
 through the whole window. The figures count cycles with an R handshake and
 cycles with a W handshake in it.
 
+The full-rate phase of ``misaligned`` keeps to the conditions under which
+*Drongo-CE interface* (*Rates and latencies*) promises full rate, and nothing
+beyond them:
+
+===========================  ===================================================
+condition                    in the phase
+===========================  ===================================================
+copies of 4 KiB or more      4,096 to 16,384 bytes, any length in between
+at least four streams        all six, two copies outstanding on each
+MMU within 64 cycles         8 to 56 cycles, the oldest ready request answered
+                             first
+reads within 256 cycles      each burst ready 24 to 224 cycles after its AR,
+                             first beats in runs of eight
+B within 128 cycles          8 to 112 cycles after the W beat, the oldest ready
+                             response first
+no back-pressure             ARREADY, AWREADY, WREADY and ``mmu_req_ready`` held
+                             high, no descriptor gaps
+===========================  ===================================================
+
+Every copy has a release, and neither offset is 64-byte aligned, with the
+source and destination at different offsets inside their blocks (for example
+a source at 0x...0A3 and a destination at 0x...17E). The run prints the
+longest translation, read and write-response times it saw, and it fails as a
+testbench fault if a translation took more than 64 cycles or a write response
+more than 128, since the figure would then not be judged under the stated
+conditions. A read burst is always ready within its bound, but its beats can
+wait longer for the R channel while the block keeps that channel busy, so the
+read time is printed and not judged.
+
+To show where W beats are lost, the window report also counts the W-idle
+cycles in which the next write of some stream had had all its source beats
+(or, for a release, the B of every earlier write of its copy) for 10 cycles
+or more, and gives the longest W gap. ``+debug_w_idle`` prints every W-idle
+cycle of the window with the state of each stream's next write.
+
 Readings of the interface
 -------------------------
 
@@ -218,8 +272,10 @@ Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
 - The core leaves reset on the fourth edge after ``rst_n`` rises, so its
   first transfer is at the fifth edge.
 - A slot is held from the descriptor's acceptance until its copy retires, so
-  ``desc_ready`` is low whenever 256 accepted copies have not retired, and
-  high once a slot has been free for eight cycles.
+  ``desc_ready`` is low whenever 256 accepted copies have not retired. A slot
+  counts as free from the ninth edge after the last tag of its copy was
+  freed, and ``desc_ready`` must be high at every edge at which such a slot
+  has not been taken again. Slots freed more recently are not judged.
 - A chunk completes at the head of its stream when every earlier chunk of the
   stream had its data at least three cycles before its own last beat, by when
   the drain has granted them. Only such chunks are held to the 9-cycle bound.
@@ -227,10 +283,20 @@ Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
 Running
 -------
 
-``tb/run.sh`` builds the testbench with Verilator into ``build/tb`` and runs
-every run, or those named on its command line, with ``SEED`` and ``THREADS``
-taken from the environment. It prints each run's verdict, figures and run
-time, and keeps the logs in ``build/tb/logs``.
+``tb/run.sh`` builds the testbench with Verilator into ``build/tb`` (or
+``TB_BUILD``) and runs every run, or those named on its command line, with
+``SEED`` and ``THREADS`` (default 3) taken from the environment. It prints each
+run's verdict, figures and run time, and keeps the logs in ``logs`` below the
+build folder. It builds the kit's clock-gate cell from the behavioural model
+that the unit benches use (``tests/unit/icg_model.sv``). The sign-off run
+brings its own models of kit cells.
+
+Two limits of Verilator 5.046 shape the code. Per-stream arrays have 16
+entries, the range of the stream field, because pushes to a queue in an array
+of another size than a power of two are lost. And a plain read of a class
+member in the sampling process can be moved ahead of an earlier method call,
+so every value that the process reads after a model's step comes back from a
+method call.
 
 A few plusargs help to find the cause of a failure and change nothing else:
 
@@ -242,4 +308,6 @@ plusarg                    prints
 ``+debug_tag=N``           every event on tag N
 ``+debug_copies``          every accepted copy
 ``+debug_replays``         every replay with the tag's state
+``+debug_w_idle``          every W-idle cycle of a rate window, with each
+                           stream's next write and how long it has been ready
 =========================  =====================================================

@@ -25,6 +25,7 @@ class ReadBurst;
   block_t data[2];
   logic [1:0] resp[2];
   longint ready_cycle;
+  longint ar_cycle;
   longint seq;
 endclass
 
@@ -34,6 +35,7 @@ class WriteEntry;
   bit paired;
   block_t data;
   strobe_t strobe;
+  longint w_cycle;
   longint ready_cycle;
 endclass
 
@@ -53,6 +55,7 @@ class AxiMemory;
   int b_latency_hi = 100;
   int rresp_error_pm = 0;
   int bresp_error_pm = 0;
+  bit b_oldest_first = 0;
   r_order_e r_order = R_RANDOM;
   int in_order_gap_lo = 0;
   int in_order_gap_hi = 0;
@@ -68,10 +71,11 @@ class AxiMemory;
   longint burst_seq;
 
   // write state
-  WriteEntry b_queue[NUM_STREAMS][$];
+  WriteEntry b_queue[STREAM_SLOTS][$];
   WriteEntry aw_unpaired[$];
   block_t w_data[$];
   strobe_t w_strobe[$];
+  longint w_cycle[$];
 
   // what is driven now
   axi_drive_t drive;
@@ -101,12 +105,17 @@ class AxiMemory;
   longint w_beats;
   longint max_read_wait;
 
+  // longest AR to last R beat, and last W beat to B, since clear_returns()
+  longint read_return_max;
+  longint write_return_max;
+
   function new(RefModel ref_model, longint unsigned seed);
     this.ref_model = ref_model;
     rng = new(seed ^ 64'hA71A_0000_0000_0003);
     r_beats = 0;
     w_beats = 0;
     max_read_wait = 0;
+    clear_returns();
     reset();
   endfunction
 
@@ -121,6 +130,7 @@ class AxiMemory;
     aw_unpaired.delete();
     w_data.delete();
     w_strobe.delete();
+    w_cycle.delete();
     drive = '{default: '0};
     r_burst = null;
     b_entry = null;
@@ -129,6 +139,11 @@ class AxiMemory;
     w_hold = 0;
     r_fire = 0;
     w_fire = 0;
+  endfunction
+
+  function void clear_returns();
+    read_return_max = 0;
+    write_return_max = 0;
   endfunction
 
   function block_t read_block(longint unsigned pa_block);
@@ -142,10 +157,11 @@ class AxiMemory;
     mem[k] = (read_block(k) & ~m) | (e.data & m);
   endfunction
 
-  function void pair(WriteEntry e, block_t data, strobe_t strobe);
+  function void pair(WriteEntry e, block_t data, strobe_t strobe, longint w_at);
     e.paired = 1;
     e.data = data;
     e.strobe = strobe;
+    e.w_cycle = w_at;
     e.ready_cycle = cycle + rng.range(b_latency_lo, b_latency_hi);
     commit(e);
   endfunction
@@ -221,16 +237,18 @@ class AxiMemory;
 
   // ---------------------------------------------------------------- edge
 
-  function void step(port_sample_t p);
+  // Returns the W and R handshakes of this edge, as {w, r}
+  function bit [1:0] step(port_sample_t p);
     r_fire = 0;
     w_fire = 0;
     if (!p.rst_n) begin
       reset();
-      return;
+      return 2'b00;
     end
 
     // B
     if (drive.bvalid && p.bready === 1'b1) begin
+      if (cycle - b_entry.w_cycle > write_return_max) write_return_max = cycle - b_entry.w_cycle;
       ref_model.on_b(int'(drive.bid), drive.bresp, cycle);
       void'(b_queue[int'(drive.bid)].pop_front());
       drive.bvalid = 0;
@@ -246,6 +264,7 @@ class AxiMemory;
       b.next_beat++;
       if (b.chunk != null) ref_model.on_r(b.chunk, beat, b.resp[beat], b.next_beat == b.beats, cycle);
       if (b.next_beat == b.beats) begin
+        if (cycle - b.ar_cycle > read_return_max) read_return_max = cycle - b.ar_cycle;
         foreach (bursts[i])
           if (bursts[i] == b) begin
             bursts.delete(i);
@@ -274,6 +293,7 @@ class AxiMemory;
       b.beats = p.arlen > 1 ? 2 : int'(p.arlen) + 1;
       b.next_beat = 0;
       b.seq = burst_seq++;
+      b.ar_cycle = cycle;
       b.ready_cycle = cycle + rng.range(read_latency_lo, read_latency_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
       error_beats = 0;
@@ -304,7 +324,7 @@ class AxiMemory;
       e.addr = p.awaddr;
       ref_model.on_aw(e.id, p.awaddr, cycle);
       if (e.id < NUM_STREAMS) b_queue[e.id].push_back(e);
-      if (w_data.size() > 0) pair(e, w_data.pop_front(), w_strobe.pop_front());
+      if (w_data.size() > 0) pair(e, w_data.pop_front(), w_strobe.pop_front(), w_cycle.pop_front());
       else aw_unpaired.push_back(e);
     end
 
@@ -315,10 +335,11 @@ class AxiMemory;
       if (p.wlast !== 1'b1 || !strobe_is_run(p.wstrb))
         fail($sformatf("W beat with wlast %0d and strobe 0x%016h", p.wlast, p.wstrb));
       ref_model.on_w(p.wdata, p.wstrb, cycle);
-      if (aw_unpaired.size() > 0) pair(aw_unpaired.pop_front(), p.wdata, p.wstrb);
+      if (aw_unpaired.size() > 0) pair(aw_unpaired.pop_front(), p.wdata, p.wstrb, cycle);
       else begin
         w_data.push_back(p.wdata);
         w_strobe.push_back(p.wstrb);
+        w_cycle.push_back(cycle);
       end
     end
 
@@ -349,12 +370,16 @@ class AxiMemory;
       if (ready_ids.size() > 0) begin
         int s;
         s = ready_ids[rng.below(ready_ids.size())];
+        if (b_oldest_first)
+          foreach (ready_ids[i])
+            if (b_queue[ready_ids[i]][0].w_cycle < b_queue[s][0].w_cycle) s = ready_ids[i];
         b_entry = b_queue[s][0];
         drive.bvalid = 1;
         drive.bid = 4'(s);
         drive.bresp = (bresp_error_pm > 0 && rng.chance(bresp_error_pm)) ? 2'(rng.range(1, 3)) : 2'd0;
       end
     end
+    return {w_fire, r_fire};
   endfunction
 
   // A manager keeps valid and payload until ready

@@ -106,11 +106,12 @@ module drongo_ce_tb;
   Rng test_rng;
   bit models_ready = 0;
 
-  // values driven by the models, changed just after each edge
+  // values on the input ports
   axi_drive_t axi_q;
   mmu_drive_t mmu_q;
   desc_drive_t desc_q;
   flit_t ring_q;
+  real ring_period_ns;
 
   // The hub and the MMU are reset with the core, so their valids drop with rst_n
   assign axi_arready = axi_q.arready & rst_n;
@@ -153,9 +154,9 @@ module drongo_ce_tb;
   bit in_core_reset = 1;
   bit first_reset_done = 0;
   longint core_up_cycle = -1;
-  int desc_free_stable = 0;
   bit desc_ready_free_check = 0;
   bit expect_desc_at_exit = 0;
+  longint desc_high_edges = 0;
 
   // rate windows
   bit measuring = 0;
@@ -167,6 +168,10 @@ module drongo_ce_tb;
   longint window_r_stall;
   longint window_r_idle;
   longint window_w_idle;
+  longint window_w_idle_waiting;
+  longint window_w_gap;
+  longint window_w_gap_max;
+  longint window_w_gap_end;
   longint window_tags;
   longint window_reads;
 
@@ -219,6 +224,8 @@ module drongo_ce_tb;
   always @(posedge clk) begin
     port_sample_t p;
     bit up_now;
+    int open_copies;
+    int free_slots;
     cycle++;
     p = sample();
     if (trace_cycles > 0 && cycle >= trace_from && cycle < trace_from + trace_cycles) trace_ports();
@@ -259,39 +266,60 @@ module drongo_ce_tb;
         fail($sformatf("no descriptor taken in the first cycle out of reset (desc_valid %b desc_ready %b)", desc_valid,
                        desc_ready));
 
-      // slots: none free means ready low; a free slot for a while means ready high
-      if (ref_model.copies_open >= NUM_SLOTS && desc_ready === 1'b1)
-        fail($sformatf("desc_ready high with %0d copies holding slots", ref_model.copies_open));
-      if (ref_model.copies_unreleased < NUM_SLOTS) desc_free_stable++;
-      else desc_free_stable = 0;
-      if (desc_ready_free_check && desc_free_stable > 8 && desc_ready !== 1'b1)
-        fail($sformatf("desc_ready low with at most %0d of %0d slots held", ref_model.copies_unreleased, NUM_SLOTS));
-    end else
-      desc_free_stable = 0;
+      // slots: none free means ready low; a slot free for eight cycles means ready high
+      open_copies = ref_model.open_copies();
+      if (open_copies >= NUM_SLOTS && desc_ready === 1'b1)
+        fail($sformatf("desc_ready high with %0d copies holding slots", open_copies));
+      free_slots = ref_model.slots_free_since(cycle, 9);
+      if (desc_ready_free_check && free_slots > 0 && desc_ready !== 1'b1)
+        fail($sformatf("desc_ready low with %0d slots free for at least eight cycles", free_slots));
+    end
 
+    // The simulator may move a plain read of a class member ahead of an earlier method
+    // call in this block, so whatever is read after a step comes back from a call.
     if (models_ready) begin
+      bit [1:0] fired;
       p.rst_n = up_now;
       mmu.step(p);
-      memory.step(p);
-      source.step(desc_ready, up_now);
+      fired = memory.step(p);
+      source.step(p.desc_ready, up_now);
       ref_model.end_cycle(cycle, !up_now);
-      if (memory.r_fire) run_r++;
-      if (memory.w_fire) run_w++;
+      if (fired[0]) run_r++;
+      if (fired[1]) run_w++;
       if (measuring) begin
         window_cycles++;
-        if (memory.r_fire) window_r++;
-        if (memory.w_fire) window_w++;
+        if (fired[0]) window_r++;
+        if (fired[1]) window_w++;
         if (axi_rvalid && !axi_rready) window_r_stall++;
         if (!axi_rvalid) window_r_idle++;
-        if (!axi_wvalid) window_w_idle++;
-        window_tags += ref_model.held_total;
+        if (axi_wvalid) window_w_gap = 0;
+        else begin
+          window_w_idle++;
+          window_w_gap++;
+          if (window_w_gap > window_w_gap_max) begin
+            window_w_gap_max = window_w_gap;
+            window_w_gap_end = cycle;
+          end
+          if (ref_model.longest_waiting_write(cycle) >= 10) window_w_idle_waiting++;
+          if (debug_w_idle) $display("W idle at cycle %0d%s", cycle, ref_model.waiting_writes(cycle));
+        end
+        window_tags += ref_model.tags_held();
         window_reads += memory.outstanding_reads();
       end
-      axi_q <= memory.drive;
-      mmu_q <= mmu.drive;
-      desc_q <= source.drive;
+      if (p.desc_ready === 1'b1) desc_high_edges++;
     end
   end
+
+  // Inputs change a fifth of a period after the edge, never at it. Flops on gated
+  // clocks see the edge a delta later and would take values driven at the edge itself.
+  // The models' drive fields change only inside step(), at the edge.
+  always @(posedge clk)
+    if (models_ready) begin
+      #(period_ns / 5.0);
+      axi_q = memory.drive;
+      mmu_q = mmu.drive;
+      desc_q = source.drive;
+    end
 
   // desc_ready may change only on a clock edge, never with the asynchronous reset
   realtime last_clk_edge = 0;
@@ -302,6 +330,7 @@ module drongo_ce_tb;
 
   // port trace for a window of cycles: +trace_from=N +trace_cycles=M
   int debug_tag;
+  bit debug_w_idle;
   longint trace_from = 0;
   longint trace_cycles = 0;
 
@@ -324,9 +353,14 @@ module drongo_ce_tb;
     out.data = ring_out_data;
     if (models_ready) begin
       ring.step(ring_rst_n, out);
-      ring_q <= ring.drive;
     end
   end
+
+  always @(posedge ring_clk)
+    if (models_ready) begin
+      #(ring_period_ns / 5.0);
+      ring_q = ring.drive;
+    end
 
   // ------------------------------------------------------------------ tasks shared by the runs
 
@@ -477,19 +511,35 @@ module drongo_ce_tb;
     check_quiet_registers();
   endtask
 
+  // Neither offset is 64-byte aligned, and the two differ inside the block
+  function automatic void misaligned_offsets(output int src_offset, output int dst_offset);
+    int src_byte = test_rng.range(1, 63);
+    int dst_byte = test_rng.range(1, 62);
+    if (dst_byte >= src_byte) dst_byte++;
+    src_offset = rand_offset(64) + src_byte;
+    dst_offset = rand_offset(64) + dst_byte;
+  endfunction
+
   // copies of one length range on the given streams until the byte budget is used
   task automatic stream_copies(logic [15:0] streams, longint budget, int len_lo, int len_hi, int align,
-                               int release_pm, int outstanding);
+                               int release_pm, int outstanding, bit misaligned = 0);
     longint pushed = 0;
-    int per_stream[NUM_STREAMS];
+    int per_stream[STREAM_SLOTS];
     for (int s = 0; s < NUM_STREAMS; s++) per_stream[s] = ref_model.copies_done(s);
     while (pushed < budget) begin
       for (int s = 0; s < NUM_STREAMS && pushed < budget; s++) begin
         if (!streams[s]) continue;
         if (per_stream[s] - ref_model.copies_done(s) < outstanding) begin
           int len;
+          int src_offset;
+          int dst_offset;
           len = test_rng.range(len_lo / align, len_hi / align) * align;
-          source.push(make_copy(s, len, rand_offset(align), rand_offset(align), test_rng.chance(release_pm), 0));
+          if (misaligned) misaligned_offsets(src_offset, dst_offset);
+          else begin
+            src_offset = rand_offset(align);
+            dst_offset = rand_offset(align);
+          end
+          source.push(make_copy(s, len, src_offset, dst_offset, test_rng.chance(release_pm), 0));
           per_stream[s]++;
           pushed += len;
         end
@@ -530,6 +580,8 @@ module drongo_ce_tb;
     mmu_q = '{default: '0};
     desc_q = '{default: '0};
     ring_q = '{default: '0};
+    ring_period_ns = real'(RING_PERIOD_PS) / 1000.0;
+    desc_high_edges = 0;
     models_ready = 0;
     fall_edges = 0;
     rise_edges = 0;
@@ -537,7 +589,6 @@ module drongo_ce_tb;
     in_core_reset = 1;
     first_reset_done = 0;
     core_up_cycle = -1;
-    desc_free_stable = 0;
     desc_ready_free_check = 0;
     expect_desc_at_exit = 0;
     measuring = 0;
@@ -547,6 +598,10 @@ module drongo_ce_tb;
     window_r_stall = 0;
     window_r_idle = 0;
     window_w_idle = 0;
+    window_w_idle_waiting = 0;
+    window_w_gap = 0;
+    window_w_gap_max = 0;
+    window_w_gap_end = 0;
     window_tags = 0;
     window_reads = 0;
     run_r = 0;
@@ -566,6 +621,7 @@ module drongo_ce_tb;
     if ($value$plusargs("debug_tag=%d", debug_tag)) ref_model.debug_tag = debug_tag;
     ref_model.debug_copies = $test$plusargs("debug_copies");
     ref_model.debug_replays = $test$plusargs("debug_replays");
+    debug_w_idle = $test$plusargs("debug_w_idle");
     memory = new(ref_model, 64'(seed));
     mmu = new(ref_model, 64'(seed));
     source = new(ref_model, 64'(seed));
@@ -577,9 +633,9 @@ module drongo_ce_tb;
     fork
       forever #(period_ns / 2.0) clk = ~clk;
       begin
-        // ring_clk is 5 ns, offset by an odd fraction of the core clock
+        // ring_clk is offset by an odd fraction of the core clock
         #1.37;
-        forever #2.5 ring_clk = ~ring_clk;
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
       end
     join_none
 

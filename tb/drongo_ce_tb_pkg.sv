@@ -3,13 +3,23 @@
 
 package drongo_ce_tb_pkg;
 
-  localparam int NUM_STREAMS = 8;
+  localparam int NUM_STREAMS = 6;
   localparam int NUM_TAGS = 256;
   localparam int NUM_SLOTS = 256;
   localparam int STREAM_TAG_LIMIT = NUM_TAGS - 2 * (NUM_STREAMS - 1);
+  localparam logic [15:0] ALL_STREAMS = 16'((32'd1 << NUM_STREAMS) - 1);
   localparam int RING_PERIOD_PS = 5000;
   localparam int SNAPSHOT_AGE_RING = 16;
   localparam int TAG_SHARE_RESET = 64;
+
+  // Per-stream arrays take the 4-bit stream field's full range. Verilator 5.046 loses
+  // pushes to a queue in an array whose size is not a power of two.
+  localparam int STREAM_SLOTS = 16;
+
+  // latency bounds under which full rate holds
+  localparam int RATE_MMU_CYCLES = 64;
+  localparam int RATE_READ_CYCLES = 256;
+  localparam int RATE_WRITE_CYCLES = 128;
 
   typedef logic [511:0] block_t;
   typedef logic [63:0] strobe_t;

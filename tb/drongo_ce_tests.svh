@@ -2,12 +2,19 @@
 
 // Both resets are held long enough to act from any start state
 task automatic start_up();
+  logic [31:0] id;
   #60.3;
   ring_rst_n = 1;
   #10.61;
   rst_n = 1;
   wait (core_up);
   @(posedge clk);
+
+  // Every run stops at once on a design of another size, since every later check
+  // would fail for that reason alone.
+  while (ring.in_reset_phase) @(posedge ring_clk);
+  ring_read(REG_ID, id);
+  if (id[7:0] != 8'(NUM_STREAMS)) finish_run();
 endtask
 
 // rst_n falls between edges; the models drop their valids with it
@@ -43,7 +50,7 @@ endtask
 // The steady window opens once every stream in the mask has issued min_writes AWs
 // since the call, and closes when the last descriptor has been accepted.
 task automatic measure_window(logic [15:0] streams, int min_writes, ref bit generator_done);
-  int base[NUM_STREAMS];
+  int base[STREAM_SLOTS];
   bit all;
   for (int s = 0; s < NUM_STREAMS; s++) base[s] = ref_model.next_aw[s];
   window_cycles = 0;
@@ -52,6 +59,10 @@ task automatic measure_window(logic [15:0] streams, int min_writes, ref bit gene
   window_r_stall = 0;
   window_r_idle = 0;
   window_w_idle = 0;
+  window_w_idle_waiting = 0;
+  window_w_gap = 0;
+  window_w_gap_max = 0;
+  window_w_gap_end = 0;
   window_tags = 0;
   window_reads = 0;
   do begin
@@ -69,6 +80,8 @@ task automatic window_report(string what);
   $display("%s window: %0d cycles, %0d R beats, %0d W beats; R stalled %0d, R idle %0d, W idle %0d cycles; mean %0.1f tags held, %0.1f reads outstanding",
            what, window_cycles, window_r, window_w, window_r_stall, window_r_idle, window_w_idle,
            real'(window_tags) / real'(window_cycles), real'(window_reads) / real'(window_cycles));
+  $display("%s window: W idle in %0d cycles while some stream's next write had had its data for 10 cycles or more; longest W gap %0d cycles, ending at cycle %0d",
+           what, window_w_idle_waiting, window_w_gap_max, window_w_gap_end);
 endtask
 
 function automatic string percent(longint part, longint whole);
@@ -93,10 +106,10 @@ task automatic test_workload();
   start_up();
   fork
     begin
-      stream_copies(16'h00FF, 1_150_000, 4096, 16384, 64, 1000, 2);
+      stream_copies(ALL_STREAMS, 1_150_000, 4096, 16384, 64, 1000, 2);
       done = 1;
     end
-    measure_window(16'h00FF, 64, done);
+    measure_window(ALL_STREAMS, 64, done);
   join
   if (window_cycles < 2000) fail($sformatf("steady window of only %0d cycles", window_cycles));
   $display("FIGURE read_beats_pct %s", percent(window_r, window_cycles));
@@ -118,7 +131,7 @@ task automatic test_latency();
   memory.b_latency_hi = 20;
   mmu.latency_lo = 4;
   mmu.latency_hi = 4;
-  mmu.in_order = 1;
+  mmu.oldest_first = 1;
   ref_model.latency_limit = 9;
   start_up();
   stream_copies(16'h0020, 24_000, 64, 1024, 64, 300, 1);
@@ -146,8 +159,8 @@ function automatic longint unsigned alloc_top_pa(longint unsigned length, int of
 endfunction
 
 task automatic odd_copies(logic [15:0] streams, int per_stream, int release_pm, int outstanding);
-  int given[NUM_STREAMS];
-  int base[NUM_STREAMS];
+  int given[STREAM_SLOTS];
+  int base[STREAM_SLOTS];
   bit more;
   for (int s = 0; s < NUM_STREAMS; s++) begin
     given[s] = 0;
@@ -197,33 +210,50 @@ task automatic test_misaligned();
   source.push(make_copy(2, 0, 0, 0, 1, 0));
   source.push(make_copy(2, 0, 0, 0, 0, 0));
   source.push(make_copy(5, 4096, 4095, 1, 1, 0));
-  source.push(make_copy(6, 8192, 65, 4033, 1, 0));
-  source.push(make_copy(7, 129, 127, 63, 1, 0));
-  odd_copies(16'h00FF, 18, 500, 3);
+  source.push(make_copy(1, 8192, 65, 4033, 1, 0));
+  source.push(make_copy(3, 129, 127, 63, 1, 0));
+  odd_copies(ALL_STREAMS, 18, 500, 3);
   wait_idle("misaligned copies", 30000);
 
-  // W held ready: misaligned copies must still write at full rate
+  // Full rate on W under the conditions of the interface's rate figure: copies of 4 KiB
+  // or more on every stream, runs of eight, no back-pressure and latencies within their
+  // bounds. Every copy is misaligned on both sides and ends with a release.
+  memory.r_order = R_RUNS8;
+  memory.ar_ready_pm = 1000;
   memory.aw_ready_pm = 1000;
   memory.w_ready_pm = 1000;
-  memory.ar_ready_pm = 950;
   memory.read_latency_lo = 24;
-  memory.read_latency_hi = 200;
+  memory.read_latency_hi = RATE_READ_CYCLES - 32;
   memory.b_latency_lo = 8;
-  memory.b_latency_hi = 100;
-  source.gap_pm = 50;
+  memory.b_latency_hi = RATE_WRITE_CYCLES - 16;
+  mmu.latency_lo = 8;
+  mmu.latency_hi = RATE_MMU_CYCLES - 8;
+  memory.b_oldest_first = 1;
+  mmu.oldest_first = 1;
+  source.gap_pm = 0;
+  memory.clear_returns();
+  mmu.response_max = 0;
   fork
     begin
-      stream_copies(16'h00FF, 560_000, 8192, 16384, 1, 200, 2);
+      stream_copies(ALL_STREAMS, 560_000, 4096, 16384, 1, 1000, 2, 1);
       done = 1;
     end
-    measure_window(16'h00FF, 64, done);
+    measure_window(ALL_STREAMS, 64, done);
   join
   $display("FIGURE misaligned_write_beats_pct %s", percent(window_w, window_cycles));
   window_report("misaligned");
+  $display("longest returns: translation %0d, read %0d, write response %0d cycles", mmu.response_max,
+           memory.read_return_max, memory.write_return_max);
+
+  // The figure is judged only if the MMU and the write responses kept to their bounds.
+  // Reads are ready within theirs, but can wait longer for R while the block keeps it busy.
+  if (mmu.response_max > RATE_MMU_CYCLES || memory.write_return_max > RATE_WRITE_CYCLES)
+    fail($sformatf("testbench: translations took up to %0d cycles and write responses up to %0d, beyond %0d and %0d",
+                   mmu.response_max, memory.write_return_max, RATE_MMU_CYCLES, RATE_WRITE_CYCLES));
   if (window_cycles < 1000) fail($sformatf("misaligned window of only %0d cycles", window_cycles));
   else if (100.0 * real'(window_w) / real'(window_cycles) < 98.0)
-    fail($sformatf("misaligned copies wrote in %s%% of cycles with W held ready, below 98%%",
-                   percent(window_w, window_cycles)));
+    fail($sformatf("misaligned copies wrote in %s%% of cycles with W held ready, below 98%% (W idle in %0d of %0d cycles, %0d of them with a write's data waiting 10 cycles or more)",
+                   percent(window_w, window_cycles), window_w_idle, window_cycles, window_w_idle_waiting));
   final_checks("misaligned", 20000);
 endtask
 
@@ -274,9 +304,9 @@ task automatic test_faults();
     d.stream = NUM_STREAMS + i * 2;
     source.push(d);
   end
-  source.push(make_copy(6, 0, 0, 0, 0, 0));
+  source.push(make_copy(NUM_STREAMS - 1, 0, 0, 0, 0, 0));
 
-  odd_copies(16'h00FF, 22, 600, 3);
+  odd_copies(ALL_STREAMS, 22, 600, 3);
   wait_idle("fault storm", 25000);
 
   // stray responses and replays with nothing in flight
@@ -354,7 +384,7 @@ endtask
 
 task automatic test_full_tables();
   longint start;
-  int low_cycles;
+  longint high_edges;
   watchdog_cycles = 30000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 10;
@@ -395,16 +425,15 @@ task automatic test_full_tables();
 
   // fill every descriptor slot
   mmu.hold_mask = 16'hFFFF;
-  for (int i = 0; i < 260; i++) source.push(make_copy(1 + i % 7, 64, rand_offset(64), rand_offset(64), 0, 0));
+  for (int i = 0; i < 260; i++) source.push(make_copy(1 + i % (NUM_STREAMS - 1), 64, rand_offset(64), rand_offset(64), 0, 0));
   start = cycle;
   while (ref_model.copies_open < NUM_SLOTS && cycle - start < 2000) @(posedge clk);
   if (ref_model.copies_open != NUM_SLOTS) fail($sformatf("only %0d descriptors taken", ref_model.copies_open));
-  low_cycles = 0;
-  repeat (300) begin
-    @(posedge clk);
-    if (desc_ready === 1'b0) low_cycles++;
-  end
-  if (low_cycles != 300) fail($sformatf("desc_ready high in %0d of 300 cycles with every slot held", 300 - low_cycles));
+  wait_cycles(1);
+  high_edges = desc_high_edges;
+  wait_cycles(300);
+  high_edges = desc_high_edges - high_edges;
+  if (high_edges != 0) fail($sformatf("desc_ready high in %0d of 300 cycles with every slot held", high_edges));
   if (source.pending() == 0) fail("testbench: no descriptor left waiting");
 
   // let everything drain
@@ -431,11 +460,11 @@ task automatic test_reorder();
   odd_copies(16'h0004, 14, 300, 2);
   wait_idle("reversed returns", 15000);
 
-  // many streams, returns bunched on one bank
+  // every stream, returns bunched on one bank
   memory.r_order = R_RUNS8;
   memory.read_latency_lo = 40;
   memory.read_latency_hi = 48;
-  stream_copies(16'h00FC, 160_000, 2048, 4096, 128, 300, 2);
+  stream_copies(ALL_STREAMS, 160_000, 2048, 4096, 128, 300, 2);
   wait_idle("bank runs of eight", 15000);
 
   memory.r_order = R_REVERSE;
@@ -443,7 +472,7 @@ task automatic test_reorder();
   memory.reverse_wait = 40;
   memory.read_latency_lo = 30;
   memory.read_latency_hi = 40;
-  stream_copies(16'h00F3, 120_000, 1024, 4096, 64, 300, 2);
+  stream_copies(ALL_STREAMS & ~16'h000C, 120_000, 1024, 4096, 64, 300, 2);
   final_checks("reorder", 15000);
 endtask
 
@@ -666,10 +695,10 @@ task automatic test_long_latency();
   start_up();
   fork
     begin
-      stream_copies(16'h00FF, 400_000, 4096, 8192, 64, 500, 2);
+      stream_copies(ALL_STREAMS, 400_000, 4096, 8192, 64, 500, 2);
       done = 1;
     end
-    measure_window(16'h00FF, 32, done);
+    measure_window(ALL_STREAMS, 32, done);
   join
   $display("FIGURE long_read_beats_pct %s", percent(window_r, window_cycles));
   final_checks("long latency", 20000);

@@ -17,6 +17,7 @@ class Translation;
   int tag;
   int stream;
   Chunk chunk;
+  longint request_cycle;
   longint ready_cycle;
   bit fault;
   logic [7:0] code;
@@ -32,7 +33,7 @@ class MmuModel;
   int req_ready_pm = 1000;
   int latency_lo = 4;
   int latency_hi = 40;
-  int stream_latency[NUM_STREAMS];
+  int stream_latency[STREAM_SLOTS];
   int fault_pm = 0;
   int refault_pm = 0;
   int fault_page[longint unsigned];
@@ -52,7 +53,7 @@ class MmuModel;
   int stray_replay_pm = 0;
   int duplicate_replay_pm = 0;
   int idle_strays = 0;
-  bit in_order = 0;
+  bit oldest_first = 0;
 
   // state
   Translation pending[$];
@@ -79,6 +80,9 @@ class MmuModel;
   int strays_sent;
   int replays_sent;
 
+  // longest request to response since it was last cleared
+  longint response_max;
+
   function new(RefModel ref_model, longint unsigned seed);
     this.ref_model = ref_model;
     rng = new(seed ^ 64'h33AA_0000_0000_0005);
@@ -87,6 +91,7 @@ class MmuModel;
     faults_injected = 0;
     strays_sent = 0;
     replays_sent = 0;
+    response_max = 0;
     reset();
   endfunction
 
@@ -141,6 +146,7 @@ class MmuModel;
     t.tag = int'(p.req_tag);
     t.stream = c.stream;
     t.chunk = c;
+    t.request_cycle = cycle;
     t.ready_cycle = cycle + rng.range(lo, hi);
     if (c.in_replay) t.fault = rng.chance(refault_pm);
     else begin
@@ -222,8 +228,9 @@ class MmuModel;
       taken = ref_model.on_mmu_rsp(t.tag, t.fault, t.code, cycle);
       if (t.chunk != null && !taken)
         fail($sformatf("translation of tag %0d was dropped as stray", t.tag));
-      if (t.chunk != null) responses++;
       if (t.chunk != null) begin
+        responses++;
+        if (cycle - t.request_cycle > response_max) response_max = cycle - t.request_cycle;
         if (!t.fault && !t.chunk.is_release && duplicate_rsp_pm > 0 && rng.chance(duplicate_rsp_pm))
           urgent.push_back(stray(t.tag));
       end
@@ -286,7 +293,7 @@ class MmuModel;
           if (pending[i].ready_cycle <= cycle && !hold_mask[pending[i].stream]) ready.push_back(i);
         if (ready.size() > 0) begin
           int k;
-          k = in_order ? ready[0] : ready[rng.below(ready.size())];
+          k = oldest_first ? ready[0] : ready[rng.below(ready.size())];
           t = pending[k];
           pending.delete(k);
         end

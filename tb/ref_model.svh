@@ -20,27 +20,30 @@ class RefModel;
   strobe_t image_undefined[longint unsigned];
 
   // streams
-  Copy copies[NUM_STREAMS][$];
-  Chunk chunks[NUM_STREAMS][$];
-  Write writes[NUM_STREAMS][$];
-  int next_request[NUM_STREAMS];
-  int next_aw[NUM_STREAMS];
-  int next_b[NUM_STREAMS];
-  int retire_ptr[NUM_STREAMS];
-  int copy_retire_ptr[NUM_STREAMS];
-  int translated_count[NUM_STREAMS];
-  int held[NUM_STREAMS];
-  int held_max[NUM_STREAMS];
-  int fault_count[NUM_STREAMS];
-  longint fault_since[NUM_STREAMS];
-  int at_mmu_count[NUM_STREAMS];
-  int at_mmu_requests[NUM_STREAMS];
-  int at_mmu_requests_max[NUM_STREAMS];
+  Copy copies[STREAM_SLOTS][$];
+  Chunk chunks[STREAM_SLOTS][$];
+  Write writes[STREAM_SLOTS][$];
+  int next_request[STREAM_SLOTS];
+  int next_aw[STREAM_SLOTS];
+  int next_b[STREAM_SLOTS];
+  int next_w[STREAM_SLOTS];
+  int retire_ptr[STREAM_SLOTS];
+  int copy_retire_ptr[STREAM_SLOTS];
+  int translated_count[STREAM_SLOTS];
+  int held[STREAM_SLOTS];
+  int held_max[STREAM_SLOTS];
+  int fault_count[STREAM_SLOTS];
+  longint fault_since[STREAM_SLOTS];
+  int at_mmu_count[STREAM_SLOTS];
+  int at_mmu_requests[STREAM_SLOTS];
+  int at_mmu_requests_max[STREAM_SLOTS];
   int held_total;
   int held_total_max;
   int unfreed_chunks;
   int copies_open;
   int copies_unreleased;
+  longint slots_taken;
+  longint slots_freed;
   int next_copy_id;
 
   // tags
@@ -73,7 +76,8 @@ class RefModel;
   int hist_tags_ub[HISTORY];
   int hist_slots_lb[HISTORY];
   int hist_slots_ub[HISTORY];
-  int held_hist[NUM_STREAMS][HELD_HISTORY];
+  longint hist_slots_freed[HISTORY];
+  int held_hist[STREAM_SLOTS][HELD_HISTORY];
   longint held_hist_cycle[HELD_HISTORY];
 
   // TAG_SHARE as the core should see it
@@ -123,6 +127,7 @@ class RefModel;
       next_request[s] = 0;
       next_aw[s] = 0;
       next_b[s] = 0;
+      next_w[s] = 0;
       retire_ptr[s] = 0;
       copy_retire_ptr[s] = 0;
       translated_count[s] = 0;
@@ -152,6 +157,8 @@ class RefModel;
     unfreed_chunks = 0;
     copies_open = 0;
     copies_unreleased = 0;
+    slots_taken = 0;
+    slots_freed = 0;
     for (int c = 0; c < CNT_NUM; c++) count[c] = 0;
     replays_since_reset = 0;
     descs_dropped_since_reset = 0;
@@ -358,6 +365,7 @@ class RefModel;
     copies[s].push_back(c);
     copies_open++;
     copies_unreleased++;
+    slots_taken++;
   endfunction
 
   // ---------------------------------------------------------------- translation
@@ -511,6 +519,7 @@ class RefModel;
     if (c.copy.unfreed == 0) begin
       c.copy.tags_released = 1;
       copies_unreleased--;
+      slots_freed++;
     end
   endfunction
 
@@ -687,6 +696,7 @@ class RefModel;
   function void check_w(Write w, block_t data, strobe_t strobe, longint wcyc);
     block_t m;
     w.w_seen = 1;
+    while (next_w[w.stream] < writes[w.stream].size() && writes[w.stream][next_w[w.stream]].w_seen) next_w[w.stream]++;
     w.w_cycle = wcyc;
     if (strobe != w.strobe)
       fail($sformatf("W strobe 0x%016h, expected %s", strobe, w.name()));
@@ -814,6 +824,7 @@ class RefModel;
     hist_tags_ub[h] = unfreed_chunks > NUM_TAGS ? NUM_TAGS : unfreed_chunks;
     hist_slots_lb[h] = copies_open;
     hist_slots_ub[h] = copies_unreleased;
+    hist_slots_freed[h] = slots_freed;
   endfunction
 
   // Check a status or counter value read on the ring. The value was taken by the core at
@@ -883,6 +894,71 @@ class RefModel;
     end
     for (int t = 0; t < NUM_TAGS; t++) if (tag_state[t] != TAG_FREE) return 0;
     return 1;
+  endfunction
+
+  function int tags_held();
+    return held_total;
+  endfunction
+
+  // Cycle from which the next W of stream s has had everything it needs: its source
+  // beats, or for a release the B of every earlier write of its copy. Negative if not yet.
+  function longint next_write_ready(int s);
+    Write w;
+    longint since = -1;
+    if (next_w[s] >= writes[s].size()) return -1;
+    w = writes[s][next_w[s]];
+    if (w.is_release) begin
+      since = 0;
+      for (int i = w.copy.first_write; i < w.seq && since >= 0; i++)
+        if (!writes[s][i].b_seen) since = -1;
+        else if (writes[s][i].b_cycle > since) since = writes[s][i].b_cycle;
+      return since;
+    end
+    for (int ci = w.first_chunk; ci <= w.last_chunk; ci++) begin
+      Chunk c = chunks[s][ci];
+      longint unsigned lo, hi;
+      int b0, b1;
+      chunk_bytes_in_block(c, w.dst_va, lo, hi);
+      b0 = int'(((c.src_va + (lo - c.dst_va)) >> 6) - (c.src_va >> 6));
+      b1 = int'(((c.src_va + (hi - c.dst_va)) >> 6) - (c.src_va >> 6));
+      for (int b = b0; b <= b1; b++)
+        if (c.beat_cycle[b] < 0) return -1;
+        else if (c.beat_cycle[b] > since) since = c.beat_cycle[b];
+    end
+    return since;
+  endfunction
+
+  // Cycles for which the longest-waiting next W of any stream has been ready, or -1
+  function longint longest_waiting_write(longint cyc);
+    longint longest = -1;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      longint since = next_write_ready(s);
+      if (since >= 0 && cyc - since > longest) longest = cyc - since;
+    end
+    return longest;
+  endfunction
+
+  function string waiting_writes(longint cyc);
+    string text = "";
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      longint since = next_write_ready(s);
+      if (next_w[s] >= writes[s].size()) continue;
+      text = {text, $sformatf("; stream %0d %s %0d %s", s, writes[s][next_w[s]].is_release ? "release write" : "write",
+                              next_w[s], since >= 0 ? $sformatf("ready for %0d cycles", cyc - since) : "not ready")};
+    end
+    return text;
+  endfunction
+
+  function int open_copies();
+    return copies_open;
+  endfunction
+
+  // Slots that have been free since the end of cycle cyc - age at least: those freed by
+  // then and not taken again since. Returns -1 where the history does not reach back.
+  function int slots_free_since(longint cyc, int age);
+    int h = int'((cyc - age) % HISTORY);
+    if (cyc < age || hist_cycle[h] != cyc - age || hist_reset[h]) return -1;
+    return NUM_SLOTS - int'(slots_taken - hist_slots_freed[h]);
   endfunction
 
   function bit stream_idle(int s);

@@ -232,8 +232,10 @@ class RingAgent;
       reads_served++;
       if (flit_id[j] >= 0) results[flit_id[j]] = out.data;
       if (f.addr == REG_ID && fate[j] == FLIT_NORMAL) begin
-        if (out.data[31:16] != 16'hDCE0 || out.data[7:0] != 8'(NUM_STREAMS) ||
-            (out.data[15:8] != 8'd1 && out.data[15:8] != 8'd2))
+        if (out.data[7:0] != 8'(NUM_STREAMS))
+          fail($sformatf("ID reads 0x%08h: the design has NUM_STREAMS = %0d, the testbench is built for %0d",
+                         out.data, out.data[7:0], NUM_STREAMS));
+        else if (out.data[31:16] != 16'hDCE0 || (out.data[15:8] != 8'd1 && out.data[15:8] != 8'd2))
           fail($sformatf("%s: ID reads 0x%08h", what, out.data));
         else revision = int'(out.data[15:8]);
       end else if (judge_snapshot[j]) begin

@@ -3,11 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${TB_BUILD:-build/tb}
 runs=(workload latency misaligned faults unserviced full_tables reorder reset_core reset_ring ring long_latency fence)
 if [ $# -gt 0 ]; then runs=("$@"); fi
 seed=${SEED:-1}
-threads=${THREADS:-4}
+threads=${THREADS:-3}
 
 # Plain models of the two kit RAMs: a write replaces the row, the read shows the old row
 mkdir -p "$out/models" "$out/logs"
@@ -36,13 +36,10 @@ mapfile -t rtl < <(python3 scripts/rtl_files.py)
 inc=()
 while read -r dir; do [ -n "$dir" ] && inc+=("-I$dir"); done < <(python3 scripts/rtl_files.py --include)
 
-# kit cells that the RTL instantiates (the clock gate)
-cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-
 rm -f "$out/obj/drongo_ce_tb"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-  --top-module drongo_ce_tb -Itb "${inc[@]}" --Mdir "$out/obj" -o drongo_ce_tb -v "$cells" \
-  models/*.sv "$out"/models/*.sv "${rtl[@]}" tb/drongo_ce_tb_pkg.sv tb/drongo_ce_tb.sv \
+  --top-module drongo_ce_tb -Itb "${inc[@]}" --Mdir "$out/obj" -o drongo_ce_tb \
+  tests/unit/icg_model.sv models/*.sv "$out"/models/*.sv "${rtl[@]}" tb/drongo_ce_tb_pkg.sv tb/drongo_ce_tb.sv \
   > "$out/logs/build.log" 2>&1 || { tail -30 "$out/logs/build.log"; exit 1; }
 
 status=0
