@@ -23,8 +23,9 @@ R2    Presence snooped only at head and next misses a third         Presence per
       taken for present, so the drain reads the slot's previous     and compares with the same cycle's commit.                   collisions); the drain pipeline
       data.                                                                                                                      model (*Protocol model check*)
 R3    Single-ported staging that writes every beat and reads it     Beats pass to W on a flop path; the staging memory takes     ``misaligned`` (random WREADY,
-      back needs two accesses a cycle after one cycle of            beats only under back-pressure and is read while the drain   then 98% on W with WREADY high)
-      back-pressure, halving W for good.                            holds; a flop skid takes beats already past the grant.
+      back needs two accesses a cycle after one cycle of            beats only under back-pressure, is written only when a beat  then 98% on W with WREADY high)
+      back-pressure, halving W for good.                            arrives and read only when none does; the drain holds while 
+                                                                    it would not empty in time.
 R4    Bank = beat index: eight first beats in a row all go to       Bank = source address bit 6 and a drain that reads the       ``workload`` (runs of eight),
       bank 0 against a drain that alternates banks, holding R at    banks in alternate cycles (see also S4 below).               ``reorder``
       about 80%.

@@ -15,8 +15,8 @@ edge of ``clk`` at which both are high, and a source holds its payload stable
 while valid is high and ready low. Multi-byte data is little-endian: byte
 ``i`` of a 512-bit beat is bits ``8*i+7 : 8*i``. Addresses are byte addresses.
 Virtual addresses (VA) have 49 bits and physical addresses (PA) 47 bits, both
-with a 4 KiB page. ``NUM_STREAMS`` (8 in this implementation, 6 to 12
-allowed) is a parameter of the top level.
+with a 4 KiB page. ``NUM_STREAMS`` (6 in this implementation, 6 to 12
+allowed) is a parameter of the top level; it is chosen by the block's size.
 
 Ports
 -----
@@ -346,10 +346,12 @@ at least 3 cycles before the chunk's own last beat. The block
 accepts one R beat and issues one W beat each cycle. Full rate (98% of cycles
 with an R beat and with a W beat, over a steady window) holds when copies are
 4 KiB or more, at least four streams are active, the MMU answers within 64
-cycles, read data returns within 256 cycles of AR and write responses within 128
-cycles of the last W beat, because 256 tags then cover the round trip at one
+cycles, the subordinate presents read data within 256 cycles of AR (waiting
+for a busy R channel not counted) and write responses within 128 cycles of the
+last W beat, because 256 tags then cover the round trip at one
 chunk every two cycles. A copy adds one drain cycle for its release and one for
-a final partial destination block.
+a final partial destination block. Both are W beats, so they lower the read
+rate and not the write rate.
 
 Resets
 ------

@@ -135,14 +135,22 @@ the buffer cannot overflow.
 Write staging
 ~~~~~~~~~~~~~
 
-Beats reach W through flops. The staging memory takes beats only while W is
-back-pressured and the flop path is full. While it holds beats the drain stops
-granting, and the memory is read one beat a cycle into the flop path; beats
-already past the grant wait in a flop skid behind it, so order is kept and the
-memory never has to write and read in one cycle. Byte strobes are kept as a
-first and last byte (every destination block is written as one run of bytes),
-and the AW of each beat is issued as the beat enters the write path, so the
-memory holds only data.
+Beats reach W through the W register and a three-beat flop FIFO. Once that
+path is full, the staging memory takes every arriving beat until it is empty
+again. The memory is written only in a cycle in which a beat arrives and read
+only in a cycle in which none does, so it never has to write and read in one
+cycle, and the beat order is kept. The stage raises ``hold``, which stops the
+drain's grant in the same cycle, when its backlog (beats held plus grants of the
+last five cycles, the depth of the pipeline from grant to stage) would pass six,
+or while the memory would not drain before the next granted beat lands. Byte
+strobes are kept as a first and last byte (every destination block is written
+as one run of bytes), stored in unstrobed bytes of each row with two flag flops.
+The AW of each beat is issued as the beat enters the write path, from a
+ten-entry queue, so the memory holds only data. With both readies high W
+follows the arrivals with no bubble; under random back-pressure with a partly
+loaded drain the stage gives up a few percent of the rate to stay small: it
+synthesizes alone to about 5,700 cells, where a flop skid for the beats past
+the grant took 16,400.
 
 Streams, tags and slots
 -----------------------

@@ -39,7 +39,7 @@ unit-write_stage:
 	mkdir -p $(UNIT_BUILD)
 	$(VERILATOR) $(UNIT_FLAGS) --top-module write_stage_tb -Mdir $(UNIT_BUILD)/write_stage \
 	  $(WRITE_STAGE_FILES) > $(UNIT_BUILD)/write_stage.build.log 2>&1 || (tail -30 $(UNIT_BUILD)/write_stage.build.log; exit 1)
-	for latency in 6 5 4; do $(UNIT_BUILD)/write_stage/Vwrite_stage_tb +latency=$$latency; done | tee $(UNIT_BUILD)/write_stage.log
+	for latency in 5 4 3; do $(UNIT_BUILD)/write_stage/Vwrite_stage_tb +latency=$$latency; done | tee $(UNIT_BUILD)/write_stage.log
 	test $$(grep -c '^UNIT PASS' $(UNIT_BUILD)/write_stage.log) -eq 3
 	! grep -q '^ERROR\|UNIT FAIL\|Assertion failed\|%Error' $(UNIT_BUILD)/write_stage.log
 

@@ -72,7 +72,7 @@ module write_stage_tb;
   );
 
   int    errors = 0;
-  int    latency = 6;
+  int    latency = 5;
   int    grant_percent = 100;
   int    wready_percent = 100;
   int    awready_percent = 100;
@@ -81,9 +81,13 @@ module write_stage_tb;
   int    addressed = 0;
   int    issued = 0;
   int    max_stage = 0;
+  int    stall_worst = 0;
   bit    measure = 1'b0;
   int    ready_cycles = 0;
   int    ready_bubbles = 0;
+  bit    follow = 1'b0;
+  bit    last_in_valid = 1'b0;
+  int    follow_cycles = 0;
   beat_t pipe [$];
   bit    pipe_valid [$];
   beat_t w_expect [$];
@@ -99,17 +103,37 @@ module write_stage_tb;
     end
   endtask
 
+  // whole blocks, runs from byte 0, runs to byte 63, and runs inside a block
   function automatic beat_t new_beat(input int number);
     beat_t beat;
     int    first = $urandom_range(0, 63);
-    beat.data   = {16{$urandom}};
-    beat.data[31:0] = number;
+    int    last = $urandom_range(first, 63);
+    case ($urandom_range(0, 3))
+      0: begin
+        first = 0;
+        last  = 63;
+      end
+      1: first = 0;
+      2: last = 63;
+      default: ;
+    endcase
+    for (int word = 0; word < 16; word++) begin
+      beat.data[32*word +: 32] = $urandom;
+    end
+    beat.data[32*(first/4) +: 32] = number;
     beat.first  = 6'(first);
-    beat.last   = 6'($urandom_range(first, 63));
+    beat.last   = 6'(last);
     beat.addr   = {$urandom, 15'($urandom)} & ~47'h3f;
     beat.stream = 4'($urandom);
     beat.retire = 2'($urandom);
     return beat;
+  endfunction
+
+  // bytes without a strobe carry undefined data
+  function automatic logic [511:0] byte_mask(input logic [63:0] strobe);
+    for (int k = 0; k < 64; k++) begin
+      byte_mask[8*k +: 8] = {8{strobe[k]}};
+    end
   endfunction
 
   function automatic logic [63:0] strobes(input beat_t beat);
@@ -166,7 +190,8 @@ module write_stage_tb;
       if (axi_wvalid && axi_wready) begin
         beat_t beat;
         beat = w_expect.pop_front();
-        check(axi_wdata == beat.data, $sformatf("W data of beat %0d, got %0d", beat.data[31:0], axi_wdata[31:0]));
+        check(((axi_wdata ^ beat.data) & byte_mask(strobes(beat))) == '0,
+              $sformatf("W data of beat %0d, got %0d", beat.data[31:0], axi_wdata[31:0]));
         check(axi_wstrb == strobes(beat), $sformatf("W strobes of beat %0d", beat.data[31:0]));
         check(axi_wlast, "WLAST");
         written++;
@@ -191,6 +216,13 @@ module write_stage_tb;
           ready_bubbles++;
         end
       end
+      // with both readies high every beat is on W the cycle after it arrives
+      if (follow) begin
+        check(axi_wvalid == last_in_valid, "W does not follow the arrivals with the readies high");
+        check(!hold, "hold with the readies high");
+        follow_cycles++;
+      end
+      last_in_valid = in_valid;
       if (32'(u_dut.stage_count_q) > max_stage) begin
         max_stage = 32'(u_dut.stage_count_q);
       end
@@ -232,10 +264,31 @@ module write_stage_tb;
     wready_percent = 80;
     repeat (50) @(posedge clk);
     measure = 1'b1;
-    repeat (3000) @(posedge clk);
+    repeat (20000) @(posedge clk);
     measure = 1'b0;
-    $display("WREADY at 80%%: %0d of %0d cycles with WREADY high had no beat", ready_bubbles, ready_cycles);
+    $display("WREADY at 80%%: %0d of %0d cycles with WREADY high had no beat (%0.2f%%)", ready_bubbles, ready_cycles,
+             100.0 * ready_bubbles / ready_cycles);
     check(ready_bubbles * 50 <= ready_cycles, "W rate below 98% with random WREADY");
+    // both readies random, and a drain that grants in 85% of its cycles: W
+    // beats a cycle against the readies' own limit
+    begin
+      int start;
+      awready_percent = 90;
+      wready_percent  = 90;
+      repeat (50) @(posedge clk);
+      start = written;
+      repeat (20000) @(posedge clk);
+      $display("WREADY and AWREADY at 90%%: %0.3f W beats a cycle", (written - start) / 20000.0);
+      grant_percent   = 85;
+      awready_percent = 80;
+      wready_percent  = 80;
+      repeat (50) @(posedge clk);
+      start = written;
+      repeat (20000) @(posedge clk);
+      $display("grants at 85%%, WREADY and AWREADY at 80%%: %0.3f W beats a cycle", (written - start) / 20000.0);
+      grant_percent   = 100;
+      awready_percent = 100;
+    end
     for (int round = 0; round < 20; round++) begin
       grant_percent   = $urandom_range(30, 100);
       wready_percent  = $urandom_range(20, 100);
@@ -245,22 +298,34 @@ module write_stage_tb;
     drain_all();
     $display("random readies: %0d beats in order, staging memory peak %0d rows", written, max_stage);
 
-    // stalls of W then WREADY high: W must keep one beat a cycle
+    // any input pattern with both readies high
+    for (int round = 0; round < 20; round++) begin
+      grant_percent = $urandom_range(10, 100);
+      follow = 1'b1;
+      repeat (200) @(posedge clk);
+      follow = 1'b0;
+    end
+    $display("readies high: W followed the arrivals for %0d cycles", follow_cycles);
+
+    // stalls of W, then WREADY high: idle W cycles while it recovers
     grant_percent = 100;
     ready_cycles  = 0;
     ready_bubbles = 0;
     repeat (20) @(posedge clk);
-    for (int round = 0; round < 40; round++) begin
+    for (int round = 0; round < 60; round++) begin
+      int earlier;
       wready_percent = 0;
-      repeat ($urandom_range(1, 40)) @(posedge clk);
+      repeat ($urandom_range(1, 60)) @(posedge clk);
       wready_percent = 100;
-      repeat (2) @(posedge clk);
+      earlier = ready_bubbles;
       measure = 1'b1;
-      repeat (150) @(posedge clk);
+      repeat (100) @(posedge clk);
       measure = 1'b0;
+      stall_worst = (ready_bubbles - earlier > stall_worst) ? ready_bubbles - earlier : stall_worst;
     end
-    $display("W stalls: %0d of %0d cycles with WREADY high had no beat", ready_bubbles, ready_cycles);
-    check(ready_bubbles == 0, "W bubbles after WREADY returned");
+    $display("W stalls: %0d idle cycles with WREADY high after 60 stalls, at most %0d after one", ready_bubbles,
+             stall_worst);
+    check(stall_worst <= 2, "W recovery after a stall");
 
     // stalls of AW with W free
     ready_cycles  = 0;
