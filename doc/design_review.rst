@@ -18,10 +18,10 @@ R1    A 128-bit chunk-table entry on two single-ported macros,      Two halves a
       written at split and at response and read at drain, needs     split and read only after a fault or AXI error; the write    the wrappers' assertion that no
       1.5 to 2 accesses a cycle; the rate tops out at 50 to 67%.    half holds the destination PA, written at the response and   macro is asked for a read and a
                                                                     read by the drain only for chunks that start a page.         write in one cycle
-R2    Presence snooped only at head and next misses a third         Presence per tag and beat in flops, set only when the beat   ``reorder`` (reversed and
-      chunk's early return, and a beat still in the write skid is   is written into its bank; the window loads it a cycle ahead  interleaved returns, skid
-      taken for present, so the drain reads the slot's previous     and compares with the same cycle's commit.                   collisions); the drain pipeline
-      data.                                                                                                                      model (*Protocol model check*)
+R2    Presence snooped only at head and next misses a third         Presence per tag and bank in flops, set when the beat is     ``reorder`` (reversed and
+      chunk's early return, and a beat still in the write skid is   written into its bank, or as it enters an empty skid whose   interleaved returns, skid
+      taken for present, so the drain reads the slot's previous     bank the drain cannot read next cycle; the window loads it   collisions); the drain pipeline
+      data.                                                         a cycle ahead and compares with the same cycle's marks.      model (*Protocol models*)
 R3    Single-ported staging that writes every beat and reads it     Beats pass to W on a flop path; the staging memory takes     ``misaligned`` (random WREADY,
       back needs two accesses a cycle after one cycle of            beats only under back-pressure, is written only when a beat  then 98% on W with WREADY high)
       back-pressure, halving W for good.                            arrives and read only when none does; the drain holds while 

@@ -26,10 +26,34 @@ foreach line [warnings_in $sdc_log] {
 source $platform_dir/setRC.tcl
 
 # Unconstrained endpoints, unclocked registers, loops
-with_output_to_variable setup_log { check_setup -verbose }
+with_output_to_variable setup_log {
+    check_setup -verbose -no_output_delay -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+}
 puts $setup_log
 foreach line [warnings_in $setup_log] {
     lappend failures "check_setup: $line"
+}
+
+# Inputs without an input delay
+# The asynchronous reset inputs carry a set_max_delay bound instead of a
+# clocked budget, so they alone may lack one.
+set bounded_inputs {rst_n ring_rst_n}
+with_output_to_variable input_log { check_setup -verbose -no_input_delay }
+puts $input_log
+set listing 0
+foreach line [split $input_log \n] {
+    if {[regexp {input ports missing set_input_delay} $line]} {
+        set listing 1
+        continue
+    }
+    set port [string trim $line]
+    if {$listing && $port ne ""} {
+        if {$port ni $bounded_inputs} {
+            lappend failures "input $port has no input delay"
+        }
+    } elseif {[regexp {^\[(WARNING|ERROR)|^(Warning|Error):} $line]} {
+        lappend failures "check_setup: $line"
+    }
 }
 
 # Legal rows

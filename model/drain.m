@@ -1,10 +1,13 @@
--- Drongo-CE reorder buffer and drain pipeline, one clock cycle per rule firing
+-- Drongo-CE reorder buffer and drain pipeline, one clock edge per firing of "clock"
 
 const
   STREAMS: 1;
   TAGS: 4;
-  SKID: 2;             -- entries in each bank's write skid
-  READY_MARGIN: 2;     -- axi_rready falls when a skid has fewer free entries
+  SKID: 5;             -- entries in each bank's write skid
+  EARLY_MARK: true;    -- presence set on entry to an empty skid
+  MAX_BEATS: 2;        -- beats of a chunk
+  MAX_FIRST_BANK: 1;   -- 0 puts every first beat in bank 0
+  DEPTH: 2;            -- skid depth that the run must reach
 
 type
   Stream: 0..STREAMS-1;
@@ -66,7 +69,7 @@ type
 
   Stage: enum { PICK_R, PICK_SPLIT, CLOCK };
 
-  Commits: array [Bank] of BeatRef;
+  BankBeats: array [Bank] of BeatRef;
   Flops: array [Tag] of array [Beat] of boolean;
 
 var
@@ -120,10 +123,10 @@ begin
   skids[b].count := skids[b].count + 1;
 end;
 
-function committed(commits: Commits; t: Tag; k: Beat): boolean;
+function marked(marks: BankBeats; t: Tag; k: Beat): boolean;
 begin
   return exists b: Bank do
-    commits[b].valid & commits[b].tag = t & commits[b].beat = k
+    marks[b].valid & marks[b].tag = t & marks[b].beat = k
   endexists;
 end;
 
@@ -196,7 +199,7 @@ begin
   stage := PICK_SPLIT;
 end;
 
-ruleset t: Tag; beats: 1..2; first_bank: Bank; s: Stream do
+ruleset t: Tag; beats: 1..MAX_BEATS; first_bank: 0..MAX_FIRST_BANK; s: Stream do
   rule "chunk split"
     stage = PICK_SPLIT & !tags[t].held & streams[s].count < TAGS
   ==>
@@ -231,8 +234,12 @@ rule "clock"
 ==>
 var
   flops: Flops;
-  commits: Commits;
+  writes: BankBeats;
+  marks: BankBeats;
   reading: boolean;
+  busy: array [Bank] of boolean;
+  skid_empty: array [Bank] of boolean;
+  skid_write: array [Bank] of boolean;
   r_placed: boolean;
   t: Tag;
   k: Beat;
@@ -260,38 +267,56 @@ begin
   endif;
 
   -- bank writes: skid first, then the R register, never the bank being read
-  undefine commits;
+  undefine writes;
+  undefine marks;
   for c: Bank do
-    commits[c].valid := false;
+    busy[c] := reading & grant.bank = c;
+    skid_empty[c] := skids[c].count = 0;
+    skid_write[c] := false;
+    writes[c].valid := false;
   endfor;
   r_placed := false;
   for c: Bank do
-    if !(reading & c = phase) then
+    if !busy[c] then
       if skids[c].count > 0 then
-        commits[c] := skids[c].entries[0];
+        skid_write[c] := true;
+        writes[c] := skids[c].entries[0];
         pop_skid(c);
       elsif r_register.valid & bank_of(r_register.tag, r_register.beat) = c then
-        commits[c] := r_register;
+        writes[c] := r_register;
         r_placed := true;
       endif;
     endif;
+    marks[c] := writes[c];
   endfor;
+
+  -- A beat that finds its skid empty at the start of the cycle is marked at once.
+  -- Its bank is being read, so the toggle frees that bank next cycle and the
+  -- skid writes the beat then, before any read that the mark allows.
   if r_register.valid & !r_placed then
-    push_skid(bank_of(r_register.tag, r_register.beat), r_register);
+    b := bank_of(r_register.tag, r_register.beat);
+    cover "a beat enters an empty skid while its bank is read" skid_empty[b];
+    if EARLY_MARK & skid_empty[b] then
+      marks[b] := r_register;
+    endif;
+    push_skid(b, r_register);
   endif;
+
   for c: Bank do
-    if commits[c].valid then
-      t := commits[c].tag;
-      k := commits[c].beat;
-      assert !(reading & c = phase) "bank asked for a read and a write in one cycle";
+    if writes[c].valid then
+      t := writes[c].tag;
+      k := writes[c].beat;
+      assert !busy[c] "bank asked for a read and a write in one cycle";
       assert tags[t].held & bank_of(t, k) = c "beat written to the wrong bank";
       banks[c][t] := true;
-      tags[t].present[k] := true;
       cover "a beat lands while its chunk is third or later in its stream"
         exists i: 0..TAGS-1 do
           i >= streams[tags[t].stream].drained + 2 & i < streams[tags[t].stream].count
           & streams[tags[t].stream].chunks[i] = t
         endexists;
+    endif;
+    if marks[c].valid then
+      tags[marks[c].tag].present[marks[c].beat] := true;
     endif;
   endfor;
 
@@ -305,6 +330,9 @@ begin
     b := bank_of(t, k);
     assert streams[pick].head.present[k] "grant for a beat that is not present";
     assert b != phase "grant for the bank of the wrong phase";
+    -- only the early mark lets a beat be granted before its bank write
+    cover "a beat is granted in the cycle its skid writes it"
+      !EARLY_MARK | (skid_write[b] & writes[b].tag = t & writes[b].beat = k);
     next_grant.valid := true;
     next_grant.tag := t;
     next_grant.beat := k;
@@ -369,12 +397,12 @@ begin
     streams[split_stream].count := streams[split_stream].count + 1;
   endif;
 
-  -- window compare with this cycle's commits, then the request register
+  -- window compare with this cycle's marks, then the request register
   for s: Stream do
     if head_valid(s) then
       t := streams[s].chunks[streams[s].drained];
       for j: Beat do
-        if committed(commits, t, j) then streams[s].head.present[j] := true; endif;
+        if marked(marks, t, j) then streams[s].head.present[j] := true; endif;
       endfor;
       k := streams[s].head_beat;
       -- a grant next cycle reads the cycle after, in the bank of this phase
@@ -385,8 +413,8 @@ begin
     if next_valid(s) then
       t := streams[s].chunks[streams[s].drained + 1];
       for j: Beat do
-        if committed(commits, t, j) then
-          cover "the window takes a beat committed in the cycle it loads" loaded & s = pick;
+        if marked(marks, t, j) then
+          cover "the window takes a beat marked in the cycle it loads" loaded & s = pick;
           streams[s].next.present[j] := true;
         endif;
       endfor;
@@ -404,7 +432,12 @@ begin
   split_input.valid := false;
   stage := PICK_R;
 
-  r_ready := forall c: Bank do SKID - skids[c].count >= READY_MARGIN endforall;
+  -- The drain never reads one bank two cycles running, so a skid that is not
+  -- empty writes a beat within two cycles. axi_rready then needs room only for
+  -- the beat taken now.
+  r_ready := forall c: Bank do
+               skids[c].count + (r_register.valid ? 1 : 0) <= SKID
+             endforall;
   phase := 1 - phase;
 end;
 end;
@@ -425,12 +458,16 @@ invariant "the drain window agrees with the presence flops"
           endforall)
   endforall;
 
-invariant "a beat is present only once it is in its bank"
+invariant "a present beat is in its bank or is written next cycle"
   forall t: Tag do
     tags[t].held
     -> forall j: Beat do
          j < tags[t].beats & tags[t].present[j]
-         -> !isundefined(banks[bank_of(t, j)][t])
+         -> (!isundefined(banks[bank_of(t, j)][t])
+             | (skids[bank_of(t, j)].count > 0
+                & skids[bank_of(t, j)].entries[0].tag = t
+                & skids[bank_of(t, j)].entries[0].beat = j
+                & bank_of(t, j) != phase))
        endforall
   endforall;
 
@@ -453,6 +490,13 @@ cover "the head beat waits in a skid while its slot holds no data"
       & streams[tags[skids[c].entries[i].tag].stream].head_beat = skids[c].entries[i].beat
     endexists
   endexists;
+
+cover "a skid holds DEPTH beats"
+  exists c: Bank do skids[c].count >= DEPTH endexists;
+
+-- a run that fills a skid must also see axi_rready low
+cover "axi_rready falls when a skid fills"
+  DEPTH < SKID | !r_ready;
 
 liveness "every chunk can drain and retire"
   forall t: Tag do !tags[t].held endforall;

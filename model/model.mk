@@ -7,7 +7,7 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 
 # Each run is a source model with some of its constants changed.
-MODEL_RUNS := messages messages_stray messages_carry drain drain_skid6 drain_streams
+MODEL_RUNS := messages messages_stray messages_carry drain drain_streams drain_deep drain_skid2
 
 model_messages_SOURCE := messages
 model_messages_SET :=
@@ -17,10 +17,12 @@ model_messages_carry_SOURCE := messages
 model_messages_carry_SET := MISALIGNED=true TAGS=4 RESERVE=2 BEATS=1 COPIES=1
 model_drain_SOURCE := drain
 model_drain_SET :=
-model_drain_skid6_SOURCE := drain
-model_drain_skid6_SET := SKID=6
 model_drain_streams_SOURCE := drain
-model_drain_streams_SET := STREAMS=2 TAGS=3
+model_drain_streams_SET := STREAMS=2 TAGS=3 DEPTH=1
+model_drain_deep_SOURCE := drain
+model_drain_deep_SET := TAGS=7 MAX_BEATS=1 MAX_FIRST_BANK=0 DEPTH=4
+model_drain_skid2_SOURCE := drain
+model_drain_skid2_SET := TAGS=6 MAX_BEATS=1 MAX_FIRST_BANK=0 SKID=2 DEPTH=2
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 
@@ -36,7 +38,7 @@ $(addprefix model-,$(MODEL_RUNS)): model-%:
 	    || { echo "model $*: constant $$name not found once in model/$(model_$*_SOURCE).m"; exit 1; }; \
 	  sed -i -E "s/^(  $$name: )[^;]*;/\1$$value;/" $(MODEL_BUILD)/$*.m; \
 	done
-	@$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off \
+	@$(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection off --pack-state off \
 	  --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
 	@$(MODEL_CC) -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@start=$$(date +%s); \
