@@ -1,7 +1,7 @@
 # Drongo-CE build: synthesis, layout, equivalence and sign-off
 
 DESIGN      := drongo_ce
-NUM_STREAMS ?= 8
+NUM_STREAMS ?= 6
 THREADS     := 4
 BUILD       := build
 PYTHON      ?= python3
@@ -66,7 +66,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 # CI_STEPS in the order they run.
 CI_STEPS := synth-check
 
-.PHONY: all synth synth-check equiv equiv-placed early ci clean-synth clean-equiv
+.PHONY: all synth synth-check equiv equiv-placed early ci ci-bench clean-synth clean-equiv
 all: synth
 
 include tools/tools.mk
@@ -90,6 +90,10 @@ equiv-placed: $(PLACED_NETLIST)
 EARLY_INPUT ?= $(or $(PLACED_DEF),$(SYNTH_NETLIST))
 early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+# The bench on the RTL, with coverage and mutants, as sign-off judges it
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-bench
 
 ci: $(CI_STEPS)
 

@@ -206,14 +206,20 @@ when its copy's last partial block is still in the carry, and for a release
 when its head is a translated release chunk and equals its retire pointer (every
 earlier chunk of the copy has retired). Flushes and releases read no bank.
 
-The loop of request, grant, pointer update and next request reads only flops:
-the request vector is a register, each stream's next request is prepared both
-for "granted" and "not granted", and the grant selects between them. The grant
-is registered before it forms the reorder buffer address, so the address path
-carries no arbiter logic. Each stream's window loads the presence of a tag
-entering it one cycle before that tag can become head, and compares it with
-the write committed in the same cycle, so an early return is never missed and
-no 256-entry lookup sits in the loop.
+The loop of request, grant and next request reads only flops. The request
+vector is a register, and each stream prepares its next request, and its
+head-is-replay flag, for both outcomes of the grant, so the grant only selects;
+a commit in the same cycle to the bank being read is folded in last. The grant
+loads the tag, bank and kind that address the reorder buffer in the next cycle,
+so the address path carries no arbiter logic, and goes to a register of its
+own: the rest of the operation, the queue pop and the window shift that it
+causes are taken from that register in the next cycle. Each stream queues up
+to three operations, filled from the registered queue, so the grant never
+reaches the cursor arithmetic. The round-robin order is kept in registers, one
+bit per pair of streams, so a grant is a single AND-OR of the requests. Each
+stream's window loads the presence of a tag entering it one cycle before that
+tag can become head, and compares it with the marks of the same cycle, so an
+early return is never missed and no 256-entry lookup sits in the loop.
 
 Completion keeps, per stream, a 64-entry queue of the retire codes of the
 writes issued (which chunks end in each write), and a stream asks the drain
@@ -257,7 +263,9 @@ gates at 8 streams.
 Change (b) stops a stream at the splitter while any earlier chunk of it is at
 the MMU or faulted, when ``CONTROL.HOLD_ON_MISS`` is set. Rev A keeps per
 stream a flag that is set while any chunk of the stream is at the MMU or
-faulted (``STREAM_AT_MMU``), the splitter's eligibility vector as a register,
+faulted (``STREAM_AT_MMU``; it counts from the cut stage, a cycle after the
+pick, and a stream is not eligible in the two cycles after its pick, so the
+flag is set before its next pick), the splitter's eligibility vector as a register,
 and ``HOLD_ON_MISS`` synchronized to ``clk`` by a synchronizer that stands
 beside the splitter with its last stage sized for the change's load. Holding
 on the fault flag alone would act only after the MMU answered, by when many
@@ -293,7 +301,9 @@ MMU valid and ready outputs, which must fall as soon as the reset input does.
 Two further plain flops give the synchronous reset that the logic uses, because
 no ASAP7 scan flop has an asynchronous reset, and that also gates
 ``desc_ready``: the descriptor source is not reset with the core, so its ready
-must change only on a clock edge. The reset is ORed into every clock-gate
+must change only on a clock edge. A third plain flop, loaded like the second,
+holds the AXI4 and MMU gates until the core leaves reset and drives nothing
+else, so the gates stay off the synchronous reset tree. The reset is ORed into every clock-gate
 enable, so a gated register still resets.
 
 Ring registers reach ``clk`` through two-flop synchronizers (single bits) or a

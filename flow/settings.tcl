@@ -5,7 +5,7 @@ set design drongo_ce
 set platform_dir $::env(FLOW_PLATFORM)
 set pnr_dir $::env(PNR_DIR)
 set thread_count $::env(FLOW_THREADS)
-set num_streams [expr {[info exists ::env(NUM_STREAMS)] ? $::env(NUM_STREAMS) : 8}]
+set num_streams [expr {[info exists ::env(NUM_STREAMS)] ? $::env(NUM_STREAMS) : 6}]
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}

@@ -8,7 +8,7 @@
 module align_merge
   import drongo_ce_pkg::*;
 #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic         clk,
   input  logic         reset,

@@ -6,7 +6,7 @@
 // log for an error record), keeps the copy's error status for its release, and
 // frees the descriptor slot at the copy's last chunk.
 module completion #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic                        clk,
   input  logic                        reset,

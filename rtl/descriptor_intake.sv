@@ -3,7 +3,7 @@
 // memory's one port serves that write first and then, in turn, the reads of the
 // splitter, the drain and the fault log. Slots come back when copies retire.
 module descriptor_intake #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic                        clk,
   input  logic                        reset,

@@ -1,14 +1,14 @@
 // Drain: grants one stream a cycle and reads its head beat from the reorder
-// buffer. Each stream's request is a register prepared a cycle ahead by its
-// drain_stream, and the grant loads the operation register that addresses the
-// reorder buffer in the next cycle. A page-start operation reads its page
-// address from the chunk table in that cycle as well, and every operation's
-// page leaves a cycle later. Shared pipelines load window entries from the
-// chunk lists and each stream's next copy from the descriptor memory.
+// buffer. Each stream's request is a register that its drain_stream prepares
+// for both outcomes of the grant, and the grant loads the operation register
+// that addresses the reorder buffer in the next cycle. A page-start operation
+// reads its page address from the chunk table in that cycle as well, and every
+// operation's page leaves a cycle later. Shared pipelines load window entries
+// from the chunk lists and each stream's next copy from the descriptor memory.
 module drain
   import drongo_ce_pkg::*;
 #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic                           clk,
   input  logic                           reset,
@@ -83,6 +83,9 @@ module drain
   localparam int N = NUM_STREAMS;
 
   logic                parity_q;
+  logic                read_skid;
+  logic [7:0]          read_skid_tag;
+  logic                read_direct;
 
   // per-stream wiring
   logic [N-1:0]        copy_want;
@@ -93,17 +96,20 @@ module drain
   logic [N-1:0]        load_select;
   logic [N-1:0]        load_deliver;
   logic [N-1:0]        grant;
-  logic [N-1:0]        req_next;
-  logic [N-1:0]        head_replay_next;
+  logic [N-1:0]        grant_q;
+  logic [N-1:0]        req_granted;
+  logic [N-1:0]        req_waiting;
+  logic [N-1:0]        head_replay_granted;
+  logic [N-1:0]        head_replay_waiting;
   logic [N-1:0][1:0]   stream_kind;
   logic [N-1:0][7:0]   stream_tag;
   logic [N-1:0]        stream_bank;
-  logic [N-1:0][6:0]   stream_count;
-  logic [N-1:0][5:0]   stream_offset;
-  logic [N-1:0]        stream_chunk_end;
-  logic [N-1:0][5:0]   stream_rotation;
-  logic [N-1:0][5:0]   stream_block;
-  logic [N-1:0]        stream_takes_page;
+  logic [N-1:0][6:0]   issued_count;
+  logic [N-1:0][5:0]   issued_offset;
+  logic [N-1:0]        issued_chunk_end;
+  logic [N-1:0][5:0]   issued_rotation;
+  logic [N-1:0][5:0]   issued_block;
+  logic [N-1:0]        issued_takes_page;
   logic [N-1:0][31:0]  stream_payload;
 
   // Rev B precedence inputs, kept as flops
@@ -147,62 +153,68 @@ module drain
     assign copy_load[s]     = (copy_state_q == COPY_CALC) & (copy_stream_q == s[3:0]);
 
     drain_stream u_stream (
-      .clk                (clk),
-      .reset              (reset),
-      .scan_en            (scan_en),
-      .parity             (parity_q),
-      .credit_ok          (credit_ok[s]),
-      .copy_want          (copy_want[s]),
-      .copy_load          (copy_load[s]),
-      .copy_phase         (calc_phase_q),
-      .copy_src           (calc_src_q),
-      .copy_dst           (calc_dst_q),
-      .copy_beats         (calc_beats_q),
-      .copy_last_beat     (calc_beats_q == 27'd1),
-      .copy_next_last     (calc_beats_q == 27'd2),
-      .copy_end           (calc_end_q),
-      .copy_rotation      (calc_rotation_q),
-      .copy_back          (calc_back_q),
-      .copy_flush         (calc_flush_q),
-      .copy_flush_block   (calc_flush_block_q),
-      .copy_release       (calc_release_q),
-      .copy_payload       (calc_payload_q),
-      .copy_sem           (calc_sem_q),
-      .append_valid       (append_hit[s]),
-      .append_tag         (append_tag),
-      .load_want          (load_want[s]),
-      .load_tag           (load_tag[s]),
-      .load_select        (load_select[s]),
-      .load_link          (load_link),
-      .load_deliver       (load_deliver[s]),
-      .deliver_tag        (load1_tag_q),
-      .deliver_page_start (load_page_start),
-      .deliver_replayed   (load_replayed),
-      .deliver_translated (load_translated),
-      .deliver_present    (load_present),
-      .commit_skid        (commit_skid),
-      .commit_skid_tag    (commit_skid_tag),
-      .commit_direct      (commit_direct),
-      .commit_direct_tag  (commit_direct_tag),
-      .translated_valid   (translated_valid),
-      .translated_tag     (translated_tag),
-      .replayed_valid     (replayed_valid),
-      .replayed_tag       (replayed_tag),
-      .retire_valid       (retire_valid[s]),
-      .retire_tag         (retire_tag[s]),
-      .grant              (grant[s]),
-      .req_next           (req_next[s]),
-      .head_replay_next   (head_replay_next[s]),
-      .op_kind            (stream_kind[s]),
-      .op_tag             (stream_tag[s]),
-      .op_bank            (stream_bank[s]),
-      .op_count           (stream_count[s]),
-      .op_offset          (stream_offset[s]),
-      .op_chunk_end       (stream_chunk_end[s]),
-      .op_rotation        (stream_rotation[s]),
-      .op_block           (stream_block[s]),
-      .op_takes_page      (stream_takes_page[s]),
-      .issued_payload     (stream_payload[s])
+      .clk                 (clk),
+      .reset               (reset),
+      .scan_en             (scan_en),
+      .parity              (parity_q),
+      .credit_ok           (credit_ok[s]),
+      .copy_want           (copy_want[s]),
+      .copy_load           (copy_load[s]),
+      .copy_phase          (calc_phase_q),
+      .copy_src            (calc_src_q),
+      .copy_dst            (calc_dst_q),
+      .copy_beats          (calc_beats_q),
+      .copy_last_beat      (calc_beats_q == 27'd1),
+      .copy_next_last      (calc_beats_q == 27'd2),
+      .copy_end            (calc_end_q),
+      .copy_rotation       (calc_rotation_q),
+      .copy_back           (calc_back_q),
+      .copy_flush          (calc_flush_q),
+      .copy_flush_block    (calc_flush_block_q),
+      .copy_release        (calc_release_q),
+      .copy_payload        (calc_payload_q),
+      .copy_sem            (calc_sem_q),
+      .append_valid        (append_hit[s]),
+      .append_tag          (append_tag),
+      .load_want           (load_want[s]),
+      .load_tag            (load_tag[s]),
+      .load_select         (load_select[s]),
+      .load_link           (load_link),
+      .load_deliver        (load_deliver[s]),
+      .deliver_tag         (load1_tag_q),
+      .deliver_page_start  (load_page_start),
+      .deliver_replayed    (load_replayed),
+      .deliver_translated  (load_translated),
+      .deliver_present     (load_present),
+      .commit_skid         (commit_skid),
+      .commit_skid_tag     (commit_skid_tag),
+      .commit_direct       (commit_direct),
+      .commit_direct_tag   (commit_direct_tag),
+      .read_skid           (read_skid),
+      .read_skid_tag       (read_skid_tag),
+      .read_direct         (read_direct),
+      .translated_valid    (translated_valid),
+      .translated_tag      (translated_tag),
+      .replayed_valid      (replayed_valid),
+      .replayed_tag        (replayed_tag),
+      .retire_valid        (retire_valid[s]),
+      .retire_tag          (retire_tag[s]),
+      .grant               (grant[s]),
+      .granted             (grant_q[s]),
+      .req_granted         (req_granted[s]),
+      .req_waiting         (req_waiting[s]),
+      .head_replay_granted (head_replay_granted[s]),
+      .head_replay_waiting (head_replay_waiting[s]),
+      .op_kind             (stream_kind[s]),
+      .op_tag              (stream_tag[s]),
+      .op_bank             (stream_bank[s]),
+      .issued_count        (issued_count[s]),
+      .issued_offset       (issued_offset[s]),
+      .issued_chunk_end    (issued_chunk_end[s]),
+      .issued_rotation     (issued_rotation[s]),
+      .issued_block        (issued_block[s]),
+      .issued_takes_page   (issued_takes_page[s]),
+      .issued_payload      (stream_payload[s])
     );
   end
 
@@ -215,7 +227,14 @@ module drain
     end
   end
 
-  // arbiter
+  // commits to the bank that the requests prepared now will read
+  assign read_skid     = parity_q ? commit_skid[1] : commit_skid[0];
+  assign read_skid_tag = parity_q ? commit_skid_tag[1] : commit_skid_tag[0];
+  assign read_direct   = parity_q ? commit_direct[1] : commit_direct[0];
+
+  // Arbiter. Its inputs are the request flops themselves, and the grant only
+  // selects each stream's prepared next state, so the loop holds one AND-OR
+  // of the requests and a multiplexer.
   logic [N-1:0] arbiter_grant;
 
   rr_arbiter #(.WIDTH(N)) u_arbiter (
@@ -227,7 +246,20 @@ module drain
     .any     ()
   );
 
-  assign grant = hold ? '0 : arbiter_grant;
+  assign grant = arbiter_grant & {N{~hold}};
+
+  logic [N-1:0] req_next;
+  logic [N-1:0] head_replay_next;
+  logic [N-1:0] req_replay_next;
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      req_next[s]         = grant[s] ? req_granted[s] : req_waiting[s];
+      head_replay_next[s] = grant[s] ? head_replay_granted[s] : head_replay_waiting[s];
+      req_replay_next[s]  = grant[s] ? (req_granted[s] & head_replay_granted[s])
+                                     : (req_waiting[s] & head_replay_waiting[s]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -239,63 +271,52 @@ module drain
     end else begin
       req_q         <= req_next;
       head_replay_q <= head_replay_next;
-      req_replay_q  <= req_next & head_replay_next;
-      replay_any_q  <= |(req_next & head_replay_next);
-      replay_none_q <= ~|(req_next & head_replay_next);
+      req_replay_q  <= req_replay_next;
+      replay_any_q  <= |req_replay_next;
+      replay_none_q <= ~|req_replay_next;
     end
   end
 
-  // a replay head waited while a stream without one was served
-  logic replay_wait;
+  // A replay head waited while a stream without one was served. The flags
+  // are kept a cycle and judged against the registered grant, so the count
+  // runs a cycle late and the grant stays off the counter.
+  logic [N-1:0] head_replay_last_q;
+  logic         replay_any_last_q;
+  logic         replay_wait;
 
-  assign replay_wait = replay_any_q & |(grant & ~head_replay_q);
+  assign replay_wait = replay_any_last_q & |(grant_q & ~head_replay_last_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      count_replay_wait <= '0;
-    end else if (replay_wait) begin
-      count_replay_wait <= count_replay_wait + 32'd1;
+      head_replay_last_q <= '0;
+      replay_any_last_q  <= 1'b0;
+      count_replay_wait  <= '0;
+    end else begin
+      head_replay_last_q <= head_replay_q;
+      replay_any_last_q  <= replay_any_q;
+      if (replay_wait) begin
+        count_replay_wait <= count_replay_wait + 32'd1;
+      end
     end
   end
 
-  // operation register, loaded by the grant; the page, payload and status
-  // are taken from the granted stream a cycle later, off the grant's load
-  logic [3:0]   grant_stream;
+  // Operation register. The grant loads only what addresses the reorder
+  // buffer in the next cycle; the rest of the operation, its payload and its
+  // status are taken from the granted stream in that cycle by the registered
+  // grant, which keeps the grant's load small.
   logic [1:0]   grant_kind;
   logic [7:0]   grant_tag;
   logic         grant_bank;
-  logic [6:0]   grant_count;
-  logic [5:0]   grant_offset;
-  logic         grant_chunk_end;
-  logic [5:0]   grant_rotation;
-  logic [5:0]   grant_block;
-  logic         grant_takes_page;
-  logic [N-1:0] grant_q;
-  logic         op_takes_page_q;
 
   always_comb begin
-    grant_stream    = '0;
-    grant_kind      = '0;
-    grant_tag       = '0;
-    grant_bank      = '0;
-    grant_count     = '0;
-    grant_offset    = '0;
-    grant_chunk_end = '0;
-    grant_rotation  = '0;
-    grant_block     = '0;
-    grant_takes_page = 1'b0;
+    grant_kind = '0;
+    grant_tag  = '0;
+    grant_bank = '0;
     for (int s = 0; s < N; s++) begin
       if (grant[s]) begin
-        grant_stream    = grant_stream | s[3:0];
-        grant_kind      = grant_kind | stream_kind[s];
-        grant_tag       = grant_tag | stream_tag[s];
-        grant_bank      = grant_bank | stream_bank[s];
-        grant_count     = grant_count | stream_count[s];
-        grant_offset    = grant_offset | stream_offset[s];
-        grant_chunk_end = grant_chunk_end | stream_chunk_end[s];
-        grant_rotation  = grant_rotation | stream_rotation[s];
-        grant_block     = grant_block | stream_block[s];
-        grant_takes_page = grant_takes_page | stream_takes_page[s];
+        grant_kind = grant_kind | stream_kind[s];
+        grant_tag  = grant_tag | stream_tag[s];
+        grant_bank = grant_bank | stream_bank[s];
       end
     end
   end
@@ -311,27 +332,34 @@ module drain
   end
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
-      op_stream    <= grant_stream;
-      op_kind      <= grant_kind;
-      op_tag       <= grant_tag;
-      op_bank      <= grant_bank;
-      op_count     <= grant_count;
-      op_offset    <= grant_offset;
-      op_chunk_end <= grant_chunk_end;
-      op_rotation  <= grant_rotation;
-      op_block     <= grant_block;
-      op_takes_page_q <= grant_takes_page;
-    end
+    op_kind <= grant_kind;
+    op_tag  <= grant_tag;
+    op_bank <= grant_bank;
   end
 
+  logic op_takes_page;
+
   always_comb begin
-    op_payload = '0;
-    op_status  = '0;
+    op_stream     = '0;
+    op_count      = '0;
+    op_offset     = '0;
+    op_chunk_end  = 1'b0;
+    op_rotation   = '0;
+    op_block      = '0;
+    op_takes_page = 1'b0;
+    op_payload    = '0;
+    op_status     = '0;
     for (int s = 0; s < N; s++) begin
       if (grant_q[s]) begin
-        op_payload = op_payload | stream_payload[s];
-        op_status  = op_status | copy_status[s];
+        op_stream     = op_stream | s[3:0];
+        op_count      = op_count | issued_count[s];
+        op_offset     = op_offset | issued_offset[s];
+        op_chunk_end  = op_chunk_end | issued_chunk_end[s];
+        op_rotation   = op_rotation | issued_rotation[s];
+        op_block      = op_block | issued_block[s];
+        op_takes_page = op_takes_page | issued_takes_page[s];
+        op_payload    = op_payload | stream_payload[s];
+        op_status     = op_status | copy_status[s];
       end
     end
   end
@@ -342,7 +370,7 @@ module drain
   logic              page_read_q;
   logic [N-1:0][34:0] page_pa_q;
 
-  assign pa_read_valid = op_valid & op_takes_page_q;
+  assign pa_read_valid = op_valid & op_takes_page;
   assign pa_read_tag   = op_tag;
 
   always_ff @(posedge clk) begin

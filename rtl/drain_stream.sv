@@ -1,10 +1,11 @@
-// Drain state of one stream. The cursor walks the current copy two operations
-// ahead of the grant, cutting each source beat by the splitter's rule, and
-// keeps the next two operations in a small queue. The window holds the head
-// and next chunks with their presence per bank, and the request for the next
-// cycle is prepared both for a grant and for no grant in this one. The first
-// operation of a page-start chunk, and a release, take their page address
-// from the chunk table after the grant.
+// Drain state of one stream. The cursor walks the current copy ahead of the
+// grant, cutting each source beat by the splitter's rule, into a queue of three
+// operations. The window holds the head and next chunks with their presence per
+// bank. The next cycle's request is prepared from registers for both outcomes
+// of this cycle's grant, with this cycle's reorder buffer commits folded in
+// last, so the grant only selects between the two. The grant itself is
+// registered: the queue pop and the window shift that it causes are applied
+// through the registers in the next cycle.
 module drain_stream
   import drongo_ce_pkg::*;
 (
@@ -46,11 +47,14 @@ module drain_stream
   input  logic            deliver_translated,
   input  logic [1:0]      deliver_present,
 
-  // events
+  // events, with the commits to this cycle's read bank picked out
   input  logic [1:0]      commit_skid,
   input  logic [1:0][7:0] commit_skid_tag,
   input  logic [1:0]      commit_direct,
   input  logic [7:0]      commit_direct_tag,
+  input  logic            read_skid,
+  input  logic [7:0]      read_skid_tag,
+  input  logic            read_direct,
   input  logic            translated_valid,
   input  logic [7:0]      translated_tag,
   input  logic            replayed_valid,
@@ -62,19 +66,24 @@ module drain_stream
 
   // arbiter
   input  logic            grant,
-  output logic            req_next,
-  output logic            head_replay_next,
+  input  logic            granted,
+  output logic            req_granted,
+  output logic            req_waiting,
+  output logic            head_replay_granted,
+  output logic            head_replay_waiting,
 
-  // head operation
+  // head operation, for the operation register
   output logic [1:0]      op_kind,
   output logic [7:0]      op_tag,
   output logic            op_bank,
-  output logic [6:0]      op_count,
-  output logic [5:0]      op_offset,
-  output logic            op_chunk_end,
-  output logic [5:0]      op_rotation,
-  output logic [5:0]      op_block,
-  output logic            op_takes_page,
+
+  // operation granted in the previous cycle
+  output logic [6:0]      issued_count,
+  output logic [5:0]      issued_offset,
+  output logic            issued_chunk_end,
+  output logic [5:0]      issued_rotation,
+  output logic [5:0]      issued_block,
+  output logic            issued_takes_page,
 
   // payload of the release granted in the previous cycle
   output logic [31:0]     issued_payload
@@ -88,6 +97,7 @@ module drain_stream
   logic        head_translated_q;
   logic [1:0]  head_present_q;
   logic        head_at_retire_q;
+  logic        shift_q;
   logic        next_valid_q;
   logic [7:0]  next_tag_q;
   logic        next_page_start_q;
@@ -102,44 +112,81 @@ module drain_stream
   logic        load_tag_valid_q;
   logic        link_wait_q;
 
-  // operation queue, two entries read in turn
-  logic [1:0]      entry_valid_q;
-  logic [1:0][1:0] entry_kind_q;
-  logic [1:0]      entry_bank_q;
-  logic [1:0]      entry_index_q;
-  logic [1:0][6:0] entry_count_q;
-  logic [1:0][5:0] entry_offset_q;
-  logic [1:0][5:0] entry_block_q;
-  logic [1:0]      entry_chunk_end_q;
-  logic [1:0][5:0] entry_rotation_q;
-  logic            read_q;
-  logic            write_q;
+  // Operation queue of three entries with one-hot read and write positions.
+  // The pop of last cycle's grant (granted) is applied through the registers,
+  // and the cursor fills the queue from that, so the grant never reaches the
+  // cursor. The third entry keeps a stream at one grant a cycle, as a slot
+  // popped by a grant is refilled only in the cycle after.
+  localparam int DEPTH = 3;
 
-  logic        op0_valid_q;
-  logic [1:0]  op0_kind_q;
-  logic        op0_bank_q;
-  logic        op0_index_q;
-  logic [6:0]  op0_count_q;
-  logic [5:0]  op0_offset_q;
-  logic [5:0]  op0_block_q;
-  logic        op0_chunk_end_q;
-  logic [5:0]  op0_rotation_q;
-  logic        op1_valid_q;
-  logic [1:0]  op1_kind_q;
-  logic        op1_bank_q;
+  logic [DEPTH-1:0]      entry_valid_q;
+  logic [DEPTH-1:0][1:0] entry_kind_q;
+  logic [DEPTH-1:0]      entry_bank_q;
+  logic [DEPTH-1:0]      entry_index_q;
+  logic [DEPTH-1:0][6:0] entry_count_q;
+  logic [DEPTH-1:0][5:0] entry_offset_q;
+  logic [DEPTH-1:0][5:0] entry_block_q;
+  logic [DEPTH-1:0]      entry_chunk_end_q;
+  logic [DEPTH-1:0][5:0] entry_rotation_q;
+  logic [DEPTH-1:0]      read_q;
+  logic [DEPTH-1:0]      write_q;
+  logic [DEPTH-1:0]      read_first;
+  logic [DEPTH-1:0]      read_second;
+  logic [DEPTH-1:0]      entry_valid;
 
-  assign op0_valid_q     = entry_valid_q[read_q];
-  assign op0_kind_q      = entry_kind_q[read_q];
-  assign op0_bank_q      = entry_bank_q[read_q];
-  assign op0_index_q     = entry_index_q[read_q];
-  assign op0_count_q     = entry_count_q[read_q];
-  assign op0_offset_q    = entry_offset_q[read_q];
-  assign op0_block_q     = entry_block_q[read_q];
-  assign op0_chunk_end_q = entry_chunk_end_q[read_q];
-  assign op0_rotation_q  = entry_rotation_q[read_q];
-  assign op1_valid_q     = entry_valid_q[~read_q];
-  assign op1_kind_q      = entry_kind_q[~read_q];
-  assign op1_bank_q      = entry_bank_q[~read_q];
+  assign read_first  = granted ? {read_q[DEPTH-2:0], read_q[DEPTH-1]} : read_q;
+  assign read_second = {read_first[DEPTH-2:0], read_first[DEPTH-1]};
+  assign entry_valid = entry_valid_q & ~(read_q & {DEPTH{granted}});
+
+  logic        op0_valid;
+  logic [1:0]  op0_kind;
+  logic        op0_bank;
+  logic        op0_chunk_end;
+  logic        op1_valid;
+  logic [1:0]  op1_kind;
+  logic        op1_bank;
+  logic [1:0]  last_kind;
+  logic        last_index;
+
+  always_comb begin
+    op0_valid        = 1'b0;
+    op0_kind         = '0;
+    op0_bank         = 1'b0;
+    op0_chunk_end    = 1'b0;
+    op1_valid        = 1'b0;
+    op1_kind         = '0;
+    op1_bank         = 1'b0;
+    last_kind        = '0;
+    last_index       = 1'b0;
+    issued_count     = '0;
+    issued_offset    = '0;
+    issued_chunk_end = 1'b0;
+    issued_rotation  = '0;
+    issued_block     = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_first[e]) begin
+        op0_valid     = op0_valid | entry_valid[e];
+        op0_kind      = op0_kind | entry_kind_q[e];
+        op0_bank      = op0_bank | entry_bank_q[e];
+        op0_chunk_end = op0_chunk_end | entry_chunk_end_q[e];
+      end
+      if (read_second[e]) begin
+        op1_valid = op1_valid | entry_valid[e];
+        op1_kind  = op1_kind | entry_kind_q[e];
+        op1_bank  = op1_bank | entry_bank_q[e];
+      end
+      // the last grant's operation, still in the entry that it leaves
+      if (read_q[e]) begin
+        last_kind        = last_kind | entry_kind_q[e];
+        last_index       = last_index | entry_index_q[e];
+        issued_count     = issued_count | entry_count_q[e];
+        issued_offset    = issued_offset | entry_offset_q[e];
+        issued_chunk_end = issued_chunk_end | entry_chunk_end_q[e];
+        issued_rotation  = issued_rotation | entry_rotation_q[e];
+        issued_block     = issued_block | entry_block_q[e];
+      end
+    end
+  end
 
   // cursor
   logic [1:0]  phase_q;
@@ -159,21 +206,66 @@ module drain_stream
   logic [8:0]  sem_q;
   logic [31:0] release_payload_q;
 
-  // commits and events for the window's tags
-  logic [1:0] head_commit;
+  // Window as it stands this cycle: the registers with last cycle's shift
+  // applied. Without a shift the next entry keeps its flags.
+  logic        head_valid;
+  logic [7:0]  head_tag;
+  logic        head_page_start;
+  logic        head_replayed_kept;
+  logic        head_translated_kept;
+  logic [1:0]  head_present_kept;
+  logic        head_at_retire;
+  logic        next_valid;
+
+  assign head_valid           = shift_q ? next_valid_q : head_valid_q;
+  assign head_tag             = shift_q ? next_tag_q : head_tag_q;
+  assign head_page_start      = shift_q ? next_page_start_q : head_page_start_q;
+  assign head_replayed_kept   = shift_q ? next_replayed_q : head_replayed_q;
+  assign head_translated_kept = shift_q ? next_translated_q : head_translated_q;
+  assign head_present_kept    = shift_q ? next_present_q : head_present_q;
+  assign head_at_retire       = head_at_retire_q & ~shift_q;
+  assign next_valid           = next_valid_q & ~shift_q;
+
+  // commits and events, compared with the registered tags
+  function automatic logic [1:0] commit_of(
+    input logic [7:0]      tag,
+    input logic [1:0]      skid,
+    input logic [1:0][7:0] skid_tag,
+    input logic [1:0]      direct,
+    input logic [7:0]      direct_tag
+  );
+    logic [1:0] hit;
+    for (int b = 0; b < 2; b++) begin
+      hit[b] = (skid[b] & (skid_tag[b] == tag)) | (direct[b] & (direct_tag == tag));
+    end
+    return hit;
+  endfunction
+
+  function automatic logic event_of(
+    input logic [7:0] tag,
+    input logic       event_valid,
+    input logic [7:0] event_tag
+  );
+    return event_valid & (event_tag == tag);
+  endfunction
+
+  logic [1:0] registered_head_commit;
   logic [1:0] next_commit;
   logic [1:0] new_commit;
+  logic [1:0] head_commit;
+  logic       head_replay_event;
+  logic       head_translate_event;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      head_commit[b] = (commit_skid[b] & (commit_skid_tag[b] == head_tag_q))
-                     | (commit_direct[b] & (commit_direct_tag == head_tag_q));
-      next_commit[b] = (commit_skid[b] & (commit_skid_tag[b] == next_tag_q))
-                     | (commit_direct[b] & (commit_direct_tag == next_tag_q));
-      new_commit[b]  = (commit_skid[b] & (commit_skid_tag[b] == deliver_tag))
-                     | (commit_direct[b] & (commit_direct_tag == deliver_tag));
-    end
-  end
+  assign registered_head_commit = commit_of(head_tag_q, commit_skid, commit_skid_tag, commit_direct,
+                                            commit_direct_tag);
+  assign next_commit = commit_of(next_tag_q, commit_skid, commit_skid_tag, commit_direct, commit_direct_tag);
+  assign new_commit  = commit_of(deliver_tag, commit_skid, commit_skid_tag, commit_direct, commit_direct_tag);
+  assign head_commit = shift_q ? next_commit : registered_head_commit;
+
+  assign head_replay_event    = shift_q ? event_of(next_tag_q, replayed_valid, replayed_tag)
+                                        : event_of(head_tag_q, replayed_valid, replayed_tag);
+  assign head_translate_event = shift_q ? event_of(next_tag_q, translated_valid, translated_tag)
+                                        : event_of(head_tag_q, translated_valid, translated_tag);
 
   logic [1:0] head_present;
   logic       head_replayed;
@@ -185,15 +277,15 @@ module drain_stream
   logic       new_replayed;
   logic       new_translated;
 
-  assign head_present    = head_present_q | head_commit;
-  assign head_replayed   = head_replayed_q | (replayed_valid & (replayed_tag == head_tag_q));
-  assign head_translated = head_translated_q | (translated_valid & (translated_tag == head_tag_q));
+  assign head_present    = head_present_kept | head_commit;
+  assign head_replayed   = head_replayed_kept | head_replay_event;
+  assign head_translated = head_translated_kept | head_translate_event;
   assign next_present    = next_present_q | next_commit;
-  assign next_replayed   = next_replayed_q | (replayed_valid & (replayed_tag == next_tag_q));
-  assign next_translated = next_translated_q | (translated_valid & (translated_tag == next_tag_q));
+  assign next_replayed   = next_replayed_q | event_of(next_tag_q, replayed_valid, replayed_tag);
+  assign next_translated = next_translated_q | event_of(next_tag_q, translated_valid, translated_tag);
   assign new_present     = deliver_present | new_commit;
-  assign new_replayed    = deliver_replayed | (replayed_valid & (replayed_tag == deliver_tag));
-  assign new_translated  = deliver_translated | (translated_valid & (translated_tag == deliver_tag));
+  assign new_replayed    = deliver_replayed | event_of(deliver_tag, replayed_valid, replayed_tag);
+  assign new_translated  = deliver_translated | event_of(deliver_tag, translated_valid, translated_tag);
 
   // generator
   logic [6:0]  gen_limit;
@@ -234,8 +326,13 @@ module drain_stream
   // the queued release to have left.
   logic gen_release_busy;
 
-  assign gen_release_busy = (op0_valid_q & (op0_kind_q == KIND_RELEASE))
-                          | (op1_valid_q & (op1_kind_q == KIND_RELEASE));
+  always_comb begin
+    gen_release_busy = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      gen_release_busy = gen_release_busy | (entry_valid[e] & (entry_kind_q[e] == KIND_RELEASE));
+    end
+  end
+
   assign gen_valid = (phase_q != PHASE_IDLE) & ~((phase_q == PHASE_RELEASE) & gen_release_busy);
 
   always_comb begin
@@ -279,38 +376,37 @@ module drain_stream
     endcase
   end
 
-  // operation queue after this cycle's grant
+  // operation queue
   logic push;
 
-  assign push = gen_valid & (~entry_valid_q[write_q] | (grant & (write_q == read_q)));
+  assign push = gen_valid & ~|(entry_valid & write_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid_q <= '0;
-      read_q        <= 1'b0;
-      write_q       <= 1'b0;
+      read_q        <= DEPTH'(1);
+      write_q       <= DEPTH'(1);
     end else begin
-      if (grant) begin
-        entry_valid_q[read_q] <= 1'b0;
-        read_q                <= ~read_q;
-      end
+      entry_valid_q <= entry_valid | (write_q & {DEPTH{push}});
+      read_q        <= read_first;
       if (push) begin
-        entry_valid_q[write_q] <= 1'b1;
-        write_q                <= ~write_q;
+        write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_kind_q[write_q]      <= gen_kind;
-      entry_bank_q[write_q]      <= gen_bank;
-      entry_index_q[write_q]     <= gen_index;
-      entry_count_q[write_q]     <= gen_bytes;
-      entry_offset_q[write_q]    <= gen_offset;
-      entry_block_q[write_q]     <= gen_block;
-      entry_chunk_end_q[write_q] <= gen_ends;
-      entry_rotation_q[write_q]  <= rotation_q;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_q[e]) begin
+        entry_kind_q[e]      <= gen_kind;
+        entry_bank_q[e]      <= gen_bank;
+        entry_index_q[e]     <= gen_index;
+        entry_count_q[e]     <= gen_bytes;
+        entry_offset_q[e]    <= gen_offset;
+        entry_block_q[e]     <= gen_block;
+        entry_chunk_end_q[e] <= gen_ends;
+        entry_rotation_q[e]  <= rotation_q;
+      end
     end
   end
 
@@ -390,67 +486,65 @@ module drain_stream
     release_payload_q <= payload_q;
   end
 
-  // window
+  // Window update. A grant that ends the head chunk only sets shift_q, and
+  // the shift is applied through the window as it stands next cycle; a tag
+  // delivered now fills the first free place.
   logic shift;
-  logic head_changes;
-  logic head_first_op;
-  logic head_takes_page;
 
-  assign shift           = grant & op0_chunk_end_q;
-  assign head_changes    = shift | ~head_valid_q;
-  assign head_first_op   = (op0_kind_q == KIND_DATA) & ~op0_index_q & head_page_start_q;
-  assign head_takes_page = head_first_op | (op0_kind_q == KIND_RELEASE);
+  assign shift = grant & op0_chunk_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      shift_q          <= 1'b0;
       head_valid_q     <= 1'b0;
       next_valid_q     <= 1'b0;
       head_at_retire_q <= 1'b0;
     end else begin
-      head_at_retire_q <= ~head_changes & retire_valid & (retire_tag == head_tag_q);
-      if (shift) begin
-        head_valid_q      <= next_valid_q | load_deliver;
-        head_tag_q        <= next_valid_q ? next_tag_q : deliver_tag;
-        head_page_start_q <= next_valid_q ? next_page_start_q : deliver_page_start;
-        head_replayed_q   <= next_valid_q ? next_replayed : new_replayed;
-        head_translated_q <= next_valid_q ? next_translated : new_translated;
-        head_present_q    <= next_valid_q ? next_present : new_present;
-        next_valid_q      <= next_valid_q & load_deliver;
-        next_tag_q        <= deliver_tag;
-        next_page_start_q <= deliver_page_start;
-        next_replayed_q   <= new_replayed;
-        next_translated_q <= new_translated;
-        next_present_q    <= new_present;
+      shift_q          <= shift;
+      head_at_retire_q <= head_valid & retire_valid & (retire_tag == head_tag);
+      if (!head_valid) begin
+        head_valid_q <= load_deliver;
+        next_valid_q <= 1'b0;
       end else begin
-        if (!head_valid_q) begin
-          head_valid_q      <= load_deliver;
-          head_tag_q        <= deliver_tag;
-          head_page_start_q <= deliver_page_start;
-          head_replayed_q   <= new_replayed;
-          head_translated_q <= new_translated;
-          head_present_q    <= new_present;
-        end else begin
-          head_replayed_q   <= head_replayed;
-          head_translated_q <= head_translated;
-          head_present_q    <= head_present;
-        end
-        if (head_valid_q && !next_valid_q) begin
-          next_valid_q      <= load_deliver;
-          next_tag_q        <= deliver_tag;
-          next_page_start_q <= deliver_page_start;
-          next_replayed_q   <= new_replayed;
-          next_translated_q <= new_translated;
-          next_present_q    <= new_present;
-        end else begin
-          next_replayed_q   <= next_replayed;
-          next_translated_q <= next_translated;
-          next_present_q    <= next_present;
-        end
+        head_valid_q <= 1'b1;
+        next_valid_q <= next_valid | load_deliver;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!head_valid) begin
+      head_tag_q        <= deliver_tag;
+      head_page_start_q <= deliver_page_start;
+      head_replayed_q   <= new_replayed;
+      head_translated_q <= new_translated;
+      head_present_q    <= new_present;
+    end else begin
+      head_tag_q        <= head_tag;
+      head_page_start_q <= head_page_start;
+      head_replayed_q   <= head_replayed;
+      head_translated_q <= head_translated;
+      head_present_q    <= head_present;
+    end
+    if (head_valid && !next_valid) begin
+      next_tag_q        <= deliver_tag;
+      next_page_start_q <= deliver_page_start;
+      next_replayed_q   <= new_replayed;
+      next_translated_q <= new_translated;
+      next_present_q    <= new_present;
+    end else begin
+      next_replayed_q   <= next_replayed;
+      next_translated_q <= next_translated;
+      next_present_q    <= next_present;
+    end
+  end
+
   // list position and window loads
+  // window_count_q still counts the head that shift_q takes off
+  logic [1:0] window_count;
+
+  assign window_count = window_count_q - {1'b0, shift_q};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       window_count_q   <= 2'd0;
@@ -459,7 +553,7 @@ module drain_stream
       link_wait_q      <= 1'b0;
       load_tag_q       <= 8'd0;
     end else begin
-      window_count_q <= window_count_q + {1'b0, load_select} - {1'b0, shift};
+      window_count_q <= window_count + {1'b0, load_select};
       unloaded_q     <= unloaded_q + {8'd0, append_valid} - {8'd0, load_select};
       link_wait_q    <= load_select;
       if (load_select) begin
@@ -479,53 +573,98 @@ module drain_stream
     end
   end
 
-  assign load_want = load_tag_valid_q & (window_count_q < 2'd2);
+  assign load_want = load_tag_valid_q & ((window_count_q != 2'd2) | shift_q);
   assign load_tag  = load_tag_q;
 
-  // readiness of an operation against a window entry
-  function automatic logic ready(
+  // Requests for the next cycle. Each side splits into a part that the
+  // registers already decide and a data operation that waits only for its
+  // beat, which a commit in this cycle to the read bank completes. A data
+  // operation asks only in the cycle of its bank, so the commit that counts is
+  // the one to bank parity.
+  function automatic logic entry_ready(
     input logic       read_parity,
     input logic [1:0] kind,
     input logic       bank,
-    input logic       entry_valid,
-    input logic [1:0] entry_present,
-    input logic       entry_translated,
-    input logic       entry_at_retire
+    input logic       slot_valid,
+    input logic [1:0] slot_present,
+    input logic       slot_translated,
+    input logic       slot_at_retire
   );
     logic result;
     case (kind)
-      KIND_DATA:    result = entry_valid & entry_present[bank] & (bank == read_parity);
+      KIND_DATA:    result = slot_valid & slot_present[bank] & (bank == read_parity);
       KIND_FLUSH:   result = 1'b1;
-      KIND_RELEASE: result = entry_valid & entry_translated & entry_at_retire;
+      KIND_RELEASE: result = slot_valid & slot_translated & slot_at_retire;
       default:      result = 1'b0;
     endcase
     return result;
   endfunction
 
-  logic ready_same;
-  logic ready_after;
+  function automatic logic entry_waits(
+    input logic       read_parity,
+    input logic [1:0] kind,
+    input logic       bank,
+    input logic       slot_valid
+  );
+    return slot_valid & (kind == KIND_DATA) & (bank == read_parity);
+  endfunction
 
-  assign ready_same = op0_valid_q & ready(parity, op0_kind_q, op0_bank_q, head_valid_q, head_present,
-                                          head_translated_q, head_at_retire_q);
+  // The bank of a beat written straight from R is looked up in the cycle of
+  // its commit, so read_direct arrives late and enters each request last.
+  logic head_skid_hit;
+  logic next_skid_hit;
+  logic head_direct_tag;
+  logic next_direct_tag;
+  logic same_ready;
+  logic same_waits;
+  logic after_head_ready;
+  logic after_head_waits;
+  logic after_next_ready;
+  logic after_next_waits;
+  logic ready_waiting;
+  logic ready_granted;
+  logic direct_waiting;
+  logic direct_granted;
 
-  assign ready_after = op1_valid_q & (op0_chunk_end_q
-    ? ready(parity, op1_kind_q, op1_bank_q, next_valid_q, next_present, next_translated_q, 1'b0)
-    : ready(parity, op1_kind_q, op1_bank_q, head_valid_q, head_present, head_translated_q,
-            head_at_retire_q));
+  assign head_skid_hit   = read_skid & (shift_q ? (read_skid_tag == next_tag_q) : (read_skid_tag == head_tag_q));
+  assign next_skid_hit   = read_skid & (read_skid_tag == next_tag_q);
+  assign head_direct_tag = shift_q ? (commit_direct_tag == next_tag_q) : (commit_direct_tag == head_tag_q);
+  assign next_direct_tag = (commit_direct_tag == next_tag_q);
 
-  assign req_next         = credit_ok & (grant ? ready_after : ready_same);
-  assign head_replay_next = shift ? (next_valid_q & next_replayed) : (head_valid_q & head_replayed);
+  assign same_ready = op0_valid & entry_ready(parity, op0_kind, op0_bank, head_valid, head_present_kept,
+                                              head_translated_kept, head_at_retire);
+  assign same_waits = op0_valid & entry_waits(parity, op0_kind, op0_bank, head_valid);
+
+  assign after_head_ready = op1_valid & ~op0_chunk_end
+                          & entry_ready(parity, op1_kind, op1_bank, head_valid, head_present_kept,
+                                        head_translated_kept, head_at_retire);
+  assign after_head_waits = op1_valid & ~op0_chunk_end & entry_waits(parity, op1_kind, op1_bank, head_valid);
+  assign after_next_ready = op1_valid & op0_chunk_end
+                          & entry_ready(parity, op1_kind, op1_bank, next_valid, next_present_q,
+                                        next_translated_q, 1'b0);
+  assign after_next_waits = op1_valid & op0_chunk_end & entry_waits(parity, op1_kind, op1_bank, next_valid);
+
+  assign ready_waiting  = same_ready | (same_waits & head_skid_hit);
+  assign ready_granted  = after_head_ready | after_next_ready | (after_head_waits & head_skid_hit)
+                        | (after_next_waits & next_skid_hit);
+  assign direct_waiting = same_waits & head_direct_tag;
+  assign direct_granted = (after_head_waits & head_direct_tag) | (after_next_waits & next_direct_tag);
+
+  assign req_waiting = credit_ok & (ready_waiting | (direct_waiting & read_direct));
+  assign req_granted = credit_ok & (ready_granted | (direct_granted & read_direct));
+
+  assign head_replay_waiting = head_valid & head_replayed;
+  assign head_replay_granted = op0_chunk_end ? (next_valid & next_replayed) : head_replay_waiting;
 
   // head operation
-  assign op_kind      = op0_kind_q;
-  assign op_tag       = head_tag_q;
-  assign op_bank      = op0_bank_q;
-  assign op_count     = op0_count_q;
-  assign op_offset    = op0_offset_q;
-  assign op_chunk_end = op0_chunk_end_q;
-  assign op_rotation  = op0_rotation_q;
-  assign op_block      = op0_block_q;
-  assign op_takes_page = head_takes_page;
+  assign op_kind = op0_kind;
+  assign op_tag  = head_tag;
+  assign op_bank = op0_bank;
+
+  // The last grant's head is still in the head register, as its shift, if
+  // any, is only pending.
+  assign issued_takes_page = ((last_kind == KIND_DATA) & ~last_index & head_page_start_q)
+                           | (last_kind == KIND_RELEASE);
 
   // still valid in the cycle after the grant: a new release payload waits for
   // the queued release to leave
@@ -542,9 +681,11 @@ module drain_stream
 
   always_ff @(posedge clk) begin
     if (reset_seen_q && !reset) begin
-      a_grant_ready: assert (!grant || op0_valid_q);
-      a_window_bound: assert (window_count_q <= 2'd2);
-      a_deliver_room: assert (!load_deliver || !(head_valid_q && next_valid_q && !shift));
+      a_grant_ready: assert (!grant || op0_valid);
+      a_window_bound: assert (window_count <= 2'd2);
+      a_deliver_room: assert (!load_deliver || !(head_valid && next_valid));
+      a_queue_order: assert ($onehot(read_q) && $onehot(write_q));
+      a_granted_valid: assert (!granted || |(entry_valid_q & read_q));
     end
   end
 

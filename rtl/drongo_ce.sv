@@ -1,6 +1,6 @@
 // Drongo-CE, the fault-replay copy queue of a GPU copy engine
 module drongo_ce #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

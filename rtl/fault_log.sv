@@ -171,9 +171,17 @@ module fault_log (
     end
   end
 
+  // which queue the record came from steers the sequence, so it resets
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      build_error_q <= 1'b0;
+    end else if (build_start) begin
+      build_error_q <= error_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (build_start) begin
-      build_error_q <= error_valid;
       if (error_valid) begin
         {build_tag_q, build_stream_q, build_kind_q, build_code_q, build_release_q} <=
           {error_tag, error_stream, error_kind, 6'd0, error_resp, error_release};

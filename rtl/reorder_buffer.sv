@@ -68,21 +68,44 @@ module reorder_buffer (
   logic [511:0]               read_data_q;
   logic [255:0][1:0]          present_q;
 
-  // skid heads
+  // Skid heads. The head's tag is kept in its own register, so the commit
+  // that the drain compares against comes from flops.
   logic [1:0][7:0]   skid_head_tag;
+  logic [1:0][7:0]   skid_head_tag_q;
   logic [1:0][511:0] skid_head_data;
+  logic [1:0][2:0]   skid_read_next;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      skid_head_tag[b]  = '0;
       skid_head_data[b] = '0;
       for (int e = 0; e < SKID; e++) begin
         if (skid_read_q[b] == 3'(e)) begin
-          skid_head_tag[b]  = skid_head_tag[b] | skid_tag_q[b][e];
           skid_head_data[b] = skid_head_data[b] | skid_data_q[b][e];
         end
       end
     end
+  end
+
+  assign skid_head_tag = skid_head_tag_q;
+
+  logic [1:0][7:0] skid_next_tag;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      skid_next_tag[b] = '0;
+      for (int e = 0; e < SKID; e++) begin
+        if (skid_read_next[b] == 3'(e)) begin
+          skid_next_tag[b] = skid_next_tag[b] | skid_tag_q[b][e];
+        end
+      end
+      if (skid_push[b] && (skid_write_q[b] == skid_read_next[b])) begin
+        skid_next_tag[b] = beat_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skid_head_tag_q <= skid_next_tag;
   end
 
   // bank choice
@@ -104,10 +127,23 @@ module reorder_buffer (
     end
   end
 
+  // Commits toward the drain windows. skid_busy_q repeats skid_busy in a
+  // register of its own, apart from the data multiplexers that skid_busy drives.
+  logic [1:0] skid_busy_q;
+
   assign commit_skid_tag   = skid_head_tag;
-  assign commit_skid       = write_skid;
-  assign commit_direct     = to_bank & ~skid_busy;
+  assign commit_skid       = skid_busy_q & ~bank_busy;
+  assign commit_direct     = to_bank & ~skid_busy_q;
   assign commit_direct_tag = beat_tag;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      skid_read_next[b] = skid_read_q[b];
+      if (skid_pop[b]) begin
+        skid_read_next[b] = (skid_read_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_read_q[b] + 3'd1;
+      end
+    end
+  end
 
   logic [1:0] skid_room;
 
@@ -121,18 +157,18 @@ module reorder_buffer (
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_count_q <= '0;
+      skid_busy_q  <= '0;
       skid_write_q <= '0;
       skid_read_q  <= '0;
       beat_ready_q <= 1'b1;
     end else begin
       for (int b = 0; b < 2; b++) begin
         skid_count_q[b] <= skid_count_next[b];
+        skid_busy_q[b]  <= (skid_count_next[b] != 3'd0);
         if (skid_push[b]) begin
           skid_write_q[b] <= (skid_write_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_write_q[b] + 3'd1;
         end
-        if (skid_pop[b]) begin
-          skid_read_q[b] <= (skid_read_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_read_q[b] + 3'd1;
-        end
+        skid_read_q[b] <= skid_read_next[b];
       end
       // The drain never reads one bank two cycles running, so a skid that is
       // not empty writes an entry within two cycles. Ready for the next cycle
@@ -293,6 +329,7 @@ module reorder_buffer (
     if (reset_seen_q && !reset) begin
       a_skid_bound: assert ((skid_count_next[0] <= 3'(SKID)) && (skid_count_next[1] <= 3'(SKID)));
       a_read_matches_parity_bank: assert (!(ram_read[0] && ram_read[1]));
+      a_skid_busy: assert (skid_busy_q == skid_busy);
     end
   end
 

@@ -3,7 +3,7 @@
 // exactly two ring_clk cycles in the block. The node owns the ring reset
 // synchronizer and the register block with its crossings to clk.
 module ring_node #(
-  parameter int NUM_STREAMS = 8,
+  parameter int NUM_STREAMS = 6,
   parameter int REVISION    = 1
 ) (
   input  logic        ring_clk,

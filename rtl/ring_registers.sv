@@ -5,7 +5,7 @@
 // snapshot of the status inputs and counters each time the previous one has
 // been acknowledged, and reads on the ring are served from that snapshot.
 module ring_registers #(
-  parameter int NUM_STREAMS = 8,
+  parameter int NUM_STREAMS = 6,
   parameter int REVISION    = 1
 ) (
   input  logic        ring_clk,

@@ -1,12 +1,13 @@
 // Splitter: picks one eligible stream a cycle, round-robin, cuts its next chunk
-// and gives it a tag. Eligibility is a register built from flops: a cursor with
-// a chunk ready, the tag reserve and share rules, the fence and room in the
-// translation queue. In the cycle after the pick the cut is written to the tag
-// table, the chunk table and the translation queue, and the one adder set of the
-// cut stage advances the stream's cursor, so a stream is picked at most once
-// every three cycles.
+// and gives it a tag. Eligibility is a register, prepared from flops for a take
+// in this cycle and for none: a cursor with a chunk ready, the tag reserve and
+// share rules, the fence and room in the translation queue. In the cycle after
+// the pick the chunk is read from the picked cursor and written to the tag
+// table, the chunk table and the translation queue, and the one adder set of
+// the cut stage advances the cursor, so a stream is picked at most once every
+// three cycles.
 module splitter #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic                        clk,
   input  logic                        reset,
@@ -284,12 +285,17 @@ module splitter #(
   logic         search_found;
   logic [7:0]   search_tag;
   logic         take;
-  logic         candidate_next_valid;
 
+  // A taken tag leaves the map from the cut stage, a cycle after the take,
+  // so that the take drives a few registers and not the whole map; until then
+  // the search skips it as cut_tag.
   always_comb begin
     search_map = free_map_q;
     if (candidate_valid_q) begin
       search_map[candidate_q] = 1'b0;
+    end
+    if (cut_valid) begin
+      search_map[cut_tag] = 1'b0;
     end
   end
 
@@ -299,16 +305,14 @@ module splitter #(
     .index (search_tag)
   );
 
-  assign candidate_next_valid = (take | ~candidate_valid_q) ? search_found : candidate_valid_q;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       free_map_q        <= '1;
       candidate_valid_q <= 1'b0;
       candidate_q       <= '0;
     end else begin
-      if (take) begin
-        free_map_q[candidate_q] <= 1'b0;
+      if (cut_valid) begin
+        free_map_q[cut_tag] <= 1'b0;
       end
       for (int p = 0; p < 2; p++) begin
         if (free_valid_q[p]) begin
@@ -322,10 +326,16 @@ module splitter #(
     end
   end
 
-  // held tags, free count and reserve margin
+  // Held tags, free count and reserve margin. A pick is counted a cycle later,
+  // from the cut stage, so that no adder sits behind the arbiter. held_q then
+  // lacks the chunk in the cut stage, which is exact for eligibility and for
+  // the cost of a pick, because a stream in its cut stage is neither eligible
+  // nor picked. The margin a free adds is taken from held_now, which counts it.
   logic [N-1:0][8:0] held_q;
+  logic [N-1:0][8:0] held_now;
   logic [N-1:0][1:0] freed;
   logic [N-1:0][8:0] held_after_free;
+  logic [N-1:0][8:0] now_after_free;
   logic [N-1:0][1:0] own;
   logic [N-1:0]      take_costs;
   logic [9:0]        margin_q;
@@ -343,17 +353,25 @@ module splitter #(
     for (int s = 0; s < N; s++) begin
       freed[s] = {1'b0, free_valid_q[0] & (free_stream_q[0] == s[3:0])}
                + {1'b0, free_valid_q[1] & (free_stream_q[1] == s[3:0])};
+      held_now[s]        = held_q[s] + {8'd0, advance[s]};
       held_after_free[s] = held_q[s] - {7'd0, freed[s]};
+      now_after_free[s]  = held_now[s] - {7'd0, freed[s]};
       own[s]             = reserve_of(held_q[s]);
       take_costs[s]      = (held_after_free[s] >= 9'd2);
       // a free adds a tag, less what it adds to the stream's own reserve
       margin_free_gain = margin_free_gain + {8'd0, freed[s]}
-                       - {8'd0, reserve_of(held_after_free[s])} + {8'd0, own[s]};
+                       - {8'd0, reserve_of(now_after_free[s])} + {8'd0, reserve_of(held_now[s])};
     end
   end
 
   // Freed tags raise the margin a cycle late, which only errs on the safe side.
+  // The cost of a pick is registered and taken off in the next cycle, so
+  // margin_now is the margin that the pick left.
   logic [9:0] margin_gain_q;
+  logic       margin_cost_q;
+  logic [9:0] margin_now;
+
+  assign margin_now = margin_q - {9'd0, margin_cost_q};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -361,26 +379,28 @@ module splitter #(
       free_count_q  <= 9'd256;
       margin_q      <= 10'(256 - 2 * N);
       margin_gain_q <= '0;
+      margin_cost_q <= 1'b0;
     end else begin
       for (int s = 0; s < N; s++) begin
-        held_q[s] <= held_after_free[s] + {8'd0, pick[s]};
+        held_q[s] <= now_after_free[s];
       end
-      free_count_q  <= free_count_q + {7'd0, free_total} - {8'd0, take};
+      free_count_q  <= free_count_q + {7'd0, free_total} - {8'd0, cut_valid};
       margin_gain_q <= margin_free_gain;
-      margin_q      <= margin_q + margin_gain_q - {9'd0, |(pick & take_costs)};
+      margin_cost_q <= |(pick & take_costs);
+      margin_q      <= margin_now + margin_gain_q;
     end
   end
 
   assign tags_free = free_count_q;
 
-  // chunks at the MMU or faulted
+  // chunks at the MMU or faulted, counted from the cut stage
   logic [N-1:0][8:0] at_mmu_count_q;
   logic [N-1:0][8:0] at_mmu_count_next;
   logic [N-1:0]      at_mmu_q;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      at_mmu_count_next[s] = at_mmu_count_q[s] + {8'd0, pick[s]}
+      at_mmu_count_next[s] = at_mmu_count_q[s] + {8'd0, advance[s]}
                            - {8'd0, translated_valid & (translated_stream == s[3:0])};
     end
   end
@@ -410,28 +430,34 @@ module splitter #(
     .data_out (hold_on_miss)
   );
 
-  // eligibility
+  // Eligibility, prepared for a take in this cycle and for none, so that the
+  // take and the pick only select.
   (* keep *) logic [N-1:0] eligible_q;
-  logic [N-1:0] eligible_next;
+  logic [N-1:0] eligible_idle;
+  logic [N-1:0] eligible_take;
   logic [N-1:0] pick_grant;
   logic         pick_any;
   logic [8:0]   share;
-  logic         room_ok;
+  logic         room_idle;
+  logic         room_take;
   logic [3:0]   queue_fill;
 
   assign share      = (tag_share < 9'd2) ? 9'd2 : tag_share;
-  assign queue_fill = {1'b0, request_queue_count} + {3'd0, cut_valid} + {3'd0, take};
-  assign room_ok    = (queue_fill <= 4'd3) & candidate_next_valid & ~request_read_pending;
+  assign queue_fill = {1'b0, request_queue_count} + {3'd0, cut_valid};
+  assign room_idle  = (queue_fill <= 4'd3) & ~request_read_pending
+                    & (candidate_valid_q | search_found);
+  assign room_take  = (queue_fill <= 4'd2) & ~request_read_pending & search_found;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
       logic [10:0] reach;
-      logic        admit;
-      reach = {1'b0, margin_q} + {9'd0, own[s]};
-      admit = take ? (reach >= 11'd2) : (reach >= 11'd1);
-      eligible_next[s] = room_ok & active[s] & ~pick[s] & ~advance[s] & ~cursor_load[s] & admit
-                       & (~(first[s] & fence[s]) | (held_q[s] == 9'd0))
-                       & (~stream_fault[s] | (held_q[s] < share));
+      logic        steady;
+      reach  = {1'b0, margin_now} + {9'd0, own[s]};
+      steady = active[s] & ~advance[s] & ~cursor_load[s]
+             & (~(first[s] & fence[s]) | (held_q[s] == 9'd0))
+             & (~stream_fault[s] | (held_q[s] < share));
+      eligible_idle[s] = steady & room_idle & (reach >= 11'd1);
+      eligible_take[s] = steady & room_take & (reach >= 11'd2);
     end
   end
 
@@ -439,7 +465,7 @@ module splitter #(
     if (reset) begin
       eligible_q <= '0;
     end else begin
-      eligible_q <= eligible_next;
+      eligible_q <= (take ? eligible_take : eligible_idle) & ~pick;
     end
   end
 
@@ -455,70 +481,62 @@ module splitter #(
   assign pick = pick_grant;
   assign take = pick_any;
 
-  // cut stage
-  logic [3:0]  pick_stream;
-  logic [48:0] pick_src;
-  logic [48:0] pick_dst;
-  logic [7:0]  pick_slot;
-  logic [31:0] pick_left;
-  logic [7:0]  pick_length;
-  logic        pick_data_end;
-  logic        pick_two_beats;
-  logic        pick_release;
-  logic        pick_page_start;
-  logic        pick_last;
+  // Cut stage. The pick registers only the tag, the stream and itself; the
+  // chunk is read from the picked cursor in the cut stage, which has not moved
+  // since the pick. That keeps the pick's load to a few registers.
+  logic [3:0]   pick_stream;
+  logic [N-1:0] cut_pick_q;
 
   always_comb begin
-    pick_stream     = '0;
-    pick_src        = '0;
-    pick_dst        = '0;
-    pick_slot       = '0;
-    pick_left       = '0;
-    pick_length     = '0;
-    pick_data_end   = '0;
-    pick_two_beats  = '0;
-    pick_release    = '0;
-    pick_page_start = '0;
-    pick_last       = '0;
+    pick_stream = '0;
     for (int s = 0; s < N; s++) begin
       if (pick[s]) begin
-        pick_stream     = pick_stream | s[3:0];
-        pick_src        = pick_src | chunk_src[s];
-        pick_dst        = pick_dst | chunk_dst[s];
-        pick_slot       = pick_slot | chunk_slot[s];
-        pick_left       = pick_left | chunk_left[s];
-        pick_length     = pick_length | chunk_length[s];
-        pick_data_end   = pick_data_end | chunk_data_end[s];
-        pick_two_beats  = pick_two_beats | chunk_two_beats[s];
-        pick_release    = pick_release | chunk_release[s];
-        pick_page_start = pick_page_start | chunk_page_start[s];
-        pick_last       = pick_last | chunk_last[s];
+        pick_stream = pick_stream | s[3:0];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cut_valid <= 1'b0;
+      cut_valid  <= 1'b0;
+      cut_pick_q <= '0;
     end else begin
-      cut_valid <= take;
+      cut_valid  <= take;
+      cut_pick_q <= pick;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      cut_tag        <= candidate_q;
-      cut_stream     <= pick_stream;
-      cut_src        <= pick_src;
-      cut_dst        <= pick_dst;
-      cut_slot       <= pick_slot;
-      cut_left       <= pick_left;
-      cut_length     <= pick_length;
-      cut_data_end   <= pick_data_end;
-      cut_two_beats  <= pick_two_beats;
-      cut_release    <= pick_release;
-      cut_page_start <= pick_page_start;
-      cut_last       <= pick_last;
+      cut_tag    <= candidate_q;
+      cut_stream <= pick_stream;
+    end
+  end
+
+  always_comb begin
+    cut_src        = '0;
+    cut_dst        = '0;
+    cut_slot       = '0;
+    cut_left       = '0;
+    cut_length     = '0;
+    cut_data_end   = 1'b0;
+    cut_two_beats  = 1'b0;
+    cut_release    = 1'b0;
+    cut_page_start = 1'b0;
+    cut_last       = 1'b0;
+    for (int s = 0; s < N; s++) begin
+      if (cut_pick_q[s]) begin
+        cut_src        = cut_src | chunk_src[s];
+        cut_dst        = cut_dst | chunk_dst[s];
+        cut_slot       = cut_slot | chunk_slot[s];
+        cut_left       = cut_left | chunk_left[s];
+        cut_length     = cut_length | chunk_length[s];
+        cut_data_end   = cut_data_end | chunk_data_end[s];
+        cut_two_beats  = cut_two_beats | chunk_two_beats[s];
+        cut_release    = cut_release | chunk_release[s];
+        cut_page_start = cut_page_start | chunk_page_start[s];
+        cut_last       = cut_last | chunk_last[s];
+      end
     end
   end
 
@@ -527,11 +545,7 @@ module splitter #(
   assign advance_dst  = cut_dst + {41'd0, cut_length};
   assign advance_left = cut_left - {24'd0, cut_length};
 
-  always_comb begin
-    for (int s = 0; s < N; s++) begin
-      advance[s] = cut_valid & (cut_stream == s[3:0]);
-    end
-  end
+  assign advance = cut_pick_q;
 
   // link from the stream's last chunk, unless that chunk has retired
   logic [N-1:0][7:0] tail_q;
@@ -543,8 +557,8 @@ module splitter #(
     link_tag   = '0;
     for (int s = 0; s < N; s++) begin
       tail_retired[s] = retire_valid & (retire_stream == s[3:0]) & (retire_tag == tail_q[s]);
-      if (cut_stream == s[3:0]) begin
-        link_valid = cut_valid & tail_valid_q[s] & ~tail_retired[s];
+      if (cut_pick_q[s]) begin
+        link_valid = tail_valid_q[s] & ~tail_retired[s];
         link_tag   = tail_q[s];
       end
     end
@@ -556,7 +570,7 @@ module splitter #(
       tail_q       <= '0;
     end else begin
       for (int s = 0; s < N; s++) begin
-        if (cut_valid && (cut_stream == s[3:0])) begin
+        if (cut_pick_q[s]) begin
           tail_valid_q[s] <= 1'b1;
           tail_q[s]       <= cut_tag;
         end else if (tail_retired[s]) begin
@@ -578,6 +592,7 @@ module splitter #(
   always_ff @(posedge clk) begin
     if (reset_seen_q && !reset) begin
       a_pick_one_hot: assert ($onehot0(pick));
+      a_cut_stream: assert (cut_valid ? (cut_pick_q == (N'(1) << cut_stream)) : (cut_pick_q == '0));
       a_tag_available: assert (!take || candidate_valid_q);
       a_no_double_free0: assert (!free_valid_q[0] || !free_map_q[free_tag_q[0]]);
       a_no_double_free1: assert (!free_valid_q[1] || !free_map_q[free_tag_q[1]]);

@@ -7,7 +7,7 @@
 // up as the response enters the queue; whether the tag waits is looked up at
 // the head, where two responses for one tag are told apart.
 module translation #(
-  parameter int NUM_STREAMS = 8
+  parameter int NUM_STREAMS = 6
 ) (
   input  logic                   clk,
   input  logic                   reset,

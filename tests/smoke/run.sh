@@ -2,7 +2,7 @@
 # Build and run the bring-up test: tests/smoke/run.sh
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-out=build/rtl/smoke
+out=${SMOKE_BUILD:-build/rtl/smoke}
 mkdir -p "$out"
 kit=$FLOW_HOME/platforms/asap7/verilog
 for shape in 256x128 256x64; do

@@ -1,6 +1,8 @@
 // Bring-up test of the core: a few copies through simple MMU and memory models
 module smoke_tb;
 
+  localparam int STREAMS = 6;
+
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -49,7 +51,7 @@ module smoke_tb;
   logic [7:0]   ring_out_addr;
   logic [31:0]  ring_out_data;
 
-  drongo_ce dut (
+  drongo_ce #(.NUM_STREAMS(STREAMS)) dut (
     .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(rst_n), .scan_en(1'b0),
     .test_mode(1'b0), .scan_in(16'd0), .scan_out(scan_out),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
@@ -415,7 +417,7 @@ module smoke_tb;
       @(negedge clk);
       for (int k = 0; k < 300; k++) begin
         copy_t c;
-        c = make(1 + k % 7, (longint'(k + 300) << 24) + 64'(k % 61), (longint'(k + 300) << 24) + 64'h80_0000 + 64'(k % 13),
+        c = make(1 + k % (STREAMS - 1), (longint'(k + 300) << 24) + 64'(k % 61), (longint'(k + 300) << 24) + 64'h80_0000 + 64'(k % 13),
                  64 + (k % 5) * 100, (longint'(k + 300) << 24) + 64'h40_0000);
         c.release_flag = k[0];
         desc_valid <= 1'b1;
@@ -449,7 +451,7 @@ module smoke_tb;
       int r_start;
       fork
         for (int k = 0; k < 32; k++) begin
-          send(make(k % 8, (longint'(k + 200) << 24) + 64'(($urandom % 64) * (k / 16)),
+          send(make(k % STREAMS, (longint'(k + 200) << 24) + 64'(($urandom % 64) * (k / 16)),
                     (longint'(k + 200) << 24) + 64'h80_0000 + 64'(($urandom % 64) * (k / 16)), 8192,
                     (longint'(k + 200) << 24) + 64'h40_0000));
         end
@@ -512,7 +514,7 @@ module smoke_tb;
       c = make(5, 49'h18_0000_0f00, 49'h28_0000_0000, 512, 49'h38_0000_0040);
       c.status = 8'd1;
       send(c);
-      c = make(6, 49'h19_0000_0000, 49'h29_0000_0020, 300, 49'h39_0000_0048);
+      c = make(STREAMS - 1, 49'h19_0000_0000, 49'h29_0000_0020, 300, 49'h39_0000_0048);
       c.status = 8'd2;
       send(c);
       wait_idle(8000);
@@ -549,7 +551,7 @@ module smoke_tb;
       longint dst;
       int length;
       int stream;
-      stream = $urandom % 8;
+      stream = $urandom % STREAMS;
       src = (longint'(k + 64) << 24) + ($urandom % 8192);
       dst = (longint'(k + 64) << 24) + 64'h80_0000 + ($urandom % 8192);
       length = ($urandom % 4) == 0 ? ($urandom % 200) : ($urandom % 6000);
@@ -562,7 +564,7 @@ module smoke_tb;
     check_all();
 
     // core reset in mid-traffic, then one copy right after
-    send(make(7, 49'h50_0000_0000, 49'h60_0000_0000, 8192, 49'h70_0000_0000));
+    send(make(STREAMS - 1, 49'h50_0000_0000, 49'h60_0000_0000, 8192, 49'h70_0000_0000));
     repeat (40) @(posedge clk);
     rst_n = 1'b0;
     #0.1;
