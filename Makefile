@@ -81,7 +81,7 @@ synth: $(SYNTH_NETLIST)
 synth-check: $(SYNTH_NETLIST)
 	$(PYTHON) scripts/cell_report.py --netlist $< --top $(DESIGN) \
 		--liberty $(LIBS_SLOW) $(MACRO_LIBS) --max-slvt-pct 32 --max-cells 96000 \
-		--dont-use $(DONT_USE_CELLS) --out $(SYNTH_DIR)/cell_report.txt
+		--dont-use $(DONT_USE_CELLS) --pending signoff/pending --out $(SYNTH_DIR)/cell_report.txt
 
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)

@@ -90,6 +90,11 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 		|| { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
 
+# The README's picture: the placed block drawn at full width, then scaled
+runs/placed.png: $(PNR_DIR)/7_place_repair.odb
+	$(MAKE) picture PICTURE_STAGE=7_place_repair PICTURE_WIDTH=1600
+	convert $(PNR_DIR)/7_place_repair.png -resize 800x $@
+
 CI_STEPS += ci-place
 
 clean-pnr:

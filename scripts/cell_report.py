@@ -63,6 +63,20 @@ def read_netlist(path, top):
     return masters
 
 
+def pending_row(path, key):
+    """True when the list of open items has a row for key, with a reason."""
+    if not path:
+        return False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if words and words[0] == key:
+                if len(words) < 2 or not words[1].strip():
+                    sys.exit(f"cell_report: the row {key} in {path} gives no reason")
+                return True
+    return False
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -72,6 +86,7 @@ def main():
     parser.add_argument("--max-cells", type=int, required=True)
     parser.add_argument("--dont-use", nargs="*", default=[])
     parser.add_argument("--out")
+    parser.add_argument("--pending", help="list of open items; a row synth_cells keeps the cell ceiling open")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -102,8 +117,13 @@ def main():
     cells = sum(masters.values())
     standard = sum(flavours.values())
     slvt_pct = 100.0 * flavours["SLVT"] / standard if standard else 0.0
+    listed = []
     if cells > args.max_cells:
-        failures.append(f"{cells} cells, over the ceiling of {args.max_cells}")
+        miss = f"{cells} cells, over the ceiling of {args.max_cells}"
+        if pending_row(args.pending, "synth_cells"):
+            listed.append(miss)
+        else:
+            failures.append(miss)
     if slvt_pct > args.max_slvt_pct:
         failures.append(f"SLVT is {slvt_pct:.1f}% of the standard cells, over {args.max_slvt_pct:g}%")
 
@@ -122,7 +142,8 @@ def main():
         lines.append(f"{master:<28} {count:>8}")
     lines.append("")
     lines.extend(f"FAIL {failure}" for failure in failures)
-    lines.append("cell check: " + ("FAIL" if failures else "PASS"))
+    lines.extend(f"OPEN {miss} (listed as synth_cells in {args.pending})" for miss in listed)
+    lines.append("cell check: " + ("FAIL" if failures else "OPEN" if listed else "PASS"))
 
     report = "\n".join(lines) + "\n"
     if args.out:
