@@ -4,3 +4,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 03_repair_price,125846,7_place_repair,-37.8,-298,,56,,46299,3.6,stock price of speed in setup repair
 03_repair_price,125846,7_place_repair,14.4,0,-2.5,9,,46457,6.7,repair may trade more area for period and closes the ends within reach
 04_six_streams,100154,7_place_repair,29.3,0,0.06,74,,41281,5.2,NUM_STREAMS 6 and the restructured drain and splitter loops (commit fa1869b); routability probe only
+05_misaligned_rate,100154,bench,,,,,,,,misaligned run W 97.03% (seed 1) against 98%; bound 97.90% with one drain operation a cycle

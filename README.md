@@ -48,7 +48,10 @@ models (`make model`); the full-size RTL; the bench, with eleven of its twelve
 runs passing; constraints by mode; the flow through placement with scan
 chains and spare groups; equivalence of the placed, stitched netlist with the
 RTL. What is open: the misaligned rate, coverage and mutants (which need every
-run to pass), the cell ceiling, and everything from the clock tree on.
+run to pass), the cell ceiling, and everything from the clock tree on. The ten
+scenarios that the protocol models wrote out (`tests/cases/model_counterexamples.txt`)
+are not yet directed bench runs; the bench's random runs reach several of them,
+which was not checked one by one.
 
 ## Building and testing
 
