@@ -317,6 +317,51 @@ crosses a domain and none ends on a synchronizer's first stage. Clock gates
 (ICG behind the ``clock_gate`` wrapper) take ``scan_en`` as their test enable.
 Spare flops join the chain of their nearest clock leaf.
 
+Size
+----
+
+The first synthesis of the full RTL gave 113,920 cells at eight streams and
+105,876 at six, a fixed part of about 79,500 cells and about 4,400 a stream.
+``NUM_STREAMS`` is therefore 6, the allowed value nearest the planned 48,000
+cells. After the write staging unit lost its flop skid, synthesis gives 100,154
+cells (commit fa1869b), still above the 96,000 ceiling. The plan's own state
+explains most of it: 256 tags of flags and links, 256 next-slot links, the
+reorder skids (two banks of five 512-bit beats), the per-tag presence bits and
+six stream carries come to about 34,000 flops, and an ASAP7 flop has only an
+inverted output, which costs about 12,400 inverters. The cell ceiling stays an
+open item.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area (commit fa1869b, printed by the
+floorplan stage):
+
+===========================================  ===========
+item                                         area um2
+===========================================  ===========
+standard cells, 100,138                      17,298
+scan flops in place of 33,932 plain flops    2,474
+spare groups (259 on the grid, 16 in the     421
+low-Vt clusters)
+taps (about 12 a row, 818 rows)              286
+16 macros                                    19,966
+total                                        40,443
+===========================================  ===========
+
+At 52% utilization the core is 77,775 um2, so at an aspect of 1.6 it is 352.8
+x 220.9 um, long side east-west (die 357.1 x 225.2 um). Placement and its
+repair then read 52.7%. The reorder-buffer lanes stand along the south edge,
+lanes 0 and 1 in the south-west and 2 and 3 in the south-east: each lane pairs
+its bank 0 macro (mirrored) and bank 1 macro with their pins facing a 16 um
+channel, and the backs of neighbouring lanes abut. The two staging macros sit
+in the south centre with their pins facing outward, the rotator and merge above
+them. The descriptor memories stand in the north-west beside the ``desc_``
+pins, and the chunk table and fault buffer along the north edge near the MMU
+pins. The ``axi_rdata`` pins of each lane lie under that lane, and the write
+data pins in byte order in the middle of the south edge. The layout scripts
+and their settings are described in the layout flow's own notes.
+
 Budgets at SS, 0.63 V, 100 C
 ----------------------------
 
