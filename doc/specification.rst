@@ -202,9 +202,27 @@ Drain
 
 The drain arbiter grants one stream a cycle. A stream asks for its head beat
 when the beat is present and belongs to the bank of the read cycle, for a flush
-when its copy's last partial block is still in the carry, and for a release
+when its copy's last partial block is still in the carry after the copy's last
+data operation, and for a release
 when its head is a translated release chunk and equals its retire pointer (every
 earlier chunk of the copy has retired). Flushes and releases read no bank.
+
+A source beat that a destination page boundary splits between two chunks is
+drained in one operation. The first chunk's slot holds the whole 64-byte beat,
+so the operation reads it there, emits the block that ends the page with the
+first page's address, and leaves the rest of the beat in the carry, where it
+starts the first block of the next page. The next chunk's own read of the beat
+is never drained. If the first chunk's read failed, the beat is read from the
+next chunk's slot instead, once present, so that the next chunk's bytes stay
+good; each chunk reports only its own read errors. In bank 1 the next chunk
+holds nothing but the rest of the beat, so the operation waits for that
+chunk's beat as well, ends both chunks and reads the next chunk's page address
+for the stream's later blocks. A copy that starts in such a bank 1 beat, and a
+split in a copy's last beat, keep two operations. A copy's last data operation
+that completes no block emits the final partial block itself, so no flush
+follows it. Without these merges a misaligned copy needs more drain operations
+than W beats, and the bench's misaligned copies could reach at most 97.90% on
+W.
 
 The loop of request, grant and next request reads only flops. The request
 vector is a register, and each stream prepares its next request, and its

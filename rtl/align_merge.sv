@@ -21,6 +21,7 @@ module align_merge
   input  logic [5:0]   op_offset,
   input  logic [6:0]   op_count,
   input  logic         op_chunk_end,
+  input  logic         op_split,
   input  logic [5:0]   op_rotation,
   input  logic [5:0]   op_block,
   input  logic [31:0]  op_payload,
@@ -47,7 +48,7 @@ module align_merge
 );
 
   localparam int N    = NUM_STREAMS;
-  localparam int SIDE = 60;
+  localparam int SIDE = 61;
 
   // operation pipeline up to the rotator
   logic            stage4_valid_q;
@@ -69,7 +70,7 @@ module align_merge
   end
 
   always_ff @(posedge clk) begin
-    stage4_side_q     <= {op_stream, op_kind, op_offset, op_count, op_chunk_end, op_block,
+    stage4_side_q     <= {op_split, op_stream, op_kind, op_offset, op_count, op_chunk_end, op_block,
                           op_payload, op_status};
     stage4_rotation_q <= op_rotation;
     stage5_side_q     <= stage4_side_q;
@@ -108,11 +109,12 @@ module align_merge
   logic [5:0]  offset;
   logic [6:0]  count;
   logic        chunk_end;
+  logic        split;
   logic [40:0] block;
   logic [5:0]  block_index;
   logic [34:0] block_page;
 
-  assign {stream, kind, offset, count, chunk_end, block_index, block_page} = rotated_side;
+  assign {split, stream, kind, offset, count, chunk_end, block_index, block_page} = rotated_side;
   assign block = {block_page, block_index};
 
   // carries
@@ -147,6 +149,8 @@ module align_merge
   end
 
   // merge
+  logic         tail_flush;
+  logic [6:0]   data_count;
   logic [6:0]   reach;
   logic         block_full;
   logic         block_exact;
@@ -154,7 +158,11 @@ module align_merge
   logic [511:0] merged;
   logic [5:0]   merged_first;
 
-  assign reach        = {1'b0, offset} + count;
+  // A copy's last data operation that completes no block carries its flush,
+  // marked by bit 6 of the count above a partial count.
+  assign tail_flush   = count[6] & |count[5:0];
+  assign data_count   = tail_flush ? {1'b0, count[5:0]} : count;
+  assign reach        = {1'b0, offset} + data_count;
   assign block_full   = reach[6];
   assign block_exact  = (reach == 7'd64);
   assign spill        = block_full & ~block_exact;
@@ -185,11 +193,12 @@ module align_merge
   logic [1:0] ends_in_block;
   logic       runs_on;
 
-  assign ends_in_block = carry_count + {1'b0, chunk_end & block_exact};
-  assign runs_on       = ~(chunk_end & block_exact);
+  // a split beat ends the first chunk at the block's last byte
+  assign ends_in_block = carry_count + {1'b0, (chunk_end & block_exact) | split};
+  assign runs_on       = ~((chunk_end & block_exact) | split);
 
   always_comb begin
-    beat_valid  = rotated_valid & ((is_data & block_full) | is_flush | is_release);
+    beat_valid  = rotated_valid & ((is_data & (block_full | tail_flush)) | is_flush | is_release);
     beat_data   = merged;
     beat_first  = merged_first;
     beat_last   = 6'd63;
@@ -198,6 +207,9 @@ module align_merge
       beat_first  = carry_first;
       beat_last   = carry_last;
       beat_retire = carry_count;
+    end else if (is_data && tail_flush) begin
+      beat_last   = reach[5:0] - 6'd1;
+      beat_retire = carry_count + {1'b0, chunk_end};
     end else if (is_release) begin
       beat_first  = offset;
       beat_last   = offset + 6'd7;
@@ -207,7 +219,7 @@ module align_merge
 
   assign beat_addr   = {block, 6'd0};
   assign beat_stream = stream;
-  assign drop_valid  = rotated_valid & is_data & ~block_full;
+  assign drop_valid  = rotated_valid & is_data & ~block_full & ~tail_flush;
   assign drop_stream = stream;
 
   // carry update
@@ -227,7 +239,10 @@ module align_merge
     carry_last_next  = carry_last;
     carry_count_next = carry_count;
     if (is_data) begin
-      if (block_full) begin
+      if (tail_flush) begin
+        carry_valid_next = 1'b0;
+        carry_count_next = 2'd0;
+      end else if (block_full) begin
         carry_valid_next = spill;
         carry_first_next = 6'd0;
         carry_last_next  = reach[5:0] - 6'd1;
@@ -290,7 +305,8 @@ module align_merge
     if (reset_seen_q && !reset) begin
       a_flush_has_carry: assert (!(rotated_valid && is_flush) || carry_valid);
       a_release_no_carry: assert (!(rotated_valid && is_release) || !carry_valid);
-      a_retire_code: assert (!(beat_valid && is_data) || !((ends_in_block == 2'd2) && runs_on));
+      a_retire_code: assert (!(beat_valid && is_data && !tail_flush) || !((ends_in_block == 2'd2) && runs_on));
+      a_tail_retire: assert (!(beat_valid && tail_flush) || (carry_count != 2'd2) || !chunk_end);
       a_flush_ends_chunk: assert (!(rotated_valid && is_flush) || (carry_count != 2'd0));
     end
   end

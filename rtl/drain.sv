@@ -36,6 +36,8 @@ module drain
   input  logic [7:0]                     translated_tag,
   input  logic                           replayed_valid,
   input  logic [7:0]                     replayed_tag,
+  input  logic                           read_error_valid,
+  input  logic [7:0]                     read_error_tag,
 
   // chunk table write half, read in the cycle after a page-start grant
   output logic                           pa_read_valid,
@@ -71,6 +73,7 @@ module drain
   output logic [6:0]                     op_count,
   output logic [5:0]                     op_offset,
   output logic                           op_chunk_end,
+  output logic                           op_split,
   output logic [5:0]                     op_rotation,
   output logic [5:0]                     op_block,
   output logic [31:0]                    op_payload,
@@ -103,13 +106,16 @@ module drain
   logic [N-1:0]        head_replay_waiting;
   logic [N-1:0][1:0]   stream_kind;
   logic [N-1:0][7:0]   stream_tag;
+  logic [N-1:0][7:0]   stream_read_tag;
   logic [N-1:0]        stream_bank;
   logic [N-1:0][6:0]   issued_count;
   logic [N-1:0][5:0]   issued_offset;
   logic [N-1:0]        issued_chunk_end;
+  logic [N-1:0]        issued_split;
   logic [N-1:0][5:0]   issued_rotation;
   logic [N-1:0][5:0]   issued_block;
   logic [N-1:0]        issued_takes_page;
+  logic [N-1:0]        issued_late_page;
   logic [N-1:0][31:0]  stream_payload;
 
   // Rev B precedence inputs, kept as flops
@@ -132,6 +138,7 @@ module drain
   logic [5:0]   calc_back_q;
   logic         calc_flush_q;
   logic [5:0]   calc_flush_block_q;
+  logic [5:0]   calc_flush_end_q;
   logic         calc_release_q;
   logic [31:0]  calc_payload_q;
   logic [8:0]   calc_sem_q;
@@ -140,6 +147,34 @@ module drain
   logic         load1_valid_q;
   logic [3:0]   load1_stream_q;
   logic [7:0]   load1_tag_q;
+
+  // Failed reads per tag, from the R port. A split beat is read from the
+  // next chunk's slot when the head chunk's read of it failed.
+  logic         error_valid_q;
+  logic [7:0]   error_tag_q;
+  logic [255:0] error_q;
+  logic         load_error;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      error_valid_q <= 1'b0;
+      error_q       <= '0;
+    end else begin
+      error_valid_q <= read_error_valid;
+      if (append_valid) begin
+        error_q[append_tag] <= 1'b0;
+      end
+      if (error_valid_q) begin
+        error_q[error_tag_q] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_tag_q <= read_error_tag;
+  end
+
+  assign load_error = error_q[load1_tag_q];
 
   localparam logic [1:0] COPY_IDLE = 2'd0;
   localparam logic [1:0] COPY_READ = 2'd1;
@@ -171,6 +206,7 @@ module drain
       .copy_back           (calc_back_q),
       .copy_flush          (calc_flush_q),
       .copy_flush_block    (calc_flush_block_q),
+      .copy_flush_end      (calc_flush_end_q),
       .copy_release        (calc_release_q),
       .copy_payload        (calc_payload_q),
       .copy_sem            (calc_sem_q),
@@ -186,6 +222,7 @@ module drain
       .deliver_replayed    (load_replayed),
       .deliver_translated  (load_translated),
       .deliver_present     (load_present),
+      .deliver_error       (load_error),
       .commit_skid         (commit_skid),
       .commit_skid_tag     (commit_skid_tag),
       .commit_direct       (commit_direct),
@@ -197,6 +234,8 @@ module drain
       .translated_tag      (translated_tag),
       .replayed_valid      (replayed_valid),
       .replayed_tag        (replayed_tag),
+      .error_valid         (error_valid_q),
+      .error_tag           (error_tag_q),
       .retire_valid        (retire_valid[s]),
       .retire_tag          (retire_tag[s]),
       .grant               (grant[s]),
@@ -207,13 +246,16 @@ module drain
       .head_replay_waiting (head_replay_waiting[s]),
       .op_kind             (stream_kind[s]),
       .op_tag              (stream_tag[s]),
+      .op_read_tag         (stream_read_tag[s]),
       .op_bank             (stream_bank[s]),
       .issued_count        (issued_count[s]),
       .issued_offset       (issued_offset[s]),
       .issued_chunk_end    (issued_chunk_end[s]),
+      .issued_split        (issued_split[s]),
       .issued_rotation     (issued_rotation[s]),
       .issued_block        (issued_block[s]),
       .issued_takes_page   (issued_takes_page[s]),
+      .issued_late_page    (issued_late_page[s]),
       .issued_payload      (stream_payload[s])
     );
   end
@@ -306,17 +348,21 @@ module drain
   // grant, which keeps the grant's load small.
   logic [1:0]   grant_kind;
   logic [7:0]   grant_tag;
+  logic [7:0]   grant_read_tag;
   logic         grant_bank;
+  logic [7:0]   page_tag_q;
 
   always_comb begin
-    grant_kind = '0;
-    grant_tag  = '0;
-    grant_bank = '0;
+    grant_kind     = '0;
+    grant_tag      = '0;
+    grant_read_tag = '0;
+    grant_bank     = '0;
     for (int s = 0; s < N; s++) begin
       if (grant[s]) begin
-        grant_kind = grant_kind | stream_kind[s];
-        grant_tag  = grant_tag | stream_tag[s];
-        grant_bank = grant_bank | stream_bank[s];
+        grant_kind     = grant_kind | stream_kind[s];
+        grant_tag      = grant_tag | stream_tag[s];
+        grant_read_tag = grant_read_tag | stream_read_tag[s];
+        grant_bank     = grant_bank | stream_bank[s];
       end
     end
   end
@@ -332,21 +378,25 @@ module drain
   end
 
   always_ff @(posedge clk) begin
-    op_kind <= grant_kind;
-    op_tag  <= grant_tag;
-    op_bank <= grant_bank;
+    op_kind    <= grant_kind;
+    op_tag     <= grant_read_tag;
+    page_tag_q <= grant_tag;
+    op_bank    <= grant_bank;
   end
 
   logic op_takes_page;
+  logic op_late_page;
 
   always_comb begin
     op_stream     = '0;
     op_count      = '0;
     op_offset     = '0;
     op_chunk_end  = 1'b0;
+    op_split      = 1'b0;
     op_rotation   = '0;
     op_block      = '0;
     op_takes_page = 1'b0;
+    op_late_page  = 1'b0;
     op_payload    = '0;
     op_status     = '0;
     for (int s = 0; s < N; s++) begin
@@ -355,9 +405,11 @@ module drain
         op_count      = op_count | issued_count[s];
         op_offset     = op_offset | issued_offset[s];
         op_chunk_end  = op_chunk_end | issued_chunk_end[s];
+        op_split      = op_split | issued_split[s];
         op_rotation   = op_rotation | issued_rotation[s];
         op_block      = op_block | issued_block[s];
         op_takes_page = op_takes_page | issued_takes_page[s];
+        op_late_page  = op_late_page | issued_late_page[s];
         op_payload    = op_payload | stream_payload[s];
         op_status     = op_status | copy_status[s];
       end
@@ -365,21 +417,26 @@ module drain
   end
 
   // page address: read for a page-start operation, else the stream's page
-  // register, which takes the address read for that stream
+  // register, which takes the address read for that stream. A bank 1 split
+  // beat ends the page in its own block and reads the next page late, for the
+  // stream's later blocks only.
   logic [N-1:0]      page_stream_q;
   logic              page_read_q;
+  logic              page_late_q;
   logic [N-1:0][34:0] page_pa_q;
 
   assign pa_read_valid = op_valid & op_takes_page;
-  assign pa_read_tag   = op_tag;
+  assign pa_read_tag   = page_tag_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       page_stream_q <= '0;
       page_read_q   <= 1'b0;
+      page_late_q   <= 1'b0;
     end else begin
       page_stream_q <= grant_q;
       page_read_q   <= pa_read_valid;
+      page_late_q   <= op_valid & op_late_page;
     end
   end
 
@@ -390,7 +447,7 @@ module drain
         op_page = op_page | page_pa_q[s];
       end
     end
-    if (page_read_q) begin
+    if (page_read_q && !page_late_q) begin
       op_page = pa_read_data;
     end
   end
@@ -542,6 +599,7 @@ module drain
       calc_back_q        <= desc_src[5:0] - desc_dst[5:0];
       calc_flush_q       <= (desc_length != 32'd0) & (desc_dst_end != 6'd0);
       calc_flush_block_q <= desc_last_byte[11:6];
+      calc_flush_end_q   <= desc_dst_end;
       calc_release_q     <= desc_release;
       calc_payload_q     <= desc_payload;
       calc_sem_q         <= desc_sem[11:3];

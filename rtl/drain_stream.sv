@@ -29,6 +29,7 @@ module drain_stream
   input  logic [5:0]      copy_back,
   input  logic            copy_flush,
   input  logic [5:0]      copy_flush_block,
+  input  logic [5:0]      copy_flush_end,
   input  logic            copy_release,
   input  logic [31:0]     copy_payload,
   input  logic [8:0]      copy_sem,
@@ -46,6 +47,7 @@ module drain_stream
   input  logic            deliver_replayed,
   input  logic            deliver_translated,
   input  logic [1:0]      deliver_present,
+  input  logic            deliver_error,
 
   // events, with the commits to this cycle's read bank picked out
   input  logic [1:0]      commit_skid,
@@ -59,6 +61,8 @@ module drain_stream
   input  logic [7:0]      translated_tag,
   input  logic            replayed_valid,
   input  logic [7:0]      replayed_tag,
+  input  logic            error_valid,
+  input  logic [7:0]      error_tag,
 
   // retire pointer
   input  logic            retire_valid,
@@ -75,15 +79,18 @@ module drain_stream
   // head operation, for the operation register
   output logic [1:0]      op_kind,
   output logic [7:0]      op_tag,
+  output logic [7:0]      op_read_tag,
   output logic            op_bank,
 
   // operation granted in the previous cycle
   output logic [6:0]      issued_count,
   output logic [5:0]      issued_offset,
   output logic            issued_chunk_end,
+  output logic            issued_split,
   output logic [5:0]      issued_rotation,
   output logic [5:0]      issued_block,
   output logic            issued_takes_page,
+  output logic            issued_late_page,
 
   // payload of the release granted in the previous cycle
   output logic [31:0]     issued_payload
@@ -96,14 +103,17 @@ module drain_stream
   logic        head_replayed_q;
   logic        head_translated_q;
   logic [1:0]  head_present_q;
+  logic        head_error_q;
   logic        head_at_retire_q;
   logic        shift_q;
+  logic        shift_both_q;
   logic        next_valid_q;
   logic [7:0]  next_tag_q;
   logic        next_page_start_q;
   logic        next_replayed_q;
   logic        next_translated_q;
   logic [1:0]  next_present_q;
+  logic        next_error_q;
 
   // list position
   logic [1:0]  window_count_q;
@@ -127,6 +137,7 @@ module drain_stream
   logic [DEPTH-1:0][5:0] entry_offset_q;
   logic [DEPTH-1:0][5:0] entry_block_q;
   logic [DEPTH-1:0]      entry_chunk_end_q;
+  logic [DEPTH-1:0]      entry_split_q;
   logic [DEPTH-1:0][5:0] entry_rotation_q;
   logic [DEPTH-1:0]      read_q;
   logic [DEPTH-1:0]      write_q;
@@ -142,25 +153,34 @@ module drain_stream
   logic [1:0]  op0_kind;
   logic        op0_bank;
   logic        op0_chunk_end;
+  logic        op0_split;
   logic        op1_valid;
+  logic        op1_split;
   logic [1:0]  op1_kind;
   logic        op1_bank;
   logic [1:0]  last_kind;
   logic        last_index;
+  logic        last_split;
+  logic        last_bank;
 
   always_comb begin
     op0_valid        = 1'b0;
     op0_kind         = '0;
     op0_bank         = 1'b0;
     op0_chunk_end    = 1'b0;
+    op0_split        = 1'b0;
     op1_valid        = 1'b0;
+    op1_split        = 1'b0;
     op1_kind         = '0;
     op1_bank         = 1'b0;
     last_kind        = '0;
     last_index       = 1'b0;
+    last_split       = 1'b0;
+    last_bank        = 1'b0;
     issued_count     = '0;
     issued_offset    = '0;
     issued_chunk_end = 1'b0;
+    issued_split     = 1'b0;
     issued_rotation  = '0;
     issued_block     = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -169,19 +189,24 @@ module drain_stream
         op0_kind      = op0_kind | entry_kind_q[e];
         op0_bank      = op0_bank | entry_bank_q[e];
         op0_chunk_end = op0_chunk_end | entry_chunk_end_q[e];
+        op0_split     = op0_split | entry_split_q[e];
       end
       if (read_second[e]) begin
         op1_valid = op1_valid | entry_valid[e];
         op1_kind  = op1_kind | entry_kind_q[e];
         op1_bank  = op1_bank | entry_bank_q[e];
+        op1_split = op1_split | entry_split_q[e];
       end
       // the last grant's operation, still in the entry that it leaves
       if (read_q[e]) begin
         last_kind        = last_kind | entry_kind_q[e];
         last_index       = last_index | entry_index_q[e];
+        last_split       = last_split | entry_split_q[e];
+        last_bank        = last_bank | entry_bank_q[e];
         issued_count     = issued_count | entry_count_q[e];
         issued_offset    = issued_offset | entry_offset_q[e];
-        issued_chunk_end = issued_chunk_end | entry_chunk_end_q[e];
+        issued_chunk_end = issued_chunk_end | (entry_split_q[e] ? entry_bank_q[e] : entry_chunk_end_q[e]);
+        issued_split     = issued_split | entry_split_q[e];
         issued_rotation  = issued_rotation | entry_rotation_q[e];
         issued_block     = issued_block | entry_block_q[e];
       end
@@ -201,6 +226,7 @@ module drain_stream
   logic [5:0]  back_q;
   logic        flush_q;
   logic [5:0]  flush_block_q;
+  logic [5:0]  flush_end_q;
   logic        release_q;
   logic [31:0] payload_q;
   logic [8:0]  sem_q;
@@ -214,15 +240,17 @@ module drain_stream
   logic        head_replayed_kept;
   logic        head_translated_kept;
   logic [1:0]  head_present_kept;
+  logic        head_error_kept;
   logic        head_at_retire;
   logic        next_valid;
 
-  assign head_valid           = shift_q ? next_valid_q : head_valid_q;
+  assign head_valid           = shift_q ? (next_valid_q & ~shift_both_q) : head_valid_q;
   assign head_tag             = shift_q ? next_tag_q : head_tag_q;
   assign head_page_start      = shift_q ? next_page_start_q : head_page_start_q;
   assign head_replayed_kept   = shift_q ? next_replayed_q : head_replayed_q;
   assign head_translated_kept = shift_q ? next_translated_q : head_translated_q;
   assign head_present_kept    = shift_q ? next_present_q : head_present_q;
+  assign head_error_kept      = shift_q ? next_error_q : head_error_q;
   assign head_at_retire       = head_at_retire_q & ~shift_q;
   assign next_valid           = next_valid_q & ~shift_q;
 
@@ -255,6 +283,7 @@ module drain_stream
   logic [1:0] head_commit;
   logic       head_replay_event;
   logic       head_translate_event;
+  logic       head_error_event;
 
   assign registered_head_commit = commit_of(head_tag_q, commit_skid, commit_skid_tag, commit_direct,
                                             commit_direct_tag);
@@ -266,6 +295,8 @@ module drain_stream
                                         : event_of(head_tag_q, replayed_valid, replayed_tag);
   assign head_translate_event = shift_q ? event_of(next_tag_q, translated_valid, translated_tag)
                                         : event_of(head_tag_q, translated_valid, translated_tag);
+  assign head_error_event     = shift_q ? event_of(next_tag_q, error_valid, error_tag)
+                                        : event_of(head_tag_q, error_valid, error_tag);
 
   logic [1:0] head_present;
   logic       head_replayed;
@@ -276,6 +307,9 @@ module drain_stream
   logic [1:0] new_present;
   logic       new_replayed;
   logic       new_translated;
+  logic       head_error;
+  logic       next_error;
+  logic       new_error;
 
   assign head_present    = head_present_kept | head_commit;
   assign head_replayed   = head_replayed_kept | head_replay_event;
@@ -286,6 +320,9 @@ module drain_stream
   assign new_present     = deliver_present | new_commit;
   assign new_replayed    = deliver_replayed | event_of(deliver_tag, replayed_valid, replayed_tag);
   assign new_translated  = deliver_translated | event_of(deliver_tag, translated_valid, translated_tag);
+  assign head_error      = head_error_kept | head_error_event;
+  assign next_error      = next_error_q | event_of(next_tag_q, error_valid, error_tag);
+  assign new_error       = deliver_error | event_of(deliver_tag, error_valid, error_tag);
 
   // generator
   logic [6:0]  gen_limit;
@@ -299,6 +336,8 @@ module drain_stream
   logic        gen_beat_end;
   logic        gen_chunk_end;
   logic        gen_carry;
+  logic        gen_merge;
+  logic        gen_tail_flush;
   logic        gen_valid;
   logic [1:0]  gen_kind;
   logic        gen_bank;
@@ -321,6 +360,22 @@ module drain_stream
   assign gen_chunk_end  = gen_copy_end | gen_page_end | (gen_beat_end & src_q[6]);
   assign gen_carry      = (dst_q[5:0] >= src_q[5:0]);
 
+  // A source beat that the destination page splits is drained once, whole,
+  // from the first chunk's slot, which holds all of it. The first chunk ends
+  // at the page's last block and the rest of the beat is left in the carry
+  // for the next chunk. In bank 0 the next chunk runs on into its bank 1 beat,
+  // which reads the new page. In bank 1 the next chunk ends with the beat, so
+  // the operation ends both chunks and reads the new page itself. A copy that
+  // starts in such a bank 1 beat needs both pages read, so it keeps two
+  // operations.
+  assign gen_merge      = (phase_q == PHASE_DATA) & gen_page_first & ~last_beat_q & (~src_q[6] | in_chunk_q);
+
+  // A copy's last data operation that starts below the copy's end in the
+  // last destination block completes no block, so it emits the final partial
+  // block itself and the flush is skipped. It is marked by bit 6 of its count
+  // with a nonzero byte count below, which no other operation carries.
+  assign gen_tail_flush = flush_q & gen_copy_end & (dst_q[5:0] < flush_end_q);
+
   // One release payload register, so one release operation queued at a time;
   // the payload is read in the cycle after the grant, so a new one waits for
   // the queued release to have left.
@@ -339,15 +394,15 @@ module drain_stream
     gen_kind    = KIND_DATA;
     gen_bank    = src_q[6];
     gen_index   = in_chunk_q;
-    gen_bytes   = gen_count;
+    gen_bytes   = gen_merge ? gen_src_bytes : {gen_count[6] | gen_tail_flush, gen_count[5:0]};
     gen_offset  = dst_q[5:0];
     gen_block   = dst_q[11:6];
-    gen_ends    = gen_chunk_end;
+    gen_ends    = gen_chunk_end | gen_merge;
     phase_after = phase_q;
     case (phase_q)
       PHASE_DATA: begin
         if (gen_copy_end) begin
-          phase_after = flush_q ? PHASE_FLUSH : (release_q ? PHASE_RELEASE : PHASE_IDLE);
+          phase_after = (flush_q & ~gen_tail_flush) ? PHASE_FLUSH : (release_q ? PHASE_RELEASE : PHASE_IDLE);
         end
       end
       PHASE_FLUSH: begin
@@ -405,6 +460,7 @@ module drain_stream
         entry_offset_q[e]    <= gen_offset;
         entry_block_q[e]     <= gen_block;
         entry_chunk_end_q[e] <= gen_ends;
+        entry_split_q[e]     <= gen_merge;
         entry_rotation_q[e]  <= rotation_q;
       end
     end
@@ -430,7 +486,14 @@ module drain_stream
       next_last_q <= copy_next_last;
     end else if (push) begin
       phase_q <= phase_after;
-      if ((phase_q == PHASE_DATA) && !gen_copy_end) begin
+      if (gen_merge) begin
+        in_chunk_q  <= 1'b0;
+        src_q       <= {~src_q[6], 6'd0};
+        dst_q       <= {6'd0, rotation_q};
+        beats_q     <= beats_q - 27'd1;
+        last_beat_q <= next_last_q;
+        next_last_q <= (beats_q == 27'd3);
+      end else if ((phase_q == PHASE_DATA) && !gen_copy_end) begin
         in_chunk_q <= ~gen_chunk_end;
         if (gen_beat_end) begin
           src_q       <= {~src_q[6], 6'd0};
@@ -464,6 +527,7 @@ module drain_stream
     back_q        <= copy_back;
     flush_q       <= copy_flush;
     flush_block_q <= copy_flush_block;
+    flush_end_q   <= copy_flush_end;
     release_q     <= copy_release;
     payload_q     <= copy_payload;
     sem_q         <= copy_sem;
@@ -490,17 +554,21 @@ module drain_stream
   // the shift is applied through the window as it stands next cycle; a tag
   // delivered now fills the first free place.
   logic shift;
+  logic shift_both;
 
-  assign shift = grant & op0_chunk_end;
+  assign shift      = grant & op0_chunk_end;
+  assign shift_both = grant & op0_split & op0_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       shift_q          <= 1'b0;
+      shift_both_q     <= 1'b0;
       head_valid_q     <= 1'b0;
       next_valid_q     <= 1'b0;
       head_at_retire_q <= 1'b0;
     end else begin
       shift_q          <= shift;
+      shift_both_q     <= shift_both;
       head_at_retire_q <= head_valid & retire_valid & (retire_tag == head_tag);
       if (!head_valid) begin
         head_valid_q <= load_deliver;
@@ -519,12 +587,14 @@ module drain_stream
       head_replayed_q   <= new_replayed;
       head_translated_q <= new_translated;
       head_present_q    <= new_present;
+      head_error_q      <= new_error;
     end else begin
       head_tag_q        <= head_tag;
       head_page_start_q <= head_page_start;
       head_replayed_q   <= head_replayed;
       head_translated_q <= head_translated;
       head_present_q    <= head_present;
+      head_error_q      <= head_error;
     end
     if (head_valid && !next_valid) begin
       next_tag_q        <= deliver_tag;
@@ -532,18 +602,20 @@ module drain_stream
       next_replayed_q   <= new_replayed;
       next_translated_q <= new_translated;
       next_present_q    <= new_present;
+      next_error_q      <= new_error;
     end else begin
       next_replayed_q   <= next_replayed;
       next_translated_q <= next_translated;
       next_present_q    <= next_present;
+      next_error_q      <= next_error;
     end
   end
 
   // list position and window loads
-  // window_count_q still counts the head that shift_q takes off
+  // window_count_q still counts the chunks that the pending shift takes off
   logic [1:0] window_count;
 
-  assign window_count = window_count_q - {1'b0, shift_q};
+  assign window_count = window_count_q - {1'b0, shift_q} - {1'b0, shift_both_q};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -631,18 +703,45 @@ module drain_stream
   assign head_direct_tag = shift_q ? (commit_direct_tag == next_tag_q) : (commit_direct_tag == head_tag_q);
   assign next_direct_tag = (commit_direct_tag == next_tag_q);
 
-  assign same_ready = op0_valid & entry_ready(parity, op0_kind, op0_bank, head_valid, head_present_kept,
-                                              head_translated_kept, head_at_retire);
-  assign same_waits = op0_valid & entry_waits(parity, op0_kind, op0_bank, head_valid);
+  // A split beat is read from the next chunk's slot instead when the head's
+  // read failed, so the next chunk's bytes stay good, and it then waits for
+  // that beat too. In bank 1 it always waits for the next chunk's beat, as
+  // that chunk retires with it. Only a bank 0 split can follow a grant that
+  // ends the head, and only with a good read.
+  logic op0_ok;
+  logic op1_head_ok;
+  logic op1_next_ok;
+  logic op0_ends_both;
 
-  assign after_head_ready = op1_valid & ~op0_chunk_end
+  function automatic logic split_ok(
+    input logic       bank,
+    input logic       slot_error,
+    input logic       other_valid,
+    input logic [1:0] other_present
+  );
+    return (~slot_error & ~bank) | (other_valid & other_present[bank]);
+  endfunction
+
+  assign op0_ok        = ~op0_split | split_ok(op0_bank, head_error, next_valid, next_present_q);
+  assign op1_head_ok   = ~op1_split | split_ok(op1_bank, head_error, next_valid, next_present_q);
+  assign op1_next_ok   = ~op1_split | (~next_error & ~op1_bank);
+  assign op0_ends_both = op0_split & op0_bank;
+
+  assign same_ready = op0_valid & op0_ok
+                    & entry_ready(parity, op0_kind, op0_bank, head_valid, head_present_kept,
+                                  head_translated_kept, head_at_retire);
+  assign same_waits = op0_valid & op0_ok & entry_waits(parity, op0_kind, op0_bank, head_valid);
+
+  assign after_head_ready = op1_valid & ~op0_chunk_end & op1_head_ok
                           & entry_ready(parity, op1_kind, op1_bank, head_valid, head_present_kept,
                                         head_translated_kept, head_at_retire);
-  assign after_head_waits = op1_valid & ~op0_chunk_end & entry_waits(parity, op1_kind, op1_bank, head_valid);
-  assign after_next_ready = op1_valid & op0_chunk_end
+  assign after_head_waits = op1_valid & ~op0_chunk_end & op1_head_ok
+                          & entry_waits(parity, op1_kind, op1_bank, head_valid);
+  assign after_next_ready = op1_valid & op0_chunk_end & ~op0_ends_both & op1_next_ok
                           & entry_ready(parity, op1_kind, op1_bank, next_valid, next_present_q,
                                         next_translated_q, 1'b0);
-  assign after_next_waits = op1_valid & op0_chunk_end & entry_waits(parity, op1_kind, op1_bank, next_valid);
+  assign after_next_waits = op1_valid & op0_chunk_end & ~op0_ends_both & op1_next_ok
+                          & entry_waits(parity, op1_kind, op1_bank, next_valid);
 
   assign ready_waiting  = same_ready | (same_waits & head_skid_hit);
   assign ready_granted  = after_head_ready | after_next_ready | (after_head_waits & head_skid_hit)
@@ -654,17 +753,22 @@ module drain_stream
   assign req_granted = credit_ok & (ready_granted | (direct_granted & read_direct));
 
   assign head_replay_waiting = head_valid & head_replayed;
-  assign head_replay_granted = op0_chunk_end ? (next_valid & next_replayed) : head_replay_waiting;
+  assign head_replay_granted = op0_chunk_end ? (next_valid & next_replayed & ~op0_ends_both)
+                                             : head_replay_waiting;
 
   // head operation
   assign op_kind = op0_kind;
-  assign op_tag  = head_tag;
+  assign op_tag      = op0_ends_both ? next_tag_q : head_tag;
+  assign op_read_tag = (op0_split & head_error) ? next_tag_q : head_tag;
   assign op_bank = op0_bank;
 
   // The last grant's head is still in the head register, as its shift, if
   // any, is only pending.
   assign issued_takes_page = ((last_kind == KIND_DATA) & ~last_index & head_page_start_q)
-                           | (last_kind == KIND_RELEASE);
+                           | (last_kind == KIND_RELEASE) | issued_late_page;
+
+  // a bank 1 split reads the next chunk's page, for the blocks after its own
+  assign issued_late_page = (last_kind == KIND_DATA) & last_split & last_bank;
 
   // still valid in the cycle after the grant: a new release payload waits for
   // the queued release to leave
@@ -686,6 +790,7 @@ module drain_stream
       a_deliver_room: assert (!load_deliver || !(head_valid && next_valid));
       a_queue_order: assert ($onehot(read_q) && $onehot(write_q));
       a_granted_valid: assert (!granted || |(entry_valid_q & read_q));
+      a_split_other: assert (!(grant && op0_split && (head_error || op0_bank)) || next_valid);
     end
   end
 

@@ -520,6 +520,7 @@ module drongo_ce #(
   logic [6:0]        op_count;
   logic [5:0]        op_offset;
   logic              op_chunk_end;
+  logic              op_split;
   logic [5:0]        op_rotation;
   logic [5:0]        op_block;
   logic [31:0]       op_payload;
@@ -585,6 +586,8 @@ module drongo_ce #(
     .translated_tag    (translated_tag),
     .replayed_valid    (replayed_valid),
     .replayed_tag      (replayed_tag),
+    .read_error_valid  (axi_rvalid & axi_rready & (axi_rresp != 2'd0)),
+    .read_error_tag    (axi_rid),
     .pa_read_valid     (page_read_valid),
     .pa_read_tag       (page_read_tag),
     .pa_read_data      (page_read_pa),
@@ -610,6 +613,7 @@ module drongo_ce #(
     .op_count          (op_count),
     .op_offset         (op_offset),
     .op_chunk_end      (op_chunk_end),
+    .op_split          (op_split),
     .op_rotation       (op_rotation),
     .op_block          (op_block),
     .op_payload        (op_payload),
@@ -639,6 +643,7 @@ module drongo_ce #(
     .op_offset    (op_offset),
     .op_count     (op_count),
     .op_chunk_end (op_chunk_end),
+    .op_split     (op_split),
     .op_rotation  (op_rotation),
     .op_block     (op_block),
     .op_payload   (op_payload),
