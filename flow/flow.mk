@@ -99,3 +99,44 @@ CI_STEPS += ci-place
 
 clean-pnr:
 	rm -rf $(PNR_DIR)
+
+# Clock tree
+CTS_DIR := $(PNR_DIR)
+CTS_ENV  = $(PNR_ENV)
+CLOCK_REPORT_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(CTS_DIR) FLOW_THREADS=$(THREADS) \
+	FLOW_SDC=$(FLOW_SDC) NUM_STREAMS=$(NUM_STREAMS)
+
+.PHONY: cts clock-report clock-report-bad
+
+cts: $(CTS_DIR)/8_cts.odb
+
+$(CTS_DIR)/8_cts.odb: flow/cts.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(wildcard tools/pnr.mk) $(PNR_DIR)/7_place_repair.odb
+	@echo "layout: 8_cts, log in $(CTS_DIR)/8_cts.log"
+	@start=$$(date +%s); $(CTS_ENV) $(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/8_cts.log 2>&1 \
+		|| { tail -n 40 $(CTS_DIR)/8_cts.log; exit 1; }; \
+	echo "layout: 8_cts took $$(( $$(date +%s) - start )) s"
+	@sed -n '/^Clock tree timing/,/^End of clock tree timing/p' $(CTS_DIR)/8_cts.log
+
+# The clock check fails on a layout over its limits (CLOCK_MAX_INSERTION_PS and
+# CLOCK_MAX_SKEW_PS override the settings), on one it cannot read and on one
+# without clock pins.
+CLOCK_LAYOUT ?= $(CTS_DIR)/8_cts.odb
+
+clock-report: $(CLOCK_LAYOUT)
+	@$(CLOCK_REPORT_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+		CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR_CMD) scripts/clock_report.tcl > $(CTS_DIR)/clock_report.log 2>&1; \
+	status=$$?; grep -qE '^Clock report' $(CTS_DIR)/clock_report.log || grep -E '^FAIL' $(CTS_DIR)/clock_report.log; \
+	sed -n '/^Clock report/,$$p' $(CTS_DIR)/clock_report.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^clock_report: 0 failed' $(CTS_DIR)/clock_report.log; then \
+		echo "clock-report: failed"; exit 1; fi
+
+# A skew limit of 5 ps must fail on the built tree; a crash is no pass either.
+clock-report-bad: $(CLOCK_LAYOUT)
+	@if $(CLOCK_REPORT_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MAX_SKEW_PS=5 \
+		$(PNR_CMD) scripts/clock_report.tcl > $(CTS_DIR)/clock_report_bad.log 2>&1; then \
+		sed -n '/^Clock report/,$$p' $(CTS_DIR)/clock_report_bad.log; echo "clock-report-bad: the bad case passed"; exit 1; \
+	elif ! grep -q '^FAIL clk skew' $(CTS_DIR)/clock_report_bad.log; then \
+		tail -n 20 $(CTS_DIR)/clock_report_bad.log; echo "clock-report-bad: the check did not finish"; exit 1; \
+	else \
+		grep -E '^FAIL|^clock_report:' $(CTS_DIR)/clock_report_bad.log; echo "clock-report-bad: failed as it must"; \
+	fi

@@ -99,3 +99,32 @@ set repair_max_utilization 70
 set worst_count 20
 # A quarter of every layer's tracks stays free for the detailed router.
 set route_reserve 0.25
+
+# Clock tree
+# Hold is repaired at the fast corner, with the same library set as the slow one.
+# The tree is built from SLVT BUFx12 and BUFx8, because the builder gave up to
+# 463 ps of insertion with regular ones and 367 ps with low-Vt ones, against the
+# 350 ps target. Skew is bounded below the 80 ps target, since the builder
+# otherwise spends it on timing.
+set fast_libs {}
+foreach vt {R L SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        lappend fast_libs [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_FF_nldm_$date.lib*] 0]
+    }
+}
+foreach master $macro_masters {
+    lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_max_skew 60
+set macro_clock_pin clk
+set macro_leaf_candidates 20
+# Memory clock buffers stand outside the halo and the pin strip.
+set macro_buffer_offset 3.5
+set clock_max_insertion_ps 350
+set clock_max_skew_ps 80
+# A hold margin of 20 ps took 24,500 buffers, most on scan links between
+# neighbouring flops, and still ran into the repair's buffer limit.
+set hold_margin 5
+set cts_setup_margin 0.0
