@@ -140,3 +140,24 @@ clock-report-bad: $(CLOCK_LAYOUT)
 	else \
 		grep -E '^FAIL|^clock_report:' $(CTS_DIR)/clock_report_bad.log; echo "clock-report-bad: failed as it must"; \
 	fi
+
+# Rev B reserve on the drain and splitter loops, timed at the full period
+.PHONY: loop-margin loop-margin-bad
+LOOP_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_THREADS=$(THREADS) NUM_STREAMS=$(NUM_STREAMS) \
+	LOOP_SDC=$(FUNC_SDC)
+
+loop-margin: $(PNR_DIR)/7_place_repair.odb
+	$(LOOP_ENV) $(PNR_CMD) scripts/loop_margin.tcl > $(PNR_DIR)/loop_margin.log 2>&1; status=$$?; \
+	sed -n '/^Loop margins/,$$p' $(PNR_DIR)/loop_margin.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^loop_margin: 0 failed' $(PNR_DIR)/loop_margin.log; then exit 1; fi
+
+# A reserve beyond the period must fail; a crash is no pass either.
+loop-margin-bad: $(PNR_DIR)/7_place_repair.odb
+	@if $(LOOP_ENV) DRAIN_RESERVE_PS=1000 $(PNR_CMD) scripts/loop_margin.tcl > $(PNR_DIR)/loop_margin_bad.log 2>&1; then \
+		echo "loop-margin-bad: the bad case passed"; exit 1; \
+	elif ! grep -q '^FAIL drain: worst slack' $(PNR_DIR)/loop_margin_bad.log; then \
+		tail -n 20 $(PNR_DIR)/loop_margin_bad.log; echo "loop-margin-bad: the check did not finish"; exit 1; \
+	else \
+		grep -E '^FAIL|^loop_margin:' $(PNR_DIR)/loop_margin_bad.log; echo "loop-margin-bad: failed as it must"; \
+	fi
+
