@@ -48,11 +48,27 @@ to 4 with the other eleven runs passing, and lifts the bound to 98.19%; it was
 not kept, because it still misses and its timing was not checked. Letting the
 arbiter keep its last winner was worse (96.90% on seed 1).
 
-Next step. The cause to remove is the page split's second read: the first
-chunk's slot already holds the whole 64-byte source beat, so the drain can
-take the second chunk's leading bytes from it and skip the second read, which
-lifts the bound to about 99.7%. It must report a read error of that beat for
-both chunks, leave the carry's retire count at 0 after such an operation, and
-hand the second chunk's page address to its next operation. Until then the run
-stays in the bench as a listed miss, and coverage and mutants, which need every
-run to pass, are not measured.
+Fix. The cause removed is the page split's second read: the first chunk's
+slot already holds the whole 64-byte source beat, so one operation now drains
+it and the second chunk's leading bytes start the next page's first block; if
+the first read failed, the beat is taken from the second chunk's slot once
+present, so each chunk reports only its own read errors. A copy's last data
+operation also emits its final partial block, so no flush follows it. On
+commit 0fdd316:
+
+=====  =========  =========
+seed   before     after
+=====  =========  =========
+1      97.03%     98.99%
+2      97.34%     98.70%
+3      97.09%     99.10%
+4      97.30%     98.92%
+=====  =========  =========
+
+All twelve runs pass on seeds 1 to 4, the latency run stays at 9 cycles at
+most, and synthesis grows by 0.73% (100,154 to 100,885 cells). With every run
+passing, coverage and mutants could be measured for the first time:
+99.9% of lines, 98.6% of branches, 27 of 30 mutants and 20 of 20 control
+mutants caught (``make ci-bench``). The split and tail merges are rare
+exceptions where two operations remain: a split in a copy's last beat, and a
+copy that starts in a split beat of bank 1.

@@ -6,3 +6,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 04_six_streams,100154,7_place_repair,29.3,0,0.06,74,,41281,5.2,NUM_STREAMS 6 and the restructured drain and splitter loops (commit fa1869b); routability probe only
 05_misaligned_rate,100154,bench,,,,,,,,misaligned run W 97.03% (seed 1) against 98%; bound 97.90% with one drain operation a cycle
 06_clock_tree,100154,8_cts,39.8,0,5.0,,,42823,4.3,SLVT clock buffers; memories on own leaf buffers; clock check clk 335.4 ps insertion 30.6 ps skew; 16240 hold buffers at 5 ps margin
+05_misaligned_rate,100885,bench,,,,,,,,after the page-split merge (commit 0fdd316): misaligned run W 98.70 to 99.10% on seeds 1 to 4

@@ -10,7 +10,7 @@ with spare cells (Rev A) and then respun metal-only (Rev B).
 
 ![Placed Drongo-CE, Rev A](runs/placed.png)
 
-The placed block at SS (picture from the placement run of commit 1156848):
+The placed block (picture from the placement run of commit 1156848):
 reorder-buffer lanes in the south-west and south-east, write staging in the
 south centre, descriptor, chunk-table and fault-buffer memories along the
 north edge.
@@ -18,40 +18,44 @@ north edge.
 ## Status
 
 Rev A is **not signed off**. The RTL, bench, protocol models, constraints and
-the flow through placement-level repair exist at full size; the clock tree,
+the flow through placement-level repair and the clock tree exist at full size;
 routing, GDS and the whole sign-off run have not been done yet, nor Rev B.
-Open items stand in `signoff/pending`.
+Open items stand in `signoff/pending`. Figures below come from commit 0fdd316
+(RTL) with the flow of commit 6780a85, unless the row says otherwise.
 
-| target (the specification's) | measured | run | commit |
-| --- | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +29.3 ps after placement repair (no clock tree yet) | `make place` | 1156848 |
-| drain loop keeps 300 ps, splitter loop 150 ps (until the Rev B dry run) | 398 ps and 279 ps, placed | placement of the loop paths | fa1869b |
-| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | constraints and exceptions pass in both modes, all corners | `signoff run --early` on the placed DEF | 1156848 |
-| insertion at most 350 ps, skew within 80 ps | not measured: no clock tree yet | | |
-| SLVT at most 32% of cells | 5.2% after placement repair | `make place` | 1156848 |
-| rectangle near 1.6:1 at 52% utilization | 1.597 at 52.7%, 352.8 x 220.9 um core (placed, before the tree) | `make ci-place` | 1156848 |
-| static IR drop within 2% per rail | not measured: no routed grid analysis yet | | |
-| one spare group within 30 um of any point, about 2% of cell area | 0 of 3,124 points farther; 2.0% of cell area; 8 low-Vt groups at each of drain and splitter | `make ci-place` | 1156848 |
-| about 48,000 cells (ceiling 96,000) | 100,154 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` | fa1869b |
-| read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` | fa1869b |
-| misaligned copies at 98% on W with WREADY high | 97.03% (miss, listed) | bench `+test=misaligned` | fa1869b |
-| in-order read beat on W within 9 cycles | at most 9 | bench `+test=latency` | fa1869b |
+| target (the specification's) | measured | run |
+| --- | --- | --- |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +44.3 ps after placement repair; +39.8 ps after the clock tree (RTL of commit fa1869b, placement parasitics) | `make place`, `make cts` |
+| drain loop keeps 300 ps, splitter loop 150 ps (until the Rev B dry run) | 439.6 ps and 338.1 ps at the full period | `make loop-margin` |
+| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | constraints and exceptions pass in both modes and all corners | `signoff run --early` on the placed DEF (commit 1156848) |
+| insertion at most 350 ps, skew within 80 ps | clk 335.4 ps and 30.6 ps over 34,111 register and macro clock pins; ring_clk 253.9 ps and 4.9 ps (RTL of commit fa1869b, placement parasitics) | `make clock-report` |
+| SLVT at most 32% of cells | 3.0% after placement repair | `make place` |
+| rectangle near 1.6:1 at 52% utilization | 1.597 at 52.6%, 353.5 x 221.4 um core (placed, before the tree) | `make ci-place` |
+| static IR drop within 2% per rail | not measured: no routed grid analysis yet | |
+| one spare group within 30 um of any point, about 2% of cell area | 0 of 3,124 points farther; 2.0% of cell area; 8 low-Vt groups at each of drain and splitter | `make ci-place` |
+| about 48,000 cells (ceiling 96,000) | 100,885 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` |
+| read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` |
+| misaligned copies at 98% on W with WREADY high | 98.70 to 99.10% on seeds 1 to 4 | bench `+test=misaligned` |
+| in-order read beat on W within 9 cycles | at most 9 | bench `+test=latency` |
+| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.9%, branches 98.6%, mutants 27 of 30 and 20 of 20 | `make ci-bench` |
 
 `NUM_STREAMS` is 6, the value within 6 to 12 nearest the planned 48,000 cells:
 the first synthesis gave 105,876 cells at 6 streams and 113,920 at 8. The plan's
 own state (per-tag flags and links, reorder skids, stream carries) is about
 34,000 flops, and every ASAP7 flop has only an inverted output, so the block
-is about twice the planned size; see *Drongo-CE specification*.
+is about twice the planned size; see *Drongo-CE specification*, section *Size*.
 
 What is closed: the specification, interface and review table; the protocol
-models (`make model`); the full-size RTL; the bench, with eleven of its twelve
-runs passing; constraints by mode; the flow through placement with scan
-chains and spare groups; equivalence of the placed, stitched netlist with the
-RTL. What is open: the misaligned rate, coverage and mutants (which need every
-run to pass), the cell ceiling, and everything from the clock tree on. The ten
-scenarios that the protocol models wrote out (`tests/cases/model_counterexamples.txt`)
-are not yet directed bench runs; the bench's random runs reach several of them,
-which was not checked one by one.
+models (`make model`); the full-size RTL; the bench, with all twelve runs
+passing, coverage and mutants over sign-off's bars; constraints by mode; the
+flow through placement with scan chains and spare groups, and the clock tree
+stage; equivalence of the placed, stitched netlist with the RTL. What is open:
+the cell ceiling; three surviving mutants (one cannot change an output; see
+*Drongo-CE verification*); the hold cost of the scan chains after the tree
+(16,240 hold buffers); routing, GDS, IR drop and the whole sign-off; the Rev B
+dry run and RTL freeze. The ten scenarios that the protocol models wrote out
+(`tests/cases/model_counterexamples.txt`) are not yet directed bench runs; the
+bench's random runs reach several of them, which was not checked one by one.
 
 ## Building and testing
 
