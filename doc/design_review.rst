@@ -36,13 +36,15 @@ R6    A synchronous reset through a two-flop synchronizer leaves    The synchron
       ready high for up to three cycles after ``rst_n`` falls, so   ports; the logic and ``desc_ready`` enter reset together on  those ports from the reset edge,
       descriptors are accepted and then wiped.                      a clock edge (see S5).                                       none on ``desc_`` from the second
                                                                                                                                  edge, until release
-R7    Change (b) keyed on the fault flag acts only after the MMU    Rev A keeps a per-stream flag set while any chunk of the     Rev B bench run with
-      answers, by when up to 100 later chunks have passed.          stream is at the MMU or faulted; change (b) masks            ``HOLD_ON_MISS`` set and a fault
-                                                                    eligibility with it.                                         storm (with the Rev B patch)
-R8    Change (a) built from scattered spares costs 300 to 430 ps    The spare mux is AO22x1 with the group's inverter; Rev A     Rev B dry run on the first routed
-      against a 250 ps reserve; the grant also forms the macro      presents the change's inputs as sized flops, registers the   database (gate count and slack)
-      address.                                                      grant before the address, keeps ``NUM_STREAMS`` + 2
-                                                                    low-Vt spare groups within 15 um, and reserves the dry
+R7    Change (b) keyed on the fault flag acts only after the MMU    Rev A keeps a per-stream flag set while any chunk of the     ``ring`` (the bit is stored and
+      answers, by when up to 100 later chunks have passed.          stream is at the MMU or faulted; change (b) masks            ignored in Rev A; the same run
+                                                                    eligibility with it.                                         checks the hold when the ID reads
+                                                                                                                                 Rev B); Rev B bench run with a
+                                                                                                                                 fault storm (with the Rev B patch)
+R8    Change (a) built from scattered spares costs 300 to 430 ps    The spare mux is AO22x1 with the group's inverter; Rev A     ``make loop-margin`` (the Rev A
+      against a 250 ps reserve; the grant also forms the macro      presents the change's inputs as sized flops, registers the   reserve on both loops); Rev B dry
+      address.                                                      grant before the address, keeps ``NUM_STREAMS`` + 2          run on the first routed database
+                                                                    low-Vt spare groups within 15 um, and reserves the dry       (gate count and slack)
                                                                     run's cost plus 100 ps.
 R9    With one fault on stream 0 and eight streams running, the     A ring register, ``TAG_SHARE`` (reset 64), caps the tags     ``unserviced``
       stream takes all 256 tags within about 4 us and stops the     of a stream with a pending fault.
