@@ -169,7 +169,9 @@ misaligned    Copies from 1 byte up at random alignments, page crossings, zero  
               lengths, the top of the VA space and the top PA page, random
               AWREADY and WREADY, judged on correctness. Then the full-rate
               phase (below), which must write in at least 98% of the window's
-              cycles (``misaligned_write_beats_pct``).
+              cycles (``misaligned_write_beats_pct``). Last, six page split
+              bursts (below) on streams 4 and 1 must leave W idle in at most
+              42 cycles in all (``page_split_w_gaps``).
 faults        Translation faults by rate and by page, re-faults of replays,       S3, AXI4 errors,
               stray and duplicate responses and replays, RRESP and BRESP errors,  stray replays
               descriptors for missing streams, ``mmu_flt_ready`` low for up to
@@ -180,7 +182,10 @@ unserviced    Stream 0 starts a 48 KiB copy with 300-cycle translations; its    
               tags at ``TAG_SHARE``. The other five streams then run two 4 KiB
               copies each and must finish within a quarter of full rate plus
               2,000 cycles (``unserviced_other_write_beats_pct``); stream 0 is
-              then replayed and completes.
+              then replayed and completes. Then, with ``TAG_SHARE`` at 0 and
+              then 1, streams 1 and 2 each fault on a one-chunk copy and start
+              a 4 KiB copy while the fault is held, and must reach exactly 2
+              tags.
 full_tables   Stream 0, with its translations held, gets six 8 KiB copies and     S1
               must reach exactly 246 tags; the others still complete, and all
               256 tags are in use at once. With every translation held, 256
@@ -311,3 +316,47 @@ plusarg                    prints
 ``+debug_w_idle``          every W-idle cycle of a rate window, with each
                            stream's next write and how long it has been ready
 =========================  =====================================================
+
+Mutation testing
+----------------
+
+The sign-off mutant check runs every run against single-bit changes of the
+RTL. A surviving mutant is answered with a better test, never with a change
+to the design. The survivors of the last full check and their status are
+listed below.
+
+=====================================  ===============================================
+mutant                                 status
+=====================================  ===============================================
+``ring_registers.sv``, the clamp of    Cannot be caught. The splitter clamps
+``TAG_SHARE`` to at least 2 becomes    ``TAG_SHARE`` to at least 2 again, and the
+a clamp to 0                           synchronized value has no other load, so 0
+                                       and 2 give the same share. ``unserviced``
+                                       now checks the rule itself and fails when
+                                       both clamps are changed.
+``splitter.sv``, bit 8 of a stream's   Cannot be caught. A stream holds at most
+at-MMU count stuck at 0                256 - 2 x 5 = 246 tags, so its at-MMU count
+                                       never reaches 256 and bit 8 is never set.
+``drain_stream.sv``, the update of     Caught by ``misaligned`` through its page
+stream 4's ``in_chunk_q`` inverted     split bursts, in the sign-off check as well.
+=====================================  ===============================================
+
+The third mutant leaves ``in_chunk_q`` at 0 through a copy's data
+operations, so the cursor takes every operation as the first of its chunk.
+Data and addresses stay correct. What changes is the merge of a bank 1
+source beat that a destination page boundary splits in the middle of a copy
+(*Drongo-CE specification*, section *Drain*). The mutant drains it in two
+operations, as for a copy that starts in that beat, and each extra operation
+costs the W channel a cycle or two. The merge exists for the full-rate figure
+on W, so the test measures W gaps with the drain as the only limit.
+
+Each page split burst holds AWREADY and WREADY low, gives streams 4 and 1 a
+15 KiB copy with source page offset 100 and destination page offset 3, and
+lets W go after 2,000 cycles, once every chunk has been read. The offsets
+put each of the three destination page boundaries 33 bytes into a bank 1
+source beat. Over six bursts the design left W idle in 26 to 38 cycles on
+seeds 1 to 8, and a copy of the RTL with the mutant applied to stream 4 in 46
+to 64, so the bound is 42. A single stream is not enough, because it drains
+at about one operation every two cycles and hides the extra operation. Note
+that the bound is about 4 cycles from both populations, so a change to the
+drain's arbitration may call for a new measurement.

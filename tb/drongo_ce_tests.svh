@@ -180,6 +180,10 @@ task automatic odd_copies(logic [15:0] streams, int per_stream, int release_pm, 
   end while (more);
 endtask
 
+localparam int PAGE_SPLIT_BURSTS = 6;
+localparam int PAGE_SPLIT_GAPS = 42;
+int page_split_streams[$] = '{4, 1};
+
 task automatic test_misaligned();
   desc_t d;
   bit done = 0;
@@ -254,7 +258,49 @@ task automatic test_misaligned();
   else if (100.0 * real'(window_w) / real'(window_cycles) < 98.0)
     fail($sformatf("misaligned copies wrote in %s%% of cycles with W held ready, below 98%% (W idle in %0d of %0d cycles, %0d of them with a write's data waiting 10 cycles or more)",
                    percent(window_w, window_cycles), window_w_idle, window_cycles, window_w_idle_waiting));
+  wait_idle("misaligned", 20000);
+  page_split_bursts();
   final_checks("misaligned", 20000);
+endtask
+
+// Every chunk is read before AW and W are let go, so the drain is the only
+// limit on W. The source offset 100 against the destination offset 3 puts each
+// destination page boundary 33 bytes into a bank 1 source beat, which must
+// drain as one operation, and an extra operation shows as a W gap. Two streams
+// are needed because one alone drains too slowly to show it.
+task automatic page_split_bursts();
+  desc_t d;
+  longint beats;
+  longint start_w;
+  longint first;
+  longint gaps;
+  gaps = 0;
+  for (int burst = 0; burst < PAGE_SPLIT_BURSTS; burst++) begin
+    memory.aw_ready_pm = 0;
+    memory.w_ready_pm = 0;
+    beats = 0;
+    foreach (page_split_streams[i]) begin
+      d = make_copy(page_split_streams[i], 15 * 1024, 100, 3, 0, 0);
+      source.push(d);
+      beats += ((d.dst_va + d.length - 1) >> 6) - (d.dst_va >> 6) + 1;
+    end
+    start_w = run_w;
+    wait_cycles(2000);
+    if (run_w != start_w) fail("testbench: W moved while it was held");
+
+    memory.aw_ready_pm = 1000;
+    memory.w_ready_pm = 1000;
+    first = cycle;
+    while (run_w == start_w && cycle - first < 2000) @(posedge clk);
+    first = cycle;
+    while (run_w - start_w < beats && cycle - first < 4000) @(posedge clk);
+    if (run_w - start_w < beats) fail($sformatf("page split burst %0d wrote %0d of %0d beats", burst, run_w - start_w, beats));
+    gaps += cycle - first - (beats - 1);
+    wait_idle("page split bursts", 5000);
+  end
+  $display("FIGURE page_split_w_gaps %0d", gaps);
+  if (gaps > PAGE_SPLIT_GAPS)
+    fail($sformatf("page split bursts left W idle in %0d cycles, above %0d", gaps, PAGE_SPLIT_GAPS));
 endtask
 
 // ------------------------------------------------------------------ faults
@@ -331,7 +377,7 @@ task automatic test_unserviced();
   longint start;
   longint w_start;
   int deadline;
-  watchdog_cycles = 20000;
+  watchdog_cycles = 30000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 20;
   memory.read_latency_hi = 80;
@@ -377,6 +423,36 @@ task automatic test_unserviced();
 
   mmu.replay_hold_mask = 0;
   mmu.release_replays();
+  wait_idle("unserviced", 15000);
+
+  // TAG_SHARE of 0 and 1 acts as 2
+  // The one-chunk copy faults with its stream holding one tag, so the next copy
+  // must bring the stream to exactly 2 while the fault is held.
+  for (int share = 0; share < 2; share++) begin
+    int s = 1 + share;
+    longint wait_start;
+    ring_write(REG_TAG_SHARE, share);
+    ring_read(REG_TAG_SHARE, v);
+    while (cycle <= ref_model.tag_share_settled) @(posedge clk);
+    mmu.stream_latency[s] = 150;
+    mmu.fault_first_mask[s] = 1'b1;
+    mmu.replay_hold_mask[s] = 1'b1;
+    source.push(make_copy(s, 64, 0, 0, 0, 0));
+    wait_start = cycle;
+    while (ref_model.fault_count[s] == 0 && cycle - wait_start < 1000) @(posedge clk);
+    if (ref_model.fault_count[s] == 0) fail($sformatf("the single chunk of stream %0d did not fault", s));
+    source.push(make_copy(s, 4096, 0, 0, 0, 0));
+    wait_cycles(400);
+    if (ref_model.held[s] != 2)
+      fail($sformatf("stream %0d holds %0d tags while its fault is pending with TAG_SHARE %0d, expected 2",
+                     s, ref_model.held[s], share));
+    mmu.replay_hold_mask = 0;
+    mmu.release_replays();
+    mmu.stream_latency[s] = -1;
+    wait_idle("unserviced", 15000);
+  end
+
+  ring_write(REG_TAG_SHARE, TAG_SHARE_RESET);
   final_checks("unserviced", 15000);
 endtask
 
