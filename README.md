@@ -33,7 +33,7 @@ Open items stand in `signoff/pending`. Figures below come from commit 0fdd316
 | rectangle near 1.6:1 at 52% utilization | 1.597 at 52.6%, 353.5 x 221.4 um core (placed, before the tree) | `make ci-place` |
 | static IR drop within 2% per rail | not measured: no routed grid analysis yet | |
 | one spare group within 30 um of any point, about 2% of cell area | 0 of 3,124 points farther; 2.0% of cell area; 8 low-Vt groups at each of drain and splitter | `make ci-place` |
-| about 48,000 cells (ceiling 96,000) | 100,885 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` |
+| about 48,000 cells (ceiling 96,000) | 101,246 cells at `NUM_STREAMS` = 6 (miss, listed); 100,885 before the loop bounds of the layout constraints | `make synth-check` |
 | read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` |
 | misaligned copies at 98% on W with WREADY high | 98.70 to 99.10% on seeds 1 to 4 | bench `+test=misaligned` |
 | in-order read beat on W within 9 cycles | at most 9 | bench `+test=latency` |
