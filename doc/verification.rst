@@ -36,21 +36,22 @@ every later check would fail for that reason alone. The ring agent repeats the
 check on every later read of ``ID``. Stream masks and per-stream loops all
 derive from ``NUM_STREAMS``.
 
-=====================  ===================  ====================================================
-file                   class or module      role
-=====================  ===================  ====================================================
-drongo_ce_tb.sv        ``drongo_ce_tb``     clocks, resets, port sampling, reset checks, shared tasks
-drongo_ce_tests.svh    (tasks)              the twelve runs
-drongo_ce_tb_pkg.sv    package              shared types and the classes below
-ref_model.svh          ``RefModel``         page map, expected image, chunking, scoreboard
-ref_records.svh        ``Copy`` and others  one copy, chunk and destination write each
-axi_memory.svh         ``AxiMemory``        AXI4 subordinate with a sparse memory
-mmu_model.svh          ``MmuModel``         translations, faults, fault records, replays
-desc_source.svh        ``DescSource``       descriptor source with valid gaps
-ring_agent.svh         ``RingAgent``        flit driver, pass-through checker, register model
-rng.svh                ``Rng``              seeded generator
-run.sh                 (script)             builds with Verilator and runs every run
-=====================  ===================  ====================================================
+=========================  ===================  ====================================================
+file                       class or module      role
+=========================  ===================  ====================================================
+drongo_ce_tb.sv            ``drongo_ce_tb``     clocks, resets, port sampling, reset checks, shared tasks
+drongo_ce_tests.svh        (tasks)              the twelve runs
+drongo_ce_scenarios.svh    (tasks)              the directed phases of the model scenarios
+drongo_ce_tb_pkg.sv        package              shared types and the classes below
+ref_model.svh              ``RefModel``         page map, expected image, chunking, scoreboard
+ref_records.svh            ``Copy`` and others  one copy, chunk and destination write each
+axi_memory.svh             ``AxiMemory``        AXI4 subordinate with a sparse memory
+mmu_model.svh              ``MmuModel``         translations, faults, fault records, replays
+desc_source.svh            ``DescSource``       descriptor source with valid gaps
+ring_agent.svh             ``RingAgent``        flit driver, pass-through checker, register model
+rng.svh                    ``Rng``              seeded generator
+run.sh                     (script)             builds with Verilator and runs every run
+=========================  ===================  ====================================================
 
 Models
 ~~~~~~
@@ -109,6 +110,8 @@ retirement, and checks:
   say;
 - AW never more than 72 beats ahead of W, strobes one run of bytes, and every
   AXI4 and MMU output held stable while valid and not ready;
+- ``axi_rready`` falling only when some reorder skid may have fewer than two
+  free entries (below);
 - at the end, the memory against the expected image, and no block written
   outside a destination or semaphore.
 
@@ -151,7 +154,9 @@ Runs
 Each run is selected with ``+test=NAME``; ``+period_ns`` sets the ``clk``
 period and ``ring_clk`` runs at 5 ns with a phase offset of 1.37 ns. Every run
 has a watchdog, ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first
-reason, and prints ``FIGURE cycles``.
+reason, and prints ``FIGURE cycles``. The runs ``faults``, ``unserviced``,
+``full_tables``, ``reorder`` and ``fence`` also hold the directed phases of
+*Directed scenarios* below.
 
 ============  ==================================================================  ============================
 run           what it does and checks                                             review findings
@@ -176,7 +181,7 @@ faults        Translation faults by rate and by page, re-faults of replays,     
               stray and duplicate responses and replays, RRESP and BRESP errors,  stray replays
               descriptors for missing streams, ``mmu_flt_ready`` low for up to
               700 cycles at a time. Every record and every counter is checked.
-              It is the only run with BRESP errors.
+              It is the only run with random BRESP errors.
 unserviced    Stream 0 starts a 48 KiB copy with 300-cycle translations; its      R9, S1
               first chunk faults and is not replayed, and it must stop taking
               tags at ``TAG_SHARE``. The other five streams then run two 4 KiB
@@ -255,6 +260,120 @@ cycles in which the next write of some stream had had all its source beats
 or more, and gives the longest W gap. ``+debug_w_idle`` prints every W-idle
 cycle of the window with the state of each stream's next write.
 
+Directed scenarios
+------------------
+
+The protocol models wrote ten scenarios as port sequences (*Drongo-CE directed
+scenarios from the protocol models*, in the test cases). Each one is a directed
+phase inside an existing run. It starts on an idle block once the earlier
+traffic has drained, with the run's random faults, errors and strays off. A
+phase prints ``SCENARIO NAME PASS`` or ``SCENARIO NAME FAIL:`` with the first
+reason, and a failing phase fails its run. A phase fails on its own checks and
+also on any scoreboard error raised while it runs, so every check of the
+reference model applies to it as well.
+
+The models that stand in for the neighbours take directed commands for these
+phases. The MMU holds the response of a chosen chunk, faults a chosen chunk a
+given number of times, holds a stream's replays and sends replays on demand.
+The memory holds a stream's write responses, answers the write to a chosen
+block with an error (and can leave such a write unstored), and returns R beats
+of chosen chunks in a fixed order, with idle cycles where asked, once every
+one of them has its AR. Chunks are named by stream and number in the
+reference model, so a phase can point at A1 before its descriptor is taken.
+Counters are read once the ring's snapshot is sure to include the events
+before the read (24 ``ring_clk`` cycles later).
+
+=======================  ===========  =======================================================
+scenario                 run          what the phase drives and checks
+=======================  ===========  =======================================================
+reserve_carry            full_tables  ``TAG_SHARE`` at 256; stream 0's 64 KiB copy with A0's
+                                      response held until ``TAGS_FREE`` reads 10 (246 held),
+                                      then A0 faults and is not replayed. Stream 1's 512-byte
+                                      copy (offsets 0x10 and 0x30, six chunks) must be
+                                      translated, read and retired with release status 0,
+                                      while stream 0 stays at 246 tags without a write. After
+                                      the replay stream 0 completes.
+slots_exhausted          unserviced   Stream 0 opens 32 copies behind a held fault, stream 1
+                                      one more: ``desc_ready`` high throughout,
+                                      ``SLOTS_FREE`` 223 while stream 1's translation is
+                                      held, and stream 1's copy retires while stream 0
+                                      waits. Then 256 copies on stream 0: ``SLOTS_FREE``
+                                      reads 0, ``desc_ready`` is low with stream 1's
+                                      descriptor at the port, and it is taken only after the
+                                      replay, once a copy of stream 0 has retired.
+fence_after_write_error  fence        A 128-byte copy whose first destination write is
+                                      answered SLVERR and not stored, then a fenced copy of
+                                      its destination: no AR of the second copy before the B
+                                      of the first copy's release, status 0x02 in the first
+                                      release and 0 in the second, one write error record
+                                      for the first copy's chunk, and the second copy holds
+                                      the old bytes of the failed block.
+duplicate_replay         faults       A0 faults twice. Two replays on back-to-back cycles
+                                      give one request, ``COUNT_REPLAYS`` and
+                                      ``COUNT_REPLAY_DROPS`` up by 1; after the second
+                                      record one replay is accepted and the copy completes.
+replay_before_record     faults       ``mmu_flt_ready`` low: a replay while A0's record is
+                                      held is dropped (``COUNT_REPLAY_DROPS`` up by 1) and
+                                      gives no request. Once ready rises, exactly one record
+                                      leaves, and one replay gives exactly one request.
+release_after_replay     faults       A1 faults and A0's write responses are held: no W
+                                      beat of A1 and no release AW. After the replay, A1's
+                                      writes and their B come before the release's AW and W,
+                                      and ``COUNT_COPIES`` reads unchanged while the
+                                      release's B (100 cycles) is out and up by 1 after it.
+stray_response           faults       One stray response while the block is idle and a
+                                      duplicate right after A0's response:
+                                      ``COUNT_STRAY_RSP`` up by 2, ``COUNT_COPIES`` by 1,
+                                      and one AR for A0's tag.
+skid_presence            reorder      Two rounds of four 64-byte copies, each source beat in
+                                      bank 1, so the second round reuses tags that hold the
+                                      first round's data. The second round's R beats come
+                                      back to back, A0, A3, A2, A1, from the cycle after the
+                                      last AR; every W must carry second-round bytes.
+early_return_bypass      reorder      A0 in bank 1, A1 to A3 in bank 0, R beats A0, A2, three
+                                      idle cycles, A1, A3: A2 must leave on W at most 2
+                                      cycles after A1.
+skid_fill                reorder      Four streams with 16 KiB copies from offset 0x40,
+                                      returned in runs of eight to one bank while every
+                                      stream drains: W order per stream, and the skid watch
+                                      below. It prints how often ``axi_rready`` fell.
+=======================  ===========  =======================================================
+
+Three expectations of the scenarios concern state inside the design: the
+reorder buffer read of a (bank, tag) only after a write since the tag was
+given out, the skid never overflowing, and A2's beat written to its bank in
+the cycle that A0 is granted. The sign-off rules keep the testbench at the
+ports, so they are judged there instead. A reorder buffer slot read before
+its beat was written shows as wrong W data, or as a W beat before the R beat
+that carries its bytes, and the scoreboard checks both for every write. A skid
+overflow loses or overwrites a beat, which shows the same way or as a copy
+that never retires. The bank write cycle in ``early_return_bypass`` has no
+port of its own, so only the W bound is judged.
+
+The skid watch runs in every run. From the R handshakes and the bank of each
+beat (bit 6 of the address, alternating within a burst) it keeps, for each
+bank, the largest count that the skid could hold under any drain schedule
+that reads a bank at most every other cycle. A beat enters its bank a cycle
+after its R handshake. When ``axi_rready`` falls, that bound must be 4 or
+more (fewer than two of the five entries free), or the run fails. The bound
+is loose: it can pass 5 when the drain reads less often than it could.
+
+``+phases_only`` skips the random part of those five runs, so that the
+directed phases run alone on an idle block.
+
+Where a scenario's wording differs from *Drongo-CE interface* or
+*Drongo-CE specification*, the phases follow those documents:
+
+- The skids have five entries (specification, *Reorder buffer*), not the six
+  of the drain model, and ``axi_rready`` is judged against five.
+- An AW may lead its W beat, so "no write past A0's" in
+  ``release_after_replay`` is judged on W beats and on the release's AW.
+- The interface does not say whether a write answered with an error has
+  stored its bytes. In ``fence_after_write_error`` the memory leaves it
+  unstored, so "D as it stood" is D's old contents.
+- With six streams, 256 / ``NUM_STREAMS`` is 42 copies, so the 32 copies of
+  ``slots_exhausted`` keep within the rule.
+
 Readings of the interface
 -------------------------
 
@@ -315,6 +434,7 @@ plusarg                    prints
 ``+debug_replays``         every replay with the tag's state
 ``+debug_w_idle``          every W-idle cycle of a rate window, with each
                            stream's next write and how long it has been ready
+``+phases_only``           only the directed phases of their five runs
 =========================  =====================================================
 
 Mutation testing
@@ -360,3 +480,37 @@ to 64, so the bound is 42. A single stream is not enough, because it drains
 at about one operation every two cycles and hides the extra operation. Note
 that the bound is about 4 cycles from both populations, so a change to the
 drain's arbitration may call for a new measurement.
+
+Faults planted for the directed phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The directed phases were run against copies of the RTL with one fault
+planted by hand, kept in a build folder. The table gives, for seed 1,
+the phases that fail when run alone (``+phases_only``) and the parts of the
+twelve runs that already failed before the phases.
+
+=========================================  =======================  ==========================================
+fault                                      failing phases           earlier parts that fail
+=========================================  =======================  ==========================================
+``fault_log.sv``: a replay accepted while  duplicate_replay         none (``faults`` fails only in its phases)
+one is pending for the tag                 (``COUNT_REPLAYS`` +2)
+``splitter.sv``: a stream holding one tag  reserve_carry (stream 1  the all-tags check of ``full_tables``
+keeps no reserve                           never retires)
+``reorder_buffer.sv``: bank 1 presence     skid_presence,           every run
+not cleared when a tag is given out        early_return_bypass
+``reorder_buffer.sv``: ``axi_rready``      skid_fill (skid watch)   the skid watch, in 11 of the 12 runs
+falls with two entries used
+``fault_log.sv``: a replay accepted once   replay_before_record     the random stray replays of ``faults``
+the record is built, before it is sent
+``splitter.sv``: a fenced copy starts      fence_after_write_error  the fenced chains of ``fence``
+with one tag of its stream still held
+``translation.sv``: a response right       stray_response           ``faults`` and ``reset_ring``
+behind one for the same tag is taken
+``drain_stream.sv``: a window load misses  skid_fill (hangs)        most runs (hang)
+a beat committed from a skid
+=========================================  =======================  ==========================================
+
+No fault has been found yet that ``early_return_bypass`` catches where the
+other runs do not. A window load that misses a direct commit hangs most runs
+and ``slots_exhausted``, yet that phase passes on it. ``release_after_replay``
+has no planted fault yet.

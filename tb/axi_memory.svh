@@ -62,6 +62,16 @@ class AxiMemory;
   int reverse_group = 8;
   int reverse_wait = 64;
 
+  // directed phases: held write responses, error responses by block, and a
+  // fixed order of R beats by stream and chunk number (-1 leaves R idle a cycle)
+  logic [15:0] b_hold_mask = 0;
+  logic [1:0] b_error_block[longint unsigned];
+  bit drop_error_writes = 0;
+  longint r_plan[$];
+  ReadBurst r_plan_bursts[longint];
+  int ars_of_id[int];
+  int r_bank;
+
   // read state
   ReadBurst bursts[$];
   ReadBurst group[$];
@@ -154,6 +164,8 @@ class AxiMemory;
   function void commit(WriteEntry e);
     longint unsigned k = longint'(e.addr) >> 6;
     block_t m = byte_mask(e.strobe);
+    // a subordinate that answers SLVERR has not stored the beat
+    if (drop_error_writes && b_error_block.exists(k)) return;
     mem[k] = (read_block(k) & ~m) | (e.data & m);
   endfunction
 
@@ -214,7 +226,28 @@ class AxiMemory;
     group_index = 0;
   endfunction
 
+  function bit plan_ready();
+    foreach (r_plan[i])
+      if (r_plan[i] >= 0 && !r_plan_bursts.exists(r_plan[i])) return 0;
+    return 1;
+  endfunction
+
+  function ReadBurst pick_planned();
+    longint key;
+    ReadBurst b = null;
+    if (!plan_ready()) return null;
+    key = r_plan.pop_front();
+    if (key >= 0) b = r_plan_bursts[key];
+    if (r_plan.size() == 0) r_plan_bursts.delete();
+    return b;
+  endfunction
+
+  function int ars(int id);
+    return ars_of_id.exists(id) ? ars_of_id[id] : 0;
+  endfunction
+
   function ReadBurst pick_next();
+    if (r_plan.size() > 0) return pick_planned();
     case (r_order)
       R_RANDOM: return pick_random();
       R_IN_ORDER: begin
@@ -261,6 +294,7 @@ class AxiMemory;
       int beat = b.next_beat;
       r_fire = 1;
       r_beats++;
+      r_bank = int'(b.addr[6]) ^ (beat & 1);
       b.next_beat++;
       if (b.chunk != null) ref_model.on_r(b.chunk, beat, b.resp[beat], b.next_beat == b.beats, cycle);
       if (b.next_beat == b.beats) begin
@@ -296,6 +330,8 @@ class AxiMemory;
       b.ar_cycle = cycle;
       b.ready_cycle = cycle + rng.range(read_latency_lo, read_latency_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
+      ars_of_id[b.id] = ars(b.id) + 1;
+      if (b.chunk != null && r_plan.size() > 0) r_plan_bursts[chunk_key(b.chunk.stream, b.chunk.seq)] = b;
       error_beats = 0;
       code = 0;
       if (rresp_error_pm > 0 && rng.chance(rresp_error_pm)) begin
@@ -365,7 +401,7 @@ class AxiMemory;
     if (!drive.bvalid) begin
       int ready_ids[$];
       for (int s = 0; s < NUM_STREAMS; s++)
-        if (b_queue[s].size() > 0 && b_queue[s][0].paired && b_queue[s][0].ready_cycle <= cycle)
+        if (b_queue[s].size() > 0 && b_queue[s][0].paired && b_queue[s][0].ready_cycle <= cycle && !b_hold_mask[s])
           ready_ids.push_back(s);
       if (ready_ids.size() > 0) begin
         int s;
@@ -377,6 +413,10 @@ class AxiMemory;
         drive.bvalid = 1;
         drive.bid = 4'(s);
         drive.bresp = (bresp_error_pm > 0 && rng.chance(bresp_error_pm)) ? 2'(rng.range(1, 3)) : 2'd0;
+        if (b_error_block.exists(longint'(b_entry.addr) >> 6)) begin
+          drive.bresp = b_error_block[longint'(b_entry.addr) >> 6];
+          b_error_block.delete(longint'(b_entry.addr) >> 6);
+        end
       end
     end
     return {w_fire, r_fire};
@@ -408,6 +448,10 @@ class AxiMemory;
     w_data_q = p.wdata;
     w_strobe_q = p.wstrb;
     w_last_q = p.wlast;
+  endfunction
+
+  function int last_r_bank();
+    return r_bank;
   endfunction
 
   function int outstanding_reads();

@@ -175,6 +175,57 @@ module drongo_ce_tb;
   longint window_tags;
   longint window_reads;
 
+  // Upper bound on each reorder skid's count over every drain schedule, since the
+  // drain reads a bank at most every other cycle. Index 1 is for a schedule whose
+  // drain read the bank in the last cycle. A beat taken on R enters its bank a
+  // cycle later. axi_rready may fall only when some skid has fewer than two free
+  // entries, and the bound must show that.
+  localparam int SKID_ENTRIES = 5;
+  int skid_bound[2][2];
+  bit skid_arrival[2];
+  int skid_bound_max;
+  int rready_falls;
+  logic rready_prev;
+
+  function automatic int skid_step(int count, bit arrive, bit busy);
+    bit push = arrive && (busy || count > 0);
+    bit pop = count > 0 && !busy;
+    return count + int'(push) - int'(pop);
+  endfunction
+
+  function automatic void skid_clear();
+    for (int b = 0; b < 2; b++) begin
+      skid_bound[b][0] = 0;
+      skid_bound[b][1] = 0;
+      skid_arrival[b] = 0;
+    end
+    rready_prev = 1'b0;
+  endfunction
+
+  function automatic void skid_watch(logic rready, bit r_fired, int r_bank);
+    int bound = 0;
+    for (int b = 0; b < 2; b++) begin
+      if (skid_bound[b][0] > bound) bound = skid_bound[b][0];
+      if (skid_bound[b][1] > bound) bound = skid_bound[b][1];
+    end
+    if (rready_prev === 1'b1 && rready === 1'b0) begin
+      rready_falls++;
+      if (bound < SKID_ENTRIES - 1)
+        fail($sformatf("axi_rready fell with at most %0d beats in any reorder skid, so at least %0d of %0d entries free",
+                       bound, SKID_ENTRIES - bound, SKID_ENTRIES));
+    end
+    rready_prev = rready;
+    for (int b = 0; b < 2; b++) begin
+      int after_idle = skid_step(skid_bound[b][0], skid_arrival[b], 0);
+      int after_busy = skid_step(skid_bound[b][1], skid_arrival[b], 0);
+      skid_bound[b][1] = skid_step(skid_bound[b][0], skid_arrival[b], 1);
+      skid_bound[b][0] = after_idle > after_busy ? after_idle : after_busy;
+      if (skid_bound[b][0] > skid_bound_max) skid_bound_max = skid_bound[b][0];
+      if (skid_bound[b][1] > skid_bound_max) skid_bound_max = skid_bound[b][1];
+      skid_arrival[b] = r_fired && r_bank == b;
+    end
+  endfunction
+
   function automatic port_sample_t sample();
     port_sample_t p;
     p.rst_n = rst_n;
@@ -284,6 +335,8 @@ module drongo_ce_tb;
       fired = memory.step(p);
       source.step(p.desc_ready, up_now);
       ref_model.end_cycle(cycle, !up_now);
+      if (up_now) skid_watch(p.rready, fired[0], memory.last_r_bank());
+      else skid_clear();
       if (fired[0]) run_r++;
       if (fired[1]) run_w++;
       if (measuring) begin
@@ -330,6 +383,7 @@ module drongo_ce_tb;
 
   // port trace for a window of cycles: +trace_from=N +trace_cycles=M
   int debug_tag;
+  bit phases_only;
   bit debug_w_idle;
   longint trace_from = 0;
   longint trace_cycles = 0;
@@ -485,6 +539,12 @@ module drongo_ce_tb;
   endfunction
 
   task automatic finish_run();
+    // a phase cut short by the watchdog or by too many errors
+    if (scenario_open) begin
+      scenario_open = 0;
+      $display("SCENARIO %s FAIL: %s", scenario_name,
+               scenario_error != "" ? scenario_error : first_error_since_mark);
+    end
     $display("run %s seed %0d: %0d cycles, %0d R beats, %0d W beats, %0d translations, %0d faults injected, %0d replays",
              test_name, seed, cycle, run_r, run_w, mmu.responses, mmu.faults_injected, mmu.replays_sent);
     $display("FIGURE cycles %0d", cycle);
@@ -567,6 +627,7 @@ module drongo_ce_tb;
     return make_copy(stream, len, so, dof, test_rng.chance(release_pm), 0);
   endfunction
 
+  `include "drongo_ce_scenarios.svh"
   `include "drongo_ce_tests.svh"
 
   // ------------------------------------------------------------------ start
@@ -606,6 +667,9 @@ module drongo_ce_tb;
     window_reads = 0;
     run_r = 0;
     run_w = 0;
+    skid_clear();
+    skid_bound_max = 0;
+    rready_falls = 0;
     sem_base = -1;
     sem_next = 0;
     watchdog_cycles = 30000;
@@ -622,6 +686,7 @@ module drongo_ce_tb;
     ref_model.debug_copies = $test$plusargs("debug_copies");
     ref_model.debug_replays = $test$plusargs("debug_replays");
     debug_w_idle = $test$plusargs("debug_w_idle");
+    phases_only = $test$plusargs("phases_only");
     memory = new(ref_model, 64'(seed));
     mmu = new(ref_model, 64'(seed));
     source = new(ref_model, 64'(seed));

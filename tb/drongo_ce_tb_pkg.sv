@@ -58,9 +58,14 @@ package drongo_ce_tb_pkg;
   longint cycle = 0;
   longint ring_cycle = 0;
 
+  // first error since the last mark, for the verdict of a directed phase
+  int unsigned mark_count = 0;
+  string first_error_since_mark = "";
+
   function automatic void fail(string msg);
     error_count++;
     if (error_count == 1) first_error = msg;
+    if (error_count == mark_count + 1) first_error_since_mark = msg;
     if (error_count <= 40)
       $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, msg);
   endfunction
@@ -154,6 +159,11 @@ package drongo_ce_tb_pkg;
     logic wlast;
     logic bready;
   } port_sample_t;
+
+  // directed phases name a chunk by its stream and number
+  function automatic longint chunk_key(int stream, int seq);
+    return (longint'(stream) << 32) | longint'(seq);
+  endfunction
 
   `include "rng.svh"
   `include "ref_records.svh"

@@ -306,7 +306,6 @@ endtask
 // ------------------------------------------------------------------ faults
 
 task automatic test_faults();
-  desc_t d;
   watchdog_cycles = 30000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 10;
@@ -335,6 +334,26 @@ task automatic test_faults();
   mmu.duplicate_replay_pm = 300;
   source.gap_pm = 200;
   start_up();
+  if (!phases_only) fault_storm();
+  fault_scenarios();
+
+  // stray responses and replays with nothing in flight
+  mmu.idle_strays = 12;
+  mmu.stray_replay_pm = 200;
+  wait_cycles(200);
+  mmu.stray_replay_pm = 0;
+  if (mmu.idle_strays != 0) fail("idle stray responses were not all taken");
+  final_checks("faults", 10000);
+  if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
+      (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
+    fail("the fault run did not produce every kind of event");
+  $display("faults: %0d translation records, %0d AXI error records, %0d replays, %0d dropped, %0d stray responses",
+           ref_model.count[CNT_FAULTS], ref_model.count[CNT_AXI_ERRORS], ref_model.count[CNT_REPLAYS],
+           ref_model.count[CNT_REPLAY_DROPS], ref_model.count[CNT_STRAY_RSP]);
+endtask
+
+task automatic fault_storm();
+  desc_t d;
 
   // pages that fault on several translations in a row
   for (int i = 0; i < 6; i++) begin
@@ -354,29 +373,34 @@ task automatic test_faults();
 
   odd_copies(ALL_STREAMS, 22, 600, 3);
   wait_idle("fault storm", 25000);
+endtask
 
-  // stray responses and replays with nothing in flight
-  mmu.idle_strays = 12;
-  mmu.stray_replay_pm = 200;
-  wait_cycles(200);
+// Directed phases run on a quiet block: no random faults, errors or strays
+task automatic fault_scenarios();
+  mmu.fault_pm = 0;
+  mmu.refault_pm = 0;
+  mmu.stray_rsp_pm = 0;
+  mmu.duplicate_rsp_pm = 0;
   mmu.stray_replay_pm = 0;
-  if (mmu.idle_strays != 0) fail("idle stray responses were not all taken");
-  final_checks("faults", 10000);
-  if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_AXI_ERRORS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 ||
-      ref_model.count[CNT_REPLAY_DROPS] == 0)
-    fail("the fault run did not produce every kind of event");
-  $display("faults: %0d translation records, %0d AXI error records, %0d replays, %0d dropped, %0d stray responses",
-           ref_model.count[CNT_FAULTS], ref_model.count[CNT_AXI_ERRORS], ref_model.count[CNT_REPLAYS],
-           ref_model.count[CNT_REPLAY_DROPS], ref_model.count[CNT_STRAY_RSP]);
+  mmu.duplicate_replay_pm = 0;
+  mmu.flt_stretch = 0;
+  mmu.flt_ready_pm = 1000;
+  mmu.latency_lo = 2;
+  mmu.latency_hi = 6;
+  memory.rresp_error_pm = 0;
+  memory.bresp_error_pm = 0;
+  memory.aw_ready_pm = 1000;
+  memory.w_ready_pm = 1000;
+  source.gap_pm = 0;
+  scenario_duplicate_replay();
+  scenario_replay_before_record();
+  scenario_release_after_replay();
+  scenario_stray_response();
 endtask
 
 // ------------------------------------------------------------------ unserviced fault
 
 task automatic test_unserviced();
-  logic [31:0] v;
-  longint start;
-  longint w_start;
-  int deadline;
   watchdog_cycles = 30000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 20;
@@ -385,12 +409,23 @@ task automatic test_unserviced();
   memory.b_latency_hi = 40;
   mmu.latency_lo = 8;
   mmu.latency_hi = 30;
+  ref_model.tag_share_check = 1;
+  start_up();
+  if (!phases_only) unserviced_shares();
+  wait_tag_share(TAG_SHARE_RESET);
+  mmu.stream_latency[0] = -1;
+  scenario_slots_exhausted();
+  final_checks("unserviced", 15000);
+endtask
+
+task automatic unserviced_shares();
+  logic [31:0] v;
+  longint start;
+  longint w_start;
+  int deadline;
   mmu.stream_latency[0] = 300;
   mmu.fault_first_mask = 16'h0001;
   mmu.replay_hold_mask = 16'h0001;
-  ref_model.tag_share_check = 1;
-  start_up();
-
   source.push(make_copy(0, 48 * 1024, rand_offset(1), rand_offset(1), 1, 0));
   wait_cycles(700);
   if (ref_model.fault_count[0] == 0) fail("the first chunk of stream 0 did not fault");
@@ -451,16 +486,11 @@ task automatic test_unserviced();
     mmu.stream_latency[s] = -1;
     wait_idle("unserviced", 15000);
   end
-
-  ring_write(REG_TAG_SHARE, TAG_SHARE_RESET);
-  final_checks("unserviced", 15000);
 endtask
 
 // ------------------------------------------------------------------ full tables
 
 task automatic test_full_tables();
-  longint start;
-  longint high_edges;
   watchdog_cycles = 30000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 10;
@@ -469,9 +499,17 @@ task automatic test_full_tables();
   memory.b_latency_hi = 30;
   mmu.latency_lo = 4;
   mmu.latency_hi = 20;
-  mmu.hold_mask = 16'h0001;
   desc_ready_free_check = 1;
   start_up();
+  if (!phases_only) full_tables_fill();
+  scenario_reserve_carry();
+  final_checks("full tables", 20000);
+endtask
+
+task automatic full_tables_fill();
+  longint start;
+  longint high_edges;
+  mmu.hold_mask = 16'h0001;
 
   // stream 0 takes every tag it may have
   for (int i = 0; i < 6; i++) source.push(make_copy(0, 8192, 0, 0, 0, 0));
@@ -514,7 +552,7 @@ task automatic test_full_tables();
 
   // let everything drain
   mmu.hold_mask = 0;
-  final_checks("full tables", 20000);
+  wait_idle("full tables", 20000);
 endtask
 
 // ------------------------------------------------------------------ reorder
@@ -533,6 +571,14 @@ task automatic test_reorder();
   memory.read_latency_lo = 10;
   memory.read_latency_hi = 40;
   start_up();
+  if (!phases_only) reorder_traffic();
+  scenario_skid_presence();
+  scenario_early_return_bypass();
+  scenario_skid_fill();
+  final_checks("reorder", 15000);
+endtask
+
+task automatic reorder_traffic();
   odd_copies(16'h0004, 14, 300, 2);
   wait_idle("reversed returns", 15000);
 
@@ -549,7 +595,7 @@ task automatic test_reorder();
   memory.read_latency_lo = 30;
   memory.read_latency_hi = 40;
   stream_copies(ALL_STREAMS & ~16'h000C, 120_000, 1024, 4096, 64, 300, 2);
-  final_checks("reorder", 15000);
+  wait_idle("reversed groups", 15000);
 endtask
 
 // ------------------------------------------------------------------ core reset
@@ -783,7 +829,6 @@ endtask
 // ------------------------------------------------------------------ fence
 
 task automatic test_fence();
-  desc_t a, b, c;
   watchdog_cycles = 30000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 4;
@@ -793,7 +838,14 @@ task automatic test_fence();
   mmu.latency_lo = 2;
   mmu.latency_hi = 80;
   start_up();
+  if (!phases_only) fence_chains();
+  scenario_fence_after_write_error();
+  if (!phases_only) unfenced_pairs();
+  final_checks("fence", 15000);
+endtask
 
+task automatic fence_chains();
+  desc_t a, b, c;
   for (int round = 0; round < 3; round++) begin
     for (int s = 0; s < NUM_STREAMS; s++) begin
       longint unsigned len;
@@ -816,8 +868,11 @@ task automatic test_fence();
     end
     wait_idle("fenced chains", 15000);
   end
+endtask
 
-  // without fence the second copy may read stale bytes: only completion is judged
+// without fence the second copy may read stale bytes: only completion is judged
+task automatic unfenced_pairs();
+  desc_t a, b;
   for (int s = 0; s < NUM_STREAMS; s++) begin
     longint unsigned len;
     len = test_rng.range(64, 4000);
@@ -827,7 +882,6 @@ task automatic test_fence();
     source.push(a);
     source.push(b, 1);
   end
-  final_checks("fence", 15000);
 endtask
 
 // ------------------------------------------------------------------ dispatch

@@ -55,6 +55,13 @@ class MmuModel;
   int idle_strays = 0;
   bit oldest_first = 0;
 
+  // directed phases, by stream and chunk number
+  bit hold_chunk[longint];
+  int fault_chunk[longint];
+  int requests_of_tag[int];
+  int records_of_tag[int];
+  longint replay_cycles[$];
+
   // state
   Translation pending[$];
   Translation urgent[$];
@@ -115,6 +122,31 @@ class MmuModel;
     held_replays.delete();
   endfunction
 
+  function void drop_held_replays();
+    held_replays.delete();
+  endfunction
+
+  function void send_replay(int tag);
+    urgent_replays.push_back(tag);
+  endfunction
+
+  function int requests(int tag);
+    return requests_of_tag.exists(tag) ? requests_of_tag[tag] : 0;
+  endfunction
+
+  function int records(int tag);
+    return records_of_tag.exists(tag) ? records_of_tag[tag] : 0;
+  endfunction
+
+  function int replays_sent_count();
+    return replay_cycles.size();
+  endfunction
+
+  function bit held(Translation t);
+    if (hold_mask[t.stream]) return 1;
+    return t.chunk != null && hold_chunk.exists(chunk_key(t.chunk.stream, t.chunk.seq));
+  endfunction
+
   function void schedule_replay(int tag);
     replay_tag.push_back(tag);
     replay_due.push_back(cycle + rng.range(replay_delay_lo, replay_delay_hi));
@@ -157,6 +189,11 @@ class MmuModel;
       end
     end
     if (page_faults(c.src_va) || page_faults(c.dst_va)) t.fault = 1;
+    if (fault_chunk.exists(chunk_key(c.stream, c.seq)) && fault_chunk[chunk_key(c.stream, c.seq)] > 0) begin
+      fault_chunk[chunk_key(c.stream, c.seq)]--;
+      t.fault = 1;
+    end
+    requests_of_tag[t.tag] = requests(t.tag) + 1;
     t.code = 8'(rng.next());
     // the block takes only bits 46:12 of a PA; the rest is noise
     if (t.fault) begin
@@ -243,6 +280,7 @@ class MmuModel;
       int tag = int'(p.flt_data[9:2]);
       tag_state_e state_before = ref_model.tag_state[tag];
       ref_model.on_record(p.flt_data, cycle);
+      records_of_tag[tag] = records(tag) + 1;
       if (state_before == TAG_FAULT_UNSENT && ref_model.tag_state[tag] == TAG_FAULT_SENT) begin
         if (replay_hold_mask[ref_model.tag_chunk[tag].stream]) held_replays.push_back(tag);
         else schedule_replay(tag);
@@ -252,6 +290,7 @@ class MmuModel;
     // replay
     if (drive.rpl_valid && p.rpl_ready === 1'b1) begin
       int tag = int'(drive.rpl_data[7:0]);
+      replay_cycles.push_back(cycle);
       if (ref_model.on_replay(tag, cycle)) begin
         replays_sent++;
         if (duplicate_replay_pm > 0 && rng.chance(duplicate_replay_pm)) urgent_replays.push_back(tag);
@@ -290,7 +329,7 @@ class MmuModel;
       if (t == null) begin
         int ready[$];
         foreach (pending[i])
-          if (pending[i].ready_cycle <= cycle && !hold_mask[pending[i].stream]) ready.push_back(i);
+          if (pending[i].ready_cycle <= cycle && !held(pending[i])) ready.push_back(i);
         if (ready.size() > 0) begin
           int k;
           k = oldest_first ? ready[0] : ready[rng.below(ready.size())];

@@ -591,6 +591,7 @@ class RefModel;
       fail($sformatf("AR on id %0d: addr 0x%0h len %0d, expected 0x%0h len %0d for %s", id, addr, len,
                      expect_addr, expect_len, c.name()));
     c.ar_seen = 1;
+    c.ar_cycle = cyc;
     return c;
   endfunction
 

@@ -56,6 +56,7 @@ class Chunk;
 
   // read
   bit ar_seen;
+  longint ar_cycle = -1;
   int beats;
   int beats_seen;
   longint beat_cycle[2] = '{-1, -1};
