@@ -9,4 +9,4 @@ PNR_HOOK_REPAIR ?= set_opt_config -area_per_period 10 -close_reachable 1
 # Repair after detailed routing
 # The router's own loop extracts, repairs setup and hold, routes what changed
 # and takes back a round that made things worse.
-PNR_HOOK_ROUTED_REPAIR ?= repair_routed_timing -extract_args {-ext_model_file $$::platform_dir/rcx_patterns.rules} -hold_margin $$::hold_margin
+PNR_HOOK_ROUTED_REPAIR ?= repair_routed_timing -extract_args "-ext_model_file $$::platform_dir/rcx_patterns.rules" -hold_margin $$::hold_margin
