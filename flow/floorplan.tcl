@@ -56,7 +56,8 @@ set spare_area [expr {($grid_groups + $cluster_groups) * $group_area}]
 set tap_area [master_area [find_master $tap_cell]]
 set tap_estimate 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
-    set used_area [expr {$scan_cell_area + $spare_area + $tap_estimate + $macro_area}]
+    set grown_area [expr {($scan_cell_area + $spare_area) * (1.0 + $layout_growth)}]
+    set used_area [expr {$grown_area + $tap_estimate + $macro_area}]
     set core_area [expr {$used_area / $target_utilization}]
     set core_width [expr {sqrt($core_area * $core_aspect)}]
     set core_height [expr {$core_area / $core_width}]
@@ -75,6 +76,8 @@ puts [format "  netlist: %d cells, %.1f um2, with %d plain flops" $cell_count $c
 puts [format "  scan flops add %.1f um2: cells %.1f um2" $scan_growth $scan_cell_area]
 puts [format "  spares: %d grid groups (%.0f%% of cells) + %d cluster groups, %.2f um2 each: %.1f um2" \
     $grid_groups [expr {100 * $spare_area_share}] $cluster_groups $group_area $spare_area]
+puts [format "  tree, hold and repair add %.0f%%: cells and spares %.1f um2" \
+    [expr {100 * $layout_growth}] $grown_area]
 puts [format "  taps: about %.0f a row over %d rows: %.1f um2" $taps_per_row $rows $tap_estimate]
 puts [format "  macros: %.1f um2" $macro_area]
 puts [format "  total %.1f um2 at %.0f%% utilization: core %.1f um2" \
@@ -110,10 +113,12 @@ proc snap {value origin step} {
     return [expr {$origin + round(($value - $origin) / $step) * $step}]
 }
 
-# Macros sit on the row grid in y only, since backs that abut cannot both be on sites.
+# Macros sit on the row grid in y only, since backs that abut cannot both be on
+# sites. Their y also puts every pin on an M4 track, or the router finds no
+# access to them.
 proc put_macro {inst x y orient} {
     set x [snap $x 0 0.001]
-    set y [snap $y $::core_y0 $::row_height]
+    set y [snap $y $::core_y0 $::macro_y_step]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
@@ -132,7 +137,7 @@ set stage_height [to_um [$stage_master getHeight]]
 # channel with its west memory mirrored, and neighbouring pairs abut back to back.
 # The write staging pair turns its pins outwards instead, into a channel each.
 set lane_width [expr {2 * $rob_width + $lane_channel}]
-set rob_y [snap [expr {$core_y0 + $south_band}] $core_y0 $row_height]
+set rob_y [snap [expr {$core_y0 + $south_band}] $core_y0 $macro_y_step]
 set lane_x0 [list $core_x0 [expr {$core_x0 + $lane_width}] \
     [expr {$core_x1 - 2 * $lane_width}] [expr {$core_x1 - $lane_width}]]
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -152,9 +157,9 @@ if {$stage_channel < $lane_channel} {
 put_macro [find_macro fakeram7_64x256 {u_stage_ram_lo\M}] [expr {$middle_x - $stage_width}] $rob_y R0
 put_macro [find_macro fakeram7_64x256 {u_stage_ram_hi\M}] $middle_x $rob_y MY
 
-set desc_y [snap [expr {$core_y1 - $rob_height}] $core_y0 $row_height]
+set desc_y [snap [expr {$core_y1 - $rob_height}] $core_y0 $macro_y_step]
 if {$desc_y > $core_y1 - $rob_height} {
-    set desc_y [expr {$desc_y - $row_height}]
+    set desc_y [expr {$desc_y - $macro_y_step}]
 }
 set west_gap [expr {$desc_y - $rob_y - $rob_height}]
 if {$west_gap < $south_band} {
@@ -164,9 +169,9 @@ put_macro [find_macro fakeram_256x128 {u_desc_ram_lo\M}] $core_x0 $desc_y MY
 put_macro [find_macro fakeram_256x128 {u_desc_ram_hi\M}] \
     [expr {$core_x0 + $rob_width + $desc_channel}] $desc_y R0
 
-set table_y [snap [expr {$core_y1 - $table_height}] $core_y0 $row_height]
+set table_y [snap [expr {$core_y1 - $table_height}] $core_y0 $macro_y_step]
 if {$table_y > $core_y1 - $table_height} {
-    set table_y [expr {$table_y - $row_height}]
+    set table_y [expr {$table_y - $macro_y_step}]
 }
 set pair_width [expr {2 * $table_width + $north_channel}]
 set chunk_x [expr {$core_x0 + $core_width / 3.0 - $pair_width / 2.0}]

@@ -43,9 +43,37 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $scan_enable
     incr swapped
 }
+
+# Clock gates that synthesis inferred have their test enable tied low, and
+# would stop the clock of their registers in shift. Each takes scan_en, and a
+# tie cell left without loads goes.
+set gates_joined 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates_joined
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr ties_removed
+        }
+    }
+}
 global_connect
 
 puts "Scan swap: $swapped flops swapped, [llength $kept] kept plain"
+puts "Scan swap: $gates_joined clock gates joined to scan_en, $ties_removed tie cells removed"
 foreach name $kept {
     puts "  kept $name"
 }

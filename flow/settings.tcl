@@ -25,6 +25,9 @@ foreach master $macro_masters {
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
+# Memory pins lie on the 0.048 um M4 pitch, so memories step by the least
+# common multiple of that and the row height, from a core edge that is on both.
+set macro_y_step 2.16
 
 # Layers
 # Signals stay on M1 to M7, and M8 and M9 carry only the supply mesh.
@@ -37,6 +40,10 @@ set clock_wire_layer M5
 # Floorplan
 # The channels and halos are derived in the flow's README.
 set target_utilization 0.52
+# The clock tree, hold buffers and repair grew the cells and spares by 11%
+# from the scan netlist to the routed block (22,645 um2 against 20,400), and
+# utilization is judged on the routed block.
+set layout_growth 0.11
 set core_aspect 1.6
 set core_margin 2.16
 set south_band 10.0
@@ -81,6 +88,14 @@ set spare_area_share 0.02
 set spare_reach 30.0
 set spare_cluster_reach 15.0
 set spare_cluster_units {u_drain u_split}
+# A cluster stands at the centre of its loop's registers, where the Rev B gates
+# land, and not at the centre of the whole unit: the Rev B dry run found the
+# unit centres 20 um and more from the arbiters.
+set spare_cluster_loops {
+    u_drain {^u_drain\.(req_q|req_replay_q|head_replay_q|replay_any_q|replay_none_q|grant_q)(\\?\[|\$)}
+    u_split {^u_split\.(eligible_q(\\?\[|\$)|u_pick_arbiter\.|u_hold_sync\.)}
+}
+set hold_sync_pattern {^u_split\.u_hold_sync\.}
 set spare_group {NAND2x1 NOR2x1 INVx1 AOI22x1 AO22x1 SDFHx1 SDFHx1 ICGx1}
 set spare_tie TIELOx1
 set spare_vt_grid R
@@ -122,9 +137,27 @@ set macro_clock_pin clk
 set macro_leaf_candidates 20
 # Memory clock buffers stand outside the halo and the pin strip.
 set macro_buffer_offset 3.5
+# Each memory's buffer hangs one level above its neighbours' leaf, so the
+# memories are clocked about one buffer earlier than the registers. Every
+# memory input then needs less hold padding, and the read paths out of the
+# memories, which are the long ones, gain the same time.
+set macro_clock_levels_up 1
 set clock_max_insertion_ps 350
 set clock_max_skew_ps 80
 # A hold margin of 20 ps took 24,500 buffers, most on scan links between
 # neighbouring flops, and still ran into the repair's buffer limit.
 set hold_margin 5
+# The kit's hold buffers are barred with the other fractional-drive cells, but
+# hold repair only: they took 8,555 buffers where BUFx2 and BUFx4 took 12,611
+# on the same tree.
+set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 0.0
+
+# Routing
+set droute_iterations 64
+# Each Vt flavour has its own implant, so a gap takes the filler of its neighbours' flavour.
+set filler_cells {}
+foreach vt {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_only_cells [concat $tap_cell $filler_cells]

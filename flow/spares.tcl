@@ -139,14 +139,14 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 }
 
 # Clusters
-# Groups stack two abreast and one row apart at the centre of the unit's cells.
+# Groups stack two abreast and one row apart at the centre of the loop registers.
 set cluster_count [expr {$num_streams + 2}]
 foreach unit $spare_cluster_units {
     set sum_x 0.0
     set sum_y 0.0
     set count 0
     foreach inst [$block getInsts] {
-        if {[regexp "(^|\[./\])$unit\[./\]" [$inst getName]]} {
+        if {[regexp [dict get $spare_cluster_loops $unit] [$inst getName]]} {
             set box [$inst getBBox]
             set sum_x [expr {$sum_x + [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
             set sum_y [expr {$sum_y + [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
@@ -158,6 +158,7 @@ foreach unit $spare_cluster_units {
     }
     set centre_x [expr {$sum_x / $count}]
     set centre_y [expr {$sum_y / $count}]
+    dict set cluster_centre $unit [list $centre_x $centre_y]
     puts [format "Spare cluster at %s: centre of %d cells at (%.1f, %.1f)" $unit $count $centre_x $centre_y]
     for {set group 0} {$group < $cluster_count} {incr group} {
         set x [expr {$centre_x + ($group % 2 == 0 ? -$group_width - 0.5 : 0.5)}]
@@ -167,6 +168,24 @@ foreach unit $spare_cluster_units {
         }
     }
 }
+
+# Rev B's hold bit
+# The reserved bit's synchronizer has no load in Rev A, so the placer leaves it
+# near the ring. It moves beside the splitter's cluster, where change (b) takes
+# its output, and the stitch stage legalizes it.
+lassign [dict get $cluster_centre u_split] centre_x centre_y
+set moved 0
+foreach inst [$block getInsts] {
+    if {[regexp $hold_sync_pattern [$inst getName]]} {
+        lassign [free_point [expr {$centre_x + 2 * $group_width}] [expr {$centre_y + $moved * $row_height}]] x y
+        $inst setLocation [um $x] [um $y]
+        incr moved
+    }
+}
+if {$moved == 0} {
+    error "no cell matches $hold_sync_pattern"
+}
+puts [format "Spares: %d cells of the hold synchronizer moved beside the splitter's cluster" $moved]
 global_connect
 
 # A dont_touch flop would stop the clock tree, so the flops stay free.

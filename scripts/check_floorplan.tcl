@@ -4,7 +4,8 @@ source [file dirname [info script]]/../flow/settings.tcl
 set limits_file [file dirname [info script]]/../signoff/drongo_ce.limits.toml
 
 # Targets
-set utilization_window {0.50 0.55}
+# Placed, before the tree, hold buffers and repair that bring it to 52% routed
+set utilization_window {0.47 0.53}
 set aspect_target 1.6
 set aspect_tolerance 0.05
 set chains_on_clk 15
@@ -133,7 +134,7 @@ foreach {master pattern count orient side} $plan {
     foreach inst $found {
         set box [$inst getBBox]
         set placed [expr {$side eq "south" ? [to_um [$box yMin]] < $core_y0 + 2 * $south_band \
-            : [to_um [$box yMax]] > $core_y1 - 1.0}]
+            : [to_um [$box yMax]] > $core_y1 - $macro_y_step - 0.01}]
         if {[$inst getOrient] ne $orient} {
             lappend wrong "[$inst getName] in [$inst getOrient]"
         } elseif {!$placed} {
@@ -143,6 +144,36 @@ foreach {master pattern count orient side} $plan {
     verdict "macro $pattern" [expr {[llength $found] == $count && [llength $wrong] == 0}] \
         "[llength $found] of $count $master, $orient on the $side edge[expr {[llength $wrong] ? ", not: $wrong" : ""}]"
 }
+
+# Every memory pin must lie on an M4 track, or the router finds no way in.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+set off_track {}
+foreach inst $macros {
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend off_track "[$inst getName] in [$inst getOrient]"
+        continue
+    }
+    lassign [$inst getOrigin] origin_x origin_y
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set centre_y [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}]
+                if {($centre_y - $track_origin) % $track_step != 0} {
+                    lappend off_track "[$inst getName]/[$mterm getName]"
+                }
+            }
+        }
+    }
+}
+verdict "memory pins on M4 tracks" [expr {[llength $off_track] == 0}] \
+    "[llength $off_track] off track[expr {[llength $off_track] ? ", first [lrange $off_track 0 2]" : ""}]"
 
 # Each reorder-buffer lane faces its banks across one channel, and lanes 0-1 and
 # 2-3 abut back to back on the west and the east.
@@ -550,7 +581,7 @@ foreach unit $spare_cluster_units {
     set sum_y 0.0
     set count 0
     foreach inst $cells {
-        if {[regexp "(^|\[./\])$unit\[./\]" [$inst getName]]} {
+        if {[regexp [dict get $spare_cluster_loops $unit] [$inst getName]]} {
             lassign [centre $inst] x y
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
