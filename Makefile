@@ -5,6 +5,8 @@ NUM_STREAMS ?= 6
 THREADS     := 4
 BUILD       := build
 PYTHON      ?= python3
+# The GDS merge needs a Python with the klayout module.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 # ASAP7 kit
 # The first Vt flavour is the layout's default (taps, ties, fill); synthesis
@@ -66,11 +68,15 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 # CI_STEPS in the order they run.
 CI_STEPS := synth-check
 
-.PHONY: all synth synth-check equiv equiv-placed early ci ci-bench clean-synth clean-equiv
+.PHONY: all synth synth-check equiv equiv-placed early ci ci-bench clean-synth clean-equiv \
+	power-sources power-sources-bad signoff own-checks
 all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/reports.mk
+-include tests/netlist/netlist.mk
+-include flow/revb.mk
 -include model/model.mk
 
 CI_STEPS += $(if $(PLACED_NETLIST),equiv-placed,equiv) early
@@ -96,6 +102,37 @@ ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci-bench
 
 ci: $(CI_STEPS)
+
+# Bump feed points for static IR drop, from the supply mesh of the placed
+# layout, which no later stage changes
+POWER_SOURCES_DEF ?= $(PNR_DIR)/7_place_repair.def
+
+power-sources: $(POWER_SOURCES_DEF) scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(POWER_SOURCES_DEF) --out signoff/power_sources.toml
+	signoff validate signoff/$(DESIGN).toml
+
+# The generator must refuse a layout without M9 straps.
+power-sources-bad: $(POWER_SOURCES_DEF)
+	grep -v ' M9 ' $(POWER_SOURCES_DEF) > $(BUILD)/power_sources_bad.def
+	@if $(PYTHON) scripts/power_sources.py --def $(BUILD)/power_sources_bad.def \
+		--out $(BUILD)/power_sources_bad.toml; then \
+		echo "power-sources-bad: the generator accepted a layout without M9 straps"; exit 1; fi
+	@echo "power-sources-bad: refused, as it must"
+
+# The whole sign-off of the routed block, then the project's own checks on the
+# same layout and netlist
+SIGNOFF_JOBS ?= 2
+FINISHED_LAYOUT = $(PNR_DIR)/11_finish.odb
+
+signoff: $(FINAL_GDS) $(FINAL_NETLIST)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
+own-checks: $(FINAL_NETLIST)
+	$(MAKE) clock-report CLOCK_LAYOUT=$(FINISHED_LAYOUT) CLOCK_EXTRACT=1
+	$(MAKE) layout-reports REPORT_LAYOUT=$(FINISHED_LAYOUT)
+	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) revb-dry-run LAYOUT=$(FINISHED_LAYOUT)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

@@ -90,6 +90,13 @@ foreach entry $macro_neighbours {
     }
     set leaf_buffer [[$leaf getFirstOutput] getInst]
     set parent [[$leaf_buffer findITerm A] getNet]
+    for {set level 0} {$level < $macro_clock_levels_up} {incr level} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
     $iterm connect $parent
     set macro_name [[$iterm getInst] getName]
     lassign [pin_location $iterm] x y
@@ -126,7 +133,9 @@ report_worst_slack -min -digits 1
 # Repair
 run_hook repair
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_max_utilization
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+set_dont_use $dont_use_cells
 detailed_placement
 optimize_mirroring
 check_placement

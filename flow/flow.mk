@@ -12,7 +12,7 @@ PICTURE_WIDTH  ?= 1600
 PNR_COMMON = flow/common.tcl flow/settings.tcl
 PNR_ENV    = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_THREADS=$(THREADS) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) NUM_STREAMS=$(NUM_STREAMS) \
-	PNR_HOOK_REPAIR='$(PNR_HOOK_REPAIR)'
+	PNR_HOOK_REPAIR='$(PNR_HOOK_REPAIR)' PNR_HOOK_ROUTED_REPAIR='$(PNR_HOOK_ROUTED_REPAIR)'
 FLOW_SDC_FILES = $(FLOW_SDC) $(wildcard constraints/clocks.sdc constraints/interfaces.sdc)
 
 # One stage: $(1) is the checkpoint's name, $(2) the script
@@ -121,9 +121,11 @@ $(CTS_DIR)/8_cts.odb: flow/cts.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(wildcard to
 # CLOCK_MAX_SKEW_PS override the settings), on one it cannot read and on one
 # without clock pins.
 CLOCK_LAYOUT ?= $(CTS_DIR)/8_cts.odb
+# 1 extracts the routed wires; otherwise the placement estimate is used.
+CLOCK_EXTRACT ?= 0
 
 clock-report: $(CLOCK_LAYOUT)
-	@$(CLOCK_REPORT_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
+	@$(CLOCK_REPORT_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_EXTRACT=$(CLOCK_EXTRACT) CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
 		CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR_CMD) scripts/clock_report.tcl > $(CTS_DIR)/clock_report.log 2>&1; \
 	status=$$?; grep -qE '^Clock report' $(CTS_DIR)/clock_report.log || grep -E '^FAIL' $(CTS_DIR)/clock_report.log; \
 	sed -n '/^Clock report/,$$p' $(CTS_DIR)/clock_report.log; \
@@ -161,3 +163,38 @@ loop-margin-bad: $(PNR_DIR)/7_place_repair.odb
 		grep -E '^FAIL|^loop_margin:' $(PNR_DIR)/loop_margin_bad.log; echo "loop-margin-bad: failed as it must"; \
 	fi
 
+
+# Routing and the final views
+FINAL_DEF     := $(PNR_DIR)/$(DESIGN).final.def
+FINAL_NETLIST := $(PNR_DIR)/$(DESIGN).final.v
+FINAL_GDS     := $(PNR_DIR)/$(DESIGN).final.gds
+ROUTE_INPUTS   = $(PNR_COMMON) flow/corners.tcl $(FLOW_SDC_FILES) $(wildcard tools/pnr.mk)
+
+.PHONY: route gds final
+
+route: $(PNR_DIR)/11_finish.odb
+gds: $(FINAL_GDS)
+final: $(FINAL_GDS) $(FINAL_NETLIST)
+
+$(PNR_DIR)/9_groute.odb: flow/groute.tcl $(ROUTE_INPUTS) $(CTS_DIR)/8_cts.odb
+	$(call pnr_stage,9_groute,groute)
+	@sed -n '/^Global route timing$$/,/^End of global route timing/p' $(PNR_DIR)/9_groute.log
+
+$(PNR_DIR)/10_droute.odb: flow/droute.tcl $(ROUTE_INPUTS) $(PNR_DIR)/9_groute.odb
+	$(call pnr_stage,10_droute,droute)
+	@grep -E 'DRT-9|violations' $(PNR_DIR)/10_droute.log | tail -n 5
+
+$(PNR_DIR)/11_finish.odb $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(ROUTE_INPUTS) $(PNR_DIR)/10_droute.odb
+	$(call pnr_stage,11_finish,finish)
+	@sed -n '/^Routed timing/,/^End of routed timing/p' $(PNR_DIR)/11_finish.log
+
+# The memories have no layout in the kit and stay empty cells, which sign-off
+# reads as black boxes.
+$(FINAL_GDS): scripts/gds_merge.py $(FINAL_DEF)
+	$(PYTHON_KLAYOUT) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef)) \
+		$(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_DIR)/lef/$(master).lef --empty $(master)) \
+		$(foreach gds,$(filter-out %SRAM_220121a.gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)),--gds $(gds)) \
+		--marker _ASAP7_75t_ --def $(FINAL_DEF) --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/gds.log

@@ -40,13 +40,19 @@ if {[catch {
     set ::clock_tree_built 1
     read_constraints
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
+    if {[info exists ::env(CLOCK_EXTRACT)] && $::env(CLOCK_EXTRACT) eq "1"} {
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+        set ::parasitics extracted
+    } else {
+        estimate_parasitics -placement
+        set ::parasitics "placement estimate"
+    }
 } message]} {
     fail "cannot read the layout or its constraints: $message"
     finish
 }
 
-puts "Clock report: $layout, insertion at most $max_insertion ps, skew at most $max_skew ps"
+puts "Clock report: $layout ($parasitics), insertion at most $max_insertion ps, skew at most $max_skew ps"
 
 # Sinks by clock
 # The memories count among the registers too, so they are taken first and
