@@ -59,7 +59,12 @@ Power
 
 Signals use M1 to M7. M8 and M9 carry power as a mesh, fed from the chip's
 bumps: each rail (VDD and VSS) on a 50 um grid with pads of 16 um. The block's
-static IR drop is judged with each bump fed as points under its pad. The
+static IR drop is judged with each bump fed as points under its pad. For the
+block's own sign-off, each rail's bumps are placed 50 um apart over the core,
+the first VDD bump 25 um in from the core's lower left corner and the VSS
+bumps 25 um from them in x and y. Each bump is fed at points every 4 um along
+the M9 straps of its rail under its 16 um pad (``signoff/power_sources.toml``,
+written by ``make power-sources``). The
 requirement of 2% per rail (12.6 mV at 0.63 V) is the whole chip's; the block
 is closed against that figure at its own level, and the chip's share above it
 must be added when the levels are combined.
