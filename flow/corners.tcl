@@ -13,8 +13,17 @@ proc read_both_corners {stage} {
     set_propagated_clock [all_clocks]
 }
 
-proc report_corners {title} {
-    puts $title
+# Setup at the slow corner, then hold at the fast one, which may take the hold
+# cells
+proc repair_setup_and_hold {setup_margin} {
+    run_hook repair
+    repair_timing -setup -setup_margin $setup_margin -max_utilization $::repair_max_utilization
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $::hold_margin -max_utilization $::repair_max_utilization
+    set_dont_use $::dont_use_cells
+}
+
+proc report_worst_by_corner {} {
     puts "Worst slack ps: corner, setup, hold"
     foreach corner {slow fast} {
         set line [format "  %-5s" $corner]
@@ -31,6 +40,11 @@ proc report_corners {title} {
     }
     report_tns -max -digits 1
     report_tns -min -digits 1
+}
+
+proc report_corners {title} {
+    puts $title
+    report_worst_by_corner
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     report_design_area
     puts "Cells: [llength [[ord::get_db_block] getInsts]]"

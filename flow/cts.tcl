@@ -1,6 +1,7 @@
 # Clock trees on clk and ring_clk, then setup and hold repair at both corners
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
 
 # Libraries and database
 # Hold is repaired at the fast corner, so the corners are named before any
@@ -131,11 +132,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair
-run_hook repair
-repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $repair_max_utilization
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-set_dont_use $dont_use_cells
+repair_setup_and_hold $cts_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement
@@ -144,22 +141,7 @@ estimate_parasitics -placement
 puts "Clock tree timing"
 puts "Cells: $cells_before before, [expr {$cells_tree - $cells_before}] in the tree,\
     [expr {[llength [$block getInsts]] - $cells_tree}] from repair"
-puts "Worst slack ps: corner, setup, hold"
-foreach corner {slow fast} {
-    set line [format "  %-5s" $corner]
-    foreach delay {max min} {
-        set worst ""
-        foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-            if {$worst eq "" || [$path_end slack] < $worst} {
-                set worst [$path_end slack]
-            }
-        }
-        append line [format " %8.1f" [expr {$worst * 1e12}]]
-    }
-    puts $line
-}
-report_tns -max -digits 1
-report_tns -min -digits 1
+report_worst_by_corner
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 report_design_area

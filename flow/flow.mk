@@ -110,7 +110,7 @@ CLOCK_REPORT_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(CTS_DIR) FLOW_THREADS
 
 cts: $(CTS_DIR)/8_cts.odb
 
-$(CTS_DIR)/8_cts.odb: flow/cts.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(wildcard tools/pnr.mk) $(PNR_DIR)/7_place_repair.odb
+$(CTS_DIR)/8_cts.odb: flow/cts.tcl flow/corners.tcl $(PNR_COMMON) $(FLOW_SDC_FILES) $(wildcard tools/pnr.mk) $(PNR_DIR)/7_place_repair.odb
 	@echo "layout: 8_cts, log in $(CTS_DIR)/8_cts.log"
 	@start=$$(date +%s); $(CTS_ENV) $(PNR_CMD) flow/cts.tcl > $(CTS_DIR)/8_cts.log 2>&1 \
 		|| { tail -n 40 $(CTS_DIR)/8_cts.log; exit 1; }; \

@@ -18,11 +18,7 @@ report_corners "Global route timing before repair"
 # routed again.
 global_route -start_incremental
 repair_design -max_utilization $repair_max_utilization
-run_hook repair
-repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
-set_dont_use $dont_use_cells
+repair_setup_and_hold $setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $pnr_dir/9_groute.congestion.rpt
 check_placement

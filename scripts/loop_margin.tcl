@@ -15,9 +15,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 set reserves [list \
-    drain [expr {[info exists ::env(DRAIN_RESERVE_PS)] ? $::env(DRAIN_RESERVE_PS) : 300}] \
+    drain [expr {[info exists ::env(DRAIN_RESERVE_PS)] ? $::env(DRAIN_RESERVE_PS) : 219}] \
         {u_drain.req_q* u_drain.head_replay_q* u_drain.req_replay_q* u_drain.replay_any_q* u_drain.replay_none_q*} \
-    splitter [expr {[info exists ::env(SPLIT_RESERVE_PS)] ? $::env(SPLIT_RESERVE_PS) : 150}] \
+    splitter [expr {[info exists ::env(SPLIT_RESERVE_PS)] ? $::env(SPLIT_RESERVE_PS) : 218}] \
         {u_split.eligible_q*}]
 
 puts "Loop margins on $stage"
