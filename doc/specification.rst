@@ -294,9 +294,9 @@ At least ``NUM_STREAMS`` + 2 spare groups lie within 15 um of the drain
 arbiter, and as many within 15 um of the splitter, with low-Vt cells. Both
 changes are tried as netlist edits on the first routed database before RTL
 freeze, and Rev A then keeps the dry run's cost plus 100 ps of setup slack at
-every endpoint that the changed nets reach. Until that figure exists the
-drain loop, and every endpoint that the grant reaches, keep 300 ps, and the
-splitter's eligibility loop 150 ps.
+every endpoint that the changed nets reach. The dry run on the routed block
+cost 118.7 ps in the drain and 117.6 ps in the splitter, so Rev A keeps 219 ps
+and 218 ps there (it had kept 300 ps and 150 ps before that figure existed).
 
 Clocks, resets and test
 -----------------------
@@ -341,8 +341,8 @@ Size
 The first synthesis of the full RTL gave 113,920 cells at eight streams and
 105,876 at six, a fixed part of about 79,500 cells and about 4,400 a stream.
 ``NUM_STREAMS`` is therefore 6, the allowed value nearest the planned 48,000
-cells. After the write staging unit lost its flop skid, synthesis gives 100,154
-cells (commit fa1869b), still above the 96,000 ceiling. The plan's own state
+cells. After the write staging unit lost its flop skid, synthesis gives 101,246
+cells (commit 6780a85), still above the 96,000 ceiling. The plan's own state
 explains most of it: 256 tags of flags and links, 256 next-slot links, the
 reorder skids (two banks of five 512-bit beats), the per-tag presence bits and
 six stream carries come to about 34,000 flops, and an ASAP7 flop has only an
@@ -352,33 +352,42 @@ open item.
 Floorplan
 ---------
 
-The outline follows from the synthesized area (commit fa1869b, printed by the
-floorplan stage):
+The outline follows from the synthesized area (commit 0fdd316, printed by the
+floorplan stage) and from what the layout adds to it. Utilization is judged on
+the routed block, and the first routed run showed the clock tree, hold buffers
+and repair growing the cells and spares by 11% over the scan netlist (22,645
+um2 routed against 20,400), so the core is sized for that:
 
 ===========================================  ===========
 item                                         area um2
 ===========================================  ===========
-standard cells, 100,138                      17,298
-scan flops in place of 33,932 plain flops    2,474
-spare groups (259 on the grid, 16 in the     421
+standard cells, 101,230                      17,476
+scan flops in place of 34,288 plain flops    2,500
+spare groups (261 on the grid, 16 in the     424
 low-Vt clusters)
-taps (about 12 a row, 818 rows)              286
+tree, hold buffers and repair, 11%           2,244
+taps (about 13 a row, 842 rows)              319
 16 macros                                    19,966
-total                                        40,443
+total                                        42,929
 ===========================================  ===========
 
-At 52% utilization the core is 77,775 um2, so at an aspect of 1.6 it is 352.8
-x 220.9 um, long side east-west (die 357.1 x 225.2 um). Placement and its
-repair then read 52.7%. The reorder-buffer lanes stand along the south edge,
+At 52% utilization the core is 82,555 um2, so at an aspect of 1.6 it is
+363.5 x 227.3 um, long side east-west (die 367.8 x 231.7 um). The routed block
+then reads 51.8% (run record *Outline*). The reorder-buffer lanes stand along the south edge,
 lanes 0 and 1 in the south-west and 2 and 3 in the south-east: each lane pairs
 its bank 0 macro (mirrored) and bank 1 macro with their pins facing a 16 um
 channel, and the backs of neighbouring lanes abut. The two staging macros sit
 in the south centre with their pins facing outward, the rotator and merge above
 them. The descriptor memories stand in the north-west beside the ``desc_``
 pins, and the chunk table and fault buffer along the north edge near the MMU
-pins. The ``axi_rdata`` pins of each lane lie under that lane, and the write
+pins. Every macro's y is a multiple of 2.16 um from the core's edge, so its M4
+pins lie on routing tracks. The ``axi_rdata`` pins of each lane lie under that lane, and the write
 data pins in byte order in the middle of the south edge. The layout scripts
 and their settings are described in the layout flow's own notes.
+
+Drongo-CE is a single flat level with no hardened partition, so its timing at
+sign-off is the flat timing of the whole block, and no timing model of a part
+enters it.
 
 Budgets at SS, 0.63 V, 100 C
 ----------------------------
@@ -390,7 +399,10 @@ period               1000 ps, less 30 ps uncertainty, 5% derate on cells and net
 port budgets         AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns, from
                      the mean clock arrival; every port is registered next to its
                      pin
-drain loop           the Rev B dry run's cost plus 100 ps of setup slack
+Rev B reserve        the Rev B dry run's cost plus 100 ps of setup slack, at
+                     every endpoint that the changed nets reach: 219 ps in the
+                     drain loop and 218 ps in the splitter (run record *Rev B
+                     dry run*)
 cells                48,000 planned at ``NUM_STREAMS`` = 8, counted at synthesis
 SLVT                 at most 32% of cells
 clock tree           insertion at most 350 ps, skew within 80 ps, over every
