@@ -147,9 +147,14 @@ foreach {master pattern count orient side} $plan {
 
 # Every memory pin must lie on an M4 track, or the router finds no way in.
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
 set off_track {}
-foreach inst $macros {
+if {$m4_grid eq "NULL"} {
+    lappend off_track "no M4 tracks in the layout"
+    set track_step 0
+} else {
+    lassign [$m4_grid getGridPatternY 0] track_origin track_count track_step
+}
+foreach inst [expr {$track_step > 0 ? $macros : {}}] {
     if {[$inst getOrient] ni {R0 MY}} {
         lappend off_track "[$inst getName] in [$inst getOrient]"
         continue
