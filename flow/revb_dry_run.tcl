@@ -280,8 +280,11 @@ puts [format "Spares: %d complete groups, %d free gates" $complete [llength $spa
 
 # Changes
 # Each gate recipe gives the master, the polarity of its output and, for each
-# input pin, a signal and the polarity it wants. Both recipes of a change give
-# the same function, one as the true value and one as the complement.
+# input pin, a signal and the polarity it wants. The recipes of a change give
+# the same function, as the true value or the complement, and the cheapest
+# wins, the first on a tie. Change (b) first tries e & (~h | ~m), which takes
+# the hold bit and the at-MMU flag straight from their flops' QN: their true
+# copies may stand far off, at the register ring's snapshot.
 set changes [list \
     a [dict create \
         title "drain precedence" unit u_drain request req_q request_key rq \
@@ -297,6 +300,8 @@ set changes [list \
         title "splitter hold on miss" unit u_split request eligible_q request_key e \
         signals {e {u_split eligible_q 1} h {u_split.u_hold_sync stage2_q 0} m {u_split at_mmu_q 1}} \
         recipes {
+            {AO22x1 0 {A1 e 0 A2 h 1 B1 e 0 B2 m 1}}
+            {AOI22x1 1 {A1 e 0 A2 h 1 B1 e 0 B2 m 1}}
             {AOI22x1 0 {A1 e 1 A2 e 1 B1 h 0 B2 m 0}}
             {AO22x1 1 {A1 e 1 A2 e 1 B1 h 0 B2 m 0}}
         } \

@@ -1,14 +1,15 @@
 Rev B dry run
 =============
 
-Both Rev B changes were tried as netlist edits on the routed block
-(``build/pnr/11_finish.odb``, the run of record *Outline*), and before that on
-the global route and the clock-tree stage of the previous placement.
-``make revb-dry-run`` reads the layout, builds each change from the free spare
-gates nearest to the loads it takes over, reroutes the changed nets globally
-(incremental global route, no detailed route), and writes the edited copy, its
-DEF, its netlist and a report to ``build/revb/``. Timing is at SS with
-``constraints/func.sdc``, propagated clocks and global-route parasitics.
+Both Rev B changes were tried as netlist edits on the routed block of the
+final layout (``build/pnr/11_finish.odb``, flow of commit 09a8b13), and before
+that on the routed block of record *Outline* and on the global route and the
+clock-tree stage of the previous placement. ``make revb-dry-run`` reads the
+layout, builds each change from the free spare gates nearest to the loads it
+takes over, reroutes the changed nets globally (incremental global route, no
+detailed route), and writes the edited copy, its DEF, its netlist and a report
+to ``build/revb/``. Timing is at SS with ``constraints/func.sdc``, propagated
+clocks and global-route parasitics.
 
 Routed block
 ------------
@@ -16,29 +17,40 @@ Routed block
 =============================  ============================  ============================
 routed block, SS               change (a), drain             change (b), splitter
 =============================  ============================  ============================
-gates (limit 30)               12: 6 AO22x1, 6 INVx1         12: 6 AOI22x1, 6 INVx1
-from the loop's cluster (LVT)  10                            12
-from grid groups (RVT)         2                             0
-farthest load of a gate        12.4 um                       10.2 um
-worst slew on a changed net    76.2 ps                       108.8 ps
-endpoints reached              94                            76
-worst slack there, after       101.4 ps                      160.5 ps
-largest loss at an endpoint    118.7 ps, 393.2 ps left       117.6 ps, 350.9 ps left
-worst loop slack, after        101.4 ps                      130.1 ps
+gates (limit 30)               12: 6 AO22x1, 6 INVx1         11: 6 AO22x1, 5 INVx1
+from the loop's cluster (LVT)  10                            9
+from grid groups (RVT)         2                             2
+farthest load of a gate        9.8 um                        10.0 um
+worst slew on a changed net    101.6 ps                      193.7 ps
+endpoints reached              92                            73
+largest loss at an endpoint    76.9 ps, 423.2 ps left        130.9 ps, 348.9 ps left
+worst slack there              116.9 ps, not lowered         98.6 ps, not lowered
 =============================  ============================  ============================
 
-So Rev A keeps 219 ps (drain) and 218 ps (splitter), the cost plus 100 ps.
-No endpoint that a changed net reaches has less than 100 ps left after the
-change, so the routed block keeps that reserve. The worst endpoint of the
-drain (``replay_any_q``) does not lie behind the new gates, and its slack is
-the same before and after.
+Change (b) takes ``e & (~h | ~m)``: the hold bit and the at-MMU flag come
+straight from the QN of their flops, and each stream's eligibility from its
+true copy near the arbiter. The first form tried, ``e & ~(h & m)``, needed the
+true copies of the at-MMU flags, which are the inverters of the register
+ring's snapshot, 57 to 68 um away. On this layout it cost 224.0 ps with slews
+up to 185 ps, against 130.9 ps for the form above.
 
-The routed block had two fixes from the first dry run below: each spare
-cluster now stands at the centre of its loop's registers (``req_q`` and its
-Rev B flags in the drain, ``eligible_q``, the pick arbiter and the hold
-synchronizer in the splitter), and the hold synchronizer is moved beside the
-splitter's cluster after placement. Change (b)'s largest loss fell from 277.6
-to 117.6 ps, and its worst slew from 246 to 108.8 ps.
+The worst reached endpoints (``replay_none_q``, ``candidate_q[0]``) keep the
+same slack before and after, since their worst paths do not pass the new
+gates. Every endpoint that a change slows keeps more than its loss plus 100 ps
+before the change. The layout bounds the loop flops' paths at the period less
+219 ps (drain) and 218 ps (splitter), the cost plus 100 ps of the dry run on
+the block of record *Outline* (118.7 ps and 117.6 ps), and the loop check
+reads 474.5 ps and 356.8 ps on the final block (``make loop-margin
+LOOP_STAGE=11_finish``), above both costs plus 100 ps.
+
+The edited netlist of this dry run was proved against the RTL with
+``eco/revb.patch`` applied (``make revb-equiv``)::
+
+    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 16 The spare clusters stand at the centre of their loop's
+registers (``req_q`` and its Rev B flags in the drain, ``eligible_q``, the
+pick arbiter and the hold synchronizer in the splitter), and the hold
+synchronizer is moved beside the splitter's cluster after placement; both
+came from the first dry run below.
 
 First dry run
 -------------

@@ -7,3 +7,7 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 05_misaligned_rate,100154,bench,,,,,,,,misaligned run W 97.03% (seed 1) against 98%; bound 97.90% with one drain operation a cycle
 06_clock_tree,100154,8_cts,39.8,0,5.0,,,42823,4.3,SLVT clock buffers; memories on own leaf buffers; clock check clk 335.4 ps insertion 30.6 ps skew; 16240 hold buffers at 5 ps margin
 05_misaligned_rate,100885,bench,,,,,,,,after the page-split merge (commit 0fdd316): misaligned run W 98.70 to 99.10% on seeds 1 to 4
+08_first_route,101246,11_finish,54.1,0,9.9,0,0,42858,5.80,first route to GDS on the 353.7 x 221.4 um core; 54.73% routed utilization; extracted timing
+09_outline,101246,11_finish,68.7,0,6.8,0,0,42805,7.14,core sized for the routed cells (363.5 x 227.3 um); 51.80% routed; clk 337.6 ps insertion 60.5 ps skew
+10_final,101246,11_finish,60.5,0,8.1,0,0,43125,6.53,layout keeps the Rev B dry run's reserve (219 and 218 ps); 52.17% routed; clk 333.2 ps insertion 58.8 ps skew; the layout of the whole sign-off run
+07_revb_dry_run,101246,revb,,,,,,,,on the final block: change (a) 12 gates costing 76.9 ps; change (b) 11 gates costing 130.9 ps; 30 allowed each
