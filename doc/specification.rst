@@ -294,9 +294,12 @@ At least ``NUM_STREAMS`` + 2 spare groups lie within 15 um of the drain
 arbiter, and as many within 15 um of the splitter, with low-Vt cells. Both
 changes are tried as netlist edits on the first routed database before RTL
 freeze, and Rev A then keeps the dry run's cost plus 100 ps of setup slack at
-every endpoint that the changed nets reach. The dry run on the routed block
-cost 118.7 ps in the drain and 117.6 ps in the splitter, so Rev A keeps 219 ps
-and 218 ps there (it had kept 300 ps and 150 ps before that figure existed).
+every endpoint that the changed nets reach. The first dry run on a routed block
+cost 118.7 ps in the drain and 117.6 ps in the splitter, so the layout keeps
+219 ps and 218 ps on the paths from those loops' flops (it had kept 300 ps and
+150 ps before that figure existed). On the final block the changes cost 76.9 ps
+and 130.9 ps, and the loops keep 474.5 ps and 356.8 ps, above both costs plus
+100 ps (run record *Rev B dry run*).
 
 Clocks, resets and test
 -----------------------
@@ -400,9 +403,8 @@ port budgets         AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns, from
                      the mean clock arrival; every port is registered next to its
                      pin
 Rev B reserve        the Rev B dry run's cost plus 100 ps of setup slack, at
-                     every endpoint that the changed nets reach: 219 ps in the
-                     drain loop and 218 ps in the splitter (run record *Rev B
-                     dry run*)
+                     every endpoint that the changed nets reach; the layout
+                     bounds the loops at 219 ps (drain) and 218 ps (splitter)
 cells                48,000 planned at ``NUM_STREAMS`` = 8, counted at synthesis
 SLVT                 at most 32% of cells
 clock tree           insertion at most 350 ps, skew within 80 ps, over every
