@@ -12,7 +12,8 @@ Conventions
 
 Every handshake port is AXI-style valid/ready: a transfer happens on a rising
 edge of ``clk`` at which both are high, and a source holds its payload stable
-while valid is high and ready low. Multi-byte data is little-endian: byte
+while valid is high and ready low. While valid is low the payload carries no
+meaning and may be unknown, after reset too. Multi-byte data is little-endian: byte
 ``i`` of a 512-bit beat is bits ``8*i+7 : 8*i``. Addresses are byte addresses.
 Virtual addresses (VA) have 49 bits and physical addresses (PA) 47 bits, both
 with a 4 KiB page. ``NUM_STREAMS`` (6 in this implementation, 6 to 12

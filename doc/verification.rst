@@ -514,3 +514,54 @@ No fault has been found yet that ``early_return_bypass`` catches where the
 other runs do not. A window load that misses a direct commit hangs most runs
 and ``slots_exhausted``, yet that phase passes on it. ``release_after_replay``
 has no planted fault yet.
+
+Gate-level checks
+-----------------
+
+Two checks run on the netlist that layout writes, with the kit's cell models
+and no delays. They take the placed netlist by default, and CI runs both on
+it. The routed one is given as ``make scan-shift reset-x
+SCAN_NETLIST=build/pnr/drongo_ce.final.v`` (``make own-checks`` does so).
+
+``make scan-shift`` first traces each chain in the netlist, from
+``scan_out[i]`` back to ``scan_in[i]`` through buffers and inverters, and
+finds its length, polarity and clock. A chain inverts once per flop, because
+the scan flop has only QN. The trace fails on a cut chain or a loop, on a scan
+flop that is on no chain or on two, on a chain that mixes clocks, and on a
+chain flop behind a clock gate whose ``SE`` is not driven by ``scan_en``. The
+testbench then holds ``test_mode`` and ``scan_en`` at 1 and the resets
+asserted, runs both clock ports at 100 MHz, and shifts a pseudo-random stream
+longer than any chain through all sixteen chains at once. Every ``scan_out``
+bit is compared with the input delayed by the traced length and corrected for
+the traced polarity, and a chain fails on any mismatch or undefined bit. The
+check covers shift only: capture, at-speed testing and timing are not
+covered. ``make scan-shift-bad`` swaps two SI links in chain 3 and ties one
+flop's ``SE`` low in chain 7, and must see the check fail on both. The first
+run of this check found the clock gates that synthesis inferred with their
+test enable tied low, which stopped 13,366 chain flops in shift; the layout
+now connects them to ``scan_en``.
+
+``make reset-x`` starts the netlist with every flop at X, holds ``test_mode``
+and ``scan_en`` at 0 and every data and handshake input at 0, and runs both
+clocks. Both resets are held for 40 ``ring_clk`` cycles and then released.
+After 100 more ``ring_clk`` cycles the control outputs are sampled on every
+``clk`` cycle for 200 cycles, and any X or Z fails the check:
+
+==============================  ==============================================
+group                           outputs
+==============================  ==============================================
+descriptor and MMU              ``desc_ready``, ``mmu_req_valid``,
+                                ``mmu_rsp_ready``, ``mmu_flt_valid``,
+                                ``mmu_rpl_ready``
+AXI4                            ``axi_arvalid``, ``axi_rready``,
+                                ``axi_awvalid``, ``axi_wvalid``, ``axi_wlast``,
+                                ``axi_bready``
+register ring                   ``ring_out_valid``, ``ring_out_done``,
+                                ``ring_out_write``
+==============================  ==============================================
+
+Payload buses are only counted, since they may stay X while their valid is
+low, and the memory outputs are X until written. The check does not cover the
+outputs while reset is asserted, or any traffic. ``make reset-x-bad`` feeds the
+flop behind ``desc_ready`` from its own output, which removes its reset, and
+must see the check fail.
