@@ -72,6 +72,10 @@ must be added when the levels are combined.
 Hand-off
 --------
 
-``make handoff`` builds the views for each revision: GDS, LEF, Liberty (slow,
-typical and fast), the final netlist, SPEF and the SDC by mode, with the pin
-order as placed.
+``make handoff`` builds the views of the routed block in ``build/handoff``:
+GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its
+own, from the functional constraints and the extracted wires), the final
+netlist, SPEF, the SDC of each mode and the pin order as placed. The Liberty
+models count the constraints' port driver (``BUFx4``) into their input arcs,
+and every arc that passes a memory rests on the memories' typical-only timing,
+so those figures are estimates. Rev B's views come from its own run.

@@ -198,3 +198,23 @@ $(FINAL_GDS): scripts/gds_merge.py $(FINAL_DEF)
 		$(foreach gds,$(filter-out %SRAM_220121a.gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)),--gds $(gds)) \
 		--marker _ASAP7_75t_ --def $(FINAL_DEF) --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(PNR_DIR)/gds.log
+
+# Hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and
+# the SDC of each mode, each corner in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff
+.PHONY: handoff
+
+handoff: $(FINAL_GDS) $(FINAL_NETLIST) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@for view in slow:func typical:func fast:func slow:shift; do \
+		corner=$${view%%:*}; mode=$${view#*:}; \
+		$(PNR_ENV) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$$mode.sdc \
+		HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_CMD) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.$$mode.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF_DIR)/$$corner.$$mode.log; exit 1; }; \
+		grep '^Hand-off' $(HANDOFF_DIR)/$$corner.$$mode.log; \
+	done
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(PNR_DIR)/$(DESIGN).final.spef $(HANDOFF_DIR)/
+	grep -o 'PINS [0-9]*' $(FINAL_DEF) | head -n 1
+	sed -n '/^PINS/,/^END PINS/p' $(FINAL_DEF) | grep -o '^ *- [^ ]*' | sed 's/^ *- //' > $(HANDOFF_DIR)/$(DESIGN).pin_order.txt
+	@echo "handoff: views in $(HANDOFF_DIR)"
+

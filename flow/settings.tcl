@@ -130,6 +130,15 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
     lappend fast_libs $platform_dir/lib/NLDM/$master.lib
 }
+set typical_libs {}
+foreach vt {R L SL} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        lappend typical_libs [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_$date.lib*] 0]
+    }
+}
+foreach master $macro_masters {
+    lappend typical_libs $platform_dir/lib/NLDM/$master.lib
+}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_max_skew 60
