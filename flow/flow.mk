@@ -90,10 +90,15 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).odb
 		|| { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
 
-# The README's picture: the placed block drawn at full width, then scaled
-runs/placed.png: $(PNR_DIR)/7_place_repair.odb
-	$(MAKE) picture PICTURE_STAGE=7_place_repair PICTURE_WIDTH=1600
-	convert $(PNR_DIR)/7_place_repair.png -resize 800x $@
+# The README's picture: the finished block's cells drawn at full width, then
+# scaled, and its M6 and M7 wiring for the run records
+runs/layout.png: $(PNR_DIR)/11_finish.odb
+	$(MAKE) picture PICTURE_STAGE=11_finish PICTURE_WIDTH=1600
+	convert $(PNR_DIR)/11_finish.png -resize 800x -colors 32 $@
+
+runs/routed_m6_m7.png: $(PNR_DIR)/11_finish.odb
+	$(MAKE) picture PICTURE_STAGE=11_finish PICTURE_WIDTH=1600 PICTURE_LAYERS=M6,M7
+	convert $(PNR_DIR)/11_finish.png -resize 800x -colors 32 $@
 
 CI_STEPS += ci-place
 
