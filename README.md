@@ -8,36 +8,47 @@ is logged and replayed later while its stream goes on. The block is one flat
 level, `drongo_ce`, on ASAP7 at 1.0 GHz with 16 SRAM macros, to be signed off
 with spare cells (Rev A) and then respun metal-only (Rev B).
 
-![Placed Drongo-CE, Rev A](runs/placed.png)
+![Drongo-CE Rev A, routed](runs/layout.png)
 
-The placed block (picture from the placement run of commit 1156848):
-reorder-buffer lanes in the south-west and south-east, write staging in the
-south centre, descriptor, chunk-table and fault-buffer memories along the
-north edge.
+The routed block (cells and memories of the final layout, flow of commit
+09a8b13): reorder-buffer lanes along the south edge, write staging in the
+south centre, descriptor memories in the north-west, chunk table and fault
+buffer along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
-Rev A is **not signed off**. The RTL, bench, protocol models, constraints and
-the flow through placement-level repair and the clock tree exist at full size;
-routing, GDS and the whole sign-off run have not been done yet, nor Rev B.
-Open items stand in `signoff/pending`. Figures below come from commit 0fdd316
-(RTL) with the flow of commit 6780a85, unless the row says otherwise.
+Rev A is **not signed off**. Every stage runs to GDS, and the whole sign-off
+was started on the final layout in both modes (run record *Sign-off*). It ran
+about four hours at two jobs on a shared machine and did not reach its
+verdict before this landing: the checks it had judged all passed (lock, size,
+structure, design, equiv, rtl, placement, bench, gatesim, coverage, lvs,
+crossings, grid, power, macros, ir), the DRC passed in a run of its own on
+the same files, and its timing files on the extracted wires show setup met
+at every corner of both modes and hold met at every corner but shift mode's
+TT, whose hold was still being timed. The timing, routing and constraint
+checks have not yet given a verdict, so no figure of theirs is claimed here.
+The RTL is frozen at commit 0fdd316 (`rtl/` and `models/` have not changed
+since): from now on every RTL change needs a reason from a report, a review
+finding or a failing test. Rev B exists only as its dry run. Figures below
+come from the RTL of commit 0fdd316 with the flow of commit 09a8b13 (`make
+route`, four threads), unless the row says otherwise.
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +44.3 ps after placement repair; +39.8 ps after the clock tree (RTL of commit fa1869b, placement parasitics) | `make place`, `make cts` |
-| drain loop keeps 300 ps, splitter loop 150 ps (until the Rev B dry run) | 439.6 ps and 338.1 ps at the full period | `make loop-margin` |
-| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | constraints and exceptions pass in both modes and all corners | `signoff run --early` on the placed DEF (commit 1156848) |
-| insertion at most 350 ps, skew within 80 ps | clk 335.4 ps and 30.6 ps over 34,111 register and macro clock pins; ring_clk 253.9 ps and 4.9 ps (RTL of commit fa1869b, placement parasitics) | `make clock-report` |
-| SLVT at most 32% of cells | 3.0% after placement repair | `make place` |
-| rectangle near 1.6:1 at 52% utilization | 1.597 at 52.6%, 353.5 x 221.4 um core (placed, before the tree) | `make ci-place` |
-| static IR drop within 2% per rail | not measured: no routed grid analysis yet | |
-| one spare group within 30 um of any point, about 2% of cell area | 0 of 3,124 points farther; 2.0% of cell area; 8 low-Vt groups at each of drain and splitter | `make ci-place` |
-| about 48,000 cells (ceiling 96,000) | 101,246 cells at `NUM_STREAMS` = 6 (miss, listed); 100,885 before the loop bounds of the layout constraints | `make synth-check` |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +60.5 ps, TNS 0 on extracted wires (our finish stage); sign-off's timing files: +62.1 ps at SS, +210.2 ps at TT, +263.2 ps at FF in `func`, +636.4 ps at SS, +757.2 ps at TT and +824.3 ps at FF in `shift` | `make route`, `signoff run` |
+| hold at SS and FF, 8 ps uncertainty | +23.0 ps SS, +8.1 ps FF on extracted wires; sign-off's timing files: +23.0 ps at SS, +15.3 ps at TT, +8.0 ps at FF in `func`, +23.0 ps at SS and +8.0 ps at FF in `shift` | `make route`, `signoff run` |
+| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | constraints pass in both modes and all corners on the placed DEF (`signoff run --early` in CI); no verdict yet on the routed block | `make early`, `signoff run` |
+| Rev B: each change within 30 spare gates; Rev A keeps the cost plus 100 ps | change (a) 12 gates, 76.9 ps; change (b) 11 gates, 130.9 ps; loops keep 474.5 and 356.8 ps | `make revb-dry-run`, `make loop-margin` |
+| insertion at most 350 ps, skew within 80 ps | clk 333.2 ps and 58.8 ps over 34,467 register and memory clock pins; ring_clk 229.5 ps and 5.8 ps (extracted) | `make clock-report CLOCK_EXTRACT=1` |
+| SLVT at most 32% of cells | 6.53% of 133,952 cells | `make vt-share` |
+| rectangle near 1.6:1 at 52% utilization | 52.17% routed, aspect 1.599, core 363.5 x 227.3 um | `make utilization` |
+| static IR drop within 2% per rail | VDD 1.22% (7.7 mV), VSS 1.77% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | `signoff run` (ir) |
+| one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.93% of cell area; 8 low-Vt groups at each loop | `make spare-coverage` |
+| about 48,000 cells (ceiling 96,000) | 101,246 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` |
 | read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` |
 | misaligned copies at 98% on W with WREADY high | 98.70 to 99.10% on seeds 1 to 4 | bench `+test=misaligned` |
 | in-order read beat on W within 9 cycles | at most 9 | bench `+test=latency` |
-| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.9%, branches 98.6%, mutants 28 of 30 and 20 of 20 | `make ci-bench` (bench of commit 3d5d222) |
+| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.95%, branches 98.60%; mutants 28 of 30 and 20 of 20 (survivors 21 and 29, listed in *Drongo-CE verification*) | `make ci-bench` in CI (commit 12fffe5), `signoff run` |
 
 `NUM_STREAMS` is 6, the value within 6 to 12 nearest the planned 48,000 cells:
 the first synthesis gave 105,876 cells at 6 streams and 113,920 at 8. The plan's
@@ -46,24 +57,28 @@ own state (per-tag flags and links, reorder skids, stream carries) is about
 is about twice the planned size; see *Drongo-CE specification*, section *Size*.
 
 What is closed: the specification, interface and review table; the protocol
-models (`make model`); the full-size RTL; the bench, with all twelve runs
-passing, coverage and mutants over sign-off's bars; constraints by mode; the
-flow through placement with scan chains and spare groups, and the clock tree
-stage; equivalence of the placed, stitched netlist with the RTL. What is open:
-the cell ceiling; two surviving mutants, neither of which can change an output
-(see *Drongo-CE verification*); the hold cost of the scan chains after the tree
-(16,240 hold buffers); routing, GDS, IR drop and the whole sign-off; the Rev B
-dry run and RTL freeze. The ten scenarios that the protocol models wrote out
-(`tests/cases/model_counterexamples.txt`) are not yet directed bench runs; the
-bench's random runs reach several of them, which was not checked one by one.
+models (`make model`) and the ten scenarios they wrote out, now directed
+phases of the bench's runs; the full-size RTL, frozen; the bench, with all
+twelve runs passing, coverage and mutants in CI; constraints by mode; the
+flow from floorplan to GDS with scan chains, spare groups, the clock tree,
+routing and the hand-off views (`make handoff`); the project's own checks
+(scan shift and reset on the netlist, clock, utilization, SLVT, spares, loop
+margins, Rev B dry run), each seen failing on a bad input; equivalence of the
+placed netlist with the RTL; the DRC, LVS, crossings, gate-level, power and
+IR drop checks of sign-off. What is open: the cell ceiling; the verdict of
+one whole sign-off run, whose timing, routing and constraint checks have not
+reported yet; two surviving mutants (21 and 29, see *Drongo-CE
+verification*); Rev B itself.
 
 ## Building and testing
 
     bash .ci/run          # the test command: bench, coverage and mutants,
-                          # synthesis, placement, equivalence, early sign-off
+                          # synthesis, placement, equivalence, early sign-off,
+                          # scan shift and reset checks on the placed netlist
     make model            # protocol models (needs the Debian package rumur)
-    make place            # layout through placement-level repair
-    signoff run signoff/drongo_ce.toml   # the whole sign-off
+    make route gds        # layout to the routed, filled block and its GDS
+    make signoff          # the whole sign-off, then the project's own checks
+    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC
 
 Everything is rebuilt into `build/` from the committed files. The project
 needs the machine's `signoff` command, which is its sign-off: only SIGNOFF
@@ -84,4 +99,6 @@ equivalence checker are named, with their versions and the step each runs, in
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, integration notes, design review, verification plan, protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks (cell count, floorplan and scan targets, pictures) |
+| `scripts/` | the project's own checks (cell count, floorplan and scan targets, clock, utilization, SLVT, spares, loop margins), the GDS merge, the bump feed points and pictures |
+| `tests/` | unit benches, the netlist checks (`tests/netlist/`) and test inputs written here (`tests/cases/`) |
+| `eco/` | the Rev B change as a patch of the RTL, applied to a copy only |
