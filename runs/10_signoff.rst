@@ -11,7 +11,7 @@ four hours, and was still in its DRC windows, when this record was written,
 so the run gave no verdict and no ``report.json``. The DRC was run on its own
 at six jobs (``--only drc``, 43 minutes, the last lines below) and passed.
 The timing, routing and constraint checks (slack, clocks, electrical, sdc,
-constrained, exceptions, routing, parasitics, corners) had not reported; a
+constrained, exceptions, routing, parasitics) had not reported; a
 second run of those alone was still timing when this record was written.
 The next whole run should have the machine to itself at four jobs.
 
@@ -55,6 +55,8 @@ DRC run)::
     PASS  macros       15 of 15 items passed, 11538 s
     PASS  ir           2 of 2 items passed, 11929 s
             note: static, with ideal supplies: VDD at the 252 points of power.sources; VSS at the 224 points of power.sources
+    PASS  corners      11 of 11 items passed, 14222 s
+            note: one set of RC rules serves the slow and the fast corner
     PASS  drc          3 of 3 items passed, 2575 s
             note: black boxes with no layout, taken as their LEF pins: fakeram7_64x256, fakeram_256x128, fakeram_256x64
             note: the deck ran on 178 of the die's 888 windows; --seed draws others

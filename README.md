@@ -22,11 +22,11 @@ was started on the final layout in both modes (run record *Sign-off*). It ran
 about four hours at two jobs on a shared machine and did not reach its
 verdict before this landing: the checks it had judged all passed (lock, size,
 structure, design, equiv, rtl, placement, bench, gatesim, coverage, lvs,
-crossings, grid, power, macros, ir), the DRC passed in a run of its own on
+crossings, grid, power, macros, ir, corners), the DRC passed in a run of its own on
 the same files, and its timing files on the extracted wires show setup met
 at every corner of both modes and hold met at every corner but shift mode's
 TT, whose hold was still being timed. The timing, routing and constraint
-checks have not yet given a verdict, so no figure of theirs is claimed here.
+checks (slack, clocks, electrical, sdc, routing) have not yet given a verdict, so no figure of theirs is claimed here.
 The RTL is frozen at commit 0fdd316 (`rtl/` and `models/` have not changed
 since): from now on every RTL change needs a reason from a report, a review
 finding or a failing test. Rev B exists only as its dry run. Figures below
