@@ -76,6 +76,8 @@ Hand-off
 GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its
 own, from the functional constraints and the extracted wires), the final
 netlist, SPEF, the SDC of each mode and the pin order as placed. The Liberty
-models count the constraints' port driver (``BUFx4``) into their input arcs,
-and every arc that passes a memory rests on the memories' typical-only timing,
-so those figures are estimates. Rev B's views come from its own run.
+models do not depend on the constraints' port driver (``BUFx4``): models
+written from the final layout with and without it were the same file, though
+the driver moves an input path's arrival by about 20 ps in a timing session.
+Every arc that passes a memory rests on the memories' typical-only timing, so
+those figures are estimates. Rev B's views come from its own run.

@@ -508,12 +508,16 @@ with one tag of its stream still held
 behind one for the same tag is taken
 ``drain_stream.sv``: a window load misses  skid_fill (hangs)        most runs (hang)
 a beat committed from a skid
+``drain_stream.sv``: a release is ready    release_after_replay,    the scoreboard's release order, in all 12
+once translated, before retirement         duplicate_replay,        runs
+reaches it                                 replay_before_record
 =========================================  =======================  ==========================================
 
 No fault has been found yet that ``early_return_bypass`` catches where the
 other runs do not. A window load that misses a direct commit hangs most runs
-and ``slots_exhausted``, yet that phase passes on it. ``release_after_replay``
-has no planted fault yet.
+and ``slots_exhausted``, yet that phase passes on it. The release fault is
+caught by ``release_after_replay`` (A1's write B after the release's AW), but
+the scoreboard's release order check finds it first in every run.
 
 Gate-level checks
 -----------------
