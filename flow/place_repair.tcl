@@ -9,6 +9,12 @@ puts "Before repair"
 report_worst_slack -max
 report_tns
 
+# Port buffers
+# Each switching port gets a buffer of its own at the pin, so the port sees one
+# known input capacitance and drive. Half the ports met a flop or a gate
+# directly before, which sign-off's electrical check fails.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # Design rules first, which builds the buffer trees of scan_en and the long port nets.
 repair_design -max_utilization $repair_max_utilization
 detailed_placement
