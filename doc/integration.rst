@@ -15,7 +15,9 @@ is built from the ``clk`` pin at the middle of the north edge, with at most
 clock pins, so that it matches the fabric hub's and the MMU's trees. Port
 budgets (AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns) count from
 the mean clock arrival at the block's registers, and every port is registered
-next to its pin.
+next to its pin. Each switching port sees one buffer at the pin: a ``BUFx2``,
+or on 521 inputs a hold buffer (``HB1xp67``, ``HB2xp67``) that hold repair
+put in its place, so a port's load and drive are those of one small cell.
 
 Resets
 ------

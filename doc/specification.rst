@@ -401,7 +401,7 @@ item                 figure
 period               1000 ps, less 30 ps uncertainty, 5% derate on cells and nets
 port budgets         AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns, from
                      the mean clock arrival; every port is registered next to its
-                     pin
+                     pin, behind one buffer at the pin
 Rev B reserve        the Rev B dry run's cost plus 100 ps of setup slack, at
                      every endpoint that the changed nets reach; the layout
                      bounds the loops at 219 ps (drain) and 218 ps (splitter)

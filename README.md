@@ -11,39 +11,39 @@ with spare cells (Rev A) and then respun metal-only (Rev B).
 ![Drongo-CE Rev A, routed](runs/layout.png)
 
 The routed block (cells and memories of the final layout, flow of commit
-09a8b13): reorder-buffer lanes along the south edge, write staging in the
+9ed4fe9): reorder-buffer lanes along the south edge, write staging in the
 south centre, descriptor memories in the north-west, chunk table and fault
 buffer along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
-Rev A is **not signed off**. Every stage runs to GDS, and the whole sign-off
-was started on the final layout in both modes (run record *Sign-off*). It ran
-about four hours at two jobs on a shared machine and did not reach its
-verdict before this landing: the checks it had judged all passed (lock, size,
-structure, design, equiv, rtl, placement, bench, gatesim, coverage, lvs,
-crossings, grid, power, macros, ir, corners), the DRC passed in a run of its own on
-the same files, and its timing files on the extracted wires show setup met
-at every corner of both modes and hold met at every corner but shift mode's
-TT, whose hold was still being timed. The timing, routing and constraint
-checks (slack, clocks, electrical, sdc, routing) have not yet given a verdict, so no figure of theirs is claimed here.
+Rev A is **not signed off**. Every stage runs to GDS. The whole sign-off ran
+on the layout of flow commit 09a8b13 in both modes at four jobs (run record
+*Sign-off*) and was stopped after five hours, before the checks that follow
+its constraint audit (routing, clocks, sdc, constrained, exceptions, goals,
+faults, record) had reported, since the audit alone took 1 h 41 min a mode.
+Every check that reported passed except one electrical item: 911 ports met a
+flop or a gate with no buffer between. The flow now buffers every switching
+port (commit 9ed4fe9, run record *Port buffers*), and sign-off's slack and
+electrical checks pass on the rebuilt layout, but no whole run has judged
+that layout yet, so the item stays in `signoff/pending`.
 The RTL is frozen at commit 0fdd316 (`rtl/` and `models/` have not changed
 since): from now on every RTL change needs a reason from a report, a review
 finding or a failing test. Rev B exists only as its dry run. Figures below
-come from the RTL of commit 0fdd316 with the flow of commit 09a8b13 (`make
+come from the RTL of commit 0fdd316 with the flow of commit 9ed4fe9 (`make
 route`, four threads), unless the row says otherwise.
 
 | target (the specification's) | measured | run |
 | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +60.5 ps, TNS 0 on extracted wires (our finish stage); sign-off's timing files: +62.1 ps at SS, +210.2 ps at TT, +263.2 ps at FF in `func`, +636.4 ps at SS, +757.2 ps at TT and +824.3 ps at FF in `shift` | `make route`, `signoff run` |
-| hold at SS and FF, 8 ps uncertainty | +23.0 ps SS, +8.1 ps FF on extracted wires; sign-off's timing files: +23.0 ps at SS, +15.3 ps at TT, +8.0 ps at FF in `func`, +23.0 ps at SS and +8.0 ps at FF in `shift` | `make route`, `signoff run` |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +84.0 ps, TNS 0 on extracted wires (our finish stage); sign-off's slack check passes: +82.5 ps at SS, +219.1 ps at TT, +263.5 ps at FF in `func`, +635.1 ps at SS, +755.4 ps at TT and +822.5 ps at FF in `shift` | `make route`, `signoff run --only slack,electrical` |
+| hold at SS and FF, 8 ps uncertainty | +17.3 ps SS, +5.4 ps FF on extracted wires; sign-off: +16.6 ps at SS, +13.2 ps at TT, +3.3 ps at FF in both modes | `make route`, `signoff run --only slack,electrical` |
 | port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | constraints pass in both modes and all corners on the placed DEF (`signoff run --early` in CI); no verdict yet on the routed block | `make early`, `signoff run` |
-| Rev B: each change within 30 spare gates; Rev A keeps the cost plus 100 ps | change (a) 12 gates, 76.9 ps; change (b) 11 gates, 130.9 ps; loops keep 474.5 and 356.8 ps | `make revb-dry-run`, `make loop-margin` |
-| insertion at most 350 ps, skew within 80 ps | clk 333.2 ps and 58.8 ps over 34,467 register and memory clock pins; ring_clk 229.5 ps and 5.8 ps (extracted) | `make clock-report CLOCK_EXTRACT=1` |
-| SLVT at most 32% of cells | 6.53% of 133,952 cells | `make vt-share` |
-| rectangle near 1.6:1 at 52% utilization | 52.17% routed, aspect 1.599, core 363.5 x 227.3 um | `make utilization` |
-| static IR drop within 2% per rail | VDD 1.22% (7.7 mV), VSS 1.77% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | `signoff run` (ir) |
-| one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.93% of cell area; 8 low-Vt groups at each loop | `make spare-coverage` |
+| Rev B: each change within 30 spare gates; Rev A keeps the cost plus 100 ps | change (a) 12 gates, 80.0 ps; change (b) 11 gates, 138.4 ps; every slowed endpoint keeps its loss plus 100 ps; loops keep 408.6 and 357.3 ps | `make revb-dry-run`, `make loop-margin LOOP_STAGE=11_finish` |
+| insertion at most 350 ps, skew within 80 ps | clk 333.0 ps and 75.9 ps over 34,467 register and memory clock pins; ring_clk 210.2 ps and 9.2 ps (extracted) | `make clock-report CLOCK_EXTRACT=1` |
+| SLVT at most 32% of cells | 7.14% of 131,130 cells | `make vt-share` |
+| rectangle near 1.6:1 at 52% utilization | 51.86% routed, aspect 1.599, core 363.5 x 227.3 um | `make utilization` |
+| static IR drop within 2% per rail | VDD 1.22% (7.7 mV), VSS 1.77% (11.2 mV), fed at the bump points under 16 um pads, on the layout of flow 09a8b13; estimate, since the memories' power is the specification's figure | `signoff run` (ir) |
+| one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.95% of cell area; 8 low-Vt groups at each loop | `make spare-coverage` |
 | about 48,000 cells (ceiling 96,000) | 101,246 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` |
 | read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` |
 | misaligned copies at 98% on W with WREADY high | 98.70 to 99.10% on seeds 1 to 4 | bench `+test=misaligned` |
@@ -65,10 +65,11 @@ routing and the hand-off views (`make handoff`); the project's own checks
 (scan shift and reset on the netlist, clock, utilization, SLVT, spares, loop
 margins, Rev B dry run), each seen failing on a bad input; equivalence of the
 placed netlist with the RTL; the DRC, LVS, crossings, gate-level, power and
-IR drop checks of sign-off. What is open: the cell ceiling; the verdict of
-one whole sign-off run, whose timing, routing and constraint checks have not
-reported yet; two surviving mutants (21 and 29, see *Drongo-CE
-verification*); Rev B itself.
+IR drop, slack and corner checks of sign-off; port buffers on every
+switching port. What is open: the cell ceiling; a whole sign-off run on the
+layout with port buffers, and the verdict of its routing, clock and
+constraint checks, which no whole run has reached yet; two surviving mutants
+(21 and 29, see *Drongo-CE verification*); Rev B itself.
 
 ## Building and testing
 
