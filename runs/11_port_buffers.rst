@@ -29,7 +29,8 @@ Results
 -------
 
 ``signoff run --only slack,electrical`` on the new layout found every one of
-the 1,978 switching ports behind a buffer, and the layout's own checks
+the 1,978 switching ports behind a buffer, ``--only routing`` passed (6 of 6
+items, 1.144 m of wire), and the layout's own checks
 (``make own-checks``, ``make loop-margin LOOP_STAGE=11_finish``) passed.
 
 ====================================  ==================  ==================

@@ -24,9 +24,9 @@ its constraint audit (routing, clocks, sdc, constrained, exceptions, goals,
 faults, record) had reported, since the audit alone took 1 h 41 min a mode.
 Every check that reported passed except one electrical item: 911 ports met a
 flop or a gate with no buffer between. The flow now buffers every switching
-port (commit 9ed4fe9, run record *Port buffers*), and sign-off's slack and
-electrical checks pass on the rebuilt layout, but no whole run has judged
-that layout yet, so the item stays in `signoff/pending`.
+port (commit 9ed4fe9, run record *Port buffers*), and sign-off's slack,
+electrical and routing checks pass on the rebuilt layout, but no whole run
+has judged that layout yet, so the item stays in `signoff/pending`.
 The RTL is frozen at commit 0fdd316 (`rtl/` and `models/` have not changed
 since): from now on every RTL change needs a reason from a report, a review
 finding or a failing test. Rev B exists only as its dry run. Figures below
@@ -67,8 +67,8 @@ margins, Rev B dry run), each seen failing on a bad input; equivalence of the
 placed netlist with the RTL; the DRC, LVS, crossings, gate-level, power and
 IR drop, slack and corner checks of sign-off; port buffers on every
 switching port. What is open: the cell ceiling; a whole sign-off run on the
-layout with port buffers, and the verdict of its routing, clock and
-constraint checks, which no whole run has reached yet; two surviving mutants
+layout with port buffers, and the verdict of its clock and constraint
+checks, which no whole run has reached yet; two surviving mutants
 (21 and 29, see *Drongo-CE verification*); Rev B itself.
 
 ## Building and testing
