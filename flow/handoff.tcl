@@ -31,8 +31,7 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
 
-# The model counts the constraints' port driver (BUFx4) into its input arcs,
-# since a driving cell cannot be taken off once read: a chip that drives the
-# pins harder sees them up to 25 ps pessimistic.
+# The constraints' port driver (BUFx4) stays read: models written with and
+# without it were byte-identical on this block.
 write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
 puts "Hand-off: $corner views in $out_dir"
