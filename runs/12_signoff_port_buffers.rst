@@ -12,14 +12,21 @@ Both modes (``func`` and ``shift``) and the three corners were timed. Alongside
 it ran our own checks (two minutes), one CI run on a clean clone in its first
 half hour, and a run of the IR check alone in its fourth and fifth hours.
 
-Every check that reported passed. The electrical check now passes all 13 of
-its items, so the port buffers of record *Port buffers* close the one item
-that failed before, and the pending row for it was removed ahead of this run.
-The checks after the constraint audit (routing, clocks, sdc, constrained,
-exceptions, ir, levels, goals, faults and record) report only once the audit
-has run in both modes. The audit took 1 h 43 min in ``func`` and runs one
-mode at a time, so they had not reported
-when this record was written, 5 h 10 min into the run.
+The run ended with SIGNOFF PASS after 6 h 19 min (22,735 s): 28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge. The electrical check now passes all 13 of its items, so the port
+buffers of record *Port buffers* close the one item that failed before, and
+the pending row for it was removed ahead of this run. The checks that follow
+the constraint audit reported for the first time: routing, clocks, sdc,
+constrained and exceptions all pass. The port registers sit within 16.7 ps of
+the mean ``clk`` arrival at SS (50 ps allowed, 2,521 registers) and within
+4.4 ps of the mean ``ring_clk`` arrival (96 registers). The audit took
+1 h 43 min in ``func`` and about the same in ``shift``, one mode at a time,
+and most of the run's length comes from it and from the six timing runs,
+which the command also runs one at a time.
+
+The run wrote its 21 figures to ``runs/signoff.csv`` (``--record``), the
+first figures that table holds, so its record check had nothing to compare.
 
 Results
 -------
@@ -73,6 +80,22 @@ Lines of the report, in the order it printed them::
             note: paths that touch fakeram7_64x256, fakeram_256x128, fakeram_256x64 are estimates: the timing views are typical only
     PASS  corners      11 of 11 items passed, 8253 s
             note: one set of RC rules serves the slow and the fast corner
+    PASS  exceptions   3 of 3 items passed, 20645 s
+    PASS  constrained  19 of 19 items passed, 20648 s
+            note: timed by set_max_delay alone, with no port budget: ring_rst_n, rst_n
+    PASS  clocks       16 of 16 items passed, 20649 s
+    PASS  sdc          21 of 21 items passed, 20653 s
+            note: the design's flow.sdc names constraints/flow.sdc, which the main [[mode]] does not list
+    PASS  ir           2 of 2 items passed, 21533 s
+            note: static, with ideal supplies: VDD at the 252 points of power.sources; VSS at the 224 points of power.sources
+    PASS  routing      6 of 6 items passed, 22735 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    figures: bench_read_beats_pct=99.53 bench_write_beats_pct=99.48 bench_cycles=19229 bench_latency_max_cycles=9 bench_misaligned_write_beats_pct=98.99 bench_page_split_w_gaps=29 bench_unserviced_other_write_beats_pct=64.74 bench_long_read_beats_pct=49.16 synth_cells=1.015e+05 die_area_um2=85228 core_area_um2=82657 cell_area_um2=22642 wire_length_um=1.1443e+06 power_mw=124.25 period_ns=1 setup_slack_ns=0.082495 hold_slack_ns=0.003271 timed_endpoints=1.5041e+05 exceptions=10 excepted_endpoints=1216 max_delays_ns=1
+    SIGNOFF PASS drongo_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Before and after
 ----------------
@@ -81,11 +104,11 @@ Before and after
 whole run                      layout of flow 09a8b13    layout of flow 9ed4fe9
 =============================  ========================  ========================
 jobs                           4                         8
-verdict                        none, stopped at 5 h      none yet at 5 h 10 min
+verdict                        none, stopped at 5 h      SIGNOFF PASS, 6 h 19 min
 electrical                     12 of 13, port buffers    13 of 13
 worst setup, ``func`` SS       +62.1 ps                  +82.5 ps
 worst hold, ``func`` FF        +8.0 ps                   +3.3 ps
-IR drop VDD / VSS              1.22% / 1.77%             1.23% / 1.78%         
+IR drop VDD / VSS              1.22% / 1.77%             1.23% / 1.78%
 LVS                            4,528 s into the run      2,159 s
 DRC markers not judged         140,189 in 15 rules       139,571 in 15 rules
 =============================  ========================  ========================
@@ -123,11 +146,10 @@ layout that sign-off read::
 Notes
 -----
 
-The IR drop on this layout comes from a run of that check alone
-(``signoff run --only ir``, which also redid the activity and the power), in
-parallel with the whole run: 7.77 mV (1.23%) on VDD at a reorder-buffer
+The IR drop is 7.77 mV (1.23%) on VDD at a reorder-buffer
 memory in the south-east corner and 11.2 mV (1.78%) on VSS in the
-south-west, against 12.6 mV (2%). Like the power, it rests on the memories'
+south-west, against 12.6 mV (2%), in the whole run and in a run of that check alone
+(``signoff run --only ir``) alike. Like the power, it rests on the memories'
 figures from the specification and on activity without cell delays, so it is
 an estimate. The DRC deck ran on 178 of the die's 888 windows of 10 um, as
 sign-off chooses for a die of this size, and its 139,571 markers lie in the
@@ -137,3 +159,9 @@ LEF pins. The RTL check still proves all but 2 of 106,492 compare points,
 and the two (``u_split.margin_gain_q[1]`` and ``[2]``) rest on 20,000 random
 cycles. The two surviving mutants are the ones that *Drongo-CE
 verification* lists.
+
+The command was run directly, not through ``make signoff``, and our own
+checks ran separately on the same layout and netlist, as listed above. The
+verdict covers the command's checks only. The cell ceiling, a target of our
+own cell report, is still missed (101,246 cells against 96,000) and stays in
+``signoff/pending``.

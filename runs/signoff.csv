@@ -1,0 +1,22 @@
+name,figure,value
+drongo_ce,bench_cycles,19229
+drongo_ce,bench_latency_max_cycles,9
+drongo_ce,bench_long_read_beats_pct,49.16
+drongo_ce,bench_misaligned_write_beats_pct,98.99
+drongo_ce,bench_page_split_w_gaps,29
+drongo_ce,bench_read_beats_pct,99.53
+drongo_ce,bench_unserviced_other_write_beats_pct,64.74
+drongo_ce,bench_write_beats_pct,99.48
+drongo_ce,cell_area_um2,22642.5
+drongo_ce,core_area_um2,82656.7
+drongo_ce,die_area_um2,85228.2
+drongo_ce,excepted_endpoints,1216
+drongo_ce,exceptions,10
+drongo_ce,hold_slack_ns,0.003271
+drongo_ce,max_delays_ns,1
+drongo_ce,period_ns,1
+drongo_ce,power_mw,124.252
+drongo_ce,setup_slack_ns,0.082495
+drongo_ce,synth_cells,101502
+drongo_ce,timed_endpoints,150406
+drongo_ce,wire_length_um,1.14433e+06

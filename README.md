@@ -17,15 +17,14 @@ buffer along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
-Rev A is **not signed off**. Every stage runs to GDS. The whole sign-off
-ran on the layout with port buffers (flow commit 9ed4fe9) in both modes at
-eight jobs (run record *Sign-off of the layout with port buffers*). Every
-check that reported passed, the electrical check with its port buffers item
-included, so that item has left `signoff/pending`. The checks that follow
-the constraint audit (routing, clocks, sdc, constrained, exceptions, ir,
-levels, goals, faults, record) had not reported 5 h 10 min into the run,
-since the audit takes about 1 h 45 min a mode, one mode at a time. The IR
-drop was measured on this layout by a run of that check alone.
+The whole sign-off gives **SIGNOFF PASS** for Rev A: `signoff run
+signoff/drongo_ce.toml -j 8 --record` on the layout with port buffers (flow
+commit 9ed4fe9, RTL commit 0fdd316, configuration commit 7d49580), both
+modes and all three corners, 28 checks passed in 6 h 19 min (run record
+*Sign-off of the layout with port buffers*, figures in `runs/signoff.csv`).
+Our own checks pass on the same layout. One target of our own cell report
+is still missed, the cell ceiling, and stays in `signoff/pending`, so Rev A
+is signed off by the command with that one listed miss.
 The RTL is frozen at commit 0fdd316 (`rtl/` and `models/` have not changed
 since): from now on every RTL change needs a reason from a report, a review
 finding or a failing test. Rev B exists only as its dry run. Figures below
@@ -36,12 +35,12 @@ route`, four threads), unless the row says otherwise.
 | --- | --- | --- |
 | core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +84.0 ps, TNS 0 on extracted wires (our finish stage); the whole sign-off's slack check passes: +82.5 ps at SS, +219.1 ps at TT, +263.5 ps at FF in `func`, +635.1 ps at SS, +755.4 ps at TT and +822.5 ps at FF in `shift` | `make route`, `signoff run` |
 | hold at SS and FF, 8 ps uncertainty | +17.3 ps SS, +5.4 ps FF on extracted wires; sign-off: +16.6 ps at SS, +13.2 ps at TT, +3.3 ps at FF in both modes | `make route`, `signoff run` |
-| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | constraints pass in both modes and all corners on the placed DEF (`signoff run --early` in CI); no verdict yet on the routed block | `make early`, `signoff run` |
+| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | sign-off's sdc, constrained, clocks and slack checks pass on the routed block in both modes; port registers within 16.7 ps of the mean `clk` arrival at SS (50 ps allowed) | `signoff run` |
 | Rev B: each change within 30 spare gates; Rev A keeps the cost plus 100 ps | change (a) 12 gates, 80.0 ps; change (b) 11 gates, 138.4 ps; every slowed endpoint keeps its loss plus 100 ps; loops keep 408.6 and 357.3 ps | `make revb-dry-run`, `make loop-margin LOOP_STAGE=11_finish` |
 | insertion at most 350 ps, skew within 80 ps | clk 333.0 ps and 75.9 ps over 34,467 register and memory clock pins; ring_clk 210.2 ps and 9.2 ps (extracted) | `make clock-report CLOCK_EXTRACT=1` |
 | SLVT at most 32% of cells | 7.14% of 131,130 cells | `make vt-share` |
 | rectangle near 1.6:1 at 52% utilization | 51.86% routed, aspect 1.599, core 363.5 x 227.3 um | `make utilization` |
-| static IR drop within 2% per rail | VDD 1.23% (7.77 mV), VSS 1.78% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | `signoff run --only ir` |
+| static IR drop within 2% per rail | VDD 1.23% (7.77 mV), VSS 1.78% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | `signoff run` (ir) |
 | one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.95% of cell area; 8 low-Vt groups at each loop | `make spare-coverage` |
 | about 48,000 cells (ceiling 96,000) | 101,246 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` |
 | read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` |
@@ -63,12 +62,11 @@ flow from floorplan to GDS with scan chains, spare groups, the clock tree,
 routing and the hand-off views (`make handoff`); the project's own checks
 (scan shift and reset on the netlist, clock, utilization, SLVT, spares, loop
 margins, Rev B dry run), each seen failing on a bad input; equivalence of the
-placed netlist with the RTL; the DRC, LVS, crossings, gate-level, power and
-IR drop, slack, electrical and corner checks of sign-off on the layout with
-port buffers. What is open: the cell ceiling; the verdict of a whole
-sign-off run, with its clock and constraint checks, which no whole run has
-reached yet; two surviving mutants
-(21 and 29, see *Drongo-CE verification*); Rev B itself.
+placed netlist with the RTL; the whole sign-off (SIGNOFF PASS) on the
+layout with port buffers. What is open: the cell ceiling, and the locked
+cells figure, which calls itself a ceiling while sign-off reads it as the
+planned size (both in `signoff/pending`); two surviving mutants (21 and
+29, see *Drongo-CE verification*); Rev B itself.
 
 ## Building and testing
 
