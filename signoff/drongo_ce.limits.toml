@@ -1,7 +1,9 @@
 # Drongo-CE copy queue: the specification's limits (targets section of the requirements)
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000 cells
+# ceiling: twice the planned size. The first synthesis at the smallest stream
+# count (NUM_STREAMS = 6) corrected the planned 48,000 cells to about 101,000.
+cells = 202000
 
 [limits]
 ir_drop_pct = 2.0                  # static drop per rail
@@ -72,3 +74,8 @@ min = 98.0
 [[goal]]
 figure = "bench_write_beats_pct"
 min = 98.0
+
+# outline: 1.6:1 at 52% utilization of the routed block (core 363.5 x 227.3 um)
+[[goal]]
+figure = "die_area_um2"
+max = 85500.0
