@@ -68,7 +68,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 # CI_STEPS in the order they run.
 CI_STEPS := synth-check
 
-.PHONY: all synth synth-check equiv equiv-placed early ci ci-bench clean-synth clean-equiv \
+.PHONY: all synth synth-check synth-check-bad equiv equiv-placed early ci ci-bench clean-synth clean-equiv \
 	power-sources power-sources-bad signoff own-checks
 all: synth
 
@@ -83,11 +83,28 @@ CI_STEPS += $(if $(PLACED_NETLIST),equiv-placed,equiv) early
 
 synth: $(SYNTH_NETLIST)
 
-# Cell count, SLVT share and barred cells of the synthesized netlist
+# Cell count, SLVT share and barred cells of the synthesized netlist. The
+# ceiling is the locked limits' cells value.
+CELL_LIMITS := signoff/$(DESIGN).limits.toml
+CELL_REPORT  = $(PYTHON) scripts/cell_report.py --top $(DESIGN) \
+	--liberty $(LIBS_SLOW) $(MACRO_LIBS) --max-slvt-pct 32 \
+	--dont-use $(DONT_USE_CELLS) --pending signoff/pending
+
 synth-check: $(SYNTH_NETLIST)
-	$(PYTHON) scripts/cell_report.py --netlist $< --top $(DESIGN) \
-		--liberty $(LIBS_SLOW) $(MACRO_LIBS) --max-slvt-pct 32 --max-cells 96000 \
-		--dont-use $(DONT_USE_CELLS) --pending signoff/pending --out $(SYNTH_DIR)/cell_report.txt
+	$(CELL_REPORT) --netlist $< --limits $(CELL_LIMITS) --out $(SYNTH_DIR)/cell_report.txt
+
+# A ceiling of 1,000 cells must fail the same netlist.
+synth-check-bad: $(SYNTH_NETLIST)
+	@mkdir -p $(SYNTH_DIR)
+	@sed 's/^cells = .*/cells = 1000/' $(CELL_LIMITS) > $(SYNTH_DIR)/bad.limits.toml
+	@if $(CELL_REPORT) --netlist $< --limits $(SYNTH_DIR)/bad.limits.toml \
+		> $(SYNTH_DIR)/cell_report_bad.txt 2>&1; then \
+		echo "synth-check-bad: the bad case passed"; exit 1; \
+	elif ! grep -q '^FAIL [0-9]* cells, over the ceiling of 1000' $(SYNTH_DIR)/cell_report_bad.txt; then \
+		tail -n 5 $(SYNTH_DIR)/cell_report_bad.txt; echo "synth-check-bad: the check did not finish"; exit 1; \
+	else \
+		grep '^FAIL' $(SYNTH_DIR)/cell_report_bad.txt; echo "synth-check-bad: failed as it must"; \
+	fi
 
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
@@ -119,19 +136,51 @@ power-sources-bad: $(POWER_SOURCES_DEF)
 		echo "power-sources-bad: the generator accepted a layout without M9 straps"; exit 1; fi
 	@echo "power-sources-bad: refused, as it must"
 
-# The whole sign-off of the routed block, then the project's own checks on the
-# same layout and netlist
-SIGNOFF_JOBS ?= 2
+# Whole sign-off of every level: each level's layout is built to GDS, the
+# command runs on the levels side by side, then each level's own checks run
+# on the same layout. The recipe goes on past a failure and fails at the end.
+# The constraint audit and timing runs of one level go one job at a time, so
+# two levels at 7 jobs each fit 15 cores and 48 GiB. RELEASE=1 adds the
+# release bars.
+SIGNOFF_LEVELS := $(DESIGN) $(if $(wildcard signoff/$(DESIGN)_revb.toml),$(DESIGN)_revb)
+SIGNOFF_JOBS   ?= 7
+SIGNOFF_FLAGS  := --record $(if $(RELEASE),--release)
+SIGNOFF_LOG    := $(BUILD)/signoff/make_signoff.log
 FINISHED_LAYOUT = $(PNR_DIR)/11_finish.odb
+OWN_CHECKS_$(DESIGN) := own-checks
 
-signoff: $(FINAL_GDS) $(FINAL_NETLIST)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks
+.PHONY: signoff-levels $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@start=$$(date +%s); echo "make signoff: levels $(SIGNOFF_LEVELS), started $$(date -u)" | tee $(SIGNOFF_LOG); \
+	$(MAKE) -k -j $(words $(SIGNOFF_LEVELS)) signoff-levels; status=$$?; \
+	end=$$(date +%s); \
+	echo "make signoff: $$((end - start)) s, $$( [ $$status -eq 0 ] && echo passed || echo FAILED)" | tee -a $(SIGNOFF_LOG); \
+	exit $$status
+
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+
+# One level: its layout, the command, then its own checks
+signoff-$(DESIGN): $(FINAL_GDS) $(FINAL_NETLIST)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> $(BUILD)/signoff/$(DESIGN).log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff/$(DESIGN).log | tee -a $(SIGNOFF_LOG); \
+	if $(MAKE) $(OWN_CHECKS_$(DESIGN)) > $(BUILD)/signoff/$(DESIGN).own.log 2>&1; then \
+		echo "$(DESIGN) own checks: passed" | tee -a $(SIGNOFF_LOG); \
+	else \
+		status=1; echo "$(DESIGN) own checks: FAILED, log in $(BUILD)/signoff/$(DESIGN).own.log" | tee -a $(SIGNOFF_LOG); \
+	fi; \
+	exit $$status
 
 own-checks: $(FINAL_NETLIST)
+	$(MAKE) synth-check
+	$(MAKE) check-floorplan
 	$(MAKE) clock-report CLOCK_LAYOUT=$(FINISHED_LAYOUT) CLOCK_EXTRACT=1
 	$(MAKE) layout-reports REPORT_LAYOUT=$(FINISHED_LAYOUT)
 	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) loop-margin LOOP_STAGE=11_finish
 	$(MAKE) revb-dry-run LAYOUT=$(FINISHED_LAYOUT)
 
 clean-synth:

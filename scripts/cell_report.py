@@ -10,6 +10,7 @@ import fnmatch
 import gzip
 import re
 import sys
+import tomllib
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
@@ -83,11 +84,16 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--max-slvt-pct", type=float, required=True)
-    parser.add_argument("--max-cells", type=int, required=True)
+    parser.add_argument("--limits", required=True, help="locked limits file; its cells value is the ceiling")
     parser.add_argument("--dont-use", nargs="*", default=[])
     parser.add_argument("--out")
     parser.add_argument("--pending", help="list of open items; a row synth_cells keeps the cell ceiling open")
     args = parser.parse_args()
+
+    with open(args.limits, "rb") as handle:
+        max_cells = tomllib.load(handle).get("cells")
+    if not isinstance(max_cells, int) or max_cells <= 0:
+        sys.exit(f"cell_report: {args.limits} gives no cell ceiling")
 
     library = read_liberty(args.liberty)
     masters = read_netlist(args.netlist, args.top)
@@ -118,8 +124,8 @@ def main():
     standard = sum(flavours.values())
     slvt_pct = 100.0 * flavours["SLVT"] / standard if standard else 0.0
     listed = []
-    if cells > args.max_cells:
-        miss = f"{cells} cells, over the ceiling of {args.max_cells}"
+    if cells > max_cells:
+        miss = f"{cells} cells, over the ceiling of {max_cells}"
         if pending_row(args.pending, "synth_cells"):
             listed.append(miss)
         else:
