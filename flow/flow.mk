@@ -195,13 +195,15 @@ $(PNR_DIR)/11_finish.odb $(FINAL_DEF) $(FINAL_NETLIST) &: flow/finish.tcl $(ROUT
 
 # The memories have no layout in the kit and stay empty cells, which sign-off
 # reads as black boxes.
+GDS_MERGE = $(PYTHON_KLAYOUT) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef)) \
+	$(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_DIR)/lef/$(master).lef --empty $(master)) \
+	$(foreach gds,$(filter-out %SRAM_220121a.gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)),--gds $(gds)) \
+	--marker _ASAP7_75t_
+
 $(FINAL_GDS): scripts/gds_merge.py $(FINAL_DEF)
-	$(PYTHON_KLAYOUT) scripts/gds_merge.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		$(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef),--lef $(lef)) \
-		$(foreach master,fakeram_256x128 fakeram_256x64 fakeram7_64x256,--lef $(PLATFORM_DIR)/lef/$(master).lef --empty $(master)) \
-		$(foreach gds,$(filter-out %SRAM_220121a.gds,$(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)),--gds $(gds)) \
-		--marker _ASAP7_75t_ --def $(FINAL_DEF) --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	$(GDS_MERGE) --def $(FINAL_DEF) --out $@ > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(PNR_DIR)/gds.log
 
 # Hand-off views: GDS, abstract LEF, Liberty at three corners, netlist, SPEF and

@@ -33,3 +33,60 @@ revb-dry-run-bad:
 	else \
 		grep -E '^FAIL' $(REVB_DIR)/revb_dry_run_bad.log; echo "revb-dry-run-bad: failed as it must"; \
 	fi
+
+# Rev B: each change a stage on Rev A's routed database, in its own folder
+REVB_LEVEL         := $(DESIGN)_revb
+REVB_PNR_DIR       := $(BUILD)/pnr_revb
+REVB_VIEWS          = $(REVB_PNR_DIR)/$(REVB_LEVEL).final
+REVB_FINAL_DEF      = $(REVB_VIEWS).def
+REVB_FINAL_NETLIST  = $(REVB_VIEWS).v
+REVB_FINAL_SPEF     = $(REVB_VIEWS).spef
+REVB_FINAL_GDS      = $(REVB_VIEWS).gds
+REVB_FINISHED       = $(REVB_PNR_DIR)/14_finish.odb
+REVB_EDIT_SCRIPTS  := eco/change_a.tcl eco/change_b.tcl
+
+# $(1) is the stage, $(2) the script, $(3) the input database, $(4) the edits
+define revb_stage
+	@mkdir -p $(REVB_PNR_DIR)
+	@echo "rev B: $(1), log in $(REVB_PNR_DIR)/$(1).log"
+	@start=$$(date +%s); $(PNR_ENV) PNR_DIR=$(REVB_PNR_DIR) REVB_STAGE=$(1) REVB_IN=$(3) REVB_EDITS=$(4) \
+		REVB_VIEWS=$(REVB_VIEWS) $(PNR_CMD) flow/$(2).tcl > $(REVB_PNR_DIR)/$(1).log 2>&1 \
+		|| { tail -n 40 $(REVB_PNR_DIR)/$(1).log; exit 1; }; \
+	echo "rev B: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: revb revb-edits revb-edits-check
+
+revb: $(REVB_FINAL_GDS) $(REVB_FINAL_NETLIST)
+
+$(REVB_PNR_DIR)/12_change_a.odb: flow/revb_change.tcl eco/change_a.tcl $(PNR_COMMON) $(PNR_DIR)/11_finish.odb
+	$(call revb_stage,12_change_a,revb_change,$(PNR_DIR)/11_finish.odb,eco/change_a.tcl)
+	@grep -E '^Rev B|^  gate' $(REVB_PNR_DIR)/12_change_a.log
+
+$(REVB_PNR_DIR)/13_change_b.odb: flow/revb_change.tcl eco/change_b.tcl $(PNR_COMMON) $(REVB_PNR_DIR)/12_change_a.odb
+	$(call revb_stage,13_change_b,revb_change,$(REVB_PNR_DIR)/12_change_a.odb,eco/change_b.tcl)
+	@grep -E '^Rev B|^  gate' $(REVB_PNR_DIR)/13_change_b.log
+
+$(REVB_FINISHED) $(REVB_FINAL_DEF) $(REVB_FINAL_NETLIST) $(REVB_FINAL_SPEF) &: flow/revb_finish.tcl flow/corners.tcl \
+		$(PNR_COMMON) $(FLOW_SDC_FILES) $(REVB_PNR_DIR)/13_change_b.odb
+	$(call revb_stage,14_finish,revb_finish,,)
+	@sed -n '/^Routed timing/,/^End of routed timing/p' $(REVB_PNR_DIR)/14_finish.log
+
+$(REVB_FINAL_GDS): scripts/gds_merge.py $(REVB_FINAL_DEF)
+	$(GDS_MERGE) --def $(REVB_FINAL_DEF) --out $@ > $(REVB_PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(REVB_PNR_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(REVB_PNR_DIR)/gds.log
+
+# The edit scripts are written by the dry run's planner on Rev A's routed
+# database. revb-edits writes them anew into eco/, revb-edits-check fails when
+# the committed ones differ from what the planner writes now.
+REVB_EDITS_OUT := $(REVB_DIR)/edits
+
+revb-edits revb-edits-check: $(PNR_DIR)/11_finish.odb flow/revb_dry_run.tcl
+	@mkdir -p $(REVB_EDITS_OUT)
+	@$(REVB_ENV) REVB_DIR=$(REVB_DIR) REVB_EDITS_DIR=$(REVB_EDITS_OUT) $(PNR_CMD) flow/revb_dry_run.tcl \
+		> $(REVB_DIR)/revb_edits.log 2>&1 || { tail -n 20 $(REVB_DIR)/revb_edits.log; exit 1; }
+	@if [ $@ = revb-edits ]; then cp $(REVB_EDITS_OUT)/change_a.tcl $(REVB_EDITS_OUT)/change_b.tcl eco/; \
+		echo "revb-edits: eco/change_a.tcl and eco/change_b.tcl written"; \
+	elif diff -q $(REVB_EDITS_OUT)/change_a.tcl eco/change_a.tcl && diff -q $(REVB_EDITS_OUT)/change_b.tcl eco/change_b.tcl; then \
+		echo "revb-edits-check: the committed edit scripts are the planner's"; \
+	else echo "revb-edits-check: the committed edit scripts differ from the planner's"; exit 1; fi

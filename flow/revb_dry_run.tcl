@@ -21,6 +21,7 @@ set out_dir [env_or REVB_DIR build/revb]
 set max_gates [env_or REVB_MAX_GATES 30]
 set reach [env_or REVB_REACH $spare_reach]
 set sdc [env_or REVB_SDC constraints/func.sdc]
+set edits_dir [env_or REVB_EDITS_DIR ""]
 if {$layout eq "" || ![file exists $layout]} {
     fail_now "no layout at '$layout' (REVB_LAYOUT)"
 }
@@ -572,10 +573,38 @@ proc location_of_net_driver {net} {
     return [list [centre [$driver getInst]]]
 }
 
+# Each edit is also kept as a line of the change's edit script, which the
+# ECO stage replays on Rev A's routed database.
+set edit_lines {}
+proc edit_line {line} {
+    dict lappend ::edit_lines $::current_change $line
+}
+
 # The tie net and the spare are marked dont_touch by the spare stage, so the
 # marks are lifted for the edit and set again on what the edit used.
-proc connect_spare {spare inputs output_net} {
+proc connect_spare {spare inputs output_net use} {
     lassign $spare inst kind location group tie_net
+    # New nets of this gate follow its heading.
+    set nets_first {}
+    while {[string match "new_net *" [lindex [dict get $::edit_lines $::current_change] end]]} {
+        set nets_first [linsert $nets_first 0 [lindex [dict get $::edit_lines $::current_change] end]]
+        dict set ::edit_lines $::current_change [lrange [dict get $::edit_lines $::current_change] 0 end-1]
+    }
+    edit_line ""
+    edit_line [format "# %s, %s at (%.2f, %.2f) um: %s" [$inst getName] [[$inst getMaster] getName] {*}$location $use]
+    foreach line $nets_first {
+        edit_line $line
+    }
+    foreach {pin net} $inputs {
+        set driver [driver_of $net]
+        set from [expr {$driver eq "NULL" ? "" : "  ;# from [[$driver getInst] getName]/[[$driver getMTerm] getName]"}]
+        edit_line "[list connect_pin [$inst getName] $pin [$net getName]]$from"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            edit_line [list connect_pin [$inst getName] [[$iterm getMTerm] getName] [$output_net getName]]
+        }
+    }
     $inst setDoNotTouch 0
     $tie_net setDoNotTouch 0
     foreach {pin net} $inputs {
@@ -596,10 +625,13 @@ proc new_net {name} {
     if {$net eq "NULL"} {
         fail_now "cannot create net $name"
     }
+    edit_line [list new_net $name]
     return $net
 }
 
 foreach {change spec} $changes {
+    set current_change $change
+    dict set edit_lines $change {}
     set plan [dict get $plans $change]
     set families [dict get $plan families]
     set unit [dict get $spec unit]
@@ -646,7 +678,7 @@ foreach {change spec} $changes {
         set signal [dict get $spec signals $key]
         set net [new_net [format "revb_%s_%s_%s_copy%s" [string map {. _} [lindex $signal 0]] [lindex $signal 1] \
             $index [expr {$polarity ? "_n" : ""}]]]
-        connect_spare $spare [list A $source] $net
+        connect_spare $spare [list A $source] $net "inverted copy of $key/$index"
         dict lappend families $key/$index $net $polarity
         lappend new_nets $net
         lappend gates [list $spare "input $key/$index"]
@@ -662,7 +694,8 @@ foreach {change spec} $changes {
         }
         set outputs {}
         set main_net [new_net [format "revb_%s_%s_%d%s" $unit $request $stream [expr {$out_polarity ? "_n" : ""}]]]
-        connect_spare [dict get $mains $stream] $inputs $main_net
+        connect_spare [dict get $mains $stream] $inputs $main_net \
+            "stream $stream [expr {$out_polarity ? {request, complement} : {request}}]"
         dict set outputs $out_polarity $main_net
         lappend new_nets $main_net
         if {[dict get $stream_plan output_inverter]} {
@@ -675,15 +708,19 @@ foreach {change spec} $changes {
             set spare [take_spare INVx1 [centroid $points] "change ($change) stream $stream output"]
             set other [expr {!$out_polarity}]
             set net [new_net [format "revb_%s_%s_%d%s" $unit $request $stream [expr {$other ? "_n" : ""}]]]
-            connect_spare $spare [list A $main_net] $net
+            connect_spare $spare [list A $main_net] $net "stream $stream request, other polarity"
             dict set outputs $other $net
             lappend new_nets $net
             lappend gates [list $spare "stream $stream output"]
         }
+        edit_line ""
+        edit_line "# stream $stream: arbiter loads of the request move to the new gate"
         foreach load [dict get $stream_plan moved] {
             lassign $load iterm polarity
+            set net [dict get $outputs $polarity]
+            edit_line [list connect_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
             $iterm disconnect
-            $iterm connect [dict get $outputs $polarity]
+            $iterm connect $net
         }
     }
     dict set plans $change families $families
@@ -850,6 +887,22 @@ foreach {change spec} $changes {
     set gate_outputs [lmap gate [dict get $plan gates] {get_pins [[lindex $gate 0 0] getName]/Y}]
     report_checks -through $gate_outputs -path_delay max -fields {slew capacitance fanout} -digits 1 \
         > $out_dir/${base}_revb_$change.path.rpt
+}
+
+# Edit scripts, one a change
+if {$edits_dir ne ""} {
+    file mkdir $edits_dir
+    foreach {change spec} $changes {
+        set channel [open $edits_dir/change_$change.tcl w]
+        puts $channel "# Rev B change ($change), [dict get $spec title]: [llength [dict get $plans $change gates]] spare gates"
+        puts $channel "# Generated by flow/revb_dry_run.tcl on Rev A's routed database (make revb-edits); not edited by hand."
+        puts $channel "# Each block names one spare gate, its master, place and use, then connects its pins."
+        foreach line [dict get $edit_lines $change] {
+            puts $channel $line
+        }
+        close $channel
+    }
+    puts "Wrote the edit scripts to $edits_dir"
 }
 
 # Edited layout and netlist
