@@ -90,3 +90,49 @@ revb-edits revb-edits-check: $(PNR_DIR)/11_finish.odb flow/revb_dry_run.tcl
 	elif diff -q $(REVB_EDITS_OUT)/change_a.tcl eco/change_a.tcl && diff -q $(REVB_EDITS_OUT)/change_b.tcl eco/change_b.tcl; then \
 		echo "revb-edits-check: the committed edit scripts are the planner's"; \
 	else echo "revb-edits-check: the committed edit scripts differ from the planner's"; exit 1; fi
+
+# Gates by change: every changed spare is named by one edit script, no cell is
+# added, removed or resized, and no change takes more than REVB_MAX_GATES.
+REVB_MAX_GATES_LIMIT ?= 30
+REVB_GATES = $(PYTHON) scripts/revb_gates.py --top $(DESIGN) --before $(FINAL_NETLIST) --after $(REVB_FINAL_NETLIST) \
+	--change a=eco/change_a.tcl --change b=eco/change_b.tcl
+
+.PHONY: revb-gates revb-gates-bad revb-hold revb-hold-bad
+
+revb-gates: $(FINAL_NETLIST) $(REVB_FINAL_NETLIST) $(REVB_EDIT_SCRIPTS)
+	$(REVB_GATES) --max-gates $(REVB_MAX_GATES_LIMIT)
+
+# Change (a) takes 12 gates, so a limit of 11 must fail it.
+revb-gates-bad: $(FINAL_NETLIST) $(REVB_FINAL_NETLIST) $(REVB_EDIT_SCRIPTS)
+	@mkdir -p $(REVB_PNR_DIR)
+	@if $(REVB_GATES) --max-gates 11 > $(REVB_PNR_DIR)/revb_gates_bad.log 2>&1; then \
+		echo "revb-gates-bad: the bad case passed"; exit 1; \
+	elif ! grep -q '^FAIL change (a) takes 12 gates, more than 11' $(REVB_PNR_DIR)/revb_gates_bad.log; then \
+		tail -n 5 $(REVB_PNR_DIR)/revb_gates_bad.log; echo "revb-gates-bad: the check did not finish"; exit 1; \
+	else grep '^FAIL' $(REVB_PNR_DIR)/revb_gates_bad.log; echo "revb-gates-bad: failed as it must"; fi
+
+# Hold at FF on every endpoint that the changed nets reach, on extracted
+# wires: Rev B's endpoints, then Rev A on those and its own, then Rev B on all.
+REVB_HOLD_DIR   := $(REVB_PNR_DIR)/hold
+REVB_HOLD_MIN_PS ?= 0
+revb_hold_run = $(PNR_ENV) HOLD_LAYOUT=$(1) HOLD_SPEF=$(2) HOLD_SDC=$(FUNC_SDC) HOLD_EDITS="$(REVB_EDIT_SCRIPTS)" \
+	HOLD_ENDPOINTS_IN=$(3) HOLD_OUT=$(REVB_HOLD_DIR)/$(4).tsv $(PNR_CMD) scripts/revb_hold.tcl \
+	> $(REVB_HOLD_DIR)/$(4).log 2>&1 || { tail -n 20 $(REVB_HOLD_DIR)/$(4).log; exit 1; }
+
+$(REVB_HOLD_DIR)/after.tsv: scripts/revb_hold.tcl $(REVB_FINISHED) $(REVB_FINAL_SPEF) $(PNR_DIR)/11_finish.odb $(REVB_EDIT_SCRIPTS)
+	@mkdir -p $(REVB_HOLD_DIR)
+	@$(call revb_hold_run,$(REVB_FINISHED),$(REVB_FINAL_SPEF),,after_own)
+	@$(call revb_hold_run,$(PNR_DIR)/11_finish.odb,$(PNR_DIR)/$(DESIGN).final.spef,$(REVB_HOLD_DIR)/after_own.tsv,before)
+	@$(call revb_hold_run,$(REVB_FINISHED),$(REVB_FINAL_SPEF),$(REVB_HOLD_DIR)/before.tsv,after)
+	@grep -h 'changed nets' $(REVB_HOLD_DIR)/before.log $(REVB_HOLD_DIR)/after.log
+
+revb-hold: $(REVB_HOLD_DIR)/after.tsv scripts/revb_hold_table.py
+	$(PYTHON) scripts/revb_hold_table.py --before $(REVB_HOLD_DIR)/before.tsv --after $< --min-ps $(REVB_HOLD_MIN_PS)
+
+# A floor of 50 ps lies above the worst endpoint's slack, so it must fail.
+revb-hold-bad: $(REVB_HOLD_DIR)/after.tsv scripts/revb_hold_table.py
+	@if $(PYTHON) scripts/revb_hold_table.py --before $(REVB_HOLD_DIR)/before.tsv --after $< --min-ps 50 \
+		> $(REVB_HOLD_DIR)/bad.log 2>&1; then echo "revb-hold-bad: the bad case passed"; exit 1; \
+	elif ! grep -q '^FAIL .*hold slack .* below 50' $(REVB_HOLD_DIR)/bad.log; then \
+		tail -n 5 $(REVB_HOLD_DIR)/bad.log; echo "revb-hold-bad: the check did not finish"; exit 1; \
+	else grep -c '^FAIL' $(REVB_HOLD_DIR)/bad.log; echo "revb-hold-bad: failed as it must"; fi
