@@ -69,7 +69,7 @@ EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 CI_STEPS := synth-check
 
 .PHONY: all synth synth-check synth-check-bad equiv equiv-placed early ci ci-bench clean-synth clean-equiv \
-	power-sources power-sources-bad signoff own-checks
+	power-sources power-sources-bad signoff own-checks own-checks-revb
 all: synth
 
 include tools/tools.mk
@@ -77,6 +77,7 @@ include tools/tools.mk
 -include scripts/reports.mk
 -include tests/netlist/netlist.mk
 -include flow/revb.mk
+-include eco/eco.mk
 -include model/model.mk
 
 CI_STEPS += $(if $(PLACED_NETLIST),equiv-placed,equiv) early
@@ -174,6 +175,20 @@ signoff-$(DESIGN): $(FINAL_GDS) $(FINAL_NETLIST)
 	fi; \
 	exit $$status
 
+# Rev B: its layout, patched synthesis and patched sources, then the same
+# steps as Rev A
+signoff-$(DESIGN)_revb: $(REVB_FINAL_GDS) $(REVB_FINAL_NETLIST) $(REVB_SYNTH_NETLIST) $(REVB_DESIGN_JSON)
+	@status=0; \
+	signoff run signoff/$(DESIGN)_revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> $(BUILD)/signoff/$(DESIGN)_revb.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff/$(DESIGN)_revb.log | tee -a $(SIGNOFF_LOG); \
+	if $(MAKE) own-checks-revb > $(BUILD)/signoff/$(DESIGN)_revb.own.log 2>&1; then \
+		echo "$(DESIGN)_revb own checks: passed" | tee -a $(SIGNOFF_LOG); \
+	else \
+		status=1; echo "$(DESIGN)_revb own checks: FAILED, log in $(BUILD)/signoff/$(DESIGN)_revb.own.log" | tee -a $(SIGNOFF_LOG); \
+	fi; \
+	exit $$status
+
 own-checks: $(FINAL_NETLIST)
 	$(MAKE) synth-check
 	$(MAKE) check-floorplan
@@ -182,6 +197,18 @@ own-checks: $(FINAL_NETLIST)
 	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) loop-margin LOOP_STAGE=11_finish
 	$(MAKE) revb-dry-run LAYOUT=$(FINISHED_LAYOUT)
+
+# Rev B's own checks, each in folders of its own so that they can run beside
+# Rev A's. The spare clusters were Rev A's preparation for this ECO and are
+# not judged on Rev B. The loop margins were Rev A's reserve for the changes
+# and have no meaning once they are made.
+own-checks-revb: $(REVB_FINAL_NETLIST) $(REVB_SYNTH_NETLIST)
+	$(CELL_REPORT) --netlist $(REVB_SYNTH_NETLIST) --limits signoff/$(DESIGN)_revb.limits.toml \
+		--out $(REVB_PNR_DIR)/cell_report.txt
+	$(MAKE) revb-edits-check revb-gates revb-hold revb-xor revb-equiv
+	$(MAKE) clock-report CTS_DIR=$(REVB_PNR_DIR) CLOCK_LAYOUT=$(REVB_FINISHED) CLOCK_EXTRACT=1
+	SPARE_CLUSTERS=0 $(MAKE) layout-reports REPORT_LAYOUT=$(REVB_FINISHED) LAYOUT_REPORT_DIR=$(BUILD)/layrep_revb
+	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(REVB_FINAL_NETLIST) NETSIM_DIR=$(BUILD)/netsim_revb
 
 clean-synth:
 	rm -rf $(SYNTH_DIR)

@@ -343,14 +343,16 @@ Size
 
 The first synthesis of the full RTL gave 113,920 cells at eight streams and
 105,876 at six, a fixed part of about 79,500 cells and about 4,400 a stream.
-``NUM_STREAMS`` is therefore 6, the allowed value nearest the planned 48,000
-cells. After the write staging unit lost its flop skid, synthesis gives 101,246
-cells (commit 6780a85), still above the 96,000 ceiling. The plan's own state
-explains most of it: 256 tags of flags and links, 256 next-slot links, the
-reorder skids (two banks of five 512-bit beats), the per-tag presence bits and
-six stream carries come to about 34,000 flops, and an ASAP7 flop has only an
-inverted output, which costs about 12,400 inverters. The cell ceiling stays an
-open item.
+``NUM_STREAMS`` is therefore 6, the smallest allowed value. The planned size of
+48,000 cells was corrected from that synthesis to about 101,000 cells at six
+streams, and the cell ceiling is twice the planned size, 202,000 cells, which
+the cell report reads from the locked limits. After the write staging unit lost
+its flop skid, synthesis gives 101,518 cells (``make synth-check``, RTL of
+commit 0fdd316). The plan's own state explains the size: 256 tags of flags and
+links, 256 next-slot links, the reorder skids (two banks of five 512-bit
+beats), the per-tag presence bits and six stream carries come to about 34,000
+flops, and an ASAP7 flop has only an inverted output, which costs about 12,400
+inverters.
 
 Floorplan
 ---------

@@ -21,7 +21,8 @@ set sample_step 2.0
 # The placer names each member after its group, cell and position in the
 # group (spare_grid_7_nor2x1_1, spare_u_drain_3_icgx1_7), and its tie cell
 # <group>_tie. A member that repair resized or swapped to SLVT no longer
-# counts, so its group is not whole.
+# counts, so its group is not whole. So does a member that an ECO has taken,
+# seen by a data input off the group's tie net.
 set spare_area 0.0
 set cell_area 0.0
 array set group_names {}
@@ -40,6 +41,7 @@ foreach inst [$block getInsts] {
 
 set complete {}
 set broken {}
+set taken 0
 foreach group [lsort -dictionary [array names group_names]] {
     set vts {}
     set x0 Inf
@@ -48,12 +50,31 @@ foreach group [lsort -dictionary [array names group_names]] {
     set y1 -Inf
     set whole 1
     set index 0
+    set tie_net NULL
+    set tie [$block findInst ${group}_tie]
+    if {$tie ne "NULL"} {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set tie_net [$iterm getNet]
+            }
+        }
+    }
     foreach cell $spare_group {
         set inst [$block findInst ${group}_[string tolower $cell]_$index]
         incr index
         if {$inst eq "NULL" || ![$inst isPlaced]
                 || ![regexp "^${cell}_ASAP7_75t_(R|L)\$" [[$inst getMaster] getName] -> vt]} {
             set whole 0
+            break
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}
+                    && ([$iterm getNet] eq "NULL" || [$iterm getNet] ne $tie_net)} {
+                set whole 0
+            }
+        }
+        if {!$whole} {
+            incr taken
             break
         }
         lappend vts $vt
@@ -144,7 +165,7 @@ foreach entry $complete {
 set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]
 
 puts "Spare coverage: $layout"
-puts [format "%-40s %s" "complete groups" "[llength $complete] ([llength $broken] broken, $low_count low-Vt)"]
+puts [format "%-40s %s" "complete groups" "[llength $complete] ([llength $broken] broken, $low_count low-Vt, of them $taken by an ECO)"]
 if {[llength $worst_point]} {
     puts [format "%-40s %.1f um at (%.1f, %.1f), at most %.0f um" "farthest core point from a group" \
         $worst {*}$worst_point $reach_max]
@@ -172,7 +193,12 @@ if {$cell_area <= 0} {
 } elseif {$share < $share_min || $share > $share_max} {
     fail [format "spare share %.2f%% outside %.0f%% to %.0f%%" [expr {100 * $share}] [expr {100 * $share_min}] [expr {100 * $share_max}]]
 }
-foreach unit $spare_cluster_units {
+# The clusters are Rev A's preparation for its ECO, which Rev B has used.
+set clusters_judged [expr {![info exists ::env(SPARE_CLUSTERS)] || $::env(SPARE_CLUSTERS) ne "0"}]
+if {!$clusters_judged} {
+    puts "clusters not judged (SPARE_CLUSTERS=0)"
+}
+foreach unit [expr {$clusters_judged ? $spare_cluster_units : {}}] {
     if {![info exists unit_centre($unit)]} {
         fail "cluster $unit: no cell under $unit"
     } elseif {$near($unit) < $clusters_wanted} {
