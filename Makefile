@@ -76,8 +76,9 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/reports.mk
 -include tests/netlist/netlist.mk
--include flow/revb.mk
 -include eco/eco.mk
+-include flow/revb.mk
+-include scripts/xor.mk
 -include model/model.mk
 
 CI_STEPS += $(if $(PLACED_NETLIST),equiv-placed,equiv) early

@@ -33,11 +33,12 @@ def from_design(root, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=".")
+    parser.add_argument("--design", help="a design.json elsewhere, whose paths count from --root")
     parser.add_argument("--include", action="store_true", help="print include folders instead")
     args = parser.parse_args()
 
     root = pathlib.Path(args.root)
-    design_file = root / "design.json"
+    design_file = pathlib.Path(args.design) if args.design else root / "design.json"
     if design_file.is_file():
         try:
             design = json.loads(design_file.read_text())
