@@ -255,8 +255,8 @@ by a core reset.
 =======  ======================  ======  =========  ======================================================
 address  name                    access  reset      description
 =======  ======================  ======  =========  ======================================================
-0x00     ``ID``                  RO      see text   bits 7:0 ``NUM_STREAMS``, bits 15:8 revision (1 in Rev A,
-                                                    2 in Rev B), bits 31:16 0xDCE0
+0x00     ``ID``                  RO      see text   bits 7:0 ``NUM_STREAMS``, bits 15:8 revision (1 in both
+                                                    Rev A and Rev B), bits 31:16 0xDCE0
 0x01     ``CONTROL``             RW      0          bit 0 ``HOLD_ON_MISS``; other bits read 0
 0x02     ``TAG_SHARE``           RW      64         bits 8:0: tags that a stream with a pending fault
                                                     may hold, 2 to 256 (values below 2 act as 2)
@@ -283,6 +283,41 @@ has no effect. In Rev B it stops a stream at the splitter while any earlier
 chunk of the stream is at the MMU or faulted. A write to ``TAG_SHARE`` reaches
 the core within 16 ``ring_clk`` cycles; a second write before the first has
 reached the core is not lost, and the core ends with the last value written.
+
+Rev A and Rev B
+~~~~~~~~~~~~~~~
+
+Both revisions have the same ports, fields and register map, and ``ID`` reads
+the same in both. The revision field is a constant of the RTL, and Rev B changes
+metal only and spends its spare gates on the two changes below, so the two
+revisions are told apart outside the block. They differ only here:
+
+=========================  ==============================  ==============================================
+item                       Rev A                           Rev B
+=========================  ==============================  ==============================================
+``CONTROL.HOLD_ON_MISS``   stored, synchronized to         once set and copied to the core, a stream with
+                           ``clk``, no effect              a chunk at the MMU or faulted has no further
+                                                           chunk requested until that chunk has been
+                                                           translated without a fault (after its replay,
+                                                           if it faulted): a stream has at most one chunk
+                                                           at the MMU or faulted
+order of writes between    two streams with a beat ready   a stream whose oldest chunk not yet written is
+streams                    are served round-robin          a replayed chunk whose data has arrived is
+                                                           served ahead of every stream whose oldest
+                                                           chunk is not; round-robin within each group
+``COUNT_REPLAY_WAIT``      counts the cycles in which      stays 0
+                           such a stream waited
+=========================  ==============================  ==============================================
+
+Within a stream nothing changes: every port keeps the per-stream order of
+*Operation and ordering*, and records and the other counters are the same.
+A ring reset returns ``HOLD_ON_MISS`` to 0 in both revisions, and the core
+follows once the value arrives. The rates of *Rates and latencies* assume
+``HOLD_ON_MISS`` clear; with it set in Rev B, each stream has one chunk in
+flight to the MMU and the rate falls with the translation time, to 27% of
+cycles in the specification's measurement with translations of 8 to 60 cycles
+(*Drongo-CE specification*, section *Rev B*, which also bounds how long a
+replayed chunk waits for the drain).
 
 Operation and ordering
 ----------------------

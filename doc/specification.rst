@@ -301,6 +301,94 @@ cost 118.7 ps in the drain and 117.6 ps in the splitter, so the layout keeps
 and 130.9 ps, and the loops keep 474.5 ps and 356.8 ps, above both costs plus
 100 ps (run record *Rev B dry run*).
 
+Rev B
+-----
+
+Rev B makes the two changes above from spare gates and new wires alone. The
+RTL change is ``eco/revb.patch`` (``drain.sv`` and ``splitter.sv``), and
+``make revb-src`` builds the patched tree with its bench in
+``build/revb_src/``. Nothing else changes, and ``ID`` reads the same as in
+Rev A (*Drongo-CE interface*, *Rev A and Rev B*).
+
+Change (a), replay first. While any stream whose head chunk is a replay asks
+the drain, the arbiter takes only the requests of such streams (the masked
+request vector); otherwise it takes them all. A stream whose oldest chunk not
+yet drained is a replayed chunk is thus granted ahead of every stream with a
+fresh head, and such streams share the grant round-robin among themselves. No
+such stream waits while a fresh one is served, so ``COUNT_REPLAY_WAIT`` stays 0.
+
+The change bounds the time from a serviced fault's data to its write. Take a
+replayed chunk at the head of its stream, with AWREADY and WREADY high, its
+stream below the drain's 60 operations in flight, and no other stream's head a
+replay. Each of its beats is present in the reorder buffer one cycle after its
+R handshake when its bank's skid is empty (written at once, or marked on
+entering the skid); behind *s* beats in the skid it is present at most
+2 + 2\ *s* cycles after, as the skid writes at least every other cycle, and a
+full skid is written out within 11 cycles. The stream is then granted at most
+2 cycles after the beat is present, as in the in-order path (present in cycle
+1, granted in 2 or 3), whatever the fresh streams ask, and a chunk's second beat
+a cycle after its first at the earliest. W follows the grant by 6 cycles. So
+the write that carries the chunk's last byte leaves at most 9 cycles after the
+R handshake that completes the chunk when its skids are empty, and at most
+11 + 2 + 6 = 19 cycles behind a full skid. Each other stream with a replayed
+head asking for the same bank may take one grant of that bank first, 2 cycles
+more. In Rev A the chunk also waits its round-robin turn: up to N - 1 = 5
+other grants of its bank, 10 cycles, for each beat.
+
+The phase ``replay_first`` of the Rev B bench, which closes the run ``faults``
+on an idle block, faults one chunk on each of four streams (aligned copies on
+all six) and holds the replays while the streams' backlogs fill. Three of them
+are replayed first, so that their backlogs keep the drain busy, then the
+fourth, alone in flight, whose R-to-W time is measured against its own path
+(the bound above, with the skid occupancy that the bench's skid watch allows
+for each beat). The bench judges every drain grant from the AW of its beat,
+which leaves 6 cycles after the grant while AWREADY is high. A grant to a fresh
+head while a replayed head surely asked for the same bank fails the run. The same run on the Rev A RTL gives Rev A's figures:
+
+==========================================  =============  ===================
+run ``faults``, phase ``replay_first``,     Rev B          Rev A RTL
+seed 1
+==========================================  =============  ===================
+replayed chunks measured                    18             18
+R to W, longest (mean), cycles              13 (9.33)      22 (10.72)
+chunks that waited beyond their own path    0              3, up to 13 cycles
+grants to a fresh head while a replayed     0 of 16,749    25 of 16,163
+head asked
+``COUNT_REPLAY_WAIT`` at the phase's end    0              161 (since reset)
+==========================================  =============  ===================
+
+On seeds 1 to 16 Rev B's longest time was 9 to 19 cycles, each chunk within
+its own path. Seed 16 reached the bound of 19 cycles itself, a chunk behind a
+full skid. The Rev A RTL failed the run on every seed tried (1 to 8, with 13
+to 31 grants against the rule). ``make revb-bench-on-reva`` runs ``faults`` and
+``ring`` of the Rev B bench on the Rev A RTL and passes only when each fails
+for its change.
+
+Change (b), hold on miss. With ``CONTROL.HOLD_ON_MISS`` set, the splitter's
+pick arbiter takes the eligibility vector less the streams whose at-MMU flag
+is set, so a stream with a chunk at the MMU or faulted has no further chunk
+cut until that chunk is translated, after its replay if it faulted. The flag
+counts from the cut stage and a stream is not eligible in the two cycles after
+its pick, so no second chunk passes before it is set. With the bit clear the
+splitter is Rev A's. The phase ``hold_on_miss`` of the Rev B bench, which
+closes the run ``ring``, sets the bit in mid-traffic, clears it, sets it again
+and returns it to 0 by a ring reset alone. It judges every translation request
+while the bit is set. On seed 1 that was 408 requests, none with an earlier
+chunk of its stream at the MMU or faulted, against 1,649 such requests on the
+Rev A RTL. With the bit clear, and after the ring reset, each stream had 13 to
+19 translations outstanding at once.
+
+With the bit set each stream has one chunk in flight to the MMU, so it moves
+one chunk of at most two beats per translation round trip. In the workload's
+traffic a translation answers 35 cycles after its request on average (8 to 60
+cycles at the MMU), and the stream's next request follows the response by 7
+cycles, so each stream moves two beats about every 42 cycles and six streams
+fill about 28% of the cycles, less the chunks that page and copy ends cut
+short. The measurement ``workload_hold`` of the Rev B bench, the workload's
+traffic with the bit set, had an R beat in 27.34% of the steady window's cycles
+and a W beat in 27.52% (``make revb-bench``, seed 1), against 99.53% and 99.48%
+for ``workload`` on Rev B. Full rate therefore holds only with the bit clear.
+
 Clocks, resets and test
 -----------------------
 

@@ -210,7 +210,9 @@ reset_ring    Ring reset in mid-traffic with flits arriving; checks of *Resets*,
 ring          Every address, writes to read-only and unused addresses, two        the lesser ring points
               ``TAG_SHARE`` writes in a row whose second (4) must rule the core
               (stream 1 with a held fault may not pass 4 tags), ``HOLD_ON_MISS``
-              set without effect in Rev A, counters under traffic.
+              set on a 4 KiB copy of stream 2 with 60-cycle translations (in
+              Rev A the bit has no effect and the stream must have two or more
+              translations outstanding at once), counters under traffic.
 long_latency  Read latency 400 to 900 cycles. Judged on correctness only; prints  R14
               ``long_read_beats_pct``.
 fence         Chains X to Y to Z on every stream with ``fence`` on the later      S2
@@ -518,6 +520,196 @@ other runs do not. A window load that misses a direct commit hangs most runs
 and ``slots_exhausted``, yet that phase passes on it. The release fault is
 caught by ``release_after_replay`` (A1's write B after the release's AW), but
 the scoreboard's release order check finds it first in every run.
+
+Rev B
+-----
+
+The Rev B bench is this testbench with ``eco/revb_bench.patch`` applied.
+``make revb-src`` applies it and the RTL patch to the committed sources in
+``build/revb_src/`` and writes that tree's ``design.json``, which lists the
+same twelve runs as Rev A's, because the sign-off allows a bench no more. The
+checks of the two changes are expectations of the reference model and two
+phases that close existing runs, so the sign-off's bench, coverage and mutant
+checks run them. Every Rev A run must still pass on Rev B. The patch adds
+``drongo_ce_revb.svh`` with the phases and the measurement below, and the
+expectations to the reference model and the ring run.
+
+=============================  ============  ==============================================
+check                          run           what it asserts
+=============================  ============  ==============================================
+``ID``                         ring          bits 15:8 read 1, as in Rev A
+``COUNT_REPLAY_WAIT``          every run     every read gives 0, including the idle read
+                                             at the end of the run
+``HOLD_ON_MISS`` on stream 2   ring          with the bit set, the 4 KiB copy with
+                                             60-cycle translations never has two
+                                             translations outstanding at once
+phase ``replay_first``         faults        no drain grant to a stream with a fresh head
+                                             while a stream with a replayed head asks for
+                                             the same bank, and the replayed chunk's
+                                             write within its own path
+phase ``hold_on_miss``         ring          with the bit set, no translation request for
+                                             a stream that has another chunk at the MMU
+                                             or faulted
+=============================  ============  ==============================================
+
+Each phase starts on an idle block, once the run's own traffic and directed
+phases have drained, with the random faults, errors and strays off and the
+pages that fault by address forgotten. It prints ``SCENARIO NAME PASS`` or
+``SCENARIO NAME FAIL:`` as the directed phases do, and its run ends with the
+run's usual final checks. ``+test=replay_first`` and ``+test=hold_on_miss``
+run a phase alone after the start-up.
+
+Replay first
+~~~~~~~~~~~~
+
+The phase sets ``TAG_SHARE`` to 40 and keeps two 64-byte aligned copies of 4
+to 16 KiB outstanding on every stream, 30% of them with a release. Reads
+return in random order with random gaps on R, read latency is 20 to 100 cycles
+and translations take 8 to 40. AWREADY and WREADY stay high. After 1,500
+cycles it runs 18 rounds. Each round faults one chunk, four or more ahead of
+the last request, in each of four streams: the victim, which takes each
+stream in turn, and three others drawn at random. Their replays are held for 300 cycles while the streams'
+backlogs fill. The three others are then replayed and written first, so that
+their backlogs keep the drain busy, and then the victim, the only replay in
+flight.
+
+The reference model judges each grant at the AW of its beat, which leaves 6
+cycles after the grant while AWREADY is high, and finds its bank from bit 6
+of the beat's source address. The bank that the drain reads in each cycle is
+learned from the first grant, and every later grant must agree with it. A
+stream surely asks for a bank in the grant cycle when its next write is not
+the first of its copy and carries a beat of that bank, the beat has been
+present for 3 cycles or more (by the bound of *Drongo-CE specification*,
+section *Rev B*), its previous grant is 3 cycles old or more, and it has at
+most 50 writes without a B. A grant to a stream whose oldest chunk not yet
+written is fresh, while a stream whose oldest such chunk is replayed surely
+asks for the same bank, fails the run. Later violations are counted and
+noted, so that the phase still ends with its figures.
+
+The victim's time from the R handshake that completes its chunk to the W of
+its last byte is held to its own path, the bound of the specification with
+the skid occupancy that the skid watch allows for each beat, and to 19 cycles
+in all. A victim that was not at the head of its stream when its data came
+is not measured. As checks of the bench itself, at least 9 of the 18 victims
+must be measured, at least 90% of the grants judged, and replayed heads must
+have won at least 50 grants against a waiting fresh head.
+
+Hold on miss
+~~~~~~~~~~~~
+
+The phase sets ``TAG_SHARE`` back to 64 (the ``ring`` run leaves it at 4)
+and keeps two copies of mixed lengths and alignments outstanding on every
+stream, with translations of 20 to 60 cycles, faults on 8% of them, re-faults
+on 15% of replays and replays 10 to 150 cycles after the record. It then
+steps ``HOLD_ON_MISS`` through clear, set, cleared by a write, set again and
+cleared by a ring reset alone, which ``CONTROL`` must show as 0.
+
+While the bit is clear, at least four streams must have two or more
+translations outstanding at once, so the phase sees the splitter run ahead of
+the MMU. Once the bit is written, read back and 64 cycles have passed, every
+translation request from then on is judged, and so is every replayed request
+of a chunk first requested since then. The stream may have no other chunk at
+the MMU or faulted. Every stream must still have 4 chunks or more translated
+in each set period (2,500 and 1,500 cycles), at least 50 requests must be
+judged in each, and at least 10 of all judged requests must follow a faulted
+chunk of the same stream.
+
+Measurement with the bit set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``workload_hold`` runs the traffic of ``workload`` with ``HOLD_ON_MISS`` set
+and every request judged by the hold's rule. It is not in ``design.json`` and
+has no bound. It prints ``hold_read_beats_pct`` and ``hold_write_beats_pct``
+over the steady window, which the specification's section *Rev B* quotes.
+
+Figures
+~~~~~~~
+
+``make revb-bench`` gave these figures on seed 1, with the figures of the same
+bench on the Rev A RTL from ``make revb-bench-on-reva``:
+
+=====================================================  ============  =============
+figure (run, seed 1)                                   Rev B         Rev A RTL
+=====================================================  ============  =============
+replayed chunks measured (``faults``)                  18            18
+R to W of a replayed head, longest (``faults``)        13 cycles     22 cycles
+R to W of a replayed head, mean (``faults``)           9.33 cycles   10.72 cycles
+longest wait beyond the own path (``faults``)          0             13 cycles
+grants against the replay-first rule (``faults``)      0 of 16,749   25 of 16,163
+requests judged with the bit set (``ring``)            408           1,731
+requests against the hold's rule (``ring``)            0             1,649
+most translations outstanding with the bit clear,      13 to 19      12 to 18
+by stream (``ring``)
+R and W beats, % of cycles (``workload_hold``)         27.34, 27.52  not run
+R and W beats, % of cycles (``workload``)              99.53, 99.48  not run
+=====================================================  ============  =============
+
+On seeds 1 to 16 (``faults`` and ``ring`` alone, with the simulator and the
+same sources), every run passed on Rev B, the longest R to W of a replayed head
+was 9 to 19 cycles with no wait beyond its own path, and 389 to 425 requests
+were judged with the bit set. Seed 16 reached the 19-cycle bound itself, with
+the chunk's second beat behind a full skid, so the bound has no margin there.
+On the Rev A RTL, ``faults`` failed on seeds 1 to 8 with 13 to 31 grants
+against the rule. The sign-off's bench step builds with Verilator, whose
+``faults`` run on seed 1 records a longest R to W of 16 cycles (mean 9.78),
+since the two simulators order events within a cycle differently.
+
+Running
+~~~~~~~
+
+``make revb-bench`` runs every run of the Rev B tree's ``design.json`` and then
+``workload_hold`` with the simulator, and fails on a run without ``BENCH PASS``,
+a phase without ``SCENARIO NAME PASS``, a ``workload`` figure below 98%, or a
+``workload_hold`` figure missing. ``make revb-bench-on-reva`` runs ``faults``
+and ``ring`` of the Rev B bench on the Rev A RTL. Each must fail in its phase
+and in its named checks (the replay-first grant and the idle
+``COUNT_REPLAY_WAIT`` for ``faults``, the stream 2 copy and the hold's rule
+for ``ring``), and every error must be one of the Rev B expectations, so that
+the Rev A part of each run is seen to pass on Rev A. The target fails on a run
+that passes, on an error of any other kind, and on a run that counts more
+errors than it prints.
+
+Sign-off checks
+~~~~~~~~~~~~~~~
+
+The sign-off's function checks (design, bench, coverage and mutants) on the
+Rev B tree's ``design.json`` passed. The twelve runs took 7.4 s together in
+Verilator, ``faults`` the longest at 1.5 s. Lines reached 99.8% (1,843 of
+1,846) and branches 98.6% (775 of 786). Two of the three lines not reached are
+the increment of ``COUNT_REPLAY_WAIT`` in ``drain.sv``, which Rev B can never
+reach, since a fresh head is granted only while no replayed head asks. The
+mutant check caught 28 of 30 mutants over all modules and 20 of 20 in control
+logic. The two survivors are those of Rev A's check (*Mutation testing*
+above), the ``TAG_SHARE`` clamp and bit 8 of a stream's at-MMU count. In Rev B
+that count also feeds the hold, but a stream still holds at most 246 tags, so
+bit 8 is never set.
+
+Changes planted in the Rev B RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant check on Rev B's sources drew no mutant in the two
+changed lines, so four changes were planted by hand in copies of the patched
+RTL and run with the twelve runs on seed 1:
+
+=============================================  =================================================
+change                                         runs that fail
+=============================================  =================================================
+``drain.sv``: the mask on fresh requests       all twelve (hangs and watchdogs)
+inverted
+``drain.sv``: stream 3 asks whatever the       ``faults``, ``reset_core``, ``reset_ring`` and
+replayed heads do                              ``ring``, each on ``COUNT_REPLAY_WAIT``
+``splitter.sv``: the hold acts while           all but ``latency``, ``reset_core``,
+``HOLD_ON_MISS`` is clear                      ``reset_ring``, ``long_latency`` and ``fence``
+``splitter.sv``: stream 2 is never held        ``ring``, on the stream 2 copy and in its phase
+=============================================  =================================================
+
+Note that the grant rule of ``replay_first`` found no violation for the
+second change. Its rule for "surely asks" is strict, so it sees only some of
+the bad grants. Run alone on the Rev A RTL (``+test=replay_first``, seed 1),
+the phase finds 14 violations where ``COUNT_REPLAY_WAIT`` counts 39 cycles.
+The change is caught because the counter must stay 0, and the counter reads the
+same head flags as the arbiter, so a fault in those flags would be left to the
+grant rule and the R-to-W bound.
 
 Gate-level checks
 -----------------

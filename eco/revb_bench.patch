@@ -1,0 +1,901 @@
+diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
+--- a/tb/axi_memory.svh	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/axi_memory.svh	2026-12-21 20:59:09.651223724 +0000
+@@ -87,6 +87,10 @@
+   strobe_t w_strobe[$];
+   longint w_cycle[$];
+ 
++  // the chunk and beat of the last R handshake, null for none or a stray
++  Chunk r_last_chunk;
++  int r_last_beat;
++
+   // what is driven now
+   axi_drive_t drive;
+   ReadBurst r_burst;
+@@ -274,6 +278,7 @@
+   function bit [1:0] step(port_sample_t p);
+     r_fire = 0;
+     w_fire = 0;
++    r_last_chunk = null;
+     if (!p.rst_n) begin
+       reset();
+       return 2'b00;
+@@ -296,6 +301,8 @@
+       r_beats++;
+       r_bank = int'(b.addr[6]) ^ (beat & 1);
+       b.next_beat++;
++      r_last_chunk = b.chunk;
++      r_last_beat = beat;
+       if (b.chunk != null) ref_model.on_r(b.chunk, beat, b.resp[beat], b.next_beat == b.beats, cycle);
+       if (b.next_beat == b.beats) begin
+         if (cycle - b.ar_cycle > read_return_max) read_return_max = cycle - b.ar_cycle;
+@@ -454,6 +461,14 @@
+     return r_bank;
+   endfunction
+ 
++  function Chunk last_r_chunk();
++    return r_last_chunk;
++  endfunction
++
++  function int last_r_beat();
++    return r_last_beat;
++  endfunction
++
+   function int outstanding_reads();
+     return bursts.size();
+   endfunction
+diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
+--- a/tb/drongo_ce_revb.svh	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/drongo_ce_revb.svh	2026-12-21 21:01:58.296806831 +0000
+@@ -0,0 +1,422 @@
++// Rev B phases and the workload_hold measurement
++
++// Copies on the given streams, kept at `outstanding` per stream until stop is set
++bit traffic_stop;
++
++task automatic steady_copies(logic [15:0] streams, int outstanding, bit aligned, int release_pm);
++  int given[STREAM_SLOTS];
++  for (int s = 0; s < NUM_STREAMS; s++) given[s] = ref_model.copies_done(s);
++  while (!traffic_stop) begin
++    for (int s = 0; s < NUM_STREAMS; s++) begin
++      if (!streams[s] || given[s] - ref_model.copies_done(s) >= outstanding) continue;
++      if (aligned)
++        source.push(make_copy(s, 64 * test_rng.range(64, 256), rand_offset(64), rand_offset(64),
++                              test_rng.chance(release_pm), 0));
++      else source.push(odd_copy(s, release_pm));
++      given[s]++;
++    end
++    @(posedge clk);
++  end
++endtask
++
++// A phase starts on an idle block with the run's random faults, errors and strays
++// off. The pages that fault by address go too, since a held stream would wait on
++// an unplanned fault for ever.
++task automatic revb_quiet(string phase);
++  mmu.fault_pm = 0;
++  mmu.refault_pm = 0;
++  mmu.fault_page.delete();
++  mmu.fault_first_mask = 0;
++  mmu.hold_mask = 0;
++  mmu.replay_hold_mask = 0;
++  mmu.stray_rsp_pm = 0;
++  mmu.duplicate_rsp_pm = 0;
++  mmu.stray_replay_pm = 0;
++  mmu.duplicate_replay_pm = 0;
++  mmu.idle_strays = 0;
++  mmu.flt_stretch = 0;
++  mmu.flt_ready_pm = 1000;
++  mmu.req_ready_pm = 1000;
++  mmu.oldest_first = 0;
++  mmu.release_replays();
++  memory.rresp_error_pm = 0;
++  memory.bresp_error_pm = 0;
++  memory.b_oldest_first = 0;
++  memory.b_hold_mask = 0;
++  memory.r_gap_pm = 0;
++  memory.ar_ready_pm = 1000;
++  memory.aw_ready_pm = 1000;
++  memory.w_ready_pm = 1000;
++  wait_idle({phase, " start"}, 20000);
++endtask
++
++// ------------------------------------------------------------------ replay_first
++
++// Rev B change (a). Each round faults one chunk in each of four streams (aligned
++// copies on all six) and holds their replays while the streams fill their
++// backlogs behind them. The three blockers are replayed first, so that their
++// backlogs keep the drain busy; then the victim, the only replay in flight, whose
++// chunk must be drained ahead of every stream with a fresh head. AWREADY and
++// WREADY stay high. The reference model judges every drain grant, which it finds
++// from the AW of the beat (judge_grant), and the victim's R-to-W time is the
++// figure, held to its own path (replay_path_bound) and to the worst path of 19.
++localparam int REPLAY_ROUNDS = 18;
++localparam int REPLAY_BLOCKERS = 3;
++localparam int REPLAY_TAG_SHARE = 40;
++localparam int REPLAY_BACKLOG_CYCLES = 300;
++
++longint replay_delay_max;
++longint replay_wait_max;
++int replay_wait_count;
++longint replay_delay_sum;
++int replay_delay_count;
++int replay_delay_hist[64];
++
++// a data chunk not yet requested, four or more ahead, not the first of its copy
++function automatic int fault_target(int s);
++  for (int i = ref_model.next_request[s] + 4; i < ref_model.chunks[s].size(); i++) begin
++    Chunk c = ref_model.chunks[s][i];
++    if (!c.is_release && !c.is_first && c.tag < 0) return i;
++  end
++  return -1;
++endfunction
++
++// R to W of a replayed chunk at the head of its stream. Its own path lets each beat
++// be granted PRESENT_TO_GRANT cycles after it is present (present_by, which counts
++// the beats that may wait ahead of it in its bank's skid), and a cycle after the
++// chunk's previous beat; its W follows the grant by GRANT_TO_AW_CYCLES. Time beyond
++// that is time spent waiting for other streams.
++function automatic longint replay_path_bound(Chunk c);
++  longint grant = -1;
++  for (int b = 0; b < c.beats; b++) begin
++    longint g = ref_model.present_by(c.beat_cycle[b], c.skid_ahead[b]) + ref_model.PRESENT_TO_GRANT;
++    if (b > 0 && grant + 1 > g) g = grant + 1;
++    grant = g;
++  end
++  return grant + GRANT_TO_AW_CYCLES - c.r_done_cycle;
++endfunction
++
++task automatic measure_replay(int round, Chunk c);
++  int v = c.stream;
++  Write lw = ref_model.writes[v][c.last_write];
++  Write prev = ref_model.writes[v][c.first_write - 1];
++  longint start = cycle;
++  while (!lw.w_seen && cycle - start < 5000) @(posedge clk);
++  if (!lw.w_seen) begin
++    fail($sformatf("replay_first: the victim's replayed %s was not written", c.name()));
++    return;
++  end
++  if (!prev.aw_seen || prev.aw_cycle - GRANT_TO_AW_CYCLES > c.r_done_cycle - 3 || c.skid_ahead[0] < 0 ||
++      (c.beats > 1 && c.skid_ahead[1] < 0)) begin
++    $display("replay_first round %0d: %s was not at the head of stream %0d when its data came, not measured", round,
++             c.name(), v);
++    return;
++  end
++  begin
++    longint d = lw.w_cycle - c.r_done_cycle;
++    longint path = replay_path_bound(c);
++    replay_delay_count++;
++    replay_delay_sum += d;
++    if (d > replay_delay_max) replay_delay_max = d;
++    if (d - path > replay_wait_max) replay_wait_max = d - path;
++    if (d < 64) replay_delay_hist[d]++;
++    $display("replay_first round %0d: stream %0d, %s, R done at %0d (skid ahead %0d/%0d), last W at %0d: %0d cycles, path bound %0d",
++             round, v, c.name(), c.r_done_cycle, c.skid_ahead[0], c.skid_ahead[1], lw.w_cycle, d, path);
++    if (d > path) begin
++      replay_wait_count++;
++      ref_model.fail_or_note(replay_wait_count == 1,
++                             $sformatf("replay_first: replayed %s reached W %0d cycles after its data, %0d more than its path allows; it waited for other streams",
++                                       c.name(), d, d - path));
++    end
++  end
++endtask
++
++task automatic replay_round(int round);
++  int victim = round % NUM_STREAMS;
++  int group[$];
++  Chunk cs[$];
++  int pool[$];
++  longint start;
++  bit ok;
++
++  for (int s = 0; s < NUM_STREAMS; s++) if (s != victim) pool.push_back(s);
++  for (int i = 0; i < REPLAY_BLOCKERS; i++) begin
++    int k = test_rng.below(pool.size());
++    group.push_back(pool[k]);
++    pool.delete(k);
++  end
++  group.push_back(victim);
++
++  // one chunk of each faults, and its replay is held
++  foreach (group[i]) begin
++    int x = group[i];
++    int seq;
++    start = cycle;
++    seq = fault_target(x);
++    while (seq < 0 && cycle - start < 2000) begin
++      @(posedge clk);
++      seq = fault_target(x);
++    end
++    if (seq < 0) begin
++      fail($sformatf("replay_first: no chunk of stream %0d to fault", x));
++      return;
++    end
++    mmu.replay_hold_mask[x] = 1'b1;
++    mmu.fault_chunk[chunk_key(x, seq)] = 1;
++    cs.push_back(ref_model.chunks[x][seq]);
++  end
++  start = cycle;
++  do begin
++    @(posedge clk);
++    ok = 1;
++    foreach (cs[i]) if (cs[i].tag < 0 || !mmu.replay_held(cs[i].tag)) ok = 0;
++  end while (!ok && cycle - start < 5000);
++  if (!ok) begin
++    fail("replay_first: the faulted chunks' records did not all arrive");
++    return;
++  end
++
++  // backlogs build behind the held chunks, then the blockers go
++  wait_cycles(REPLAY_BACKLOG_CYCLES);
++  for (int i = 0; i < REPLAY_BLOCKERS; i++) mmu.release_replay(cs[i].tag);
++  start = cycle;
++  do begin
++    @(posedge clk);
++    ok = 1;
++    for (int i = 0; i < REPLAY_BLOCKERS; i++)
++      if (!ref_model.writes[group[i]][cs[i].last_write].aw_seen) ok = 0;
++  end while (!ok && cycle - start < 5000);
++  if (!ok) fail("replay_first: the blockers' replayed chunks were not written");
++
++  // the victim, the only replay in flight, lands while the blockers' backlogs drain
++  mmu.release_replay(cs[REPLAY_BLOCKERS].tag);
++  measure_replay(round, cs[REPLAY_BLOCKERS]);
++  foreach (group[i]) mmu.replay_hold_mask[group[i]] = 1'b0;
++endtask
++
++// The phase closes the faults run; +test=replay_first runs it alone
++task automatic phase_replay_first();
++  logic [31:0] v;
++  string hist;
++  scenario_begin("replay_first");
++  watchdog_cycles = cycle + 40000;
++  revb_quiet("replay_first");
++  memory.r_order = R_RANDOM;
++  memory.r_gap_pm = 300;
++  memory.read_latency_lo = 20;
++  memory.read_latency_hi = 100;
++  memory.b_latency_lo = 8;
++  memory.b_latency_hi = 60;
++  mmu.latency_lo = 8;
++  mmu.latency_hi = 40;
++  source.gap_pm = 0;
++  replay_delay_max = 0;
++  replay_wait_max = 0;
++  replay_wait_count = 0;
++  replay_delay_sum = 0;
++  replay_delay_count = 0;
++  wait_tag_share(REPLAY_TAG_SHARE);
++
++  // The monitor finds each grant from its AW, so AWREADY stays high throughout
++  ref_model.replay_first_check = 1;
++  traffic_stop = 0;
++  fork
++    steady_copies(ALL_STREAMS, 2, 1, 300);
++    begin
++      wait_cycles(1500);
++      for (int round = 0; round < REPLAY_ROUNDS; round++) replay_round(round);
++      traffic_stop = 1;
++    end
++  join
++  wait_idle("replay_first", 20000);
++  ref_model.replay_first_check = 0;
++  read_settled(REG_COUNT_REPLAY_WAIT, v);
++  $display("replay_first: COUNT_REPLAY_WAIT reads %0d", v);
++
++  hist = "";
++  for (int d = 0; d < 64; d++) if (replay_delay_hist[d] > 0) hist = {hist, $sformatf(" %0d:%0d", d, replay_delay_hist[d])};
++  $display("replay_first: %0d of %0d grants judged, %0d to replayed heads; a replayed head beat a waiting fresh head %0d times, a fresh head another %0d times; %0d violations",
++           ref_model.grants_judged, ref_model.grants_seen, ref_model.grants_replay, ref_model.grants_replay_contended,
++           ref_model.grants_fresh_contended, ref_model.replay_first_violations);
++  $display("replay_first: R to W of the replayed chunks, cycles:count%s; %0d waited beyond their path",
++           hist, replay_wait_count);
++  if (replay_delay_count < REPLAY_ROUNDS / 2) fail($sformatf("replay_first: only %0d replayed chunks measured", replay_delay_count));
++  $display("FIGURE replay_completion_cycles_max %0d", replay_delay_max);
++  $display("FIGURE replay_completion_cycles_mean %0.2f",
++           replay_delay_count > 0 ? real'(replay_delay_sum) / real'(replay_delay_count) : 0.0);
++  $display("FIGURE replay_wait_cycles_max %0d", replay_wait_max);
++  if (replay_delay_max > REPLAY_W_CYCLES_MAX)
++    fail($sformatf("replay_first: a replayed chunk at the head of its stream reached W %0d cycles after its data, above %0d",
++                   replay_delay_max, REPLAY_W_CYCLES_MAX));
++  if (ref_model.grants_judged < ref_model.grants_seen * 9 / 10)
++    fail($sformatf("testbench: only %0d of %0d grants judged", ref_model.grants_judged, ref_model.grants_seen));
++  if (ref_model.replay_first_violations == 0 && ref_model.grants_replay_contended < 50)
++    fail($sformatf("testbench: replayed heads met a waiting fresh head only %0d times",
++                   ref_model.grants_replay_contended + ref_model.replay_first_violations));
++  scenario_end();
++endtask
++
++task automatic test_replay_first();
++  start_up();
++  phase_replay_first();
++  final_checks("replay_first", 20000);
++endtask
++
++// ------------------------------------------------------------------ hold_on_miss
++
++localparam int HOLD_SETTLE_CYCLES = 64;
++
++// CONTROL written and read back, so that the write has been served
++task automatic write_control(logic [31:0] value);
++  logic [31:0] v;
++  ring_write(REG_CONTROL, value);
++  ring_read(REG_CONTROL, v);
++  if (v != value) fail($sformatf("CONTROL reads 0x%0h after writing 0x%0h", v, value));
++endtask
++
++// The bit has reached the splitter once HOLD_SETTLE_CYCLES have passed, and every
++// chunk cut before that has been requested; from then on every request is judged.
++task automatic hold_set();
++  write_control(1);
++  wait_cycles(HOLD_SETTLE_CYCLES);
++  ref_model.hold_on_miss_since = cycle;
++  ref_model.hold_on_miss_check = 1;
++endtask
++
++function automatic void overlap_clear();
++  for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
++endfunction
++
++// With the bit clear the splitter cuts ahead of the MMU as in Rev A: some chunks of
++// one stream are at the MMU together, on at least four streams.
++function automatic void overlap_check(string phase);
++  int streams = 0;
++  string text = "";
++  for (int s = 0; s < NUM_STREAMS; s++) begin
++    if (ref_model.at_mmu_requests_max[s] >= 2) streams++;
++    text = {text, $sformatf(" %0d", ref_model.at_mmu_requests_max[s])};
++  end
++  $display("hold_on_miss %s: most translations outstanding at once, by stream:%s", phase, text);
++  if (streams < 4)
++    fail($sformatf("hold_on_miss %s: with HOLD_ON_MISS clear only %0d streams had two translations outstanding at once",
++                   phase, streams));
++endfunction
++
++// with the bit set, every stream still has chunks cut and translated
++task automatic hold_phase(string phase, int cycles_long);
++  int cut[STREAM_SLOTS];
++  longint judged = ref_model.hold_requests_judged;
++  for (int s = 0; s < NUM_STREAMS; s++) cut[s] = ref_model.translated_count[s];
++  wait_cycles(cycles_long);
++  for (int s = 0; s < NUM_STREAMS; s++)
++    if (ref_model.translated_count[s] - cut[s] < 4)
++      fail($sformatf("hold_on_miss %s: stream %0d had only %0d chunks translated in %0d cycles", phase, s,
++                     ref_model.translated_count[s] - cut[s], cycles_long));
++  $display("hold_on_miss %s: %0d translation requests judged", phase, ref_model.hold_requests_judged - judged);
++  if (ref_model.hold_requests_judged - judged < 50)
++    fail($sformatf("hold_on_miss %s: only %0d requests judged", phase, ref_model.hold_requests_judged - judged));
++endtask
++
++task automatic free_phase(string phase, int cycles_long);
++  wait_cycles(HOLD_SETTLE_CYCLES);
++  overlap_clear();
++  wait_cycles(cycles_long);
++  overlap_check(phase);
++endtask
++
++// The phase closes the ring run; +test=hold_on_miss runs it alone. TAG_SHARE goes
++// back to its reset value, as the ring run leaves it at 4.
++task automatic phase_hold_on_miss();
++  logic [31:0] v;
++  scenario_begin("hold_on_miss");
++  watchdog_cycles = cycle + 40000;
++  revb_quiet("hold_on_miss");
++  memory.r_order = R_RANDOM;
++  memory.read_latency_lo = 10;
++  memory.read_latency_hi = 80;
++  memory.b_latency_lo = 4;
++  memory.b_latency_hi = 40;
++  mmu.latency_lo = 20;
++  mmu.latency_hi = 60;
++  mmu.fault_pm = 80;
++  mmu.refault_pm = 150;
++  mmu.replay_delay_lo = 10;
++  mmu.replay_delay_hi = 150;
++  source.gap_pm = 100;
++  ring.background_pm = 200;
++  wait_tag_share(TAG_SHARE_RESET);
++  traffic_stop = 0;
++  fork
++    steady_copies(ALL_STREAMS, 2, 0, 500);
++    begin
++      // bit clear: the splitter runs ahead of the MMU
++      wait_cycles(200);
++      free_phase("clear", 1200);
++
++      // set in mid-traffic: one chunk at the MMU or faulted per stream
++      hold_set();
++      hold_phase("set", 2500);
++
++      // cleared in mid-traffic
++      ref_model.hold_on_miss_check = 0;
++      write_control(0);
++      free_phase("cleared", 1200);
++
++      // set again, then a ring reset alone brings it back to 0
++      hold_set();
++      hold_phase("set again", 1500);
++      ref_model.hold_on_miss_check = 0;
++      ring_reset_pulse(test_rng.range(4, 10));
++      ring_read(REG_CONTROL, v);
++      if (v != 0) fail($sformatf("CONTROL reads 0x%0h after a ring reset", v));
++      free_phase("after the ring reset", 1500);
++      traffic_stop = 1;
++    end
++  join
++  wait_idle("hold_on_miss", 20000);
++  $display("hold_on_miss: %0d translation requests judged with the bit set, %0d of them after a fault of the stream's previous chunk; %0d violations",
++           ref_model.hold_requests_judged, ref_model.hold_requests_after_fault, ref_model.hold_on_miss_violations);
++  if (ref_model.hold_on_miss_violations == 0 && ref_model.hold_requests_after_fault < 10)
++    fail($sformatf("testbench: only %0d requests judged after a faulted chunk", ref_model.hold_requests_after_fault));
++  scenario_end();
++endtask
++
++task automatic test_hold_on_miss();
++  start_up();
++  phase_hold_on_miss();
++  final_checks("hold_on_miss", 20000);
++endtask
++
++// ------------------------------------------------------------------ workload_hold
++
++// The workload's traffic with HOLD_ON_MISS set. Its rate is measured for the
++// specification and has no bound, while every request is still judged by the hold.
++task automatic test_workload_hold();
++  bit done = 0;
++  watchdog_cycles = 100000;
++  memory.r_order = R_RUNS8;
++  memory.read_latency_lo = 24;
++  memory.read_latency_hi = 230;
++  memory.b_latency_lo = 8;
++  memory.b_latency_hi = 120;
++  memory.ar_ready_pm = 950;
++  mmu.latency_lo = 8;
++  mmu.latency_hi = 60;
++  source.gap_pm = 100;
++  start_up();
++  hold_set();
++  fork
++    begin
++      stream_copies(ALL_STREAMS, 1_150_000, 4096, 16384, 64, 1000, 2);
++      done = 1;
++    end
++    measure_window(ALL_STREAMS, 64, done);
++  join
++  if (window_cycles < 2000) fail($sformatf("steady window of only %0d cycles", window_cycles));
++  $display("FIGURE hold_read_beats_pct %s", percent(window_r, window_cycles));
++  $display("FIGURE hold_write_beats_pct %s", percent(window_w, window_cycles));
++  window_report("steady, HOLD_ON_MISS set,");
++  final_checks("workload_hold", 20000);
++  $display("workload_hold: %0d translation requests judged with the bit set, %0d violations", ref_model.hold_requests_judged,
++           ref_model.hold_on_miss_violations);
++endtask
+diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
+--- a/tb/drongo_ce_tb.sv	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/drongo_ce_tb.sv	2026-12-21 21:00:08.729605062 +0000
+@@ -226,6 +226,13 @@
+     end
+   endfunction
+ 
++  // The beats that may wait ahead of a beat just taken on R, in its bank's skid: the
++  // watch's bound once the earlier arrivals are in, before this beat enters.
++  function automatic void note_skid(Chunk c, int beat, int bank);
++    int ahead = skid_bound[bank][0] > skid_bound[bank][1] ? skid_bound[bank][0] : skid_bound[bank][1];
++    if (c != null && beat < 2) ref_model.note_skid(c, beat, ahead);
++  endfunction
++
+   function automatic port_sample_t sample();
+     port_sample_t p;
+     p.rst_n = rst_n;
+@@ -335,8 +342,10 @@
+       fired = memory.step(p);
+       source.step(p.desc_ready, up_now);
+       ref_model.end_cycle(cycle, !up_now);
+-      if (up_now) skid_watch(p.rready, fired[0], memory.last_r_bank());
+-      else skid_clear();
++      if (up_now) begin
++        skid_watch(p.rready, fired[0], memory.last_r_bank());
++        if (fired[0]) note_skid(memory.last_r_chunk(), memory.last_r_beat(), memory.last_r_bank());
++      end else skid_clear();
+       if (fired[0]) run_r++;
+       if (fired[1]) run_w++;
+       if (measuring) begin
+@@ -500,6 +509,9 @@
+       ring_read(8'h20 + 8'(k), v);
+       if (k != CNT_REPLAY_WAIT && longint'(v) != ref_model.count[k])
+         fail($sformatf("counter 0x%02h reads %0d, expected %0d", 8'h20 + k, v, ref_model.count[k]));
++      // in Rev B a replayed head is never passed over, so COUNT_REPLAY_WAIT stays 0
++      if (k == CNT_REPLAY_WAIT && v != 0)
++        fail($sformatf("COUNT_REPLAY_WAIT reads %0d when idle; in Rev B it stays 0", v));
+     end
+   endtask
+ 
+@@ -628,6 +640,7 @@
+   endfunction
+ 
+   `include "drongo_ce_scenarios.svh"
++  `include "drongo_ce_revb.svh"
+   `include "drongo_ce_tests.svh"
+ 
+   // ------------------------------------------------------------------ start
+diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
+--- a/tb/drongo_ce_tb_pkg.sv	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/drongo_ce_tb_pkg.sv	2026-12-21 21:00:08.728248188 +0000
+@@ -16,6 +16,20 @@
+   // pushes to a queue in an array whose size is not a power of two.
+   localparam int STREAM_SLOTS = 16;
+ 
++  // ID bits 15:8, a constant of the RTL that reads the same in Rev A and Rev B
++  localparam int ID_REVISION = 1;
++
++  // With AWREADY high, the AW of a drained beat leaves this many cycles after the
++  // drain's grant: grant in cycle 2 of the in-order path, AW and W valid in cycle 8
++  // (specification, Drain). The monitor of replay_first finds each grant from it.
++  localparam int GRANT_TO_AW_CYCLES = 6;
++
++  // Rev B: a replayed chunk at the head of its stream, while no other stream's head is
++  // a replay, reaches W within its own path: at most 9 cycles after the R handshake that
++  // completes it when its beats find their reorder skids empty, at most 19 behind full
++  // skids (specification, Rev B).
++  localparam int REPLAY_W_CYCLES_MAX = 19;
++
+   // latency bounds under which full rate holds
+   localparam int RATE_MMU_CYCLES = 64;
+   localparam int RATE_READ_CYCLES = 256;
+diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
+--- a/tb/drongo_ce_tests.svh	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/drongo_ce_tests.svh	2026-12-21 21:00:08.727846329 +0000
+@@ -343,6 +343,7 @@
+   wait_cycles(200);
+   mmu.stray_replay_pm = 0;
+   if (mmu.idle_strays != 0) fail("idle stray responses were not all taken");
++  phase_replay_first();
+   final_checks("faults", 10000);
+   if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
+       (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
+@@ -764,7 +765,11 @@
+   wait_idle("TAG_SHARE copy", 10000);
+   ref_model.tag_share_check = 0;
+ 
+-  // HOLD_ON_MISS is stored and synchronized; in Rev A it changes nothing
++  // The revision field is the same in both revisions
++  if (ring.revision != ID_REVISION)
++    fail($sformatf("ID reads revision %0d, expected %0d", ring.revision, ID_REVISION));
++
++  // HOLD_ON_MISS holds stream 2 at the splitter while a chunk of it is at the MMU
+   ring_write(REG_CONTROL, 1);
+   wait_ring(SNAPSHOT_AGE_RING + 4);
+   mmu.latency_lo = 60;
+@@ -772,10 +777,8 @@
+   for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
+   source.push(make_copy(2, 4096, 0, 0, 1, 0));
+   wait_idle("HOLD_ON_MISS copy", 5000);
+-  if (ring.revision == 1 && ref_model.at_mmu_requests_max[2] < 2)
+-    fail("with HOLD_ON_MISS set, stream 2 never had two translations outstanding (Rev A ignores the bit)");
+-  if (ring.revision == 2 && ref_model.at_mmu_requests_max[2] > 1)
+-    fail($sformatf("with HOLD_ON_MISS set in Rev B, stream 2 had %0d translations outstanding",
++  if (ref_model.at_mmu_requests_max[2] > 1)
++    fail($sformatf("with HOLD_ON_MISS set, stream 2 had %0d translations outstanding at once",
+                    ref_model.at_mmu_requests_max[2]));
+   ring_write(REG_CONTROL, 0);
+ 
+@@ -798,6 +801,7 @@
+   fork
+     repeat (6) read_all_status();
+   join
++  phase_hold_on_miss();
+   final_checks("ring", 20000);
+   read_all_status();
+ endtask
+@@ -900,6 +904,9 @@
+     "ring": test_ring();
+     "long_latency": test_long_latency();
+     "fence": test_fence();
++    "replay_first": test_replay_first();
++    "hold_on_miss": test_hold_on_miss();
++    "workload_hold": test_workload_hold();
+     default: fail($sformatf("unknown run %s", test_name));
+   endcase
+   finish_run();
+diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
+--- a/tb/mmu_model.svh	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/mmu_model.svh	2026-12-21 20:59:09.653599439 +0000
+@@ -122,6 +122,21 @@
+     held_replays.delete();
+   endfunction
+ 
++  // one held replay goes out now
++  function void release_replay(int tag);
++    foreach (held_replays[i])
++      if (held_replays[i] == tag) begin
++        held_replays.delete(i);
++        urgent_replays.push_back(tag);
++        return;
++      end
++  endfunction
++
++  function bit replay_held(int tag);
++    foreach (held_replays[i]) if (held_replays[i] == tag) return 1;
++    return 0;
++  endfunction
++
+   function void drop_held_replays();
+     held_replays.delete();
+   endfunction
+diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
+--- a/tb/ref_model.svh	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/ref_model.svh	2026-12-21 21:00:08.729170364 +0000
+@@ -100,6 +100,34 @@
+   longint latency_count;
+   longint latency_sum;
+ 
++  // Rev B change (a), judged at every AW while set (AWREADY held high, copies 64-byte
++  // aligned, so each drain operation gives one write): the drain's grant of the beat,
++  // GRANT_TO_AW_CYCLES earlier, goes to a stream whose head chunk is fresh only while
++  // no stream whose head chunk is a replay asks for the same bank (judge_grant). The
++  // bank read in each cycle is learned from the first judged data grant after a reset,
++  // and every later data grant must agree with it.
++  localparam int PRESENT_TO_GRANT = 2;
++  localparam int ASK_MARGIN = 1;
++  localparam int ASK_GRANT_AGE = 3;
++  localparam int SKID_AHEAD_MAX = 5;
++  localparam int ASK_IN_FLIGHT = 50;
++  bit replay_first_check;
++  int grant_phase;
++  longint grants_seen;
++  longint grants_judged;
++  longint grants_replay;
++  longint grants_replay_contended;
++  longint grants_fresh_contended;
++  longint replay_first_violations;
++
++  // Rev B change (b), judged at every translation request while set: with
++  // HOLD_ON_MISS in force, the stream has no earlier chunk at the MMU or faulted.
++  bit hold_on_miss_check;
++  longint hold_on_miss_since;
++  longint hold_requests_judged;
++  longint hold_requests_after_fault;
++  longint hold_on_miss_violations;
++
+   function new(longint unsigned seed);
+     rng = new(seed ^ 64'h5EED_0F0F_0000_0001);
+     map_seed = rng.next();
+@@ -116,6 +144,18 @@
+     latency_count = 0;
+     latency_sum = 0;
+     next_copy_id = 0;
++    replay_first_check = 0;
++    grants_seen = 0;
++    grants_judged = 0;
++    grants_replay = 0;
++    grants_replay_contended = 0;
++    grants_fresh_contended = 0;
++    replay_first_violations = 0;
++    hold_on_miss_check = 0;
++    hold_on_miss_since = 0;
++    hold_requests_judged = 0;
++    hold_requests_after_fault = 0;
++    hold_on_miss_violations = 0;
+     clear_state();
+   endfunction
+ 
+@@ -163,6 +203,7 @@
+     replays_since_reset = 0;
+     descs_dropped_since_reset = 0;
+     descs_accepted = 0;
++    grant_phase = -1;
+   endfunction
+ 
+   // ---------------------------------------------------------------- pages
+@@ -387,6 +428,18 @@
+       if (stream != c.stream || src != c.src_va || dst != c.dst_va)
+         fail($sformatf("replayed request of tag %0d carries stream %0d src_va 0x%0h dst_va 0x%0h, expected %s",
+                        tag, stream, src, dst, c.name()));
++      // a chunk cut under HOLD_ON_MISS had no other chunk of its stream at the MMU, and
++      // none can have been cut since: it is the only one
++      if (hold_on_miss_check && c.first_request_cycle >= hold_on_miss_since) begin
++        hold_requests_judged++;
++        if (at_mmu_count[c.stream] != 1) begin
++          hold_on_miss_violations++;
++          if (hold_on_miss_violations <= 3)
++            fail_or_note(hold_on_miss_violations == 1,
++                         $sformatf("HOLD_ON_MISS: replayed request of %s with %0d other chunks of stream %0d at the MMU or faulted",
++                                   c.name(), at_mmu_count[c.stream] - 1, c.stream));
++        end
++      end
+       tag_state[tag] = TAG_AT_MMU;
+       c.request_cycle = cyc;
+       at_mmu_requests[c.stream]++;
+@@ -439,8 +492,22 @@
+                        stream, tag, m, share));
+     end
+ 
++    // HOLD_ON_MISS: no chunk is cut for a stream with a chunk at the MMU or faulted
++    if (hold_on_miss_check && cyc >= hold_on_miss_since) begin
++      hold_requests_judged++;
++      if (n.seq > 0) if (chunks[stream][n.seq - 1].faults > 0) hold_requests_after_fault++;
++      if (at_mmu_count[stream] != 0) begin
++        hold_on_miss_violations++;
++        if (hold_on_miss_violations <= 3)
++          fail_or_note(hold_on_miss_violations == 1,
++                       $sformatf("HOLD_ON_MISS: request on tag %0d for %s while %0d earlier chunks of stream %0d are at the MMU or faulted%s",
++                                 tag, n.name(), at_mmu_count[stream], stream, oldest_at_mmu(stream)));
++      end
++    end
++
+     n.tag = tag;
+     n.request_cycle = cyc;
++    n.first_request_cycle = cyc;
+     tag_chunk[tag] = n;
+     tag_state[tag] = TAG_AT_MMU;
+     next_request[stream]++;
+@@ -456,6 +523,17 @@
+     return n;
+   endfunction
+ 
++  // the oldest chunk of stream s that is at the MMU or faulted, for messages
++  function string oldest_at_mmu(int s);
++    for (int i = 0; i < next_request[s]; i++) begin
++      Chunk c = chunks[s][i];
++      if (c.tag >= 0 && !c.translated && tag_chunk[c.tag] == c)
++        return $sformatf(" (oldest: %s, state %s, requested at cycle %0d)", c.name(), tag_state[c.tag].name(),
++                         c.request_cycle);
++    end
++    return "";
++  endfunction
++
+   // Returns 1 when the response was taken as the tag's translation
+   function bit on_mmu_rsp(int tag, bit fault, logic [7:0] code, longint cyc);
+     Chunk c = tag_chunk[tag];
+@@ -656,6 +734,10 @@
+       fail($sformatf("AW id %0d addr 0x%0h, expected %s", id, addr, w.name()));
+     w.aw_seen = 1;
+     w.aw_cycle = cyc;
++    if (replay_first_check) begin
++      grants_seen++;
++      judge_grant(w, cyc);
++    end
+     if (w.is_release) check_release_order(w, cyc, "AW");
+     if (w_early_data.size() > 0) begin
+       block_t d;
+@@ -669,6 +751,110 @@
+       aw_waiting.push_back(w);
+   endfunction
+ 
++  // Bank of the source beat that write w carries, or -1 where the copy is not 64-byte
++  // aligned on both sides, so that its drain operations need not match its writes.
++  function int write_bank(Write w);
++    Copy c = w.copy;
++    longint unsigned src;
++    if (w.is_release || (c.desc.src_va & 63) != 0 || (c.desc.dst_va & 63) != 0) return -1;
++    if (w.first_chunk != w.last_chunk) return -1;
++    src = c.desc.src_va + (w.dst_va - c.desc.dst_va);
++    return int'((src >> 6) & 1);
++  endfunction
++
++  // Stream r surely asks the drain in grant cycle g for a data operation in bank
++  // `bank`: the beat of its next write has been present (present_by) long enough to
++  // be granted (PRESENT_TO_GRANT, as in the in-order path: present in cycle 1, granted
++  // in cycle 2 or 3) and ASK_MARGIN more, its previous grant in the same copy is
++  // ASK_GRANT_AGE cycles old, and it is far from the drain's limit of 60 operations in
++  // flight. head returns the chunk that the operation drains, the stream's oldest
++  // chunk not yet drained, and since the cycle by which its beat was present.
++  function bit asks_for_bank(int r, longint g, int bank, output Chunk head, output longint since);
++    Write wr;
++    Write prev;
++    Chunk c;
++    int beat;
++    longint unsigned src;
++    head = null;
++    since = -1;
++    if (next_aw[r] >= writes[r].size()) return 0;
++    wr = writes[r][next_aw[r]];
++    if (write_bank(wr) != bank || wr.seq == wr.copy.first_write) return 0;
++    prev = writes[r][wr.seq - 1];
++    if (!prev.aw_seen || prev.aw_cycle - GRANT_TO_AW_CYCLES > g - ASK_GRANT_AGE) return 0;
++    if (next_aw[r] - next_b[r] > ASK_IN_FLIGHT) return 0;
++    c = chunks[r][wr.first_chunk];
++    if (c.is_release || !c.translated) return 0;
++    src = wr.copy.desc.src_va + (wr.dst_va - wr.copy.desc.dst_va);
++    beat = int'((src >> 6) - (c.src_va >> 6));
++    if (beat < 0 || beat > 1) return 0;
++    if (c.beat_cycle[beat] < 0 || c.skid_ahead[beat] < 0) return 0;
++    if (present_by(c.beat_cycle[beat], c.skid_ahead[beat]) + PRESENT_TO_GRANT + ASK_MARGIN > g) return 0;
++    head = c;
++    since = present_by(c.beat_cycle[beat], c.skid_ahead[beat]);
++    return 1;
++  endfunction
++
++  // A check of a Rev B change fails the run once and then only counts and notes, so that
++  // the run still ends with its figures on a design without the change.
++  function void fail_or_note(bit first, string msg);
++    if (first) fail(msg);
++    else $display("note cycle %0d: %s", cycle, msg);
++  endfunction
++
++  function void note_skid(Chunk c, int beat, int ahead);
++    c.skid_ahead[beat] = ahead > SKID_AHEAD_MAX ? SKID_AHEAD_MAX : ahead;
++  endfunction
++
++  // Latest cycle in which a beat taken on R in cycle r, with `ahead` beats possibly
++  // before it in its bank's skid, is present to the drain. With the skid empty it is
++  // written, or marked on entering the skid, a cycle after R (specification, Reorder
++  // buffer); behind other beats it waits for them, and the skid writes at least every
++  // other cycle, since the drain never reads one bank in two cycles running. A full
++  // skid is written out within 11 cycles.
++  function longint present_by(longint r, int ahead);
++    if (ahead <= 0) return r + 1;
++    return r + ((2 + 2 * ahead) < 11 ? (2 + 2 * ahead) : 11);
++  endfunction
++
++  // The grant of write w's beat, GRANT_TO_AW_CYCLES before its AW
++  function void judge_grant(Write w, longint aw_cyc);
++    longint g = aw_cyc - GRANT_TO_AW_CYCLES;
++    int bank;
++    Chunk own;
++    if (w.is_release) begin
++      // a release reads no bank; the cycle's bank comes from the learned phase
++      if (grant_phase < 0) return;
++      bank = int'(g & 1) ^ grant_phase;
++    end else begin
++      bank = write_bank(w);
++      if (bank < 0) return;
++      if (grant_phase < 0) grant_phase = bank ^ int'(g & 1);
++      else if ((bank ^ int'(g & 1)) != grant_phase)
++        fail($sformatf("testbench: %s, AW at cycle %0d, was granted in a cycle of the other bank; the grant does not lead the AW by %0d cycles",
++                       w.name(), aw_cyc, GRANT_TO_AW_CYCLES));
++    end
++    own = chunks[w.stream][w.first_chunk];
++    grants_judged++;
++    if (own.in_replay) grants_replay++;
++    for (int r = 0; r < NUM_STREAMS; r++) begin
++      Chunk head;
++      longint since;
++      if (r == w.stream || !asks_for_bank(r, g, bank, head, since)) continue;
++      if (own.in_replay) begin
++        if (!head.in_replay) grants_replay_contended++;
++      end else if (head.in_replay) begin
++        // the first fails the run; the rest are counted, so the run ends with its figures
++        replay_first_violations++;
++        if (replay_first_violations <= 3)
++          fail_or_note(replay_first_violations == 1,
++                       $sformatf("replay first: the drain granted stream %0d (fresh head, %s %0d of %s) in cycle %0d, bank %0d, while stream %0d's head, replayed %s, asked for that bank (beat present by cycle %0d, previous grant in cycle %0d)",
++                                 w.stream, w.is_release ? "release write" : "write", w.seq, own.name(), g, bank, r,
++                                 head.name(), since, writes[r][next_aw[r] - 1].aw_cycle - GRANT_TO_AW_CYCLES));
++      end else grants_fresh_contended++;
++    end
++  endfunction
++
+   function void on_w(block_t data, strobe_t strobe, longint cyc);
+     w_count++;
+     if (aw_waiting.size() > 0) begin
+@@ -852,6 +1038,10 @@
+       REG_COUNT_REPLAY_WAIT: begin
+         if (hist_count[int'(last % HISTORY)][CNT_REPLAYS] == 0 && replays_since_reset == 0 && value != 0)
+           fail($sformatf("%s: no replay has been accepted since reset", what));
++        // Rev B serves a stream whose head is a replay ahead of every other, so no
++        // such cycle can occur
++        else if (value != 0)
++          fail($sformatf("%s: in Rev B no stream with a fresh head is served while a replayed head asks", what));
+       end
+       REG_STREAM_FAULT, REG_STREAM_AT_MMU: begin
+         must = 16'hFFFF;
+diff -ruN a/tb/ref_records.svh b/tb/ref_records.svh
+--- a/tb/ref_records.svh	2026-12-21 20:47:13.000000000 +0000
++++ b/tb/ref_records.svh	2026-12-21 20:59:09.654840230 +0000
+@@ -45,6 +45,7 @@
+   // translation
+   int tag = -1;
+   longint request_cycle = -1;
++  longint first_request_cycle = -1;
+   bit translated;
+   longint translate_cycle = -1;
+   bit in_replay;
+@@ -60,6 +61,7 @@
+   int beats;
+   int beats_seen;
+   longint beat_cycle[2] = '{-1, -1};
++  int skid_ahead[2] = '{-1, -1};
+   longint r_done_cycle = -1;
+   bit completed_last;
+   bit read_error;
