@@ -463,6 +463,15 @@ at-MMU count stuck at 0                256 - 2 x 5 = 246 tags, so its at-MMU cou
 stream 4's ``in_chunk_q`` inverted     split bursts, in the sign-off check as well.
 =====================================  ===============================================
 
+Both survivors mark redundant logic, which stays because the RTL is frozen
+and a mutant is never removed by changing the design. The ring side's clamp
+of ``TAG_SHARE`` repeats the splitter's, and costs the compare of
+``tag_share_q`` with 2 and the constant mux in front of the nine data flops of
+its handshake, about a dozen gates (an estimate from the RTL, since synthesis
+spreads them over the cone). Bit 8 of the at-MMU counts costs six flops
+(``u_split.at_mmu_count_q`` bits 8, 17, 26, 35, 44 and 53 of the final
+netlist) and the carry into each of them.
+
 The third mutant leaves ``in_chunk_q`` at 0 through a copy's data
 operations, so the cursor takes every operation as the first of its chunk.
 Data and addresses stay correct. What changes is the merge of a bank 1
