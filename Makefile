@@ -190,6 +190,10 @@ signoff-$(DESIGN)_revb: $(REVB_FINAL_GDS) $(REVB_FINAL_NETLIST) $(REVB_SYNTH_NET
 	fi; \
 	exit $$status
 
+# The hand-off of either level builds its layout first. The prerequisites
+# stand here, after every include has named the levels' files.
+handoff: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SPEF)
+
 own-checks: $(FINAL_NETLIST)
 	$(MAKE) synth-check
 	$(MAKE) check-floorplan

@@ -74,12 +74,72 @@ must be added when the levels are combined.
 Hand-off
 --------
 
-``make handoff`` builds the views of the routed block in ``build/handoff``:
-GDS, abstract LEF, Liberty at SS, TT and FF (each written in a session of its
-own, from the functional constraints and the extracted wires), the final
-netlist, SPEF, the SDC of each mode and the pin order as placed. The Liberty
-models do not depend on the constraints' port driver (``BUFx4``): models
-written from the final layout with and without it were the same file, though
-the driver moves an input path's arrival by about 20 ps in a timing session.
-Every arc that passes a memory rests on the memories' typical-only timing, so
-those figures are estimates. Rev B's views come from its own run.
+``make handoff`` writes the views of Rev A to ``build/handoff/drongo_ce``, and
+``make handoff HANDOFF_LEVEL=drongo_ce_revb`` those of Rev B to
+``build/handoff/drongo_ce_revb``. Each builds its level's layout first if
+it is not there.
+The Liberty, LEF, SDC and timing reports are written from the routed
+database and its extracted wires, with the clocks propagated, in one session
+for each corner (SS, TT, FF) and mode (func, shift). The file names below
+are Rev A's. Rev B's begin with ``drongo_ce_revb``, and the block's cell is
+``drongo_ce`` in both.
+
+===============  ==================================  =============================================================
+view             file                                how it was built
+===============  ==================================  =============================================================
+layout           ``drongo_ce.final.gds``             final DEF streamed by KLayout with the kit's cell layouts, the
+                                                     memories as empty cells
+abstract         ``drongo_ce.lef``                   ``write_abstract_lef``, SS functional session
+timing models    ``drongo_ce_slow.lib``,             ``write_timing_model``, functional session of each corner
+                 ``drongo_ce_typical.lib``,
+                 ``drongo_ce_fast.lib``
+netlist          ``drongo_ce.final.v``               the router's final netlist
+parasitics       ``drongo_ce.final.spef``            extraction of the routed block
+constraints      ``drongo_ce_func.sdc``,             ``write_sdc`` from ``constraints/func.sdc`` and
+                 ``drongo_ce_shift.sdc``             ``constraints/shift.sdc``, SS session of each mode
+pin order        ``drongo_ce.pin_order.tsv``         ``scripts/pin_order.py`` on the final DEF
+timing           ``timing/<mode>_<corner>.rpt``,     every session, one line a session in the summary
+                 ``timing/summary.txt``
+===============  ==================================  =============================================================
+
+The pin order gives each signal pin its edge, its place along that edge (west
+to east on the north and south edges, south to north on the east and west
+ones, counted from 1), its layer and the centre of its shape in um. The
+supply pins are the M9 straps over the core and are not listed. Each timing
+report holds the worst setup and hold path of each path group, the worst
+input and output slack of each interface (``axi_``, ``desc_``, ``mmu_``,
+``ring_in_`` with ``ring_out_``, and the scan chain ports) and the insertion
+delay and skew of ``clk`` and ``ring_clk`` over the register and memory clock
+pins. The folder's ``README.rst`` lists the same files with their sources.
+
+The Liberty models do not depend on the constraints' port driver (``BUFx4``):
+models written from the final layout with and without it were the same file,
+though the driver moves an input path's arrival by about 20 ps in a timing
+session. Every arc that passes a memory rests on the memories' typical-only
+timing, so those figures are estimates.
+
+Rev A and Rev B
+~~~~~~~~~~~~~~~
+
+Rev B is a metal-only change of Rev A, built on Rev A's routed database. A
+block placed for Rev A takes Rev B without any change around it:
+
+=====================  ================================================  ===============================
+item                   Rev B against Rev A                               checked by
+=====================  ================================================  ===============================
+GDS below M1           the same on every layer of the kit's layer map    ``make revb-xor``
+                       below M1
+pins and pin order     the same                                          the two ``pin_order.tsv`` files
+cells                  the same, with 23 spare gates connected (12 for   ``make revb-gates``
+                       change (a), 11 for change (b))
+M1 and above           wires of the changed nets, on M2 to M7            ``make revb-xor`` (area by
+                                                                         layer, for information)
+timing                 each level's figures, in its own reports          ``timing/`` of each level
+=====================  ================================================  ===============================
+
+``make revb-xor`` compares the flattened top cells tile by tile (20 um tiles)
+on every layer of the kit's layer map and fails on any difference below M1.
+Below M1 means every layer outside the metal stack from M1 up in the kit's
+connectivity, so the implant, Vt and cell boundary layers count too. Each
+level's Liberty, LEF and SPEF belong to that level alone, so a chip built with
+Rev B takes all of Rev B's views.
