@@ -211,7 +211,7 @@ own-checks-revb: $(REVB_FINAL_NETLIST) $(REVB_SYNTH_NETLIST)
 	$(CELL_REPORT) --netlist $(REVB_SYNTH_NETLIST) --limits signoff/$(DESIGN)_revb.limits.toml \
 		--out $(REVB_PNR_DIR)/cell_report.txt
 	$(MAKE) revb-edits-check revb-gates revb-hold revb-xor revb-equiv
-	$(MAKE) clock-report CTS_DIR=$(REVB_PNR_DIR) CLOCK_LAYOUT=$(REVB_FINISHED) CLOCK_EXTRACT=1
+	$(MAKE) clock-report CLOCK_REPORT_DIR=$(REVB_PNR_DIR) CLOCK_LAYOUT=$(REVB_FINISHED) CLOCK_EXTRACT=1
 	SPARE_CLUSTERS=0 $(MAKE) layout-reports REPORT_LAYOUT=$(REVB_FINISHED) LAYOUT_REPORT_DIR=$(BUILD)/layrep_revb
 	$(MAKE) scan-shift reset-x SCAN_NETLIST=$(REVB_FINAL_NETLIST) NETSIM_DIR=$(BUILD)/netsim_revb
 

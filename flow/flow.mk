@@ -107,6 +107,8 @@ clean-pnr:
 
 # Clock tree
 CTS_DIR := $(PNR_DIR)
+# The report of another layout (Rev B) goes to its own folder.
+CLOCK_REPORT_DIR ?= $(CTS_DIR)
 CTS_ENV  = $(PNR_ENV)
 CLOCK_REPORT_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(CTS_DIR) FLOW_THREADS=$(THREADS) \
 	FLOW_SDC=$(FLOW_SDC) NUM_STREAMS=$(NUM_STREAMS)
@@ -130,11 +132,12 @@ CLOCK_LAYOUT ?= $(CTS_DIR)/8_cts.odb
 CLOCK_EXTRACT ?= 0
 
 clock-report: $(CLOCK_LAYOUT)
+	@mkdir -p $(CLOCK_REPORT_DIR)
 	@$(CLOCK_REPORT_ENV) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_EXTRACT=$(CLOCK_EXTRACT) CLOCK_MAX_INSERTION_PS=$(CLOCK_MAX_INSERTION_PS) \
-		CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR_CMD) scripts/clock_report.tcl > $(CTS_DIR)/clock_report.log 2>&1; \
-	status=$$?; grep -qE '^Clock report' $(CTS_DIR)/clock_report.log || grep -E '^FAIL' $(CTS_DIR)/clock_report.log; \
-	sed -n '/^Clock report/,$$p' $(CTS_DIR)/clock_report.log; \
-	if [ $$status -ne 0 ] || ! grep -q '^clock_report: 0 failed' $(CTS_DIR)/clock_report.log; then \
+		CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) $(PNR_CMD) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/clock_report.log 2>&1; \
+	status=$$?; grep -qE '^Clock report' $(CLOCK_REPORT_DIR)/clock_report.log || grep -E '^FAIL' $(CLOCK_REPORT_DIR)/clock_report.log; \
+	sed -n '/^Clock report/,$$p' $(CLOCK_REPORT_DIR)/clock_report.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^clock_report: 0 failed' $(CLOCK_REPORT_DIR)/clock_report.log; then \
 		echo "clock-report: failed"; exit 1; fi
 
 # A skew limit of 5 ps must fail on the built tree; a crash is no pass either.
