@@ -78,13 +78,14 @@ $(REVB_FINAL_GDS): scripts/gds_merge.py $(REVB_FINAL_DEF)
 
 # The edit scripts are written by the dry run's planner on Rev A's routed
 # database. revb-edits writes them anew into eco/, revb-edits-check fails when
-# the committed ones differ from what the planner writes now.
+# the committed ones differ from what the planner writes now. The planner's
+# edited copy goes to a folder of its own, apart from the dry run's.
 REVB_EDITS_OUT := $(REVB_DIR)/edits
 
 revb-edits revb-edits-check: $(PNR_DIR)/11_finish.odb flow/revb_dry_run.tcl
 	@mkdir -p $(REVB_EDITS_OUT)
-	@$(REVB_ENV) REVB_DIR=$(REVB_DIR) REVB_EDITS_DIR=$(REVB_EDITS_OUT) $(PNR_CMD) flow/revb_dry_run.tcl \
-		> $(REVB_DIR)/revb_edits.log 2>&1 || { tail -n 20 $(REVB_DIR)/revb_edits.log; exit 1; }
+	@$(REVB_ENV) REVB_DIR=$(REVB_EDITS_OUT) REVB_EDITS_DIR=$(REVB_EDITS_OUT) $(PNR_CMD) flow/revb_dry_run.tcl \
+		> $(REVB_EDITS_OUT)/revb_edits.log 2>&1 || { tail -n 20 $(REVB_EDITS_OUT)/revb_edits.log; exit 1; }
 	@if [ $@ = revb-edits ]; then cp $(REVB_EDITS_OUT)/change_a.tcl $(REVB_EDITS_OUT)/change_b.tcl eco/; \
 		echo "revb-edits: eco/change_a.tcl and eco/change_b.tcl written"; \
 	elif diff -q $(REVB_EDITS_OUT)/change_a.tcl eco/change_a.tcl && diff -q $(REVB_EDITS_OUT)/change_b.tcl eco/change_b.tcl; then \
