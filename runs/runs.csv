@@ -13,3 +13,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 07_revb_dry_run,101246,revb,,,,,,,,on the final block: change (a) 12 gates costing 76.9 ps; change (b) 11 gates costing 130.9 ps; 30 allowed each
 11_port_buffers,101246,11_finish,84.0,0,5.4,0,0,42864,7.14,every switching port behind a BUFx2 (flow of commit 9ed4fe9); 51.86% routed; clk 333.0 ps insertion 75.9 ps skew; Rev B costs 80.0 and 138.4 ps
 12_signoff_port_buffers,101246,signoff,82.5,0,3.3,0,0,42864,7.14,whole sign-off on the layout of flow 9ed4fe9 at eight jobs: SIGNOFF PASS in 6 h 19 min; IR 1.23% VDD and 1.78% VSS; port registers within 16.7 ps of the mean clk arrival
+13_revb_eco,101153,14_finish,74.0,0,5.4,0,0,42864,7.14,Rev B by two ECO stages on Rev A's routed database: 12 and 11 spare gates; 79 nets rerouted; XOR clean below M1; clk skew 75.9 ps as Rev A
