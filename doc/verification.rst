@@ -492,6 +492,100 @@ at about one operation every two cycles and hides the extra operation. Note
 that the bound is about 4 cycles from both populations, so a change to the
 drain's arbitration may call for a new measurement.
 
+Draw with seed 2
+~~~~~~~~~~~~~~~~
+
+A second draw (``--seed 2``) caught 28 of 30 mutants over all modules and 19
+of 20 in control logic, on Rev A and on Rev B alike, with the same three
+survivors on both. Two of them now fail a new phase, and the third changes
+nothing but the cycle of an internal read:
+
+=====================================  ===============================================
+mutant                                 status
+=====================================  ===============================================
+``ring_registers.sv``,                 Caught by ``reset_core``, phase
+``core_up_seen_q`` stuck at 1 in       ``share_after_core_reset``: stream 3 must hold
+``core_up_rise``, so ``TAG_SHARE`` is  exactly ``TAG_SHARE`` (90) tags behind a held
+not sent again after a core reset      fault after the run's two core resets.
+``completion.sv``, bit 1 of the end    Caught by ``fence``, phase
+of a new write error range not         ``write_error_ranges``: eight failed writes
+written at place 1 of stream 2's list  per stream, each with its own range, must give
+                                       records for exactly their chunks and release
+                                       status 0x02.
+``rr_arbiter.sv``, the intake's read   Not caught. It moves a descriptor read by a
+arbiter keeps the fault log ahead of   cycle or two, which the interface leaves free.
+the drain after a fault log read
+=====================================  ===============================================
+
+The ring side sends ``TAG_SHARE`` to the core again when it sees the core come
+out of reset, on the rise of the synchronized core-up bit. The mutant never
+sees that rise, so after a core reset alone the core keeps its reset value of
+64 while the register still reads the ring's value. ``reset_core`` writes 90
+before its resets and read it back afterwards, which the ring side answers from
+its own flops, and the run did not judge the share rule. The new phase
+closes the run on an idle block. It clears ``HOLD_ON_MISS``, which in Rev B
+would stop the stream at one tag, and turns on the reference model's share
+rule. Stream 3 then starts a 24 KiB copy whose first chunk faults and whose
+replay is held, and 300 cycles after it reaches the share it must hold exactly
+90 tags. The design held 90 on seeds 1 to 6. A copy of the RTL with the mutant
+held 64 and failed the run. ``CONTROL`` needs no such resend, because
+``HOLD_ON_MISS`` crosses as a level through a synchronizer.
+
+Completion keeps a stream's failed writes as up to four ranges of chunk
+numbers with their response, in four places used in turn. A failed write adds
+a range at the next place, from its first chunk to one past its last, unless
+it joins the last range. The mutant keeps bit 1 of the end at place 1 of
+stream 2 from before, so that range ends two chunks late or early, and a
+one-chunk range even wraps to 255 chunks. The random BRESP errors of
+``faults`` give each stream only a few ranges, and in the sign-off's runs none
+of them met the stale bit. In ``write_error_ranges`` every stream copies 1 KiB
+inside one destination page in each of eight rounds, with one failed write
+(SLVERR or DECERR) per copy, and two good data chunks and a release follow each
+range. The failed write is chosen from the reference model's chunking so that
+its range ends at a multiple of 4 in the first four rounds and at 2 more in the
+last four. Ranges four apart share a place, so every place of every stream
+takes both values of bit 1, whatever place the phase starts at. The scoreboard
+fails a record for a chunk outside a range, a missing record keeps a tag and
+hangs the run, and the phase also checks the records of the failed chunks and
+the release status. The mutant failed the run on seeds 1 to 4, with records
+for good chunks or a wrong release status.
+
+The descriptor memory's port serves the intake's write first and then the
+reads of the splitter, the drain and the fault log in round-robin order. The
+mutant changes the one precedence bit between the drain and the fault log
+after a fault log read, so the fault log stays ahead until the drain has been
+served. The order then differs only when both ask in the same cycle, the
+splitter does not, and no read came between. Each reader holds its request
+until it is served, and after a read the drain asks again 4 cycles later at
+the earliest and the fault log 8, so every reader is still served within two
+other reads. The drain loads its next copy a cycle or two later and the fault
+log sends its record a cycle earlier. The interface fixes neither the order
+of records of different tags nor when a copy's descriptor is read, so a check
+at the ports would have to fix a cycle that the specification leaves free. A
+copy of the RTL with a counter found the case 7 times in ``faults`` (seed 1)
+and never in the other runs. With the mutant ``faults`` takes 15,924 cycles
+instead of 15,844, with a different interleaving, and passes, as do the other
+runs. It stays a survivor, which the sign-off's bars allow for.
+
+With the two phases the same draw on Rev A (``signoff run
+signoff/drongo_ce.toml --only bench,coverage,mutants --seed 2``) caught 29 of
+30 mutants over all modules and 20 of 20 in control logic, with the intake
+arbiter's mutant as the only survivor. Lines reached 99.9% (1,845 of 1,846)
+and branches 98.6% (775 of 786), and the twelve runs took 6.6 s together in
+Verilator, with ``fence`` at 0.34 s and ``reset_core`` at 0.27 s. The default
+draw (``--only bench,mutants``) still passes, with 28 of 30 caught over all
+modules and 20 of 20 in control logic. Its two survivors are the redundant
+``TAG_SHARE`` clamp and bit 8 of the at-MMU count in the table above.
+
+On Rev B the tree was built from the work tree's bench (``make revb-bench
+REVB_FROM_WORKTREE=1``, which copies the sources from the work tree instead of
+the last commit). Every run passed there with the simulator, ``workload`` at
+99.53% and 99.48%, and both new phases passed. The same draw on that tree
+(``signoff run signoff/drongo_ce_revb.toml --only bench,coverage,mutants
+--seed 2``) also caught 29 of 30 and 20 of 20, with the same survivor. Lines
+reached 99.8% (1,843 of 1,846) and branches 98.6% (775 of 786), and the
+twelve runs took 10.6 s together in Verilator.
+
 Faults planted for the directed phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -7,6 +7,7 @@ REVB_RTL_PATCH   ?= eco/revb.patch
 REVB_TB_PATCH    ?= eco/revb_bench.patch
 REVB_SEED        ?= 1
 REVB_COPIED      := rtl tb models tests/unit/icg_model.sv
+REVB_FROM_WORKTREE ?= 0
 REVB_KIT_MODELS  := $(REVB_BENCH_DIR)/kit/fakeram_256x128.v $(REVB_BENCH_DIR)/kit/fakeram_256x64.v
 
 # Runs outside design.json: measurements with no bound of their own
@@ -38,7 +39,8 @@ REVB_REVA_JSON   ?= design.json
 
 # The tree is rebuilt whole from the commit (git archive), so nothing of the
 # work tree but the two patches enters it; a patch that does not apply exactly
-# fails the target.
+# fails the target. REVB_FROM_WORKTREE=1 copies the sources from the work tree
+# instead, to try bench changes that are not committed yet.
 revb-src:
 	@for p in $(REVB_RTL_PATCH) $(REVB_TB_PATCH); do \
 		test -f $$p || { echo "revb-src: no $$p"; exit 1; }; \
@@ -46,7 +48,13 @@ revb-src:
 		git diff --quiet HEAD -- $$p 2> /dev/null || echo "revb-src: note: $$p differs from the commit"; \
 	done
 	rm -rf $(REVB_SRC) && mkdir -p $(REVB_SRC)
+ifeq ($(REVB_FROM_WORKTREE),1)
+	@echo "revb-src: sources from the work tree, not from HEAD"
+	@git diff --quiet HEAD -- $(REVB_COPIED) 2> /dev/null || echo "revb-src: note: the work tree's sources differ from HEAD"
+	tar -cf - $(REVB_COPIED) | tar -x -C $(REVB_SRC)
+else
 	git archive --format=tar HEAD $(REVB_COPIED) | tar -x -C $(REVB_SRC)
+endif
 	patch -d $(REVB_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(REVB_RTL_PATCH)) \
 		|| { echo "revb-src: $(REVB_RTL_PATCH) does not apply"; exit 1; }
 	patch -d $(REVB_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(abspath $(REVB_TB_PATCH)) \

@@ -1,6 +1,6 @@
 diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
---- a/tb/axi_memory.svh	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/axi_memory.svh	2026-12-21 20:59:09.651223724 +0000
+--- a/tb/axi_memory.svh	2026-12-21 23:36:07.930843036 +0000
++++ b/tb/axi_memory.svh	2026-12-21 23:36:07.940032647 +0000
 @@ -87,6 +87,10 @@
    strobe_t w_strobe[$];
    longint w_cycle[$];
@@ -46,7 +46,7 @@ diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
    endfunction
 diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 --- a/tb/drongo_ce_revb.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/drongo_ce_revb.svh	2026-12-21 21:01:58.296806831 +0000
++++ b/tb/drongo_ce_revb.svh	2026-12-21 23:36:07.940295010 +0000
 @@ -0,0 +1,422 @@
 +// Rev B phases and the workload_hold measurement
 +
@@ -471,8 +471,8 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +           ref_model.hold_on_miss_violations);
 +endtask
 diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
---- a/tb/drongo_ce_tb.sv	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/drongo_ce_tb.sv	2026-12-21 21:00:08.729605062 +0000
+--- a/tb/drongo_ce_tb.sv	2026-12-21 23:36:07.931046667 +0000
++++ b/tb/drongo_ce_tb.sv	2026-12-21 23:36:07.940940899 +0000
 @@ -226,6 +226,13 @@
      end
    endfunction
@@ -519,8 +519,8 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
  
    // ------------------------------------------------------------------ start
 diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
---- a/tb/drongo_ce_tb_pkg.sv	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/drongo_ce_tb_pkg.sv	2026-12-21 21:00:08.728248188 +0000
+--- a/tb/drongo_ce_tb_pkg.sv	2026-12-21 23:36:07.931186990 +0000
++++ b/tb/drongo_ce_tb_pkg.sv	2026-12-21 23:36:07.941266150 +0000
 @@ -16,6 +16,20 @@
    // pushes to a queue in an array whose size is not a power of two.
    localparam int STREAM_SLOTS = 16;
@@ -543,8 +543,8 @@ diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
    localparam int RATE_MMU_CYCLES = 64;
    localparam int RATE_READ_CYCLES = 256;
 diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
---- a/tb/drongo_ce_tests.svh	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/drongo_ce_tests.svh	2026-12-21 21:00:08.727846329 +0000
+--- a/tb/drongo_ce_tests.svh	2026-12-21 23:36:07.931254365 +0000
++++ b/tb/drongo_ce_tests.svh	2026-12-21 23:36:07.941491172 +0000
 @@ -343,6 +343,7 @@
    wait_cycles(200);
    mmu.stray_replay_pm = 0;
@@ -553,7 +553,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    final_checks("faults", 10000);
    if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
        (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
-@@ -764,7 +765,11 @@
+@@ -766,7 +767,11 @@
    wait_idle("TAG_SHARE copy", 10000);
    ref_model.tag_share_check = 0;
  
@@ -566,7 +566,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    ring_write(REG_CONTROL, 1);
    wait_ring(SNAPSHOT_AGE_RING + 4);
    mmu.latency_lo = 60;
-@@ -772,10 +777,8 @@
+@@ -774,10 +779,8 @@
    for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
    source.push(make_copy(2, 4096, 0, 0, 1, 0));
    wait_idle("HOLD_ON_MISS copy", 5000);
@@ -579,7 +579,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
                     ref_model.at_mmu_requests_max[2]));
    ring_write(REG_CONTROL, 0);
  
-@@ -798,6 +801,7 @@
+@@ -800,6 +803,7 @@
    fork
      repeat (6) read_all_status();
    join
@@ -587,7 +587,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    final_checks("ring", 20000);
    read_all_status();
  endtask
-@@ -900,6 +904,9 @@
+@@ -903,6 +907,9 @@
      "ring": test_ring();
      "long_latency": test_long_latency();
      "fence": test_fence();
@@ -598,8 +598,8 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    endcase
    finish_run();
 diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
---- a/tb/mmu_model.svh	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/mmu_model.svh	2026-12-21 20:59:09.653599439 +0000
+--- a/tb/mmu_model.svh	2026-12-21 23:36:07.931412054 +0000
++++ b/tb/mmu_model.svh	2026-12-21 23:36:07.941863830 +0000
 @@ -122,6 +122,21 @@
      held_replays.delete();
    endfunction
@@ -623,8 +623,8 @@ diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
      held_replays.delete();
    endfunction
 diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
---- a/tb/ref_model.svh	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/ref_model.svh	2026-12-21 21:00:08.729170364 +0000
+--- a/tb/ref_model.svh	2026-12-21 23:36:07.931479332 +0000
++++ b/tb/ref_model.svh	2026-12-21 23:36:07.942134302 +0000
 @@ -100,6 +100,34 @@
    longint latency_count;
    longint latency_sum;
@@ -881,8 +881,8 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
        REG_STREAM_FAULT, REG_STREAM_AT_MMU: begin
          must = 16'hFFFF;
 diff -ruN a/tb/ref_records.svh b/tb/ref_records.svh
---- a/tb/ref_records.svh	2026-12-21 20:47:13.000000000 +0000
-+++ b/tb/ref_records.svh	2026-12-21 20:59:09.654840230 +0000
+--- a/tb/ref_records.svh	2026-12-21 23:36:07.931546221 +0000
++++ b/tb/ref_records.svh	2026-12-21 23:36:07.942617422 +0000
 @@ -45,6 +45,7 @@
    // translation
    int tag = -1;

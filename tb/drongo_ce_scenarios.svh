@@ -604,3 +604,124 @@ task automatic scenario_skid_fill();
                                                             skid_bound_max));
   scenario_end();
 endtask
+
+// ------------------------------------------------------------------ share_after_core_reset
+
+// TAG_SHARE was written before the core resets and the ring stayed up, so the
+// ring side must have sent it again: a stream behind a held fault stops at
+// exactly that share, not at the core's reset value of 64. HOLD_ON_MISS is
+// cleared first, because in Rev B it would stop the stream at one tag.
+task automatic scenario_share_after_core_reset(int share);
+  int s = 3;
+  int base;
+  int tag;
+  longint start;
+  logic [31:0] v;
+  logic [31:0] control;
+  int fault_pm = mmu.fault_pm;
+  int rresp_pm = memory.rresp_error_pm;
+  scenario_begin("share_after_core_reset");
+  mmu.fault_pm = 0;
+  memory.rresp_error_pm = 0;
+  ring_read(REG_TAG_SHARE, v);
+  expect_that(v == share, $sformatf("TAG_SHARE reads %0d, expected %0d", v, share));
+  ring_read(REG_CONTROL, control);
+  ring_write(REG_CONTROL, 0);
+  ring_read(REG_CONTROL, v);
+  wait_cycles(64);
+  while (cycle <= ref_model.tag_share_settled) @(posedge clk);
+  ref_model.tag_share_check = 1;
+
+  base = ref_model.chunks[s].size();
+  mmu.fault_chunk[chunk_key(s, base)] = 1;
+  mmu.replay_hold_mask[s] = 1;
+  source.push(make_copy(s, 24 * 1024, rand_offset(1), rand_offset(1), 1, 0));
+  wait_requested(s, base, 1000, tag);
+  start = cycle;
+  while (ref_model.held[s] < share && cycle - start < 3000) @(posedge clk);
+  wait_cycles(300);
+  $display("stream %0d holds %0d tags behind its held fault, TAG_SHARE %0d", s, ref_model.held[s], share);
+  expect_that(ref_model.held[s] == share,
+              $sformatf("stream %0d holds %0d tags behind a held fault after the core reset, expected TAG_SHARE %0d",
+                        s, ref_model.held[s], share));
+
+  mmu.replay_hold_mask[s] = 0;
+  mmu.release_replays();
+  wait_idle("share_after_core_reset", 10000);
+  ref_model.tag_share_check = 0;
+  ring_write(REG_CONTROL, control);
+  mmu.fault_pm = fault_pm;
+  memory.rresp_error_pm = rresp_pm;
+  scenario_end();
+endtask
+
+// ------------------------------------------------------------------ write_error_ranges
+
+// Completion keeps each stream's failed writes as a short list of chunk ranges.
+// Every stream gets eight failed writes, one a round, each its own range; the
+// end of the first four ranges is a multiple of 4 and that of the next four
+// is 2 more, so each place of the list takes ends that differ in bit 1. After
+// every range two data chunks and a release follow without error. The
+// scoreboard fails any record of a chunk outside its range and any record
+// missing.
+task automatic scenario_write_error_ranges();
+  int rounds = 8;
+  Write failed[STREAM_SLOTS][$];
+  scenario_begin("write_error_ranges");
+  for (int round = 0; round < rounds; round++) begin
+    int copies[STREAM_SLOTS];
+    int target = round < rounds / 2 ? 0 : 2;
+    longint start;
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      copies[s] = ref_model.copies[s].size();
+      source.push(make_copy(s, 1024, rand_offset(128), int'(test_rng.below(47)) * 64 + (round % 2) * 32, 1, 0));
+    end
+
+    // The range's end is one past its last chunk. The copy stays inside one
+    // destination page, so its eight data chunks offer every end. The first
+    // write of a copy needs a translation and a read, so its B is chosen in
+    // time.
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      Copy c;
+      Write pick = null;
+      start = cycle;
+      while (ref_model.copies[s].size() == copies[s] && cycle - start < 2000) @(posedge clk);
+      if (ref_model.copies[s].size() == copies[s]) begin
+        expect_that(0, $sformatf("stream %0d: the copy of round %0d was not accepted", s, round));
+        continue;
+      end
+      c = ref_model.copies[s][copies[s]];
+      for (int wi = c.first_write + 2; wi <= c.last_write && pick == null; wi++) begin
+        Write w = ref_model.writes[s][wi];
+        if (!w.is_release && w.first_chunk > c.first_chunk && w.last_chunk <= c.last_chunk - 3 &&
+            (w.last_chunk + 1) % 4 == target)
+          pick = w;
+      end
+      if (pick == null || pick.b_seen) begin
+        expect_that(0, $sformatf("stream %0d: no write of round %0d could be failed", s, round));
+        continue;
+      end
+      memory.b_error_block[longint'(pick.addr) >> 6] = round % 2 == 0 ? 2'd2 : 2'd3;
+      failed[s].push_back(pick);
+    end
+    wait_idle("write_error_ranges", 5000);
+  end
+
+  for (int s = 0; s < NUM_STREAMS; s++) begin
+    expect_that(failed[s].size() == rounds,
+                $sformatf("stream %0d had %0d failed writes, expected %0d", s, failed[s].size(), rounds));
+    foreach (failed[s][i]) begin
+      Write w = failed[s][i];
+      expect_that(w.bresp != 0, $sformatf("%s: the B was not an error", w.name()));
+      for (int ci = w.first_chunk; ci <= w.last_chunk; ci++) begin
+        Chunk k = ref_model.chunks[s][ci];
+        expect_that(k.record_sent && !k.read_error && k.write_error,
+                    $sformatf("%s: no write error record for its chunk %0d", w.name(), ci));
+      end
+      expect_that(release_status(ref_model.writes[s][w.copy.last_write]) == 8'h02,
+                  $sformatf("stream %0d, round %0d: release status 0x%02h, expected 0x02", s, i,
+                            release_status(ref_model.writes[s][w.copy.last_write])));
+    end
+  end
+  scenario_end();
+endtask

@@ -648,6 +648,8 @@ task automatic test_reset_core();
   ring_read(REG_TAG_SHARE, v);
   if (v != 90) fail($sformatf("TAG_SHARE reads %0d after a core reset, expected 90", v));
   traffic_for_reset(3);
+  wait_idle("core reset", 20000);
+  scenario_share_after_core_reset(90);
   final_checks("core reset", 20000);
 endtask
 
@@ -840,6 +842,7 @@ task automatic test_fence();
   start_up();
   if (!phases_only) fence_chains();
   scenario_fence_after_write_error();
+  scenario_write_error_ranges();
   if (!phases_only) unfenced_pairs();
   final_checks("fence", 15000);
 endtask
