@@ -150,14 +150,17 @@ in its own folder, on this layout:
                                                    before routing, IR drop and DRC
 ``timing``                                         corners 11 of 11, parasitics 3 of
                                                    3, electrical 13 of 13, slack 39
-                                                   of 39; the constraint audit
-                                                   (sdc, constrained, exceptions)
-                                                   and clocks still running when this record was written
+                                                   of 39, clocks 16 of 16, sdc 21
+                                                   of 21, constrained 19 of 19,
+                                                   exceptions 3 of 3 (4 h 45 min)
 =================================================  ==================================
 
 The layout and decks run was stopped after power, because its routing tiles
-took 10 GB each while Rev A's whole run needed the memory. Routing, IR drop
-and DRC of Rev B are left to its whole run.
+took 10 GB each while Rev A's whole run needed the memory. A later run of the
+routing check alone, at one job, passed 6 of 6 items in 1 h 16 min. DRC ran on the windows of seed
+2 (record *Other draws of the sign-off's samples*). IR drop was not run on Rev
+B. In the clocks check the port registers sit within 16.7 ps of the mean
+``clk`` arrival at SS (50 ps allowed), as in Rev A.
 
 The sign-off's timing runs on Rev B, against those of Rev A's whole run
 (worst slack of each report, ps):
