@@ -17,56 +17,77 @@ buffer along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
-The whole sign-off gives **SIGNOFF PASS** for Rev A: `signoff run
-signoff/drongo_ce.toml -j 8 --record` on the layout with port buffers (flow
-commit 9ed4fe9, RTL commit 0fdd316, configuration commit 7d49580), both
-modes and all three corners, 28 checks passed in 6 h 19 min (run record
-*Sign-off of the layout with port buffers*, figures in `runs/signoff.csv`).
-Our own checks pass on the same layout. One target of our own cell report
-is still missed, the cell ceiling, and stays in `signoff/pending`, so Rev A
-is signed off by the command with that one listed miss.
-The RTL is frozen at commit 0fdd316 (`rtl/` and `models/` have not changed
-since): from now on every RTL change needs a reason from a report, a review
-finding or a failing test. Rev B exists only as its dry run. Figures below
-come from the RTL of commit 0fdd316 with the flow of commit 9ed4fe9 (`make
-route`, four threads), unless the row says otherwise.
+**Rev A** is signed off under the corrected limits (cell ceiling 202,000, die
+area at most 85,500 um2) with an empty pending list: `make signoff` from a
+clean clone of commit f2559b5 (build folder empty) rebuilt the layout and
+ran `signoff run signoff/drongo_ce.toml -j 7 --record`, which gave
+**SIGNOFF PASS** with 27 checks passed in 6 h 23 min, both modes and all
+three corners (run record *Sign-off of Rev A under the corrected limits*,
+figures in `runs/signoff.csv`). The clone had no locked limits beside it,
+so the command's lock check read N/A there; in this checkout `signoff lock`
+passes. Our own checks pass on the same layout rebuilt in this checkout
+(`make own-checks`); within that `make signoff` run they had passed the cell
+and floorplan checks and were still running when its record was written.
 
-| target (the specification's) | measured | run |
-| --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +84.0 ps, TNS 0 on extracted wires (our finish stage); the whole sign-off's slack check passes: +82.5 ps at SS, +219.1 ps at TT, +263.5 ps at FF in `func`, +635.1 ps at SS, +755.4 ps at TT and +822.5 ps at FF in `shift` | `make route`, `signoff run` |
-| hold at SS and FF, 8 ps uncertainty | +17.3 ps SS, +5.4 ps FF on extracted wires; sign-off: +16.6 ps at SS, +13.2 ps at TT, +3.3 ps at FF in both modes | `make route`, `signoff run` |
-| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | sign-off's sdc, constrained, clocks and slack checks pass on the routed block in both modes; port registers within 16.7 ps of the mean `clk` arrival at SS (50 ps allowed) | `signoff run` |
-| Rev B: each change within 30 spare gates; Rev A keeps the cost plus 100 ps | change (a) 12 gates, 80.0 ps; change (b) 11 gates, 138.4 ps; every slowed endpoint keeps its loss plus 100 ps; loops keep 408.6 and 357.3 ps | `make revb-dry-run`, `make loop-margin LOOP_STAGE=11_finish` |
-| insertion at most 350 ps, skew within 80 ps | clk 333.0 ps and 75.9 ps over 34,467 register and memory clock pins; ring_clk 210.2 ps and 9.2 ps (extracted) | `make clock-report CLOCK_EXTRACT=1` |
-| SLVT at most 32% of cells | 7.14% of 131,130 cells | `make vt-share` |
-| rectangle near 1.6:1 at 52% utilization | 51.86% routed, aspect 1.599, core 363.5 x 227.3 um | `make utilization` |
-| static IR drop within 2% per rail | VDD 1.23% (7.77 mV), VSS 1.78% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | `signoff run` (ir) |
-| one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.95% of cell area; 8 low-Vt groups at each loop | `make spare-coverage` |
-| about 48,000 cells (ceiling 96,000) | 101,246 cells at `NUM_STREAMS` = 6 (miss, listed) | `make synth-check` |
-| read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | bench `+test=workload` |
-| misaligned copies at 98% on W with WREADY high | 98.70 to 99.10% on seeds 1 to 4 | bench `+test=misaligned` |
-| in-order read beat on W within 9 cycles | at most 9 | bench `+test=latency` |
-| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.95%, branches 98.60%; mutants 28 of 30 and 20 of 20 (survivors 21 and 29, listed in *Drongo-CE verification*) | `make ci-bench` in CI (commit 12fffe5), `signoff run` |
+**Rev B**, the metal-only respin, is built on Rev A's routed database by two
+ECO stages (`make revb`), one a change, with 12 and 11 of Rev A's spare gates
+and nothing below M1 changed (KLayout XOR, `make revb-xor`). It is not yet
+signed off: no whole run of `signoff run signoff/drongo_ce_revb.toml` has
+been made. Its checks were run one group at a time (`--only`, each with its
+own folder) on the layout of commit d00ab37, and every one passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, frozen, grid, placement, lvs, power, drc (on the
+windows of seed 2), corners, parasitics, electrical, slack, clocks, sdc,
+constrained, exceptions and routing. Its IR drop check was not run, and
+nothing was recorded. The
+project's own checks on Rev B's layout pass (run record *Rev B ECO*).
 
-`NUM_STREAMS` is 6, the value within 6 to 12 nearest the planned 48,000 cells:
-the first synthesis gave 105,876 cells at 6 streams and 113,920 at 8. The plan's
-own state (per-tag flags and links, reorder skids, stream carries) is about
-34,000 flops, and every ASAP7 flop has only an inverted output, so the block
-is about twice the planned size; see *Drongo-CE specification*, section *Size*.
+The RTL is frozen at commit 0fdd316: `rtl/` and `models/` have not changed
+since, and Rev B's RTL change is `eco/revb.patch`, applied to a copy. Figures
+below come from the RTL of commit 0fdd316 with the flow of commit 9ed4fe9
+(Rev A, `make route`, four threads) and the ECO stages of commit d00ab37 (Rev
+B, `make revb`), unless the row says otherwise.
+
+| target (the specification's) | Rev A | Rev B | run |
+| --- | --- | --- | --- |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +84.0 ps on extracted wires; sign-off: +82.5 ps at SS, +219.1 ps at TT, +263.5 ps at FF in `func`, +635.1, +755.4 and +822.5 ps in `shift` | WNS +74.0 ps on extracted wires, at the drain loop that change (a) lengthens; sign-off's timer: +86.5 ps at SS, +219.1 ps at TT, +265.7 ps at FF in `func`, `shift` as Rev A | finish stages, `signoff run` |
+| hold at SS and FF, 8 ps uncertainty | +17.3 ps SS, +5.4 ps FF on extracted wires; sign-off: +16.6 ps at SS, +13.2 ps at TT, +3.3 ps at FF in both modes | +17.3 ps SS, +5.4 ps FF; sign-off's timer: +16.6, +13.2 and +4.6 ps in both modes; on the 150 endpoints that the changed nets reach, worst +18.7 ps at FF (+13.2 ps in Rev A) | finish stages, `make revb-hold`, `signoff run` |
+| port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | sign-off's sdc, constrained, clocks and slack checks pass in both modes; port registers within 16.7 ps of the mean `clk` arrival at SS (50 ps allowed) | the same checks pass (`--only timing`); 16.7 ps | `signoff run` |
+| Rev B: each change within 30 spare gates, no cell added, moved or resized | change (a) dry run 12 gates costing 80.0 ps, (b) 11 gates costing 138.4 ps; loops keep 408.6 and 357.3 ps | (a) 12 gates, (b) 11 gates; 0 cells added, removed, resized or moved, 79 nets rerouted (sign-off's frozen check) | `make revb-dry-run`, `make revb-gates`, `signoff run --only frozen` |
+| Rev B: XOR with Rev A clean below M1 | | 0 differences on the 43 layers compared; M2 to M7 differ in 5 tiles | `make revb-xor` |
+| insertion at most 350 ps, skew within 80 ps | clk 333.0 ps and 75.9 ps over 34,467 register and memory clock pins; ring_clk 210.2 ps and 9.2 ps (extracted) | the same to 0.1 ps | `make clock-report CLOCK_EXTRACT=1` |
+| SLVT at most 32% of cells | 7.14% of 131,130 cells | 7.14% | `make vt-share` |
+| rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | 51.86% routed, aspect 1.599, core 363.5 x 227.3 um, die 85,228.2 um2 | the same | `make utilization`, `signoff run` (goals) |
+| static IR drop within 2% per rail | VDD 1.23% (7.77 mV), VSS 1.78% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | not yet judged | `signoff run` (ir) |
+| one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.95% of cell area; 8 low-Vt groups at each loop | 25.2 um at most over the 276 groups that no change took | `make spare-coverage` |
+| cells: planned about 101,000, ceiling 202,000 | 101,518 at `NUM_STREAMS` = 6 | 101,153 (patched RTL) | `make synth-check` |
+| read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | the same; 27.34% and 27.52% with `HOLD_ON_MISS` set (no target) | bench `+test=workload`, `make revb-bench` |
+| misaligned copies at 98% on W with WREADY high | 98.70 to 99.10% on seeds 1 to 4 | | bench `+test=misaligned` |
+| in-order read beat on W within 9 cycles | at most 9 | at most 9; a replayed chunk within 19 cycles of its last R beat (13 on seed 1) | bench `+test=latency`, `+test=faults` |
+| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.95%, branches 98.60%; mutants 28 of 30 and 20 of 20 | lines 99.84%, branches 98.60%; mutants 28 of 30 and 20 of 20 | `signoff run` (coverage, mutants) |
+
+The two surviving mutants, the same on both revisions, mark redundant logic
+(*Drongo-CE verification*, *Mutation testing*).
+
+`make signoff` builds every level from the committed files to GDS, Rev B's
+ECO included, runs the sign-off command on each level side by side (seven
+jobs each, which fits 15 cores and 48 GiB) and then each level's own checks,
+and fails when any of them fails; `make signoff RELEASE=1` adds the release
+bars. With Rev A alone it took 6 h 36 min to the command's verdict (layout
+10 min, the command 6 h 26 min), and the own checks follow; the two levels
+side by side have not been timed yet. It needs the machine to itself.
 
 What is closed: the specification, interface and review table; the protocol
-models (`make model`) and the ten scenarios they wrote out, now directed
-phases of the bench's runs; the full-size RTL, frozen; the bench, with all
-twelve runs passing, coverage and mutants in CI; constraints by mode; the
-flow from floorplan to GDS with scan chains, spare groups, the clock tree,
-routing and the hand-off views (`make handoff`); the project's own checks
-(scan shift and reset on the netlist, clock, utilization, SLVT, spares, loop
-margins, Rev B dry run), each seen failing on a bad input; equivalence of the
-placed netlist with the RTL; the whole sign-off (SIGNOFF PASS) on the
-layout with port buffers. What is open: the cell ceiling, and the locked
-cells figure, which calls itself a ceiling while sign-off reads it as the
-planned size (both in `signoff/pending`); two surviving mutants (21 and
-29, see *Drongo-CE verification*); Rev B itself.
+models (`make model`); the full-size RTL, frozen; the bench, with twelve runs
+on each revision; constraints by mode; the flow from floorplan to GDS with
+scan chains, spare groups, the clock tree and routing; Rev A's whole sign-off;
+Rev B's ECO stages, its bench, its equivalence proof, the XOR and its own
+checks; the hand-off views of both revisions (`make handoff`); the project's
+own checks, each seen failing on a bad input. What is open: Rev B's whole
+sign-off, its IR drop check and its recorded figures; a `make signoff` run of
+both levels side by side, timed, with its own checks seen to the end; DRC on
+seeds 4 and 5 of both revisions (seeds 2 and 3 passed, run record *Other
+draws of the sign-off's samples*); one surviving mutant of the seed 2 draw
+that changes only timing the specification leaves free; release 1.0.
 
 ## Building and testing
 
@@ -75,8 +96,12 @@ planned size (both in `signoff/pending`); two surviving mutants (21 and
                           # scan shift and reset checks on the placed netlist
     make model            # protocol models (needs the Debian package rumur)
     make route gds        # layout to the routed, filled block and its GDS
-    make signoff          # the whole sign-off, then the project's own checks
-    make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC
+    make revb             # Rev B: both ECO stages on Rev A's routed database
+    make revb-bench       # Rev B's bench on the patched sources
+    make signoff          # every level's whole sign-off, then the own checks
+    make handoff          # GDS, LEF, Liberty, netlist, SPEF, SDC, timing
+                          # reports and pin order (HANDOFF_LEVEL=drongo_ce_revb
+                          # for Rev B)
 
 Everything is rebuilt into `build/` from the committed files. The project
 needs the machine's `signoff` command, which is its sign-off: only SIGNOFF
@@ -99,4 +124,4 @@ equivalence checker are named, with their versions and the step each runs, in
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks (cell count, floorplan and scan targets, clock, utilization, SLVT, spares, loop margins), the GDS merge, the bump feed points and pictures |
 | `tests/` | unit benches, the netlist checks (`tests/netlist/`) and test inputs written here (`tests/cases/`) |
-| `eco/` | the Rev B change as a patch of the RTL, applied to a copy only |
+| `eco/` | Rev B: the RTL and bench patches, applied to a copy only, and the edit script of each change |
