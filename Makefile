@@ -142,11 +142,13 @@ power-sources-bad: $(POWER_SOURCES_DEF)
 # command runs on the levels side by side, then each level's own checks run
 # on the same layout. The recipe goes on past a failure and fails at the end.
 # The constraint audit and timing runs of one level go one job at a time, so
-# two levels at 7 jobs each fit 15 cores and 48 GiB. RELEASE=1 adds the
-# release bars.
+# two levels at 7 jobs each fit 15 cores and 48 GiB. A plain run writes the
+# figures into runs/signoff.csv. RELEASE=1 applies the release bars instead,
+# which compare the figures with that file, so the command refuses both at
+# once and a level needs a recorded run before its release run.
 SIGNOFF_LEVELS := $(DESIGN) $(if $(wildcard signoff/$(DESIGN)_revb.toml),$(DESIGN)_revb)
 SIGNOFF_JOBS   ?= 7
-SIGNOFF_FLAGS  := --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS  := $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG    := $(BUILD)/signoff/make_signoff.log
 FINISHED_LAYOUT = $(PNR_DIR)/11_finish.odb
 OWN_CHECKS_$(DESIGN) := own-checks
