@@ -17,35 +17,27 @@ buffer along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
-**Rev A** is signed off under the corrected limits (cell ceiling 202,000, die
-area at most 85,500 um2) with an empty pending list: `make signoff` from a
-clean clone of commit f2559b5 (build folder empty) rebuilt the layout and
-ran `signoff run signoff/drongo_ce.toml -j 7 --record`, which gave
-**SIGNOFF PASS** with 27 checks passed in 6 h 23 min, both modes and all
-three corners (run record *Sign-off of Rev A under the corrected limits*,
-figures in `runs/signoff.csv`). The clone had no locked limits beside it,
-so the command's lock check read N/A there; in this checkout `signoff lock`
-passes. Our own checks pass on the same layout rebuilt in this checkout
-(`make own-checks`); within that `make signoff` run they had passed the cell
-and floorplan checks and were still running when its record was written.
+Both revisions are signed off under the locked limits, with an empty
+pending list. `make signoff` from a clean clone of commit 7704591 (build
+folder empty, locked limits beside it) rebuilt both layouts and ran
+`signoff run signoff/LEVEL.toml -j 7 --record` on the two levels side by
+side, and both gave **SIGNOFF PASS**: Rev A with 28 checks passed, Rev B
+with 29 (the frozen check added), each in both modes and all three corners (run record
+*Sign-off of both revisions in one run*, figures in `runs/signoff.csv`).
+The project's own checks then passed on both levels' layouts, and the
+whole command ended with `make signoff: 21774 s, passed`.
 
-**Rev B**, the metal-only respin, is built on Rev A's routed database by two
-ECO stages (`make revb`), one a change, with 12 and 11 of Rev A's spare gates
-and nothing below M1 changed (KLayout XOR, `make revb-xor`). It is not yet
-signed off: no whole run of `signoff run signoff/drongo_ce_revb.toml` has
-been made. Its checks were run one group at a time (`--only`, each with its
-own folder) on the layout of commit d00ab37, and every one passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, frozen, grid, placement, lvs, power, drc (on the
-windows of seed 2), corners, parasitics, electrical, slack, clocks, sdc,
-constrained, exceptions and routing. Its IR drop check was not run, and
-nothing was recorded. The
-project's own checks on Rev B's layout pass (run record *Rev B ECO*).
+**Rev A** is the base layout. **Rev B**, the metal-only respin, is built on
+Rev A's routed database by two ECO stages (`make revb`), one a change, with
+12 and 11 of Rev A's spare gates and nothing below M1 changed (KLayout XOR,
+`make revb-xor`).
 
 The RTL is frozen at commit 0fdd316: `rtl/` and `models/` have not changed
 since, and Rev B's RTL change is `eco/revb.patch`, applied to a copy. Figures
 below come from the RTL of commit 0fdd316 with the flow of commit 9ed4fe9
 (Rev A, `make route`, four threads) and the ECO stages of commit d00ab37 (Rev
-B, `make revb`), unless the row says otherwise.
+B, `make revb`), unless the row says otherwise. The sign-off command's
+figures (`signoff run`) come from the `make signoff` run of commit 7704591.
 
 | target (the specification's) | Rev A | Rev B | run |
 | --- | --- | --- | --- |
@@ -54,10 +46,10 @@ B, `make revb`), unless the row says otherwise.
 | port budgets AXI4 400 ps, descriptor 450 ps, MMU 500 ps, ring 2 ns | sign-off's sdc, constrained, clocks and slack checks pass in both modes; port registers within 16.7 ps of the mean `clk` arrival at SS (50 ps allowed) | the same checks pass (`--only timing`); 16.7 ps | `signoff run` |
 | Rev B: each change within 30 spare gates, no cell added, moved or resized | change (a) dry run 12 gates costing 80.0 ps, (b) 11 gates costing 138.4 ps; loops keep 408.6 and 357.3 ps | (a) 12 gates, (b) 11 gates; 0 cells added, removed, resized or moved, 79 nets rerouted (sign-off's frozen check) | `make revb-dry-run`, `make revb-gates`, `signoff run --only frozen` |
 | Rev B: XOR with Rev A clean below M1 | | 0 differences on the 43 layers compared; M2 to M7 differ in 5 tiles | `make revb-xor` |
-| insertion at most 350 ps, skew within 80 ps | clk 333.0 ps and 75.9 ps over 34,467 register and memory clock pins; ring_clk 210.2 ps and 9.2 ps (extracted) | the same to 0.1 ps | `make clock-report CLOCK_EXTRACT=1` |
+| insertion at most 350 ps, skew within 80 ps | clk 333.0 ps and 75.9 ps over 34,467 register and memory clock pins; ring_clk 210.2 ps and 9.2 ps (extracted) | the same: 333.0 ps and 75.9 ps; ring_clk 210.2 ps and 9.2 ps | `make clock-report CLOCK_EXTRACT=1`, in `make signoff` of commit 7704591 |
 | SLVT at most 32% of cells | 7.14% of 131,130 cells | 7.14% | `make vt-share` |
 | rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | 51.86% routed, aspect 1.599, core 363.5 x 227.3 um, die 85,228.2 um2 | the same | `make utilization`, `signoff run` (goals) |
-| static IR drop within 2% per rail | VDD 1.23% (7.77 mV), VSS 1.78% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | not yet judged | `signoff run` (ir) |
+| static IR drop within 2% per rail | VDD 1.23% (7.77 mV), VSS 1.78% (11.2 mV), fed at the bump points under 16 um pads; estimate, since the memories' power is the specification's figure | the same | `make signoff` of commit 7704591 (ir) |
 | one spare group within 30 um of any point, about 2% of cell area | 25.2 um at most; 1.95% of cell area; 8 low-Vt groups at each loop | 25.2 um at most over the 276 groups that no change took | `make spare-coverage` |
 | cells: planned about 101,000, ceiling 202,000 | 101,518 at `NUM_STREAMS` = 6 | 101,153 (patched RTL) | `make synth-check` |
 | read and write beats at 98% of cycles | workload: read 99.53%, write 99.48% | the same; 27.34% and 27.52% with `HOLD_ON_MISS` set (no target) | bench `+test=workload`, `make revb-bench` |
@@ -71,23 +63,26 @@ The two surviving mutants, the same on both revisions, mark redundant logic
 `make signoff` builds every level from the committed files to GDS, Rev B's
 ECO included, runs the sign-off command on each level side by side (seven
 jobs each, which fits 15 cores and 48 GiB) and then each level's own checks,
-and fails when any of them fails; `make signoff RELEASE=1` adds the release
-bars. With Rev A alone it took 6 h 36 min to the command's verdict (layout
-10 min, the command 6 h 26 min), and the own checks follow; the two levels
-side by side have not been timed yet. It needs the machine to itself.
+and fails when any of them fails. A plain run records the figures in
+`runs/signoff.csv`; `make signoff RELEASE=1` runs the release bars instead,
+which compare the figures with that file, so a level needs a recorded run
+before its release run. With both levels the layout took 13 minutes and the
+command reached both verdicts 5 h 55 min after the start (Rev A's
+command 5 h 37 min, Rev B's 5 h 41 min, most of it the constraint audits,
+which go one at a time); with the own checks the run took 6 h 3 min. It needs the machine to itself: near its end the two levels
+together held up to 40 GB of memory.
 
 What is closed: the specification, interface and review table; the protocol
 models (`make model`); the full-size RTL, frozen; the bench, with twelve runs
 on each revision; constraints by mode; the flow from floorplan to GDS with
-scan chains, spare groups, the clock tree and routing; Rev A's whole sign-off;
-Rev B's ECO stages, its bench, its equivalence proof, the XOR and its own
-checks; the hand-off views of both revisions (`make handoff`); the project's
-own checks, each seen failing on a bad input. What is open: Rev B's whole
-sign-off, its IR drop check and its recorded figures; a `make signoff` run of
-both levels side by side, timed, with its own checks seen to the end; DRC on
-seeds 4 and 5 of both revisions (seeds 2 and 3 passed, run record *Other
-draws of the sign-off's samples*); one surviving mutant of the seed 2 draw
-that changes only timing the specification leaves free; release 1.0.
+scan chains, spare groups, the clock tree and routing; the whole sign-off of
+both revisions; Rev B's ECO stages, its bench, its equivalence proof and the
+XOR; the hand-off views of both revisions (`make handoff`); the project's own
+checks, each seen failing on a bad input. What is open: DRC on seeds
+4 and 5 of both revisions (seeds 2 and 3 passed, run record *Other draws of
+the sign-off's samples*); one surviving mutant of the seed 2 draw that
+changes only timing the specification leaves free; release 1.0, a run of
+`make signoff RELEASE=1` from a clean checkout, which has not been made.
 
 ## Building and testing
 
