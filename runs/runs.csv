@@ -16,3 +16,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 13_revb_eco,101153,14_finish,74.0,0,5.4,0,0,42864,7.14,Rev B by two ECO stages on Rev A's routed database: 12 and 11 spare gates; 79 nets rerouted; XOR clean below M1; clk skew 75.9 ps as Rev A
 14_make_signoff_reva,101518,signoff,82.5,0,3.3,0,0,42864,7.14,make signoff from a clean clone under the corrected limits (cell ceiling 202000; die area at most 85500 um2): SIGNOFF PASS in 6 h 23 min; goals 3 of 3; pending list empty
 16_make_signoff_both,101518,signoff,82.5,0,3.3,0,0,42864,7.14,make signoff of both levels side by side from a clean clone of commit 7704591: SIGNOFF PASS on Rev A (28 checks) and Rev B (29; setup +86.5 ps; hold +4.6 ps; IR 1.23% and 1.78%); own checks pass on both; 6 h 3 min
+17_release_1_0,101518,signoff,82.5,0,3.3,0,0,42864,7.14,make signoff RELEASE=1 from a clean clone of commit 5db6e79: SIGNOFF PASS with the release bars on Rev A (29 checks; record 23 of 23) and Rev B (30; record 26 of 26); figures equal to the recorded run; own checks pass on both; 2 h 41 min
