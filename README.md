@@ -17,15 +17,19 @@ buffer along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
-Both revisions are signed off under the locked limits, with an empty
-pending list. `make signoff` from a clean clone of commit 7704591 (build
-folder empty, locked limits beside it) rebuilt both layouts and ran
-`signoff run signoff/LEVEL.toml -j 7 --record` on the two levels side by
-side, and both gave **SIGNOFF PASS**: Rev A with 28 checks passed, Rev B
-with 29 (the frozen check added), each in both modes and all three corners (run record
-*Sign-off of both revisions in one run*, figures in `runs/signoff.csv`).
-The project's own checks then passed on both levels' layouts, and the
-whole command ended with `make signoff: 21774 s, passed`.
+Both revisions are signed off and released as release 1.0, the checkout
+of commit 5db6e79. `make signoff RELEASE=1` from a clean clone of that
+commit (build folder empty, locked limits beside it) rebuilt both layouts
+and ran `signoff run signoff/LEVEL.toml -j 7 --release` on the two levels side
+by side. Both gave **SIGNOFF PASS** with the release bars: Rev A with 29
+checks passed, Rev B with 30 (the frozen check added), each in both modes and
+all three corners, with nothing open and every main figure equal to the
+recorded one in `runs/signoff.csv` (run record *Release 1.0*). The project's
+own checks then passed on both levels' layouts, and the whole command ended
+with `make signoff: 9646 s, passed`. The recorded figures come from the
+plain `make signoff` of commit 7704591 (run record *Sign-off of both
+revisions in one run*), and the release run gave the same figures to the
+last digit.
 
 **Rev A** is the base layout. **Rev B**, the metal-only respin, is built on
 Rev A's routed database by two ECO stages (`make revb`), one a change, with
@@ -37,7 +41,8 @@ since, and Rev B's RTL change is `eco/revb.patch`, applied to a copy. Figures
 below come from the RTL of commit 0fdd316 with the flow of commit 9ed4fe9
 (Rev A, `make route`, four threads) and the ECO stages of commit d00ab37 (Rev
 B, `make revb`), unless the row says otherwise. The sign-off command's
-figures (`signoff run`) come from the `make signoff` run of commit 7704591.
+figures (`signoff run`) come from the `make signoff` run of commit 7704591,
+and the release run of commit 5db6e79 repeated each of them.
 
 | target (the specification's) | Rev A | Rev B | run |
 | --- | --- | --- | --- |
@@ -66,11 +71,12 @@ jobs each, which fits 15 cores and 48 GiB) and then each level's own checks,
 and fails when any of them fails. A plain run records the figures in
 `runs/signoff.csv`; `make signoff RELEASE=1` runs the release bars instead,
 which compare the figures with that file, so a level needs a recorded run
-before its release run. With both levels the layout took 13 minutes and the
-command reached both verdicts 5 h 55 min after the start (Rev A's
-command 5 h 37 min, Rev B's 5 h 41 min, most of it the constraint audits,
-which go one at a time); with the own checks the run took 6 h 3 min. It needs the machine to itself: near its end the two levels
-together held up to 40 GB of memory.
+before its release run. The release run took 2 h 41 min: 5 minutes of
+layout, then 2 h 34 min and 2 h 31 min for the two commands, most of it the
+constraint audits, which go one at a time. The plain run of commit 7704591
+took 6 h 3 min on the machine before this one, which had the same 15 cores
+and 48 GiB but was slower at every step. It needs the machine to itself:
+near its end the two levels together left about 2 GB of memory free.
 
 What is closed: the specification, interface and review table; the protocol
 models (`make model`); the full-size RTL, frozen; the bench, with twelve runs
@@ -78,11 +84,15 @@ on each revision; constraints by mode; the flow from floorplan to GDS with
 scan chains, spare groups, the clock tree and routing; the whole sign-off of
 both revisions; Rev B's ECO stages, its bench, its equivalence proof and the
 XOR; the hand-off views of both revisions (`make handoff`); the project's own
-checks, each seen failing on a bad input. What is open: DRC on seeds
-4 and 5 of both revisions (seeds 2 and 3 passed, run record *Other draws of
-the sign-off's samples*); one surviving mutant of the seed 2 draw that
-changes only timing the specification leaves free; release 1.0, a run of
-`make signoff RELEASE=1` from a clean checkout, which has not been made.
+checks, each seen failing on a bad input; release 1.0; DRC on four further
+draws of each revision's windows (seeds 2 to 5, all passing with no judged
+marker, run record *Other draws of the sign-off's samples*). What is open:
+one surviving mutant of the seed 2 mutant draw, in the intake's
+descriptor-read arbiter, which moves an internal read by a cycle or two that
+the interface leaves free, so no test at the ports can catch it
+(*Drongo-CE verification*, *Draw with seed 2*). An assertion inside the
+block could, but it has not been written, since the same bench also runs on
+the netlists, where the arbiter's signals are no longer named.
 
 ## Building and testing
 
