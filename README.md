@@ -90,9 +90,9 @@ marker, run record *Other draws of the sign-off's samples*). What is open:
 one surviving mutant of the seed 2 mutant draw, in the intake's
 descriptor-read arbiter, which moves an internal read by a cycle or two that
 the interface leaves free, so no test at the ports can catch it
-(*Drongo-CE verification*, *Draw with seed 2*). An assertion inside the
-block could, but it has not been written, since the same bench also runs on
-the netlists, where the arbiter's signals are no longer named.
+(*Drongo-CE verification*, *Draw with seed 2*). Only an assertion inside the
+block could, and the sign-off command's bench rules keep the bench from
+reaching inside the design (`signoff help function`).
 
 ## Building and testing
 
