@@ -565,7 +565,9 @@ at the ports would have to fix a cycle that the specification leaves free. A
 copy of the RTL with a counter found the case 7 times in ``faults`` (seed 1)
 and never in the other runs. With the mutant ``faults`` takes 15,924 cycles
 instead of 15,844, with a different interleaving, and passes, as do the other
-runs. It stays a survivor, which the sign-off's bars allow for.
+runs. Only an assertion on the arbiter's grants inside the block could
+catch it, and the sign-off's rules keep the bench from reaching inside the
+design, so it stays a survivor, which the sign-off's bars allow for.
 
 With the two phases the same draw on Rev A (``signoff run
 signoff/drongo_ce.toml --only bench,coverage,mutants --seed 2``) caught 29 of
