@@ -1,8 +1,10 @@
 // Completion: each W beat's retire code (chunks finished in its block, and
 // whether a chunk runs on past it) is queued per stream when its AW is issued,
-// and its finished chunks are credited to the stream when its B returns. The retire
-// engine then retires one chunk a cycle, round-robin over streams, following
-// each stream's chunk links: it frees the tag (or first hands it to the fault
+// and its finished chunks are credited to the stream when its B returns. The
+// credit step follows each stream's chunk links one chunk a cycle and marks a
+// failed write's response on the tag of every chunk with a byte in its block.
+// The retire engine then retires one chunk a cycle, round-robin over streams,
+// following the links again: it frees the tag (or first hands it to the fault
 // log for an error record), keeps the copy's error status for its release, and
 // frees the descriptor slot at the copy's last chunk.
 module completion #(
@@ -34,6 +36,10 @@ module completion #(
   input  logic                        append_valid,
   input  logic [3:0]                  append_stream,
   input  logic [7:0]                  append_tag,
+
+  // link of the chunk being credited
+  output logic [7:0]                  credit_tag,
+  input  logic [7:0]                  credit_link,
 
   // flags of the retiring chunk
   output logic [7:0]                  flags_tag,
@@ -96,74 +102,53 @@ module completion #(
     end
   end
 
-  // per-stream queues of retire codes, in AW order; a B pops its stream's
-  // code, which is registered with the B before it is credited
-  logic [N-1:0][1:0] queue_head;
-  logic [N-1:0]      b_pop;
-  logic [1:0]        popped_code;
+  // Per-stream write queues in AW order: the retire code of each write, and its
+  // B response once the B has returned. The credit step takes them from there.
+  logic [N-1:0][DEPTH-1:0][1:0] write_code_q;
+  logic [N-1:0][DEPTH-1:0][1:0] write_resp_q;
+  logic [N-1:0][5:0]            push_ptr_q;
+  logic [N-1:0][5:0]            answer_ptr_q;
+  logic [N-1:0][5:0]            credit_ptr_q;
+  logic [N-1:0][6:0]            answered_q;
+  logic [N-1:0]                 credit_pop;
 
-  for (genvar s = 0; s < N; s++) begin : g_counts
-    assign b_pop[s] = b_valid_q & (b_stream_q == s[3:0]);
-
-    flop_fifo #(.WIDTH(2), .DEPTH(DEPTH)) u_counts (
-      .clk       (clk),
-      .reset     (reset),
-      .push      (aw_issued & (aw_issued_stream == s[3:0])),
-      .push_data (aw_issued_retire),
-      .pop       (b_pop[s]),
-      .head      (queue_head[s]),
-      .empty     (),
-      .full      (),
-      .count     ()
-    );
-  end
-
-  always_comb begin
-    popped_code = '0;
+  always_ff @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
-      if (b_stream_q == s[3:0]) begin
-        popped_code = queue_head[s];
+      if (aw_issued && (aw_issued_stream == s[3:0])) begin
+        write_code_q[s][push_ptr_q[s]] <= aw_issued_retire;
+      end
+      if (b_valid_q && (b_stream_q == s[3:0])) begin
+        write_resp_q[s][answer_ptr_q[s]] <= b_resp_q;
       end
     end
   end
 
-  logic       credit_valid_q;
-  logic [3:0] credit_stream_q;
-  logic [1:0] credit_resp_q;
-  logic [1:0] credit_code_q;
-  logic [1:0] b_count;
-  logic [1:0] b_span;
-  logic [1:0] b_resp;
-  logic [N-1:0] b_hit;
-
   always_ff @(posedge clk) begin
     if (reset) begin
-      credit_valid_q <= 1'b0;
+      push_ptr_q   <= '0;
+      answer_ptr_q <= '0;
+      credit_ptr_q <= '0;
+      answered_q   <= '0;
     end else begin
-      credit_valid_q <= b_valid_q;
+      for (int s = 0; s < N; s++) begin
+        logic answer_here;
+        answer_here = b_valid_q & (b_stream_q == s[3:0]);
+        if (aw_issued && (aw_issued_stream == s[3:0])) begin
+          push_ptr_q[s] <= push_ptr_q[s] + 6'd1;
+        end
+        if (answer_here) begin
+          answer_ptr_q[s] <= answer_ptr_q[s] + 6'd1;
+        end
+        if (credit_pop[s]) begin
+          credit_ptr_q[s] <= credit_ptr_q[s] + 6'd1;
+        end
+        answered_q[s] <= answered_q[s] + {6'd0, answer_here} - {6'd0, credit_pop[s]};
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid_q) begin
-      credit_stream_q <= b_stream_q;
-      credit_resp_q   <= b_resp_q;
-      credit_code_q   <= popped_code;
-    end
-  end
-
-  // chunks finished, and chunks with a byte in the block
-  assign b_count = (credit_code_q == 2'd3) ? 2'd1 : credit_code_q;
-  assign b_span  = ((credit_code_q == 2'd0) || (credit_code_q == 2'd1)) ? 2'd1 : 2'd2;
-  assign b_resp  = credit_resp_q;
-
-  always_comb begin
-    for (int s = 0; s < N; s++) begin
-      b_hit[s] = credit_valid_q & (credit_stream_q == s[3:0]);
-    end
-  end
-
-  // Operations between the grant and their B, so that the queues never fill
+  // Operations between the grant and their credit step, so that the queues
+  // never fill
   logic [N-1:0][6:0] outstanding_q;
 
   always_ff @(posedge clk) begin
@@ -176,9 +161,89 @@ module completion #(
         next_count = outstanding_q[s]
                    + {6'd0, grant_valid & (grant_stream == s[3:0])}
                    - {6'd0, drop_valid & (drop_stream == s[3:0])}
-                   - {6'd0, b_pop[s]};
+                   - {6'd0, credit_pop[s]};
         outstanding_q[s] <= next_count;
         credit_ok[s]     <= (next_count <= 7'(DEPTH - 4));
+      end
+    end
+  end
+
+  // Credit step: one answered write a cycle, round-robin over streams. It
+  // credits the chunks that the write finishes, one a cycle, following the
+  // stream's chunk links from the tag of its oldest chunk not yet credited, so
+  // a write that finishes two chunks takes two cycles. A failed write marks
+  // every chunk with a byte in its block.
+  logic [N-1:0][7:0] credit_tag_q;
+  logic [N-1:0][8:0] uncredited_q;
+  logic [N-1:0]      credit_second_q;
+  logic [N-1:0]      credit_ready;
+  logic [N-1:0]      credit_pick;
+  logic              credit_any;
+  logic [3:0]        credit_stream;
+  logic [1:0]        credit_code;
+  logic [1:0]        credit_resp;
+  logic              credit_second;
+  logic [7:0]        credit_head_tag;
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      credit_ready[s] = (answered_q[s] != 7'd0);
+    end
+  end
+
+  rr_arbiter #(.WIDTH(N)) u_credit_arbiter (
+    .clk     (clk),
+    .reset   (reset),
+    .req     (credit_ready),
+    .advance (1'b1),
+    .grant   (credit_pick),
+    .any     (credit_any)
+  );
+
+  always_comb begin
+    credit_stream   = '0;
+    credit_code     = '0;
+    credit_resp     = '0;
+    credit_second   = 1'b0;
+    credit_head_tag = '0;
+    for (int s = 0; s < N; s++) begin
+      if (credit_pick[s]) begin
+        credit_stream   = credit_stream | s[3:0];
+        credit_code     = credit_code | write_code_q[s][credit_ptr_q[s]];
+        credit_resp     = credit_resp | write_resp_q[s][credit_ptr_q[s]];
+        credit_second   = credit_second | credit_second_q[s];
+        credit_head_tag = credit_head_tag | credit_tag_q[s];
+      end
+    end
+  end
+
+  assign credit_tag = credit_head_tag;
+
+  // chunks finished, and whether the next chunk also has a byte in the block
+  logic       b_span_two;
+  logic       credit_advance;
+  logic       credit_failed;
+  logic       credit_done;
+
+  assign b_span_two     = (credit_code == 2'd2) | (credit_code == 2'd3);
+  assign credit_advance = credit_any & (credit_second | (credit_code != 2'd0));
+  assign credit_done    = credit_any & (credit_second | (credit_code != 2'd2));
+  assign credit_failed  = credit_any & ~credit_second & (credit_resp != 2'd0);
+
+  always_comb begin
+    for (int s = 0; s < N; s++) begin
+      credit_pop[s] = credit_done & credit_pick[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_second_q <= '0;
+    end else begin
+      for (int s = 0; s < N; s++) begin
+        if (credit_pick[s]) begin
+          credit_second_q[s] <= ~credit_second & (credit_code == 2'd2);
+        end
       end
     end
   end
@@ -267,43 +332,64 @@ module completion #(
   assign retire_stream = read_stream_q;
   assign retire_tag    = read_tag_q;
 
-  // Failed writes, per stream, as intervals of chunk numbers (counted as the
-  // chunks are credited) with the write response; same-response intervals that
-  // touch are joined.
-  localparam int ERRORS = 4;
+  // Failed writes, marked per tag a cycle after the credit step; the first
+  // failed write of a chunk gives its response. A tag is cleared when it is
+  // given out again.
+  logic       mark_valid_q;
+  logic [7:0] mark_tag_q;
+  logic       mark_next_q;
+  logic [7:0] mark_next_tag_q;
+  logic [1:0] mark_resp_q;
+  logic [255:0]      write_error_q;
+  logic [255:0][1:0] error_resp_q;
 
-  logic [N-1:0][ERRORS-1:0][7:0] error_start_q;
-  logic [N-1:0][ERRORS-1:0][7:0] error_end_q;
-  logic [N-1:0][ERRORS-1:0][1:0] error_resp_q;
-  logic [N-1:0][1:0]             error_head_q;
-  logic [N-1:0][2:0]             error_count_q;
-
-  // write error of the chunk at the read stage: inside the oldest interval
-  logic [N-1:0][7:0] error_into;
-  logic [N-1:0][7:0] error_length;
-  logic              write_error;
-  logic [1:0]        write_resp;
-  logic              write_error_last;
-
-  always_comb begin
-    for (int s = 0; s < N; s++) begin
-      error_into[s]   = retired_q[s] - error_start_q[s][error_head_q[s]];
-      error_length[s] = error_end_q[s][error_head_q[s]] - error_start_q[s][error_head_q[s]];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mark_valid_q <= 1'b0;
+      mark_next_q  <= 1'b0;
+    end else begin
+      mark_valid_q <= credit_failed;
+      mark_next_q  <= credit_failed & b_span_two;
     end
   end
 
-  always_comb begin
-    write_error      = 1'b0;
-    write_resp       = 2'd0;
-    write_error_last = 1'b0;
-    for (int s = 0; s < N; s++) begin
-      if (read_stream_q == s[3:0]) begin
-        write_error      = (error_count_q[s] != 3'd0) & (error_into[s] < error_length[s]);
-        write_resp       = error_resp_q[s][error_head_q[s]];
-        write_error_last = write_error & (error_into[s] == error_length[s] - 8'd1);
+  always_ff @(posedge clk) begin
+    mark_tag_q      <= credit_head_tag;
+    mark_next_tag_q <= credit_link;
+    mark_resp_q     <= credit_resp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_error_q <= '0;
+    end else begin
+      if (mark_valid_q) begin
+        write_error_q[mark_tag_q] <= 1'b1;
+      end
+      if (mark_next_q) begin
+        write_error_q[mark_next_tag_q] <= 1'b1;
+      end
+      if (append_valid) begin
+        write_error_q[append_tag] <= 1'b0;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (mark_valid_q && !write_error_q[mark_tag_q]) begin
+      error_resp_q[mark_tag_q] <= mark_resp_q;
+    end
+    if (mark_next_q && !write_error_q[mark_next_tag_q]) begin
+      error_resp_q[mark_next_tag_q] <= mark_resp_q;
+    end
+  end
+
+  // write error of the chunk at the read stage
+  logic       write_error;
+  logic [1:0] write_resp;
+
+  assign write_error = write_error_q[read_tag_q];
+  assign write_resp  = error_resp_q[read_tag_q];
 
   // act stage
   always_ff @(posedge clk) begin
@@ -352,7 +438,7 @@ module completion #(
     end
   end
 
-  // per-stream credits, chunk lists, write errors and copy status
+  // per-stream credits, chunk lists and copy status
   logic [N-1:0][1:0] status_q;
 
   always_ff @(posedge clk) begin
@@ -362,28 +448,31 @@ module completion #(
       chunks_q      <= '0;
       pointer_valid <= '0;
       pointer_tag   <= '0;
-      error_head_q  <= '0;
-      error_count_q <= '0;
+      credit_tag_q  <= '0;
+      uncredited_q  <= '0;
       status_q      <= '0;
     end else begin
       for (int s = 0; s < N; s++) begin
-        logic       retire_here;
-        logic       append_here;
-        logic [1:0] tail;
-        logic [7:0] start;
-        logic [7:0] stop;
-        logic       join_tail;
-        logic       overlap;
-        logic       touch;
-        logic       covered;
-        logic [2:0] count;
+        logic retire_here;
+        logic append_here;
+        logic credit_here;
 
         retire_here = read_done & (read_stream_q == s[3:0]);
         append_here = append_valid & (append_stream == s[3:0]);
+        credit_here = credit_advance & credit_pick[s];
 
-        if (b_hit[s]) begin
-          credited_q[s] <= credited_q[s] + {6'd0, b_count};
+        // credit pointer follows the links
+        if (credit_here) begin
+          credited_q[s] <= credited_q[s] + 8'd1;
+          if (uncredited_q[s] >= 9'd2) begin
+            credit_tag_q[s] <= credit_link;
+          end else if (append_here) begin
+            credit_tag_q[s] <= append_tag;
+          end
+        end else if (append_here && (uncredited_q[s] == 9'd0)) begin
+          credit_tag_q[s] <= append_tag;
         end
+        uncredited_q[s] <= uncredited_q[s] + {8'd0, append_here} - {8'd0, credit_here};
         if (retire_here) begin
           retired_q[s] <= retired_q[s] + 8'd1;
         end
@@ -402,41 +491,6 @@ module completion #(
           pointer_valid[s] <= 1'b1;
           pointer_tag[s]   <= append_tag;
         end
-
-        // A failed write is charged to every chunk with a byte in its block:
-        // the chunks it finishes and the one that runs on past it. A full
-        // queue joins the new interval to the last one.
-        count = error_count_q[s];
-        if (retire_here && write_error_last) begin
-          error_head_q[s] <= error_head_q[s] + 2'd1;
-          count = count - 3'd1;
-        end
-        // Intervals stay disjoint: a chunk already in the last one keeps that
-        // write's response.
-        if (b_hit[s] && (b_resp != 2'd0)) begin
-          tail      = error_head_q[s] + error_count_q[s][1:0] - 2'd1;
-          start     = credited_q[s];
-          stop      = credited_q[s] + {6'd0, b_span};
-          overlap   = (count != 3'd0) & ((start - error_start_q[s][tail])
-                                         < (error_end_q[s][tail] - error_start_q[s][tail]));
-          touch     = (count != 3'd0) & ((start - error_start_q[s][tail])
-                                         == (error_end_q[s][tail] - error_start_q[s][tail]));
-          covered   = overlap & ((stop - error_start_q[s][tail])
-                                 <= (error_end_q[s][tail] - error_start_q[s][tail]));
-          join_tail = (count != 3'd0)
-                    & ((count == 3'(ERRORS)) | ((error_resp_q[s][tail] == b_resp) & (overlap | touch)));
-          if (join_tail) begin
-            if (!covered) begin
-              error_end_q[s][tail] <= stop;
-            end
-          end else if (!covered) begin
-            error_start_q[s][tail + 2'd1] <= overlap ? error_end_q[s][tail] : start;
-            error_end_q[s][tail + 2'd1]   <= stop;
-            error_resp_q[s][tail + 2'd1]  <= b_resp;
-            count = count + 3'd1;
-          end
-        end
-        error_count_q[s] <= count;
 
         // Copy status for the release write, kept as the pointer moves, so it
         // is complete when the release reaches the pointer.

@@ -722,8 +722,8 @@ module drain_stream
     return (~slot_error & ~bank) | (other_valid & other_present[bank]);
   endfunction
 
-  assign op0_ok        = ~op0_split | split_ok(op0_bank, head_error, next_valid, next_present_q);
-  assign op1_head_ok   = ~op1_split | split_ok(op1_bank, head_error, next_valid, next_present_q);
+  assign op0_ok        = ~op0_split | split_ok(op0_bank, head_error, next_valid, next_present);
+  assign op1_head_ok   = ~op1_split | split_ok(op1_bank, head_error, next_valid, next_present);
   assign op1_next_ok   = ~op1_split | (~next_error & ~op1_bank);
   assign op0_ends_both = op0_split & op0_bank;
 

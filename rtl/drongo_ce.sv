@@ -196,6 +196,9 @@ module drongo_ce #(
   logic              link_valid;
   logic [7:0]        link_tag;
 
+  logic              handoff_valid;
+  logic [3:0]        handoff_stream;
+
   splitter #(.NUM_STREAMS(N)) u_split (
     .clk                  (clk),
     .reset                (reset),
@@ -220,6 +223,8 @@ module drongo_ce #(
     .retire_valid         (retire_valid),
     .retire_stream        (retire_stream),
     .retire_tag           (retire_tag),
+    .handoff_valid        (handoff_valid),
+    .handoff_stream       (handoff_stream),
     .copy_avail           (copy_avail),
     .copy_slot            (copy_slot),
     .copy_take            (copy_take),
@@ -261,6 +266,8 @@ module drongo_ce #(
   logic       flags_retire_last;
   logic       flags_retire_release;
   logic [7:0] flags_retire_link;
+  logic [7:0] credit_tag;
+  logic [7:0] credit_link;
   logic       replayed_valid;
   logic [7:0] replayed_tag;
 
@@ -293,6 +300,8 @@ module drongo_ce #(
     .load_replayed       (load_replayed),
     .load_translated     (load_translated),
     .load_link           (load_link),
+    .credit_tag          (credit_tag),
+    .credit_link         (credit_link),
     .retire_tag          (flags_retire_tag),
     .retire_last         (flags_retire_last),
     .retire_release      (flags_retire_release),
@@ -470,6 +479,10 @@ module drongo_ce #(
     .count_replay_drops  (count_replay_drops),
     .count_axi_errors    (count_axi_errors)
   );
+
+  // chunks retired with an AXI error, for the fence
+  assign handoff_valid  = error_valid & error_ready;
+  assign handoff_stream = error_stream;
 
   // read issue
   logic         beat_ready;
@@ -718,6 +731,8 @@ module drongo_ce #(
     .append_valid     (cut_valid),
     .append_stream    (cut_stream),
     .append_tag       (cut_tag),
+    .credit_tag       (credit_tag),
+    .credit_link      (credit_link),
     .flags_tag        (flags_retire_tag),
     .flags_last       (flags_retire_last),
     .flags_release    (flags_retire_release),

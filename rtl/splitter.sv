@@ -40,6 +40,8 @@ module splitter #(
   input  logic                        retire_valid,
   input  logic [3:0]                  retire_stream,
   input  logic [7:0]                  retire_tag,
+  input  logic                        handoff_valid,
+  input  logic [3:0]                  handoff_stream,
 
   // started copies
   output logic [NUM_STREAMS-1:0]      copy_avail,
@@ -393,6 +395,37 @@ module splitter #(
 
   assign tags_free = free_count_q;
 
+  // Chunks cut and not yet retired, for the fence. A chunk with an AXI error
+  // counts as retired once completion hands it to the fault log, although it
+  // keeps its tag until its record is sent.
+  logic              handoff_valid_q;
+  logic [3:0]        handoff_stream_q;
+  logic [N-1:0][8:0] live_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      handoff_valid_q <= 1'b0;
+    end else begin
+      handoff_valid_q <= handoff_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    handoff_stream_q <= handoff_stream;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live_q <= '0;
+    end else begin
+      for (int s = 0; s < N; s++) begin
+        live_q[s] <= live_q[s] + {8'd0, advance[s]}
+                   - {8'd0, free_valid_q[0] & (free_stream_q[0] == s[3:0])}
+                   - {8'd0, handoff_valid_q & (handoff_stream_q == s[3:0])};
+      end
+    end
+  end
+
   // chunks at the MMU or faulted, counted from the cut stage
   logic [N-1:0][8:0] at_mmu_count_q;
   logic [N-1:0][8:0] at_mmu_count_next;
@@ -454,7 +487,7 @@ module splitter #(
       logic        steady;
       reach  = {1'b0, margin_now} + {9'd0, own[s]};
       steady = active[s] & ~advance[s] & ~cursor_load[s]
-             & (~(first[s] & fence[s]) | (held_q[s] == 9'd0))
+             & (~(first[s] & fence[s]) | (live_q[s] == 9'd0))
              & (~stream_fault[s] | (held_q[s] < share));
       eligible_idle[s] = steady & room_idle & (reach >= 11'd1);
       eligible_take[s] = steady & room_take & (reach >= 11'd2);

@@ -37,6 +37,10 @@ module tag_table (
   output logic       load_translated,
   output logic [7:0] load_link,
 
+  // write credit
+  input  logic [7:0] credit_tag,
+  output logic [7:0] credit_link,
+
   // retirement
   input  logic [7:0] retire_tag,
   output logic       retire_last,
@@ -133,6 +137,8 @@ module tag_table (
   assign load_replayed   = replayed_q[load_tag];
   assign load_translated = translated_q[load_tag];
   assign load_link       = link_q[load_tag];
+
+  assign credit_link = link_q[credit_tag];
 
   assign retire_last    = last_q[retire_tag];
   assign retire_release = release_q[retire_tag];

@@ -3,9 +3,9 @@
 // from the source page address, and a page-start chunk also writes its
 // destination page address into the chunk table. A faulted response goes to the
 // fault log, and a response for a tag that is not waiting is dropped and counted.
-// A tag's chunk flags do not change while it is given out, so they are looked
-// up as the response enters the queue; whether the tag waits is looked up at
-// the head, where two responses for one tag are told apart.
+// A response is judged as it enters the queue, against the tag as it stood when
+// the response was taken: its chunk flags are looked up there, and the first
+// response for a waiting tag ends the wait, so a later one is a stray.
 module translation #(
   parameter int NUM_STREAMS = 6
 ) (
@@ -136,11 +136,12 @@ module translation #(
   logic         rsp_ready_q;
   logic         rsp_taken;
   logic         rsp_valid_q;
-  logic [86:0] rsp_q;
-  logic [99:0] rsp_entry;
+  logic [86:0]  rsp_q;
+  logic         rsp_waiting;
+  logic [100:0] rsp_entry;
   logic         rsp_fifo_empty;
   logic         rsp_fifo_full;
-  logic [99:0] rsp_head;
+  logic [100:0] rsp_head;
   logic [2:0]   rsp_fifo_count;
   logic         rsp_pop;
 
@@ -161,10 +162,32 @@ module translation #(
     end
   end
 
-  assign flags_tag = rsp_q[86:79];
-  assign rsp_entry = {rsp_q, flags_stream, flags_two_beats, flags_src_block, flags_page_start, flags_release};
+  // per-tag state
+  logic [255:0] waiting_q;
+  logic [255:0] faulted_q;
 
-  flop_fifo #(.WIDTH(100), .DEPTH(4)) u_response_queue (
+  // A request sent in the cycle the response was taken cannot be its answer.
+  logic       sent_q;
+  logic [7:0] sent_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_q <= 1'b0;
+    end else begin
+      sent_q <= request_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_tag_q <= mmu_req_tag;
+  end
+
+  assign flags_tag   = rsp_q[86:79];
+  assign rsp_waiting = waiting_q[flags_tag] & ~(sent_q & (sent_tag_q == flags_tag));
+  assign rsp_entry   = {rsp_q, flags_stream, flags_two_beats, flags_src_block, flags_page_start, flags_release,
+                        rsp_waiting};
+
+  flop_fifo #(.WIDTH(101), .DEPTH(4)) u_response_queue (
     .clk       (clk),
     .reset     (reset),
     .push      (rsp_valid_q),
@@ -191,11 +214,7 @@ module translation #(
     end
   end
 
-  // per-tag state
-  logic [255:0] waiting_q;
-  logic [255:0] faulted_q;
-
-  // lookup stage on the queue head
+  // queue head
   logic [7:0]  head_tag;
   logic        head_fault;
   logic [7:0]  head_code;
@@ -210,7 +229,7 @@ module translation #(
   logic        head_faulted;
 
   assign {head_tag, head_fault, head_code, head_src_page, head_dst_page, head_stream, head_two_beats,
-          head_src_block, head_page_start, head_release} = rsp_head;
+          head_src_block, head_page_start, head_release, head_waiting} = rsp_head;
 
   // action stage
   logic        act_valid_q;
@@ -231,8 +250,6 @@ module translation #(
   logic        act_done;
   logic        act_ar_ok;
 
-  // a response in the action stage clears its tag at the end of this cycle
-  assign head_waiting = waiting_q[head_tag] & ~(act_valid_q & ~act_stray_q & (act_tag_q == head_tag));
   assign head_faulted = faulted_q[head_tag];
 
   assign act_good  = act_valid_q & ~act_stray_q & ~act_fault_q;
@@ -296,8 +313,10 @@ module translation #(
       if (request_sent) begin
         waiting_q[mmu_req_tag] <= 1'b1;
       end
+      if (rsp_valid_q && rsp_waiting) begin
+        waiting_q[flags_tag] <= 1'b0;
+      end
       if (act_done && !act_stray_q) begin
-        waiting_q[act_tag_q] <= 1'b0;
         faulted_q[act_tag_q] <= act_fault_q;
       end
     end
