@@ -1,4 +1,4 @@
-# Floorplan sized from the netlist, with the memories placed by the data flow and pins by edge
+# Floorplan on the frozen outline, with the memories placed by the data flow and pins by edge
 
 source [file dirname [info script]]/common.tcl
 
@@ -66,10 +66,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set tap_estimate [expr {$rows * $taps_per_row * $tap_area}]
 }
 set sites [expr {int(ceil($core_width / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+set derived_width [expr {$sites * $site_width}]
+set derived_height [expr {$rows * $row_height}]
+
+# frozen outline
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set core_tap_estimate [expr {$core_rows * (ceil($core_width / $tap_distance) + 3) * $tap_area}]
+set core_used_area [expr {$grown_area + $core_tap_estimate + $macro_area}]
 
 puts "Floorplan derivation"
 puts [format "  netlist: %d cells, %.1f um2, with %d plain flops" $cell_count $cell_area $flop_count]
@@ -82,8 +88,12 @@ puts [format "  taps: about %.0f a row over %d rows: %.1f um2" $taps_per_row $ro
 puts [format "  macros: %.1f um2" $macro_area]
 puts [format "  total %.1f um2 at %.0f%% utilization: core %.1f um2" \
     $used_area [expr {100 * $target_utilization}] $core_area]
-puts [format "  core %.3f x %.3f um (%d sites, %d rows, aspect %.2f), die %.3f x %.3f um" \
-    $core_width $core_height $sites $rows [expr {$core_width / $core_height}] $die_width $die_height]
+puts [format "  derived core %.3f x %.3f um (%d sites, %d rows)" $derived_width $derived_height $sites $rows]
+puts [format "  frozen core %.3f x %.3f um (%d sites, %d rows, aspect %.2f), die %.3f x %.3f um, %.1f um2" \
+    $core_width $core_height $core_sites $core_rows [expr {$core_width / $core_height}] \
+    $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "  estimated utilization of the frozen core %.1f%%" \
+    [expr {100 * $core_used_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -45,6 +45,11 @@ set target_utilization 0.52
 # utilization is judged on the routed block.
 set layout_growth 0.11
 set core_aspect 1.6
+# The outline was fixed at RTL freeze from the frozen netlist's derivation
+# (core 363.582 x 227.340 um, die 85,228 um2, against 85,500 um2 at most), so a
+# later netlist fills the same core at its own utilization.
+set core_sites 6733
+set core_rows 842
 set core_margin 2.16
 set south_band 10.0
 set lane_channel 16.0
