@@ -29,7 +29,9 @@ reset, its data would land on a tag that the block has given out again. The
 descriptor source is not reset with the core: it sees ``desc_ready`` fall on a
 clock edge and may lose the descriptors in flight, as does the block.
 ``ring_rst_n`` resets the whole register ring. Either reset may be asserted
-alone.
+alone. ``rst_n`` must stay low for at least two ``clk`` cycles, or the ring
+side may miss the core reset and not send ``TAG_SHARE`` to the core again.
+``ring_rst_n`` may be of any width.
 
 Fabric hub
 ----------

@@ -50,21 +50,21 @@ port              dir    width  description
 ``desc_data``     in     256    one copy descriptor, fields below
 ================  =====  =====  ==================================
 
-===========  =========  ==============================================================
-bits         field      meaning
-===========  =========  ==============================================================
-3:0          stream     stream number, below ``NUM_STREAMS``
-4            release    end the copy with a semaphore release write
-5            fence      start the copy only after every earlier copy of its stream
-                        has retired
-7:6          (reserved) ignored
-56:8         src_va     first source byte
-105:57       dst_va     first destination byte
-137:106      length     bytes to copy, 0 to 2\ :sup:`32`-1
-186:138      sem_va     semaphore address; bits 2:0 are ignored (taken as 0)
-218:187      payload    32-bit value written by the release
-255:219      (reserved) ignored
-===========  =========  ==============================================================
+===========  ==========  ==============================================================
+bits         field       meaning
+===========  ==========  ==============================================================
+3:0          stream      stream number, below ``NUM_STREAMS``
+4            release     end the copy with a semaphore release write
+5            fence       start the copy only after every earlier copy of its stream
+                         has retired
+7:6          (reserved)  ignored
+56:8         src_va      first source byte
+105:57       dst_va      first destination byte
+137:106      length      bytes to copy, 0 to 2\ :sup:`32`-1
+186:138      sem_va      semaphore address; bits 2:0 are ignored (taken as 0)
+218:187      payload     32-bit value written by the release
+255:219      (reserved)  ignored
+===========  ==========  ==============================================================
 
 A descriptor whose stream is ``NUM_STREAMS`` or above is accepted and dropped,
 and counts in ``COUNT_BAD_DESC``. A descriptor with ``length`` 0 and
@@ -76,7 +76,9 @@ not wrap the top of the address space; otherwise the destination contents are
 undefined.
 
 ``desc_ready`` is high while a descriptor slot is free (256 slots are shared by
-all streams) and the core is out of reset.
+all streams) and the core is out of reset. A slot is free one cycle after its
+copy retires (*Operation and ordering*), and ``desc_ready`` rises for it in that
+cycle.
 
 Translation port (north)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -107,6 +109,21 @@ the VA. A response whose tag is not waiting for a translation is dropped and
 counts in ``COUNT_STRAY_RSP``. Within one copy, the block translates only the
 first chunk of each destination page and reuses that page's PA for the rest of
 the page, so the MMU must keep a mapping fixed while a copy uses it.
+
+Responses take effect in the order they were accepted. When a response takes
+effect, it counts in ``COUNT_STRAY_RSP`` or updates ``STREAM_FAULT`` and
+``STREAM_AT_MMU``, and a fault starts to limit its stream's tags (*Tags*). A
+response takes effect at most 4 cycles after its handshake, plus every cycle
+in which it, or a response ahead of it, waits:
+
+- a good response of a data chunk waits while the block holds five ARs that
+  have not been taken, which happens only while ``axi_arready`` holds them back
+  and for one cycle after;
+- a good response of a chunk that starts a destination page (every release
+  chunk does) also waits for a cycle in which the drain does not read the
+  chunk table (*Drongo-CE specification*, section *Chunk table*);
+- a faulted response waits while four translation faults are already queued in
+  the fault log, which builds one record at a time, those of AXI errors first.
 
 Fault record port (north)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,11 +172,20 @@ port                   dir    width  description
 =====================  =====  =====  ===========================================
 
 A replay is accepted when its tag is faulted, the tag's fault record has been
-sent, and no replay is already pending for the tag. An accepted replay
-re-issues the chunk's translation request (same tag, stream and VAs), ahead of
-new chunks, and counts in ``COUNT_REPLAYS``. Any other replay is dropped and
-counts in ``COUNT_REPLAY_DROPS``. A re-issued translation may fault again, and
-then logs a new record.
+sent, and no replay is already pending for the tag. A replay on the edge at
+which its tag's record is taken is accepted. An accepted replay counts in
+``COUNT_REPLAYS`` and re-issues the chunk's translation request (same tag,
+stream and VAs). Any other replay is dropped and counts in
+``COUNT_REPLAY_DROPS``. A re-issued translation may fault again, and then logs
+a new record.
+
+The block rebuilds accepted replays from the fault buffer one at a time, about
+one every four cycles, in an order that is free. While ``mmu_req_ready`` is
+high, a replay's request is taken at most 8 cycles after the replay's
+handshake, plus 5 cycles for each other replayed request taken in between. New
+chunks' requests leave while replays are rebuilt, so three replays accepted
+while ``mmu_req_ready`` is low, for example, leave about four cycles apart once
+it rises, with new chunks' requests between them.
 
 AXI4 manager (south)
 ~~~~~~~~~~~~~~~~~~~~
@@ -262,11 +288,15 @@ address  name                    access  reset      description
                                                     may hold, 2 to 256 (values below 2 act as 2)
 0x10     ``STREAM_FAULT``        RO      0          bit s: stream s has a faulted chunk not yet
                                                     translated again
-0x11     ``STREAM_AT_MMU``       RO      0          bit s: some chunk of stream s is at the MMU or
-                                                    faulted
-0x12     ``TAGS_FREE``           RO      256        free tags
-0x13     ``SLOTS_FREE``          RO      256        free descriptor slots
-0x20     ``COUNT_COPIES``        RO      0          copies retired
+0x11     ``STREAM_AT_MMU``       RO      0          bit s: some chunk of stream s has been cut and
+                                                    not yet translated without a fault
+0x12     ``TAGS_FREE``           RO      256        free tags. A tag is free one cycle after its
+                                                    chunk retires, or after the handshake of its
+                                                    record if it has one
+0x13     ``SLOTS_FREE``          RO      256        free descriptor slots. A slot is free one cycle
+                                                    after its copy retires
+0x20     ``COUNT_COPIES``        RO      0          copies retired. A copy retires with its last
+                                                    chunk (*Operation and ordering*)
 0x21     ``COUNT_FAULTS``        RO      0          translation fault records sent
 0x22     ``COUNT_REPLAYS``       RO      0          replays accepted
 0x23     ``COUNT_REPLAY_DROPS``  RO      0          replays dropped
@@ -279,10 +309,10 @@ address  name                    access  reset      description
 =======  ======================  ======  =========  ======================================================
 
 ``HOLD_ON_MISS`` is reserved in Rev A: it is stored, synchronized to ``clk`` and
-has no effect. In Rev B it stops a stream at the splitter while any earlier
-chunk of the stream is at the MMU or faulted. A write to ``TAG_SHARE`` reaches
-the core within 16 ``ring_clk`` cycles; a second write before the first has
-reached the core is not lost, and the core ends with the last value written.
+has no effect. In Rev B it stops a stream at the splitter while the stream's
+bit of ``STREAM_AT_MMU`` is set. A write to ``TAG_SHARE`` reaches the core
+within 16 ``ring_clk`` cycles; a second write before the first has reached the
+core is not lost, and the core ends with the last value written.
 
 Rev A and Rev B
 ~~~~~~~~~~~~~~~
@@ -295,12 +325,12 @@ revisions are told apart outside the block. They differ only here:
 =========================  ==============================  ==============================================
 item                       Rev A                           Rev B
 =========================  ==============================  ==============================================
-``CONTROL.HOLD_ON_MISS``   stored, synchronized to         once set and copied to the core, a stream with
-                           ``clk``, no effect              a chunk at the MMU or faulted has no further
-                                                           chunk requested until that chunk has been
-                                                           translated without a fault (after its replay,
-                                                           if it faulted): a stream has at most one chunk
-                                                           at the MMU or faulted
+``CONTROL.HOLD_ON_MISS``   stored, synchronized to         once set and copied to the core, a stream whose
+                           ``clk``, no effect              ``STREAM_AT_MMU`` bit is set has no further
+                                                           chunk cut until that bit clears (after the
+                                                           chunk's replay, if it faulted). Chunks cut
+                                                           before the bit reached the core may still be
+                                                           requested
 order of writes between    two streams with a beat ready   a stream whose oldest chunk not yet written is
 streams                    are served round-robin          a replayed chunk whose data has arrived is
                                                            served ahead of every stream whose oldest
@@ -326,7 +356,8 @@ Chunks. A copy is cut, in address order, into chunks. A chunk ends at the
 copy's end, at a 128-byte source boundary and at a 4 KiB destination
 boundary, whichever comes first, so a data chunk is 1 to 128 bytes. A copy
 with ``release`` set ends with a release chunk. Each chunk takes a tag (256
-tags are shared by all streams) from the cycle it is cut until it retires.
+tags are shared by all streams) from the cycle it is cut until it retires, or,
+if it has an AXI error, until its record has been sent.
 
 Streams run independently. Within one stream:
 
@@ -334,17 +365,25 @@ Streams run independently. Within one stream:
 - translations and reads may run ahead of writes and may complete in any order;
 - writes are issued in stream order, beat by beat, so a faulted chunk stops its
   stream's writes until the chunk has been replayed and read;
-- chunks retire in stream order, a chunk when the B of the write that carries
-  its last byte has returned;
-- the release write is issued only after every earlier chunk of its copy has
-  retired, so every replayed chunk of the copy lands before its release;
+- chunks retire in stream order. A chunk retires once the B of the write that
+  carries its last byte has returned, and a chunk with an AXI error once its
+  record has also been handed to the fault log, even while the record waits
+  for ``mmu_flt_ready``. The block retires one chunk at a time for all streams
+  and hands over one record at a time. A chunk retires at most 15 cycles after
+  that B, plus 2 cycles for each chunk that retires in between, plus 19 cycles
+  for each of these chunks, and for the chunk itself, that has an AXI error
+  (and one more for each descriptor accepted meanwhile);
+- the release write is issued only after the B of every earlier write of its
+  copy, so every replayed chunk of the copy lands before its release;
 - a copy without ``fence`` may read its source before earlier copies of its
   stream have written it, so the outcome of overlapping copies is undefined
   unless the later copy has ``fence`` set. A copy with ``fence`` waits at the
   splitter, holding no tag, until every earlier copy of its stream has retired,
-  so its first translation request comes after the last B of those copies. It
-  waits for retirement, not success: if an earlier write failed, that copy's
-  release reports it.
+  so its first translation request comes after the last B of those copies.
+  A chunk with an AXI error counts as retired once its record has been handed
+  to the fault log, so the copy does not wait for ``mmu_flt_ready``. It waits
+  for retirement, not success: if an earlier write failed, that copy's release
+  reports it.
 
 Read errors. A chunk whose read returns an error is still written in order,
 and its destination bytes are undefined afterwards; its fault record and the
@@ -359,35 +398,48 @@ copies outstanding in each stream.
 Tags. A stream may take a tag only while the free tags left after it would
 still give every other stream 2 tags of its own (a stream's own tags count
 toward its 2). A stream with a pending fault (``STREAM_FAULT``) may not take a
-tag while it holds ``TAG_SHARE`` tags or more. A single stream can therefore
-hold at most 256 - 2 x (``NUM_STREAMS`` - 1) tags, and one stream's
-unserviced fault never stops the others.
+tag while it holds ``TAG_SHARE`` tags or more. The limit applies from the
+cycle after the fault takes effect (*Translation port*). Tags taken before then
+are kept, so the stream may hold more than the limit, and up to five of its
+chunks cut before then may still wait for the request channel and be requested
+after it. A single stream can therefore hold at most 256 - 2 x
+(``NUM_STREAMS`` - 1) tags, and one stream's unserviced fault never stops the
+others.
 
 Meeting on one resource. Two translation responses, or two replays, for the
 same tag cannot be outstanding at once in correct operation; the second is
-dropped and counted. A replay and a new chunk's request that are ready in the
-same cycle leave in the order replay first. Two streams with a beat ready in
-the same cycle are served round-robin; which one goes first is free. The order
-of fault records of different tags is free. A ring write and a core-side update
-of the same control register cannot happen: control registers are written only
-from the ring.
+dropped and counted. A rebuilt replay and a new chunk's request that are
+ready in the same cycle leave replay first. Replays are rebuilt one at a time
+(*Replay port*), so new requests can leave between replays that were accepted
+together. Two streams with a beat ready in the same cycle are served
+round-robin; which one goes first is free. The order of fault records of
+different tags is free. A ring write and a core-side update of the same control
+register cannot happen: control registers are written only from the ring.
 
 Rates and latencies
 -------------------
 
-With no back-pressure, a read beat that completes a chunk at the head of its
-stream appears on W at most 9 ``clk`` cycles after its R handshake. A chunk
-counts as at the head when every earlier chunk of its stream had all its data
-at least 3 cycles before the chunk's own last beat. The block
-accepts one R beat and issues one W beat each cycle. Full rate (98% of cycles
-with an R beat and with a W beat, over a steady window) holds when copies are
-4 KiB or more, at least four streams are active, the MMU answers within 64
-cycles, the subordinate presents read data within 256 cycles of AR (waiting
-for a busy R channel not counted) and write responses within 128 cycles of the
-last W beat, because 256 tags then cover the round trip at one
-chunk every two cycles. A copy adds one drain cycle for its release and one for
-a final partial destination block. Both are W beats, so they lower the read
-rate and not the write rate.
+With no back-pressure and no other stream with data ready to write, a read
+beat that completes a chunk at the head of its stream appears on W at most 9
+``clk`` cycles after its R handshake. The bound is for the first write with
+bytes of that beat. Where that write's block also needs later source beats
+that are already present, it leaves one cycle later for each. Where a
+destination page boundary splits a source beat with bit 6 of its address set
+between two chunks, the write of the block that ends the page counts from the
+later of the two R beats that carry that source beat. A chunk counts as at the
+head when every earlier chunk of its stream had all its data at least 3 cycles
+before the chunk's own last beat, and every earlier write of its stream has
+left on W by the cycle after that beat.
+
+The block accepts one R beat and issues one W beat each cycle. Full rate (98%
+of cycles with an R beat and with a W beat, over a steady window) holds when
+copies are 4 KiB or more, at least four streams are active, the MMU answers
+within 64 cycles, the subordinate presents read data within 256 cycles of AR
+(waiting for a busy R channel not counted) and write responses within 128
+cycles of the last W beat (counting any wait for the B channel), because 256
+tags then cover the round trip at one chunk every two cycles. A copy adds one
+drain cycle for its release and one for a final partial destination block.
+Both are W beats, so they lower the read rate and not the write rate.
 
 Resets
 ------
@@ -411,6 +463,9 @@ from that cycle on. A core reset loses every copy, tag, record and counter
 in the core, and leaves the register ring running: reads return the last
 snapshot, the ring side sends every control register to the core again once the
 core is out of reset, and the counters read 0 once a new snapshot has arrived.
+``rst_n`` must stay low for at least two ``clk`` cycles. The ring side learns of
+a core reset by sampling a core-up bit on ``ring_clk``, and a shorter pulse can
+pass unseen, so that ``TAG_SHARE`` is not sent to the core again.
 
 Ring reset. ``ring_rst_n`` falls asynchronously; the ring logic enters reset on the second rising
 edge of ``ring_clk`` after the fall and leaves reset on
@@ -420,7 +475,8 @@ arrives on the first edge after the fall, or on the fourth edge after the rise,
 may be served or lost. Control registers
 return to their reset values and are sent to the core again; the core keeps
 copying with its old control values until the new ones arrive. Nothing else in
-the core is disturbed.
+the core is disturbed. ``ring_rst_n`` may be of any width, because the ring
+side stretches its reset and sends the control registers again itself.
 
 Test
 ----

@@ -358,9 +358,8 @@ The models had to fix the following, and the specification must state them.
    faults are not serviced can take every slot and hold ``desc_ready`` low for
    all streams.
 #. Read errors. A chunk whose read returned an error is still drained and
-   written in stream order, with no strobes for its bytes, so the carry and the
-   write order are kept and the destination keeps its old contents. The
-   copy's status reports the error.
+   written in stream order, its bytes strobed with undefined data, so the carry
+   and the write order are kept. The copy's status reports the error.
 #. Write errors. A write error marks every chunk with bytes in that write, as
    *Drongo-CE interface* states, and each such chunk logs one record when it
    retires. The model follows this rule and found no record beyond one per tag.

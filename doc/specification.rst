@@ -188,9 +188,12 @@ The splitter keeps one set of adders. The picked stream's cursor advances in
 the cut stage, so a stream is picked at most once every three cycles, and one
 stream alone cuts about 43 bytes a cycle; the full rate of the interface
 assumes at least four active streams. A fenced copy waits at the splitter,
-holding no tag, until its stream holds no tag. It waits for the earlier copies
-to retire, not for their writes to succeed: a failed write is reported by the
-earlier copy's release.
+holding no tag, until every earlier chunk of its stream has retired. A chunk
+with an AXI error has retired once completion has handed its record to the
+fault log, although it keeps its tag until the record is sent, so a record
+that waits for ``mmu_flt_ready`` does not hold the fence. The fenced copy
+waits for the earlier copies to retire, not for their writes to succeed: a
+failed write is reported by the earlier copy's release.
 
 Full rate needs 256 tags to cover a chunk's round trip at one chunk every two
 cycles: 512 cycles of translation, read, drain and write response. The rates

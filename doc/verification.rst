@@ -387,24 +387,19 @@ Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
   by two chunks gives a record for each.
 - A descriptor with ``length`` 0 and ``release`` clear is not counted in
   ``COUNT_COPIES``.
-- A release chunk's VAs are ``sem_va`` with bits 2:0 cleared.
 - A write flit for this node leaves with its data unchanged, and ring flits
   are served in arrival order, so a read sees every earlier write.
 - ``TAG_SHARE`` reads back the nine bits written, even below 2.
-- ``STREAM_AT_MMU`` must be set while a chunk of the stream has a request
-  without a good response, and may be set while the stream has any chunk not
-  yet translated. ``COUNT_REPLAY_WAIT`` is judged only as 0 before the first
-  accepted replay.
+- ``COUNT_REPLAY_WAIT`` is judged only as 0 before the first accepted
+  replay.
 - The core leaves reset on the fourth edge after ``rst_n`` rises, so its
   first transfer is at the fifth edge.
-- A slot is held from the descriptor's acceptance until its copy retires, so
-  ``desc_ready`` is low whenever 256 accepted copies have not retired. A slot
-  counts as free from the ninth edge after the last tag of its copy was
-  freed, and ``desc_ready`` must be high at every edge at which such a slot
-  has not been taken again. Slots freed more recently are not judged.
-- A chunk completes at the head of its stream when every earlier chunk of the
-  stream had its data at least three cycles before its own last beat, by when
-  the drain has granted them. Only such chunks are held to the 9-cycle bound.
+
+The chunk at the head of its stream to which the 9-cycle bound applies, the
+delay from a copy's retirement to its free slot and ``desc_ready``, the
+meaning of ``STREAM_AT_MMU`` and a release chunk's VAs are judged as
+*Drongo-CE interface* states them (sections *Rates and latencies*,
+*Descriptor port*, *Registers* and *Translation port*).
 
 Running
 -------
