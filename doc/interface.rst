@@ -156,7 +156,8 @@ response arrives. An AXI error logs one record for the chunk when the chunk
 retires (a read error takes precedence over a write error in ``kind``), and the
 chunk's tag is freed only after that record has been sent. A write that returns
 an error marks every chunk with bytes in that write, so a write shared by two
-chunks gives a record for each. The fault buffer
+chunks gives a record for each. Where several writes of a chunk fail, its
+record carries the response of the first of them in write order. The fault buffer
 therefore never overflows, and ``mmu_flt_ready`` held low stops only the chunks
 that have records to send.
 
@@ -366,13 +367,18 @@ Streams run independently. Within one stream:
 - writes are issued in stream order, beat by beat, so a faulted chunk stops its
   stream's writes until the chunk has been replayed and read;
 - chunks retire in stream order. A chunk retires once the B of the write that
-  carries its last byte has returned, and a chunk with an AXI error once its
-  record has also been handed to the fault log, even while the record waits
-  for ``mmu_flt_ready``. The block retires one chunk at a time for all streams
-  and hands over one record at a time. A chunk retires at most 15 cycles after
-  that B, plus 2 cycles for each chunk that retires in between, plus 19 cycles
-  for each of these chunks, and for the chunk itself, that has an AXI error
-  (and one more for each descriptor accepted meanwhile);
+  carries its last byte has been credited, and a chunk with an AXI error once
+  its record has also been handed to the fault log, even while the record
+  waits for ``mmu_flt_ready``. B responses are credited one step a cycle, a
+  step for each chunk that the write ends, or one step for a write that ends
+  none. A step is taken at the earliest 2 cycles after the B's handshake, and
+  while B responses of several streams wait, the streams take steps in turn, so
+  a waiting stream takes a step at least once in every ``NUM_STREAMS`` cycles.
+  The block retires one chunk at a time for all streams and hands over one
+  record at a time. A chunk retires at most 3 cycles after the step that
+  credits it, plus 2 cycles for each chunk that retires in between, plus 19
+  cycles for each of these chunks, and for the chunk itself, that has an AXI
+  error (and one more for each descriptor accepted meanwhile);
 - the release write is issued only after the B of every earlier write of its
   copy, so every replayed chunk of the copy lands before its release;
 - a copy without ``fence`` may read its source before earlier copies of its

@@ -26,10 +26,13 @@ A chunk goes through these steps, each in its own unit:
    bytes left). The splitter picks one eligible stream a cycle, round-robin,
    cuts the next chunk, takes a tag, writes the chunk table's request half and
    queues a translation request.
-#. **Translation** sends requests (replays first) and takes responses. A good
-   response of a data chunk queues an AR straight from the source PA; a chunk
-   that starts a destination page also writes its destination PA into the chunk
-   table's write half. A faulted response hands the tag to the fault log.
+#. **Translation** sends requests (replays first) and takes responses. A
+   response is judged as it enters the response queue, against its tag as it
+   stood when the response was taken: the first response for a waiting tag
+   ends the wait, and any other is a stray. A good response of a data chunk
+   queues an AR straight from the source PA; a chunk that starts a destination
+   page also writes its destination PA into the chunk table's write half. A
+   faulted response hands the tag to the fault log.
 #. **Fault log** builds the 128-bit record into the fault buffer at the tag's
    address, sends it on ``mmu_flt_``, takes replays and re-issues the
    translation from the stored record.
@@ -41,9 +44,10 @@ A chunk goes through these steps, each in its own unit:
    merges it with the stream's carry and forms one destination block.
 #. **Write staging** passes the block to W on a flop path and issues its AW; it
    parks beats in the staging memory only while W is back-pressured.
-#. **Completion** counts B responses per stream, retires chunks in stream
-   order, frees tags and descriptor slots, and makes a release chunk ready once
-   every earlier chunk of its copy has retired.
+#. **Completion** credits B responses to the chunks of their writes, marks
+   failed writes on the chunks' tags, retires chunks in stream order, frees
+   tags and descriptor slots, and makes a release chunk ready once every
+   earlier chunk of its copy has retired.
 
 The register ring node, with its crossings to ``clk``, sits beside the intake
 on the west edge.
@@ -242,10 +246,19 @@ stream's window loads the presence of a tag entering it one cycle before that
 tag can become head, and compares it with the marks of the same cycle, so an
 early return is never missed and no 256-entry lookup sits in the loop.
 
-Completion keeps, per stream, a 64-entry queue of the retire codes of the
-writes issued (which chunks end in each write), and a stream asks the drain
-for a beat only while it has at most 60 operations in flight. A stream holds
-one release at a time. A chunk whose read returned an error is still written
+Completion keeps, per stream, a 64-entry queue of the writes issued, each with
+its retire code (which chunks end in its block) and, once its B has returned,
+its response. A credit step takes one answered write a cycle, round-robin over
+the streams, and credits the chunks that it ends one a cycle, following the
+stream's chunk links from the tag of its oldest chunk not yet credited, so a
+write that ends two chunks takes two cycles. A failed write marks its
+response on the tag of every chunk with a byte in its block (the chunks that
+it ends and the one that runs on past it), and the first failed write of a
+chunk keeps its mark. The marks are per tag, so any number of failed writes
+can wait for retirement, which trails the B responses by hundreds of cycles
+while error records are built one at a time. A stream asks the drain for a
+beat only while it has at most 60 operations between the grant and the credit
+step. A stream holds one release at a time. A chunk whose read returned an error is still written
 in order; its destination bytes are undefined, and its record and the copy's
 status report the error.
 
