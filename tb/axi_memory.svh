@@ -68,8 +68,12 @@ class AxiMemory;
   logic [1:0] b_error_block[longint unsigned];
   bit drop_error_writes = 0;
   longint r_plan[$];
+  int r_plan_parity = -1;
   ReadBurst r_plan_bursts[longint];
+  logic [1:0] r_error_chunk[longint];
   int ars_of_id[int];
+  longint ar_cycle_of_id[int];
+  logic [46:0] ar_addr_of_id[int];
   int r_bank;
 
   // read state
@@ -236,6 +240,10 @@ class AxiMemory;
     longint key;
     ReadBurst b = null;
     if (!plan_ready()) return null;
+
+    // the first planned beat's handshake on an edge of the given parity
+    if (r_plan_parity >= 0 && int'((cycle + 1) & 1) != r_plan_parity) return null;
+    r_plan_parity = -1;
     key = r_plan.pop_front();
     if (key >= 0) b = r_plan_bursts[key];
     if (r_plan.size() == 0) r_plan_bursts.delete();
@@ -244,6 +252,14 @@ class AxiMemory;
 
   function int ars(int id);
     return ars_of_id.exists(id) ? ars_of_id[id] : 0;
+  endfunction
+
+  function longint last_ar_cycle(int id);
+    return ar_cycle_of_id.exists(id) ? ar_cycle_of_id[id] : -1;
+  endfunction
+
+  function logic [46:0] last_ar_addr(int id);
+    return ar_addr_of_id.exists(id) ? ar_addr_of_id[id] : 47'd0;
   endfunction
 
   function ReadBurst pick_next();
@@ -331,12 +347,18 @@ class AxiMemory;
       b.ready_cycle = cycle + rng.range(read_latency_lo, read_latency_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
       ars_of_id[b.id] = ars(b.id) + 1;
+      ar_cycle_of_id[b.id] = cycle;
+      ar_addr_of_id[b.id] = p.araddr;
       if (b.chunk != null && r_plan.size() > 0) r_plan_bursts[chunk_key(b.chunk.stream, b.chunk.seq)] = b;
       error_beats = 0;
       code = 0;
       if (rresp_error_pm > 0 && rng.chance(rresp_error_pm)) begin
         code = 2'(rng.range(1, 3));
         error_beats = b.beats == 2 ? 2'(rng.range(1, 3)) : 2'b01;
+      end
+      if (b.chunk != null && r_error_chunk.exists(chunk_key(b.chunk.stream, b.chunk.seq))) begin
+        code = r_error_chunk[chunk_key(b.chunk.stream, b.chunk.seq)];
+        error_beats = 2'b11;
       end
       for (int i = 0; i < 2; i++) begin
         b.data[i] = read_block((longint'(p.araddr) >> 6) + longint'(i));

@@ -29,6 +29,13 @@ task automatic scenario_end();
   end
 endtask
 
+// A ternary of two string literals is a packed value in the simulator, and the
+// shorter one prints padded, so message words are chosen here
+function automatic string choose(bit which, string if_set, string if_clear);
+  if (which) return if_set;
+  return if_clear;
+endfunction
+
 // The register's value once every earlier event has reached the ring's snapshot
 task automatic read_settled(logic [7:0] addr, output logic [31:0] value);
   wait_ring(SNAPSHOT_AGE_RING + 8);
@@ -723,5 +730,394 @@ task automatic scenario_write_error_ranges();
                             release_status(ref_model.writes[s][w.copy.last_write])));
     end
   end
+  scenario_end();
+endtask
+
+// ------------------------------------------------------------------ stray_before_reuse
+
+// A PA page that no copy uses, kept from later copies
+function automatic logic [34:0] unused_page();
+  for (int attempt = 0; attempt < 100; attempt++) begin
+    longint unsigned page = test_rng.next() & ((64'd1 << 35) - 1);
+    if (!ref_model.pa_page_used.exists(page)) begin
+      ref_model.pa_page_used[page] = 1;
+      return 35'(page);
+    end
+  end
+  fail("testbench: no unused PA page");
+  return 0;
+endfunction
+
+function automatic int lowest_free_tag();
+  for (int t = 0; t < NUM_TAGS; t++) if (ref_model.tag_state[t] == TAG_FREE) return t;
+  return -1;
+endfunction
+
+// Six translated chunks of stream s wait for ARREADY. They fill the read queue,
+// and the response queue stops behind them.
+task automatic stall_responses(int s);
+  int base = ref_model.chunks[s].size();
+  longint start = cycle;
+  bit all;
+  memory.ar_ready_pm = 0;
+  source.push(make_copy(s, 768, 0, 0, 0, 0));
+  do begin
+    @(posedge clk);
+    all = ref_model.chunks[s].size() == base + 6;
+    for (int i = base; all && i < base + 6; i++) if (!ref_model.chunks[s][i].translated) all = 0;
+  end while (!all && cycle - start < 1000);
+  expect_that(all, $sformatf("testbench: the six chunks of stream %0d were not translated within 1000 cycles", s));
+  wait_cycles(10);
+endtask
+
+// A good stray response with a source page that no copy uses. Its destination
+// page is the one the tag's next chunk will write, so that a block that takes
+// the stray as its answer reads from the wrong page but writes only to its own.
+task automatic send_page_stray(int tag, longint unsigned dst_va, output Translation stray);
+  logic [46:0] dst_pa = ref_model.pa_of(dst_va);
+  longint start = cycle;
+  stray = mmu.send_stray(tag, 0, {unused_page(), 12'(test_rng.next())}, {dst_pa[46:12], 12'(test_rng.next())});
+  while (stray.accept_cycle < 0 && cycle - start < 200) @(posedge clk);
+  expect_that(stray.accept_cycle >= 0, $sformatf("testbench: the stray response for tag %0d was not taken", tag));
+endtask
+
+// ARREADY rises while the MMU still holds the answer to the tag's request, and
+// the queue drains past the stray. No AR may leave for the tag in that time.
+task automatic judge_stray_held(int tag, Chunk c, Translation stray, string state);
+  int ars0 = memory.ars(tag);
+  string reason;
+  logic [46:0] addr;
+  wait_cycles(20);
+  memory.ar_ready_pm = 1000;
+  wait_cycles(200);
+  if (memory.ars(tag) == ars0) begin
+    $display("stray_before_reuse: no AR for tag %0d (%s) while the MMU held its answer", tag, state);
+    return;
+  end
+  addr = memory.last_ar_addr(tag);
+  reason = $sformatf("AR with ARID %0d and ARADDR 0x%0h at cycle %0d, %s, while the MMU still held the answer to the tag's request of cycle %0d for %s; a good stray response accepted at cycle %0d, when the tag was %s, was taken as that answer, and must be dropped (Translation port)",
+                     tag, addr, memory.last_ar_cycle(tag),
+                     choose(addr[46:12] == stray.src_pa[46:12], "in the stray's page", "in another page"),
+                     c.request_cycle, c.name(), stray.accept_cycle, state);
+  $display("stray_before_reuse: %s", reason);
+  expect_that(0, reason);
+endtask
+
+// After the answer, exactly one AR with the chunk's own page and offset
+task automatic judge_own_ar(int tag, Chunk c, int ars_before);
+  logic [46:0] expect_addr = ref_model.pa_of(c.src_va) & ~47'd63;
+  expect_that(memory.ars(tag) == ars_before + 1 && c.ar_seen && c.ar_cycle > c.translate_cycle &&
+              memory.last_ar_addr(tag) == expect_addr,
+              $sformatf("tag %0d: %0d ARs, the last at cycle %0d with ARADDR 0x%0h; expected one after the MMU's answer (cycle %0d) with 0x%0h",
+                        tag, memory.ars(tag) - ars_before, memory.last_ar_cycle(tag), memory.last_ar_addr(tag),
+                        c.translate_cycle, expect_addr));
+endtask
+
+// Reads held at AR stop the response queue, so a response waits inside the
+// block while its tag changes hands. A good stray for a faulted tag whose
+// record has left (part 1) and for a free tag (part 2) must both be dropped,
+// though the tag is requested again before the stray reaches the head of the
+// queue. The faulted tag goes first, because a block that takes the free tag's
+// stray also takes the flags of the tag's last owner and can write far
+// outside the copy.
+task automatic scenario_stray_before_reuse();
+  int tag;
+  int base;
+  int ars0;
+  int records;
+  int requests;
+  longint start;
+  desc_t d;
+  Chunk c;
+  Translation stray;
+  logic [31:0] stray0, v;
+  scenario_begin("stray_before_reuse");
+  read_settled(REG_COUNT_STRAY_RSP, stray0);
+
+  // part 1: a faulted chunk's tag, replayed while the stray waits
+  base = ref_model.chunks[2].size();
+  mmu.fault_chunk[chunk_key(2, base)] = 1;
+  mmu.replay_hold_mask[2] = 1;
+  source.push(make_copy(2, 128, 0, 0, 0, 0));
+  wait_requested(2, base, 1000, tag);
+  if (tag >= 0) begin
+    records = mmu.records(tag);
+    wait_records(tag, records + 1, 1000);
+    mmu.drop_held_replays();
+    ars0 = memory.ars(tag);
+    c = chunk_of(2, base);
+    stall_responses(3);
+    send_page_stray(tag, c.dst_va, stray);
+    mmu.hold_chunk[chunk_key(2, base)] = 1;
+    requests = mmu.requests(tag);
+    mmu.send_replay(tag);
+    start = cycle;
+    while (mmu.requests(tag) == requests && cycle - start < 200) @(posedge clk);
+    expect_that(mmu.requests(tag) > requests, $sformatf("testbench: the replay of tag %0d gave no request", tag));
+    judge_stray_held(tag, c, stray, "faulted with its record sent");
+    mmu.hold_chunk.delete(chunk_key(2, base));
+    memory.ar_ready_pm = 1000;
+    mmu.replay_hold_mask[2] = 0;
+    wait_idle("stray_before_reuse, faulted tag", 3000);
+    judge_own_ar(tag, c, ars0);
+  end
+
+  // part 2: the lowest free tag goes to stream 1's next chunk
+  stall_responses(0);
+  tag = lowest_free_tag();
+  ars0 = memory.ars(tag);
+  d = make_copy(1, 1024, rand_offset(1), rand_offset(1), 0, 0);
+  send_page_stray(tag, d.dst_va, stray);
+  mmu.hold_mask[1] = 1;
+  base = ref_model.chunks[1].size();
+  source.push(d);
+  start = cycle;
+  while (!(ref_model.chunks[1].size() > base && ref_model.next_request[1] == ref_model.chunks[1].size()) &&
+         cycle - start < 1000)
+    @(posedge clk);
+  c = ref_model.tag_chunk[tag];
+  if (c == null || c.stream != 1 || c.seq < base || c.request_cycle <= stray.accept_cycle) begin
+    expect_that(0, $sformatf("testbench: tag %0d was not given to stream 1's copy after the stray", tag));
+    c = null;
+  end
+  if (c != null) judge_stray_held(tag, c, stray, "free");
+  memory.ar_ready_pm = 1000;
+  mmu.hold_mask[1] = 0;
+  wait_idle("stray_before_reuse, free tag", 3000);
+  if (c != null) judge_own_ar(tag, c, ars0);
+
+  read_settled(REG_COUNT_STRAY_RSP, v);
+  expect_that(v == stray0 + 2, $sformatf("COUNT_STRAY_RSP rose by %0d, expected 2", v - stray0));
+  scenario_end();
+endtask
+
+// ------------------------------------------------------------------ write_error_codes
+
+function automatic string bresp_name(logic [1:0] resp);
+  case (resp)
+    2'd0: return "OKAY";
+    2'd1: return "EXOKAY";
+    2'd2: return "SLVERR";
+    default: return "DECERR";
+  endcase
+endfunction
+
+// Failed writes of one stream in quick succession: every write that holds a
+// single chunk's bytes fails, SLVERR for even chunks and DECERR for odd ones,
+// and the writes shared by two chunks return OKAY. Each chunk's record must
+// carry its own response, and a chunk without a failed write gets no record.
+task automatic scenario_write_error_codes();
+  int s = 1;
+  int copies;
+  int failed = 0;
+  int bad = 0;
+  longint start;
+  Copy c;
+  int mmu_lo = mmu.latency_lo;
+  int mmu_hi = mmu.latency_hi;
+  int read_lo = memory.read_latency_lo;
+  int read_hi = memory.read_latency_hi;
+  int b_lo = memory.b_latency_lo;
+  int b_hi = memory.b_latency_hi;
+  scenario_begin("write_error_codes");
+  mmu.latency_lo = 1;
+  mmu.latency_hi = 10;
+  memory.read_latency_lo = 1;
+  memory.read_latency_hi = 20;
+  memory.b_latency_lo = 1;
+  memory.b_latency_hi = 8;
+
+  // translations wait until the failed writes are chosen from the model's chunking
+  mmu.hold_mask[s] = 1;
+  copies = ref_model.copies[s].size();
+  source.push(make_copy(s, 5120, 'he80, 'ha30, 1, 0));
+  start = cycle;
+  while (ref_model.copies[s].size() == copies && cycle - start < 1000) @(posedge clk);
+  mmu.hold_mask[s] = 0;
+  if (ref_model.copies[s].size() == copies) begin
+    expect_that(0, "testbench: the copy was not accepted");
+    scenario_end();
+    return;
+  end
+  c = ref_model.copies[s][copies];
+  for (int wi = c.first_write; wi <= c.last_write; wi++) begin
+    Write w = ref_model.writes[s][wi];
+    if (w.is_release || w.first_chunk != w.last_chunk) continue;
+    memory.b_error_block[longint'(w.addr) >> 6] = (w.first_chunk - c.first_chunk) % 2 == 0 ? 2'd2 : 2'd3;
+    failed++;
+  end
+  wait_idle("write_error_codes", 5000);
+  mmu.latency_lo = mmu_lo;
+  mmu.latency_hi = mmu_hi;
+  memory.read_latency_lo = read_lo;
+  memory.read_latency_hi = read_hi;
+  memory.b_latency_lo = b_lo;
+  memory.b_latency_hi = b_hi;
+
+  for (int ci = c.first_chunk; ci <= c.last_chunk; ci++) begin
+    Chunk k = ref_model.chunks[s][ci];
+    string own = "";
+    string reason = "";
+    for (int r = 1; r < 4; r++) if (k.write_codes[r]) own = {own, choose(own == "", "", " or "), bresp_name(2'(r))};
+    if (k.write_error && !(k.record_kind == 2 && k.record_code[7:2] == 0 && k.write_codes[k.record_code[1:0]]))
+      reason = $sformatf("chunk %0d of the copy (%s): record of kind %0d with response %0d (%s), but its own failed writes answered %s; the record carries its chunk's write response (Fault record port)",
+                         ci - c.first_chunk, k.name(), k.record_kind, k.record_code, bresp_name(k.record_code[1:0]),
+                         own);
+    else if (!k.write_error && k.record_kind >= 0)
+      reason = $sformatf("chunk %0d of the copy (%s): record of kind %0d with response %0d, though every write with its bytes returned OKAY; only a write that fails marks a chunk (Fault record port)",
+                         ci - c.first_chunk, k.name(), k.record_kind, k.record_code);
+    if (reason != "") begin
+      bad++;
+      if (bad <= 8) $display("write_error_codes: %s", reason);
+      expect_that(0, reason);
+    end
+  end
+  expect_that(release_status(ref_model.writes[s][c.last_write]) == 8'h02,
+              $sformatf("release status 0x%02h, expected 0x02", release_status(ref_model.writes[s][c.last_write])));
+  $display("write_error_codes: %0d of %0d writes failed over %0d chunks, %0d chunks with a wrong record or none due",
+           failed, c.last_write - c.first_write + 1, c.last_chunk - c.first_chunk + 1, bad);
+  scenario_end();
+endtask
+
+// ------------------------------------------------------------------ fence_records_held
+
+// The interface gives no bound from the last B of earlier copies to a fenced
+// copy's first request, so the phase allows a generous one.
+localparam int FENCE_START_CYCLES = 200;
+
+// mmu_flt_ready stays low, so the error records of stream 5's earlier copies
+// keep their tags. A fenced copy waits for those copies to retire, not for
+// their records, so its first request must follow the B of the last release.
+task automatic scenario_fence_records_held();
+  int s = 5;
+  int done0;
+  int index;
+  int held;
+  desc_t d;
+  Copy a;
+  Copy b;
+  Chunk first_b;
+  Write release_a;
+  longint start;
+  logic [31:0] copies0, v;
+  scenario_begin("fence_records_held");
+  read_settled(REG_COUNT_COPIES, copies0);
+  mmu.flt_ready_pm = 0;
+
+  // two copies whose first write fails retire with their records waiting
+  done0 = ref_model.copies_done(s);
+  for (int i = 0; i < 2; i++) begin
+    d = make_copy(s, 256, rand_offset(64), 0, 1, 0);
+    memory.b_error_block[longint'(ref_model.pa_of(d.dst_va)) >> 6] = 2'd2;
+    source.push(d);
+  end
+  wait_copies_done(s, done0 + 2, 3000);
+
+  // A's read of 31 bytes returns SLVERR; B is fenced behind A
+  index = ref_model.copies[s].size();
+  memory.r_error_chunk[chunk_key(s, ref_model.chunks[s].size())] = 2'd2;
+  source.push(make_copy(s, 31, rand_offset(1), rand_offset(1), 1, 0));
+  source.push(make_copy(s, 512, rand_offset(1), rand_offset(1), 1, 1));
+  start = cycle;
+  while (ref_model.copies[s].size() < index + 2 && cycle - start < 1000) @(posedge clk);
+  if (ref_model.copies[s].size() < index + 2) begin
+    expect_that(0, "testbench: copies A and B were not accepted");
+    mmu.flt_ready_pm = 1000;
+    scenario_end();
+    return;
+  end
+  a = ref_model.copies[s][index];
+  b = ref_model.copies[s][index + 1];
+  release_a = ref_model.writes[s][a.last_write];
+  first_b = ref_model.chunks[s][b.first_chunk];
+  while (!release_a.b_seen && cycle - start < 3000) @(posedge clk);
+  expect_that(release_a.b_seen, "testbench: no B for copy A's release write");
+  while (release_a.b_seen && first_b.request_cycle < 0 && cycle - release_a.b_cycle <= FENCE_START_CYCLES)
+    @(posedge clk);
+
+  held = 0;
+  for (int i = 0; i < ref_model.chunks[s].size(); i++)
+    if (ref_model.chunks[s][i].record_due && !ref_model.chunks[s][i].record_sent) held++;
+  if (release_a.b_seen)
+    expect_that(first_b.request_cycle >= 0 && first_b.request_cycle - release_a.b_cycle <= FENCE_START_CYCLES,
+                $sformatf("fenced copy B (copy %0d, stream %0d) had no translation request within %0d cycles of the B of copy A's release write (copy %0d, cycle %0d), with %0d error records of retired copies waiting on mmu_flt_ready held low; a fenced copy waits for retirement, not for records (Operation and ordering)",
+                          b.id, s, FENCE_START_CYCLES, a.id, release_a.b_cycle, held));
+  read_settled(REG_COUNT_COPIES, v);
+  expect_that(v == copies0 + 3, $sformatf("COUNT_COPIES rose by %0d before the records left, expected 3", v - copies0));
+
+  mmu.flt_ready_pm = 1000;
+  wait_idle("fence_records_held", 5000);
+  $display("fence_records_held: %0d records waited; B's first request %0d cycles after the B of A's release",
+           held, first_b.request_cycle - release_a.b_cycle);
+  expect_that(a.read_error && release_status(release_a) == 8'h01,
+              $sformatf("copy A's release status 0x%02h, expected 0x01", release_status(release_a)));
+  expect_that(release_status(ref_model.writes[s][b.last_write]) == 0, "copy B's release status is not 0");
+  scenario_end();
+endtask
+
+// ------------------------------------------------------------------ page_split_latency
+
+// The destination page ends 98 bytes into the copy, inside its second source
+// beat (bank 1), so chunk A holds bytes 0 to 97, B 98 to 127 and C the rest.
+// A and B both read that beat, and the drain waits for B's read to emit the
+// page's last block. R beats: A's two back to back, B's 5 cycles later and C's
+// two 4 cycles after that. The page's last block must reach W within 9 cycles
+// of the later of A's and B's reads of the shared beat, and the copy's last
+// block within 9 of C's last beat. The drain reads each bank in every other
+// cycle, so the two rounds start on edges of either parity.
+task automatic scenario_page_split_latency();
+  int s = 1;
+  int lo = mmu.latency_lo;
+  int hi = mmu.latency_hi;
+  Copy rounds[$];
+  scenario_begin("page_split_latency");
+  mmu.latency_lo = 1;
+  mmu.latency_hi = 1;
+  for (int round = 0; round < 2; round++) begin
+    int base = ref_model.chunks[s].size();
+    int index = ref_model.copies[s].size();
+    Copy c;
+    Chunk k[3];
+    memory.r_plan = '{chunk_key(s, base), chunk_key(s, base), -1, -1, -1, -1, chunk_key(s, base + 1), -1, -1, -1,
+                      chunk_key(s, base + 2), chunk_key(s, base + 2)};
+    memory.r_plan_parity = round;
+    source.push(make_copy(s, 253, 0, 'hf9e, 0, 0));
+    wait_idle("page_split_latency", 3000);
+    expect_that(memory.r_plan.size() == 0, "testbench: the planned R beats did not all leave");
+    if (ref_model.copies[s].size() <= index) break;
+    c = ref_model.copies[s][index];
+    if (c.last_chunk - c.first_chunk != 2) begin
+      expect_that(0, $sformatf("testbench: the copy was cut into %0d chunks, expected 3", c.last_chunk - c.first_chunk + 1));
+      break;
+    end
+    for (int i = 0; i < 3; i++) k[i] = ref_model.chunks[s][c.first_chunk + i];
+    expect_that(k[0].beat_cycle[1] == k[0].beat_cycle[0] + 1 && k[1].beat_cycle[0] == k[0].beat_cycle[1] + 5 &&
+                k[2].beat_cycle[0] == k[1].beat_cycle[0] + 4 && k[2].beat_cycle[1] == k[2].beat_cycle[0] + 1,
+                $sformatf("testbench: R beats at cycles %0d %0d, %0d, %0d %0d", k[0].beat_cycle[0],
+                          k[0].beat_cycle[1], k[1].beat_cycle[0], k[2].beat_cycle[0], k[2].beat_cycle[1]));
+    $display("page_split_latency round %0d: R beats %0d %0d, %0d, %0d %0d; W of the page's last block %0d cycles after B's beat, of the copy's last block %0d after C's",
+             round, k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[2].beat_cycle[0], k[2].beat_cycle[1],
+             k[0].w_latency, k[2].w_latency);
+    rounds.push_back(c);
+  end
+  mmu.latency_lo = lo;
+  mmu.latency_hi = hi;
+
+  // A's last write ends the page, C's ends the copy, and B shares its block with C
+  for (int i = 0; i < 3; i += 2)
+    foreach (rounds[r]) begin
+      Chunk own = ref_model.chunks[s][rounds[r].first_chunk + i];
+      Write w = ref_model.writes[s][own.last_write];
+      longint start = ref_model.latency_start(own, w.w_cycle);
+      expect_that(w.first_chunk == w.last_chunk && own.completed_last,
+                  $sformatf("testbench: round %0d, chunk %s is not judged", r, choose(i == 0, "A", "C")));
+      expect_that(w.w_cycle - start <= 9,
+                  $sformatf("round %0d: W of the write to VA 0x%0h (%s) at cycle %0d, %0d cycles after the R beat at cycle %0d %s; at most 9 with no back-pressure (Rates and latencies)",
+                            r, w.dst_va, choose(i == 0, "the destination page's last block", "the copy's last block"),
+                            w.w_cycle, w.w_cycle - start, start,
+                            choose(i == 0, "that is the later of A's and B's reads of the split source beat",
+                                   "that completed C")));
+    end
+  expect_that(rounds.size() == 2, "testbench: the two rounds did not both run");
   scenario_end();
 endtask

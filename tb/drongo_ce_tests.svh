@@ -134,9 +134,13 @@ task automatic test_latency();
   mmu.oldest_first = 1;
   ref_model.latency_limit = 9;
   start_up();
-  stream_copies(16'h0020, 24_000, 64, 1024, 64, 300, 1);
-  wait_idle("latency copies", 10000);
-  stream_copies(16'h0020, 16_000, 1024, 2048, 64, 0, 2);
+  if (!phases_only) begin
+    stream_copies(16'h0020, 24_000, 64, 1024, 64, 300, 1);
+    wait_idle("latency copies", 10000);
+    stream_copies(16'h0020, 16_000, 1024, 2048, 64, 0, 2);
+    wait_idle("latency copies", 10000);
+  end
+  scenario_page_split_latency();
   final_checks("latency", 10000);
   if (ref_model.latency_count == 0) fail("no chunk latency was measured");
   $display("FIGURE latency_max_cycles %0d", ref_model.latency_max);
@@ -396,6 +400,7 @@ task automatic fault_scenarios();
   scenario_replay_before_record();
   scenario_release_after_replay();
   scenario_stray_response();
+  scenario_stray_before_reuse();
 endtask
 
 // ------------------------------------------------------------------ unserviced fault
@@ -843,6 +848,8 @@ task automatic test_fence();
   if (!phases_only) fence_chains();
   scenario_fence_after_write_error();
   scenario_write_error_ranges();
+  scenario_write_error_codes();
+  scenario_fence_records_held();
   if (!phases_only) unfenced_pairs();
   final_checks("fence", 15000);
 endtask

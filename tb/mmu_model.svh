@@ -23,6 +23,7 @@ class Translation;
   logic [7:0] code;
   logic [46:0] src_pa;
   logic [46:0] dst_pa;
+  longint accept_cycle = -1;
 endclass
 
 class MmuModel;
@@ -223,6 +224,16 @@ class MmuModel;
     return t;
   endfunction
 
+  // A directed stray response, sent ahead of every waiting answer
+  function Translation send_stray(int tag, bit fault, logic [46:0] src_pa, logic [46:0] dst_pa);
+    Translation t = stray(tag);
+    t.fault = fault;
+    t.src_pa = src_pa;
+    t.dst_pa = dst_pa;
+    urgent.push_back(t);
+    return t;
+  endfunction
+
   function int stray_response_tag();
     int candidates[$];
     for (int t = 0; t < NUM_TAGS; t++) begin
@@ -262,6 +273,7 @@ class MmuModel;
       Translation t;
       bit taken;
       t = rsp_now;
+      t.accept_cycle = cycle;
       taken = ref_model.on_mmu_rsp(t.tag, t.fault, t.code, cycle);
       if (t.chunk != null && !taken)
         fail($sformatf("translation of tag %0d was dropped as stray", t.tag));

@@ -557,9 +557,13 @@ class RefModel;
       if (cyc <= c.retire_cycle) fail($sformatf("%s: sent in the cycle its chunk retired", what));
       c.record_sent = 1;
       c.record_cycle = cyc;
+      c.record_kind = kind;
+      c.record_code = code;
       count[CNT_AXI_ERRORS]++;
       release_tag(c, cyc);
     end else begin
+      c.record_kind = kind;
+      c.record_code = code;
       fail($sformatf("%s: no record is due for %s (state %s%s; its copy has read error %0d, write error %0d)", what,
                      c.name(), tag_state[tag].name(), c.retired ? ", retired" : "", c.copy.read_error,
                      c.copy.write_error));
@@ -694,6 +698,20 @@ class RefModel;
     end
   endfunction
 
+  // R handshake from which chunk c's last write is timed. A destination page that
+  // ends inside c's last source beat gives the next chunk a read of the same
+  // beat, and the drain may wait for it (in bank 1 it does), so the later of the
+  // two R beats that carry the beat counts, if it came before the W.
+  function longint latency_start(Chunk c, longint wcyc);
+    longint start = c.r_done_cycle;
+    Chunk n;
+    if (c.seq + 1 >= chunks[c.stream].size()) return start;
+    n = chunks[c.stream][c.seq + 1];
+    if (n.is_release || n.copy != c.copy || (n.src_va >> 6) != ((c.src_va + c.length - 1) >> 6)) return start;
+    if (n.beat_cycle[0] > start && n.beat_cycle[0] < wcyc) start = n.beat_cycle[0];
+    return start;
+  endfunction
+
   function void check_w(Write w, block_t data, strobe_t strobe, longint wcyc);
     block_t m;
     w.w_seen = 1;
@@ -722,14 +740,18 @@ class RefModel;
         for (int b = b0; b <= b1; b++)
           if (c.beat_cycle[b] < 0 || c.beat_cycle[b] >= wcyc)
             fail($sformatf("%s issued before beat %0d of its %s arrived", w.name(), b, c.name()));
-        if (c.last_write == w.seq && c.r_done_cycle >= 0 && c.completed_last) begin
-          int lat = int'(wcyc - c.r_done_cycle);
+        // A write that also holds a later chunk's bytes waits for that chunk's data too
+        if (c.last_write == w.seq && w.last_chunk == c.seq && c.r_done_cycle >= 0 && c.completed_last) begin
+          longint start = latency_start(c, wcyc);
+          int lat = int'(wcyc - start);
           latency_count++;
           latency_sum += lat;
           if (lat > latency_max) latency_max = lat;
           if (latency_limit > 0 && lat > latency_limit)
-            fail($sformatf("%s: W %0d cycles after the R beat that completed %s (limit %0d)", w.name(), lat,
-                           c.name(), latency_limit));
+            fail($sformatf("%s: W %0d cycles after the R beat that completed %s%s (limit %0d)", w.name(), lat,
+                           c.name(), start == c.r_done_cycle ? string'("") :
+                           string'(", or the next chunk's later read of its last beat"), latency_limit));
+          c.w_latency = lat;
         end
       end
     end

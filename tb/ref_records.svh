@@ -73,6 +73,9 @@ class Chunk;
   longint retire_cycle = -1;
   bit record_due;
   bit record_sent;
+  int record_kind = -1;
+  logic [7:0] record_code;
+  int w_latency = -1;
   bit tag_free;
   longint tag_free_cycle = -1;
 
