@@ -25,6 +25,7 @@ class ReadBurst;
   block_t data[2];
   logic [1:0] resp[2];
   longint ready_cycle;
+  longint second_ready;
   longint ar_cycle;
   longint seq;
 endclass
@@ -61,6 +62,10 @@ class AxiMemory;
   int in_order_gap_hi = 0;
   int reverse_group = 8;
   int reverse_wait = 64;
+
+  // cycles from a burst's first beat being ready to its second, in random order
+  int second_beat_lo = 0;
+  int second_beat_hi = 0;
 
   // directed phases: held write responses, error responses by block, and a
   // fixed order of R beats by stream and chunk number (-1 leaves R idle a cycle)
@@ -191,7 +196,8 @@ class AxiMemory;
   function ReadBurst pick_random();
     ReadBurst ready[$];
     foreach (bursts[i])
-      if (bursts[i].ready_cycle <= cycle) ready.push_back(bursts[i]);
+      if ((bursts[i].next_beat == 0 ? bursts[i].ready_cycle : bursts[i].second_ready) <= cycle)
+        ready.push_back(bursts[i]);
     if (ready.size() == 0) return null;
     return ready[rng.below(ready.size())];
   endfunction
@@ -345,6 +351,8 @@ class AxiMemory;
       b.seq = burst_seq++;
       b.ar_cycle = cycle;
       b.ready_cycle = cycle + rng.range(read_latency_lo, read_latency_hi);
+      b.second_ready = b.ready_cycle;
+      if (second_beat_hi > 0) b.second_ready += rng.range(second_beat_lo, second_beat_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
       ars_of_id[b.id] = ars(b.id) + 1;
       ar_cycle_of_id[b.id] = cycle;

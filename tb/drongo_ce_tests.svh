@@ -47,12 +47,7 @@ task automatic ring_reset_pulse(int hold_ring_cycles);
   wait_ring(6);
 endtask
 
-// The steady window opens once every stream in the mask has issued min_writes AWs
-// since the call, and closes when the last descriptor has been accepted.
-task automatic measure_window(logic [15:0] streams, int min_writes, ref bit generator_done);
-  int base[STREAM_SLOTS];
-  bit all;
-  for (int s = 0; s < NUM_STREAMS; s++) base[s] = ref_model.next_aw[s];
+task automatic clear_window();
   window_cycles = 0;
   window_r = 0;
   window_w = 0;
@@ -65,6 +60,15 @@ task automatic measure_window(logic [15:0] streams, int min_writes, ref bit gene
   window_w_gap_end = 0;
   window_tags = 0;
   window_reads = 0;
+endtask
+
+// The steady window opens once every stream in the mask has issued min_writes AWs
+// since the call, and closes when the last descriptor has been accepted.
+task automatic measure_window(logic [15:0] streams, int min_writes, ref bit generator_done);
+  int base[STREAM_SLOTS];
+  bit all;
+  for (int s = 0; s < NUM_STREAMS; s++) base[s] = ref_model.next_aw[s];
+  clear_window();
   do begin
     @(posedge clk);
     all = 1;
@@ -91,30 +95,71 @@ endfunction
 
 // ------------------------------------------------------------------ workload
 
+// copies of one length range on the given streams until told to stop
+task automatic keep_copies(logic [15:0] streams, int len_lo, int len_hi, int align, int release_pm, int outstanding,
+                           ref bit stop);
+  int per_stream[STREAM_SLOTS];
+  for (int s = 0; s < NUM_STREAMS; s++) per_stream[s] = ref_model.copies_done(s);
+  while (!stop) begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      if (!streams[s] || per_stream[s] - ref_model.copies_done(s) >= outstanding) continue;
+      source.push(make_copy(s, test_rng.range(len_lo / align, len_hi / align) * align, rand_offset(align),
+                            rand_offset(align), test_rng.chance(release_pm), 0));
+      per_stream[s]++;
+    end
+    @(posedge clk);
+  end
+endtask
+
+localparam int WORKLOAD_WARM_CYCLES = 3000;
+localparam int WORKLOAD_WINDOW_CYCLES = 20000;
+
+// Full rate under the interface's conditions, with the R beats of different IDs
+// interleaved at random: each cycle the memory sends a beat of a burst picked at
+// random among those with a beat ready.
 task automatic test_workload();
-  bit done = 0;
-  watchdog_cycles = 30000;
-  memory.r_order = R_RUNS8;
-  memory.read_latency_lo = 24;
-  memory.read_latency_hi = 230;
-  memory.b_latency_lo = 8;
-  memory.b_latency_hi = 120;
-  memory.ar_ready_pm = 950;
+  bit stop = 0;
+  real read_pct;
+  real write_pct;
+  watchdog_cycles = 40000;
+  memory.r_order = R_RANDOM;
+  memory.read_latency_lo = 20;
+  memory.read_latency_hi = 240;
+  memory.second_beat_lo = 0;
+  memory.second_beat_hi = 10;
+  memory.b_latency_lo = 10;
+  memory.b_latency_hi = 90;
+  memory.b_oldest_first = 1;
   mmu.latency_lo = 8;
   mmu.latency_hi = 60;
-  source.gap_pm = 100;
+  mmu.answer_by = RATE_MMU_CYCLES - 4;
   start_up();
   fork
+    keep_copies(ALL_STREAMS, 4096, 16384, 64, 300, 3, stop);
     begin
-      stream_copies(ALL_STREAMS, 1_150_000, 4096, 16384, 64, 1000, 2);
-      done = 1;
+      wait_cycles(WORKLOAD_WARM_CYCLES);
+      clear_window();
+      measuring = 1;
+      wait_cycles(WORKLOAD_WINDOW_CYCLES);
+      measuring = 0;
+      stop = 1;
     end
-    measure_window(ALL_STREAMS, 64, done);
   join
-  if (window_cycles < 2000) fail($sformatf("steady window of only %0d cycles", window_cycles));
   $display("FIGURE read_beats_pct %s", percent(window_r, window_cycles));
   $display("FIGURE write_beats_pct %s", percent(window_w, window_cycles));
   window_report("steady");
+  $display("longest returns: translation %0d, read %0d, write response %0d cycles", mmu.response_max,
+           memory.read_return_max, memory.write_return_max);
+
+  // The figures are judged only if the MMU and the write responses kept to their bounds
+  if (mmu.response_max > RATE_MMU_CYCLES || memory.write_return_max > RATE_WRITE_CYCLES)
+    fail($sformatf("testbench: translations took up to %0d cycles and write responses up to %0d, beyond %0d and %0d",
+                   mmu.response_max, memory.write_return_max, RATE_MMU_CYCLES, RATE_WRITE_CYCLES));
+  read_pct = 100.0 * real'(window_r) / real'(window_cycles);
+  write_pct = 100.0 * real'(window_w) / real'(window_cycles);
+  if (read_pct < 98.0 || write_pct < 98.0)
+    fail($sformatf("workload: R beats in %s%% and W beats in %s%% of the window's %0d cycles, below the full rate of 98%% with R beats of different IDs interleaved at random (Rates and latencies)",
+                   percent(window_r, window_cycles), percent(window_w, window_cycles), window_cycles));
   final_checks("workload", 20000);
 endtask
 

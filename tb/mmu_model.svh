@@ -56,6 +56,10 @@ class MmuModel;
   int idle_strays = 0;
   bit oldest_first = 0;
 
+  // Answers this many cycles old go first, oldest first, so that random order
+  // still keeps every answer within the bound (0: no deadline)
+  int answer_by = 0;
+
   // directed phases, by stream and chunk number
   bit hold_chunk[longint];
   int fault_chunk[longint];
@@ -345,6 +349,7 @@ class MmuModel;
         if (ready.size() > 0) begin
           int k;
           k = oldest_first ? ready[0] : ready[rng.below(ready.size())];
+          if (answer_by > 0 && cycle - pending[ready[0]].request_cycle >= answer_by) k = ready[0];
           t = pending[k];
           pending.delete(k);
         end
