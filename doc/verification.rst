@@ -61,9 +61,11 @@ written holds a pattern derived from its physical address, so any read has
 known data. Reads take a random latency per burst and come back in one of four
 orders: random interleaving of beats of all ready bursts, runs of eight (the
 first beats of up to eight ready bursts, then their second beats), strict AR
-order with gaps, and reversed groups. Write responses follow AW order per ID
-after a random latency. RRESP and BRESP errors, and random ready on AR, AW
-and W, are set per run.
+order with gaps, and reversed groups. In random order a burst's second beat
+can be made ready up to a set number of cycles after its first. Write
+responses follow AW order per ID after a random latency, or oldest first
+across IDs. RRESP and BRESP errors, and random ready on AR, AW and W, are set
+per run.
 
 The MMU maps each virtual page to a scattered physical page that stays fixed
 for the run. It answers in random order after a random latency, and can fault
@@ -75,7 +77,10 @@ sends stray responses (to faulted tags, to translated tags before their read,
 and to any tag while the block is idle), duplicate responses right after a
 real one, and stray and duplicate replays. A replay to a tag whose record is
 still unsent is sent only in a cycle in which ``mmu_flt_ready`` is low, so
-the outcome never depends on the order of two events in one edge.
+the outcome never depends on the order of two events in one edge. A run can
+give the MMU a deadline: an answer that has waited that long goes out ahead of
+the random pick, oldest first, so that random order still keeps every answer
+within a bound.
 
 The descriptor source fills the reserved bits and ``sem_va[2:0]`` with noise.
 The ring agent sends flits for this node, flits for later nodes and flits
@@ -154,22 +159,24 @@ Runs
 Each run is selected with ``+test=NAME``; ``+period_ns`` sets the ``clk``
 period and ``ring_clk`` runs at 5 ns with a phase offset of 1.37 ns. Every run
 has a watchdog, ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first
-reason, and prints ``FIGURE cycles``. The runs ``faults``, ``unserviced``,
-``full_tables``, ``reorder`` and ``fence`` also hold the directed phases of
-*Directed scenarios* below.
+reason, and prints ``FIGURE cycles``. The runs ``latency``, ``faults``,
+``unserviced``, ``full_tables``, ``reorder`` and ``fence`` also hold directed
+phases, described in *Directed scenarios* and *Phases for faults seen at the
+ports* below.
 
 ============  ==================================================================  ============================
 run           what it does and checks                                             review findings
 ============  ==================================================================  ============================
-workload      All six streams, copies of 4 to 16 KiB, 64-byte aligned, each with  R1, R4, S4, R13, R14,
-              a release. Reads in runs of eight, read latency 24 to 230 cycles,   the 3 KiB point
-              write responses 8 to 120, translations 8 to 60. Prints
-              ``read_beats_pct`` and ``write_beats_pct`` over the steady window
-              (below) and gives the activity for power.
+workload      All six streams with three copies of 4 to 16 KiB outstanding each,  R1, R4, S4, R13, R14,
+              64-byte aligned, 30% with a release. R beats of different IDs       the 3 KiB point
+              interleaved at random (below). Prints ``read_beats_pct`` and
+              ``write_beats_pct`` over a fixed window and fails below 98% on
+              either. It also gives the activity for power.
 latency       One stream, aligned copies, translations and reads in order with    pipeline of the
               gaps, W and AW always ready. Fails if a W handshake comes more      specification's *Drain*
               than 9 cycles after the R handshake that completed its chunk at
-              the head of the stream. Prints ``latency_max_cycles``.
+              the head of the stream. Prints ``latency_max_cycles``. Then the
+              phase ``page_split_latency``.
 misaligned    Copies from 1 byte up at random alignments, page crossings, zero    R3
               lengths, the top of the VA space and the top PA page, random
               AWREADY and WREADY, judged on correctness. Then the full-rate
@@ -220,12 +227,38 @@ fence         Chains X to Y to Z on every stream with ``fence`` on the later    
               and pairs without fence, where only completion is judged.
 ============  ==================================================================  ============================
 
-The steady window of ``workload`` (and of the rate phases of ``misaligned``
-and ``long_latency``) opens once every stream has issued 64 writes (32 in
-``long_latency``) and closes when the source's last descriptor is accepted.
-The source keeps two copies outstanding per stream, so every stream is busy
-through the whole window. The figures count cycles with an R handshake and
-cycles with a W handshake in it.
+The steady window of the rate phases of ``misaligned`` and ``long_latency``
+opens once every stream has issued 64 writes (32 in ``long_latency``) and
+closes when the source's last descriptor is accepted. The source keeps two
+copies outstanding per stream, so every stream is busy through the whole
+window. The figures count cycles with an R handshake and cycles with a W
+handshake in it.
+
+``workload`` measures full rate with the R beats of different IDs
+interleaved at random, which the interface allows (*AXI4 manager*). In each
+cycle the memory sends one beat of a burst picked at random among those with
+a beat ready. The rest keeps to the conditions of *Rates and latencies*:
+
+===========================  ===================================================
+condition                    in ``workload``
+===========================  ===================================================
+copies of 4 KiB or more      4,096 to 16,384 bytes, 64-byte aligned, three
+                             outstanding on each stream
+at least four streams        all six
+MMU within 64 cycles         8 to 60 cycles, in random order, with a deadline
+                             of 60 cycles (*Models*)
+reads within 256 cycles      first beat ready 20 to 240 cycles after its AR,
+                             the second up to 10 cycles after the first
+B within 128 cycles          10 to 90 cycles after the W beat, oldest first
+no back-pressure             every ready high, no descriptor gaps
+===========================  ===================================================
+
+The window is 20,000 cycles and opens after 3,000 cycles of traffic. The run
+prints the longest translation, read and write-response times, and fails as a
+testbench fault if a translation took more than 64 cycles or a write response
+more than 128. A burst that is ready can wait longer for R while other bursts
+are picked, which the interface does not count, so the read time is printed
+and not judged.
 
 The full-rate phase of ``misaligned`` keeps to the conditions under which
 *Drongo-CE interface* (*Rates and latencies*) promises full rate, and nothing
@@ -360,8 +393,8 @@ after its R handshake. When ``axi_rready`` falls, that bound must be 4 or
 more (fewer than two of the five entries free), or the run fails. The bound
 is loose: it can pass 5 when the drain reads less often than it could.
 
-``+phases_only`` skips the random part of those five runs, so that the
-directed phases run alone on an idle block.
+``+phases_only`` skips the random part of the runs with directed phases, so
+that the phases run alone on an idle block.
 
 Where a scenario's wording differs from *Drongo-CE interface* or
 *Drongo-CE specification*, the phases follow those documents:
@@ -375,6 +408,150 @@ Where a scenario's wording differs from *Drongo-CE interface* or
   unstored, so "D as it stood" is D's old contents.
 - With six streams, 256 / ``NUM_STREAMS`` is 42 copies, so the 32 copies of
   ``slots_exhausted`` keep within the rule.
+
+Phases for faults seen at the ports
+-----------------------------------
+
+Five faults of the block were seen at the ports with six streams. Four have
+a directed phase that reproduces them, and the fifth, the rate lost when R
+beats of different IDs interleave at random, is measured by ``workload``
+(*Runs*). The phases keep the rules of *Directed scenarios*.
+
+=======================  ===========  =======================================================
+phase                    run          what the phase drives and checks
+=======================  ===========  =======================================================
+stray_before_reuse       faults       ARREADY is held low behind six translated chunks of
+                                      another stream, so that translation responses wait
+                                      inside the block. Part 1: a chunk of stream 2 faults,
+                                      its record leaves, a good response for its tag with a
+                                      source page that no copy uses is taken, and then the
+                                      replay, whose answer the MMU holds. Part 2: the same
+                                      for the lowest free tag, which the first chunk of a
+                                      1 KiB copy on stream 1 then takes. ARREADY rises, and
+                                      no AR may leave for the tag in the next 200 cycles,
+                                      while the answer is held. After the answer exactly
+                                      one AR with the chunk's own page and offset, and
+                                      ``COUNT_STRAY_RSP`` up by 2.
+write_error_codes        fence        Stream 1 copies 5,120 bytes from source offset 0xE80
+                                      to destination offset 0xA30 with a release.
+                                      Translations take 1 to 10 cycles, reads 1 to 20, and B
+                                      comes 1 to 8 cycles after the W beat. Every write that
+                                      holds a single chunk's bytes is answered SLVERR for an
+                                      even chunk and DECERR for an odd one, the writes shared
+                                      by two chunks OKAY. Each chunk with a failed write
+                                      gets one kind 2 record with its own response, no other
+                                      chunk gets a record, and the release status is 0x02.
+fence_records_held       fence        ``mmu_flt_ready`` is low throughout. Two copies of
+                                      stream 5 retire with a write error record each still
+                                      waiting. Then copy A (31 bytes, with a release, its
+                                      read answered SLVERR) and copy B with ``fence``. B's
+                                      first request must come within 200 cycles of the B of
+                                      A's release write, and ``COUNT_COPIES`` must have
+                                      counted all three copies.
+page_split_latency       latency      Stream 1 copies 253 bytes from a page-aligned source to
+                                      destination offset 0xF9E, so the page ends 98 bytes
+                                      into the copy, inside the bank 1 beat at source offset
+                                      0x40: chunk A holds bytes 0 to 97, B 98 to 127 and C
+                                      the rest. Every ready is high and translations take 1
+                                      cycle. R beats: A's two back to back, B's 5 cycles
+                                      later, C's two 4 cycles after that, once from an even
+                                      edge and once from an odd one. The page's last block
+                                      must reach W within 9 cycles of the later of A's and
+                                      B's reads of the shared beat, and the copy's last block
+                                      within 9 cycles of C's last beat.
+=======================  ===========  =======================================================
+
+A translation response is judged against its tag as it stood when the
+response was accepted. With ARREADY low the block's response queue stops, so
+a stray waits inside the block while its tag is replayed (part 1) or given out
+(part 2), and the rule is tested only if the tag is requested again before the
+block acts on the stray. The phase checks that it was, and fails as a
+testbench fault otherwise. The stray carries the destination page of the chunk
+that will own the tag, so a block that takes the stray reads from the wrong
+page but still writes to its own. Part 1 goes first. A block that takes the
+free tag's stray also keeps the chunk flags of the tag's last owner, writes to
+that owner's page and soon reaches the run's limit of 20 errors.
+
+In ``write_error_codes`` the failed writes are chosen from the reference
+model's chunking while the copy's translations are held, so that none of its
+writes has left yet. The interface does not say which response a record
+carries when a chunk has several failed writes, so the scoreboard accepts any
+of them. Here a chunk with two failed writes (the first and the last) has the
+same response on both.
+
+The interface gives no bound on the time from the retirement of the earlier
+copies to a fenced copy's first request. ``fence_records_held`` allows 200
+cycles, well above the 9 cycles seen on an RTL copy with the fence repaired
+(*Results on the present RTL*).
+
+The specification (*Drain*) drains a bank 1 source beat that a destination
+page splits as one operation, which waits for the next chunk's read of the
+same beat. The page's last block is therefore timed from the later of the two
+reads, and the reference model now times every such chunk that way
+(*Readings of the interface*). The drain reads bank 0 in even cycles and
+bank 1 in odd ones, and only one of the two phases shows the fault, so the
+memory starts the planned beats on an edge of chosen parity and the phase runs
+once on each.
+
+Results on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new phase and ``workload`` fail on the present RTL on seeds 1 to 6, and
+the other runs pass. The first reason of each on seed 1:
+
+=======================  ==============================================================
+phase or run             first reason on the present RTL (seed 1)
+=======================  ==============================================================
+stray_before_reuse       AR with ARID 0 and ARADDR 0x21cf78c48000, in the stray's page,
+                         while the MMU still held the answer to the tag's replayed
+                         request. Part 2 fails the same way on tag 5, and the run then
+                         stops at 20 errors.
+write_error_codes        chunk 7 of the copy: a record with response 2 (SLVERR), while
+                         its own failed write answered DECERR (14 such records).
+fence_records_held       no translation request of copy B within 200 cycles of the B of
+                         A's release write, with 3 error records waiting. B's first
+                         request came 357 cycles after that B, once ``mmu_flt_ready``
+                         rose.
+page_split_latency       from the even edge, the page's last block 10 cycles after B's
+                         read (9 from the odd edge). The copy's last block came 12 and
+                         11 cycles after C's last beat, and that check fails too.
+workload                 R beats in 95.03% and W beats in 95.50% of the window's
+                         20,000 cycles. ``axi_rready`` was low with a beat waiting in
+                         938 of those cycles and R idle in 57.
+=======================  ==============================================================
+
+To see the phases pass, the three faults of the first phases were repaired in
+scratch copies of the RTL, outside the repository: responses marked stray as
+they are accepted, the fence waiting for a count of chunks not yet retired
+instead of tags held, and a failed-write list deep enough never to merge. On
+seeds 1 to 3 ``faults`` and ``fence`` then passed, with B's first request 9
+cycles after the B of A's release, and the other runs were unchanged. With
+runs of eight in place of the random interleave, ``workload`` reached 99.64%
+on R and 99.88% on W and passed. No repair of the drain was tried, so the
+bound on C's block in ``page_split_latency`` has only the specification's
+in-order path (8 cycles, 9 at most) behind it. The present RTL gives 11 cycles
+for it even from the odd edge, where the page's last block is on time, so it
+may outlast a repair of the one-cycle fault.
+
+The phases' other checks were each seen to fail on one of those copies with a
+single change planted: strays no longer counted (``COUNT_STRAY_RSP`` in
+``stray_before_reuse``), copies no longer counted (``COUNT_COPIES`` in
+``fence_records_held``), the two status bits of a release swapped (the
+statuses in ``write_error_codes`` and ``fence_records_held``), and a record
+for chunk 12 of stream 1 alone, a chunk without a failed write, in
+``write_error_codes``.
+
+The twelve runs took 3.9 to 6.6 s together in Verilator on seed 1, with the
+machine's load, ``workload`` the longest at 1.0 to 1.5 s (4.6 s and 1.1 s
+before these changes). The sign-off's design and bench checks
+(``signoff run signoff/drongo_ce.toml --only design,bench``) passed every rule
+on the bench (nothing reaches inside the design, no DPI, no file written, twelve
+runs), and the bench step failed exactly ``workload``, ``latency``, ``faults``
+and ``fence``. Until the faults are repaired, CI's bench step fails with it,
+and so do ``make revb-bench`` and ``make revb-bench-on-reva``. The latter ran
+with the work tree's bench: ``ring`` failed only on Rev B's expectations, as it
+must, and ``faults`` failed for another reason, the AR of
+``stray_before_reuse``, before its Rev B phase was reached.
 
 Readings of the interface
 -------------------------
@@ -405,6 +582,14 @@ Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
 - A chunk completes at the head of its stream when every earlier chunk of the
   stream had its data at least three cycles before its own last beat, by when
   the drain has granted them. Only such chunks are held to the 9-cycle bound.
+- A chunk is timed at the write of its last byte, unless that write also
+  holds a later chunk's bytes and so waits for that chunk's data. Where a
+  destination page splits the chunk's last source beat, the next chunk reads
+  the same beat, and the later of the two reads counts if it came before the W.
+- A translation response is judged against its tag as it stood when the
+  response was accepted.
+- A chunk with several failed writes may carry the response of any of them in
+  its record.
 
 Running
 -------
@@ -436,7 +621,7 @@ plusarg                    prints
 ``+debug_replays``         every replay with the tag's state
 ``+debug_w_idle``          every W-idle cycle of a rate window, with each
                            stream's next write and how long it has been ready
-``+phases_only``           only the directed phases of their five runs
+``+phases_only``           only the directed phases of their six runs
 =========================  =====================================================
 
 Mutation testing
@@ -722,9 +907,10 @@ chunk of the same stream.
 Measurement with the bit set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``workload_hold`` runs the traffic of ``workload`` with ``HOLD_ON_MISS`` set
-and every request judged by the hold's rule. It is not in ``design.json`` and
-has no bound. It prints ``hold_read_beats_pct`` and ``hold_write_beats_pct``
+``workload_hold`` runs the traffic that ``workload`` had before its reads
+were interleaved at random (reads in runs of eight, two copies outstanding on
+each stream, each with a release) with ``HOLD_ON_MISS`` set and every request
+judged by the hold's rule. It is not in ``design.json`` and has no bound. It prints ``hold_read_beats_pct`` and ``hold_write_beats_pct``
 over the steady window, which the specification's section *Rev B* quotes.
 
 Figures
