@@ -23,6 +23,7 @@ class Translation;
   logic [7:0] code;
   logic [46:0] src_pa;
   logic [46:0] dst_pa;
+  longint accept_cycle = -1;
 endclass
 
 class MmuModel;
@@ -54,6 +55,10 @@ class MmuModel;
   int duplicate_replay_pm = 0;
   int idle_strays = 0;
   bit oldest_first = 0;
+
+  // Answers this many cycles old go first, oldest first, so that random order
+  // still keeps every answer within the bound (0: no deadline)
+  int answer_by = 0;
 
   // directed phases, by stream and chunk number
   bit hold_chunk[longint];
@@ -223,6 +228,16 @@ class MmuModel;
     return t;
   endfunction
 
+  // A directed stray response, sent ahead of every waiting answer
+  function Translation send_stray(int tag, bit fault, logic [46:0] src_pa, logic [46:0] dst_pa);
+    Translation t = stray(tag);
+    t.fault = fault;
+    t.src_pa = src_pa;
+    t.dst_pa = dst_pa;
+    urgent.push_back(t);
+    return t;
+  endfunction
+
   function int stray_response_tag();
     int candidates[$];
     for (int t = 0; t < NUM_TAGS; t++) begin
@@ -262,6 +277,7 @@ class MmuModel;
       Translation t;
       bit taken;
       t = rsp_now;
+      t.accept_cycle = cycle;
       taken = ref_model.on_mmu_rsp(t.tag, t.fault, t.code, cycle);
       if (t.chunk != null && !taken)
         fail($sformatf("translation of tag %0d was dropped as stray", t.tag));
@@ -333,6 +349,7 @@ class MmuModel;
         if (ready.size() > 0) begin
           int k;
           k = oldest_first ? ready[0] : ready[rng.below(ready.size())];
+          if (answer_by > 0 && cycle - pending[ready[0]].request_cycle >= answer_by) k = ready[0];
           t = pending[k];
           pending.delete(k);
         end
