@@ -77,28 +77,39 @@ Reorder buffer
 A chunk has one or two source beats, each a 64-byte source block. The bank of
 a beat is bit 6 of its source address, so the beats of a stream alternate
 between the banks, and the slot address is the tag. A bank is written from R
-and read by the drain. The drain reads bank 0 in even cycles and bank 1 in odd
-cycles (a global toggle): a stream may ask for its head beat only in a cycle of
-that beat's bank. R writes go to the bank that the drain does not read in that
-cycle, or to either bank when the drain reads nothing; a beat that finds its
-bank busy waits in that bank's skid, written the next cycle. This keeps both
-banks busy at full rate whatever the order of returns. While the drain reads at full
-rate each bank takes a write every other cycle, so a run of eight returns to
-one bank, the longest that the fabric's interleaving produces, leaves four beats
-waiting. Each skid therefore holds five beats: four for the run and one more
-that can arrive behind the registered ``axi_rready``, which is high only while
-each skid's count plus the beat being taken is at most five. A four-entry skid
-held R at 92.5% in the workload run.
+and read by the drain. The drain chooses the bank of each read two cycles
+ahead (*Bank choice* under *Drain*), and a stream may ask for its head beat
+only for the chosen bank. R writes go to the bank that the drain does not read
+in that cycle, or to either bank when the drain reads nothing. A beat whose
+bank is being read, or whose skid holds older beats, waits in that bank's skid
+until the bank is free.
+
+At full rate each cycle brings one R beat and one drain read, so the two bank
+ports have no spare cycle between them. A beat that arrives for the bank being
+read joins its skid while the other skid writes one beat, which moves one beat
+of backlog from one skid to the other. The backlog as a whole shrinks only in
+cycles without a read or without an R beat. With the banks read in a fixed
+turn, each skid's count followed a random walk when IDs interleaved at random,
+and full skids held R well below full rate (*Bank choice*). The drain
+therefore reads the bank with the emptier skid more often, so that the fuller
+skid gets the writes. A bank is never read three cycles running, so a skid
+that is not empty writes a beat at least once in any three cycles. Each skid
+holds five beats, and ``axi_rready`` is a register, high only while each
+skid's count after this cycle plus the beat being taken is at most five, or
+at most four if the drain may read that bank in both of the next two cycles.
 
 Presence is a bit per tag and bank, in flops, since the two beats of a chunk
 lie in different banks. A beat is marked present in the cycle it is written
-into its bank, or already in the cycle it enters an empty skid: the drain then
-reads the other bank in the next cycle, so the beat is written before any read
-that its presence allows. The drain therefore never reads a slot before its
-data is there, and never finds the previous owner's data. Without the early
-mark the in-order path took 10 to 11 cycles. The early mark rests on the drain
-never reading one bank in two cycles running. Presence is cleared when the tag
-is given out again.
+into its bank, or already in the cycle it enters an empty skid, which happens
+only while the drain reads its bank. The skid writes the beat in the next
+cycle if the drain reads the other bank then. If the drain reads the same bank
+again, it reads the other bank in the cycle after, and the requests prepared in
+the cycle of the mark are for that other bank, so the beat is written before
+any read that its presence allows. The drain therefore never reads a slot
+before its data is there, and never finds the previous owner's data. Without
+the early mark the in-order path took 10 to 11 cycles. The early mark rests on
+the drain never reading one bank three cycles running. Presence is cleared
+when the tag is given out again.
 
 Chunk table
 ~~~~~~~~~~~
@@ -201,7 +212,7 @@ Drain
 -----
 
 The drain arbiter grants one stream a cycle. A stream asks for its head beat
-when the beat is present and belongs to the bank of the read cycle, for a flush
+when the beat is present and belongs to the bank chosen for the read, for a flush
 when its copy's last partial block is still in the carry after the copy's last
 data operation, and for a release
 when its head is a translated release chunk and equals its retire pointer (every
@@ -227,7 +238,8 @@ W.
 The loop of request, grant and next request reads only flops. The request
 vector is a register, and each stream prepares its next request, and its
 head-is-replay flag, for both outcomes of the grant, so the grant only selects;
-a commit in the same cycle to the bank being read is folded in last. The grant
+a commit in the same cycle to the bank that the requests are for is folded in
+last. The grant
 loads the tag, bank and kind that address the reorder buffer in the next cycle,
 so the address path carries no arbiter logic, and goes to a register of its
 own: the rest of the operation, the queue pop and the window shift that it
@@ -253,7 +265,7 @@ cycle  step
 =====  ==================================================
 0      R handshake
 1      R register to reorder buffer write; presence set
-2      grant (3 if the beat's bank is not that cycle's)
+2      grant (3 if cycle 1 prepared requests for the other bank)
 3      registered read address at the macro
 4      bank mux register
 5      rotator, first three byte-shift stages
@@ -261,6 +273,56 @@ cycle  step
 7      W register
 8      ``axi_wvalid`` high (9 at most)
 =====  ==================================================
+
+Bank choice
+~~~~~~~~~~~
+
+Requests prepared in one cycle are granted in the next and read the reorder
+buffer in the cycle after, so the drain fixes the bank of a read two cycles
+ahead. Three registers hold the choice:
+
+==================  ==================================================================
+register            holds
+==================  ==================================================================
+``prepare_bank_q``  the bank of the requests prepared in this cycle, read two cycles
+                    later
+``request_bank_q``  the bank of the registered requests, read in the next cycle
+``asks_q``          the last cycle registered three or more requests, and its two bank
+                    registers differed
+==================  ==================================================================
+
+Each cycle ``request_bank_q`` takes ``prepare_bank_q``, and ``prepare_bank_q``
+changes to the other bank unless the bank is repeated. It is repeated when the
+two registers differ, and the other bank's skid, as it stands after this
+cycle's write and R beat, holds more beats than this bank's skid and either
+holds four beats or ``asks_q`` is set. The banks therefore alternate while the
+skids are even, and one bank is read twice in a row to give the other skid two
+writes. A repeated read needs a second stream that asks for the bank, and three
+requests for the bank read next leave two after its grant, so ``asks_q`` keeps
+most repeated reads from going unused. A skid of four repeats the bank without
+that test. The choice reads only registers and the skid counts, so it stays
+off the arbiter loop, and it adds one load to each bit of ``req_q``.
+
+The table gives the rate with beats of different IDs returned at random among
+those ready. Each stream kept three aligned copies of 4 to 16 KiB outstanding,
+translations took 8 to 60 cycles, read data came 20 to 240 cycles after AR
+with the second beat up to 10 cycles after the first, B came oldest first 10
+to 90 cycles after W, and every ready was high. The window is 20,000 cycles
+after 3,000 cycles of warm-up, on seeds 1 to 8.
+
+=========================  ==============  ==============  ======================
+streams                    R beats, %      W beats, %      ``axi_rready`` low
+                                                           with a beat offered,
+                                                           cycles
+=========================  ==============  ==============  ======================
+6                          98.42 to 98.67  98.58 to 98.86  171 to 204
+8                          98.72 to 98.97  98.92 to 99.14  162 to 198
+12                         98.72 to 99.08  99.01 to 99.34  160 to 243
+6, banks in fixed turn     94.47 to 95.17  94.56 to 95.25  933 to 1,105
+=========================  ==============  ==============  ======================
+
+Most of the remaining loss is repeated reads that found no stream asking and
+``axi_rready`` held low for a full skid, in roughly equal parts.
 
 Rev B preparation
 -----------------

@@ -32,6 +32,8 @@ module drain
   input  logic [1:0][7:0]                commit_skid_tag,
   input  logic [1:0]                     commit_direct,
   input  logic [7:0]                     commit_direct_tag,
+  input  logic [1:0][2:0]                skid_kept,
+  input  logic [1:0]                     skid_push,
   input  logic                           translated_valid,
   input  logic [7:0]                     translated_tag,
   input  logic                           replayed_valid,
@@ -64,6 +66,10 @@ module drain
   // write staging
   input  logic                           hold,
 
+  // banks that the drain may read in the next two cycles
+  output logic                           next_read_bank,
+  output logic                           later_read_bank,
+
   // granted operation
   output logic                           op_valid,
   output logic [3:0]                     op_stream,
@@ -85,7 +91,8 @@ module drain
 
   localparam int N = NUM_STREAMS;
 
-  logic                parity_q;
+  logic                request_bank_q;
+  logic                prepare_bank_q;
   logic                read_skid;
   logic [7:0]          read_skid_tag;
   logic                read_direct;
@@ -191,7 +198,7 @@ module drain
       .clk                 (clk),
       .reset               (reset),
       .scan_en             (scan_en),
-      .parity              (parity_q),
+      .prepare_bank        (prepare_bank_q),
       .credit_ok           (credit_ok[s]),
       .copy_want           (copy_want[s]),
       .copy_load           (copy_load[s]),
@@ -260,19 +267,76 @@ module drain
     );
   end
 
-  // read bank toggle
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      parity_q <= 1'b0;
-    end else begin
-      parity_q <= ~parity_q;
+  // Read bank choice. prepare_bank_q is the bank of the requests prepared now,
+  // read two cycles later, and request_bank_q that of the registered requests,
+  // read next cycle. The banks alternate, but the bank prepared now is read once
+  // more when the other skid ends this cycle fuller and either holds four beats
+  // or three streams asked for this bank last cycle, so that two still ask. A
+  // bank is never read three cycles running, which the reorder buffer's early
+  // presence mark relies on.
+  logic       outside_run;
+  logic [2:0] kept_prepared;
+  logic [2:0] kept_other;
+  logic       push_prepared;
+  logic       push_other;
+  logic [1:0] asks;
+  logic       asks_q;
+  logic       repeat_bank;
+
+  function automatic logic wants_repeat(
+    input logic [2:0] fill_other,
+    input logic [2:0] fill_prepared,
+    input logic       asked
+  );
+    return (fill_other > fill_prepared) & (fill_other[2] | asked);
+  endfunction
+
+  assign outside_run   = request_bank_q != prepare_bank_q;
+  assign kept_prepared = skid_kept[prepare_bank_q];
+  assign kept_other    = skid_kept[~prepare_bank_q];
+  assign push_prepared = skid_push[prepare_bank_q];
+  assign push_other    = skid_push[~prepare_bank_q];
+
+  // The R beat's push is known late, so it selects among the three outcomes.
+  always_comb begin
+    case ({push_other, push_prepared})
+      2'b10:   repeat_bank = wants_repeat(kept_other + 3'd1, kept_prepared, asks_q);
+      2'b01:   repeat_bank = wants_repeat(kept_other, kept_prepared + 3'd1, asks_q);
+      default: repeat_bank = wants_repeat(kept_other, kept_prepared, asks_q);
+    endcase
+    repeat_bank = repeat_bank & outside_run;
+  end
+
+  // Three requests now leave two for the same bank after this grant. Outside a
+  // run, that bank is the one prepared in the next cycle.
+  always_comb begin
+    asks = 2'd0;
+    for (int s = 0; s < N; s++) begin
+      if (req_q[s] && (asks != 2'd3)) begin
+        asks = asks + 2'd1;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_bank_q <= 1'b1;
+      prepare_bank_q <= 1'b0;
+      asks_q         <= 1'b0;
+    end else begin
+      request_bank_q <= prepare_bank_q;
+      prepare_bank_q <= prepare_bank_q ^ ~repeat_bank;
+      asks_q         <= (asks == 2'd3) & outside_run;
+    end
+  end
+
+  assign next_read_bank  = request_bank_q;
+  assign later_read_bank = prepare_bank_q;
+
   // commits to the bank that the requests prepared now will read
-  assign read_skid     = parity_q ? commit_skid[1] : commit_skid[0];
-  assign read_skid_tag = parity_q ? commit_skid_tag[1] : commit_skid_tag[0];
-  assign read_direct   = parity_q ? commit_direct[1] : commit_direct[0];
+  assign read_skid     = prepare_bank_q ? commit_skid[1] : commit_skid[0];
+  assign read_skid_tag = prepare_bank_q ? commit_skid_tag[1] : commit_skid_tag[0];
+  assign read_direct   = prepare_bank_q ? commit_direct[1] : commit_direct[0];
 
   // Arbiter. Its inputs are the request flops themselves, and the grant only
   // selects each stream's prepared next state, so the loop holds one AND-OR

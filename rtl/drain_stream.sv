@@ -12,7 +12,7 @@ module drain_stream
   input  logic            clk,
   input  logic            reset,
   input  logic            scan_en,
-  input  logic            parity,
+  input  logic            prepare_bank,
   input  logic            credit_ok,
 
   // next copy
@@ -651,10 +651,10 @@ module drain_stream
   // Requests for the next cycle. Each side splits into a part that the
   // registers already decide and a data operation that waits only for its
   // beat, which a commit in this cycle to the read bank completes. A data
-  // operation asks only in the cycle of its bank, so the commit that counts is
-  // the one to bank parity.
+  // operation asks only for the bank that the drain prepares its requests for
+  // (prepare_bank), so the commit that counts is the one to that bank.
   function automatic logic entry_ready(
-    input logic       read_parity,
+    input logic       asked_bank,
     input logic [1:0] kind,
     input logic       bank,
     input logic       slot_valid,
@@ -664,7 +664,7 @@ module drain_stream
   );
     logic result;
     case (kind)
-      KIND_DATA:    result = slot_valid & slot_present[bank] & (bank == read_parity);
+      KIND_DATA:    result = slot_valid & slot_present[bank] & (bank == asked_bank);
       KIND_FLUSH:   result = 1'b1;
       KIND_RELEASE: result = slot_valid & slot_translated & slot_at_retire;
       default:      result = 1'b0;
@@ -673,12 +673,12 @@ module drain_stream
   endfunction
 
   function automatic logic entry_waits(
-    input logic       read_parity,
+    input logic       asked_bank,
     input logic [1:0] kind,
     input logic       bank,
     input logic       slot_valid
   );
-    return slot_valid & (kind == KIND_DATA) & (bank == read_parity);
+    return slot_valid & (kind == KIND_DATA) & (bank == asked_bank);
   endfunction
 
   // The bank of a beat written straight from R is looked up in the cycle of
@@ -728,20 +728,20 @@ module drain_stream
   assign op0_ends_both = op0_split & op0_bank;
 
   assign same_ready = op0_valid & op0_ok
-                    & entry_ready(parity, op0_kind, op0_bank, head_valid, head_present_kept,
+                    & entry_ready(prepare_bank, op0_kind, op0_bank, head_valid, head_present_kept,
                                   head_translated_kept, head_at_retire);
-  assign same_waits = op0_valid & op0_ok & entry_waits(parity, op0_kind, op0_bank, head_valid);
+  assign same_waits = op0_valid & op0_ok & entry_waits(prepare_bank, op0_kind, op0_bank, head_valid);
 
   assign after_head_ready = op1_valid & ~op0_chunk_end & op1_head_ok
-                          & entry_ready(parity, op1_kind, op1_bank, head_valid, head_present_kept,
+                          & entry_ready(prepare_bank, op1_kind, op1_bank, head_valid, head_present_kept,
                                         head_translated_kept, head_at_retire);
   assign after_head_waits = op1_valid & ~op0_chunk_end & op1_head_ok
-                          & entry_waits(parity, op1_kind, op1_bank, head_valid);
+                          & entry_waits(prepare_bank, op1_kind, op1_bank, head_valid);
   assign after_next_ready = op1_valid & op0_chunk_end & ~op0_ends_both & op1_next_ok
-                          & entry_ready(parity, op1_kind, op1_bank, next_valid, next_present_q,
+                          & entry_ready(prepare_bank, op1_kind, op1_bank, next_valid, next_present_q,
                                         next_translated_q, 1'b0);
   assign after_next_waits = op1_valid & op0_chunk_end & ~op0_ends_both & op1_next_ok
-                          & entry_waits(parity, op1_kind, op1_bank, next_valid);
+                          & entry_waits(prepare_bank, op1_kind, op1_bank, next_valid);
 
   assign ready_waiting  = same_ready | (same_waits & head_skid_hit);
   assign ready_granted  = after_head_ready | after_next_ready | (after_head_waits & head_skid_hit)

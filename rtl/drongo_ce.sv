@@ -532,6 +532,10 @@ module drongo_ce #(
   logic [1:0]        commit_direct;
   logic [7:0]        commit_direct_tag;
   logic [1:0]        load_present;
+  logic              next_read_bank;
+  logic              later_read_bank;
+  logic [1:0][2:0]   skid_kept;
+  logic [1:0]        skid_push;
 
   reorder_buffer u_rob (
     .clk            (clk),
@@ -547,6 +551,10 @@ module drongo_ce #(
     .read_tag       (op_tag),
     .read_bank      (op_bank),
     .read_data      (rob_data),
+    .next_read_bank  (next_read_bank),
+    .later_read_bank (later_read_bank),
+    .skid_kept       (skid_kept),
+    .skid_push       (skid_push),
     .commit_skid       (commit_skid),
     .commit_skid_tag   (commit_skid_tag),
     .commit_direct     (commit_direct),
@@ -582,6 +590,8 @@ module drongo_ce #(
     .commit_skid_tag   (commit_skid_tag),
     .commit_direct     (commit_direct),
     .commit_direct_tag (commit_direct_tag),
+    .skid_kept         (skid_kept),
+    .skid_push         (skid_push),
     .translated_valid  (translated_valid),
     .translated_tag    (translated_tag),
     .replayed_valid    (replayed_valid),
@@ -605,6 +615,8 @@ module drongo_ce #(
     .copy_status       (copy_status),
     .credit_ok         (credit_ok),
     .hold              (stage_hold),
+    .next_read_bank    (next_read_bank),
+    .later_read_bank   (later_read_bank),
     .op_valid          (op_valid),
     .op_stream         (op_stream),
     .op_kind           (op_kind),

@@ -1,12 +1,10 @@
 // Reorder buffer: two banks of four 128-bit lanes, addressed by tag. An R beat
 // goes straight into its bank unless the drain reads that bank in the same
-// cycle or older beats wait in the bank's skid, and then waits in the skid. Five
-// skid entries cover a run of eight returns to one bank (four left waiting) and
-// one more beat in flight behind the registered axi_rready. A beat is present
-// from the cycle it is written, or already from the cycle it enters an empty
-// skid, as it is then written in the next cycle while the drain reads the
-// other bank, before any read that its presence allows. Presence is kept per tag
-// and bank, since the two beats of a chunk lie in different banks.
+// cycle or older beats wait in the bank's skid, and then waits in the skid. A
+// beat is present from the cycle it is written, or already from the cycle it
+// enters an empty skid while its bank is read, since the drain never reads one
+// bank three cycles running. Presence is kept per tag and bank, since the two
+// beats of a chunk lie in different banks.
 module reorder_buffer (
   input  logic            clk,
   input  logic            reset,
@@ -20,11 +18,18 @@ module reorder_buffer (
   input  logic            beat_taken,
   output logic            beat_ready,
 
-  // drain read, one bank per cycle
+  // drain read, one bank per cycle, and the banks it may read next
   input  logic            read_valid,
   input  logic [7:0]      read_tag,
   input  logic            read_bank,
   output logic [511:0]    read_data,
+  input  logic            next_read_bank,
+  input  logic            later_read_bank,
+
+  // skids after this cycle's writes, and the R beat joining one, for the
+  // drain's bank choice
+  output logic [1:0][2:0] skid_kept,
+  output logic [1:0]      skid_push,
 
   // beats now present: a skid's head written, or the R beat written or sure to
   // be written next cycle
@@ -47,7 +52,6 @@ module reorder_buffer (
   logic [1:0]                 skid_busy;
   logic [1:0]                 write_skid;
   logic [1:0]                 write_direct;
-  logic [1:0]                 skid_push;
   logic [1:0]                 skid_pop;
   logic [1:0][2:0]            skid_count_q;
   logic [1:0][2:0]            skid_count_next;
@@ -118,7 +122,8 @@ module reorder_buffer (
       write_direct[b]    = to_bank[b] & ~skid_busy[b] & ~bank_busy[b];
       skid_push[b]       = to_bank[b] & ~write_direct[b];
       skid_pop[b]        = write_skid[b];
-      skid_count_next[b] = skid_count_q[b] + {2'b0, skid_push[b]} - {2'b0, skid_pop[b]};
+      skid_kept[b]       = skid_count_q[b] - {2'b0, skid_pop[b]};
+      skid_count_next[b] = skid_kept[b] + {2'b0, skid_push[b]};
       ram_write[b]       = write_skid[b] | write_direct[b];
       ram_read[b]        = bank_busy[b];
       write_tag[b]       = skid_busy[b] ? skid_head_tag[b] : beat_tag;
@@ -129,6 +134,9 @@ module reorder_buffer (
 
   // Commits toward the drain windows. skid_busy_q repeats skid_busy in a
   // register of its own, apart from the data multiplexers that skid_busy drives.
+  // A direct commit of a beat that enters its empty skid is safe because the
+  // skid writes it in the next cycle, or in the one after if the drain reads
+  // the bank again, and then the requests prepared now are for the other bank.
   logic [1:0] skid_busy_q;
 
   assign commit_skid_tag   = skid_head_tag;
@@ -145,11 +153,16 @@ module reorder_buffer (
     end
   end
 
+  // A skid that is not empty writes an entry in one of the next two cycles,
+  // unless the drain may read its bank in both. Ready for the next cycle then
+  // needs room for the beat taken now, and in that case for one more.
   logic [1:0] skid_room;
+  logic [1:0] read_twice;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      skid_room[b] = ({1'b0, skid_count_next[b]} + {3'd0, beat_taken}) <= 4'(SKID);
+      read_twice[b] = (next_read_bank == b[0]) & (later_read_bank == b[0]);
+      skid_room[b]  = ({1'b0, skid_count_next[b]} + {3'd0, beat_taken} + {3'd0, read_twice[b]}) <= 4'(SKID);
     end
   end
 
@@ -170,9 +183,6 @@ module reorder_buffer (
         end
         skid_read_q[b] <= skid_read_next[b];
       end
-      // The drain never reads one bank two cycles running, so a skid that is
-      // not empty writes an entry within two cycles. Ready for the next cycle
-      // then needs room only for the beat taken now.
       beat_ready_q <= &skid_room;
     end
   end
@@ -318,6 +328,15 @@ module reorder_buffer (
 
   // assertions count from the first reset
   logic reset_seen_q;
+  logic planned_bank_q;
+  logic read_before_q;
+  logic read_bank_before_q;
+
+  always_ff @(posedge clk) begin
+    planned_bank_q     <= next_read_bank;
+    read_before_q      <= read_q;
+    read_bank_before_q <= read_bank_q;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -328,7 +347,9 @@ module reorder_buffer (
   always_ff @(posedge clk) begin
     if (reset_seen_q && !reset) begin
       a_skid_bound: assert ((skid_count_next[0] <= 3'(SKID)) && (skid_count_next[1] <= 3'(SKID)));
-      a_read_matches_parity_bank: assert (!(ram_read[0] && ram_read[1]));
+      a_read_planned: assert (!read_valid || (read_bank == planned_bank_q));
+      a_third_read: assert (!(read_valid && read_q && read_before_q && (read_bank == read_bank_q)
+                              && (read_bank == read_bank_before_q)));
       a_skid_busy: assert (skid_busy_q == skid_busy);
     end
   end
