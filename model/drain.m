@@ -79,6 +79,8 @@ var
   split_input: SplitInput;
 
   phase: Bank;                              -- bank the drain may read this cycle
+  plan1: Bank;                              -- bank the grant of this cycle may read next cycle
+  plan2: Bank;                              -- bank of the requests prepared this cycle
   tags: array [Tag] of TagEntry;
   streams: array [Stream] of StreamEntry;
   -- a slot is undefined while it holds no data of the tag's current chunk
@@ -152,6 +154,8 @@ begin
   undefine split_input;
   split_input.valid := false;
   phase := 0;
+  plan1 := 1;
+  plan2 := 0;
   undefine tags;
   undefine banks;
   for t: Tag do
@@ -222,9 +226,10 @@ end;
 
 -- The clock edge. Its own parameters are a retirement (retire, retire_stream)
 -- and the arbiter's pick among the registered requests (granted, pick).
-ruleset retire: boolean; retire_stream: Stream; granted: boolean; pick: Stream do
+ruleset retire: boolean; retire_stream: Stream; granted: boolean; pick: Stream; choice: Bank do
 rule "clock"
   stage = CLOCK
+  & !(plan1 = plan2 & choice = plan2)
   & (retire -> (streams[retire_stream].drained > 0
                 & tags[streams[retire_stream].chunks[0]].read
                   = tags[streams[retire_stream].chunks[0]].beats))
@@ -296,6 +301,7 @@ begin
   if r_register.valid & !r_placed then
     b := bank_of(r_register.tag, r_register.beat);
     cover "a beat enters an empty skid while its bank is read" skid_empty[b];
+    cover "a beat marked on entering an empty skid waits through a second read" skid_empty[b] & plan1 = b;
     if EARLY_MARK & skid_empty[b] then
       marks[b] := r_register;
     endif;
@@ -329,7 +335,8 @@ begin
     k := streams[pick].head_beat;
     b := bank_of(t, k);
     assert streams[pick].head.present[k] "grant for a beat that is not present";
-    assert b != phase "grant for the bank of the wrong phase";
+    assert b = plan1 "grant for the bank of the wrong phase";
+    cover "the drain grants the bank that it reads in this cycle" reading & grant.bank = b;
     -- only the early mark lets a beat be granted before its bank write
     cover "a beat is granted in the cycle its skid writes it"
       !EARLY_MARK | (skid_write[b] & writes[b].tag = t & writes[b].beat = k);
@@ -406,7 +413,7 @@ begin
       endfor;
       k := streams[s].head_beat;
       -- a grant next cycle reads the cycle after, in the bank of this phase
-      streams[s].request := streams[s].head.present[k] & bank_of(t, k) = phase;
+      streams[s].request := streams[s].head.present[k] & bank_of(t, k) = plan2;
     else
       streams[s].request := false;
     endif;
@@ -436,9 +443,11 @@ begin
   -- empty writes a beat within two cycles. axi_rready then needs room only for
   -- the beat taken now.
   r_ready := forall c: Bank do
-               skids[c].count + (r_register.valid ? 1 : 0) <= SKID
+               skids[c].count + (r_register.valid ? 1 : 0) + ((plan1 = c & plan2 = c) ? 1 : 0) <= SKID
              endforall;
-  phase := 1 - phase;
+  phase := plan1;
+  plan1 := plan2;
+  plan2 := choice;
 end;
 end;
 
@@ -467,7 +476,7 @@ invariant "a present beat is in its bank or is written next cycle"
              | (skids[bank_of(t, j)].count > 0
                 & skids[bank_of(t, j)].entries[0].tag = t
                 & skids[bank_of(t, j)].entries[0].beat = j
-                & bank_of(t, j) != phase))
+                & (bank_of(t, j) != phase | bank_of(t, j) != plan1)))
        endforall
   endforall;
 
