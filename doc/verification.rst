@@ -681,7 +681,7 @@ drain's arbitration may call for a new measurement.
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
 
-A second draw (``--seed 2``) caught 28 of 30 mutants over all modules and 19
+A second draw (``--seed 2``), on the RTL of release 1.0, caught 28 of 30 mutants over all modules and 19
 of 20 in control logic, on Rev A and on Rev B alike, with the same three
 survivors on both. Two of them now fail a new phase, and the third changes
 nothing but the cycle of an internal read:
@@ -717,10 +717,12 @@ replay is held, and 300 cycles after it reaches the share it must hold exactly
 held 64 and failed the run. ``CONTROL`` needs no such resend, because
 ``HOLD_ON_MISS`` crosses as a level through a synchronizer.
 
-Completion keeps a stream's failed writes as up to four ranges of chunk
-numbers with their response, in four places used in turn. A failed write adds
+Completion then kept a stream's failed writes as up to four ranges of chunk
+numbers with their response, in four places used in turn. A failed write added
 a range at the next place, from its first chunk to one past its last, unless
-it joins the last range. The mutant keeps bit 1 of the end at place 1 of
+it joined the last range. Failed writes are now marked per tag (*Drongo-CE
+specification*, *Drain*), and the phase below still checks that each failed
+write gives records for exactly its chunks. The mutant keeps bit 1 of the end at place 1 of
 stream 2 from before, so that range ends two chunks late or early, and a
 one-chunk range even wraps to 255 chunks. The random BRESP errors of
 ``faults`` give each stream only a few ranges, and in the sign-off's runs none
