@@ -162,7 +162,7 @@ has a watchdog, ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first
 reason, and prints ``FIGURE cycles``. The runs ``latency``, ``faults``,
 ``unserviced``, ``full_tables``, ``reorder`` and ``fence`` also hold directed
 phases, described in *Directed scenarios* and *Phases for faults seen at the
-ports* below.
+ports* below (``shared_block_latency`` in *Readings of the interface*).
 
 ============  ==================================================================  ============================
 run           what it does and checks                                             review findings
@@ -173,10 +173,11 @@ workload      All six streams with three copies of 4 to 16 KiB outstanding each,
               ``write_beats_pct`` over a fixed window and fails below 98% on
               either. It also gives the activity for power.
 latency       One stream, aligned copies, translations and reads in order with    pipeline of the
-              gaps, W and AW always ready. Fails if a W handshake comes more      specification's *Drain*
-              than 9 cycles after the R handshake that completed its chunk at
-              the head of the stream. Prints ``latency_max_cycles``. Then the
-              phase ``page_split_latency``.
+              gaps, W and AW always ready. Fails if a chunk at the head of its    specification's *Drain*
+              stream reaches W later than *Rates and latencies* allows, as
+              judged in *Readings of the interface*. Prints
+              ``latency_max_cycles``. Then the phases ``page_split_latency``
+              and ``shared_block_latency``.
 misaligned    Copies from 1 byte up at random alignments, page crossings, zero    R3
               lengths, the top of the VA space and the top PA page, random
               AWREADY and WREADY, judged on correctness. Then the full-rate
@@ -454,11 +455,18 @@ page_split_latency       latency      Stream 1 copies 253 bytes from a page-alig
                                       0x40: chunk A holds bytes 0 to 97, B 98 to 127 and C
                                       the rest. Every ready is high and translations take 1
                                       cycle. R beats: A's two back to back, B's 5 cycles
-                                      later, C's two 4 cycles after that, once from an even
-                                      edge and once from an odd one. The page's last block
-                                      must reach W within 9 cycles of the later of A's and
-                                      B's reads of the shared beat, and the copy's last block
-                                      within 9 cycles of C's last beat.
+                                      later, and C's two 4 cycles after B's in rounds 0 and
+                                      1, 10 cycles after in rounds 2 and 3. The page's last
+                                      block must reach W within 9 cycles of the later of
+                                      A's and B's reads of the shared beat. C's first write
+                                      with bytes of its last beat is held to 9 cycles where
+                                      C is at the head, which it must be in rounds 2 and 3.
+                                      Rounds 4 and 5 copy 200 bytes to offset 0xFE0, so the
+                                      page ends inside a bank 0 beat, with B's beats 5
+                                      cycles after A's, and the page's last block must
+                                      reach W within 9 cycles of A's read. Each pair of
+                                      rounds starts once from an even edge and once from an
+                                      odd one.
 =======================  ===========  =======================================================
 
 A translation response is judged against its tag as it stood when the
@@ -486,12 +494,11 @@ cycles, well above the 9 cycles seen on an RTL copy with the fence repaired
 
 The specification (*Drain*) drains a bank 1 source beat that a destination
 page splits as one operation, which waits for the next chunk's read of the
-same beat. The page's last block is therefore timed from the later of the two
-reads, and the reference model now times every such chunk that way
-(*Readings of the interface*). The drain reads bank 0 in even cycles and
-bank 1 in odd ones, and only one of the two phases shows the fault, so the
-memory starts the planned beats on an edge of chosen parity and the phase runs
-once on each.
+same beat. *Drongo-CE interface* therefore times the page's last block from
+the later of the two reads in bank 1 alone. A split in bank 0 reads the whole
+beat from the first chunk's slot and does not wait. The drain reads bank 0 in
+even cycles and bank 1 in odd ones, and only one of the two parities showed
+the fault, so the memory starts the planned beats on an edge of chosen parity.
 
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,7 +538,10 @@ on R and 99.88% on W and passed. No repair of the drain was tried, so the
 bound on C's block in ``page_split_latency`` has only the specification's
 in-order path (8 cycles, 9 at most) behind it. The present RTL gives 11 cycles
 for it even from the odd edge, where the page's last block is on time, so it
-may outlast a repair of the one-cycle fault.
+may outlast a repair of the one-cycle fault. The repaired RTL gives 10 and 11
+cycles, but C is not at the head in those rounds, so the interface sets no
+bound there and the phase now reports the figure without judging it
+(*Readings of the interface*).
 
 The phases' other checks were each seen to fail on one of those copies with a
 single change planted: strays no longer counted (``COUNT_STRAY_RSP`` in
@@ -571,26 +581,77 @@ Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
   replay.
 - The core leaves reset on the fourth edge after ``rst_n`` rises, so its
   first transfer is at the fifth edge.
-- A chunk is timed at the write of its last byte, unless that write also
-  holds a later chunk's bytes and so waits for that chunk's data. Where a
-  destination page splits the chunk's last source beat, the next chunk reads
-  the same beat, and the later of the two reads counts if it came before the W.
 - A translation response is judged against its tag as it stood when the
   response was accepted.
 - A chunk with several failed writes may carry the response of any of them in
   its record.
 
-The chunk at the head of its stream to which the 9-cycle bound applies, the
-delay from a copy's retirement to its free slot and ``desc_ready``, the
+The delay from a copy's retirement to its free slot and ``desc_ready``, the
 meaning of ``STREAM_AT_MMU`` and a release chunk's VAs are judged as
-*Drongo-CE interface* states them (sections *Rates and latencies*,
-*Descriptor port*, *Registers* and *Translation port*), with two checks looser
-than the interface. A slot counts as free from the ninth edge after the last
-tag of its copy was freed, and slots freed more recently are not judged. A
-chunk is held to the 9-cycle bound when every earlier chunk of its stream had
-its data at least three cycles before its own last beat and had been granted
-by the drain by then, which the testbench takes as the sign that the earlier
-writes have left.
+*Drongo-CE interface* states them (sections *Descriptor port*, *Registers*
+and *Translation port*), with one check looser than the interface. A slot
+counts as free from the ninth edge after the last tag of its copy was freed,
+and slots freed more recently are not judged.
+
+Latency bound
+~~~~~~~~~~~~~
+
+The reference model judges the 9-cycle bound of *Rates and latencies* from
+the R and W handshakes of each stream (``judge_latency`` and
+``latency_exemption``):
+
+- A chunk is at the head when every earlier chunk of its stream had its last
+  R beat at least 3 cycles before the chunk's own last beat, and the writes
+  before the chunk's first write had all left on W by the cycle after that
+  beat. A write that the chunk shares with the previous chunk is its own, not
+  an earlier write.
+- The write judged is the first with bytes of the chunk's last source beat,
+  counted from that beat's R handshake.
+- A later source beat that the write's block also needs is already present
+  when its R handshake came before the chunk's last beat, and it adds one
+  cycle to the limit. When it came after, the write has no bound from this
+  chunk.
+- Where a destination page splits a source beat with bit 6 set, the block
+  that ends the page is counted from the later of the two reads of that beat.
+  A split beat in bank 0 counts from the first chunk's read alone.
+- A chunk is not judged if, in any cycle from its last beat to its W,
+  ``axi_awvalid`` or ``axi_wvalid`` was high with its ready low, or another
+  stream's next write had all its source beats (for a release, the B of every
+  earlier write of its copy).
+
+Only ``latency`` sets the limit. It runs one stream at a time with every
+ready high, so the last rule never excuses a chunk there. On seed 1 the
+run judged 278 chunks, longest 9 cycles and mean 8.53, and left out 90 with
+an earlier write still on its way, 5 with an earlier chunk's data too late
+and 2 whose write waited for a later beat. Under the previous reading it
+judged 350, and it held the copy's last block of ``page_split_latency`` to C's
+last beat, although that block is C's second write with bytes of the beat and
+C is not at the head.
+
+``shared_block_latency`` drives the later-beat rule on stream 1. A 144-byte
+copy from source offset 0x070 to a block-aligned destination gives chunk A
+the last 16 bytes of a bank 1 beat, and A's write also needs 48 bytes of B's
+first beat. In rounds 0 and 1 B's beats come 4 and 3 cycles before A's, and A
+must reach W within 10 cycles (9 and 10 seen). In rounds 2 and 3 B's first
+beat comes 2 cycles after A's, so A has no bound, and B, at the head, must
+reach W within 9 cycles of its last beat at its own first write with bytes of
+that beat (9 and 8 seen). A's write then came 11 and 10 cycles after A's
+beat, so a reading that counts a beat as present once it arrives before the
+W could otherwise leave would fail the RTL here.
+
+A copy of the RTL with one more register between the merge and the write
+stage, kept in a build folder, fails ``latency`` at its first judged chunk
+(W 10 cycles after the R beat, limit 9). With ``+phases_only`` both phases
+fail as well, the page's last block 10 cycles after B's read and A's shared
+write 11 cycles after A's beat.
+
+``+latency_limit=N`` sets the limit in any run. With 9 the rule finds chunks
+at the head 10 to 13 cycles late in ``reorder`` on seeds 1 to 4, in
+``full_tables`` on seed 2, in ``reset_core`` on seeds 3 and 4 and in
+``fence`` on seed 4. In each case R beats of other chunks arrived in the
+cycles around the chunk's last beat, which the interface does not list as a
+condition. These cases are open, and the bound is judged in ``latency``
+alone until the interface or the RTL settles them.
 
 Running
 -------

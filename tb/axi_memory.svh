@@ -408,6 +408,7 @@ class AxiMemory;
         w_cycle.push_back(cycle);
       end
     end
+    if ((p.awvalid === 1'b1 && !drive.awready) || (p.wvalid === 1'b1 && !drive.wready)) ref_model.on_write_stall(cycle);
 
     // next values
     drive.arready = rng.chance(ar_ready_pm);

@@ -1057,14 +1057,34 @@ endtask
 
 // ------------------------------------------------------------------ page_split_latency
 
+// Verdict of the model's latency rule on one chunk, for the phase logs
+function automatic string latency_verdict(Chunk c);
+  Write w = ref_model.writes[c.stream][ref_model.last_beat_write(c)];
+  string timing = $sformatf("W of VA 0x%0h at cycle %0d", w.dst_va, w.w_cycle);
+  if (c.latency_note != "")
+    return $sformatf("%s, %0d cycles after its last R beat, not judged: %s", timing, w.w_cycle - c.r_done_cycle,
+                     c.latency_note);
+  if (w.w_cycle - c.w_latency != c.r_done_cycle)
+    return $sformatf("%s, %0d cycles after the later read of its split beat", timing, c.w_latency);
+  if (c.w_extra > 0)
+    return $sformatf("%s, %0d cycles after its last R beat, %0d later source beat already present", timing,
+                     c.w_latency, c.w_extra);
+  return $sformatf("%s, %0d cycles after its last R beat", timing, c.w_latency);
+endfunction
+
 // The destination page ends 98 bytes into the copy, inside its second source
 // beat (bank 1), so chunk A holds bytes 0 to 97, B 98 to 127 and C the rest.
 // A and B both read that beat, and the drain waits for B's read to emit the
-// page's last block. R beats: A's two back to back, B's 5 cycles later and C's
-// two 4 cycles after that. The page's last block must reach W within 9 cycles
-// of the later of A's and B's reads of the shared beat, and the copy's last
-// block within 9 of C's last beat. The drain reads each bank in every other
-// cycle, so the two rounds start on edges of either parity.
+// page's last block, which is timed from the later of the two reads. R beats:
+// A's two back to back, B's 5 cycles later and C's two 4 cycles after B's. C is
+// then not at the head, since the page's last block leaves W after C's last
+// beat. In rounds 2 and 3 C's beats come 10 cycles after B's, once that block
+// has left, and C's first write with bytes of its last beat is judged. In
+// rounds 4 and 5 the page ends 32 bytes into a 200-byte copy, inside a bank 0
+// beat, and B's beats come 5 cycles after A's. Only a bank 1 split waits for
+// the next chunk, so there the page's last block is timed from A's read alone.
+// The drain reads each bank in every other cycle, so each pair of rounds
+// starts on edges of either parity.
 task automatic scenario_page_split_latency();
   int s = 1;
   int lo = mmu.latency_lo;
@@ -1073,15 +1093,29 @@ task automatic scenario_page_split_latency();
   scenario_begin("page_split_latency");
   mmu.latency_lo = 1;
   mmu.latency_hi = 1;
-  for (int round = 0; round < 2; round++) begin
+  for (int round = 0; round < 6; round++) begin
     int base = ref_model.chunks[s].size();
     int index = ref_model.copies[s].size();
+    bit bank0 = round >= 4;
+    int gap = round < 2 ? 4 : 10;
+    bit beats_ok;
     Copy c;
     Chunk k[3];
-    memory.r_plan = '{chunk_key(s, base), chunk_key(s, base), -1, -1, -1, -1, chunk_key(s, base + 1), -1, -1, -1,
-                      chunk_key(s, base + 2), chunk_key(s, base + 2)};
-    memory.r_plan_parity = round;
-    source.push(make_copy(s, 253, 0, 'hf9e, 0, 0));
+    Write page_end;
+    if (bank0) begin
+      memory.r_plan = '{chunk_key(s, base), -1, -1, -1, -1};
+      memory.r_plan.push_back(chunk_key(s, base + 1));
+      memory.r_plan.push_back(chunk_key(s, base + 1));
+      repeat (7) memory.r_plan.push_back(-1);
+    end else begin
+      memory.r_plan = '{chunk_key(s, base), chunk_key(s, base), -1, -1, -1, -1, chunk_key(s, base + 1)};
+      repeat (gap - 1) memory.r_plan.push_back(-1);
+    end
+    memory.r_plan.push_back(chunk_key(s, base + 2));
+    memory.r_plan.push_back(chunk_key(s, base + 2));
+    memory.r_plan_parity = round % 2;
+    if (bank0) source.push(make_copy(s, 200, 0, 'hfe0, 0, 0));
+    else source.push(make_copy(s, 253, 0, 'hf9e, 0, 0));
     wait_idle("page_split_latency", 3000);
     expect_that(memory.r_plan.size() == 0, "testbench: the planned R beats did not all leave");
     if (ref_model.copies[s].size() <= index) break;
@@ -1091,33 +1125,112 @@ task automatic scenario_page_split_latency();
       break;
     end
     for (int i = 0; i < 3; i++) k[i] = ref_model.chunks[s][c.first_chunk + i];
-    expect_that(k[0].beat_cycle[1] == k[0].beat_cycle[0] + 1 && k[1].beat_cycle[0] == k[0].beat_cycle[1] + 5 &&
-                k[2].beat_cycle[0] == k[1].beat_cycle[0] + 4 && k[2].beat_cycle[1] == k[2].beat_cycle[0] + 1,
-                $sformatf("testbench: R beats at cycles %0d %0d, %0d, %0d %0d", k[0].beat_cycle[0],
-                          k[0].beat_cycle[1], k[1].beat_cycle[0], k[2].beat_cycle[0], k[2].beat_cycle[1]));
-    $display("page_split_latency round %0d: R beats %0d %0d, %0d, %0d %0d; W of the page's last block %0d cycles after B's beat, of the copy's last block %0d after C's",
-             round, k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[2].beat_cycle[0], k[2].beat_cycle[1],
-             k[0].w_latency, k[2].w_latency);
+    page_end = ref_model.writes[s][k[0].last_write];
+    if (bank0)
+      beats_ok = k[0].beats == 1 && k[1].beat_cycle[0] == k[0].beat_cycle[0] + 5 &&
+                 k[2].beat_cycle[0] == k[1].beat_cycle[1] + 8;
+    else
+      beats_ok = k[0].beat_cycle[1] == k[0].beat_cycle[0] + 1 && k[1].beat_cycle[0] == k[0].beat_cycle[1] + 5 &&
+                 k[2].beat_cycle[0] == k[1].beat_cycle[0] + gap;
+    expect_that(beats_ok && k[2].beat_cycle[1] == k[2].beat_cycle[0] + 1,
+                $sformatf("testbench: round %0d, R beats at cycles %0d %0d, %0d %0d, %0d %0d", round,
+                          k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[1].beat_cycle[1],
+                          k[2].beat_cycle[0], k[2].beat_cycle[1]));
+    $display("page_split_latency round %0d: R beats %0d %0d, %0d %0d, %0d %0d; page's last block at cycle %0d; A: %s; C: %s",
+             round, k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[1].beat_cycle[1], k[2].beat_cycle[0],
+             k[2].beat_cycle[1], page_end.w_cycle, latency_verdict(k[0]), latency_verdict(k[2]));
     rounds.push_back(c);
   end
   mmu.latency_lo = lo;
   mmu.latency_hi = hi;
 
-  // A's last write ends the page, C's ends the copy, and B shares its block with C
-  for (int i = 0; i < 3; i += 2)
-    foreach (rounds[r]) begin
-      Chunk own = ref_model.chunks[s][rounds[r].first_chunk + i];
-      Write w = ref_model.writes[s][own.last_write];
-      longint start = ref_model.latency_start(own, w.w_cycle);
-      expect_that(w.first_chunk == w.last_chunk && own.completed_last,
-                  $sformatf("testbench: round %0d, chunk %s is not judged", r, choose(i == 0, "A", "C")));
-      expect_that(w.w_cycle - start <= 9,
-                  $sformatf("round %0d: W of the write to VA 0x%0h (%s) at cycle %0d, %0d cycles after the R beat at cycle %0d %s; at most 9 with no back-pressure (Rates and latencies)",
-                            r, w.dst_va, choose(i == 0, "the destination page's last block", "the copy's last block"),
-                            w.w_cycle, w.w_cycle - start, start,
-                            choose(i == 0, "that is the later of A's and B's reads of the split source beat",
-                                   "that completed C")));
+  // A's last beat ends the page. C is bounded only at the head.
+  foreach (rounds[r]) begin
+    Chunk a = ref_model.chunks[s][rounds[r].first_chunk];
+    Chunk c = ref_model.chunks[s][rounds[r].first_chunk + 2];
+    Write page_end = ref_model.writes[s][a.last_write];
+    Write c_write = ref_model.writes[s][ref_model.last_beat_write(c)];
+    expect_that(ref_model.last_beat_write(a) == a.last_write && a.latency_note == "",
+                $sformatf("testbench: round %0d, chunk A is %s", r, latency_verdict(a)));
+    if (a.latency_note == "")
+      expect_that(a.w_latency <= 9,
+                  $sformatf("round %0d: W of the destination page's last block (VA 0x%0h) at cycle %0d, %0d cycles after %s of the split source beat; at most 9 with no back-pressure (Rates and latencies)",
+                            r, page_end.dst_va, page_end.w_cycle, a.w_latency,
+                            choose(r < 4, "the later of A's and B's reads", "A's read")));
+    if (r == 2 || r == 3)
+      expect_that(c.latency_note == "", $sformatf("testbench: round %0d, chunk C is %s", r, latency_verdict(c)));
+    if (c.latency_note == "")
+      expect_that(c.w_latency <= 9,
+                  $sformatf("round %0d: W of the write to VA 0x%0h (C's first with bytes of its last beat) at cycle %0d, %0d cycles after the R beat at cycle %0d that completed C, at the head of its stream; at most 9 with no back-pressure (Rates and latencies)",
+                            r, c_write.dst_va, c_write.w_cycle, c.w_latency, c.r_done_cycle));
+  end
+  expect_that(rounds.size() == 6, "testbench: the six rounds did not all run");
+  scenario_end();
+endtask
+
+// ------------------------------------------------------------------ shared_block_latency
+
+// A 144-byte copy from source offset 0x070 to a block-aligned destination: chunk A
+// holds the last 16 bytes of a bank 1 beat and B the next 128-byte source block. The
+// first destination block holds A's bytes and 48 of B's first beat, so the write with
+// A's last beat also needs a later source beat. In rounds 0 and 1, B's two beats come
+// first and A's 3 cycles later, so A is judged with one cycle more. In rounds 2 and 3,
+// A's beat comes first and B's 2 cycles later, so A's write has no bound and B, at the
+// head once A's data is 3 cycles old, is judged at its own first write with bytes of
+// its last beat.
+task automatic scenario_shared_block_latency();
+  int s = 1;
+  int lo = mmu.latency_lo;
+  int hi = mmu.latency_hi;
+  Copy rounds[$];
+  scenario_begin("shared_block_latency");
+  mmu.latency_lo = 1;
+  mmu.latency_hi = 1;
+  for (int round = 0; round < 4; round++) begin
+    int base = ref_model.chunks[s].size();
+    int index = ref_model.copies[s].size();
+    Copy c;
+    Chunk k[2];
+    if (round < 2)
+      memory.r_plan = '{chunk_key(s, base + 1), chunk_key(s, base + 1), -1, -1, chunk_key(s, base)};
+    else
+      memory.r_plan = '{chunk_key(s, base), -1, chunk_key(s, base + 1), chunk_key(s, base + 1)};
+    memory.r_plan_parity = round % 2;
+    source.push(make_copy(s, 144, 'h70, 0, 0, 0));
+    wait_idle("shared_block_latency", 3000);
+    expect_that(memory.r_plan.size() == 0, "testbench: the planned R beats did not all leave");
+    if (ref_model.copies[s].size() <= index) break;
+    c = ref_model.copies[s][index];
+    if (c.last_chunk - c.first_chunk != 1) begin
+      expect_that(0, $sformatf("testbench: the copy was cut into %0d chunks, expected 2", c.last_chunk - c.first_chunk + 1));
+      break;
     end
-  expect_that(rounds.size() == 2, "testbench: the two rounds did not both run");
+    for (int i = 0; i < 2; i++) k[i] = ref_model.chunks[s][c.first_chunk + i];
+    $display("shared_block_latency round %0d: R beats A %0d, B %0d %0d; A: %s; B: %s", round, k[0].beat_cycle[0],
+             k[1].beat_cycle[0], k[1].beat_cycle[1], latency_verdict(k[0]), latency_verdict(k[1]));
+    rounds.push_back(c);
+  end
+  mmu.latency_lo = lo;
+  mmu.latency_hi = hi;
+
+  foreach (rounds[r]) begin
+    Chunk a = ref_model.chunks[s][rounds[r].first_chunk];
+    Chunk b = ref_model.chunks[s][rounds[r].first_chunk + 1];
+    Chunk judged = r < 2 ? a : b;
+    Write w = ref_model.writes[s][ref_model.last_beat_write(judged)];
+    int extra = r < 2 ? 1 : 0;
+    expect_that(judged.latency_note == "" && judged.w_extra == extra,
+                $sformatf("testbench: round %0d, chunk %s is %s, expected to be judged with %0d later beat", r,
+                          choose(r < 2, "A", "B"), latency_verdict(judged), extra));
+    if (r >= 2)
+      expect_that(a.latency_note != "" && a.r_done_cycle < b.beat_cycle[0],
+                  $sformatf("testbench: round %0d, chunk A is %s, with B's first beat after A's", r, latency_verdict(a)));
+    if (judged.latency_note == "")
+      expect_that(judged.w_latency <= 9 + extra,
+                  $sformatf("round %0d: W of the write to VA 0x%0h at cycle %0d, %0d cycles after the R beat at cycle %0d that completed %s at the head of its stream; at most %0d with %0d later source beat already present (Rates and latencies)",
+                            r, w.dst_va, w.w_cycle, judged.w_latency, judged.r_done_cycle, choose(r < 2, "A", "B"),
+                            9 + extra, extra));
+  end
+  expect_that(rounds.size() == 4, "testbench: the four rounds did not all run");
   scenario_end();
 endtask

@@ -383,6 +383,7 @@ module drongo_ce_tb;
 
   // port trace for a window of cycles: +trace_from=N +trace_cycles=M
   int debug_tag;
+  int latency_limit;
   bit phases_only;
   bit debug_w_idle;
   longint trace_from = 0;
@@ -682,6 +683,7 @@ module drongo_ce_tb;
     if (!$value$plusargs("trace_cycles=%d", trace_cycles)) trace_cycles = 0;
 
     ref_model = new(64'(seed));
+    if ($value$plusargs("latency_limit=%d", latency_limit)) ref_model.latency_limit = latency_limit;
     if ($value$plusargs("debug_tag=%d", debug_tag)) ref_model.debug_tag = debug_tag;
     ref_model.debug_copies = $test$plusargs("debug_copies");
     ref_model.debug_replays = $test$plusargs("debug_replays");

@@ -186,11 +186,13 @@ task automatic test_latency();
     wait_idle("latency copies", 10000);
   end
   scenario_page_split_latency();
+  scenario_shared_block_latency();
   final_checks("latency", 10000);
   if (ref_model.latency_count == 0) fail("no chunk latency was measured");
   $display("FIGURE latency_max_cycles %0d", ref_model.latency_max);
-  $display("R to W latency: %0d chunks, mean %0.2f, max %0d cycles", ref_model.latency_count,
+  $display("R to W latency: %0d chunks at the head, mean %0.2f, max %0d cycles", ref_model.latency_count,
            real'(ref_model.latency_sum) / real'(ref_model.latency_count), ref_model.latency_max);
+  foreach (ref_model.latency_unjudged[why]) $display("R to W latency: %0d chunks not judged, %s", ref_model.latency_unjudged[why], why);
 endtask
 
 // ------------------------------------------------------------------ misaligned

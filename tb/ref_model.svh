@@ -94,9 +94,17 @@ class RefModel;
     if (tag == debug_tag) $display("tag %0d cycle %0d: %s", tag, cycle, msg);
   endfunction
 
+  // port events for the latency bound: per stream, the first chunk without all its
+  // data and the last R beat of the chunks before it
+  int data_prefix[STREAM_SLOTS];
+  longint data_prefix_done[STREAM_SLOTS];
+  longint other_ready_cycle[STREAM_SLOTS];
+  longint write_stall_cycle;
+
   // latency and ordering figures
   int latency_limit;
   int latency_max;
+  longint latency_unjudged[string];
   longint latency_count;
   longint latency_sum;
 
@@ -113,6 +121,7 @@ class RefModel;
     tag_share_settled = 0;
     latency_limit = 0;
     latency_max = 0;
+    latency_unjudged.delete();
     latency_count = 0;
     latency_sum = 0;
     next_copy_id = 0;
@@ -138,6 +147,9 @@ class RefModel;
       at_mmu_count[s] = 0;
       at_mmu_requests[s] = 0;
       at_mmu_requests_max[s] = 0;
+      data_prefix[s] = 0;
+      data_prefix_done[s] = -1;
+      other_ready_cycle[s] = -1;
       for (int h = 0; h < HELD_HISTORY; h++) held_hist[s][h] = 0;
     end
     for (int h = 0; h < HELD_HISTORY; h++) held_hist_cycle[h] = -1;
@@ -152,6 +164,7 @@ class RefModel;
     aw_count = 0;
     w_count = 0;
     aw_lead_max = 0;
+    write_stall_cycle = -1;
     held_total = 0;
     held_total_max = 0;
     unfreed_chunks = 0;
@@ -631,14 +644,23 @@ class RefModel;
       end
     end
     if (last) begin
-      // The chunk completes at the head if every earlier chunk of its stream had its data at
-      // least three cycles before, by when the drain has granted their last beats.
       c.r_done_cycle = cyc;
-      c.completed_last = 1;
-      for (int i = c.seq - 1; i >= 0 && i >= c.seq - 64; i--) begin
-        Chunk e = chunks[c.stream][i];
-        if (!e.is_release && (e.r_done_cycle < 0 || e.r_done_cycle > cyc - 3)) c.completed_last = 0;
+      note_data_done(c, cyc);
+    end
+  endfunction
+
+  // Head rule, data part: every earlier chunk of the stream had all its data at least
+  // 3 cycles before this chunk's last beat. Release chunks carry no data.
+  function void note_data_done(Chunk c, longint cyc);
+    int s = c.stream;
+    c.completed_last = data_prefix[s] == c.seq && data_prefix_done[s] <= cyc - 3;
+    while (data_prefix[s] < chunks[s].size()) begin
+      Chunk e = chunks[s][data_prefix[s]];
+      if (!e.is_release) begin
+        if (e.r_done_cycle < 0) break;
+        if (e.r_done_cycle > data_prefix_done[s]) data_prefix_done[s] = e.r_done_cycle;
       end
+      data_prefix[s]++;
     end
   endfunction
 
@@ -698,18 +720,89 @@ class RefModel;
     end
   endfunction
 
-  // R handshake from which chunk c's last write is timed. A destination page that
-  // ends inside c's last source beat gives the next chunk a read of the same
-  // beat, and the drain may wait for it (in bank 1 it does), so the later of the
-  // two R beats that carry the beat counts, if it came before the W.
-  function longint latency_start(Chunk c, longint wcyc);
-    longint start = c.r_done_cycle;
+  // The first write with bytes of chunk c's last source beat
+  function int last_beat_write(Chunk c);
+    longint unsigned beat_start = ((c.src_va + c.length - 1) >> 6) << 6;
+    longint unsigned first = beat_start > c.src_va ? beat_start : c.src_va;
+    longint unsigned dst = c.dst_va + (first - c.src_va);
+    return c.first_write + int'(((dst & ~64'd63) - (c.dst_va & ~64'd63)) >> 6);
+  endfunction
+
+  // The next chunk, where a destination page boundary splits c's last source beat and
+  // that beat has bit 6 set, or null
+  function Chunk split_partner(Chunk c);
     Chunk n;
-    if (c.seq + 1 >= chunks[c.stream].size()) return start;
+    longint unsigned beat = (c.src_va + c.length - 1) >> 6;
+    if (c.seq + 1 >= chunks[c.stream].size()) return null;
     n = chunks[c.stream][c.seq + 1];
-    if (n.is_release || n.copy != c.copy || (n.src_va >> 6) != ((c.src_va + c.length - 1) >> 6)) return start;
-    if (n.beat_cycle[0] > start && n.beat_cycle[0] < wcyc) start = n.beat_cycle[0];
-    return start;
+    if (n.is_release || n.copy != c.copy || (n.src_va >> 6) != beat || !beat[0]) return null;
+    return n;
+  endfunction
+
+  // Why the 9-cycle bound does not apply to chunk c, whose first write with bytes of
+  // its last beat is w, or "" where it does; extra counts the later source beats that
+  // the block also needs, present before c's last beat
+  function string latency_exemption(Chunk c, Write w, output int extra);
+    int s = c.stream;
+    extra = 0;
+    if (!c.completed_last) return "an earlier chunk's data came within 3 cycles of its last beat";
+    if (c.first_write > 0) begin
+      Write e = writes[s][c.first_write - 1];
+      if (!e.w_seen || e.w_cycle > c.r_done_cycle + 1) return "an earlier write left W after the cycle after its last beat";
+    end
+    for (int ci = c.seq + 1; ci <= w.last_chunk; ci++) begin
+      Chunk k = chunks[s][ci];
+      longint unsigned lo, hi;
+      int b0, b1;
+      chunk_bytes_in_block(k, w.dst_va, lo, hi);
+      b0 = int'(((k.src_va + (lo - k.dst_va)) >> 6) - (k.src_va >> 6));
+      b1 = int'(((k.src_va + (hi - k.dst_va)) >> 6) - (k.src_va >> 6));
+      for (int b = b0; b <= b1; b++)
+        if (k.beat_cycle[b] < 0 || k.beat_cycle[b] > c.r_done_cycle) return "its write needs a later source beat that came after its last beat";
+        else extra++;
+    end
+    if (write_stall_cycle >= c.r_done_cycle) return "AWREADY or WREADY held a write back";
+    if (other_ready_cycle[s] >= c.r_done_cycle) return "another stream had a write ready";
+    return "";
+  endfunction
+
+  // R to W of a chunk at the head of its stream (Rates and latencies): its first write
+  // with bytes of its last beat, from that beat's R handshake, or for the block that
+  // ends a page in a split bank 1 beat from the later of the two reads of that beat
+  function void judge_latency(Chunk c, Write w, longint wcyc);
+    longint start = c.r_done_cycle;
+    Chunk n = split_partner(c);
+    int extra;
+    int over;
+    string why;
+    if (n != null) begin
+      if (n.beat_cycle[0] < 0 || n.beat_cycle[0] >= wcyc) begin
+        c.latency_note = "its W came before the later read of its split beat";
+        return;
+      end
+      if (n.beat_cycle[0] > start) start = n.beat_cycle[0];
+    end
+    why = latency_exemption(c, w, extra);
+    c.latency_note = why;
+    if (why != "") begin
+      if (latency_unjudged.exists(why)) latency_unjudged[why]++;
+      else latency_unjudged[why] = 1;
+      return;
+    end
+    c.w_latency = int'(wcyc - start);
+    c.w_extra = extra;
+    over = c.w_latency - extra;
+    latency_count++;
+    latency_sum += over;
+    if (over > latency_max) latency_max = over;
+    if (latency_limit > 0 && over > latency_limit) begin
+      string from = $sformatf("the R beat at cycle %0d that completed", start);
+      string allowed = "";
+      if (start != c.r_done_cycle) from = $sformatf("the later read, at cycle %0d, of the split beat that ends", start);
+      if (extra > 0) allowed = $sformatf(", plus %0d for later source beats already present", extra);
+      fail($sformatf("%s: W %0d cycles after %s %s (limit %0d%s)", w.name(), c.w_latency, from, c.name(),
+                     latency_limit, allowed));
+    end
   endfunction
 
   function void check_w(Write w, block_t data, strobe_t strobe, longint wcyc);
@@ -740,19 +833,7 @@ class RefModel;
         for (int b = b0; b <= b1; b++)
           if (c.beat_cycle[b] < 0 || c.beat_cycle[b] >= wcyc)
             fail($sformatf("%s issued before beat %0d of its %s arrived", w.name(), b, c.name()));
-        // A write that also holds a later chunk's bytes waits for that chunk's data too
-        if (c.last_write == w.seq && w.last_chunk == c.seq && c.r_done_cycle >= 0 && c.completed_last) begin
-          longint start = latency_start(c, wcyc);
-          int lat = int'(wcyc - start);
-          latency_count++;
-          latency_sum += lat;
-          if (lat > latency_max) latency_max = lat;
-          if (latency_limit > 0 && lat > latency_limit)
-            fail($sformatf("%s: W %0d cycles after the R beat that completed %s%s (limit %0d)", w.name(), lat,
-                           c.name(), start == c.r_done_cycle ? string'("") :
-                           string'(", or the next chunk's later read of its last beat"), latency_limit));
-          c.w_latency = lat;
-        end
+        if (last_beat_write(c) == w.seq && c.r_done_cycle >= 0 && c.r_done_cycle < wcyc) judge_latency(c, w, wcyc);
       end
     end
     m = byte_mask(w.strobe & strobe & w.check);
@@ -842,6 +923,7 @@ class RefModel;
       hist_mmu_may[h][s] = at_mmu_count[s] > 0 || translated_count[s] < chunks[s].size();
       held_hist[s][hh] = held[s];
     end
+    note_ready_streams(cyc);
     held_hist_cycle[hh] = cyc;
     hist_tags_lb[h] = held_total;
     hist_tags_ub[h] = unfreed_chunks > NUM_TAGS ? NUM_TAGS : unfreed_chunks;
@@ -949,6 +1031,23 @@ class RefModel;
         else if (c.beat_cycle[b] > since) since = c.beat_cycle[b];
     end
     return since;
+  endfunction
+
+  // streams with a write ready, for the latency bound
+  function void note_ready_streams(longint cyc);
+    int ready = 0;
+    int only = -1;
+    for (int s = 0; s < NUM_STREAMS; s++)
+      if (next_write_ready(s) >= 0) begin
+        ready++;
+        only = s;
+      end
+    for (int s = 0; s < NUM_STREAMS; s++)
+      if (ready > 1 || (ready == 1 && only != s)) other_ready_cycle[s] = cyc;
+  endfunction
+
+  function void on_write_stall(longint cyc);
+    write_stall_cycle = cyc;
   endfunction
 
   // Cycles for which the longest-waiting next W of any stream has been ready, or -1

@@ -76,6 +76,8 @@ class Chunk;
   int record_kind = -1;
   logic [7:0] record_code;
   int w_latency = -1;
+  int w_extra;
+  string latency_note = "not reached";
   bit tag_free;
   longint tag_free_cycle = -1;
 
