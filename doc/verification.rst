@@ -650,8 +650,12 @@ at the head 10 to 13 cycles late in ``reorder`` on seeds 1 to 4, in
 ``full_tables`` on seed 2, in ``reset_core`` on seeds 3 and 4 and in
 ``fence`` on seed 4. In each case R beats of other chunks arrived in the
 cycles around the chunk's last beat, which the interface does not list as a
-condition. These cases are open, and the bound is judged in ``latency``
-alone until the interface or the RTL settles them.
+condition. The RTL of release 1.0 gives late chunks of the same kind under the
+same rule (10 and 11 cycles in ``reorder`` on seeds 1 to 4, ``fence`` on seed 1
+and ``full_tables`` on seed 2), so they come from R beats that compete for a
+bank's write port and skid, which the interface's conditions leave out, and
+not from the latest RTL changes. These cases are open, and the bound is judged
+in ``latency`` alone until the interface settles them.
 
 Running
 -------
