@@ -370,8 +370,9 @@ Streams run independently. Within one stream:
   carries its last byte has been credited, and a chunk with an AXI error once
   its record has also been handed to the fault log, even while the record
   waits for ``mmu_flt_ready``. B responses are credited one step a cycle, a
-  step for each chunk that the write ends, or one step for a write that ends
-  none. A step is taken at the earliest 2 cycles after the B's handshake, and
+  step for each chunk that the write ends. A write that ends no chunk shares
+  the step of the next write of its stream when that write's B has already
+  returned, and takes a step of its own otherwise. A step is taken at the earliest 2 cycles after the B's handshake, and
   while B responses of several streams wait, the streams take steps in turn, so
   a waiting stream takes a step at least once in every ``NUM_STREAMS`` cycles.
   The block retires one chunk at a time for all streams and hands over one

@@ -263,7 +263,10 @@ its retire code (which chunks end in its block) and, once its B has returned,
 its response. A credit step takes one answered write a cycle, round-robin over
 the streams, and credits the chunks that it ends one a cycle, following the
 stream's chunk links from the tag of its oldest chunk not yet credited, so a
-write that ends two chunks takes two cycles. A failed write marks its
+write that ends two chunks takes two cycles. A write that ends no chunk moves
+no pointer, so it is taken in the same cycle as the next answered write of its
+stream, which keeps the step ahead of one write a cycle (a misaligned chunk
+has a middle write that ends nothing). A failed write marks its
 response on the tag of every chunk with a byte in its block (the chunks that
 it ends and the one that runs on past it), and the first failed write of a
 chunk keeps its mark. The marks are per tag, so any number of failed writes

@@ -110,7 +110,7 @@ module completion #(
   logic [N-1:0][5:0]            answer_ptr_q;
   logic [N-1:0][5:0]            credit_ptr_q;
   logic [N-1:0][6:0]            answered_q;
-  logic [N-1:0]                 credit_pop;
+  logic [N-1:0][1:0]            credit_pop;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < N; s++) begin
@@ -139,10 +139,8 @@ module completion #(
         if (answer_here) begin
           answer_ptr_q[s] <= answer_ptr_q[s] + 6'd1;
         end
-        if (credit_pop[s]) begin
-          credit_ptr_q[s] <= credit_ptr_q[s] + 6'd1;
-        end
-        answered_q[s] <= answered_q[s] + {6'd0, answer_here} - {6'd0, credit_pop[s]};
+        credit_ptr_q[s] <= credit_ptr_q[s] + {4'd0, credit_pop[s]};
+        answered_q[s]   <= answered_q[s] + {6'd0, answer_here} - {5'd0, credit_pop[s]};
       end
     end
   end
@@ -161,17 +159,19 @@ module completion #(
         next_count = outstanding_q[s]
                    + {6'd0, grant_valid & (grant_stream == s[3:0])}
                    - {6'd0, drop_valid & (drop_stream == s[3:0])}
-                   - {6'd0, credit_pop[s]};
+                   - {5'd0, credit_pop[s]};
         outstanding_q[s] <= next_count;
         credit_ok[s]     <= (next_count <= 7'(DEPTH - 4));
       end
     end
   end
 
-  // Credit step: one answered write a cycle, round-robin over streams. It
-  // credits the chunks that the write finishes, one a cycle, following the
+  // Credit step: one stream a cycle, round-robin. It credits the chunks that
+  // the stream's oldest answered write finishes, one a cycle, following the
   // stream's chunk links from the tag of its oldest chunk not yet credited, so
-  // a write that finishes two chunks takes two cycles. A failed write marks
+  // a write that finishes two chunks takes two cycles. A write that finishes
+  // no chunk moves no pointer, so it is taken together with the next answered
+  // write, which keeps the step ahead of one write a cycle. A failed write marks
   // every chunk with a byte in its block.
   logic [N-1:0][7:0] credit_tag_q;
   logic [N-1:0][8:0] uncredited_q;
@@ -182,6 +182,9 @@ module completion #(
   logic [3:0]        credit_stream;
   logic [1:0]        credit_code;
   logic [1:0]        credit_resp;
+  logic [1:0]        credit_next_code;
+  logic [1:0]        credit_next_resp;
+  logic              credit_two_answered;
   logic              credit_second;
   logic [7:0]        credit_head_tag;
 
@@ -202,16 +205,22 @@ module completion #(
 
   always_comb begin
     credit_stream   = '0;
-    credit_code     = '0;
-    credit_resp     = '0;
-    credit_second   = 1'b0;
+    credit_code         = '0;
+    credit_resp         = '0;
+    credit_next_code    = '0;
+    credit_next_resp    = '0;
+    credit_two_answered = 1'b0;
+    credit_second       = 1'b0;
     credit_head_tag = '0;
     for (int s = 0; s < N; s++) begin
       if (credit_pick[s]) begin
         credit_stream   = credit_stream | s[3:0];
-        credit_code     = credit_code | write_code_q[s][credit_ptr_q[s]];
-        credit_resp     = credit_resp | write_resp_q[s][credit_ptr_q[s]];
-        credit_second   = credit_second | credit_second_q[s];
+        credit_code         = credit_code | write_code_q[s][credit_ptr_q[s]];
+        credit_resp         = credit_resp | write_resp_q[s][credit_ptr_q[s]];
+        credit_next_code    = credit_next_code | write_code_q[s][credit_ptr_q[s] + 6'd1];
+        credit_next_resp    = credit_next_resp | write_resp_q[s][credit_ptr_q[s] + 6'd1];
+        credit_two_answered = credit_two_answered | (answered_q[s] >= 7'd2);
+        credit_second       = credit_second | credit_second_q[s];
         credit_head_tag = credit_head_tag | credit_tag_q[s];
       end
     end
@@ -219,20 +228,37 @@ module completion #(
 
   assign credit_tag = credit_head_tag;
 
-  // chunks finished, and whether the next chunk also has a byte in the block
+  // The write whose chunks are credited (the second of a pair), the chunks it
+  // finishes, and whether the next chunk also has a byte in its block
+  logic       credit_pair;
+  logic [1:0] credit_last_code;
+  logic [1:0] credit_last_resp;
   logic       b_span_two;
   logic       credit_advance;
-  logic       credit_failed;
   logic       credit_done;
+  logic       credit_first_failed;
+  logic       credit_last_failed;
+  logic       credit_failed;
+  logic [1:0] credit_failed_resp;
+  logic       credit_next_failed;
 
-  assign b_span_two     = (credit_code == 2'd2) | (credit_code == 2'd3);
-  assign credit_advance = credit_any & (credit_second | (credit_code != 2'd0));
-  assign credit_done    = credit_any & (credit_second | (credit_code != 2'd2));
-  assign credit_failed  = credit_any & ~credit_second & (credit_resp != 2'd0);
+  assign credit_pair      = ~credit_second & (credit_code == 2'd0) & credit_two_answered;
+  assign credit_last_code = credit_pair ? credit_next_code : credit_code;
+  assign credit_last_resp = credit_pair ? credit_next_resp : credit_resp;
+  assign b_span_two       = (credit_last_code == 2'd2) | (credit_last_code == 2'd3);
+  assign credit_advance   = credit_any & (credit_second | (credit_last_code != 2'd0));
+  assign credit_done      = credit_any & (credit_second | (credit_last_code != 2'd2));
+
+  // the oldest chunk's mark keeps the first failed write's response
+  assign credit_first_failed = credit_any & ~credit_second & (credit_resp != 2'd0);
+  assign credit_last_failed  = credit_any & credit_pair & (credit_next_resp != 2'd0);
+  assign credit_failed       = credit_first_failed | credit_last_failed;
+  assign credit_failed_resp  = credit_first_failed ? credit_resp : credit_next_resp;
+  assign credit_next_failed  = credit_any & ~credit_second & (credit_last_resp != 2'd0) & b_span_two;
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      credit_pop[s] = credit_done & credit_pick[s];
+      credit_pop[s] = credit_pick[s] ? ({1'b0, credit_pair} + {1'b0, credit_done}) : 2'd0;
     end
   end
 
@@ -242,7 +268,7 @@ module completion #(
     end else begin
       for (int s = 0; s < N; s++) begin
         if (credit_pick[s]) begin
-          credit_second_q[s] <= ~credit_second & (credit_code == 2'd2);
+          credit_second_q[s] <= ~credit_second & (credit_last_code == 2'd2);
         end
       end
     end
@@ -340,6 +366,7 @@ module completion #(
   logic       mark_next_q;
   logic [7:0] mark_next_tag_q;
   logic [1:0] mark_resp_q;
+  logic [1:0] mark_next_resp_q;
   logic [255:0]      write_error_q;
   logic [255:0][1:0] error_resp_q;
 
@@ -349,14 +376,15 @@ module completion #(
       mark_next_q  <= 1'b0;
     end else begin
       mark_valid_q <= credit_failed;
-      mark_next_q  <= credit_failed & b_span_two;
+      mark_next_q  <= credit_next_failed;
     end
   end
 
   always_ff @(posedge clk) begin
     mark_tag_q      <= credit_head_tag;
     mark_next_tag_q <= credit_link;
-    mark_resp_q     <= credit_resp;
+    mark_resp_q      <= credit_failed_resp;
+    mark_next_resp_q <= credit_last_resp;
   end
 
   always_ff @(posedge clk) begin
@@ -380,7 +408,7 @@ module completion #(
       error_resp_q[mark_tag_q] <= mark_resp_q;
     end
     if (mark_next_q && !write_error_q[mark_next_tag_q]) begin
-      error_resp_q[mark_next_tag_q] <= mark_resp_q;
+      error_resp_q[mark_next_tag_q] <= mark_next_resp_q;
     end
   end
 
