@@ -398,49 +398,79 @@ such stream waits while a fresh one is served, so ``COUNT_REPLAY_WAIT`` stays 0.
 The change bounds the time from a serviced fault's data to its write. Take a
 replayed chunk at the head of its stream, with AWREADY and WREADY high, its
 stream below the drain's 60 operations in flight, and no other stream's head a
-replay. Each of its beats is present in the reorder buffer one cycle after its
-R handshake when its bank's skid is empty (written at once, or marked on
-entering the skid); behind *s* beats in the skid it is present at most
-2 + 2\ *s* cycles after, as the skid writes at least every other cycle, and a
-full skid is written out within 11 cycles. The stream is then granted at most
-2 cycles after the beat is present, as in the in-order path (present in cycle
-1, granted in 2 or 3), whatever the fresh streams ask, and a chunk's second beat
-a cycle after its first at the earliest. W follows the grant by 6 cycles. So
-the write that carries the chunk's last byte leaves at most 9 cycles after the
-R handshake that completes the chunk when its skids are empty, and at most
-11 + 2 + 6 = 19 cycles behind a full skid. Each other stream with a replayed
-head asking for the same bank may take one grant of that bank first, 2 cycles
-more. In Rev A the chunk also waits its round-robin turn: up to N - 1 = 5
-other grants of its bank, 10 cycles, for each beat.
+replay. A beat that finds its bank's skid empty is present in the reorder
+buffer one cycle after its R handshake (written at once, or marked on entering
+the skid). Behind *s* beats it is present once the skid has written them and
+it, and the skid writes in every cycle in which the drain does not read its
+bank. A present beat is granted in the first cycle whose requests are for its
+bank, whatever the fresh streams ask, so at most 3 cycles later, because a bank
+is read at most twice running, and a chunk's second beat at most 2 cycles after
+its first. W follows the grant by 6 cycles.
+
+The table gives the worst case for each *s* over every order of R beats,
+grants and request counts that the bank choice and ``axi_rready`` allow. In its
+first row *s* is the beat's own count and cycle 0 its R handshake. In the other
+rows *s* is the larger count that the chunk's beats found in their skids, and
+cycle 0 is the R handshake that completes the chunk:
+
+===================================  ===  ===  ===  ===  ===  ===
+beats ahead in the skid, *s*         0    1    2    3    4    5
+===================================  ===  ===  ===  ===  ===  ===
+beat present, cycle                  1    5    6    8    9    9
+last beat granted, cycle             3    8    9    11   12   12
+write of the last byte, cycle        9    14   15   17   18   18
+===================================  ===  ===  ===  ===  ===  ===
+
+A bank is read twice running only when the other skid ends the cycle fuller.
+With empty skids a repeat against the beat would be chosen in cycle 1 and need
+``asks_q``, which is set then only if the drain reads the other bank in cycle 1,
+so the beat was written at once and its skid is empty. The beat is therefore
+granted at most 2 cycles after it is present, as in the in-order path. Behind
+other beats the worst case repeats the other bank just as the beat is written,
+because a later beat of its bank has arrived and three streams asked. Behind
+four beats, for example, the skid writes in cycles 2, 3, 5, 7 and 9, between
+reads of its bank, the requests prepared in cycles 9 and 10 are for the other
+bank, and the grant comes in cycle 12, so the write leaves in cycle 18. Each
+other stream with a replayed head asking for the same bank may take one grant
+of that bank ahead of each beat, 3 cycles more. In Rev A the chunk also waits
+its round-robin turn: up to N - 1 = 5 other grants of its bank, up to 15
+cycles, for each beat.
 
 The phase ``replay_first`` of the Rev B bench, which closes the run ``faults``
 on an idle block, faults one chunk on each of four streams (aligned copies on
 all six) and holds the replays while the streams' backlogs fill. Three of them
 are replayed first, so that their backlogs keep the drain busy, then the
-fourth, alone in flight, whose R-to-W time is measured against its own path
-(the bound above, with the skid occupancy that the bench's skid watch allows
-for each beat). The bench judges every drain grant from the AW of its beat,
-which leaves 6 cycles after the grant while AWREADY is high. A grant to a fresh
-head while a replayed head surely asked for the same bank fails the run. The same run on the Rev A RTL gives Rev A's figures:
+fourth, alone in flight, whose R-to-W time is measured. The bench finds every
+drain grant from the AW of its beat, which leaves 6 cycles after the grant
+while AWREADY is high, and with it the bank that the drain read after the
+grant. From these reads and the R beats it follows both skids as the RTL does,
+so it knows the cycle in which each beat became present. The fourth chunk's
+time is held to its own path (each beat granted within 3 cycles of its
+presence, the second within 2 cycles of the first) and to the table, and every
+beat's presence to the table's first row. A grant to a fresh head while a
+replayed head surely asked for the bank of that cycle fails the run. The same
+run on the Rev A RTL gives Rev A's figures:
 
 ==========================================  =============  ===================
 run ``faults``, phase ``replay_first``,     Rev B          Rev A RTL
 seed 1
 ==========================================  =============  ===================
-replayed chunks measured                    18             18
-R to W, longest (mean), cycles              13 (9.33)      22 (10.72)
-chunks that waited beyond their own path    0              3, up to 13 cycles
-grants to a fresh head while a replayed     0 of 16,749    25 of 16,163
+replayed chunks measured                    18             16
+R to W, longest (mean), cycles              13 (9.22)      24 (12.62)
+chunks that waited beyond their own path    0              7, up to 10 cycles
+grants to a fresh head while a replayed     0 of 17,480    17 of 15,922
 head asked
-``COUNT_REPLAY_WAIT`` at the phase's end    0              161 (since reset)
+``COUNT_REPLAY_WAIT`` at the phase's end    0              137 (since reset)
 ==========================================  =============  ===================
 
-On seeds 1 to 16 Rev B's longest time was 9 to 19 cycles, each chunk within
-its own path. Seed 16 reached the bound of 19 cycles itself, a chunk behind a
-full skid. The Rev A RTL failed the run on every seed tried (1 to 8, with 13
-to 31 grants against the rule). ``make revb-bench-on-reva`` runs ``faults`` and
-``ring`` of the Rev B bench on the Rev A RTL and passes only when each fails
-for its change.
+On seeds 1 to 16 Rev B's longest time was 11 to 16 cycles, each chunk within
+its own path and the table. The longest, on seed 7, was a chunk behind three
+beats, one cycle short of its bound of 17. Every beat was present within the
+table's first row. Each seed reached that row for every *s* but 1, and nine
+seeds reached it for 1 as well. The Rev A RTL failed the run on every seed
+tried (1 to 8, with 9 to 41 grants against the rule).
+``make revb-bench-on-reva`` runs ``faults`` and ``ring`` of the Rev B bench on
+the Rev A RTL and passes only when each fails for its change.
 
 Change (b), hold on miss. With ``CONTROL.HOLD_ON_MISS`` set, the splitter's
 pick arbiter takes the eligibility vector less the streams whose at-MMU flag
@@ -451,10 +481,10 @@ its pick, so no second chunk passes before it is set. With the bit clear the
 splitter is Rev A's. The phase ``hold_on_miss`` of the Rev B bench, which
 closes the run ``ring``, sets the bit in mid-traffic, clears it, sets it again
 and returns it to 0 by a ring reset alone. It judges every translation request
-while the bit is set. On seed 1 that was 408 requests, none with an earlier
-chunk of its stream at the MMU or faulted, against 1,649 such requests on the
-Rev A RTL. With the bit clear, and after the ring reset, each stream had 13 to
-19 translations outstanding at once.
+while the bit is set. On seed 1 that was 406 requests, none with an earlier
+chunk of its stream at the MMU or faulted, against 1,447 such requests on the
+Rev A RTL. With the bit clear, and after the ring reset, each stream had 11 to
+20 translations outstanding at once.
 
 With the bit set each stream has one chunk in flight to the MMU, so it moves
 one chunk of at most two beats per translation round trip. In the workload's
@@ -463,8 +493,8 @@ cycles at the MMU), and the stream's next request follows the response by 7
 cycles, so each stream moves two beats about every 42 cycles and six streams
 fill about 28% of the cycles, less the chunks that page and copy ends cut
 short. The measurement ``workload_hold`` of the Rev B bench, the workload's
-traffic with the bit set, had an R beat in 27.34% of the steady window's cycles
-and a W beat in 27.52% (``make revb-bench``, seed 1), against 99.53% and 99.48%
+traffic with the bit set, had an R beat in 27.39% of the steady window's cycles
+and a W beat in 27.56% (``make revb-bench``, seed 1), against 98.56% and 98.70%
 for ``workload`` on Rev B. Full rate therefore holds only with the bit clear.
 
 Clocks, resets and test

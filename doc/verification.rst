@@ -836,8 +836,9 @@ check                          run           what it asserts
                                              translations outstanding at once
 phase ``replay_first``         faults        no drain grant to a stream with a fresh head
                                              while a stream with a replayed head asks for
-                                             the same bank, and the replayed chunk's
-                                             write within its own path
+                                             the bank of that cycle, the replayed chunk's
+                                             write within its own path and its bound, and
+                                             every beat present within its bound
 phase ``hold_on_miss``         ring          with the bit set, no translation request for
                                              a stream that has another chunk at the MMU
                                              or faulted
@@ -864,26 +865,51 @@ backlogs fill. The three others are then replayed and written first, so that
 their backlogs keep the drain busy, and then the victim, the only replay in
 flight.
 
-The reference model judges each grant at the AW of its beat, which leaves 6
-cycles after the grant while AWREADY is high, and finds its bank from bit 6
-of the beat's source address. The bank that the drain reads in each cycle is
-learned from the first grant, and every later grant must agree with it. A
-stream surely asks for a bank in the grant cycle when its next write is not
+Each grant is judged at the AW of its beat, which leaves 6 cycles after the
+grant while AWREADY is high. Every write of the phase is one drain operation,
+so the AW of a data write gives the grant's cycle and, from bit 6 of the
+beat's source address, the bank that the drain read in the next cycle. A
+release reads no bank, and its cycle's bank is known only where the data
+grants of the two cycles before it were of one bank, since a bank is read at
+most twice running. Other releases are not judged.
+
+From these reads and the R handshakes the bench follows both reorder skids
+cycle by cycle as the RTL does, 5 cycles behind the ports, from the idle block
+at the phase's start. A beat that finds its skid empty is present a cycle
+after its R handshake, and any other beat when the skid writes it, which it
+does in every cycle in which the drain does not read the bank. The bench
+records for each beat the beats that it found in the skid and the cycle from
+which it was present, and checks that cycle against the first row of the
+table in *Drongo-CE specification*, section *Rev B*. As a check of the bench
+itself, every data grant must come at least a cycle after its beat was
+present, which fails if the grant does not lead the AW by exactly 6 cycles,
+and neither skid may hold more than 5 beats.
+
+A stream surely asks for the bank of a grant cycle when its next write is not
 the first of its copy and carries a beat of that bank, the beat has been
-present for 3 cycles or more (by the bound of *Drongo-CE specification*,
-section *Rev B*), its previous grant is 3 cycles old or more, and it has at
-most 50 writes without a B. A grant to a stream whose oldest chunk not yet
-written is fresh, while a stream whose oldest such chunk is replayed surely
-asks for the same bank, fails the run. Later violations are counted and
-noted, so that the phase still ends with its figures.
+present for 3 cycles or more, its previous grant is 3 cycles old or more, and
+it has at most 50 writes without a B. A grant to a stream whose oldest chunk
+not yet written is fresh, while a stream whose oldest such chunk is replayed
+surely asks for the bank of that cycle, fails the run. Later violations are
+counted and noted, so that the phase still ends with its figures.
 
 The victim's time from the R handshake that completes its chunk to the W of
-its last byte is held to its own path, the bound of the specification with
-the skid occupancy that the skid watch allows for each beat, and to 19 cycles
-in all. A victim that was not at the head of its stream when its data came
-is not measured. As checks of the bench itself, at least 9 of the 18 victims
-must be measured, at least 90% of the grants judged, and replayed heads must
-have won at least 50 grants against a waiting fresh head.
+its last byte is held to its own path and to the specification's bound for
+the larger skid count that its beats found (9 to 18 cycles). Its own path
+grants each beat at most 3 cycles after the beat was present and the second
+beat at most 2 cycles after the first, and W follows by 6 cycles. A victim that
+was not at the head of its stream when its data came is not measured. As checks
+of the bench itself, at least 9 of the 18 victims must be measured, at least
+90% of the grants judged, and replayed heads must have won at least 50 grants
+against a waiting fresh head.
+
+The skid model's checks were each seen to fail on seed 1 on a bad input: the
+presence check with its bound for one beat ahead lowered from 5 to 4 cycles,
+the R-to-W bound with its value for empty skids lowered from 9 to 8, and the
+bench's own check with every read taken a cycle later than its AW gives. A
+monitor outside the bench, which read the reorder buffer's skid counts, found
+them equal to the model's on every cycle of the phase (seed 1,
+``+test=replay_first``).
 
 Hold on miss
 ~~~~~~~~~~~~
@@ -923,28 +949,39 @@ bench on the Rev A RTL from ``make revb-bench-on-reva``:
 =====================================================  ============  =============
 figure (run, seed 1)                                   Rev B         Rev A RTL
 =====================================================  ============  =============
-replayed chunks measured (``faults``)                  18            18
-R to W of a replayed head, longest (``faults``)        13 cycles     22 cycles
-R to W of a replayed head, mean (``faults``)           9.33 cycles   10.72 cycles
-longest wait beyond the own path (``faults``)          0             13 cycles
-grants against the replay-first rule (``faults``)      0 of 16,749   25 of 16,163
-requests judged with the bit set (``ring``)            408           1,731
-requests against the hold's rule (``ring``)            0             1,649
-most translations outstanding with the bit clear,      13 to 19      12 to 18
+replayed chunks measured (``faults``)                  18            16
+R to W of a replayed head, longest (``faults``)        13 cycles     24 cycles
+R to W of a replayed head, mean (``faults``)           9.22 cycles   12.62 cycles
+longest wait beyond the own path (``faults``)          0             10 cycles
+grants against the replay-first rule (``faults``)      0 of 17,480   17 of 15,922
+latest presence after R, 0 to 5 ahead (``faults``)     1/5/6/8/9/9   1/5/6/8/9/9
+requests judged with the bit set (``ring``)            406           1,530
+requests against the hold's rule (``ring``)            0             1,447
+most translations outstanding with the bit clear,      11 to 20      13 to 19
 by stream (``ring``)
-R and W beats, % of cycles (``workload_hold``)         27.34, 27.52  not run
-R and W beats, % of cycles (``workload``)              99.53, 99.48  not run
+R and W beats, % of cycles (``workload_hold``)         27.39, 27.56  not run
+R and W beats, % of cycles (``workload``)              98.56, 98.70  not run
 =====================================================  ============  =============
 
-On seeds 1 to 16 (``faults`` and ``ring`` alone, with the simulator and the
-same sources), every run passed on Rev B, the longest R to W of a replayed head
-was 9 to 19 cycles with no wait beyond its own path, and 389 to 425 requests
-were judged with the bit set. Seed 16 reached the 19-cycle bound itself, with
-the chunk's second beat behind a full skid, so the bound has no margin there.
-On the Rev A RTL, ``faults`` failed on seeds 1 to 8 with 13 to 31 grants
-against the rule. The sign-off's bench step builds with Verilator, whose
-``faults`` run on seed 1 records a longest R to W of 16 cycles (mean 9.78),
-since the two simulators order events within a cycle differently.
+On seeds 1 to 16 (``make revb-bench`` on seeds 1 to 8, ``faults`` and
+``ring`` alone with the simulator on seeds 9 to 16), ``faults`` and ``ring``
+passed on Rev B. The longest R to W of a replayed head was 11 to 16 cycles
+with no wait beyond its own path, and 387 to 422 requests were judged with the
+bit set. Victims with empty skids reached their bound of 9 cycles, and none
+behind other beats reached its own: the longest, 16 cycles behind three beats,
+was one short of 17. Every seed's beats reached the presence bound for 0 and 2
+to 5 beats ahead, and nine seeds reached it for one beat ahead as well. On the
+Rev A RTL, ``faults`` failed on seeds 1 to 8 with 9 to 41 grants against the
+rule, and ``ring`` on its hold. The sign-off's bench step builds with
+Verilator, whose ``faults`` run on seed 1 records a longest R to W of 13 cycles
+(mean 9.50), since the two simulators order events within a cycle differently.
+
+Of the other runs, ``latency`` failed on seeds 1 to 8, each time with a W 10
+or 11 cycles after the R beat that completed a chunk starting 30 bytes into a
+destination page, against 9. ``misaligned`` failed on seed 7, with page split
+bursts leaving W idle in 44 cycles against a limit of 42. Both fail the same
+way with the Rev A bench on the Rev A RTL, so neither comes from the Rev B
+bench.
 
 Running
 ~~~~~~~
@@ -998,10 +1035,11 @@ replayed heads do                              ``ring``, each on ``COUNT_REPLAY_
 Note that the grant rule of ``replay_first`` found no violation for the
 second change. Its rule for "surely asks" is strict, so it sees only some of
 the bad grants. Run alone on the Rev A RTL (``+test=replay_first``, seed 1),
-the phase finds 14 violations where ``COUNT_REPLAY_WAIT`` counts 39 cycles.
-The change is caught because the counter must stay 0, and the counter reads the
-same head flags as the arbiter, so a fault in those flags would be left to the
-grant rule and the R-to-W bound.
+the phase finds 33 violations where ``COUNT_REPLAY_WAIT`` counts 84 cycles.
+The change is caught because the counter must stay 0, and in ``faults`` also by
+the R-to-W bound (a victim 11 cycles after its data with empty skids, seed 1).
+The counter reads the same head flags as the arbiter, so a fault in those
+flags would be left to the grant rule and the R-to-W bound.
 
 Gate-level checks
 -----------------

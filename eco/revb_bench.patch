@@ -1,26 +1,29 @@
 diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
---- a/tb/axi_memory.svh	2026-12-21 23:36:07.930843036 +0000
-+++ b/tb/axi_memory.svh	2026-12-21 23:36:07.940032647 +0000
-@@ -87,6 +87,10 @@
+--- a/tb/axi_memory.svh	2026-12-23 04:42:23.622725892 +0000
++++ b/tb/axi_memory.svh	2026-12-23 04:44:06.898196991 +0000
+@@ -96,6 +96,12 @@
    strobe_t w_strobe[$];
    longint w_cycle[$];
  
-+  // the chunk and beat of the last R handshake, null for none or a stray
++  // the chunk and beat of the last R handshake, null for none or a stray, and the
++  // ID of this edge's AW
 +  Chunk r_last_chunk;
 +  int r_last_beat;
++  int aw_last_id;
 +
    // what is driven now
    axi_drive_t drive;
    ReadBurst r_burst;
-@@ -274,6 +278,7 @@
+@@ -296,6 +302,8 @@
    function bit [1:0] step(port_sample_t p);
      r_fire = 0;
      w_fire = 0;
 +    r_last_chunk = null;
++    aw_last_id = -1;
      if (!p.rst_n) begin
        reset();
        return 2'b00;
-@@ -296,6 +301,8 @@
+@@ -318,6 +326,8 @@
        r_beats++;
        r_bank = int'(b.addr[6]) ^ (beat & 1);
        b.next_beat++;
@@ -29,7 +32,15 @@ diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
        if (b.chunk != null) ref_model.on_r(b.chunk, beat, b.resp[beat], b.next_beat == b.beats, cycle);
        if (b.next_beat == b.beats) begin
          if (cycle - b.ar_cycle > read_return_max) read_return_max = cycle - b.ar_cycle;
-@@ -454,6 +461,14 @@
+@@ -388,6 +398,7 @@
+                        p.awlen, p.awsize, p.awburst));
+       e.id = int'(p.awid);
+       e.addr = p.awaddr;
++      aw_last_id = e.id;
+       ref_model.on_aw(e.id, p.awaddr, cycle);
+       if (e.id < NUM_STREAMS) b_queue[e.id].push_back(e);
+       if (w_data.size() > 0) pair(e, w_data.pop_front(), w_strobe.pop_front(), w_cycle.pop_front());
+@@ -484,6 +495,18 @@
      return r_bank;
    endfunction
  
@@ -41,13 +52,17 @@ diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
 +    return r_last_beat;
 +  endfunction
 +
++  function int last_aw_id();
++    return aw_last_id;
++  endfunction
++
    function int outstanding_reads();
      return bursts.size();
    endfunction
 diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 --- a/tb/drongo_ce_revb.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/drongo_ce_revb.svh	2026-12-21 23:36:07.940295010 +0000
-@@ -0,0 +1,422 @@
++++ b/tb/drongo_ce_revb.svh	2026-12-23 05:20:25.272761271 +0000
+@@ -0,0 +1,680 @@
 +// Rev B phases and the workload_hold measurement
 +
 +// Copies on the given streams, kept at `outstanding` per stream until stop is set
@@ -107,20 +122,260 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +// backlogs behind them. The three blockers are replayed first, so that their
 +// backlogs keep the drain busy; then the victim, the only replay in flight, whose
 +// chunk must be drained ahead of every stream with a fresh head. AWREADY and
-+// WREADY stay high. The reference model judges every drain grant, which it finds
-+// from the AW of the beat (judge_grant), and the victim's R-to-W time is the
-+// figure, held to its own path (replay_path_bound) and to the worst path of 19.
++// WREADY stay high. Every drain grant is judged from the AW of its beat
++// (judge_grant), and the victim's R-to-W time is the figure, held to its own path
++// (replay_path_bound) and to the bound for the skids that its beats met.
 +localparam int REPLAY_ROUNDS = 18;
 +localparam int REPLAY_BLOCKERS = 3;
 +localparam int REPLAY_TAG_SHARE = 40;
 +localparam int REPLAY_BACKLOG_CYCLES = 300;
 +
++// A stream surely asks for the bank of a grant cycle when the beat of its next write
++// is in that bank and has been present ASK_PRESENT_AGE cycles, its previous grant is
++// ASK_GRANT_AGE cycles old, and it is far from the drain's limit of 60 operations in
++// flight (asks_for_bank).
++localparam int ASK_PRESENT_AGE = 3;
++localparam int ASK_GRANT_AGE = 3;
++localparam int ASK_IN_FLIGHT = 50;
++
++// Once present, a beat waits at most 3 cycles for a cycle of its bank, as a bank is
++// read at most twice running, and a chunk's second beat at most 2 cycles after the
++// grant of its first, which was for the other bank.
++localparam int PRESENT_TO_GRANT = 3;
++localparam int BEAT_TO_BEAT = 2;
++
++bit replay_first_check;
++longint grants_seen;
++longint grants_judged;
++longint grants_replay;
++longint grants_replay_contended;
++longint grants_fresh_contended;
++longint replay_first_violations;
++
 +longint replay_delay_max;
 +longint replay_wait_max;
 +int replay_wait_count;
++int replay_bound_count;
 +longint replay_delay_sum;
 +int replay_delay_count;
 +int replay_delay_hist[64];
++
++// Reorder skids as the ports show them. A beat taken on R in cycle r is in the R
++// register in cycle r + 1, and a data grant in cycle g reads its bank in cycle g + 1.
++// Grants are known only from their AWs, so the model steps GRANT_TO_AW_CYCLES - 1
++// cycles behind the ports. It must start on an idle block, and it needs every data
++// write to be one drain operation, which aligned copies give.
++longint skid_model_cycle;
++Chunk skid_chunk[2][$];
++int skid_beat[2][$];
++Chunk arrival_chunk[longint];
++int arrival_beat[longint];
++int arrival_bank[longint];
++int grant_bank[longint];
++int skid_model_errors;
++int present_late_count;
++int present_latest[SKID_ENTRIES + 1];
++
++function automatic void skid_model_error(string msg);
++  skid_model_errors++;
++  if (skid_model_errors <= 3) fail({"testbench: ", msg});
++endfunction
++
++// Bank of the source beat that write w carries, or -1 where the copy is not 64-byte
++// aligned on both sides, so that its drain operations need not match its writes
++function automatic int write_bank(Write w);
++  Copy c = w.copy;
++  longint unsigned src;
++  if (w.is_release || (c.desc.src_va & 63) != 0 || (c.desc.dst_va & 63) != 0) return -1;
++  if (w.first_chunk != w.last_chunk) return -1;
++  src = c.desc.src_va + (w.dst_va - c.desc.dst_va);
++  return int'((src >> 6) & 1);
++endfunction
++
++// the chunk's beat that write w carries, or -1
++function automatic int write_beat(Write w);
++  Chunk c;
++  longint unsigned src;
++  longint beat;
++  if (write_bank(w) < 0) return -1;
++  c = ref_model.chunks[w.stream][w.first_chunk];
++  src = w.copy.desc.src_va + (w.dst_va - w.copy.desc.dst_va);
++  beat = longint'(src >> 6) - longint'(c.src_va >> 6);
++  return (beat == 0 || beat == 1) ? int'(beat) : -1;
++endfunction
++
++function automatic void skid_model_start();
++  for (int b = 0; b < 2; b++) begin
++    skid_chunk[b].delete();
++    skid_beat[b].delete();
++  end
++  arrival_chunk.delete();
++  arrival_beat.delete();
++  arrival_bank.delete();
++  grant_bank.delete();
++  skid_model_cycle = cycle + 1;
++  skid_model_errors = 0;
++  present_late_count = 0;
++  foreach (present_latest[s]) present_latest[s] = -1;
++endfunction
++
++// The beat is present to the drain from cycle t, within the bound for its skid
++function automatic void skid_present(Chunk c, int beat, longint t);
++  int ahead;
++  longint late;
++  if (c == null || beat > 1) return;
++  // tested apart, since the Verilator build may evaluate both operands of || and &&
++  if (c.present_cycle[beat] >= 0) return;
++  c.present_cycle[beat] = t;
++  ahead = c.skid_ahead[beat] > SKID_ENTRIES ? SKID_ENTRIES : c.skid_ahead[beat];
++  late = t - c.beat_cycle[beat];
++  if (late > present_latest[ahead]) present_latest[ahead] = int'(late);
++  if (late > PRESENT_CYCLES[ahead]) begin
++    present_late_count++;
++    if (present_late_count <= 3)
++      ref_model.fail_or_note(present_late_count == 1,
++                             $sformatf("replay_first: beat %0d of %s was present %0d cycles after its R handshake, behind %0d beats in its skid, above %0d",
++                                       beat, c.name(), late, ahead, PRESENT_CYCLES[ahead]));
++  end
++endfunction
++
++// RTL cycle t. A skid writes its oldest beat unless the drain reads its bank. The
++// beat in the R register is written at once if both are free, and otherwise joins
++// the skid; a beat that finds the skid empty is present at once (written, or marked
++// on entry).
++function automatic void skid_model_step(longint t);
++  for (int b = 0; b < 2; b++) begin
++    bit read = 0;
++    int count = skid_chunk[b].size();
++    if (grant_bank.exists(t - 1)) read = grant_bank[t - 1] == b;
++    if (count > 0 && !read) begin
++      Chunk c = skid_chunk[b].pop_front();
++      int beat = skid_beat[b].pop_front();
++      skid_present(c, beat, t);
++    end
++    if (arrival_bank.exists(t - 1)) begin
++      if (arrival_bank[t - 1] == b) begin
++        Chunk c = arrival_chunk[t - 1];
++        int beat = arrival_beat[t - 1];
++        if (c != null) begin
++          if (beat < 2) c.skid_ahead[beat] = count;
++        end
++        if (count == 0) skid_present(c, beat, t);
++        if (count > 0 || read) begin
++          skid_chunk[b].push_back(c);
++          skid_beat[b].push_back(beat);
++        end
++      end
++    end
++    if (skid_chunk[b].size() > SKID_ENTRIES)
++      skid_model_error($sformatf("the skid model's bank %0d holds %0d beats in cycle %0d", b, skid_chunk[b].size(), t));
++  end
++  if (arrival_bank.exists(t - 1)) begin
++    arrival_chunk.delete(t - 1);
++    arrival_beat.delete(t - 1);
++    arrival_bank.delete(t - 1);
++  end
++  if (grant_bank.exists(t - 8)) grant_bank.delete(t - 8);
++endfunction
++
++// Stream r surely asks the drain in grant cycle g for its next write's beat, of bank
++// `bank`. head returns the chunk that the operation drains, the stream's oldest chunk
++// not yet drained, and since the cycle from which its beat was present.
++function automatic bit asks_for_bank(int r, longint g, int bank, output Chunk head, output longint since);
++  Write wr;
++  Write prev;
++  Chunk c;
++  int beat;
++  head = null;
++  since = -1;
++  if (ref_model.next_aw[r] >= ref_model.writes[r].size()) return 0;
++  wr = ref_model.writes[r][ref_model.next_aw[r]];
++  if (write_bank(wr) != bank || wr.seq == wr.copy.first_write) return 0;
++  prev = ref_model.writes[r][wr.seq - 1];
++  if (!prev.aw_seen || prev.aw_cycle - GRANT_TO_AW_CYCLES > g - ASK_GRANT_AGE) return 0;
++  if (ref_model.next_aw[r] - ref_model.next_b[r] > ASK_IN_FLIGHT) return 0;
++  c = ref_model.chunks[r][wr.first_chunk];
++  if (c.is_release || !c.translated) return 0;
++  beat = write_beat(wr);
++  if (beat < 0) return 0;
++  if (c.present_cycle[beat] < 0 || c.present_cycle[beat] > g - ASK_PRESENT_AGE) return 0;
++  head = c;
++  since = c.present_cycle[beat];
++  return 1;
++endfunction
++
++// The grant of write w's beat, GRANT_TO_AW_CYCLES before its AW, and the bank that
++// the drain read after it. A release reads no bank, so its cycle's bank is known only
++// where the two grants before it read one bank, which the next cannot read again.
++function automatic void judge_grant(Write w, longint aw_cycle);
++  longint g = aw_cycle - GRANT_TO_AW_CYCLES;
++  int bank;
++  Chunk own = ref_model.chunks[w.stream][w.first_chunk];
++  grants_seen++;
++  if (w.is_release) begin
++    if (!grant_bank.exists(g - 1) || !grant_bank.exists(g - 2)) return;
++    if (grant_bank[g - 1] != grant_bank[g - 2]) return;
++    bank = 1 - grant_bank[g - 1];
++  end else begin
++    int beat = write_beat(w);
++    bank = write_bank(w);
++    if (beat < 0) return;
++    if (own.present_cycle[beat] < 0 || own.present_cycle[beat] >= g)
++      skid_model_error($sformatf("%s, AW at cycle %0d, was granted in cycle %0d, before the skid model has its beat present%s; the grant does not lead the AW by %0d cycles",
++                                 w.name(), aw_cycle, g,
++                                 choose(own.present_cycle[beat] >= 0, $sformatf(" (cycle %0d)", own.present_cycle[beat]), ""),
++                                 GRANT_TO_AW_CYCLES));
++  end
++  grants_judged++;
++  if (own.in_replay) grants_replay++;
++  for (int r = 0; r < NUM_STREAMS; r++) begin
++    Chunk head;
++    longint since;
++    if (r == w.stream || !asks_for_bank(r, g, bank, head, since)) continue;
++    if (own.in_replay) begin
++      if (!head.in_replay) grants_replay_contended++;
++    end else if (head.in_replay) begin
++      // the first fails the run; the rest are counted, so the run ends with its figures
++      replay_first_violations++;
++      if (replay_first_violations <= 3)
++        ref_model.fail_or_note(replay_first_violations == 1,
++                               $sformatf("replay first: the drain granted stream %0d (fresh head, %s %0d of %s) in cycle %0d, bank %0d, while stream %0d's head, replayed %s, asked for that bank (beat present from cycle %0d, previous grant in cycle %0d)",
++                                         w.stream, choose(w.is_release, "release write", "write"), w.seq, own.name(), g, bank, r,
++                                         head.name(), since,
++                                         ref_model.writes[r][ref_model.next_aw[r] - 1].aw_cycle - GRANT_TO_AW_CYCLES));
++    end else grants_fresh_contended++;
++  end
++endfunction
++
++// Each edge, once the port models have stepped: the R beat and the data grant that
++// the AW reveals enter the skid model, which steps up to the last cycle whose reads
++// are known, and then the AW's grant is judged.
++function automatic void revb_edge(bit r_fired);
++  int id;
++  Write w = null;
++  if (!replay_first_check) return;
++  if (r_fired) begin
++    arrival_chunk[cycle] = memory.last_r_chunk();
++    arrival_beat[cycle] = memory.last_r_beat();
++    arrival_bank[cycle] = memory.last_r_bank();
++  end
++  id = memory.last_aw_id();
++  if (id >= 0 && id < NUM_STREAMS && ref_model.next_aw[id] > 0) begin
++    w = ref_model.writes[id][ref_model.next_aw[id] - 1];
++    if (w.aw_cycle != cycle) w = null;
++  end
++  if (w != null) begin
++    if (!w.is_release) begin
++      if (write_bank(w) < 0) skid_model_error($sformatf("%s is not one drain operation", w.name()));
++      else grant_bank[cycle - GRANT_TO_AW_CYCLES] = write_bank(w);
++    end
++  end
++  while (skid_model_cycle <= cycle - GRANT_TO_AW_CYCLES + 1) begin
++    skid_model_step(skid_model_cycle);
++    skid_model_cycle++;
++  end
++  if (w != null) judge_grant(w, cycle);
++endfunction
 +
 +// a data chunk not yet requested, four or more ahead, not the first of its copy
 +function automatic int fault_target(int s);
@@ -131,16 +386,15 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +  return -1;
 +endfunction
 +
-+// R to W of a replayed chunk at the head of its stream. Its own path lets each beat
-+// be granted PRESENT_TO_GRANT cycles after it is present (present_by, which counts
-+// the beats that may wait ahead of it in its bank's skid), and a cycle after the
-+// chunk's previous beat; its W follows the grant by GRANT_TO_AW_CYCLES. Time beyond
-+// that is time spent waiting for other streams.
++// R to W of a replayed chunk at the head of its stream. Its own path grants each
++// beat PRESENT_TO_GRANT cycles after the skid model has it present, and a second
++// beat BEAT_TO_BEAT cycles after the first; W follows the grant by
++// GRANT_TO_AW_CYCLES. Time beyond that is time spent waiting for other streams.
 +function automatic longint replay_path_bound(Chunk c);
 +  longint grant = -1;
 +  for (int b = 0; b < c.beats; b++) begin
-+    longint g = ref_model.present_by(c.beat_cycle[b], c.skid_ahead[b]) + ref_model.PRESENT_TO_GRANT;
-+    if (b > 0 && grant + 1 > g) g = grant + 1;
++    longint g = c.present_cycle[b] + PRESENT_TO_GRANT;
++    if (b > 0 && grant + BEAT_TO_BEAT > g) g = grant + BEAT_TO_BEAT;
 +    grant = g;
 +  end
 +  return grant + GRANT_TO_AW_CYCLES - c.r_done_cycle;
@@ -151,17 +405,20 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +  Write lw = ref_model.writes[v][c.last_write];
 +  Write prev = ref_model.writes[v][c.first_write - 1];
 +  longint start = cycle;
++  int ahead = 0;
 +  while (!lw.w_seen && cycle - start < 5000) @(posedge clk);
 +  if (!lw.w_seen) begin
 +    fail($sformatf("replay_first: the victim's replayed %s was not written", c.name()));
 +    return;
 +  end
-+  if (!prev.aw_seen || prev.aw_cycle - GRANT_TO_AW_CYCLES > c.r_done_cycle - 3 || c.skid_ahead[0] < 0 ||
-+      (c.beats > 1 && c.skid_ahead[1] < 0)) begin
++  if (!prev.aw_seen || prev.aw_cycle - GRANT_TO_AW_CYCLES > c.r_done_cycle - 3 || c.present_cycle[0] < 0 ||
++      (c.beats > 1 && c.present_cycle[1] < 0)) begin
 +    $display("replay_first round %0d: %s was not at the head of stream %0d when its data came, not measured", round,
 +             c.name(), v);
 +    return;
 +  end
++  for (int b = 0; b < c.beats; b++) if (c.skid_ahead[b] > ahead) ahead = c.skid_ahead[b];
++  if (ahead > SKID_ENTRIES) ahead = SKID_ENTRIES;
 +  begin
 +    longint d = lw.w_cycle - c.r_done_cycle;
 +    longint path = replay_path_bound(c);
@@ -170,13 +427,20 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +    if (d > replay_delay_max) replay_delay_max = d;
 +    if (d - path > replay_wait_max) replay_wait_max = d - path;
 +    if (d < 64) replay_delay_hist[d]++;
-+    $display("replay_first round %0d: stream %0d, %s, R done at %0d (skid ahead %0d/%0d), last W at %0d: %0d cycles, path bound %0d",
-+             round, v, c.name(), c.r_done_cycle, c.skid_ahead[0], c.skid_ahead[1], lw.w_cycle, d, path);
++    $display("replay_first round %0d: stream %0d, %s, R done at %0d (skid ahead %0d/%0d, present at %0d/%0d), last W at %0d: %0d cycles, path bound %0d",
++             round, v, c.name(), c.r_done_cycle, c.skid_ahead[0], c.skid_ahead[1], c.present_cycle[0],
++             c.present_cycle[1], lw.w_cycle, d, path);
 +    if (d > path) begin
 +      replay_wait_count++;
 +      ref_model.fail_or_note(replay_wait_count == 1,
 +                             $sformatf("replay_first: replayed %s reached W %0d cycles after its data, %0d more than its path allows; it waited for other streams",
 +                                       c.name(), d, d - path));
++    end
++    if (d > REPLAY_W_CYCLES[ahead]) begin
++      replay_bound_count++;
++      ref_model.fail_or_note(replay_bound_count == 1,
++                             $sformatf("replay_first: a replayed chunk at the head of its stream reached W %0d cycles after its data, behind %0d beats in its skid, above %0d (%s)",
++                                       d, ahead, REPLAY_W_CYCLES[ahead], c.name()));
 +    end
 +  end
 +endtask
@@ -248,6 +512,7 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +task automatic phase_replay_first();
 +  logic [31:0] v;
 +  string hist;
++  string latest;
 +  scenario_begin("replay_first");
 +  watchdog_cycles = cycle + 40000;
 +  revb_quiet("replay_first");
@@ -260,15 +525,23 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +  mmu.latency_lo = 8;
 +  mmu.latency_hi = 40;
 +  source.gap_pm = 0;
++  grants_seen = 0;
++  grants_judged = 0;
++  grants_replay = 0;
++  grants_replay_contended = 0;
++  grants_fresh_contended = 0;
++  replay_first_violations = 0;
 +  replay_delay_max = 0;
 +  replay_wait_max = 0;
 +  replay_wait_count = 0;
++  replay_bound_count = 0;
 +  replay_delay_sum = 0;
 +  replay_delay_count = 0;
 +  wait_tag_share(REPLAY_TAG_SHARE);
 +
-+  // The monitor finds each grant from its AW, so AWREADY stays high throughout
-+  ref_model.replay_first_check = 1;
++  // Grants are found from their AWs, so AWREADY stays high throughout
++  skid_model_start();
++  replay_first_check = 1;
 +  traffic_stop = 0;
 +  fork
 +    steady_copies(ALL_STREAMS, 2, 1, 300);
@@ -279,15 +552,18 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +    end
 +  join
 +  wait_idle("replay_first", 20000);
-+  ref_model.replay_first_check = 0;
++  replay_first_check = 0;
 +  read_settled(REG_COUNT_REPLAY_WAIT, v);
 +  $display("replay_first: COUNT_REPLAY_WAIT reads %0d", v);
 +
 +  hist = "";
 +  for (int d = 0; d < 64; d++) if (replay_delay_hist[d] > 0) hist = {hist, $sformatf(" %0d:%0d", d, replay_delay_hist[d])};
++  latest = "";
++  foreach (present_latest[s]) latest = {latest, $sformatf(" %0d:%0d", s, present_latest[s])};
 +  $display("replay_first: %0d of %0d grants judged, %0d to replayed heads; a replayed head beat a waiting fresh head %0d times, a fresh head another %0d times; %0d violations",
-+           ref_model.grants_judged, ref_model.grants_seen, ref_model.grants_replay, ref_model.grants_replay_contended,
-+           ref_model.grants_fresh_contended, ref_model.replay_first_violations);
++           grants_judged, grants_seen, grants_replay, grants_replay_contended, grants_fresh_contended,
++           replay_first_violations);
++  $display("replay_first: latest presence after R by beats ahead in the skid, beats:cycles (-1 for none)%s", latest);
 +  $display("replay_first: R to W of the replayed chunks, cycles:count%s; %0d waited beyond their path",
 +           hist, replay_wait_count);
 +  if (replay_delay_count < REPLAY_ROUNDS / 2) fail($sformatf("replay_first: only %0d replayed chunks measured", replay_delay_count));
@@ -295,14 +571,11 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +  $display("FIGURE replay_completion_cycles_mean %0.2f",
 +           replay_delay_count > 0 ? real'(replay_delay_sum) / real'(replay_delay_count) : 0.0);
 +  $display("FIGURE replay_wait_cycles_max %0d", replay_wait_max);
-+  if (replay_delay_max > REPLAY_W_CYCLES_MAX)
-+    fail($sformatf("replay_first: a replayed chunk at the head of its stream reached W %0d cycles after its data, above %0d",
-+                   replay_delay_max, REPLAY_W_CYCLES_MAX));
-+  if (ref_model.grants_judged < ref_model.grants_seen * 9 / 10)
-+    fail($sformatf("testbench: only %0d of %0d grants judged", ref_model.grants_judged, ref_model.grants_seen));
-+  if (ref_model.replay_first_violations == 0 && ref_model.grants_replay_contended < 50)
++  if (grants_judged < grants_seen * 9 / 10)
++    fail($sformatf("testbench: only %0d of %0d grants judged", grants_judged, grants_seen));
++  if (replay_first_violations == 0 && grants_replay_contended < 50)
 +    fail($sformatf("testbench: replayed heads met a waiting fresh head only %0d times",
-+                   ref_model.grants_replay_contended + ref_model.replay_first_violations));
++                   grants_replay_contended + replay_first_violations));
 +  scenario_end();
 +endtask
 +
@@ -471,23 +744,9 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +           ref_model.hold_on_miss_violations);
 +endtask
 diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
---- a/tb/drongo_ce_tb.sv	2026-12-21 23:36:07.931046667 +0000
-+++ b/tb/drongo_ce_tb.sv	2026-12-21 23:36:07.940940899 +0000
-@@ -226,6 +226,13 @@
-     end
-   endfunction
- 
-+  // The beats that may wait ahead of a beat just taken on R, in its bank's skid: the
-+  // watch's bound once the earlier arrivals are in, before this beat enters.
-+  function automatic void note_skid(Chunk c, int beat, int bank);
-+    int ahead = skid_bound[bank][0] > skid_bound[bank][1] ? skid_bound[bank][0] : skid_bound[bank][1];
-+    if (c != null && beat < 2) ref_model.note_skid(c, beat, ahead);
-+  endfunction
-+
-   function automatic port_sample_t sample();
-     port_sample_t p;
-     p.rst_n = rst_n;
-@@ -335,8 +342,10 @@
+--- a/tb/drongo_ce_tb.sv	2026-12-23 04:42:23.623396838 +0000
++++ b/tb/drongo_ce_tb.sv	2026-12-23 04:45:03.745516252 +0000
+@@ -335,8 +335,10 @@
        fired = memory.step(p);
        source.step(p.desc_ready, up_now);
        ref_model.end_cycle(cycle, !up_now);
@@ -495,12 +754,12 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
 -      else skid_clear();
 +      if (up_now) begin
 +        skid_watch(p.rready, fired[0], memory.last_r_bank());
-+        if (fired[0]) note_skid(memory.last_r_chunk(), memory.last_r_beat(), memory.last_r_bank());
++        revb_edge(fired[0]);
 +      end else skid_clear();
        if (fired[0]) run_r++;
        if (fired[1]) run_w++;
        if (measuring) begin
-@@ -500,6 +509,9 @@
+@@ -500,6 +502,9 @@
        ring_read(8'h20 + 8'(k), v);
        if (k != CNT_REPLAY_WAIT && longint'(v) != ref_model.count[k])
          fail($sformatf("counter 0x%02h reads %0d, expected %0d", 8'h20 + k, v, ref_model.count[k]));
@@ -510,7 +769,7 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
      end
    endtask
  
-@@ -628,6 +640,7 @@
+@@ -628,6 +633,7 @@
    endfunction
  
    `include "drongo_ce_scenarios.svh"
@@ -519,9 +778,9 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
  
    // ------------------------------------------------------------------ start
 diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
---- a/tb/drongo_ce_tb_pkg.sv	2026-12-21 23:36:07.931186990 +0000
-+++ b/tb/drongo_ce_tb_pkg.sv	2026-12-21 23:36:07.941266150 +0000
-@@ -16,6 +16,20 @@
+--- a/tb/drongo_ce_tb_pkg.sv	2026-12-23 04:42:23.623491094 +0000
++++ b/tb/drongo_ce_tb_pkg.sv	2026-12-23 04:45:03.744744297 +0000
+@@ -16,6 +16,21 @@
    // pushes to a queue in an array whose size is not a power of two.
    localparam int STREAM_SLOTS = 16;
  
@@ -533,19 +792,20 @@ diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
 +  // (specification, Drain). The monitor of replay_first finds each grant from it.
 +  localparam int GRANT_TO_AW_CYCLES = 6;
 +
-+  // Rev B: a replayed chunk at the head of its stream, while no other stream's head is
-+  // a replay, reaches W within its own path: at most 9 cycles after the R handshake that
-+  // completes it when its beats find their reorder skids empty, at most 19 behind full
-+  // skids (specification, Rev B).
-+  localparam int REPLAY_W_CYCLES_MAX = 19;
++  // Rev B: latest cycle after its R handshake at which a beat is present in the reorder
++  // buffer, and at which a replayed chunk at the head of its stream reaches W while no
++  // other stream's head is a replay, by the beats that its skid held when it came (the
++  // larger count of the chunk's two beats), from Drongo-CE specification, Rev B
++  localparam int PRESENT_CYCLES[6] = '{1, 5, 6, 8, 9, 9};
++  localparam int REPLAY_W_CYCLES[6] = '{9, 14, 15, 17, 18, 18};
 +
    // latency bounds under which full rate holds
    localparam int RATE_MMU_CYCLES = 64;
    localparam int RATE_READ_CYCLES = 256;
 diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
---- a/tb/drongo_ce_tests.svh	2026-12-21 23:36:07.931254365 +0000
-+++ b/tb/drongo_ce_tests.svh	2026-12-21 23:36:07.941491172 +0000
-@@ -343,6 +343,7 @@
+--- a/tb/drongo_ce_tests.svh	2026-12-23 04:42:23.623554963 +0000
++++ b/tb/drongo_ce_tests.svh	2026-12-23 04:42:23.631521746 +0000
+@@ -392,6 +392,7 @@
    wait_cycles(200);
    mmu.stray_replay_pm = 0;
    if (mmu.idle_strays != 0) fail("idle stray responses were not all taken");
@@ -553,7 +813,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    final_checks("faults", 10000);
    if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
        (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
-@@ -766,7 +767,11 @@
+@@ -816,7 +817,11 @@
    wait_idle("TAG_SHARE copy", 10000);
    ref_model.tag_share_check = 0;
  
@@ -566,7 +826,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    ring_write(REG_CONTROL, 1);
    wait_ring(SNAPSHOT_AGE_RING + 4);
    mmu.latency_lo = 60;
-@@ -774,10 +779,8 @@
+@@ -824,10 +829,8 @@
    for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
    source.push(make_copy(2, 4096, 0, 0, 1, 0));
    wait_idle("HOLD_ON_MISS copy", 5000);
@@ -579,7 +839,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
                     ref_model.at_mmu_requests_max[2]));
    ring_write(REG_CONTROL, 0);
  
-@@ -800,6 +803,7 @@
+@@ -850,6 +853,7 @@
    fork
      repeat (6) read_all_status();
    join
@@ -587,7 +847,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    final_checks("ring", 20000);
    read_all_status();
  endtask
-@@ -903,6 +907,9 @@
+@@ -955,6 +959,9 @@
      "ring": test_ring();
      "long_latency": test_long_latency();
      "fence": test_fence();
@@ -598,9 +858,9 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    endcase
    finish_run();
 diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
---- a/tb/mmu_model.svh	2026-12-21 23:36:07.931412054 +0000
-+++ b/tb/mmu_model.svh	2026-12-21 23:36:07.941863830 +0000
-@@ -122,6 +122,21 @@
+--- a/tb/mmu_model.svh	2026-12-23 04:42:23.623633040 +0000
++++ b/tb/mmu_model.svh	2026-12-23 04:42:23.631942904 +0000
+@@ -127,6 +127,21 @@
      held_replays.delete();
    endfunction
  
@@ -623,32 +883,12 @@ diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
      held_replays.delete();
    endfunction
 diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
---- a/tb/ref_model.svh	2026-12-21 23:36:07.931479332 +0000
-+++ b/tb/ref_model.svh	2026-12-21 23:36:07.942134302 +0000
-@@ -100,6 +100,34 @@
+--- a/tb/ref_model.svh	2026-12-23 04:42:23.623864854 +0000
++++ b/tb/ref_model.svh	2026-12-23 04:44:32.365102210 +0000
+@@ -100,6 +100,14 @@
    longint latency_count;
    longint latency_sum;
  
-+  // Rev B change (a), judged at every AW while set (AWREADY held high, copies 64-byte
-+  // aligned, so each drain operation gives one write): the drain's grant of the beat,
-+  // GRANT_TO_AW_CYCLES earlier, goes to a stream whose head chunk is fresh only while
-+  // no stream whose head chunk is a replay asks for the same bank (judge_grant). The
-+  // bank read in each cycle is learned from the first judged data grant after a reset,
-+  // and every later data grant must agree with it.
-+  localparam int PRESENT_TO_GRANT = 2;
-+  localparam int ASK_MARGIN = 1;
-+  localparam int ASK_GRANT_AGE = 3;
-+  localparam int SKID_AHEAD_MAX = 5;
-+  localparam int ASK_IN_FLIGHT = 50;
-+  bit replay_first_check;
-+  int grant_phase;
-+  longint grants_seen;
-+  longint grants_judged;
-+  longint grants_replay;
-+  longint grants_replay_contended;
-+  longint grants_fresh_contended;
-+  longint replay_first_violations;
-+
 +  // Rev B change (b), judged at every translation request while set: with
 +  // HOLD_ON_MISS in force, the stream has no earlier chunk at the MMU or faulted.
 +  bit hold_on_miss_check;
@@ -660,17 +900,10 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
    function new(longint unsigned seed);
      rng = new(seed ^ 64'h5EED_0F0F_0000_0001);
      map_seed = rng.next();
-@@ -116,6 +144,18 @@
+@@ -116,6 +124,11 @@
      latency_count = 0;
      latency_sum = 0;
      next_copy_id = 0;
-+    replay_first_check = 0;
-+    grants_seen = 0;
-+    grants_judged = 0;
-+    grants_replay = 0;
-+    grants_replay_contended = 0;
-+    grants_fresh_contended = 0;
-+    replay_first_violations = 0;
 +    hold_on_miss_check = 0;
 +    hold_on_miss_since = 0;
 +    hold_requests_judged = 0;
@@ -679,15 +912,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
      clear_state();
    endfunction
  
-@@ -163,6 +203,7 @@
-     replays_since_reset = 0;
-     descs_dropped_since_reset = 0;
-     descs_accepted = 0;
-+    grant_phase = -1;
-   endfunction
- 
-   // ---------------------------------------------------------------- pages
-@@ -387,6 +428,18 @@
+@@ -387,6 +400,18 @@
        if (stream != c.stream || src != c.src_va || dst != c.dst_va)
          fail($sformatf("replayed request of tag %0d carries stream %0d src_va 0x%0h dst_va 0x%0h, expected %s",
                         tag, stream, src, dst, c.name()));
@@ -706,7 +931,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
        tag_state[tag] = TAG_AT_MMU;
        c.request_cycle = cyc;
        at_mmu_requests[c.stream]++;
-@@ -439,8 +492,22 @@
+@@ -439,8 +464,22 @@
                         stream, tag, m, share));
      end
  
@@ -729,7 +954,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
      tag_chunk[tag] = n;
      tag_state[tag] = TAG_AT_MMU;
      next_request[stream]++;
-@@ -456,6 +523,17 @@
+@@ -456,6 +495,24 @@
      return n;
    endfunction
  
@@ -744,68 +969,6 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
 +    return "";
 +  endfunction
 +
-   // Returns 1 when the response was taken as the tag's translation
-   function bit on_mmu_rsp(int tag, bit fault, logic [7:0] code, longint cyc);
-     Chunk c = tag_chunk[tag];
-@@ -656,6 +734,10 @@
-       fail($sformatf("AW id %0d addr 0x%0h, expected %s", id, addr, w.name()));
-     w.aw_seen = 1;
-     w.aw_cycle = cyc;
-+    if (replay_first_check) begin
-+      grants_seen++;
-+      judge_grant(w, cyc);
-+    end
-     if (w.is_release) check_release_order(w, cyc, "AW");
-     if (w_early_data.size() > 0) begin
-       block_t d;
-@@ -669,6 +751,110 @@
-       aw_waiting.push_back(w);
-   endfunction
- 
-+  // Bank of the source beat that write w carries, or -1 where the copy is not 64-byte
-+  // aligned on both sides, so that its drain operations need not match its writes.
-+  function int write_bank(Write w);
-+    Copy c = w.copy;
-+    longint unsigned src;
-+    if (w.is_release || (c.desc.src_va & 63) != 0 || (c.desc.dst_va & 63) != 0) return -1;
-+    if (w.first_chunk != w.last_chunk) return -1;
-+    src = c.desc.src_va + (w.dst_va - c.desc.dst_va);
-+    return int'((src >> 6) & 1);
-+  endfunction
-+
-+  // Stream r surely asks the drain in grant cycle g for a data operation in bank
-+  // `bank`: the beat of its next write has been present (present_by) long enough to
-+  // be granted (PRESENT_TO_GRANT, as in the in-order path: present in cycle 1, granted
-+  // in cycle 2 or 3) and ASK_MARGIN more, its previous grant in the same copy is
-+  // ASK_GRANT_AGE cycles old, and it is far from the drain's limit of 60 operations in
-+  // flight. head returns the chunk that the operation drains, the stream's oldest
-+  // chunk not yet drained, and since the cycle by which its beat was present.
-+  function bit asks_for_bank(int r, longint g, int bank, output Chunk head, output longint since);
-+    Write wr;
-+    Write prev;
-+    Chunk c;
-+    int beat;
-+    longint unsigned src;
-+    head = null;
-+    since = -1;
-+    if (next_aw[r] >= writes[r].size()) return 0;
-+    wr = writes[r][next_aw[r]];
-+    if (write_bank(wr) != bank || wr.seq == wr.copy.first_write) return 0;
-+    prev = writes[r][wr.seq - 1];
-+    if (!prev.aw_seen || prev.aw_cycle - GRANT_TO_AW_CYCLES > g - ASK_GRANT_AGE) return 0;
-+    if (next_aw[r] - next_b[r] > ASK_IN_FLIGHT) return 0;
-+    c = chunks[r][wr.first_chunk];
-+    if (c.is_release || !c.translated) return 0;
-+    src = wr.copy.desc.src_va + (wr.dst_va - wr.copy.desc.dst_va);
-+    beat = int'((src >> 6) - (c.src_va >> 6));
-+    if (beat < 0 || beat > 1) return 0;
-+    if (c.beat_cycle[beat] < 0 || c.skid_ahead[beat] < 0) return 0;
-+    if (present_by(c.beat_cycle[beat], c.skid_ahead[beat]) + PRESENT_TO_GRANT + ASK_MARGIN > g) return 0;
-+    head = c;
-+    since = present_by(c.beat_cycle[beat], c.skid_ahead[beat]);
-+    return 1;
-+  endfunction
-+
 +  // A check of a Rev B change fails the run once and then only counts and notes, so that
 +  // the run still ends with its figures on a design without the change.
 +  function void fail_or_note(bit first, string msg);
@@ -813,63 +976,10 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
 +    else $display("note cycle %0d: %s", cycle, msg);
 +  endfunction
 +
-+  function void note_skid(Chunk c, int beat, int ahead);
-+    c.skid_ahead[beat] = ahead > SKID_AHEAD_MAX ? SKID_AHEAD_MAX : ahead;
-+  endfunction
-+
-+  // Latest cycle in which a beat taken on R in cycle r, with `ahead` beats possibly
-+  // before it in its bank's skid, is present to the drain. With the skid empty it is
-+  // written, or marked on entering the skid, a cycle after R (specification, Reorder
-+  // buffer); behind other beats it waits for them, and the skid writes at least every
-+  // other cycle, since the drain never reads one bank in two cycles running. A full
-+  // skid is written out within 11 cycles.
-+  function longint present_by(longint r, int ahead);
-+    if (ahead <= 0) return r + 1;
-+    return r + ((2 + 2 * ahead) < 11 ? (2 + 2 * ahead) : 11);
-+  endfunction
-+
-+  // The grant of write w's beat, GRANT_TO_AW_CYCLES before its AW
-+  function void judge_grant(Write w, longint aw_cyc);
-+    longint g = aw_cyc - GRANT_TO_AW_CYCLES;
-+    int bank;
-+    Chunk own;
-+    if (w.is_release) begin
-+      // a release reads no bank; the cycle's bank comes from the learned phase
-+      if (grant_phase < 0) return;
-+      bank = int'(g & 1) ^ grant_phase;
-+    end else begin
-+      bank = write_bank(w);
-+      if (bank < 0) return;
-+      if (grant_phase < 0) grant_phase = bank ^ int'(g & 1);
-+      else if ((bank ^ int'(g & 1)) != grant_phase)
-+        fail($sformatf("testbench: %s, AW at cycle %0d, was granted in a cycle of the other bank; the grant does not lead the AW by %0d cycles",
-+                       w.name(), aw_cyc, GRANT_TO_AW_CYCLES));
-+    end
-+    own = chunks[w.stream][w.first_chunk];
-+    grants_judged++;
-+    if (own.in_replay) grants_replay++;
-+    for (int r = 0; r < NUM_STREAMS; r++) begin
-+      Chunk head;
-+      longint since;
-+      if (r == w.stream || !asks_for_bank(r, g, bank, head, since)) continue;
-+      if (own.in_replay) begin
-+        if (!head.in_replay) grants_replay_contended++;
-+      end else if (head.in_replay) begin
-+        // the first fails the run; the rest are counted, so the run ends with its figures
-+        replay_first_violations++;
-+        if (replay_first_violations <= 3)
-+          fail_or_note(replay_first_violations == 1,
-+                       $sformatf("replay first: the drain granted stream %0d (fresh head, %s %0d of %s) in cycle %0d, bank %0d, while stream %0d's head, replayed %s, asked for that bank (beat present by cycle %0d, previous grant in cycle %0d)",
-+                                 w.stream, w.is_release ? "release write" : "write", w.seq, own.name(), g, bank, r,
-+                                 head.name(), since, writes[r][next_aw[r] - 1].aw_cycle - GRANT_TO_AW_CYCLES));
-+      end else grants_fresh_contended++;
-+    end
-+  endfunction
-+
-   function void on_w(block_t data, strobe_t strobe, longint cyc);
-     w_count++;
-     if (aw_waiting.size() > 0) begin
-@@ -852,6 +1038,10 @@
+   // Returns 1 when the response was taken as the tag's translation
+   function bit on_mmu_rsp(int tag, bit fault, logic [7:0] code, longint cyc);
+     Chunk c = tag_chunk[tag];
+@@ -874,6 +931,10 @@
        REG_COUNT_REPLAY_WAIT: begin
          if (hist_count[int'(last % HISTORY)][CNT_REPLAYS] == 0 && replays_since_reset == 0 && value != 0)
            fail($sformatf("%s: no replay has been accepted since reset", what));
@@ -881,8 +991,8 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
        REG_STREAM_FAULT, REG_STREAM_AT_MMU: begin
          must = 16'hFFFF;
 diff -ruN a/tb/ref_records.svh b/tb/ref_records.svh
---- a/tb/ref_records.svh	2026-12-21 23:36:07.931546221 +0000
-+++ b/tb/ref_records.svh	2026-12-21 23:36:07.942617422 +0000
+--- a/tb/ref_records.svh	2026-12-23 04:42:23.623957066 +0000
++++ b/tb/ref_records.svh	2026-12-23 04:44:13.414521737 +0000
 @@ -45,6 +45,7 @@
    // translation
    int tag = -1;
@@ -891,11 +1001,12 @@ diff -ruN a/tb/ref_records.svh b/tb/ref_records.svh
    bit translated;
    longint translate_cycle = -1;
    bit in_replay;
-@@ -60,6 +61,7 @@
+@@ -60,6 +61,8 @@
    int beats;
    int beats_seen;
    longint beat_cycle[2] = '{-1, -1};
 +  int skid_ahead[2] = '{-1, -1};
++  longint present_cycle[2] = '{-1, -1};
    longint r_done_cycle = -1;
    bit completed_last;
    bit read_error;
