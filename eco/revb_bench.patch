@@ -1,6 +1,5 @@
-diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
---- a/tb/axi_memory.svh	2026-12-23 04:42:23.622725892 +0000
-+++ b/tb/axi_memory.svh	2026-12-23 04:44:06.898196991 +0000
+--- a/tb/axi_memory.svh
++++ b/tb/axi_memory.svh
 @@ -96,6 +96,12 @@
    strobe_t w_strobe[$];
    longint w_cycle[$];
@@ -40,7 +39,7 @@ diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
        ref_model.on_aw(e.id, p.awaddr, cycle);
        if (e.id < NUM_STREAMS) b_queue[e.id].push_back(e);
        if (w_data.size() > 0) pair(e, w_data.pop_front(), w_strobe.pop_front(), w_cycle.pop_front());
-@@ -484,6 +495,18 @@
+@@ -485,6 +496,18 @@
      return r_bank;
    endfunction
  
@@ -59,9 +58,8 @@ diff -ruN a/tb/axi_memory.svh b/tb/axi_memory.svh
    function int outstanding_reads();
      return bursts.size();
    endfunction
-diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
---- a/tb/drongo_ce_revb.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/drongo_ce_revb.svh	2026-12-23 05:20:25.272761271 +0000
+--- a/tb/drongo_ce_revb.svh
++++ b/tb/drongo_ce_revb.svh
 @@ -0,0 +1,680 @@
 +// Rev B phases and the workload_hold measurement
 +
@@ -743,9 +741,8 @@ diff -ruN a/tb/drongo_ce_revb.svh b/tb/drongo_ce_revb.svh
 +  $display("workload_hold: %0d translation requests judged with the bit set, %0d violations", ref_model.hold_requests_judged,
 +           ref_model.hold_on_miss_violations);
 +endtask
-diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
---- a/tb/drongo_ce_tb.sv	2026-12-23 04:42:23.623396838 +0000
-+++ b/tb/drongo_ce_tb.sv	2026-12-23 04:45:03.745516252 +0000
+--- a/tb/drongo_ce_tb.sv
++++ b/tb/drongo_ce_tb.sv
 @@ -335,8 +335,10 @@
        fired = memory.step(p);
        source.step(p.desc_ready, up_now);
@@ -759,7 +756,7 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
        if (fired[0]) run_r++;
        if (fired[1]) run_w++;
        if (measuring) begin
-@@ -500,6 +502,9 @@
+@@ -501,6 +503,9 @@
        ring_read(8'h20 + 8'(k), v);
        if (k != CNT_REPLAY_WAIT && longint'(v) != ref_model.count[k])
          fail($sformatf("counter 0x%02h reads %0d, expected %0d", 8'h20 + k, v, ref_model.count[k]));
@@ -769,7 +766,7 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
      end
    endtask
  
-@@ -628,6 +633,7 @@
+@@ -629,6 +634,7 @@
    endfunction
  
    `include "drongo_ce_scenarios.svh"
@@ -777,9 +774,8 @@ diff -ruN a/tb/drongo_ce_tb.sv b/tb/drongo_ce_tb.sv
    `include "drongo_ce_tests.svh"
  
    // ------------------------------------------------------------------ start
-diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
---- a/tb/drongo_ce_tb_pkg.sv	2026-12-23 04:42:23.623491094 +0000
-+++ b/tb/drongo_ce_tb_pkg.sv	2026-12-23 04:45:03.744744297 +0000
+--- a/tb/drongo_ce_tb_pkg.sv
++++ b/tb/drongo_ce_tb_pkg.sv
 @@ -16,6 +16,21 @@
    // pushes to a queue in an array whose size is not a power of two.
    localparam int STREAM_SLOTS = 16;
@@ -802,10 +798,9 @@ diff -ruN a/tb/drongo_ce_tb_pkg.sv b/tb/drongo_ce_tb_pkg.sv
    // latency bounds under which full rate holds
    localparam int RATE_MMU_CYCLES = 64;
    localparam int RATE_READ_CYCLES = 256;
-diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
---- a/tb/drongo_ce_tests.svh	2026-12-23 04:42:23.623554963 +0000
-+++ b/tb/drongo_ce_tests.svh	2026-12-23 04:42:23.631521746 +0000
-@@ -392,6 +392,7 @@
+--- a/tb/drongo_ce_tests.svh
++++ b/tb/drongo_ce_tests.svh
+@@ -394,6 +394,7 @@
    wait_cycles(200);
    mmu.stray_replay_pm = 0;
    if (mmu.idle_strays != 0) fail("idle stray responses were not all taken");
@@ -813,7 +808,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    final_checks("faults", 10000);
    if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
        (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
-@@ -816,7 +817,11 @@
+@@ -818,7 +819,11 @@
    wait_idle("TAG_SHARE copy", 10000);
    ref_model.tag_share_check = 0;
  
@@ -826,7 +821,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    ring_write(REG_CONTROL, 1);
    wait_ring(SNAPSHOT_AGE_RING + 4);
    mmu.latency_lo = 60;
-@@ -824,10 +829,8 @@
+@@ -826,10 +831,8 @@
    for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
    source.push(make_copy(2, 4096, 0, 0, 1, 0));
    wait_idle("HOLD_ON_MISS copy", 5000);
@@ -839,7 +834,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
                     ref_model.at_mmu_requests_max[2]));
    ring_write(REG_CONTROL, 0);
  
-@@ -850,6 +853,7 @@
+@@ -852,6 +855,7 @@
    fork
      repeat (6) read_all_status();
    join
@@ -847,7 +842,7 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
    final_checks("ring", 20000);
    read_all_status();
  endtask
-@@ -955,6 +959,9 @@
+@@ -957,6 +961,9 @@
      "ring": test_ring();
      "long_latency": test_long_latency();
      "fence": test_fence();
@@ -857,9 +852,8 @@ diff -ruN a/tb/drongo_ce_tests.svh b/tb/drongo_ce_tests.svh
      default: fail($sformatf("unknown run %s", test_name));
    endcase
    finish_run();
-diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
---- a/tb/mmu_model.svh	2026-12-23 04:42:23.623633040 +0000
-+++ b/tb/mmu_model.svh	2026-12-23 04:42:23.631942904 +0000
+--- a/tb/mmu_model.svh
++++ b/tb/mmu_model.svh
 @@ -127,6 +127,21 @@
      held_replays.delete();
    endfunction
@@ -882,10 +876,9 @@ diff -ruN a/tb/mmu_model.svh b/tb/mmu_model.svh
    function void drop_held_replays();
      held_replays.delete();
    endfunction
-diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
---- a/tb/ref_model.svh	2026-12-23 04:42:23.623864854 +0000
-+++ b/tb/ref_model.svh	2026-12-23 04:44:32.365102210 +0000
-@@ -100,6 +100,14 @@
+--- a/tb/ref_model.svh
++++ b/tb/ref_model.svh
+@@ -108,6 +108,14 @@
    longint latency_count;
    longint latency_sum;
  
@@ -900,7 +893,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
    function new(longint unsigned seed);
      rng = new(seed ^ 64'h5EED_0F0F_0000_0001);
      map_seed = rng.next();
-@@ -116,6 +124,11 @@
+@@ -125,6 +133,11 @@
      latency_count = 0;
      latency_sum = 0;
      next_copy_id = 0;
@@ -912,7 +905,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
      clear_state();
    endfunction
  
-@@ -387,6 +400,18 @@
+@@ -400,6 +413,18 @@
        if (stream != c.stream || src != c.src_va || dst != c.dst_va)
          fail($sformatf("replayed request of tag %0d carries stream %0d src_va 0x%0h dst_va 0x%0h, expected %s",
                         tag, stream, src, dst, c.name()));
@@ -931,7 +924,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
        tag_state[tag] = TAG_AT_MMU;
        c.request_cycle = cyc;
        at_mmu_requests[c.stream]++;
-@@ -439,8 +464,22 @@
+@@ -452,8 +477,22 @@
                         stream, tag, m, share));
      end
  
@@ -954,7 +947,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
      tag_chunk[tag] = n;
      tag_state[tag] = TAG_AT_MMU;
      next_request[stream]++;
-@@ -456,6 +495,24 @@
+@@ -469,6 +508,24 @@
      return n;
    endfunction
  
@@ -979,7 +972,7 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
    // Returns 1 when the response was taken as the tag's translation
    function bit on_mmu_rsp(int tag, bit fault, logic [7:0] code, longint cyc);
      Chunk c = tag_chunk[tag];
-@@ -874,6 +931,10 @@
+@@ -956,6 +1013,10 @@
        REG_COUNT_REPLAY_WAIT: begin
          if (hist_count[int'(last % HISTORY)][CNT_REPLAYS] == 0 && replays_since_reset == 0 && value != 0)
            fail($sformatf("%s: no replay has been accepted since reset", what));
@@ -990,9 +983,8 @@ diff -ruN a/tb/ref_model.svh b/tb/ref_model.svh
        end
        REG_STREAM_FAULT, REG_STREAM_AT_MMU: begin
          must = 16'hFFFF;
-diff -ruN a/tb/ref_records.svh b/tb/ref_records.svh
---- a/tb/ref_records.svh	2026-12-23 04:42:23.623957066 +0000
-+++ b/tb/ref_records.svh	2026-12-23 04:44:13.414521737 +0000
+--- a/tb/ref_records.svh
++++ b/tb/ref_records.svh
 @@ -45,6 +45,7 @@
    // translation
    int tag = -1;
