@@ -296,8 +296,9 @@ begin
   endfor;
 
   -- A beat that finds its skid empty at the start of the cycle is marked at once.
-  -- Its bank is being read, so the toggle frees that bank next cycle and the
-  -- skid writes the beat then, before any read that the mark allows.
+  -- Its bank is being read. If the bank is read again next cycle, the cycle after
+  -- reads the other bank, and the requests prepared now are for that one, so
+  -- the skid writes the beat before any read that the mark allows.
   if r_register.valid & !r_placed then
     b := bank_of(r_register.tag, r_register.beat);
     cover "a beat enters an empty skid while its bank is read" skid_empty[b];
@@ -412,7 +413,7 @@ begin
         if marked(marks, t, j) then streams[s].head.present[j] := true; endif;
       endfor;
       k := streams[s].head_beat;
-      -- a grant next cycle reads the cycle after, in the bank of this phase
+      -- a grant next cycle reads the cycle after, in the bank prepared now
       streams[s].request := streams[s].head.present[k] & bank_of(t, k) = plan2;
     else
       streams[s].request := false;
@@ -439,9 +440,9 @@ begin
   split_input.valid := false;
   stage := PICK_R;
 
-  -- The drain never reads one bank two cycles running, so a skid that is not
-  -- empty writes a beat within two cycles. axi_rready then needs room only for
-  -- the beat taken now.
+  -- The drain never reads one bank three cycles running, so a skid that is not
+  -- empty writes a beat within three cycles. axi_rready needs room for the beat
+  -- taken now, and for one more while the bank may be read twice running.
   r_ready := forall c: Bank do
                skids[c].count + (r_register.valid ? 1 : 0) + ((plan1 = c & plan2 = c) ? 1 : 0) <= SKID
              endforall;
