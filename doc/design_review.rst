@@ -2,7 +2,10 @@ Drongo-CE design review
 =======================
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan, and later a second time on the same basis. Each
+requirements and the plan, and later a second time on the same basis. The
+repairs of the translation, completion, fence, drain and reorder buffer were
+reviewed a third time, from the specification and the interface, with the RTL
+at hand to check a case. Each
 finding below was worked through as a concrete case, and the plan was changed
 where the case held. Severity is given by section for the first review and by column for the
 second. The last column names the bench run (``+test=NAME`` of the
@@ -26,8 +29,8 @@ R3    Single-ported staging that writes every beat and reads it     Beats pass t
       back needs two accesses a cycle after one cycle of            beats only under back-pressure, is written only when a beat  then 98% on W with WREADY high)
       back-pressure, halving W for good.                            arrives and read only when none does; the drain holds while 
                                                                     it would not empty in time.
-R4    Bank = beat index: eight first beats in a row all go to       Bank = source address bit 6 and a drain that reads the       ``workload`` (runs of eight),
-      bank 0 against a drain that alternates banks, holding R at    banks in alternate cycles (see also S4 below).               ``reorder``
+R4    Bank = beat index: eight first beats in a row all go to       Bank = source address bit 6 and a drain that chooses its     ``workload`` (runs of eight),
+      bank 0 against a drain that alternates banks, holding R at    read bank from the skids (see S4 and T5 below).              ``reorder``
       about 80%.
 R5    A core reset alone in mid-traffic: a stale R beat lands on    ``rst_n`` also resets the fabric hub's port and the MMU's    ``reset_core``
       a reused tag, a stale B retires a new chunk, and the hub      side of the MMU ports, as AXI4 resets both ends together.
@@ -120,11 +123,42 @@ S3    serious   With ``mmu_flt_ready`` low, AXI error records of retired      Th
                 reused, and it overflows.                                     the tag is freed only when the record has been sent; a
                                                                               replay is accepted only after the fault record has left.
 S4    serious   With bank = beat XOR parity, eight streams in step drain one  Bank = source address bit 6, so every stream's beats         ``workload``, ``reorder``
-                bank for 16 beats, then the other, while R beats wait for     alternate banks, and the drain reads the banks in
-                the busy bank; about 73% of the rate.                         alternate cycles with requests masked by bank before
-                                                                              their register; R writes the other bank.
+                bank for 16 beats, then the other, while R beats wait for     alternate banks, and requests are masked by the read bank
+                the busy bank; about 73% of the rate.                         before their register; R writes the other bank.
 S5    moderate  ``desc_ready`` gated by the asynchronously asserted reset     The logic's reset and the ``desc_ready`` gate are taken two  ``reset_core`` (checks that
                 can fall anywhere in a cycle while the descriptor source,     flops after the synchronizer, so both change on a clock      ``desc_ready`` falls on the
                 which is not reset, samples it; its pointer and count can     edge. The AXI4 and MMU ports keep the asynchronous gate,     second edge)
                 then disagree.                                                because their far ends are reset together with the core.
+====  ========  ============================================================  ===========================================================  ====================================
+
+Third review
+------------
+
+The third review worked each repair through concrete cases and found no lost
+or corrupted data and no hang. Its findings were against figures and the
+testbench:
+
+====  ========  ============================================================  ===========================================================  ====================================
+id    severity  failing case                                                  fix                                                          covered by
+====  ========  ============================================================  ===========================================================  ====================================
+T1    moderate  With the read bank chosen, a bank can be read twice running,  The *Rev B* bound was derived again for the chosen bank:     ``faults`` of the Rev B bench, phase
+                so a skid no longer writes every other cycle. A replayed      present at most 1, 5, 6, 8, 9 and 9 cycles after the R       ``replay_first``, seeds 1 to 16
+                beat behind one skid entry was present 5 cycles after its R   handshake behind 0 to 5 skid entries, granted within 3
+                handshake against the 2 + 2s = 4 of *Rev B*, and reached W    cycles of being present, W 6 cycles after the grant.
+                in 14 cycles against 12.
+T2    moderate  The Rev B bench took each cycle's bank from the even/odd      The bench takes the bank of each grant from the beat that    ``make revb-bench``, ``make revb-
+                turn and failed ``faults`` on the repaired RTL ("granted in   its write carries, and tracks the skids from the ports.      bench-on-reva``
+                a cycle of the other bank").
+T3    moderate  ``latency`` failed on a page split: the copy's last block,    The testbench times the first write with bytes of the        ``latency``, phases
+                C's second write with bytes of its last beat, left 10 and 11  completing beat, under the interface's head rule, and C of   ``page_split_latency`` and
+                cycles after it, while C was not at the head by the           that case is not judged.                                     ``shared_block_latency``
+                interface's rule.
+T4    moderate  Six streams of 4 KiB copies from source offset 20 to          The credit step takes a write that ends no chunk together    ``misaligned`` (W 99.10% on seed 1);
+                destination offset 120 (mod 128): each copy has 65 W beats,   with the next, so it keeps ahead of one write a cycle. The   the case itself is open
+                66 R beats (the split beat is read twice) and two writes      extra R beat of a split source beat is stated in *Rates and
+                that end two chunks. W reached 97.1% and R 98.2%, and the     latencies*, and such copies reach about 97% on W.
+                credit step, one write a cycle, capped W at 65/67.
+T5    lesser    Sentences and comments still said that the drain reads the    Rewritten for the chosen bank (specification, protocol       ``make model``
+                banks in alternate cycles (model comments, testbench          models, model comments, testbench).
+                comments and the skid watch's premise).
 ====  ========  ============================================================  ===========================================================  ====================================

@@ -446,7 +446,12 @@ within 64 cycles, the subordinate presents read data within 256 cycles of AR
 cycles of the last W beat (counting any wait for the B channel), because 256
 tags then cover the round trip at one chunk every two cycles. A copy adds one
 drain cycle for its release and one for a final partial destination block.
-Both are W beats, so they lower the read rate and not the write rate.
+Both are W beats, so they lower the read rate and not the write rate. A
+destination page boundary inside a source beat has that beat read for both
+chunks, an R beat with no W beat of its own, and full rate does not hold for
+copies in which that happens on every destination page: six streams of 4 KiB
+copies from source offset 20 to destination offset 120 (modulo 128), with
+every other condition above met, gave 98.2% on R and 97.1% on W.
 
 Resets
 ------
