@@ -387,12 +387,28 @@ that never retires. The bank write cycle in ``early_return_bypass`` has no
 port of its own, so only the W bound is judged.
 
 The skid watch runs in every run. From the R handshakes and the bank of each
-beat (bit 6 of the address, alternating within a burst) it keeps, for each
-bank, the largest count that the skid could hold under any drain schedule
-that reads a bank at most every other cycle. A beat enters its bank a cycle
-after its R handshake. When ``axi_rready`` falls, that bound must be 4 or
-more (fewer than two of the five entries free), or the run fails. The bound
-is loose: it can pass 5 when the drain reads less often than it could.
+beat (bit 6 of the address, alternating within a burst) it keeps the set of
+states that the two skids and the drain's bank plan could be in, following
+the bank choice and the ready rule of the specification (*Reorder buffer* and
+*Bank choice* under *Drain*). A state holds both skid counts, the bank planned
+for this cycle's read, ``request_bank_q`` and ``prepare_bank_q``. A beat
+enters its bank a cycle after its R handshake. The drain's own choices are
+not seen at the ports, so each cycle of each state branches on whether the
+drain reads the planned bank or nothing, and on ``asks_q`` wherever the last
+cycle's two bank registers differed. Every state predicts ``axi_rready`` for
+the next cycle, and states whose prediction differs from the port are
+dropped. The run fails when no state is left, which means that
+``axi_rready`` fell with room in every skid. A ready that never falls is not
+seen this way, because a drain that reads nothing keeps every skid nearly
+empty. The skid then overflows, and the scoreboard, the rate checks and the
+watchdog find it.
+
+We first tried a bound per skid over every schedule that reads a bank at most
+twice running. That watch raised no error in the twelve runs on a copy of the
+RTL whose ``axi_rready`` falls one beat early, because such a schedule can
+always fill a skid that the real drain keeps low. The set of states has at
+most 216 members (six counts per skid and six plans), so it costs little.
+``skid_fill`` prints the largest count that any kept state held.
 
 ``+phases_only`` skips the random part of the runs with directed phases, so
 that the phases run alone on an idle block.
@@ -496,9 +512,11 @@ The specification (*Drain*) drains a bank 1 source beat that a destination
 page splits as one operation, which waits for the next chunk's read of the
 same beat. *Drongo-CE interface* therefore times the page's last block from
 the later of the two reads in bank 1 alone. A split in bank 0 reads the whole
-beat from the first chunk's slot and does not wait. The drain reads bank 0 in
-even cycles and bank 1 in odd ones, and only one of the two parities showed
-the fault, so the memory starts the planned beats on an edge of chosen parity.
+beat from the first chunk's slot and does not wait. On an idle block the
+drain alternates the banks, and only one of the two alignments of the beats
+to that turn showed the fault. Earlier traffic may have shifted the turn, so
+the memory starts the planned beats on an edge of chosen parity and each pair
+of rounds tries both.
 
 Results on the present RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1083,8 +1083,9 @@ endfunction
 // rounds 4 and 5 the page ends 32 bytes into a 200-byte copy, inside a bank 0
 // beat, and B's beats come 5 cycles after A's. Only a bank 1 split waits for
 // the next chunk, so there the page's last block is timed from A's read alone.
-// The drain reads each bank in every other cycle, so each pair of rounds
-// starts on edges of either parity.
+// On this idle block the drain alternates the banks, but earlier traffic may
+// have shifted which bank falls on even edges, so each pair of rounds starts
+// on edges of either parity to meet both.
 task automatic scenario_page_split_latency();
   int s = 1;
   int lo = mmu.latency_lo;

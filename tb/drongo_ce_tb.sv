@@ -175,55 +175,103 @@ module drongo_ce_tb;
   longint window_tags;
   longint window_reads;
 
-  // Upper bound on each reorder skid's count over every drain schedule, since the
-  // drain reads a bank at most every other cycle. Index 1 is for a schedule whose
-  // drain read the bank in the last cycle. A beat taken on R enters its bank a
-  // cycle later. axi_rready may fall only when some skid has fewer than two free
-  // entries, and the bound must show that.
+  // Reorder skid watch. From the R beats alone it keeps every state of the two
+  // skids and the drain's bank plan that the drain's bank choice allows, taking
+  // the drain's reads and asks_q as free. A beat taken on R enters its bank a
+  // cycle later. axi_rready must agree with the ready rule for at least one
+  // kept state, and states that disagree are dropped.
   localparam int SKID_ENTRIES = 5;
-  int skid_bound[2][2];
+  localparam int SKID_STATES = (SKID_ENTRIES + 1) * (SKID_ENTRIES + 1) * 8;
+  bit skid_states[SKID_STATES];
   bit skid_arrival[2];
   int skid_bound_max;
   int rready_falls;
   logic rready_prev;
 
-  function automatic int skid_step(int count, bit arrive, bit busy);
-    bit push = arrive && (busy || count > 0);
-    bit pop = count > 0 && !busy;
-    return count + int'(push) - int'(pop);
+  // plan bits: bank read this cycle, request_bank_q, prepare_bank_q
+  function automatic int skid_state(int count0, int count1, bit [2:0] plan);
+    return (count0 * (SKID_ENTRIES + 1) + count1) * 8 + int'(plan);
   endfunction
 
   function automatic void skid_clear();
-    for (int b = 0; b < 2; b++) begin
-      skid_bound[b][0] = 0;
-      skid_bound[b][1] = 0;
-      skid_arrival[b] = 0;
-    end
+    foreach (skid_states[i]) skid_states[i] = 0;
+    for (int plan = 1; plan < 7; plan++) skid_states[skid_state(0, 0, 3'(plan))] = 1;
+    skid_arrival[0] = 0;
+    skid_arrival[1] = 0;
     rready_prev = 1'b0;
   endfunction
 
   function automatic void skid_watch(logic rready, bit r_fired, int r_bank);
-    int bound = 0;
-    for (int b = 0; b < 2; b++) begin
-      if (skid_bound[b][0] > bound) bound = skid_bound[b][0];
-      if (skid_bound[b][1] > bound) bound = skid_bound[b][1];
-    end
-    if (rready_prev === 1'b1 && rready === 1'b0) begin
-      rready_falls++;
-      if (bound < SKID_ENTRIES - 1)
-        fail($sformatf("axi_rready fell with at most %0d beats in any reorder skid, so at least %0d of %0d entries free",
-                       bound, SKID_ENTRIES - bound, SKID_ENTRIES));
-    end
+    bit agree[SKID_STATES];
+    bit next[SKID_STATES];
+    int taken = int'(skid_arrival[0] || skid_arrival[1]);
+    int agreeing = 0;
+
+    if (rready_prev === 1'b1 && rready === 1'b0) rready_falls++;
     rready_prev = rready;
-    for (int b = 0; b < 2; b++) begin
-      int after_idle = skid_step(skid_bound[b][0], skid_arrival[b], 0);
-      int after_busy = skid_step(skid_bound[b][1], skid_arrival[b], 0);
-      skid_bound[b][1] = skid_step(skid_bound[b][0], skid_arrival[b], 1);
-      skid_bound[b][0] = after_idle > after_busy ? after_idle : after_busy;
-      if (skid_bound[b][0] > skid_bound_max) skid_bound_max = skid_bound[b][0];
-      if (skid_bound[b][1] > skid_bound_max) skid_bound_max = skid_bound[b][1];
-      skid_arrival[b] = r_fired && r_bank == b;
+
+    // states whose ready rule gives the port's value
+    foreach (skid_states[i]) begin
+      int count[2] = '{i / 8 / (SKID_ENTRIES + 1), i / 8 % (SKID_ENTRIES + 1)};
+      bit [2:0] plan = 3'(i % 8);
+      bit ready = 1;
+      agree[i] = 0;
+      if (!skid_states[i]) continue;
+      for (int b = 0; b < 2; b++)
+        if (count[b] + taken + int'(plan[0] == b && plan[1] == b) > SKID_ENTRIES) ready = 0;
+      if (ready == rready) begin
+        agree[i] = 1;
+        agreeing++;
+      end
     end
+
+    // A drain that reads nothing keeps every skid nearly empty, so only a low
+    // ready can leave no state.
+    if (agreeing == 0) begin
+      int most = 0;
+      foreach (skid_states[i]) if (skid_states[i] && i / 8 / (SKID_ENTRIES + 1) > most) most = i / 8 / (SKID_ENTRIES + 1);
+      foreach (skid_states[i]) if (skid_states[i] && i / 8 % (SKID_ENTRIES + 1) > most) most = i / 8 % (SKID_ENTRIES + 1);
+      fail($sformatf("axi_rready %b in cycle %0d while every skid state that the R beats allow leaves room (at most %0d of %0d entries, %0d R beat before)",
+                     rready, cycle, most, SKID_ENTRIES, taken));
+      agree = skid_states;
+    end
+
+    // one cycle: the drain reads the planned bank or nothing, and asks_q is free
+    foreach (next[i]) next[i] = 0;
+    foreach (agree[i]) begin
+      int count[2] = '{i / 8 / (SKID_ENTRIES + 1), i / 8 % (SKID_ENTRIES + 1)};
+      bit [2:0] plan = 3'(i % 8);
+      if (!agree[i]) continue;
+      for (int read = 0; read < 2; read++) begin
+        int after[2];
+        int prepared = plan[2];
+        for (int b = 0; b < 2; b++) begin
+          bit busy = read == 1 && plan[0] == b;
+          bit push = skid_arrival[b] && (busy || count[b] > 0);
+          bit pop = count[b] > 0 && !busy;
+          after[b] = count[b] + int'(push) - int'(pop);
+        end
+        // a skid never holds more than five
+        if (after[0] > SKID_ENTRIES || after[1] > SKID_ENTRIES) continue;
+        for (int asks = 0; asks < 2; asks++) begin
+          bit repeat_bank;
+          if (asks == 1 && plan[0] == plan[1]) continue;
+          repeat_bank = plan[1] != plan[2] && after[1 - prepared] > after[prepared] &&
+                        (after[1 - prepared] >= 4 || asks == 1);
+          next[skid_state(after[0], after[1], {repeat_bank ? plan[2] : !plan[2], plan[2], plan[1]})] = 1;
+        end
+      end
+    end
+    skid_states = next;
+
+    // largest count of any kept state
+    foreach (skid_states[i]) begin
+      if (!skid_states[i]) continue;
+      if (i / 8 / (SKID_ENTRIES + 1) > skid_bound_max) skid_bound_max = i / 8 / (SKID_ENTRIES + 1);
+      if (i / 8 % (SKID_ENTRIES + 1) > skid_bound_max) skid_bound_max = i / 8 % (SKID_ENTRIES + 1);
+    end
+    skid_arrival[0] = r_fired && r_bank == 0;
+    skid_arrival[1] = r_fired && r_bank == 1;
   endfunction
 
   function automatic port_sample_t sample();
