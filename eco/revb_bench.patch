@@ -743,7 +743,7 @@
 +endtask
 --- a/tb/drongo_ce_tb.sv
 +++ b/tb/drongo_ce_tb.sv
-@@ -335,8 +335,10 @@
+@@ -383,8 +383,10 @@
        fired = memory.step(p);
        source.step(p.desc_ready, up_now);
        ref_model.end_cycle(cycle, !up_now);
@@ -756,7 +756,7 @@
        if (fired[0]) run_r++;
        if (fired[1]) run_w++;
        if (measuring) begin
-@@ -501,6 +503,9 @@
+@@ -549,6 +551,9 @@
        ring_read(8'h20 + 8'(k), v);
        if (k != CNT_REPLAY_WAIT && longint'(v) != ref_model.count[k])
          fail($sformatf("counter 0x%02h reads %0d, expected %0d", 8'h20 + k, v, ref_model.count[k]));
@@ -766,7 +766,7 @@
      end
    endtask
  
-@@ -629,6 +634,7 @@
+@@ -677,6 +682,7 @@
    endfunction
  
    `include "drongo_ce_scenarios.svh"
