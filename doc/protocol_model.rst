@@ -18,31 +18,32 @@ model in ``model/`` with some constants changed. The run's model, the C
 verifier (compiled with ``-O2 -mcx16``) and its log go to ``build/model/``.
 Every verifier runs with 4 threads and a limit of 300 s, and keeps its states
 unpacked (``--pack-state off``), which runs a little faster at the cost of
-memory (164 MB for ``drain``). A run fails on a failed assertion or invariant,
-a violated liveness property, a cover that was never hit, a time-out or a
-missing tool. One run can be started alone (``make model-drain``), and its
-constants changed from the command line, for example
-``make model-messages model_messages_SET="SLOTS=2"``.
+memory (about 500 MB for ``drain``). A run fails on a failed assertion or
+invariant, a violated liveness property, a cover that was never hit, a
+time-out or a missing tool. One run can be started alone
+(``make model-drain``), and its constants changed from the command line, for
+example ``make model-messages model_messages_SET="SLOTS=2"``.
 
 ================  =======  ========================================================  ==========  =====
 run               model    size                                                      states      time
 ================  =======  ========================================================  ==========  =====
-messages          message  2 streams, 3 tags, reserve 1, one AXI error               920,955     49 s
-messages_stray    message  as above, no AXI error, one stray MMU message             1,045,308   58 s
-messages_carry    message  one copy a stream, 4 tags, reserve 2, misaligned copies,  770,196     55 s
+messages          message  2 streams, 3 tags, reserve 1, one AXI error               920,955     42 s
+messages_stray    message  as above, no AXI error, one stray MMU message             1,045,308   45 s
+messages_carry    message  one copy a stream, 4 tags, reserve 2, misaligned copies,  770,196     47 s
                            one-beat reads, one AXI error
-drain             drain    1 stream, 4 tags, 5-entry skids                           1,742,830   57 s
-drain_streams     drain    2 streams, 3 tags, 5-entry skids                          552,936     16 s
-drain_deep        drain    1 stream, 7 tags, 5-entry skids, every chunk one beat     139,100     24 s
+drain             drain    1 stream, 4 tags, 5-entry skids                           6,218,010   234 s
+drain_streams     drain    2 streams, 3 tags, 5-entry skids                          1,846,144   61 s
+drain_deep        drain    1 stream, 7 tags, 5-entry skids, every chunk one beat     599,445     113 s
                            in bank 0
-drain_skid2       drain    1 stream, 6 tags, 2-entry skids, every chunk one beat     32,315      2 s
+drain_skid2       drain    1 stream, 6 tags, 2-entry skids, every chunk one beat     118,398     9 s
                            in bank 0
 ================  =======  ========================================================  ==========  =====
 
 The times are the verifiers' own, on 4 threads, so the message model takes
-162 s and the drain model 99 s. Most of a drain run is rumur's final liveness
-pass, which runs on one thread. Generating and compiling the seven verifiers
-adds about 80 s, and the whole target took 5 min 44 s in the last run.
+134 s and the drain model 417 s. Most of a drain run is rumur's final liveness
+pass, which runs on one thread (in ``drain`` the search itself takes under a
+minute). Generating and compiling the seven verifiers adds about 40 s, so the
+whole target takes 9 to 10 minutes.
 
 Message model
 -------------
@@ -131,10 +132,10 @@ The drain model (``model/drain.m``) is cycle accurate. One firing of the rule
 ``clock`` is one clock edge. Two rules before it pick the cycle's inputs: an R
 beat (any tag with a beat still to come) and a new chunk (any free tag, one or
 two beats, either first bank). The clock rule itself picks whether the oldest
-drained chunk of a stream retires and which requesting stream the arbiter
-grants. Two constants narrow the new chunks for the deep runs: ``MAX_BEATS`` =
-1 gives one-beat chunks and ``MAX_FIRST_BANK`` = 0 puts every first beat in
-bank 0.
+drained chunk of a stream retires, which requesting stream the arbiter grants
+and which bank the requests of the next cycle are for. Two constants narrow
+the new chunks for the deep runs: ``MAX_BEATS`` = 1 gives one-beat chunks and
+``MAX_FIRST_BANK`` = 0 puts every first beat in bank 0.
 
 The model contains the following.
 
@@ -147,16 +148,27 @@ The model contains the following.
   specification). A skid writes its oldest beat whenever its bank is not read,
   and a beat from the R register joins the skid when its bank is being read or
   its skid is not empty. ``axi_rready`` is a register that is high only while
-  each skid's count plus the beat being taken is at most ``SKID``.
-- The global phase. The drain reads bank 0 in even cycles and bank 1 in odd
-  cycles. The bank being read comes from the grant register, and writes go to
-  the other bank, or to both when the drain reads nothing.
+  each skid's count plus the beat being taken is at most ``SKID``. While the
+  skid's bank may be read in both of the next two cycles (``plan1`` and
+  ``plan2`` both name it), the count must leave room for one beat more.
+- The bank choice. ``plan2`` holds the bank of the requests prepared in this
+  cycle, and ``plan1`` the bank that this cycle's grant may read in the next
+  cycle. At every clock edge ``phase``, the bank read in the cycle, takes
+  ``plan1``, ``plan1`` takes ``plan2``, and ``plan2`` takes the bank that the
+  clock rule picks (``choice``). Any bank may be picked except one that
+  ``plan1`` and ``plan2`` both name, so no bank is read three cycles running.
+  The design picks from the skid counts and the number of streams asking
+  (*Drongo-CE specification*, section *Bank choice*), and the free pick covers
+  every choice that it can make. The bank being read comes from the grant
+  register, and writes go to the other bank, or to both when the drain reads
+  nothing.
 - Each stream's window of head and next chunk with their presence. A chunk's
   presence is loaded from the flops when it enters the next position, one cycle
   before it can become head, and ORed with the marks of the same cycle.
-- The request vector as a register, masked before the register by the bank
-  that a grant in the next cycle would read, and the grant as a register
-  carrying the tag and beat that form the bank address in the following cycle.
+- The request vector as a register, masked before the register by ``plan2``,
+  the bank that a grant in the next cycle would read, and the grant as a
+  register carrying the tag and beat that form the bank address in the
+  following cycle.
 
 Translation is left out, so a chunk's AR leaves in the cycle it is split.
 
@@ -165,39 +177,50 @@ Early presence mark
 
 A beat is marked present as soon as it enters an empty skid, before it is in
 its bank. Without this the in-order path took 10 to 11 cycles (see
-*Drongo-CE specification*, section *Reorder buffer*). It is safe because of the
-global toggle. A beat finds its skid empty and still goes into it only when the
-drain reads its bank in that cycle. In the next cycle the drain reads the other
-bank, so the skid writes the beat then. The earliest read that the mark allows
-comes two cycles after the mark.
+*Drongo-CE specification*, section *Reorder buffer*). It is safe because no
+bank is read three cycles running. A beat finds its skid empty and still goes
+into it only when the drain reads its bank in that cycle. If the drain reads
+the other bank in the next cycle, the skid writes the beat then, and the
+earliest read that the mark allows comes two cycles after the mark. If the
+drain reads the same bank again, the cycle after that reads the other bank,
+and the requests prepared in the cycle of the mark are for that other bank.
+The skid writes the beat in that cycle, and the earliest read of the beat
+comes three cycles after the mark. Either way the write comes first.
 
 For example, the beat of tag 3 leaves the R register in cycle 10 while the
 drain reads bank 0, the beat's bank. The skid of bank 0 is empty, so the beat
-is marked in cycle 10 and the head window sees it in the same cycle. The
-request is registered at the end of cycle 10, the grant follows in cycle 11
-and the read in cycle 12. The skid writes the beat in cycle 11, while the
-drain reads bank 1.
+is marked in cycle 10 and the head window sees it in the same cycle. If the
+requests of cycle 10 are for bank 0, the request is registered at the end of
+cycle 10, the grant follows in cycle 11 and the read in cycle 12. The drain
+then reads bank 1 in cycle 11, and the skid writes the beat in that cycle.
+
+Now let the drain read bank 0 again in cycle 11. Bank 0 was read in cycles
+10 and 11, so cycle 12 reads bank 1, and the requests of cycle 10 are for
+bank 1. Tag 3 asks in cycle 11 at the earliest, is granted in cycle 12 and is
+read in cycle 13. The skid writes the beat in cycle 12, while the drain reads
+bank 1.
 
 A beat that joins a skid behind other beats is marked only when it is
 written, because its bank can be read again before the skid reaches it. The
 older rule, in which every beat waits for its bank write, is kept behind the
-constant ``EARLY_MARK`` (false gives the older rule and needs ``DEPTH`` = 1,
-see below). It passes with 1,658,396 states at the ``drain`` size.
+constant ``EARLY_MARK`` (false gives the older rule). It passes with
+5,499,546 states at the ``drain`` size.
 
-We changed the model for this rule as follows:
+The model follows the rule in these points:
 
 - The beats marked in a cycle, not only the beats written, set the presence
   flops and feed the window compare.
-- The skids have 5 entries, and the ready rule above replaces the old margin
-  of two free entries.
+- The skids have the specified 5 entries in every run except
+  ``drain_skid2``, with the ready rule above.
 - The write side takes the bank being read from the grant register, as the
-  RTL does, and an assertion checks that it is the bank of the phase.
-- The invariant on presence now allows the one-cycle lag: a present beat is in
-  its bank, or it is the oldest beat of its skid and its bank is not read in
-  the next cycle.
-- The run ``drain_skid6`` is gone, since the skids now have the specified
-  depth in every run except ``drain_skid2``. The runs ``drain_deep`` and
-  ``drain_skid2`` are new.
+  RTL does. Assertions check that every grant is for ``plan1`` and every read
+  for ``phase``.
+- The invariant on presence allows the lag: a present beat is in its bank, or
+  it is the oldest beat of its skid and its bank is not read in both of the
+  next two cycles.
+- Two covers show the cases of the bank choice: a beat marked on entering its
+  empty skid whose bank is read again in the next cycle, and a grant for the
+  bank being read, which makes a second read running.
 
 ==================================================  ==========================================
 property                                            how it is checked
@@ -206,13 +229,15 @@ no read of an absent beat                           assertion at every bank read
 no read of an older chunk's data                    a slot is undefined from the moment its tag
                                                     is freed until the new chunk writes it, and
                                                     a read of it fails
-one access per bank per cycle                       assertion at every bank write, and the
-                                                    drain reads only its phase's bank
+one access per bank per cycle                       assertion at every bank write, and
+                                                    assertions that every grant and every
+                                                    read is for the bank chosen for it
 no missed early return                              invariant that each window agrees with the
                                                     presence flops
-presence follows the data within one cycle          invariant that a present beat is in its
+presence leads the data by at most two cycles       invariant that a present beat is in its
                                                     bank, or is the oldest beat of its skid
-                                                    and its bank is not read next cycle
+                                                    and its bank is not read in both of the
+                                                    next two cycles
 no skid overflow                                    assertion when a beat joins a skid
 no deadlock (liveness)                              from every state, every chunk can drain and
                                                     retire
@@ -221,46 +246,50 @@ no deadlock (liveness)                              from every state, every chun
 The covers below show that the hard cases occur. The counts are those of the
 ``drain`` run.
 
-=================================================================  ==========
-cover                                                              hits
-=================================================================  ==========
-a beat enters an empty skid while its bank is read                 47,926
-a beat is granted in the cycle its skid writes it                  29,808
-a beat lands while its chunk is third or later in its stream       263,782
-the window takes a beat marked in the cycle it loads               27,176
-the head beat waits in a skid while its slot holds no data         98,286
-a skid holds ``DEPTH`` beats                                       11,132
-axi_rready falls when a skid fills                                 (only when ``DEPTH`` = ``SKID``)
-=================================================================  ==========
+===================================================================  ==========
+cover                                                                hits
+===================================================================  ==========
+a beat enters an empty skid while its bank is read                   271,356
+a beat marked on entering an empty skid waits through a second read  107,736
+the drain grants the bank that it reads in this cycle                45,764
+a beat is granted in the cycle its skid writes it                    97,098
+a beat lands while its chunk is third or later in its stream         1,743,512
+the window takes a beat marked in the cycle it loads                 194,494
+the head beat waits in a skid while its slot holds no data           488,100
+a skid holds ``DEPTH`` beats                                         72,676
+axi_rready falls when a skid fills                                   (only when ``DEPTH`` = ``SKID``)
+===================================================================  ==========
 
 Skid depth
 ~~~~~~~~~~
 
 A skid grows only in a cycle in which its bank is read and a beat for that
-bank arrives, and the drain reads a bank at most every other cycle. Every beat
-that waits and every beat read meanwhile holds a tag of its own, so the tags
-bound the depth. Each run sets ``DEPTH``, the depth that a cover must see, to
-the deepest skid that the run can reach (one more fails the cover).
+bank arrives, and the drain never reads one bank three cycles running. Every
+beat that waits and every beat read meanwhile holds a tag of its own, so the
+tags bound the depth. Each run sets ``DEPTH``, the depth that a cover must see,
+to the deepest skid that the run can reach (one more fails the cover), except
+``drain_deep``, which sets it one lower.
 
 ================  =============  ===================
 run               deepest skid   axi_rready low
 ================  =============  ===================
 drain             2              never
 drain_streams     1              never
-drain_deep        4              never
-drain_skid2       2 (full)       618 states
+drain_deep        5 (full)       never
+drain_skid2       2 (full)       6,925 states
 ================  =============  ===================
 
-With free inputs 4 tags fill a skid to two beats. Under the older rule no skid
-ever held more than one. The beat read two cycles after a skid starts to fill
-must then already be in its bank, which takes a fifth tag, whereas with the
-early mark it can be the beat that started the skid. ``drain_deep`` favours one
-bank. Every chunk is one beat in bank 0, so the drain reads bank 0 every other
-cycle at best while R can bring a beat every cycle. With 7 tags a skid holds 4
-beats, the run of eight returns to one bank that the specification sizes the
-skid for. The fifth entry, for the beat behind the registered ``axi_rready``,
-needs at least 8 tags, and the 8-tag run did not finish in 5 minutes. Because
-the ready rule and the overflow argument do not depend on the depth, they are
+With free inputs 4 tags fill a skid to two beats, with the early mark and
+without it. For example, the drain reads bank 0 in two cycles running and a
+beat for bank 0 arrives in each. ``drain_deep`` favours one bank. Every chunk
+is one beat in bank 0, so the drain reads bank 0 in at most two cycles of
+three while R can bring a beat every cycle. With 7 tags a skid fills all five
+entries, but only when no tag has a beat left to bring, so ``axi_rready``
+never falls. A run with ``DEPTH`` = ``SKID`` also needs ``axi_rready`` to fall,
+so ``drain_deep`` sets ``DEPTH`` to 4. With 8 tags the search (about 2.8
+million states, 273 s) finds no error and sees ``axi_rready`` low in 15,690
+states, but its liveness pass had not finished after 30 minutes. Because the
+ready rule and the overflow argument do not depend on the depth, they are
 checked in ``drain_skid2``, where a 2-entry skid fills and ``axi_rready``
 falls.
 
@@ -281,11 +310,12 @@ What the models leave out
 - Reserve 2 with sharing. With 4 tags and a reserve of 2 the tags are split
   evenly and never shared. The 5-tag run, in which one tag is shared, had not
   finished after 15 minutes.
-- Two streams with 4 tags in the drain model. That run passes, but takes
-  637 s for 14,767,122 states, so the two-stream run uses 3 tags.
-- The fifth skid entry at the specified depth (see *Skid depth*), and skids
-  deeper than two with two-beat chunks or with both banks in use. These are
-  left to the testbench.
+- Two streams with 4 tags in the drain model. That run had searched about 35
+  million states when it reached the limit of 300 s, so the two-stream run
+  uses 3 tags.
+- Liveness while ``axi_rready`` is low at the specified skid depth (see *Skid
+  depth*), and skids deeper than two with two-beat chunks or with both banks
+  in use. These are left to the testbench.
 - The host in the passing runs never posts more copies than there are free
   descriptor slots.
 
@@ -332,15 +362,18 @@ invariant at once. With that invariant removed the drain reads a slot that the
 skid has not yet written, and finds the previous chunk's data. The invariant
 also fails when the mark looks at the skid after this cycle's write instead of
 at the start of the cycle. A skid that writes its last beat and takes a new one
-in the same cycle then looks empty, but its bank is read in the next cycle.
+in the same cycle then looks empty, but its bank can be read in the next two
+cycles.
 
-The early mark rests on the toggle alone. With the request no longer masked by
-bank and the phase assertions removed, so that the drain can read one bank two
-cycles running, the drain reads an unwritten slot. The same change with
-``EARLY_MARK`` false passes, because then no beat is present before its write.
+The early mark rests on the rule that no bank is read three cycles running.
+With that limit removed from the clock rule, the presence invariant fails. With that invariant removed as well, the drain
+reads an unwritten slot. The same change with ``EARLY_MARK`` false passes
+(7,571,184 states in 299 s, just inside the limit), because then no beat is
+present before its write.
 
-The ready rule needs the beat being taken. A register that looks only at the
-skid counts lets the beat behind it overflow a full skid.
+The ready rule needs the beat being taken and, while a bank may be read twice
+running, one entry more. A register that leaves out either lets a beat
+overflow a full skid.
 
 Decisions for the specification
 -------------------------------
@@ -375,12 +408,13 @@ The models had to fix the following, and the specification must state them.
 #. Presence. A beat's presence bit is set in the cycle the beat is written
    into its bank, or in the cycle it enters an empty skid, and cleared when the
    tag is given out again. The early mark is safe only because the drain never
-   reads one bank two cycles running. Clearing at retirement would do as well,
+   reads one bank three cycles running. Clearing at retirement would do as well,
    because no beat can arrive for a free tag.
 #. Skids. Each skid holds five beats and writes its oldest beat first. A beat
    joins the skid whenever its skid is not empty, even if the bank is free that
    cycle. ``axi_rready`` is a register, high only while each skid's count plus
-   the beat being taken is at most five.
+   the beat being taken is at most five, or four while the drain may read that
+   bank in both of the next two cycles.
 #. Requests. The request register holds, for each stream, whether its head
    beat is present and lies in the bank that will be read two cycles later
    (grant in the next cycle, read in the one after). The grant register
@@ -404,10 +438,12 @@ plant                                                          run              
 presence set when a beat enters a skid that is not empty       drain_deep       ``invariant "a present beat is in its bank or is written next cycle" failed``
 same, with that invariant removed                              drain_deep       ``Assertion failed: ... drain reads an older chunk's data``
 presence set when the skid is empty after this cycle's write   drain            ``invariant "a present beat is in its bank or is written next cycle" failed``
-one bank read two cycles running, presence invariant removed   drain            ``Assertion failed: ... drain reads an older chunk's data``
+one bank read three cycles running                             drain            ``invariant "a present beat is in its bank or is written next cycle" failed``
+same, with the presence invariant removed                      drain            ``Assertion failed: ... drain reads an older chunk's data``
 ``axi_rready`` without the beat being taken                    drain_skid2      ``Assertion failed: ... write skid overflow``
+``axi_rready`` without the entry for a bank read twice         drain_skid2      ``Assertion failed: ... write skid overflow``
 window loaded without the same cycle's marks                   drain            ``invariant "the drain window agrees with the presence flops" failed``
-request not masked by bank                                     drain            ``Assertion failed: ... grant for the bank of the wrong phase``
+request not masked by ``plan2``                                drain            ``Assertion failed: ... grant for the bank of the wrong phase``
 replay accepted before the record is sent                      messages_stray   ``Assertion failed: ... second unsent record for one tag``
 release written before the earlier chunks retire               messages         ``Assertion failed: ... release issued with writes awaiting B``
 reserve of 1 with misaligned copies (a size, not a plant)      messages_carry   ``liveness property "every stream whose replays come finishes its copies" violated``
