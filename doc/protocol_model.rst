@@ -435,10 +435,10 @@ scratch copy of the model and was not kept.
 =============================================================  ===============  ======================================================================
 plant                                                          run              printed
 =============================================================  ===============  ======================================================================
-presence set when a beat enters a skid that is not empty       drain_deep       ``invariant "a present beat is in its bank or is written next cycle" failed``
+presence set when a beat enters a skid that is not empty       drain_deep       ``invariant "a present beat is in its bank or is written within two cycles" failed``
 same, with that invariant removed                              drain_deep       ``Assertion failed: ... drain reads an older chunk's data``
-presence set when the skid is empty after this cycle's write   drain            ``invariant "a present beat is in its bank or is written next cycle" failed``
-one bank read three cycles running                             drain            ``invariant "a present beat is in its bank or is written next cycle" failed``
+presence set when the skid is empty after this cycle's write   drain            ``invariant "a present beat is in its bank or is written within two cycles" failed``
+one bank read three cycles running                             drain            ``invariant "a present beat is in its bank or is written within two cycles" failed``
 same, with the presence invariant removed                      drain            ``Assertion failed: ... drain reads an older chunk's data``
 ``axi_rready`` without the beat being taken                    drain_skid2      ``Assertion failed: ... write skid overflow``
 ``axi_rready`` without the entry for a bank read twice         drain_skid2      ``Assertion failed: ... write skid overflow``

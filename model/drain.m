@@ -468,7 +468,7 @@ invariant "the drain window agrees with the presence flops"
           endforall)
   endforall;
 
-invariant "a present beat is in its bank or is written next cycle"
+invariant "a present beat is in its bank or is written within two cycles"
   forall t: Tag do
     tags[t].held
     -> forall j: Beat do
