@@ -406,7 +406,8 @@ Tags. A stream may take a tag only while the free tags left after it would
 still give every other stream 2 tags of its own (a stream's own tags count
 toward its 2). A stream with a pending fault (``STREAM_FAULT``) may not take a
 tag while it holds ``TAG_SHARE`` tags or more. The limit applies from the
-cycle after the fault takes effect (*Translation port*). Tags taken before then
+second cycle after the fault takes effect (*Translation port*), because the
+splitter judges eligibility a cycle ahead of its pick. Tags taken before then
 are kept, so the stream may hold more than the limit, and up to five of its
 chunks cut before then may still wait for the request channel and be requested
 after it. A single stream can therefore hold at most 256 - 2 x
