@@ -546,8 +546,10 @@ The first synthesis of the full RTL gave 113,920 cells at eight streams and
 48,000 cells was corrected from that synthesis to about 101,000 cells at six
 streams, and the cell ceiling is twice the planned size, 202,000 cells, which
 the cell report reads from the locked limits. After the write staging unit lost
-its flop skid, synthesis gives 101,518 cells (``make synth-check``, RTL of
-commit 0fdd316). The plan's own state explains the size: 256 tags of flags and
+its flop skid, synthesis gave 101,518 cells (RTL of commit 0fdd316, frozen for
+release 1.0). The repaired RTL gives 108,612 (``make synth-check``, RTL of
+commit 8a6d3b5), mostly for the per-stream write queues' responses and the
+per-tag write error marks (35,654 flops). The plan's own state explains the size: 256 tags of flags and
 links, 256 next-slot links, the reorder skids (two banks of five 512-bit
 beats), the per-tag presence bits and six stream carries come to about 34,000
 flops, and an ASAP7 flop has only an inverted output, which costs about 12,400
@@ -577,7 +579,10 @@ total                                        42,929
 
 At 52% utilization the core is 82,555 um2, so at an aspect of 1.6 it is
 363.5 x 227.3 um, long side east-west (die 367.8 x 231.7 um). The routed block
-then reads 51.8% (run record *Outline*). The reorder-buffer lanes stand along the south edge,
+then read 51.8% (run record *Outline*). That outline stays fixed at RTL freeze:
+the repaired RTL fills the same core, where the floorplan stage estimates
+53.2% and the routed block reads 53.5% (run record *Repairs of the RTL, laid
+out once*). The reorder-buffer lanes stand along the south edge,
 lanes 0 and 1 in the south-west and 2 and 3 in the south-east: each lane pairs
 its bank 0 macro (mirrored) and bank 1 macro with their pins facing a 16 um
 channel, and the backs of neighbouring lanes abut. The two staging macros sit

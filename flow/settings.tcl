@@ -144,8 +144,11 @@ foreach vt {R L SL} {
 foreach master $macro_masters {
     lappend typical_libs $platform_dir/lib/NLDM/$master.lib
 }
-set clock_root_buffer BUFx12_ASAP7_75t_SL
-set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# BUFx24 at the root and BUFx16f in the upper levels, because with BUFx12 and
+# BUFx8 alone the tree of the repaired netlist (35,899 sinks) reached 354.8 ps
+# at its latest register, extracted, against the 350 ps target.
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_max_skew 60
 set macro_clock_pin clk
 set macro_leaf_candidates 20
@@ -160,7 +163,7 @@ set clock_max_insertion_ps 350
 set clock_max_skew_ps 80
 # A hold margin of 20 ps took 24,500 buffers, most on scan links between
 # neighbouring flops, and still ran into the repair's buffer limit.
-set hold_margin 5
+set hold_margin 8
 # The kit's hold buffers are barred with the other fractional-drive cells, but
 # hold repair only: they took 8,555 buffers where BUFx2 and BUFx4 took 12,611
 # on the same tree.
