@@ -15,6 +15,25 @@ report_tns
 # directly before, which sign-off's electrical check fails.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Port buffers are kept from here on. A port that a placement buffer already
+# served gets no new one, and setup repair once removed that buffer and left
+# axi_wready on a gate.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [$inst getName]
+            incr port_buffers
+        }
+    }
+}
+puts "Port buffers kept: $port_buffers"
+
 # Design rules first, which builds the buffer trees of scan_en and the long port nets.
 repair_design -max_utilization $repair_max_utilization
 detailed_placement
