@@ -139,15 +139,18 @@ power-sources-bad: $(POWER_SOURCES_DEF)
 	@echo "power-sources-bad: refused, as it must"
 
 # Whole sign-off of every level: each level's layout is built to GDS, the
-# command runs on the levels side by side, then each level's own checks run
-# on the same layout. The recipe goes on past a failure and fails at the end.
-# The constraint audit and timing runs of one level go one job at a time, so
-# two levels at 7 jobs each fit 15 cores and 48 GiB. A plain run writes the
-# figures into runs/signoff.csv. RELEASE=1 applies the release bars instead,
-# which compare the figures with that file, so the command refuses both at
-# once and a level needs a recorded run before its release run.
+# command runs on each level, then that level's own checks run on the same
+# layout. The recipe goes on past a failure and fails at the end. Levels run
+# one at a time unless SIGNOFF_PARALLEL says more: at 7 jobs two levels fit
+# 15 cores, but the command held over 21 GB of memory in its DRC step of the
+# repaired layout, and two levels side by side ran out of 48 GiB with no
+# swap. A plain run writes the figures into runs/signoff.csv. RELEASE=1
+# applies the release bars instead, which compare the figures with that file,
+# so the command refuses both at once and a level needs a recorded run before
+# its release run.
 SIGNOFF_LEVELS := $(DESIGN) $(if $(wildcard signoff/$(DESIGN)_revb.toml),$(DESIGN)_revb)
 SIGNOFF_JOBS   ?= 7
+SIGNOFF_PARALLEL ?= 1
 SIGNOFF_FLAGS  := $(if $(RELEASE),--release,--record)
 SIGNOFF_LOG    := $(BUILD)/signoff/make_signoff.log
 FINISHED_LAYOUT = $(PNR_DIR)/11_finish.odb
@@ -158,7 +161,7 @@ OWN_CHECKS_$(DESIGN) := own-checks
 signoff:
 	@mkdir -p $(BUILD)/signoff
 	@start=$$(date +%s); echo "make signoff: levels $(SIGNOFF_LEVELS), started $$(date -u)" | tee $(SIGNOFF_LOG); \
-	$(MAKE) -k -j $(words $(SIGNOFF_LEVELS)) signoff-levels; status=$$?; \
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) signoff-levels; status=$$?; \
 	end=$$(date +%s); \
 	echo "make signoff: $$((end - start)) s, $$( [ $$status -eq 0 ] && echo passed || echo FAILED)" | tee -a $(SIGNOFF_LOG); \
 	exit $$status
