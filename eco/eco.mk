@@ -23,12 +23,13 @@ REVB_PHASES        := $(foreach run,$(REVB_FOLDED),$(REVB_PHASE_$(run)))
 REVB_MESSAGE_grant        := replay first: the drain granted stream
 REVB_MESSAGE_replay_wait  := replay_first: replayed .* waited for other streams
 REVB_MESSAGE_replay_bound := replay_first: a replayed chunk at the head of its stream reached W
+REVB_MESSAGE_reuse        := ahead of every stream whose oldest chunk is fresh
 REVB_MESSAGE_wait_read    := in Rev B no stream with a fresh head is served
 REVB_MESSAGE_wait_idle    := COUNT_REPLAY_WAIT reads [0-9]+ when idle; in Rev B it stays 0
 REVB_MESSAGE_hold_request := HOLD_ON_MISS: request on tag
 REVB_MESSAGE_hold_replay  := HOLD_ON_MISS: replayed request
 REVB_MESSAGE_ring_hold    := with HOLD_ON_MISS set, stream 2 had [0-9]+ translations outstanding
-REVB_MESSAGES := grant replay_wait replay_bound wait_read wait_idle hold_request hold_replay ring_hold
+REVB_MESSAGES := grant replay_wait replay_bound reuse wait_read wait_idle hold_request hold_replay ring_hold
 
 # Checks that must fail in each folded run on Rev A
 REVB_MUST_faults := grant wait_idle

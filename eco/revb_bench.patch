@@ -60,7 +60,7 @@
    endfunction
 --- a/tb/drongo_ce_revb.svh
 +++ b/tb/drongo_ce_revb.svh
-@@ -0,0 +1,680 @@
+@@ -0,0 +1,844 @@
 +// Rev B phases and the workload_hold measurement
 +
 +// Copies on the given streams, kept at `outstanding` per stream until stop is set
@@ -506,6 +506,156 @@
 +  foreach (group[i]) mmu.replay_hold_mask[group[i]] = 1'b0;
 +endtask
 +
++// Replayed tag taken again. Once a replay on tag T has been written, stream B gets
++// one-chunk copies until one of them (F) is requested on T, and F's translation is
++// held. W then stalls while a filler stream fills the write path, stream C's replayed
++// chunk R gets its data, and F after it, both from bank 0. When W runs again R must be
++// written first. B and C follow the filler in stream order, so that round-robin
++// alone would serve B first.
++localparam int REUSE_ROUNDS = 10;
++localparam int REUSE_SPACERS = 64;
++localparam int REUSE_SETTLE = 30;
++
++int reuse_contended;
++int reuse_violations;
++
++// one 64-byte chunk whose source beat is in bank 0
++function automatic desc_t bank0_copy(int s);
++  return make_copy(s, 64, int'(test_rng.below(32)) * 128, rand_offset(64), 0, 0);
++endfunction
++
++task automatic wait_data(Chunk c, longint limit);
++  longint start = cycle;
++  while (c.r_done_cycle < 0 && cycle - start < limit) @(posedge clk);
++  expect_that(c.r_done_cycle >= 0, $sformatf("replay_first reuse: %s got no data within %0d cycles", c.name(), limit));
++endtask
++
++task automatic wait_aw(int s, int seq, longint limit);
++  longint start = cycle;
++  while (!ref_model.writes[s][seq].aw_seen && cycle - start < limit) @(posedge clk);
++  expect_that(ref_model.writes[s][seq].aw_seen,
++              $sformatf("replay_first reuse: %s was not issued within %0d cycles", ref_model.writes[s][seq].name(), limit));
++endtask
++
++task automatic reuse_round(int round);
++  int filler = test_rng.below(NUM_STREAMS);
++  int step_b = 1 + test_rng.below(NUM_STREAMS - 2);
++  int step_c = step_b + 1 + test_rng.below(NUM_STREAMS - 1 - step_b);
++  int b = (filler + step_b) % NUM_STREAMS;
++  int c = (filler + step_c) % NUM_STREAMS;
++  int a;
++  int pool[$];
++  int base;
++  int tag_t;
++  int tag_r;
++  Chunk replayed;
++  Chunk fresh;
++  Chunk fill_last;
++  Write w_r;
++  Write w_f;
++  longint start;
++  bit fill_ready;
++
++  for (int s = 0; s < NUM_STREAMS; s++) if (s != filler && s != b && s != c) pool.push_back(s);
++  a = pool[test_rng.below(pool.size())];
++
++  // R: the second chunk of C's copy faults, its replay held
++  base = ref_model.chunks[c].size();
++  mmu.fault_chunk[chunk_key(c, base + 1)] = 1;
++  mmu.replay_hold_mask[c] = 1'b1;
++  source.push(make_copy(c, 128, int'(test_rng.below(31)) * 128 + 64, rand_offset(64), 0, 0));
++  wait_requested(c, base + 1, 1000, tag_r);
++  replayed = chunk_of(c, base + 1);
++
++  // T: A's chunk faults and is replayed, written and retired
++  base = ref_model.chunks[a].size();
++  mmu.fault_chunk[chunk_key(a, base + 1)] = 1;
++  mmu.replay_hold_mask[a] = 1'b1;
++  source.push(make_copy(a, 128, int'(test_rng.below(31)) * 128 + 64, rand_offset(64), 0, 0));
++  wait_requested(a, base + 1, 1000, tag_t);
++  start = cycle;
++  while (!mmu.replay_held(tag_t) && cycle - start < 2000) @(posedge clk);
++  mmu.release_replay(tag_t);
++  mmu.replay_hold_mask[a] = 1'b0;
++  wait_copies_done(a, ref_model.copies_done(a) + 1, 3000);
++  wait_cycles(4);
++  if (tag_t < 0 || replayed == null) return;
++
++  // F: B's one-chunk copies until one is requested on T. The others are written and
++  // keep their tags, as their B responses are held.
++  memory.b_hold_mask[b] = 1'b1;
++  fresh = null;
++  for (int i = 0; i < REUSE_SPACERS && fresh == null; i++) begin
++    int tag;
++    base = ref_model.chunks[b].size();
++    mmu.hold_chunk[chunk_key(b, base)] = 1;
++    source.push(bank0_copy(b));
++    wait_requested(b, base, 1000, tag);
++    if (tag == tag_t) fresh = chunk_of(b, base);
++    else mmu.hold_chunk.delete(chunk_key(b, base));
++  end
++  if (fresh == null) begin
++    $display("replay_first reuse round %0d: no chunk of stream %0d took tag %0d", round, b, tag_t);
++    memory.b_hold_mask[b] = 1'b0;
++    mmu.hold_chunk.delete();
++    mmu.replay_hold_mask[c] = 1'b0;
++    mmu.release_replays();
++    wait_idle("replay_first reuse", 10000);
++    return;
++  end
++  start = cycle;
++  while (ref_model.next_aw[b] < fresh.first_write && cycle - start < 2000) @(posedge clk);
++  wait_cycles(20);
++
++  // W stalls and the filler fills the write path
++  memory.aw_ready_pm = 0;
++  memory.w_ready_pm = 0;
++  base = ref_model.chunks[filler].size();
++  source.push(make_copy(filler, 64 * test_rng.range(32, 44), rand_offset(64), rand_offset(64), 0, 0));
++  start = cycle;
++  do begin
++    @(posedge clk);
++    fill_ready = ref_model.chunks[filler].size() > base;
++    for (int i = base; i < ref_model.chunks[filler].size(); i++)
++      if (ref_model.chunks[filler][i].r_done_cycle < 0) fill_ready = 0;
++  end while (!fill_ready && cycle - start < 2000);
++  fill_last = ref_model.chunks[filler][ref_model.chunks[filler].size() - 1];
++  wait_cycles(REUSE_SETTLE);
++
++  // R's data, then F's
++  mmu.release_replay(tag_r);
++  mmu.replay_hold_mask[c] = 1'b0;
++  wait_data(replayed, 2000);
++  wait_cycles(REUSE_SETTLE);
++  mmu.hold_chunk.delete(chunk_key(b, fresh.seq));
++  wait_data(fresh, 2000);
++  wait_cycles(REUSE_SETTLE + test_rng.below(20));
++
++  memory.aw_ready_pm = 1000;
++  memory.w_ready_pm = 1000;
++  wait_aw(c, replayed.first_write, 2000);
++  wait_aw(b, fresh.first_write, 2000);
++  wait_aw(filler, fill_last.last_write, 2000);
++  w_r = ref_model.writes[c][replayed.first_write];
++  w_f = ref_model.writes[b][fresh.first_write];
++
++  // the filler's last write left after R's, so the drain had held fresh beats ready
++  // since before R's data came, and R and F both waited for it
++  if (w_r.aw_seen && w_f.aw_seen && ref_model.writes[filler][fill_last.last_write].aw_cycle > w_r.aw_cycle) begin
++    reuse_contended++;
++    if (w_f.aw_cycle < w_r.aw_cycle) begin
++      reuse_violations++;
++      ref_model.fail_or_note(reuse_violations == 1,
++                             $sformatf("replay_first: fresh %s, on the tag of a replay written before, was written at cycle %0d, ahead of replayed %s, the head of its stream with its data since cycle %0d (written at %0d); a stream whose oldest chunk not yet written is a replayed chunk whose data has arrived is served ahead of every stream whose oldest chunk is fresh",
++                                       fresh.name(), w_f.aw_cycle, replayed.name(), replayed.r_done_cycle, w_r.aw_cycle));
++    end
++  end
++  $display("replay_first reuse round %0d: streams %0d/%0d/%0d/%0d (T, F, R, filler), tag %0d, R written at %0d, F at %0d",
++           round, a, b, c, filler, tag_t, w_r.aw_cycle, w_f.aw_cycle);
++  memory.b_hold_mask[b] = 1'b0;
++  wait_idle("replay_first reuse", 10000);
++endtask
++
 +// The phase closes the faults run; +test=replay_first runs it alone
 +task automatic phase_replay_first();
 +  logic [31:0] v;
@@ -574,6 +724,20 @@
 +  if (replay_first_violations == 0 && grants_replay_contended < 50)
 +    fail($sformatf("testbench: replayed heads met a waiting fresh head only %0d times",
 +                   grants_replay_contended + replay_first_violations));
++
++  // replayed tag taken again by a fresh head
++  watchdog_cycles = cycle + 40000;
++  memory.read_latency_lo = 20;
++  memory.read_latency_hi = 60;
++  memory.r_gap_pm = 0;
++  reuse_contended = 0;
++  reuse_violations = 0;
++  for (int round = 0; round < REUSE_ROUNDS; round++) reuse_round(round);
++  $display("replay_first reuse: %0d of %0d rounds met a fresh head on a replayed tag with a replayed head; %0d violations",
++           reuse_contended, REUSE_ROUNDS, reuse_violations);
++  if (reuse_contended < REUSE_ROUNDS / 2)
++    fail($sformatf("testbench: only %0d rounds had a fresh head on a replayed tag wait with a replayed head",
++                   reuse_contended));
 +  scenario_end();
 +endtask
 +
