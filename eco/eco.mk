@@ -32,7 +32,7 @@ REVB_MESSAGE_ring_hold    := with HOLD_ON_MISS set, stream 2 had [0-9]+ translat
 REVB_MESSAGES := grant replay_wait replay_bound reuse wait_read wait_idle hold_request hold_replay ring_hold
 
 # Checks that must fail in each folded run on Rev A
-REVB_MUST_faults := grant wait_idle
+REVB_MUST_faults := grant reuse wait_idle
 REVB_MUST_ring   := ring_hold hold_request
 REVB_REVA_JSON   ?= design.json
 
