@@ -922,8 +922,10 @@ check                          run           what it asserts
 phase ``replay_first``         faults        no drain grant to a stream with a fresh head
                                              while a stream with a replayed head asks for
                                              the bank of that cycle, the replayed chunk's
-                                             write within its own path and its bound, and
-                                             every beat present within its bound
+                                             write within its own path and its bound,
+                                             every beat present within its bound, and a
+                                             replayed head written ahead of a fresh head
+                                             on a reused replay tag
 phase ``hold_on_miss``         ring          with the bit set, no translation request for
                                              a stream that has another chunk at the MMU
                                              or faulted
@@ -995,6 +997,19 @@ bench's own check with every read taken a cycle later than its AW gives. A
 monitor outside the bench, which read the reorder buffer's skid counts, found
 them equal to the model's on every cycle of the phase (seed 1,
 ``+test=replay_first``).
+
+The phase closes with ten rounds in which a fresh chunk of stream B takes the
+tag of a replay just written and is held at translation while W is stalled
+behind a filler stream. A replayed chunk at the head of stream C then gets its
+data, and the fresh chunk after it, both from bank 0, and when W runs again the
+replayed chunk must be written first, although B follows the filler in
+round-robin order. A copy of the Rev B RTL with the replayed event held at 1,
+which marks whatever chunk takes the last replayed tag as a replay, failed all
+ten rounds on seeds 1 to 4 with Verilator, while the rest of ``faults`` and the
+other eleven runs passed on seed 1. With the simulator the same copy fails
+``faults`` long before the phase, on the drain's assertions and then the
+watchdog, because the tag has no reset and its unknown value reaches the
+replayed flags.
 
 Hold on miss
 ~~~~~~~~~~~~
@@ -1076,8 +1091,8 @@ Running
 a phase without ``SCENARIO NAME PASS``, a ``workload`` figure below 98%, or a
 ``workload_hold`` figure missing. ``make revb-bench-on-reva`` runs ``faults``
 and ``ring`` of the Rev B bench on the Rev A RTL. Each must fail in its phase
-and in its named checks (the replay-first grant and the idle
-``COUNT_REPLAY_WAIT`` for ``faults``, the stream 2 copy and the hold's rule
+and in its named checks (the replay-first grant, the reused replay tag and
+the idle ``COUNT_REPLAY_WAIT`` for ``faults``, the stream 2 copy and the hold's rule
 for ``ring``), and every error must be one of the Rev B expectations, so that
 the Rev A part of each run is seen to pass on Rev A. The target fails on a run
 that passes, on an error of any other kind, and on a run that counts more
