@@ -581,8 +581,8 @@ At 52% utilization the core is 82,555 um2, so at an aspect of 1.6 it is
 363.5 x 227.3 um, long side east-west (die 367.8 x 231.7 um). The routed block
 then read 51.8% (run record *Outline*). That outline stays fixed at RTL freeze:
 the repaired RTL fills the same core, where the floorplan stage estimates
-53.2% and the routed block reads 53.5% (run record *Repairs of the RTL, laid
-out once*). The reorder-buffer lanes stand along the south edge,
+53.2% and the routed block reads 53.88% (``make utilization`` on the layout of
+commit ac3a47c, run record *Repairs of the RTL, laid out once*). The reorder-buffer lanes stand along the south edge,
 lanes 0 and 1 in the south-west and 2 and 3 in the south-east: each lane pairs
 its bank 0 macro (mirrored) and bank 1 macro with their pins facing a 16 um
 channel, and the backs of neighbouring lanes abut. The two staging macros sit
