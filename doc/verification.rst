@@ -859,6 +859,12 @@ the last commit). Every run passed there with the simulator, ``workload`` at
 reached 99.8% (1,843 of 1,846) and branches 98.6% (775 of 786), and the
 twelve runs took 10.6 s together in Verilator.
 
+On the repaired RTL (commit 8a6d3b5) and the bench of commit 1953c25 the same
+draw (``signoff run signoff/LEVEL.toml --only mutants --seed 2 -j 3``) again
+caught 29 of 30 mutants over all modules and 20 of 20 in control logic on
+both revisions, with the intake arbiter's mutant the only survivor (run
+record *Sign-off of the repaired layout*).
+
 Faults planted for the directed phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,150 @@
+Sign-off of the repaired layout
+===============================
+
+The sign-off command judged both levels of the repaired RTL's layout (flow
+of commit ac3a47c, run record *Repairs of the RTL, laid out once*) from a
+clone at commit 1953c25, which differs from commit 4bfc869 only in an empty
+pending list. The clone's ``build/`` held the layouts that ``make signoff``
+of commit ac3a47c had built in the same clone: Rev A from synthesis to GDS
+and Rev B's two ECO stages on it, at four threads. Between commits ac3a47c
+and 1953c25 no input of either layout changed (the sign-off recipe's
+``SIGNOFF_PARALLEL`` lines in the Makefile, the Rev B bench patch and its
+expected messages in ``eco/eco.mk``, documents and pictures), and make found
+both layouts up to date. It rebuilt Rev B's source tree from the commit, for
+the new Rev B bench, and synthesized Rev B's RTL again for the command's
+``rtl`` and the own equivalence check (108,770 cells).
+
+How it ran
+----------
+
+Rev A's command (``signoff run signoff/drongo_ce.toml -j 7 --record``,
+signoff 1.6d) started at 15:17. A dry run of make (``make -n
+signoff-levels``) started it, because the sign-off recipe calls make and make
+runs such a recipe even in a dry run. The dry run's make was then stopped, so
+that it would not go on to Rev B with the old Rev B tree, and the command ran
+on by itself to its verdict. Rev B's command started at 15:52 from ``make
+signoff-drongo_ce_revb``, after its source tree and synthesis. Each level's
+own checks and hand-off views were run with ``make own-checks``, ``make
+own-checks-revb`` and ``make handoff HANDOFF_LEVEL=...`` in the same clone
+while the commands ran (at ``nice`` 10): all four passed, in 132 s, 506 s,
+146 s and 169 s. The machine ran nothing else, with 32 GB of swap; at most
+2 GB of the swap was used.
+
+Own checks and hand-off views
+-----------------------------
+
+Rev A's own checks repeated the figures of run record *Repairs of the RTL,
+laid out once*: 108,612 cells from synthesis; ``clk`` 333.4 ps insertion and
+54.1 ps skew over 35,899 sinks and ``ring_clk`` 160.7 and 8.6 ps
+(extracted); 53.88% utilization at aspect 1.599; 6.32% SLVT of 145,162
+cells; the farthest core point 25.4 um from a spare group, spares 2.04% of
+the cell area; loop margins 389.4 ps (drain) and 354.4 ps (splitter); the
+Rev B dry run passed; scan shift passed on 16 chains of 36,298 flops and no
+control output was undefined in the 200 cycles after reset.
+
+Rev B's own checks on its routed database:
+
+==========================================  ==========================================
+check                                       result
+==========================================  ==========================================
+edit scripts (``revb-edits-check``)         the committed scripts are the planner's
+gates (``revb-gates``)                      change (a) 12 (6 AO22x1, 6 INVx1), change
+                                            (b) 11 (6 AO22x1, 5 INVx1); 0 cells added,
+                                            removed or resized
+hold at FF (``revb-hold``)                  153 endpoints reached by the changed nets:
+                                            worst +15.2 ps (+17.1 ps on Rev A), largest
+                                            loss 10.7 ps
+XOR against Rev A (``revb-xor``)            no difference on the 36 layers below M1;
+                                            differences on M1 and above only
+equivalence (``revb-equiv``)                the routed netlist equals the Rev B RTL
+clock (extracted)                           ``clk`` 333.4 / 54.1 ps, ``ring_clk``
+                                            160.7 / 8.6 ps, as Rev A
+utilization, SLVT                           53.88%, 6.32%, as Rev A
+scan shift, reset X                         pass
+==========================================  ==========================================
+
+The hand-off views (GDS, LEF, Liberty at each corner, netlist, SPEF, SDC of
+each mode, timing reports and pin order) were written for both levels, each
+corner in an openroad session of its own. Their timing, on the flow's
+extracted wires, in ps:
+
+=============  ================  ================
+mode, corner   setup             hold
+=============  ================  ================
+func, slow     +63.0             +24.1
+func, typical  +207.1            +16.3
+func, fast     +263.1            +10.9
+shift, slow    +801.2            +24.1
+shift, typical +870.3            +16.3
+shift, fast    +905.4            +10.9
+=============  ================  ================
+
+Both levels gave the same figures: the worst setup path of ``func`` at slow
+runs from ``rst_n`` to the core's reset synchronizer, which the changes do not
+reach.
+
+Mutant draw with seed 2
+-----------------------
+
+While the commands ran their constraint audits, ``signoff run
+signoff/LEVEL.toml --only mutants --seed 2 -j 3`` ran on each level in the
+same clone, with its own output folder, at ``nice`` 19 and in a memory
+control group of 6 GB. Both passed in 742 and 850 s: 29 of 30 mutants caught
+over all modules and 20 of 20 in control logic, one proved equivalent, and
+the only survivor the intake arbiter's mutant of the draw on release 1.0
+(*Drongo-CE verification*, *Draw with seed 2*).
+
+Results when this record was written
+------------------------------------
+
+At 20:30 both commands were in their constraint audits, which time each mode
+at SS in an openroad session of its own, one at a time: Rev A's ``shift``
+audit took 15:51 to 19:20 and its ``func`` audit began at 19:20; Rev B's
+``func`` audit took 18:24 to 19:54. Neither command had given a verdict.
+Checks passed so far, with the seconds from each command's start::
+
+    Rev A                                      Rev B
+    PASS  lock         2 of 2, 0 s             PASS  lock         2 of 2, 0 s
+    PASS  size         2 of 2, 121 s           PASS  size         2 of 2, 117 s
+    PASS  structure    7 of 7, 167 s           PASS  structure    7 of 7, 208 s
+    PASS  design       14 of 14, 190 s         PASS  bench        16 of 16, 325 s
+    PASS  bench        16 of 16, 287 s         PASS  design       14 of 14, 335 s
+    PASS  coverage     3 of 3, 507 s           PASS  placement    4 of 4, 432 s
+    PASS  equiv        6 of 6, 552 s           PASS  coverage     3 of 3, 562 s
+    PASS  placement    4 of 4, 652 s           PASS  equiv        6 of 6, 789 s
+    PASS  lvs          7 of 7, 1216 s          PASS  frozen       7 of 7, 895 s
+    PASS  gatesim      24 of 24, 1706 s        PASS  crossings    10 of 10, 1420 s
+    PASS  rtl          7 of 7, 1745 s          PASS  lvs          7 of 7, 1608 s
+    PASS  crossings    10 of 10, 1794 s        PASS  gatesim      24 of 24, 2157 s
+    PASS  grid         7 of 7, 2130 s          PASS  rtl          7 of 7, 2159 s
+    PASS  mutants      2 of 2, 2587 s          PASS  mutants      2 of 2, 2870 s
+    PASS  drc          3 of 3, 3262 s          PASS  drc          3 of 3, 3619 s
+    PASS  power        4 of 4, 6421 s          PASS  power        4 of 4, 6425 s
+    PASS  ir           2 of 2, 8264 s          PASS  grid         7 of 7, 6568 s
+    PASS  electrical   13 of 13, 9211 s        PASS  electrical   13 of 13, 9113 s
+    PASS  parasitics   3 of 3, 9216 s          PASS  parasitics   3 of 3, 9118 s
+    PASS  slack        39 of 39, 9228 s        PASS  slack        39 of 39, 9130 s
+    PASS  corners      11 of 11, 9228 s        PASS  corners      11 of 11, 9131 s
+
+Rev B's mutant draw now leaves only the two survivors of the whole draw that
+mark redundant logic; the replayed event held at 1, which survived on commit
+ac3a47c, is caught by the bench of commit 349ed01.
+
+Worst slack of the sign-off timer on the extracted wires, in ps, read from
+each level's timing reports (register endpoints):
+
+=============  ===============  ===============
+mode, corner   Rev A            Rev B
+               setup, hold      setup, hold
+=============  ===============  ===============
+func, SS       +60.6, +25.1     +63.1, +25.1
+func, TT       +207.0, +16.2    +206.6, +16.2
+func, FF       +263.4, +10.8    +263.4, +10.8
+shift, SS      +803.4, +25.1    +803.4, +25.1
+shift, TT      +871.6, +16.2    +871.6, +16.2
+shift, FF      +906.2, +10.8    +906.2, +10.8
+=============  ===============  ===============
+
+These equal the figures of the run of commit ac3a47c on the same layouts.
+Still to report: clocks, sdc, constrained, exceptions, routing, macros, goals
+and record on both levels, and ir on Rev B. They stay in ``signoff/pending``.
