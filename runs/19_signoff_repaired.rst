@@ -27,8 +27,9 @@ signoff-drongo_ce_revb``, after its source tree and synthesis. Each level's
 own checks and hand-off views were run with ``make own-checks``, ``make
 own-checks-revb`` and ``make handoff HANDOFF_LEVEL=...`` in the same clone
 while the commands ran (at ``nice`` 10): all four passed, in 132 s, 506 s,
-146 s and 169 s. The machine ran nothing else, with 32 GB of swap; at most
-2 GB of the swap was used.
+146 s and 169 s. Beside the commands ran only these and the
+mutant draws below; the machine had 32 GB of swap, of which at most 2 GB
+was used at the samples taken.
 
 Own checks and hand-off views
 -----------------------------
@@ -68,16 +69,16 @@ each mode, timing reports and pin order) were written for both levels, each
 corner in an openroad session of its own. Their timing, on the flow's
 extracted wires, in ps:
 
-=============  ================  ================
-mode, corner   setup             hold
-=============  ================  ================
-func, slow     +63.0             +24.1
-func, typical  +207.1            +16.3
-func, fast     +263.1            +10.9
-shift, slow    +801.2            +24.1
-shift, typical +870.3            +16.3
-shift, fast    +905.4            +10.9
-=============  ================  ================
+==============  ================  ================
+mode, corner    setup             hold
+==============  ================  ================
+func, slow      +63.0             +24.1
+func, typical   +207.1            +16.3
+func, fast      +263.1            +10.9
+shift, slow     +801.2            +24.1
+shift, typical  +870.3            +16.3
+shift, fast     +905.4            +10.9
+==============  ================  ================
 
 Both levels gave the same figures: the worst setup path of ``func`` at slow
 runs from ``rst_n`` to the core's reset synchronizer, which the changes do not
@@ -94,44 +95,25 @@ over all modules and 20 of 20 in control logic, one proved equivalent, and
 the only survivor the intake arbiter's mutant of the draw on release 1.0
 (*Drongo-CE verification*, *Draw with seed 2*).
 
-Results when this record was written
-------------------------------------
+Results
+-------
 
-At 20:30 both commands were in their constraint audits, which time each mode
-at SS in an openroad session of its own, one at a time: Rev A's ``shift``
-audit took 15:51 to 19:20 and its ``func`` audit began at 19:20; Rev B's
-``func`` audit took 18:24 to 19:54. Neither command had given a verdict.
-Checks passed so far, with the seconds from each command's start::
-
-    Rev A                                      Rev B
-    PASS  lock         2 of 2, 0 s             PASS  lock         2 of 2, 0 s
-    PASS  size         2 of 2, 121 s           PASS  size         2 of 2, 117 s
-    PASS  structure    7 of 7, 167 s           PASS  structure    7 of 7, 208 s
-    PASS  design       14 of 14, 190 s         PASS  bench        16 of 16, 325 s
-    PASS  bench        16 of 16, 287 s         PASS  design       14 of 14, 335 s
-    PASS  coverage     3 of 3, 507 s           PASS  placement    4 of 4, 432 s
-    PASS  equiv        6 of 6, 552 s           PASS  coverage     3 of 3, 562 s
-    PASS  placement    4 of 4, 652 s           PASS  equiv        6 of 6, 789 s
-    PASS  lvs          7 of 7, 1216 s          PASS  frozen       7 of 7, 895 s
-    PASS  gatesim      24 of 24, 1706 s        PASS  crossings    10 of 10, 1420 s
-    PASS  rtl          7 of 7, 1745 s          PASS  lvs          7 of 7, 1608 s
-    PASS  crossings    10 of 10, 1794 s        PASS  gatesim      24 of 24, 2157 s
-    PASS  grid         7 of 7, 2130 s          PASS  rtl          7 of 7, 2159 s
-    PASS  mutants      2 of 2, 2587 s          PASS  mutants      2 of 2, 2870 s
-    PASS  drc          3 of 3, 3262 s          PASS  drc          3 of 3, 3619 s
-    PASS  power        4 of 4, 6421 s          PASS  power        4 of 4, 6425 s
-    PASS  ir           2 of 2, 8264 s          PASS  grid         7 of 7, 6568 s
-    PASS  electrical   13 of 13, 9211 s        PASS  electrical   13 of 13, 9113 s
-    PASS  parasitics   3 of 3, 9216 s          PASS  parasitics   3 of 3, 9118 s
-    PASS  slack        39 of 39, 9228 s        PASS  slack        39 of 39, 9130 s
-    PASS  corners      11 of 11, 9228 s        PASS  corners      11 of 11, 9131 s
+Both levels gave SIGNOFF PASS: Rev A with 28 checks passed, Rev B with
+29 (Rev B adds the frozen check). Rev A's command took 20,835 s (5 h 47 min)
+and Rev B's 20,587 s (5 h 43 min). The constraint audits, which time each mode at SS in an
+openroad session of its own, one at a time, took most of it: Rev A's
+``shift`` audit ran from 17:51 to 19:20 and its ``func`` audit to 20:53;
+Rev B's ``func`` audit from 18:24 to 19:54 and its ``shift`` audit to
+21:20. The routing check's tile runs and the macros check waited behind them.
+The command wrote each level's figures into the clone's ``runs/signoff.csv``
+(``--record``), which this commit carries.
 
 Rev B's mutant draw now leaves only the two survivors of the whole draw that
 mark redundant logic; the replayed event held at 1, which survived on commit
 ac3a47c, is caught by the bench of commit 349ed01.
 
-Worst slack of the sign-off timer on the extracted wires, in ps, read from
-each level's timing reports (register endpoints):
+Worst slack of the sign-off timer on the extracted wires, in ps (register
+endpoints):
 
 =============  ===============  ===============
 mode, corner   Rev A            Rev B
@@ -146,5 +128,95 @@ shift, FF      +906.2, +10.8    +906.2, +10.8
 =============  ===============  ===============
 
 These equal the figures of the run of commit ac3a47c on the same layouts.
-Still to report: clocks, sdc, constrained, exceptions, routing, macros, goals
-and record on both levels, and ir on Rev B. They stay in ``signoff/pending``.
+Other figures of the same run:
+
+=================================  ======================  ======================
+figure                             Rev A                   Rev B
+=================================  ======================  ======================
+IR drop, VDD and VSS (estimate)    1.24% (7.8 mV),         1.24% (7.8 mV),
+                                   1.79% (11.3 mV)         1.79% (11.3 mV)
+power, ``workload`` at SS          128.2 mW                128.2 mW
+routed wire                        1,226,338 um            1,226,721 um
+DRC, seed 1 windows                PASS, 141,935 markers   PASS, 141,938 markers
+                                   not judged              not judged
+port registers from the mean       14.3 ps at SS           14.3 ps at SS
+``clk`` arrival
+goals                              read 98.75%, write      the same
+                                   98.92%, die 85,228 um2
+=================================  ======================  ======================
+
+Lines of the report, in the order each level printed them::
+
+    Rev A
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 121 s
+    PASS  structure    7 of 7 items passed, 167 s
+    PASS  design       14 of 14 items passed, 190 s
+    PASS  bench        16 of 16 items passed, 287 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 507 s
+    PASS  equiv        6 of 6 items passed, 552 s
+    PASS  placement    4 of 4 items passed, 652 s
+    PASS  lvs          7 of 7 items passed, 1216 s
+    PASS  gatesim      24 of 24 items passed, 1706 s
+    PASS  rtl          7 of 7 items passed, 1745 s
+    PASS  crossings    10 of 10 items passed, 1794 s
+    PASS  grid         7 of 7 items passed, 2130 s
+    PASS  mutants      2 of 2 items passed, 2587 s
+    PASS  drc          3 of 3 items passed, 3262 s
+    PASS  power        4 of 4 items passed, 6421 s
+    PASS  ir           2 of 2 items passed, 8264 s
+    PASS  electrical   13 of 13 items passed, 9211 s
+    PASS  parasitics   3 of 3 items passed, 9216 s
+    PASS  slack        39 of 39 items passed, 9228 s
+    PASS  corners      11 of 11 items passed, 9228 s
+    PASS  macros       15 of 15 items passed, 14710 s
+    PASS  exceptions   3 of 3 items passed, 20161 s
+    PASS  constrained  19 of 19 items passed, 20164 s
+    PASS  clocks       16 of 16 items passed, 20164 s
+    PASS  sdc          21 of 21 items passed, 20167 s
+    PASS  routing      6 of 6 items passed, 20835 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS drongo_ce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    Rev B
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 117 s
+    PASS  structure    7 of 7 items passed, 208 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        16 of 16 items passed, 325 s
+    PASS  design       14 of 14 items passed, 335 s
+    PASS  placement    4 of 4 items passed, 432 s
+    PASS  coverage     3 of 3 items passed, 562 s
+    PASS  equiv        6 of 6 items passed, 789 s
+    PASS  frozen       7 of 7 items passed, 895 s
+    PASS  crossings    10 of 10 items passed, 1420 s
+    PASS  lvs          7 of 7 items passed, 1608 s
+    PASS  gatesim      24 of 24 items passed, 2157 s
+    PASS  rtl          7 of 7 items passed, 2159 s
+    PASS  mutants      2 of 2 items passed, 2870 s
+    PASS  drc          3 of 3 items passed, 3619 s
+    PASS  power        4 of 4 items passed, 6425 s
+    PASS  grid         7 of 7 items passed, 6568 s
+    PASS  ir           2 of 2 items passed, 8297 s
+    PASS  electrical   13 of 13 items passed, 9113 s
+    PASS  parasitics   3 of 3 items passed, 9118 s
+    PASS  slack        39 of 39 items passed, 9130 s
+    PASS  corners      11 of 11 items passed, 9131 s
+    PASS  exceptions   3 of 3 items passed, 19718 s
+    PASS  constrained  19 of 19 items passed, 19720 s
+    PASS  clocks       16 of 16 items passed, 19721 s
+    PASS  sdc          21 of 21 items passed, 19723 s
+    PASS  macros       15 of 15 items passed, 19834 s
+    PASS  routing      6 of 6 items passed, 20587 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS drongo_ce_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -28,19 +28,15 @@ release 1.0 and passes now, and the repaired RTL was laid out once on the same
 outline, with Rev B's two changes made again as its metal-only ECO (run record
 *Repairs of the RTL, laid out once*).
 
-The repaired design is **not yet signed off**. The sign-off command of commit
-1953c25 was judging both levels of the layouts that the flow of commit ac3a47c
-built when this was written (run record *Sign-off of the repaired layout*).
-Rev A had passed 21 checks and Rev B 21, none failing: lock, size, design,
-structure, bench, coverage, equiv, gatesim, crossings, mutants, lvs,
-placement, rtl, grid, drc, power, electrical, parasitics, slack and corners on
-both, ir on Rev A, frozen on Rev B. Clocks, sdc, constrained, exceptions,
-routing, macros, goals and record had not reported on either level, nor ir on
-Rev B; they stand in `signoff/pending`. The own checks of both levels passed
-on the same layouts, Rev B's XOR against the new Rev A shows no difference
-below M1, and the hand-off views of both levels were rebuilt (`make
-handoff`). The last signed-off design is still release 1.0, the checkout of
-commit 5db6e79.
+The repaired design is **signed off** on both levels: SIGNOFF PASS on Rev A
+(28 checks passed) and on Rev B (29), with the pending list empty, from the
+sign-off command of commit 1953c25 on the layouts that the flow of commit
+ac3a47c built (run record *Sign-off of the repaired layout*). The own checks
+of both levels passed on the same layouts, Rev B's XOR against the new Rev A
+shows no difference below M1, and the hand-off views of both levels were
+rebuilt (`make handoff`). No release run (`make signoff RELEASE=1`) of the
+repaired design has been made, so the last release is still release 1.0, the
+checkout of commit 5db6e79.
 
 **Rev A** is the base layout. **Rev B**, the metal-only respin, is built on
 Rev A's routed database by two ECO stages (`make revb`), one a change, with
@@ -62,6 +58,7 @@ figures are seed 1 unless a range is given.
 | core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +59.7 ps on extracted wires; sign-off's timer: +60.6 ps at SS, +207.0 ps at TT, +263.4 ps at FF in `func`, +803.4, +871.6 and +906.2 ps in `shift` | sign-off's timer: +63.1 ps at SS, +206.6 ps at TT, +263.4 ps at FF in `func`, `shift` as Rev A | finish stage, `signoff run` (slack) |
 | hold at SS and FF, 8 ps uncertainty | +10.9 ps at FF on extracted wires; sign-off's timer: +25.1, +16.2 and +10.8 ps at SS, TT and FF in both modes | the same | finish stage, `signoff run` (slack) |
 | Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 80.2 ps; (b) 11 gates, 92.1 ps; loops keep 389.4 and 354.4 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 153 endpoints that the changed nets reach: worst +15.2 ps (was +17.1), largest loss 10.7 ps; the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference on the 36 layers below M1; sign-off's frozen check passes | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor`, `signoff run` (frozen) |
+| static IR drop at most 2% of the supply | VDD 1.24% (7.8 mV), VSS 1.79% (11.3 mV), an estimate (the memories' power only as their Liberty gives it); 128.2 mW on `workload` at SS | the same; 128.2 mW | `signoff run` (ir, power) |
 | insertion at most 350 ps, skew within 80 ps | clk 333.4 ps and 54.1 ps over 35,899 register and memory clock pins; ring_clk 160.7 ps and 8.6 ps (extracted) | the same, to 0.1 ps | `make clock-report CLOCK_EXTRACT=1` |
 | SLVT at most 32% of cells | 6.32% of 145,162 cells | the same | `make vt-share` |
 | rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | 53.88% routed, aspect 1.599, core 363.6 x 227.3 um | the same outline | `make utilization` |
@@ -90,8 +87,8 @@ models (`make model`); the full-size RTL with the five repairs; the bench,
 with twelve runs on each revision and a failing-before, passing-after phase
 or run for each repair; constraints by mode; the flow from floorplan to GDS
 with scan chains, spare groups, the clock tree and routing; Rev B's ECO stages and its bench; the project's own checks, each seen failing
-on a bad input; the own checks and hand-off views of both levels at the
-repaired layout.
+on a bad input; the sign-off of both levels at the repaired layout, with
+their own checks and hand-off views.
 
 What is open:
 
@@ -113,8 +110,7 @@ What is open:
   the repaired design, with the same single survivor on both revisions. The
   DRC draws with seeds 2 to 5 ran on release 1.0's layouts and have not been
   run on the repaired layout.
-- The sign-off command's checks named above, which had not reported on the
-  repaired layout, and then a release run (`make signoff RELEASE=1`).
+- A release run (`make signoff RELEASE=1`) of the repaired design.
 
 ## Building and testing
 
