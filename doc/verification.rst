@@ -498,10 +498,10 @@ that owner's page and soon reaches the run's limit of 20 errors.
 
 In ``write_error_codes`` the failed writes are chosen from the reference
 model's chunking while the copy's translations are held, so that none of its
-writes has left yet. The interface does not say which response a record
-carries when a chunk has several failed writes, so the scoreboard accepts any
-of them. Here a chunk with two failed writes (the first and the last) has the
-same response on both.
+writes has left yet. Here a chunk with two failed writes (the first and the
+last) has the same response on both, so it is the random BRESP errors of
+``faults`` that tell the record of the first failed write from that of a later
+one (*Readings of the interface*).
 
 The interface gives no bound on the time from the retirement of the earlier
 copies to a fenced copy's first request. ``fence_records_held`` allows 200
@@ -601,8 +601,8 @@ Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
   first transfer is at the fifth edge.
 - A translation response is judged against its tag as it stood when the
   response was accepted.
-- A chunk with several failed writes may carry the response of any of them in
-  its record.
+- Where several writes of a chunk fail, its record carries the response of the
+  first of them in write order.
 
 The delay from a copy's retirement to its free slot and ``desc_ready``, the
 meaning of ``STREAM_AT_MMU`` and a release chunk's VAs are judged as

@@ -959,10 +959,10 @@ task automatic scenario_write_error_codes();
     string own = "";
     string reason = "";
     for (int r = 1; r < 4; r++) if (k.write_codes[r]) own = {own, choose(own == "", "", " or "), bresp_name(2'(r))};
-    if (k.write_error && !(k.record_kind == 2 && k.record_code[7:2] == 0 && k.write_codes[k.record_code[1:0]]))
-      reason = $sformatf("chunk %0d of the copy (%s): record of kind %0d with response %0d (%s), but its own failed writes answered %s; the record carries its chunk's write response (Fault record port)",
+    if (k.write_error && !(k.record_kind == 2 && k.record_code == {6'd0, k.write_first_code}))
+      reason = $sformatf("chunk %0d of the copy (%s): record of kind %0d with response %0d (%s), but its failed writes answered %s, the first of them %s; the record carries the first failed write's response (Fault record port)",
                          ci - c.first_chunk, k.name(), k.record_kind, k.record_code, bresp_name(k.record_code[1:0]),
-                         own);
+                         own, bresp_name(k.write_first_code));
     else if (!k.write_error && k.record_kind >= 0)
       reason = $sformatf("chunk %0d of the copy (%s): record of kind %0d with response %0d, though every write with its bytes returned OKAY; only a write that fails marks a chunk (Fault record port)",
                          ci - c.first_chunk, k.name(), k.record_kind, k.record_code);

@@ -564,7 +564,7 @@ class RefModel;
       count[CNT_FAULTS]++;
     end else if (c.record_due && !c.record_sent) begin
       int expect_kind = c.read_error ? 1 : 2;
-      bit [3:0] codes = c.read_error ? c.read_codes : c.write_codes;
+      bit [3:0] codes = c.read_error ? c.read_codes : (4'b0001 << c.write_first_code);
       if (kind != expect_kind || code[7:2] != 0 || !codes[code[1:0]])
         fail($sformatf("%s: expected kind %0d with one of the responses %b for %s", what, expect_kind, codes, c.name()));
       if (cyc <= c.retire_cycle) fail($sformatf("%s: sent in the cycle its chunk retired", what));
@@ -862,7 +862,10 @@ class RefModel;
       // every chunk with bytes in the failed write has lost them
       for (int ci = w.first_chunk; ci <= w.last_chunk; ci++) begin
         Chunk c = chunks[id][ci];
-        if (!c.write_error) c.write_error_seq = w.seq;
+        if (!c.write_error) begin
+          c.write_error_seq = w.seq;
+          c.write_first_code = resp;
+        end
         c.write_error = 1;
         c.write_codes[resp] = 1;
       end

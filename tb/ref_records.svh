@@ -69,6 +69,7 @@ class Chunk;
   bit write_error;
   int write_error_seq = -1;
   bit [3:0] write_codes;
+  logic [1:0] write_first_code;
   bit retired;
   longint retire_cycle = -1;
   bit record_due;
