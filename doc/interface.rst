@@ -230,6 +230,14 @@ one or two beats of one INCR burst, ``ARID`` = tag. Beats of one ID return in
 order; beats of different IDs may interleave in any way. The subordinate must
 return exactly ``ARLEN`` + 1 beats for each AR.
 
+Every source beat is read once. Where a destination page boundary falls inside
+a source beat, the chunks on either side of it share that beat, and one of
+them reads it. The earlier chunk reads it, unless the copy starts inside that
+beat and the beat has bit 6 of its address set, or the copy's last byte lies
+in that beat; the later chunk reads it then. The other chunk's read leaves the
+shared beat out, so its read is one beat shorter, and a chunk that lies wholly
+inside the shared beat has no read and no AR.
+
 Writes. Every write is a single beat to one 64-byte destination block,
 ``AWID`` = stream, with the strobes set for exactly the bytes that the copy
 writes in that block. W beats follow AW order (AXI4 has no WID); an AW may be
@@ -394,7 +402,9 @@ Streams run independently. Within one stream:
 
 Read errors. A chunk whose read returns an error is still written in order,
 and its destination bytes are undefined afterwards; its fault record and the
-copy's release status report the error.
+copy's release status report the error. An error on a shared source beat
+(*AXI4 manager*) is recorded only for the chunk that read it, and the bytes that the
+other chunk takes from that beat are undefined as well.
 
 Descriptor slots. The 256 slots are shared, and the descriptor port cannot skip
 a descriptor that waits for a slot, so a stream whose fault is not serviced can
