@@ -65,7 +65,9 @@ order with gaps, and reversed groups. In random order a burst's second beat
 can be made ready up to a set number of cycles after its first. Write
 responses follow AW order per ID after a random latency, or oldest first
 across IDs. RRESP and BRESP errors, and random ready on AR, AW and W, are set
-per run.
+per run. The memory also keeps, for every copy, the source blocks that its
+chunks have read, and fails an AR that reads one of them again. This judges
+the read-once rule without the reference model's choice of reader.
 
 The MMU maps each virtual page to a scattered physical page that stays fixed
 for the run. It answers in random order after a random latency, and can fault
@@ -103,7 +105,12 @@ retirement, and checks:
   pending fault while it already holds ``TAG_SHARE`` tags;
 - the fence rule at the first request of a fenced copy;
 - one AR per data chunk after its translation, with the source block's PA and
-  exactly the beats that the chunk spans;
+  exactly the beats that the chunk reads. Where a destination page boundary
+  falls inside a source beat, the model picks the chunk that reads it by the
+  rule of *AXI4 manager*, and the other chunk's AR leaves that beat out, or
+  is not expected at all when the chunk lies wholly inside the beat;
+- a read error on a shared source beat charged to the chunk that read it
+  alone, with the other chunk's bytes from that beat no longer judged;
 - per stream, every AW in order with the expected PA, every W with exactly the
   expected strobes and bytes, and no W before the R beats it carries;
 - every release's AW and W after the B of every write of its copy, with the
@@ -470,19 +477,19 @@ page_split_latency       latency      Stream 1 copies 253 bytes from a page-alig
                                       into the copy, inside the bank 1 beat at source offset
                                       0x40: chunk A holds bytes 0 to 97, B 98 to 127 and C
                                       the rest. Every ready is high and translations take 1
-                                      cycle. R beats: A's two back to back, B's 5 cycles
-                                      later, and C's two 4 cycles after B's in rounds 0 and
-                                      1, 10 cycles after in rounds 2 and 3. The page's last
-                                      block must reach W within 9 cycles of the later of
-                                      A's and B's reads of the shared beat. C's first write
-                                      with bytes of its last beat is held to 9 cycles where
-                                      C is at the head, which it must be in rounds 2 and 3.
-                                      Rounds 4 and 5 copy 200 bytes to offset 0xFE0, so the
-                                      page ends inside a bank 0 beat, with B's beats 5
-                                      cycles after A's, and the page's last block must
-                                      reach W within 9 cycles of A's read. Each pair of
-                                      rounds starts once from an even edge and once from an
-                                      odd one.
+                                      cycle. A reads the shared beat and B has no read.
+                                      R beats: A's two back to back, and C's two 9 cycles
+                                      later in rounds 0 and 1, 15 cycles later in rounds 2
+                                      and 3. The page's last block must reach W within 9
+                                      cycles of A's read of the shared beat. C's first
+                                      write with bytes of its last beat is held to 9 cycles
+                                      where C is at the head, which it must be in rounds 2
+                                      and 3. Rounds 4 and 5 copy 200 bytes to offset 0xFE0,
+                                      so the page ends inside a bank 0 beat that A reads.
+                                      B reads only its second beat, 5 cycles after A's, and
+                                      the page's last block must reach W within 9 cycles of
+                                      A's read. Each pair of rounds starts once from an
+                                      even edge and once from an odd one.
 =======================  ===========  =======================================================
 
 A translation response is judged against its tag as it stood when the
@@ -509,9 +516,11 @@ cycles, well above the 9 cycles seen on an RTL copy with the fence repaired
 (*Results on the present RTL*).
 
 The specification (*Drain*) drains a bank 1 source beat that a destination
-page splits as one operation, which waits for the next chunk's read of the
-same beat. *Drongo-CE interface* therefore times the page's last block from
-the later of the two reads in bank 1 alone. A split in bank 0 reads the whole
+page splits as one operation, which waited for the next chunk's read of the
+same beat while both chunks read it. *Drongo-CE interface* times the page's
+last block from the later of the two reads in bank 1 alone. Now that the beat
+is read once, the bench takes that as the beat's one R handshake, whichever
+chunk read it. A split in bank 0 reads the whole
 beat from the first chunk's slot and does not wait. On an idle block the
 drain alternates the banks, and only one of the two alignments of the beats
 to that turn showed the fault. Earlier traffic may have shifted the turn, so
@@ -581,13 +590,40 @@ with the work tree's bench: ``ring`` failed only on Rev B's expectations, as it
 must, and ``faults`` failed for another reason, the AR of
 ``stray_before_reuse``, before its Rev B phase was reached.
 
+Read-once rule on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*AXI4 manager* now has every source beat read once. The present RTL still
+reads a shared beat for both chunks, so every run with copies whose
+destination page ends inside a source beat fails on the AR of the chunk that
+should leave the beat out. On seed 1 (``NUM_STREAMS`` 6) these are
+``latency``, ``misaligned``, ``faults``, ``unserviced``, ``reorder``,
+``reset_core``, ``reset_ring``, ``ring`` and ``fence``. ``workload``,
+``full_tables`` and ``long_latency`` copy aligned blocks only and pass.
+``misaligned`` fails the same way on seeds 1 to 4. A typical first reason
+(seed 1) is
+
+.. code-block:: text
+
+   AR on id 78: addr 0x222bd03c4e80 len 1, expected 0x222bd03c4ec0 len 0 for
+   stream 3 chunk 17 (copy 12, tag 78, src_va 0x1cdeb845aaebd, dst_va
+   0x1f5ff4af2e000, 67 bytes); its first source beat is read by the chunk
+   before it
+
+and the memory's own check fails chunk 16's AR, which came later, as a second
+read of source block 0x222bd03c4e80. In ``latency`` the page's last block of
+``page_split_latency`` also comes 26 to 37 cycles after A's read, because the
+RTL waits for B's read of the same beat, which the phase no longer plans.
+
 Readings of the interface
 -------------------------
 
 Where *Drongo-CE interface* leaves a choice, the testbench judges as below.
 
 - Translation requests of one stream leave in cutting order (replays aside).
-- A read covers exactly the 64-byte blocks that the chunk spans.
+- A read covers exactly the 64-byte blocks that the chunk spans, less a
+  shared source beat that the chunk on the other side of the page boundary
+  reads.
 - A write error marks every chunk with bytes in that write, so a write shared
   by two chunks gives a record for each.
 - A descriptor with ``length`` 0 and ``release`` clear is not counted in
@@ -631,7 +667,8 @@ the R and W handshakes of each stream (``judge_latency`` and
   chunk.
 - Where a destination page splits a source beat with bit 6 set, the block
   that ends the page is counted from the later of the two reads of that beat.
-  A split beat in bank 0 counts from the first chunk's read alone.
+  The beat is read once (*AXI4 manager*), so that is its one R handshake, and
+  the same holds for a split beat in bank 0.
 - A chunk is not judged if, in any cycle from its last beat to its W,
   ``axi_awvalid`` or ``axi_wvalid`` was high with its ready low, or another
   stream's next write had all its source beats (for a release, the B of every

@@ -238,7 +238,15 @@ class AxiMemory;
 
   function bit plan_ready();
     foreach (r_plan[i])
-      if (r_plan[i] >= 0 && !r_plan_bursts.exists(r_plan[i])) return 0;
+      if (r_plan[i] >= 0 && !r_plan_bursts.exists(r_plan[i])) begin
+        int s = int'(r_plan[i] >> 32);
+        int seq = int'(r_plan[i] & 32'hFFFF_FFFF);
+        if (seq < ref_model.chunks[s].size()) if (ref_model.chunks[s][seq].read_beats == 0) begin
+          fail($sformatf("testbench: an R beat is planned for %s, which has no read", ref_model.chunks[s][seq].name()));
+          r_plan.delete(i);
+        end
+        return 0;
+      end
     return 1;
   endfunction
 
@@ -354,6 +362,7 @@ class AxiMemory;
       b.second_ready = b.ready_cycle;
       if (second_beat_hi > 0) b.second_ready += rng.range(second_beat_lo, second_beat_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
+      if (b.chunk != null) check_read_once(b.chunk, p.araddr, b.beats);
       ars_of_id[b.id] = ars(b.id) + 1;
       ar_cycle_of_id[b.id] = cycle;
       ar_addr_of_id[b.id] = p.araddr;
@@ -451,6 +460,18 @@ class AxiMemory;
       end
     end
     return {w_fire, r_fire};
+  endfunction
+
+  // Every source beat is read once (AXI4 manager), so no block of a copy's source may
+  // come back for a second chunk. Judged apart from the model's split rule.
+  function void check_read_once(Chunk c, logic [46:0] addr, int beats);
+    for (int i = 0; i < beats; i++) begin
+      longint unsigned block = (longint'(addr) >> 6) + longint'(i);
+      if (c.copy.source_reader.exists(block))
+        fail($sformatf("AR id %0d addr 0x%0h reads source block 0x%0h again for %s; chunk %0d of the copy has read it",
+                       c.tag, addr, block << 6, c.name(), c.copy.source_reader[block]));
+      else c.copy.source_reader[block] = c.seq;
+    end
   endfunction
 
   // A manager keeps valid and payload until ready

@@ -157,9 +157,9 @@ task automatic scenario_reserve_carry();
   wait_copies_done(b, copies_b + 1, 4000);
   for (int i = base_b; i < ref_model.chunks[b].size(); i++) begin
     Chunk c = ref_model.chunks[b][i];
-    expect_that(c.translated && (c.is_release || c.beats_seen == c.beats),
-                $sformatf("stream B chunk %0d: translated %0d, %0d of %0d beats read", i, c.translated,
-                          c.beats_seen, c.beats));
+    expect_that(c.translated && (c.is_release || c.beats_present == c.beats),
+                $sformatf("stream B chunk %0d: translated %0d, %0d of %0d beats present", i, c.translated,
+                          c.beats_present, c.beats));
   end
   expect_that(ref_model.chunks[b].size() - base_b == 6,
               $sformatf("stream B's copy was cut into %0d chunks, expected five and a release",
@@ -1016,7 +1016,8 @@ task automatic scenario_fence_records_held();
   // A's read of 31 bytes returns SLVERR; B is fenced behind A
   index = ref_model.copies[s].size();
   memory.r_error_chunk[chunk_key(s, ref_model.chunks[s].size())] = 2'd2;
-  source.push(make_copy(s, 31, rand_offset(1), rand_offset(1), 1, 0));
+  // A stays inside one destination page, so that its first chunk reads every byte
+  source.push(make_copy(s, 31, rand_offset(1), rand_offset(1) % (4096 - 31), 1, 0));
   source.push(make_copy(s, 512, rand_offset(1), rand_offset(1), 1, 1));
   start = cycle;
   while (ref_model.copies[s].size() < index + 2 && cycle - start < 1000) @(posedge clk);
@@ -1074,18 +1075,16 @@ endfunction
 
 // The destination page ends 98 bytes into the copy, inside its second source
 // beat (bank 1), so chunk A holds bytes 0 to 97, B 98 to 127 and C the rest.
-// A and B both read that beat, and the drain waits for B's read to emit the
-// page's last block, which is timed from the later of the two reads. R beats:
-// A's two back to back, B's 5 cycles later and C's two 4 cycles after B's. C is
-// then not at the head, since the page's last block leaves W after C's last
-// beat. In rounds 2 and 3 C's beats come 10 cycles after B's, once that block
-// has left, and C's first write with bytes of its last beat is judged. In
-// rounds 4 and 5 the page ends 32 bytes into a 200-byte copy, inside a bank 0
-// beat, and B's beats come 5 cycles after A's. Only a bank 1 split waits for
-// the next chunk, so there the page's last block is timed from A's read alone.
-// On this idle block the drain alternates the banks, but earlier traffic may
-// have shifted which bank falls on even edges, so each pair of rounds starts
-// on edges of either parity to meet both.
+// A reads that beat and B, wholly inside it, has no read. The page's last
+// block is timed from A's read of the beat. R beats: A's two back to back and
+// C's two 9 cycles later, where B's read used to come 5 cycles after A's and
+// C's 4 after it. C is then not at the head. In rounds 2 and 3 C's beats come
+// 6 cycles later still, and C's first write with bytes of its last beat is
+// judged. In rounds 4 and 5 the page ends 32 bytes into a 200-byte copy,
+// inside a bank 0 beat that A reads, so B reads only its second beat, 5 cycles
+// after A's. On this idle block the drain alternates the banks, but earlier
+// traffic may have shifted which bank falls on even edges, so each pair of
+// rounds starts on edges of either parity to meet both.
 task automatic scenario_page_split_latency();
   int s = 1;
   int lo = mmu.latency_lo;
@@ -1106,10 +1105,9 @@ task automatic scenario_page_split_latency();
     if (bank0) begin
       memory.r_plan = '{chunk_key(s, base), -1, -1, -1, -1};
       memory.r_plan.push_back(chunk_key(s, base + 1));
-      memory.r_plan.push_back(chunk_key(s, base + 1));
-      repeat (7) memory.r_plan.push_back(-1);
+      repeat (8) memory.r_plan.push_back(-1);
     end else begin
-      memory.r_plan = '{chunk_key(s, base), chunk_key(s, base), -1, -1, -1, -1, chunk_key(s, base + 1)};
+      memory.r_plan = '{chunk_key(s, base), chunk_key(s, base), -1, -1, -1, -1, -1};
       repeat (gap - 1) memory.r_plan.push_back(-1);
     end
     memory.r_plan.push_back(chunk_key(s, base + 2));
@@ -1128,11 +1126,11 @@ task automatic scenario_page_split_latency();
     for (int i = 0; i < 3; i++) k[i] = ref_model.chunks[s][c.first_chunk + i];
     page_end = ref_model.writes[s][k[0].last_write];
     if (bank0)
-      beats_ok = k[0].beats == 1 && k[1].beat_cycle[0] == k[0].beat_cycle[0] + 5 &&
-                 k[2].beat_cycle[0] == k[1].beat_cycle[1] + 8;
+      beats_ok = k[0].beats == 1 && k[1].beat_cycle[0] == k[0].beat_cycle[0] &&
+                 k[1].beat_cycle[1] == k[0].beat_cycle[0] + 5 && k[2].beat_cycle[0] == k[1].beat_cycle[1] + 9;
     else
-      beats_ok = k[0].beat_cycle[1] == k[0].beat_cycle[0] + 1 && k[1].beat_cycle[0] == k[0].beat_cycle[1] + 5 &&
-                 k[2].beat_cycle[0] == k[1].beat_cycle[0] + gap;
+      beats_ok = k[0].beat_cycle[1] == k[0].beat_cycle[0] + 1 && k[1].beats == 1 &&
+                 k[1].beat_cycle[0] == k[0].beat_cycle[1] && k[2].beat_cycle[0] == k[0].beat_cycle[1] + 5 + gap;
     expect_that(beats_ok && k[2].beat_cycle[1] == k[2].beat_cycle[0] + 1,
                 $sformatf("testbench: round %0d, R beats at cycles %0d %0d, %0d %0d, %0d %0d", round,
                           k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[1].beat_cycle[1],
@@ -1157,7 +1155,7 @@ task automatic scenario_page_split_latency();
       expect_that(a.w_latency <= 9,
                   $sformatf("round %0d: W of the destination page's last block (VA 0x%0h) at cycle %0d, %0d cycles after %s of the split source beat; at most 9 with no back-pressure (Rates and latencies)",
                             r, page_end.dst_va, page_end.w_cycle, a.w_latency,
-                            choose(r < 4, "the later of A's and B's reads", "A's read")));
+                            "A's read"));
     if (r == 2 || r == 3)
       expect_that(c.latency_note == "", $sformatf("testbench: round %0d, chunk C is %s", r, latency_verdict(c)));
     if (c.latency_note == "")

@@ -339,6 +339,7 @@ class RefModel;
       k.first_write = c.first_write + int'(((dva & ~64'd63) - (d.dst_va & ~64'd63)) >> 6);
       k.last_write = c.first_write + int'((((dva + n - 1) & ~64'd63) - (d.dst_va & ~64'd63)) >> 6);
       k.beats = int'(((sva + n - 1) >> 6) - (sva >> 6)) + 1;
+      k.read_beats = k.beats;
       for (int wi = k.first_write; wi <= k.last_write; wi++) begin
         if (writes[s][wi].first_chunk < 0) writes[s][wi].first_chunk = k.seq;
         writes[s][wi].last_chunk = k.seq;
@@ -347,6 +348,7 @@ class RefModel;
       unfreed_chunks++;
       offset += n;
     end
+    for (int ci = c.first_chunk + 1; ci < chunks[s].size(); ci++) share_beat(chunks[s][ci - 1], chunks[s][ci]);
 
     // release chunk and its write
     if (d.semaphore) begin
@@ -379,6 +381,23 @@ class RefModel;
     copies_open++;
     copies_unreleased++;
     slots_taken++;
+  endfunction
+
+  // Where a destination page boundary falls inside a source beat, one of the two chunks
+  // reads it (AXI4 manager): the later one if the copy starts in that beat and the beat
+  // is in bank 1, or if the copy ends in it, and the earlier one otherwise
+  function void share_beat(Chunk first, Chunk second);
+    longint unsigned beat = second.src_va >> 6;
+    longint unsigned copy_first = first.copy.desc.src_va >> 6;
+    longint unsigned copy_last = (first.copy.desc.src_va + first.copy.desc.length - 1) >> 6;
+    if (((first.src_va + first.length - 1) >> 6) != beat) return;
+    first.shares_last = second;
+    second.shares_first = first;
+    if ((copy_first == beat && beat[0]) || copy_last == beat) first.read_beats--;
+    else begin
+      second.read_first = 1;
+      second.read_beats--;
+    end
   endfunction
 
   // ---------------------------------------------------------------- translation
@@ -597,16 +616,17 @@ class RefModel;
       fail($sformatf("AR on id %0d addr 0x%0h: the tag is not translated (state %s)", id, addr, tag_state[id].name()));
       return null;
     end
-    if (c.is_release || c.ar_seen) begin
-      fail($sformatf("AR on id %0d addr 0x%0h: no read is due for %s", id, addr, c.name()));
+    if (c.is_release || c.ar_seen || c.read_beats == 0) begin
+      string why = c.read_beats == 0 && !c.is_release ? "; its source beat is shared and read by the chunk on the other side of the page boundary" : "";
+      fail($sformatf("AR on id %0d addr 0x%0h len %0d: no read is due for %s%s", id, addr, len, c.name(), why));
       return null;
     end
     if (c.translate_cycle >= cyc) fail($sformatf("AR on id %0d in the cycle of its translation", id));
-    expect_addr = pa_of(c.src_va) & ~47'd63;
-    expect_len = c.beats - 1;
+    expect_addr = pa_of((c.src_va & ~64'd63) + 64 * longint'(c.read_first));
+    expect_len = c.read_beats - 1;
     if (addr != expect_addr || len != expect_len)
-      fail($sformatf("AR on id %0d: addr 0x%0h len %0d, expected 0x%0h len %0d for %s", id, addr, len,
-                     expect_addr, expect_len, c.name()));
+      fail($sformatf("AR on id %0d: addr 0x%0h len %0d, expected 0x%0h len %0d for %s%s", id, addr, len,
+                     expect_addr, expect_len, c.name(), shared_note(c)));
     c.ar_seen = 1;
     c.ar_cycle = cyc;
     return c;
@@ -631,22 +651,73 @@ class RefModel;
     end
   endfunction
 
-  function void on_r(Chunk c, int beat, logic [1:0] resp, bit last, longint cyc);
-    note(c.tag, $sformatf("R beat %0d resp %0d", beat, resp));
-    c.beats_seen++;
-    if (beat < 2) c.beat_cycle[beat] = cyc;
-    if (resp != 0) begin
-      c.read_codes[resp] = 1;
-      if (!c.read_error) begin
-        c.read_error = 1;
-        c.copy.read_error = 1;
-        forget_chunk_data(c);
+  function string shared_note(Chunk c);
+    if (c.shares_first != null && c.read_first == 1)
+      return "; its first source beat is read by the chunk before it";
+    if (c.shares_last != null && c.read_beats < c.beats)
+      return "; its last source beat is read by the chunk after it";
+    if (c.shares_first != null || c.shares_last != null)
+      return "; it reads the source beat that it shares across a destination page boundary";
+    return "";
+  endfunction
+
+  // bytes of chunk c that come from its source beat b
+  function void forget_beat_data(Chunk c, int b);
+    longint unsigned beat_lo = ((c.src_va >> 6) + longint'(b)) << 6;
+    longint unsigned src_lo = beat_lo > c.src_va ? beat_lo : c.src_va;
+    longint unsigned src_hi = (beat_lo + 63 < c.src_va + c.length - 1) ? beat_lo + 63 : c.src_va + c.length - 1;
+    for (int wi = c.first_write; wi <= c.last_write; wi++) begin
+      Write w = writes[c.stream][wi];
+      longint unsigned lo, hi;
+      chunk_bytes_in_block(c, w.dst_va, lo, hi);
+      if (lo < c.dst_va + (src_lo - c.src_va)) lo = c.dst_va + (src_lo - c.src_va);
+      if (hi > c.dst_va + (src_hi - c.src_va)) hi = c.dst_va + (src_hi - c.src_va);
+      if (lo <= hi) begin
+        strobe_t m = span_strobe(int'(lo - w.dst_va), int'(hi - w.dst_va));
+        w.check &= ~m;
+        image_forget(longint'(w.addr) >> 6, m);
       end
     end
-    if (last) begin
+  endfunction
+
+  // Source beat b of chunk c is present, from its own read or from the neighbour's
+  function void beat_present(Chunk c, int b, logic [1:0] resp, bit own, longint cyc);
+    // a beat read twice has already failed its AR and counts once
+    if (c.beat_cycle[b] >= 0) return;
+    c.beat_cycle[b] = cyc;
+    c.beats_present++;
+    if (resp != 0) begin
+      if (own) begin
+        c.read_codes[resp] = 1;
+        if (!c.read_error) begin
+          c.read_error = 1;
+          c.copy.read_error = 1;
+          forget_chunk_data(c);
+        end
+      end else
+        forget_beat_data(c, b);
+    end
+    if (c.beats_present == c.beats) begin
       c.r_done_cycle = cyc;
       note_data_done(c, cyc);
     end
+  endfunction
+
+  // Beat `beat` of chunk c's own read. A shared beat is also present for the neighbour,
+  // the earlier chunk first.
+  function void on_r(Chunk c, int beat, logic [1:0] resp, bit last, longint cyc);
+    int b = c.read_first + beat;
+    note(c.tag, $sformatf("R beat %0d resp %0d", beat, resp));
+    c.beats_seen++;
+    if (b >= c.beats) begin
+      fail($sformatf("R beat %0d of %s, which reads %0d beats", beat, c.name(), c.read_beats));
+      return;
+    end
+    if (b == 0 && c.shares_first != null && c.read_first == 0)
+      beat_present(c.shares_first, c.shares_first.beats - 1, resp, 0, cyc);
+    beat_present(c, b, resp, 1, cyc);
+    if (b == c.beats - 1 && c.shares_last != null && c.read_first + c.read_beats == c.beats)
+      beat_present(c.shares_last, 0, resp, 0, cyc);
   endfunction
 
   // Head rule, data part: every earlier chunk of the stream had all its data at least
@@ -878,7 +949,7 @@ class RefModel;
     while (retire_ptr[s] < chunks[s].size()) begin
       Chunk c = chunks[s][retire_ptr[s]];
       if (!writes[s][c.last_write].b_seen) break;
-      if (!c.translated || (!c.is_release && c.beats_seen != c.beats))
+      if (!c.translated || (!c.is_release && c.beats_present != c.beats))
         fail($sformatf("%s written before it was translated and read", c.name()));
       c.retired = 1;
       c.retire_cycle = cyc;
@@ -1101,7 +1172,8 @@ class RefModel;
         $display("  stream %0d: %0d of %0d chunks retired, %0d requested, %0d AWs of %0d, %0d Bs; oldest %s state %s%s",
                  s, retire_ptr[s], chunks[s].size(), next_request[s], next_aw[s], writes[s].size(), next_b[s],
                  c.name(), c.tag >= 0 ? tag_state[c.tag].name() : "not requested",
-                 c.ar_seen ? $sformatf(", %0d of %0d beats", c.beats_seen, c.beats) : "");
+                 c.ar_seen ? $sformatf(", %0d of %0d beats read, %0d of %0d present", c.beats_seen, c.read_beats,
+                                       c.beats_present, c.beats) : "");
       end
     end
     for (int t = 0; t < NUM_TAGS; t++)

@@ -21,6 +21,9 @@ class Copy;
   int unfreed;
   bit tags_released;
 
+  // source blocks read for the copy, with the chunk that read each
+  int source_reader[longint unsigned];
+
   function new(int id, desc_t desc, longint accept_cycle);
     this.id = id;
     this.stream = desc.stream;
@@ -54,11 +57,17 @@ class Chunk;
   longint fault_cycle = -1;
   longint record_cycle = -1;
 
-  // read
+  // read: the source beats that the chunk spans, those that its own AR covers, and
+  // the neighbours of the same copy that share its first or last beat
   bit ar_seen;
   longint ar_cycle = -1;
   int beats;
+  int read_first;
+  int read_beats;
+  Chunk shares_first;
+  Chunk shares_last;
   int beats_seen;
+  int beats_present;
   longint beat_cycle[2] = '{-1, -1};
   longint r_done_cycle = -1;
   bit completed_last;
