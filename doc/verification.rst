@@ -6,7 +6,8 @@ ports alone and checks every port against a reference model written from
 *Drongo-CE interface*. It stands in for the block's four neighbours: the
 descriptor source on the west, the MMU on the north, the fabric hub's AXI4
 port on the south and the register ring. The design is instantiated once, as
-``dut``, with its default parameters, and ``scan_en``, ``test_mode`` and
+``dut``, with its default parameters (a build for another stream count
+passes ``NUM_STREAMS``, see *Running*), and ``scan_en``, ``test_mode`` and
 ``scan_in`` are held at 0.
 
 Testbench structure
@@ -30,7 +31,8 @@ Every model draws from its own generator, seeded from ``+seed=N`` (default 1),
 so a run repeats exactly and does not depend on ``$urandom``.
 
 Every run reads ``ID`` as soon as both resets have ended. If bits 7:0 differ
-from the testbench's ``NUM_STREAMS`` (6, set in ``drongo_ce_tb_pkg``), the run
+from the testbench's ``NUM_STREAMS`` (6 unless the build sets another, in
+``drongo_ce_tb_pkg``), the run
 stops at once with ``BENCH FAIL`` and a message that gives both values, since
 every later check would fail for that reason alone. The ring agent repeats the
 check on every later read of ``ID``. Stream masks and per-stream loops all
@@ -722,6 +724,17 @@ run's verdict, figures and run time, and keeps the logs in ``logs`` below the
 build folder. It builds the kit's clock-gate cell from the behavioural model
 that the unit benches use (``tests/unit/icg_model.sv``). The sign-off run
 brings its own models of kit cells.
+
+``NUM_STREAMS`` (6 to 12, default 6) sets the stream count of the build. For a
+count other than 6 the script defines ``TB_NUM_STREAMS``, which sets the
+package's ``NUM_STREAMS`` and passes it to ``dut``, and builds into the
+folder name with ``_streamsN`` added (``build/tb_streams8``), so builds of
+different counts can stand side by side. Without the define the testbench
+instantiates ``dut`` with its default parameters, as the sign-off requires,
+and CI and ``design.json`` stay at 6. The rate runs were measured at 8 and 12,
+and the other runs have not been tried there (``faults``, for one, sends its
+descriptors for missing streams to ``NUM_STREAMS`` + 6, which the 4-bit field
+wraps at 12).
 
 Two limits of Verilator 5.046 shape the code. Per-stream arrays have 16
 entries, the range of the stream field, because pushes to a queue in an array

@@ -71,7 +71,11 @@ module drongo_ce_tb;
 
   logic [15:0] scan_out;
 
+`ifdef TB_NUM_STREAMS
+  drongo_ce #(.NUM_STREAMS(NUM_STREAMS)) dut (
+`else
   drongo_ce dut (
+`endif
     .clk(clk), .rst_n(rst_n), .ring_clk(ring_clk), .ring_rst_n(ring_rst_n),
     .scan_en(1'b0), .test_mode(1'b0), .scan_in(16'd0), .scan_out(scan_out),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_data(desc_data),
@@ -743,7 +747,7 @@ module drongo_ce_tb;
     ring = new(ref_model, 64'(seed), period_ns);
     test_rng = new(64'(seed) ^ 64'h7E57_0000_0000_000B);
     models_ready = 1;
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("run %s, seed %0d, clk period %0.3f ns, NUM_STREAMS %0d", test_name, seed, period_ns, NUM_STREAMS);
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;

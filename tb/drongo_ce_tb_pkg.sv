@@ -3,7 +3,13 @@
 
 package drongo_ce_tb_pkg;
 
+  // Builds for another stream count define TB_NUM_STREAMS (tb/run.sh). The
+  // sign-off builds without it, and the design keeps its default of 6.
+`ifdef TB_NUM_STREAMS
+  localparam int NUM_STREAMS = `TB_NUM_STREAMS;
+`else
   localparam int NUM_STREAMS = 6;
+`endif
   localparam int NUM_TAGS = 256;
   localparam int NUM_SLOTS = 256;
   localparam int STREAM_TAG_LIMIT = NUM_TAGS - 2 * (NUM_STREAMS - 1);

@@ -3,7 +3,18 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Each stream count builds in its own folder; 6 is the design's own
+streams=${NUM_STREAMS:-6}
+case "$streams" in
+  6|7|8|9|10|11|12) ;;
+  *) echo "NUM_STREAMS=$streams: the design allows 6 to 12" >&2; exit 2 ;;
+esac
 out=${TB_BUILD:-build/tb}
+defines=()
+if [ "$streams" != 6 ]; then
+  out="${out}_streams$streams"
+  defines=(+define+TB_NUM_STREAMS="$streams")
+fi
 runs=(workload latency misaligned faults unserviced full_tables reorder reset_core reset_ring ring long_latency fence)
 if [ $# -gt 0 ]; then runs=("$@"); fi
 seed=${SEED:-1}
@@ -38,12 +49,13 @@ while read -r dir; do [ -n "$dir" ] && inc+=("-I$dir"); done < <(python3 scripts
 
 rm -f "$out/obj/drongo_ce_tb"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" \
-  --top-module drongo_ce_tb -Itb "${inc[@]}" --Mdir "$out/obj" -o drongo_ce_tb \
+  --top-module drongo_ce_tb -Itb "${inc[@]}" --Mdir "$out/obj" -o drongo_ce_tb "${defines[@]}" \
   tests/unit/icg_model.sv models/*.sv "$out"/models/*.sv "${rtl[@]}" tb/drongo_ce_tb_pkg.sv tb/drongo_ce_tb.sv \
   > "$out/logs/build.log" 2>&1 || { tail -30 "$out/logs/build.log"; exit 1; }
 
 status=0
 total=0
+echo "seed $seed, NUM_STREAMS $streams"
 for run in "${runs[@]}"; do
   start=$(date +%s%N)
   "$out/obj/drongo_ce_tb" +test="$run" +seed="$seed" +period_ns=1 > "$out/logs/$run.log" 2>&1 || true
