@@ -42,7 +42,7 @@ derive from ``NUM_STREAMS``.
 file                       class or module      role
 =========================  ===================  ====================================================
 drongo_ce_tb.sv            ``drongo_ce_tb``     clocks, resets, port sampling, reset checks, shared tasks
-drongo_ce_tests.svh        (tasks)              the twelve runs
+drongo_ce_tests.svh        (tasks)              the runs
 drongo_ce_scenarios.svh    (tasks)              the directed phases of the model scenarios
 drongo_ce_tb_pkg.sv        package              shared types and the classes below
 ref_model.svh              ``RefModel``         page map, expected image, chunking, scoreboard
@@ -235,6 +235,18 @@ long_latency  Read latency 400 to 900 cycles. Judged on correctness only; prints
 fence         Chains X to Y to Z on every stream with ``fence`` on the later      S2
               copies (Z must hold X's bytes), a fenced copy with only a release,
               and pairs without fence, where only completion is judged.
+rate_four     Four streams drawn at random active and the others idle, aligned    full rate with four
+              copies, R interleaved at random, reads and write responses up to    streams
+              their bounds (*Full-rate runs*). Fails below 98% on R or W.
+              Prints ``four_read_beats_pct``, ``four_write_beats_pct``,
+              ``four_rvalid_low_cycles``, ``four_rready_low_cycles`` and
+              ``four_tags_mean``.
+rate_split    Five windows of copies whose destination pages end inside source    full rate with shared
+              beats: six streams at random byte offsets, the same after           source beats
+              ``axi_wready`` was held low, four streams, and 4 KiB copies from
+              offset 20 to offset 120 returned oldest first and then at random.
+              Each window fails below 98% on R or W and prints
+              ``split_NAME_read_beats_pct`` and ``split_NAME_write_beats_pct``.
 ============  ==================================================================  ============================
 
 The steady window of the rate phases of ``misaligned`` and ``long_latency``
@@ -304,6 +316,136 @@ cycles in which the next write of some stream had had all its source beats
 (or, for a release, the B of every earlier write of its copy) for 10 cycles
 or more, and gives the longest W gap. ``+debug_w_idle`` prints every W-idle
 cycle of the window with the state of each stream's next write.
+
+Full-rate runs
+~~~~~~~~~~~~~~
+
+``rate_four`` and ``rate_split`` measure full rate in two cases that
+*Rates and latencies* covers and that ``workload`` does not reach: four
+active streams with the others idle, and copies in which a destination page
+ends inside a source beat on every page. They keep the traffic of
+``workload`` except where the table below says otherwise: three copies
+outstanding on each active stream, 30% of them with a release, translations
+of 8 to 60 cycles in random order, each read's first beat ready 20 to 240
+cycles after its AR and the second up to 10 cycles after the first, B
+responses oldest first 10 to 90 cycles after the W beat, and every ready
+high. The active streams are drawn at random from the build's
+``NUM_STREAMS``, and idle streams keep their two tags each.
+
+Each window is 20,000 cycles and opens after 3,000 cycles of traffic. It
+counts the cycles with an R handshake and those with a W handshake, fails
+below 98% on either, and fails as a testbench fault if a translation took
+more than 64 cycles or a write response more than 128 since the window
+before. A ``rate_split`` phase starts from an idle block. Both runs end with
+the final checks of every run (memory against the expected image, records
+and counters).
+
+==================  =======  ===================================  ======================  =================================
+window              streams  copies                               R return order          other conditions
+==================  =======  ===================================  ======================  =================================
+four                4        4 to 16 KiB, 64-byte aligned         random interleave       first beat up to 246 cycles
+                                                                                          after AR, B up to 118 after W
+split_six           6        4,096 to 16,384 bytes, random        random interleave
+                             byte offsets
+split_wready        6        as split_six, continued              random interleave       opens 2,000 cycles after
+                                                                                          ``axi_wready`` rises from
+                                                                                          1,166 cycles low
+split_four          4        as split_six                         random interleave
+split_fixed_oldest  6        4,096 bytes, source offset 20 and    oldest first
+                             destination offset 120 (modulo 128)
+split_fixed_random  6        as split_fixed_oldest, continued     random interleave       opens 3,000 cycles after the
+                                                                                          switch of order
+==================  =======  ===================================  ======================  =================================
+
+The figures are ``NAME_read_beats_pct`` and ``NAME_write_beats_pct`` for
+each window. ``rate_four`` also prints ``four_rvalid_low_cycles`` (no R beat
+offered), ``four_rready_low_cycles`` (a beat offered and not taken) and
+``four_tags_mean``, the mean count of tags requested and not yet freed. In
+random interleave the memory sends, each cycle, a beat of a burst picked at
+random among those with a beat ready. Oldest first sends the ready beat of
+the burst whose AR came first, so a burst that is not yet ready does not hold
+back the others.
+
+The reads and write responses of ``rate_four`` go up to the bounds of
+*Rates and latencies* (256 and 128 cycles), where ``workload`` stops at 240
+and 90. With the shorter times the present RTL failed seed 1 (R 97.98%, W
+98.11%) and passed seeds 2 to 4 (R 98.12 to 98.28%) at ``NUM_STREAMS`` 6,
+since the tags then cover the round trip with little to spare. The interface
+promises full rate up to its bounds, and there every draw fails.
+
+Results on the present RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``rate_four`` fails on the rate in every draw tried:
+
+============  =====  ===========  ===========  ============  ============  ===========
+NUM_STREAMS   seed   R beats (%)  W beats (%)  rvalid low    rready low    tags (mean)
+============  =====  ===========  ===========  ============  ============  ===========
+6             1      97.52        97.78        341           155           246.0
+6             2      97.77        98.03        320           127           246.0
+6             3      97.59        97.72        311           170           246.0
+6             4      97.78        97.94        280           163           246.0
+8             1      96.97        97.17        461           146           242.0
+8             2      97.73        97.86        292           161           242.0
+8             3      97.57        97.77        333           153           242.0
+8             4      97.55        97.78        343           148           242.0
+12            1      97.17        97.24        431           135           234.0
+12            2      97.07        97.18        448           138           234.0
+12            3      97.46        97.66        367           141           234.0
+12            4      96.80        96.97        516           124           234.0
+============  =====  ===========  ===========  ============  ============  ===========
+
+The tags in use stay six short of what four streams may take (252 at 6
+streams, 248 at 8, 240 at 12), and the subordinate runs out of beats. The
+rest of the loss is ``axi_rready`` low under the interleaved reads.
+
+``rate_split`` fails on the present RTL within its first 1,200 cycles, on the
+AR of the first chunk that should leave a shared beat out
+(seeds 1 to 4 at 6 streams, 1 and 2 at 8, 1 and 2 at 12). Its
+windows were measured with ``+shared_beat_read_twice``, which sets the
+reference model back to the rule before read-once (both chunks read a shared
+beat) and turns off the memory's second-read check, and leaves every other
+check in place. Every window then fails on W, and the run's final checks
+pass:
+
+============  =====  ==========  ============  ==========  ==================  ==================
+NUM_STREAMS   seed   split_six   split_wready  split_four  split_fixed_oldest  split_fixed_random
+============  =====  ==========  ============  ==========  ==================  ==================
+6             1      98.83 R     98.80 R       98.67 R     98.42 R             97.94 R
+                     97.61 W     97.50 W       97.30 W     97.16 W             96.89 W
+6             2      98.77 R     98.70 R       98.72 R     98.47 R             97.95 R
+                     97.57 W     97.50 W       97.30 W     97.11 W             96.97 W
+6             3      98.90 R     98.89 R       98.52 R     98.40 R             97.94 R
+                     97.42 W     97.73 W       97.28 W     97.23 W             96.92 W
+6             4      98.78 R     98.85 R       98.43 R     98.39 R             98.00 R
+                     97.42 W     97.58 W       97.15 W     97.14 W             96.92 W
+8             1      98.95 R     98.94 R       98.22 R     98.33 R             97.94 R
+                     97.72 W     97.62 W       96.91 W     97.20 W             96.86 W
+8             2      98.65 R     98.82 R       98.31 R     98.38 R             97.81 R
+                     97.36 W     97.59 W       96.97 W     97.12 W             96.81 W
+12            1      98.90 R     98.94 R       97.42 R     98.36 R             97.95 R
+                     97.70 W     97.61 W       96.14 W     97.19 W             96.86 W
+12            2      98.94 R     98.63 R       97.94 R     98.31 R             97.83 R
+                     97.67 W     97.36 W       96.61 W     97.28 W             96.81 W
+============  =====  ==========  ============  ==========  ==================  ==================
+
+Run times
+^^^^^^^^^
+
+Alone on the machine, ``rate_four`` takes 2.2 to 2.5 s for its 25,000
+cycles, and a full ``rate_split`` (seed 1, ``+shared_beat_read_twice``) 11.5 s
+for 121,000 cycles, about 2.2 s for each 23,000-cycle window. The fourteen
+runs of ``tb/run.sh`` took 10.2 s together on seed 1, with ``rate_split``
+stopped early by its read-once errors. Once the RTL reads a shared beat once,
+``rate_split`` runs to its end and the list takes about 22 s. If that proves
+too long for the mutant and gate checks, ``split_four`` and
+``split_fixed_oldest`` can go first: the former repeats the cause that
+``split_six`` measures with fewer streams, and the latter shows the loss on
+W without the interleave, which ``split_fixed_random`` also shows.
+
+``design.json`` keeps its twelve runs, the most that the sign-off accepts in
+a bench, so the sign-off's bench, coverage and mutant checks do not run
+``rate_four`` and ``rate_split``. ``tb/run.sh`` runs them by default.
 
 Directed scenarios
 ------------------
@@ -757,6 +899,12 @@ plusarg                    prints
                            stream's next write and how long it has been ready
 ``+phases_only``           only the directed phases of their six runs
 =========================  =====================================================
+
+``+shared_beat_read_twice`` changes what is judged. It expects a source beat
+that a destination page splits to be read by both chunks, the rule before
+read-once, and turns off the memory's second-read check. It serves to
+measure the rate runs on an RTL that still reads such beats twice, and a run
+that passes with it has not passed.
 
 Mutation testing
 ----------------

@@ -1,6 +1,6 @@
 // AXI4 subordinate: sparse memory, reordering reads, per-ID ordered writes
 
-typedef enum int { R_RANDOM, R_RUNS8, R_IN_ORDER, R_REVERSE } r_order_e;
+typedef enum int { R_RANDOM, R_RUNS8, R_IN_ORDER, R_REVERSE, R_OLDEST } r_order_e;
 
 typedef struct {
   logic arready;
@@ -193,13 +193,23 @@ class AxiMemory;
     return b.next_beat > 0;
   endfunction
 
+  function bit beat_ready(ReadBurst b);
+    return (b.next_beat == 0 ? b.ready_cycle : b.second_ready) <= cycle;
+  endfunction
+
   function ReadBurst pick_random();
     ReadBurst ready[$];
     foreach (bursts[i])
-      if ((bursts[i].next_beat == 0 ? bursts[i].ready_cycle : bursts[i].second_ready) <= cycle)
-        ready.push_back(bursts[i]);
+      if (beat_ready(bursts[i])) ready.push_back(bursts[i]);
     if (ready.size() == 0) return null;
     return ready[rng.below(ready.size())];
+  endfunction
+
+  // the ready beat of the burst with the earliest AR; bursts are kept in AR order
+  function ReadBurst pick_oldest();
+    foreach (bursts[i])
+      if (beat_ready(bursts[i])) return bursts[i];
+    return null;
   endfunction
 
   // Bursts of a group go out in passes: every first beat, then every second beat
@@ -280,6 +290,7 @@ class AxiMemory;
     if (r_plan.size() > 0) return pick_planned();
     case (r_order)
       R_RANDOM: return pick_random();
+      R_OLDEST: return pick_oldest();
       R_IN_ORDER: begin
         if (bursts.size() == 0) return null;
         if (started(bursts[0])) return bursts[0];
@@ -362,7 +373,7 @@ class AxiMemory;
       b.second_ready = b.ready_cycle;
       if (second_beat_hi > 0) b.second_ready += rng.range(second_beat_lo, second_beat_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
-      if (b.chunk != null) check_read_once(b.chunk, p.araddr, b.beats);
+      if (b.chunk != null && !ref_model.shared_beat_read_twice) check_read_once(b.chunk, p.araddr, b.beats);
       ars_of_id[b.id] = ars(b.id) + 1;
       ar_cycle_of_id[b.id] = cycle;
       ar_addr_of_id[b.id] = p.araddr;

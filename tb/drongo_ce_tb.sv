@@ -739,6 +739,7 @@ module drongo_ce_tb;
     if ($value$plusargs("debug_tag=%d", debug_tag)) ref_model.debug_tag = debug_tag;
     ref_model.debug_copies = $test$plusargs("debug_copies");
     ref_model.debug_replays = $test$plusargs("debug_replays");
+    ref_model.shared_beat_read_twice = $test$plusargs("shared_beat_read_twice");
     debug_w_idle = $test$plusargs("debug_w_idle");
     phases_only = $test$plusargs("phases_only");
     memory = new(ref_model, 64'(seed));
@@ -748,6 +749,8 @@ module drongo_ce_tb;
     test_rng = new(64'(seed) ^ 64'h7E57_0000_0000_000B);
     models_ready = 1;
     $display("run %s, seed %0d, clk period %0.3f ns, NUM_STREAMS %0d", test_name, seed, period_ns, NUM_STREAMS);
+    if (ref_model.shared_beat_read_twice)
+      $display("+shared_beat_read_twice: a source beat that a destination page splits is expected to be read by both chunks");
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;

@@ -163,6 +163,193 @@ task automatic test_workload();
   final_checks("workload", 20000);
 endtask
 
+// ------------------------------------------------------------------ full rate
+
+localparam int RATE_WARM_CYCLES = 3000;
+localparam int RATE_WINDOW_CYCLES = 20000;
+localparam int RATE_WREADY_LOW_CYCLES = 1166;
+localparam int RATE_WREADY_SETTLE_CYCLES = 2000;
+localparam int RATE_DRAIN_CYCLES = 20000;
+
+// The traffic of workload: translations 8 to 60 cycles in random order, reads
+// ready 20 to 240 cycles after AR, B oldest first 10 to 90 cycles after W
+task automatic rate_traffic(r_order_e order);
+  memory.r_order = order;
+  memory.read_latency_lo = 20;
+  memory.read_latency_hi = 240;
+  memory.second_beat_lo = 0;
+  memory.second_beat_hi = 10;
+  memory.b_latency_lo = 10;
+  memory.b_latency_hi = 90;
+  memory.b_oldest_first = 1;
+  mmu.latency_lo = 8;
+  mmu.latency_hi = 60;
+  mmu.answer_by = RATE_MMU_CYCLES - 4;
+endtask
+
+// count streams drawn at random, as a mask
+function automatic logic [15:0] pick_streams(int count);
+  logic [15:0] mask = 0;
+  while ($countones(mask) < count) mask[test_rng.below(NUM_STREAMS)] = 1'b1;
+  return mask;
+endfunction
+
+// Three copies outstanding on each stream of the mask, 30% with a release. An
+// offset below 0 is drawn at random in steps of align; any other is kept modulo
+// 128 and placed at a random 128-byte block of the page.
+task automatic keep_rate_copies(logic [15:0] streams, int len_lo, int len_hi, int align, int src_mod, int dst_mod,
+                                ref bit stop);
+  int per_stream[STREAM_SLOTS];
+  for (int s = 0; s < NUM_STREAMS; s++) per_stream[s] = ref_model.copies_done(s);
+  while (!stop) begin
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      int length;
+      int src_offset;
+      int dst_offset;
+      if (!streams[s] || per_stream[s] - ref_model.copies_done(s) >= 3) continue;
+      length = test_rng.range(len_lo / align, len_hi / align) * align;
+      src_offset = src_mod < 0 ? rand_offset(align) : rand_offset(128) + src_mod;
+      dst_offset = dst_mod < 0 ? rand_offset(align) : rand_offset(128) + dst_mod;
+      source.push(make_copy(s, length, src_offset, dst_offset, test_rng.chance(300), 0));
+      per_stream[s]++;
+    end
+    @(posedge clk);
+  end
+endtask
+
+// One steady window: figures, the bounds of the traffic, and the 98% judgement
+task automatic rate_window(string name, string what, bit extra_figures);
+  real read_pct;
+  real write_pct;
+  clear_window();
+  measuring = 1;
+  wait_cycles(RATE_WINDOW_CYCLES);
+  measuring = 0;
+  $display("FIGURE %s_read_beats_pct %s", name, percent(window_r, window_cycles));
+  $display("FIGURE %s_write_beats_pct %s", name, percent(window_w, window_cycles));
+  if (extra_figures) begin
+    $display("FIGURE %s_rvalid_low_cycles %0d", name, window_r_idle);
+    $display("FIGURE %s_rready_low_cycles %0d", name, window_r_stall);
+    $display("FIGURE %s_tags_mean %0.1f", name, real'(window_tags) / real'(window_cycles));
+  end
+  window_report(name);
+  $display("%s longest returns: translation %0d, read %0d, write response %0d cycles", name, mmu.response_max,
+           memory.read_return_max, memory.write_return_max);
+
+  // The figures are judged only if the MMU and the write responses kept to their bounds
+  if (mmu.response_max > RATE_MMU_CYCLES || memory.write_return_max > RATE_WRITE_CYCLES)
+    fail($sformatf("testbench: %s: translations took up to %0d cycles and write responses up to %0d, beyond %0d and %0d",
+                   name, mmu.response_max, memory.write_return_max, RATE_MMU_CYCLES, RATE_WRITE_CYCLES));
+  read_pct = 100.0 * real'(window_r) / real'(window_cycles);
+  write_pct = 100.0 * real'(window_w) / real'(window_cycles);
+  if (read_pct < 98.0 || write_pct < 98.0)
+    fail($sformatf("%s: R beats in %s%% and W beats in %s%% of the window's %0d cycles, below the full rate of 98%% with %s (Rates and latencies); axi_rvalid low in %0d cycles, axi_rready low with a beat offered in %0d, mean %0.1f tags held",
+                   name, percent(window_r, window_cycles), percent(window_w, window_cycles), window_cycles, what,
+                   window_r_idle, window_r_stall, real'(window_tags) / real'(window_cycles)));
+  mmu.response_max = 0;
+  memory.clear_returns();
+endtask
+
+function automatic string stream_list(logic [15:0] mask);
+  string text = "";
+  for (int s = 0; s < NUM_STREAMS; s++) if (mask[s]) text = {text, text == "" ? "" : " ", $sformatf("%0d", s)};
+  return text;
+endfunction
+
+// Four streams active and the others idle, aligned copies, R interleaved at random.
+// The idle streams keep their two tags each.
+task automatic test_rate_four();
+  bit stop = 0;
+  logic [15:0] streams;
+  watchdog_cycles = 60000;
+  rate_traffic(R_RANDOM);
+
+  // Reads and write responses reach the bounds of Rates and latencies. With
+  // workload's 240 and 90 cycles the present RTL passed on some seeds.
+  memory.read_latency_hi = RATE_READ_CYCLES - 10;
+  memory.b_latency_hi = RATE_WRITE_CYCLES - 10;
+  start_up();
+  streams = pick_streams(4);
+  $display("rate_four: streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  mmu.response_max = 0;
+  memory.clear_returns();
+  fork
+    keep_rate_copies(streams, 4096, 16384, 64, -1, -1, stop);
+    begin
+      wait_cycles(RATE_WARM_CYCLES);
+      rate_window("four", $sformatf("four streams active (%s), R interleaved at random, and reads and write responses up to their bounds",
+                                    stream_list(streams)), 1);
+      stop = 1;
+    end
+  join
+  final_checks("rate_four", RATE_DRAIN_CYCLES);
+endtask
+
+// Copies whose destination pages end inside source beats, so that a beat is shared
+// by two chunks on every page. Every phase starts from an idle block.
+task automatic test_rate_split();
+  bit stop;
+  logic [15:0] streams;
+  watchdog_cycles = 250000;
+  rate_traffic(R_RANDOM);
+  start_up();
+
+  // six streams at random byte offsets, then after a stall of W
+  streams = pick_streams(6);
+  $display("rate_split: six streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  stop = 0;
+  mmu.response_max = 0;
+  memory.clear_returns();
+  fork
+    keep_rate_copies(streams, 4096, 16384, 1, -1, -1, stop);
+    begin
+      wait_cycles(RATE_WARM_CYCLES);
+      rate_window("split_six", "six streams at random byte offsets and R interleaved at random", 0);
+      memory.w_ready_pm = 0;
+      wait_cycles(RATE_WREADY_LOW_CYCLES);
+      memory.w_ready_pm = 1000;
+      wait_cycles(RATE_WREADY_SETTLE_CYCLES);
+      rate_window("split_wready", $sformatf("six streams at random byte offsets and R interleaved at random, %0d cycles after axi_wready rose from %0d cycles low",
+                                            RATE_WREADY_SETTLE_CYCLES, RATE_WREADY_LOW_CYCLES), 0);
+      stop = 1;
+    end
+  join
+  wait_idle("rate_split six streams", RATE_DRAIN_CYCLES);
+
+  // four streams at random byte offsets
+  streams = pick_streams(4);
+  $display("rate_split: four streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  stop = 0;
+  fork
+    keep_rate_copies(streams, 4096, 16384, 1, -1, -1, stop);
+    begin
+      wait_cycles(RATE_WARM_CYCLES);
+      rate_window("split_four", "four streams at random byte offsets and R interleaved at random", 0);
+      stop = 1;
+    end
+  join
+  wait_idle("rate_split four streams", RATE_DRAIN_CYCLES);
+
+  // 4 KiB copies from source offset 20 to destination offset 120, modulo 128,
+  // returned oldest first and then interleaved at random
+  streams = pick_streams(6);
+  $display("rate_split: fixed offsets on streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  stop = 0;
+  memory.r_order = R_OLDEST;
+  fork
+    keep_rate_copies(streams, 4096, 4096, 1, 20, 120, stop);
+    begin
+      wait_cycles(RATE_WARM_CYCLES);
+      rate_window("split_fixed_oldest", "4 KiB copies from source offset 20 to destination offset 120 and R oldest first", 0);
+      memory.r_order = R_RANDOM;
+      wait_cycles(RATE_WARM_CYCLES);
+      rate_window("split_fixed_random", "4 KiB copies from source offset 20 to destination offset 120 and R interleaved at random", 0);
+      stop = 1;
+    end
+  join
+  final_checks("rate_split", RATE_DRAIN_CYCLES);
+endtask
+
 // ------------------------------------------------------------------ latency
 
 task automatic test_latency();
@@ -957,6 +1144,8 @@ task automatic run_test();
     "ring": test_ring();
     "long_latency": test_long_latency();
     "fence": test_fence();
+    "rate_four": test_rate_four();
+    "rate_split": test_rate_split();
     default: fail($sformatf("unknown run %s", test_name));
   endcase
   finish_run();

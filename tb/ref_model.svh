@@ -90,6 +90,9 @@ class RefModel;
   bit debug_copies = 0;
   bit debug_replays = 0;
 
+  // The rule before read-once: both chunks read a shared beat (+shared_beat_read_twice)
+  bit shared_beat_read_twice = 0;
+
   function void note(int tag, string msg);
     if (tag == debug_tag) $display("tag %0d cycle %0d: %s", tag, cycle, msg);
   endfunction
@@ -390,7 +393,7 @@ class RefModel;
     longint unsigned beat = second.src_va >> 6;
     longint unsigned copy_first = first.copy.desc.src_va >> 6;
     longint unsigned copy_last = (first.copy.desc.src_va + first.copy.desc.length - 1) >> 6;
-    if (((first.src_va + first.length - 1) >> 6) != beat) return;
+    if (((first.src_va + first.length - 1) >> 6) != beat || shared_beat_read_twice) return;
     first.shares_last = second;
     second.shares_first = first;
     if ((copy_first == beat && beat[0]) || copy_last == beat) first.read_beats--;
