@@ -412,17 +412,32 @@ fill every slot and stop the other streams at the port. Software that relies on
 one stream's fault not stopping the others keeps at most 256 / ``NUM_STREAMS``
 copies outstanding in each stream.
 
-Tags. A stream may take a tag only while the free tags left after it would
-still give every other stream 2 tags of its own (a stream's own tags count
-toward its 2). A stream with a pending fault (``STREAM_FAULT``) may not take a
-tag while it holds ``TAG_SHARE`` tags or more. The limit applies from the
-second cycle after the fault takes effect (*Translation port*), because the
-splitter judges eligibility a cycle ahead of its pick. Tags taken before then
-are kept, so the stream may hold more than the limit, and up to five of its
-chunks cut before then may still wait for the request channel and be requested
-after it. A single stream can therefore hold at most 256 - 2 x
-(``NUM_STREAMS`` - 1) tags, and one stream's unserviced fault never stops the
-others.
+Tags. A stream has work from the sixth cycle after the handshake of a
+descriptor for it until its last copy has retired and every tag it took is
+free again (``TAGS_FREE``). A descriptor that is dropped, or that has no
+further effect (*Descriptor port*), gives no work. A stream with work has a
+reserve of 2 tags, less the tags it holds, and an idle stream has none. A
+stream may take a tag only while it holds fewer than 256 - 2 x
+(``NUM_STREAMS`` - 1) tags and the free tags left after it would still cover
+the reserve of every other stream with work. The reserve of a stream that
+goes idle returns together with its last tag. A stream alone therefore
+reaches exactly 256 - 2 x (``NUM_STREAMS`` - 1) tags, and beside *k* other
+streams with work that hold no tags it reaches the smaller of that and 256 -
+2 *k*. When an idle stream gets a copy while the free tags do not cover its
+reserve, no other stream takes a tag beyond its own reserve until tags have
+been freed for it.
+
+A stream with a pending fault (``STREAM_FAULT``) may not take a tag while it
+holds ``TAG_SHARE`` tags or more. The limit applies from the second cycle
+after the fault takes effect (*Translation port*), because the splitter
+judges eligibility a cycle ahead of its pick. Tags taken before then are
+kept, so the stream may hold more than the limit, and up to five of its
+chunks cut before then may still wait for the request channel and be
+requested after it. Because no stream holds more than 256 - 2 x
+(``NUM_STREAMS`` - 1) tags, the tags outside a stream with an unserviced
+fault cover a reserve for every other stream once their own chunks retire.
+One stream's unserviced fault therefore never stops the others, and an idle
+stream that gets a copy can start.
 
 Meeting on one resource. Two translation responses, or two replays, for the
 same tag cannot be outstanding at once in correct operation; the second is

@@ -190,14 +190,37 @@ and its copies by a 256 x 8-bit next-slot array. A per-stream queue of up to
 four descriptor slots holds the copies that have been started but not retired,
 so the drain and completion find each copy's descriptor without a lookup.
 
-Tags are held from split to retirement. The splitter gives a stream a tag only
-if the free tags left after it still cover every other stream's reserve of 2,
-and a stream with a pending fault only while it holds fewer than ``TAG_SHARE``
-tags. The reserve keeps one stream from taking every tag before its first fault
-is known: a stream alone cuts a chunk every two cycles, so with a long page
-walk it would otherwise hold all 256 tags by the time the fault arrives. It is two and not one because a chunk
-whose last bytes share a destination block with the next chunk retires only
-after that next chunk has been drained.
+Tags are held from split to retirement. A stream has work while a copy of it
+waits in its queue, is loaded into its split cursor or is being cut, or while
+it holds a tag. A stream with work keeps a reserve of 2 tags less the tags it
+holds, and an idle stream keeps none. The splitter gives a stream a tag only
+if the free tags left after it still cover the other streams' reserves, only
+while the stream holds fewer than 256 - 2 x (``NUM_STREAMS`` - 1) tags, and,
+for a stream with a pending fault, only while it holds fewer than
+``TAG_SHARE`` tags.
+
+The limit per stream keeps one stream from taking every tag before its first
+fault is known: a stream alone cuts a chunk every two cycles, so with a long
+page walk it would otherwise hold all 256 tags by the time the fault arrives,
+and a stream that got a copy later would find none. Under the limit, the
+tags outside a stuck stream are enough for 2 per other stream, and those
+streams' retirements return them. The reserve is two and not one because a
+chunk whose last bytes share a destination block with the next chunk retires
+only after that next chunk has been drained. Idle streams keep no reserve,
+so four active streams can use all 256 tags, as the full rate needs
+(*Bank choice*).
+
+The splitter keeps the margin, the free tags less the reserves, in a signed
+register. A free raises it a cycle late, and a stream that gets work lowers
+it by 2, which can take it below zero for the few cycles until retirements
+cover the new reserve, and no stream takes a tag beyond its own reserve
+meanwhile. The work flag is a register set from the stream's queue count,
+its load state, its cursor and its held count, and each stream has a flop
+that is set while it is below the limit, so eligibility stays a register
+prepared from flops. Counting from the descriptor's handshake, the port
+register, the queue count, the work flag, the margin and the eligibility
+register each take a cycle, so a chunk cut from the sixth cycle on leaves
+the new reserve.
 
 The splitter keeps one set of adders. The picked stream's cursor advances in
 the cut stage, so a stream is picked at most once every three cycles, and one

@@ -333,6 +333,9 @@ module splitter #(
   // lacks the chunk in the cut stage, which is exact for eligibility and for
   // the cost of a pick, because a stream in its cut stage is neither eligible
   // nor picked. The margin a free adds is taken from held_now, which counts it.
+  // Only a stream with work (a copy queued, loading or being cut, or a tag
+  // held) keeps a reserve, so the margin can fall below zero for a while when
+  // an idle stream gets a copy, and it is signed.
   logic [N-1:0][8:0] held_q;
   logic [N-1:0][8:0] held_now;
   logic [N-1:0][1:0] freed;
@@ -340,13 +343,26 @@ module splitter #(
   logic [N-1:0][8:0] now_after_free;
   logic [N-1:0][1:0] own;
   logic [N-1:0]      take_costs;
-  logic [9:0]        margin_q;
-  logic [9:0]        margin_free_gain;
+  logic [N-1:0]      loading;
+  logic [N-1:0]      work;
+  logic [N-1:0]      work_q;
+  logic [N-1:0]      below_limit_q;
+  logic signed [9:0] margin_q;
+  logic signed [9:0] margin_free_gain;
   logic [8:0]        free_count_q;
   logic [1:0]        free_total;
 
+  // One stream holds at most STREAM_LIMIT tags. A stream stuck on a fault then
+  // still leaves two tags for every other stream, which the reserves alone no
+  // longer promise to a stream that is idle while the tags are taken.
+  localparam int STREAM_LIMIT = 256 - 2 * (N - 1);
+
   function automatic logic [1:0] reserve_of(input logic [8:0] held);
     return (held == 9'd0) ? 2'd2 : ((held == 9'd1) ? 2'd1 : 2'd0);
+  endfunction
+
+  function automatic logic signed [9:0] kept_reserve(input logic has_work, input logic [8:0] held);
+    return has_work ? $signed({8'd0, reserve_of(held)}) : 10'sd0;
   endfunction
 
   always_comb begin
@@ -360,32 +376,38 @@ module splitter #(
       now_after_free[s]  = held_now[s] - {7'd0, freed[s]};
       own[s]             = reserve_of(held_q[s]);
       take_costs[s]      = (held_after_free[s] >= 9'd2);
+      loading[s]         = (load_state_q != LOAD_IDLE) & (load_stream_q == s[3:0]);
+      work[s]            = queue_busy[s] | loading[s] | active[s] | (now_after_free[s] != 9'd0);
       // a free adds a tag, less what it adds to the stream's own reserve
-      margin_free_gain = margin_free_gain + {8'd0, freed[s]}
-                       - {8'd0, reserve_of(now_after_free[s])} + {8'd0, reserve_of(held_now[s])};
+      margin_free_gain = margin_free_gain + $signed({8'd0, freed[s]})
+                       - kept_reserve(work[s], now_after_free[s]) + kept_reserve(work_q[s], held_now[s]);
     end
   end
 
   // Freed tags raise the margin a cycle late, which only errs on the safe side.
   // The cost of a pick is registered and taken off in the next cycle, so
   // margin_now is the margin that the pick left.
-  logic [9:0] margin_gain_q;
-  logic       margin_cost_q;
-  logic [9:0] margin_now;
+  logic signed [9:0] margin_gain_q;
+  logic              margin_cost_q;
+  logic signed [9:0] margin_now;
 
-  assign margin_now = margin_q - {9'd0, margin_cost_q};
+  assign margin_now = margin_q - $signed({9'd0, margin_cost_q});
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held_q        <= '0;
+      work_q        <= '0;
+      below_limit_q <= '1;
       free_count_q  <= 9'd256;
-      margin_q      <= 10'(256 - 2 * N);
+      margin_q      <= 10'sd256;
       margin_gain_q <= '0;
       margin_cost_q <= 1'b0;
     end else begin
       for (int s = 0; s < N; s++) begin
-        held_q[s] <= now_after_free[s];
+        held_q[s]        <= now_after_free[s];
+        below_limit_q[s] <= (now_after_free[s] < 9'(STREAM_LIMIT));
       end
+      work_q        <= work;
       free_count_q  <= free_count_q + {7'd0, free_total} - {8'd0, cut_valid};
       margin_gain_q <= margin_free_gain;
       margin_cost_q <= |(pick & take_costs);
@@ -483,14 +505,14 @@ module splitter #(
 
   always_comb begin
     for (int s = 0; s < N; s++) begin
-      logic [10:0] reach;
-      logic        steady;
-      reach  = {1'b0, margin_now} + {9'd0, own[s]};
-      steady = active[s] & ~advance[s] & ~cursor_load[s]
+      logic signed [10:0] reach;
+      logic               steady;
+      reach  = $signed({margin_now[9], margin_now}) + $signed({9'd0, own[s]});
+      steady = active[s] & ~advance[s] & ~cursor_load[s] & below_limit_q[s]
              & (~(first[s] & fence[s]) | (live_q[s] == 9'd0))
              & (~stream_fault[s] | (held_q[s] < share));
-      eligible_idle[s] = steady & room_idle & (reach >= 11'd1);
-      eligible_take[s] = steady & room_take & (reach >= 11'd2);
+      eligible_idle[s] = steady & room_idle & (reach >= 11'sd1);
+      eligible_take[s] = steady & room_take & (reach >= 11'sd2);
     end
   end
 
