@@ -469,8 +469,11 @@ of cycles with an R beat and with a W beat, over a steady window) holds when
 copies are 4 KiB or more, at least four streams are active, the MMU answers
 within 64 cycles, the subordinate presents read data within 256 cycles of AR
 (waiting for a busy R channel not counted) and write responses within 128
-cycles of the last W beat (counting any wait for the B channel), because 256
-tags then cover the round trip at one chunk every two cycles. A copy adds one
+cycles of the last W beat (counting any wait for the B channel). Then 256
+tags cover the round trip at one chunk every two cycles, and the drain,
+which reads one reorder bank a cycle and each stream's beats in order, finds
+a beat in the bank whose turn it is in nearly every cycle (*Drongo-CE
+specification*, *Bank choice*). A copy adds one
 drain cycle for its release and one for a final partial destination block.
 Both are W beats, so they lower the read rate and not the write rate. A
 destination page boundary inside a source beat has that beat read for both

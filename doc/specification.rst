@@ -93,14 +93,15 @@ ports have no spare cycle between them. A beat that arrives for the bank being
 read joins its skid while the other skid writes one beat, which moves one beat
 of backlog from one skid to the other. The backlog as a whole shrinks only in
 cycles without a read or without an R beat. With the banks read in a fixed
-turn, each skid's count followed a random walk when IDs interleaved at random,
-and full skids held R well below full rate (*Bank choice*). The drain
-therefore reads the bank with the emptier skid more often, so that the fuller
+turn, each skid's count follows a random walk when IDs interleave at random,
+and full skids hold R well below full rate. The drain therefore reads the
+bank with the emptier skid a second time when another stream asks for it, or
+when the fuller skid is about to fill (*Bank choice*), so that the fuller
 skid gets the writes. A bank is never read three cycles running, so a skid
 that is not empty writes a beat at least once in any three cycles. Each skid
-holds five beats, and ``axi_rready`` is a register, high only while each
-skid's count after this cycle plus the beat being taken is at most five, or
-at most four if the drain may read that bank in both of the next two cycles.
+holds seven beats, and ``axi_rready`` is a register, high only while each
+skid's count after this cycle plus the beat being taken is at most seven, or
+at most six if the drain may read that bank in both of the next two cycles.
 
 Presence is a bit per tag and bank, in flops, since the two beats of a chunk
 lie in different banks. A beat is marked present in the cycle it is written
@@ -236,7 +237,8 @@ failed write is reported by the earlier copy's release.
 Full rate needs 256 tags to cover a chunk's round trip at one chunk every two
 cycles: 512 cycles of translation, read, drain and write response. The rates
 stated in *Drongo-CE interface*, section *Rates and latencies*, are chosen
-inside that bound.
+inside that bound. The round trip includes the wait at the drain behind a
+stream's earlier chunks, which grows whenever the drain loses a cycle.
 
 Drain
 -----
@@ -337,34 +339,64 @@ Each cycle ``request_bank_q`` takes ``prepare_bank_q``, and ``prepare_bank_q``
 changes to the other bank unless the bank is repeated. It is repeated when the
 two registers differ, and the other bank's skid, as it stands after this
 cycle's write and R beat, holds more beats than this bank's skid and either
-holds four beats or ``asks_q`` is set. The banks therefore alternate while the
+holds six beats or ``asks_q`` is set. The banks therefore alternate while the
 skids are even, and one bank is read twice in a row to give the other skid two
 writes. A repeated read needs a second stream that asks for the bank, and three
 requests for the bank read next leave two after its grant, so ``asks_q`` keeps
-most repeated reads from going unused. A skid of four repeats the bank without
-that test. The choice reads only registers and the skid counts, so it stays
-off the arbiter loop, and it adds one load to each bit of ``req_q``.
+most repeated reads from going unused. A skid of six repeats the bank without
+that test, one beat before it fills. The choice reads only registers and the
+skid counts, so it stays off the arbiter loop, and it adds one load to each
+bit of ``req_q``.
+
+Once the tags are all in use, most of them wait at the drain behind their
+streams' earlier chunks, and the drain's reads set the rate of the whole
+block. A repeated read that no stream asks for costs the drain a cycle, and
+with four active streams a second stream asks for the repeated bank less
+often than with six. We therefore repeat without ``asks_q`` only near the top
+of the skid and make the skids deep enough for that: each skid entry holds a
+512-bit beat and its tag, 520 flops, so the two skids of seven beats take
+7,280 flops.
 
 The table gives the rate with beats of different IDs returned at random among
-those ready. Each stream kept three aligned copies of 4 to 16 KiB outstanding,
-translations took 8 to 60 cycles, read data came 20 to 240 cycles after AR
-with the second beat up to 10 cycles after the first, B came oldest first 10
-to 90 cycles after W, and every ready was high. The window is 20,000 cycles
-after 3,000 cycles of warm-up, on seeds 1 to 8.
+those ready, with the traffic of the run ``workload`` on the streams named
+(seeds 1 to 16 of each row). Each active stream kept three aligned copies of
+4 to 16 KiB outstanding, 30% of them with a release, translations took 8 to 60 cycles,
+read data came 20 to 240 cycles after AR with the second beat up to 10
+cycles after the first, B came oldest first 10 to 90 cycles after W, and
+every ready was high. The other streams were idle. The window is 20,000
+cycles after 3,000 cycles of warm-up, and its cycles with ``axi_rvalid`` low
+are those in which the subordinate had no beat ready.
 
-=========================  ==============  ==============  ======================
-streams                    R beats, %      W beats, %      ``axi_rready`` low
-                                                           with a beat offered,
-                                                           cycles
-=========================  ==============  ==============  ======================
-6                          98.42 to 98.67  98.58 to 98.86  171 to 204
-8                          98.72 to 98.97  98.92 to 99.14  162 to 198
-12                         98.72 to 99.08  99.01 to 99.34  160 to 243
-6, banks in fixed turn     94.47 to 95.17  94.56 to 95.25  933 to 1,105
-=========================  ==============  ==============  ======================
+=================  ==============  ==============  ===========  ===========  =========
+active streams     R beats, %      W beats, %      ``rready``   ``rvalid``   tags in
+                                                   low, cycles  low, cycles  use, mean
+=================  ==============  ==============  ===========  ===========  =========
+4 of 6, 8 or 12    98.61 to 99.21  98.80 to 99.38  42 to 74     93 to 213    249.9
+6 of 6             99.26 to 99.50  99.52 to 99.70  20 to 45     68 to 112    249.9
+8 of 8             99.39 to 99.63  99.61 to 99.81  15 to 34     59 to 88     249.9
+12 of 12           99.55 to 99.67  99.72 to 99.92  3 to 20      53 to 76     249.9
+=================  ==============  ==============  ===========  ===========  =========
 
-Most of the remaining loss is repeated reads that found no stream asking and
-``axi_rready`` held low for a full skid, in roughly equal parts.
+Four active streams give the same figures, seed by seed, at every
+``NUM_STREAMS``, because idle streams keep no reserve. Depth and threshold go
+together, as the same traffic on four of six streams shows with the other
+choices:
+
+==========  ==============  ==============  ==============  ===========  ===========
+skid depth  repeat without  R beats, %      W beats, %      ``rready``   ``rvalid``
+            ``asks_q`` at                                   low, cycles  low, cycles
+==========  ==============  ==============  ==============  ===========  ===========
+7           6 beats         98.61 to 99.21  98.80 to 99.38  42 to 74     93 to 213
+5           4 beats         97.86 to 98.39  98.06 to 98.53  154 to 203   152 to 245
+7           4 beats         97.61 to 98.33  97.88 to 98.53  0 to 1       334 to 477
+==========  ==============  ==============  ==============  ===========  ===========
+
+Skids of seven with the repeat at four keep ``axi_rready`` high, but the
+unused repeats cost the drain about 300 cycles, and the tags then wait at the
+drain, so the subordinate runs out of beats instead. With the repeat at six,
+what remains is mostly that same wait (``axi_rvalid`` low), fed by the
+unused repeats that are left (about 90 cycles with four streams) and the
+drain cycles of releases, with a full skid now and then.
 
 Rev B preparation
 -----------------
@@ -573,7 +605,7 @@ its flop skid, synthesis gave 101,518 cells (RTL of commit 0fdd316, frozen for
 release 1.0). The repaired RTL gives 108,612 (``make synth-check``, RTL of
 commit 8a6d3b5), mostly for the per-stream write queues' responses and the
 per-tag write error marks (35,654 flops). The plan's own state explains the size: 256 tags of flags and
-links, 256 next-slot links, the reorder skids (two banks of five 512-bit
+links, 256 next-slot links, the reorder skids (two banks of seven 512-bit
 beats), the per-tag presence bits and six stream carries come to about 34,000
 flops, and an ASAP7 flop has only an inverted output, which costs about 12,400
 inverters.

@@ -270,10 +270,14 @@ module drain
   // Read bank choice. prepare_bank_q is the bank of the requests prepared now,
   // read two cycles later, and request_bank_q that of the registered requests,
   // read next cycle. The banks alternate, but the bank prepared now is read once
-  // more when the other skid ends this cycle fuller and either holds four beats
+  // more when the other skid ends this cycle fuller and either holds six beats
   // or three streams asked for this bank last cycle, so that two still ask. A
   // bank is never read three cycles running, which the reorder buffer's early
   // presence mark relies on.
+  //
+  // The six is one below the skid depth. A repeat that no stream asks for costs
+  // the drain a cycle, so a bank is repeated without asks only when the other
+  // skid is about to fill.
   logic       outside_run;
   logic [2:0] kept_prepared;
   logic [2:0] kept_other;
@@ -283,12 +287,14 @@ module drain
   logic       asks_q;
   logic       repeat_bank;
 
+  localparam logic [2:0] SKID_NEARLY_FULL = 3'd6;
+
   function automatic logic wants_repeat(
     input logic [2:0] fill_other,
     input logic [2:0] fill_prepared,
     input logic       asked
   );
-    return (fill_other > fill_prepared) & (fill_other[2] | asked);
+    return (fill_other > fill_prepared) & ((fill_other >= SKID_NEARLY_FULL) | asked);
   endfunction
 
   assign outside_run   = request_bank_q != prepare_bank_q;

@@ -45,7 +45,7 @@ module reorder_buffer (
   output logic [1:0]      lookup_present
 );
 
-  localparam int SKID = 5;
+  localparam int SKID = 7;
 
   logic [1:0]                 bank_busy;
   logic [1:0]                 to_bank;
@@ -346,7 +346,7 @@ module reorder_buffer (
 
   always_ff @(posedge clk) begin
     if (reset_seen_q && !reset) begin
-      a_skid_bound: assert ((skid_count_next[0] <= 3'(SKID)) && (skid_count_next[1] <= 3'(SKID)));
+      a_skid_bound: assert (!(skid_push[0] && (skid_kept[0] == 3'(SKID))) && !(skid_push[1] && (skid_kept[1] == 3'(SKID))));
       a_read_planned: assert (!read_valid || (read_bank == planned_bank_q));
       a_third_read: assert (!(read_valid && read_q && read_before_q && (read_bank == read_bank_q)
                               && (read_bank == read_bank_before_q)));
