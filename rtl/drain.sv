@@ -38,8 +38,6 @@ module drain
   input  logic [7:0]                     translated_tag,
   input  logic                           replayed_valid,
   input  logic [7:0]                     replayed_tag,
-  input  logic                           read_error_valid,
-  input  logic [7:0]                     read_error_tag,
 
   // chunk table write half, read in the cycle after a page-start grant
   output logic                           pa_read_valid,
@@ -155,34 +153,6 @@ module drain
   logic [3:0]   load1_stream_q;
   logic [7:0]   load1_tag_q;
 
-  // Failed reads per tag, from the R port. A split beat is read from the
-  // next chunk's slot when the head chunk's read of it failed.
-  logic         error_valid_q;
-  logic [7:0]   error_tag_q;
-  logic [255:0] error_q;
-  logic         load_error;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      error_valid_q <= 1'b0;
-      error_q       <= '0;
-    end else begin
-      error_valid_q <= read_error_valid;
-      if (append_valid) begin
-        error_q[append_tag] <= 1'b0;
-      end
-      if (error_valid_q) begin
-        error_q[error_tag_q] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    error_tag_q <= read_error_tag;
-  end
-
-  assign load_error = error_q[load1_tag_q];
-
   localparam logic [1:0] COPY_IDLE = 2'd0;
   localparam logic [1:0] COPY_READ = 2'd1;
   localparam logic [1:0] COPY_WAIT = 2'd2;
@@ -229,7 +199,6 @@ module drain
       .deliver_replayed    (load_replayed),
       .deliver_translated  (load_translated),
       .deliver_present     (load_present),
-      .deliver_error       (load_error),
       .commit_skid         (commit_skid),
       .commit_skid_tag     (commit_skid_tag),
       .commit_direct       (commit_direct),
@@ -241,8 +210,6 @@ module drain
       .translated_tag      (translated_tag),
       .replayed_valid      (replayed_valid),
       .replayed_tag        (replayed_tag),
-      .error_valid         (error_valid_q),
-      .error_tag           (error_tag_q),
       .retire_valid        (retire_valid[s]),
       .retire_tag          (retire_tag[s]),
       .grant               (grant[s]),

@@ -47,7 +47,6 @@ module drain_stream
   input  logic            deliver_replayed,
   input  logic            deliver_translated,
   input  logic [1:0]      deliver_present,
-  input  logic            deliver_error,
 
   // events, with the commits to this cycle's read bank picked out
   input  logic [1:0]      commit_skid,
@@ -61,8 +60,6 @@ module drain_stream
   input  logic [7:0]      translated_tag,
   input  logic            replayed_valid,
   input  logic [7:0]      replayed_tag,
-  input  logic            error_valid,
-  input  logic [7:0]      error_tag,
 
   // retire pointer
   input  logic            retire_valid,
@@ -103,7 +100,6 @@ module drain_stream
   logic        head_replayed_q;
   logic        head_translated_q;
   logic [1:0]  head_present_q;
-  logic        head_error_q;
   logic        head_at_retire_q;
   logic        shift_q;
   logic        shift_both_q;
@@ -113,7 +109,6 @@ module drain_stream
   logic        next_replayed_q;
   logic        next_translated_q;
   logic [1:0]  next_present_q;
-  logic        next_error_q;
 
   // list position
   logic [1:0]  window_count_q;
@@ -138,6 +133,7 @@ module drain_stream
   logic [DEPTH-1:0][5:0] entry_block_q;
   logic [DEPTH-1:0]      entry_chunk_end_q;
   logic [DEPTH-1:0]      entry_split_q;
+  logic [DEPTH-1:0]      entry_borrow_q;
   logic [DEPTH-1:0][5:0] entry_rotation_q;
   logic [DEPTH-1:0]      read_q;
   logic [DEPTH-1:0]      write_q;
@@ -154,8 +150,10 @@ module drain_stream
   logic        op0_bank;
   logic        op0_chunk_end;
   logic        op0_split;
+  logic        op0_borrow;
   logic        op1_valid;
   logic        op1_split;
+  logic        op1_borrow;
   logic [1:0]  op1_kind;
   logic        op1_bank;
   logic [1:0]  last_kind;
@@ -169,8 +167,10 @@ module drain_stream
     op0_bank         = 1'b0;
     op0_chunk_end    = 1'b0;
     op0_split        = 1'b0;
+    op0_borrow       = 1'b0;
     op1_valid        = 1'b0;
     op1_split        = 1'b0;
+    op1_borrow       = 1'b0;
     op1_kind         = '0;
     op1_bank         = 1'b0;
     last_kind        = '0;
@@ -190,12 +190,14 @@ module drain_stream
         op0_bank      = op0_bank | entry_bank_q[e];
         op0_chunk_end = op0_chunk_end | entry_chunk_end_q[e];
         op0_split     = op0_split | entry_split_q[e];
+        op0_borrow    = op0_borrow | entry_borrow_q[e];
       end
       if (read_second[e]) begin
-        op1_valid = op1_valid | entry_valid[e];
-        op1_kind  = op1_kind | entry_kind_q[e];
-        op1_bank  = op1_bank | entry_bank_q[e];
-        op1_split = op1_split | entry_split_q[e];
+        op1_valid  = op1_valid | entry_valid[e];
+        op1_kind   = op1_kind | entry_kind_q[e];
+        op1_bank   = op1_bank | entry_bank_q[e];
+        op1_split  = op1_split | entry_split_q[e];
+        op1_borrow = op1_borrow | entry_borrow_q[e];
       end
       // the last grant's operation, still in the entry that it leaves
       if (read_q[e]) begin
@@ -240,7 +242,6 @@ module drain_stream
   logic        head_replayed_kept;
   logic        head_translated_kept;
   logic [1:0]  head_present_kept;
-  logic        head_error_kept;
   logic        head_at_retire;
   logic        next_valid;
 
@@ -250,7 +251,6 @@ module drain_stream
   assign head_replayed_kept   = shift_q ? next_replayed_q : head_replayed_q;
   assign head_translated_kept = shift_q ? next_translated_q : head_translated_q;
   assign head_present_kept    = shift_q ? next_present_q : head_present_q;
-  assign head_error_kept      = shift_q ? next_error_q : head_error_q;
   assign head_at_retire       = head_at_retire_q & ~shift_q;
   assign next_valid           = next_valid_q & ~shift_q;
 
@@ -283,7 +283,6 @@ module drain_stream
   logic [1:0] head_commit;
   logic       head_replay_event;
   logic       head_translate_event;
-  logic       head_error_event;
 
   assign registered_head_commit = commit_of(head_tag_q, commit_skid, commit_skid_tag, commit_direct,
                                             commit_direct_tag);
@@ -295,8 +294,6 @@ module drain_stream
                                         : event_of(head_tag_q, replayed_valid, replayed_tag);
   assign head_translate_event = shift_q ? event_of(next_tag_q, translated_valid, translated_tag)
                                         : event_of(head_tag_q, translated_valid, translated_tag);
-  assign head_error_event     = shift_q ? event_of(next_tag_q, error_valid, error_tag)
-                                        : event_of(head_tag_q, error_valid, error_tag);
 
   logic [1:0] head_present;
   logic       head_replayed;
@@ -307,9 +304,6 @@ module drain_stream
   logic [1:0] new_present;
   logic       new_replayed;
   logic       new_translated;
-  logic       head_error;
-  logic       next_error;
-  logic       new_error;
 
   assign head_present    = head_present_kept | head_commit;
   assign head_replayed   = head_replayed_kept | head_replay_event;
@@ -320,9 +314,6 @@ module drain_stream
   assign new_present     = deliver_present | new_commit;
   assign new_replayed    = deliver_replayed | event_of(deliver_tag, replayed_valid, replayed_tag);
   assign new_translated  = deliver_translated | event_of(deliver_tag, translated_valid, translated_tag);
-  assign head_error      = head_error_kept | head_error_event;
-  assign next_error      = next_error_q | event_of(next_tag_q, error_valid, error_tag);
-  assign new_error       = deliver_error | event_of(deliver_tag, error_valid, error_tag);
 
   // generator
   logic [6:0]  gen_limit;
@@ -336,7 +327,10 @@ module drain_stream
   logic        gen_beat_end;
   logic        gen_chunk_end;
   logic        gen_carry;
+  logic        gen_shared;
+  logic        gen_given;
   logic        gen_merge;
+  logic        gen_borrow;
   logic        gen_tail_flush;
   logic        gen_valid;
   logic [1:0]  gen_kind;
@@ -360,15 +354,22 @@ module drain_stream
   assign gen_chunk_end  = gen_copy_end | gen_page_end | (gen_beat_end & src_q[6]);
   assign gen_carry      = (dst_q[5:0] >= src_q[5:0]);
 
-  // A source beat that the destination page splits is drained once, whole,
-  // from the first chunk's slot, which holds all of it. The first chunk ends
-  // at the page's last block and the rest of the beat is left in the carry
-  // for the next chunk. In bank 0 the next chunk runs on into its bank 1 beat,
-  // which reads the new page. In bank 1 the next chunk ends with the beat, so
-  // the operation ends both chunks and reads the new page itself. A copy that
-  // starts in such a bank 1 beat needs both pages read, so it keeps two
-  // operations.
-  assign gen_merge      = (phase_q == PHASE_DATA) & gen_page_first & ~last_beat_q & (~src_q[6] | in_chunk_q);
+  // A source beat that the destination page splits is read by one of its two
+  // chunks, by the splitter's rule. The later chunk has it where the beat is
+  // the copy's last, or where the copy starts in it in bank 1, which is a
+  // page-first beat that begins a chunk in bank 1. Otherwise the first chunk
+  // has it, and the beat is drained once, whole, from that slot: the first
+  // chunk ends at the page's last block and the rest of the beat is left in
+  // the carry for the next chunk. In bank 0 the next chunk runs on into its
+  // bank 1 beat, which reads the new page. In bank 1 the next chunk lies in
+  // the beat and has no read, so the operation ends both chunks and reads the
+  // new page itself. Where the later chunk has the beat, the beat keeps two
+  // operations: the first chunk's, which borrows the beat from the next
+  // chunk's slot, and the next chunk's own.
+  assign gen_shared     = (phase_q == PHASE_DATA) & gen_page_first;
+  assign gen_given      = last_beat_q | (src_q[6] & ~in_chunk_q);
+  assign gen_merge      = gen_shared & ~gen_given;
+  assign gen_borrow     = gen_shared & gen_given;
 
   // A copy's last data operation that starts below the copy's end in the
   // last destination block completes no block, so it emits the final partial
@@ -461,6 +462,7 @@ module drain_stream
         entry_block_q[e]     <= gen_block;
         entry_chunk_end_q[e] <= gen_ends;
         entry_split_q[e]     <= gen_merge;
+        entry_borrow_q[e]    <= gen_borrow;
         entry_rotation_q[e]  <= rotation_q;
       end
     end
@@ -587,14 +589,12 @@ module drain_stream
       head_replayed_q   <= new_replayed;
       head_translated_q <= new_translated;
       head_present_q    <= new_present;
-      head_error_q      <= new_error;
     end else begin
       head_tag_q        <= head_tag;
       head_page_start_q <= head_page_start;
       head_replayed_q   <= head_replayed;
       head_translated_q <= head_translated;
       head_present_q    <= head_present;
-      head_error_q      <= head_error;
     end
     if (head_valid && !next_valid) begin
       next_tag_q        <= deliver_tag;
@@ -602,12 +602,10 @@ module drain_stream
       next_replayed_q   <= new_replayed;
       next_translated_q <= new_translated;
       next_present_q    <= new_present;
-      next_error_q      <= new_error;
     end else begin
       next_replayed_q   <= next_replayed;
       next_translated_q <= next_translated;
       next_present_q    <= next_present;
-      next_error_q      <= next_error;
     end
   end
 
@@ -703,51 +701,62 @@ module drain_stream
   assign head_direct_tag = shift_q ? (commit_direct_tag == next_tag_q) : (commit_direct_tag == head_tag_q);
   assign next_direct_tag = (commit_direct_tag == next_tag_q);
 
-  // A split beat is read from the next chunk's slot instead when the head's
-  // read failed, so the next chunk's bytes stay good, and it then waits for
-  // that beat too. In bank 1 it always waits for the next chunk's beat, as
-  // that chunk retires with it. Only a bank 0 split can follow a grant that
-  // ends the head, and only with a good read.
-  logic op0_ok;
-  logic op1_head_ok;
-  logic op1_next_ok;
+  // Operations on a split beat. A bank 1 merge ends the next chunk too and
+  // reads its page, so it waits for that chunk's translation. A borrowed beat
+  // is read from the next chunk's slot, so it waits for that beat and for the
+  // head's own translation, which no beat of the head shows when the head has
+  // no read. Neither can follow a grant that ends the head: the chunk after
+  // the new head is not in the window yet.
   logic op0_ends_both;
+  logic op1_ends_both;
+  logic next_page_ok;
+  logic op0_own;
+  logic op0_lent;
+  logic op1_own;
+  logic op1_lent;
+  logic op1_after;
+  logic same_lent_ready;
+  logic same_lent_waits;
+  logic after_lent_ready;
+  logic after_lent_waits;
 
-  function automatic logic split_ok(
-    input logic       bank,
-    input logic       slot_error,
-    input logic       other_valid,
-    input logic [1:0] other_present
-  );
-    return (~slot_error & ~bank) | (other_valid & other_present[bank]);
-  endfunction
-
-  assign op0_ok        = ~op0_split | split_ok(op0_bank, head_error, next_valid, next_present);
-  assign op1_head_ok   = ~op1_split | split_ok(op1_bank, head_error, next_valid, next_present);
-  assign op1_next_ok   = ~op1_split | (~next_error & ~op1_bank);
   assign op0_ends_both = op0_split & op0_bank;
+  assign op1_ends_both = op1_split & op1_bank;
+  assign next_page_ok  = next_valid & next_translated_q;
 
-  assign same_ready = op0_valid & op0_ok
+  assign op0_own   = op0_valid & ~op0_borrow & (~op0_ends_both | next_page_ok);
+  assign op0_lent  = op0_valid & op0_borrow & head_translated_kept;
+  assign op1_own   = op1_valid & ~op0_chunk_end & ~op1_borrow & (~op1_ends_both | next_page_ok);
+  assign op1_lent  = op1_valid & ~op0_chunk_end & op1_borrow & head_translated_kept;
+  assign op1_after = op1_valid & op0_chunk_end & ~op0_ends_both & ~op1_borrow & ~op1_ends_both;
+
+  assign same_ready = op0_own
                     & entry_ready(prepare_bank, op0_kind, op0_bank, head_valid, head_present_kept,
                                   head_translated_kept, head_at_retire);
-  assign same_waits = op0_valid & op0_ok & entry_waits(prepare_bank, op0_kind, op0_bank, head_valid);
+  assign same_waits = op0_own & entry_waits(prepare_bank, op0_kind, op0_bank, head_valid);
+  assign same_lent_ready = op0_lent & entry_ready(prepare_bank, op0_kind, op0_bank, next_valid, next_present_q,
+                                                  1'b0, 1'b0);
+  assign same_lent_waits = op0_lent & entry_waits(prepare_bank, op0_kind, op0_bank, next_valid);
 
-  assign after_head_ready = op1_valid & ~op0_chunk_end & op1_head_ok
+  assign after_head_ready = op1_own
                           & entry_ready(prepare_bank, op1_kind, op1_bank, head_valid, head_present_kept,
                                         head_translated_kept, head_at_retire);
-  assign after_head_waits = op1_valid & ~op0_chunk_end & op1_head_ok
-                          & entry_waits(prepare_bank, op1_kind, op1_bank, head_valid);
-  assign after_next_ready = op1_valid & op0_chunk_end & ~op0_ends_both & op1_next_ok
+  assign after_head_waits = op1_own & entry_waits(prepare_bank, op1_kind, op1_bank, head_valid);
+  assign after_lent_ready = op1_lent & entry_ready(prepare_bank, op1_kind, op1_bank, next_valid, next_present_q,
+                                                   1'b0, 1'b0);
+  assign after_lent_waits = op1_lent & entry_waits(prepare_bank, op1_kind, op1_bank, next_valid);
+  assign after_next_ready = op1_after
                           & entry_ready(prepare_bank, op1_kind, op1_bank, next_valid, next_present_q,
                                         next_translated_q, 1'b0);
-  assign after_next_waits = op1_valid & op0_chunk_end & ~op0_ends_both & op1_next_ok
-                          & entry_waits(prepare_bank, op1_kind, op1_bank, next_valid);
+  assign after_next_waits = op1_after & entry_waits(prepare_bank, op1_kind, op1_bank, next_valid);
 
-  assign ready_waiting  = same_ready | (same_waits & head_skid_hit);
-  assign ready_granted  = after_head_ready | after_next_ready | (after_head_waits & head_skid_hit)
-                        | (after_next_waits & next_skid_hit);
-  assign direct_waiting = same_waits & head_direct_tag;
-  assign direct_granted = (after_head_waits & head_direct_tag) | (after_next_waits & next_direct_tag);
+  assign ready_waiting  = same_ready | same_lent_ready | (same_waits & head_skid_hit)
+                        | (same_lent_waits & next_skid_hit);
+  assign ready_granted  = after_head_ready | after_lent_ready | after_next_ready | (after_head_waits & head_skid_hit)
+                        | ((after_lent_waits | after_next_waits) & next_skid_hit);
+  assign direct_waiting = (same_waits & head_direct_tag) | (same_lent_waits & next_direct_tag);
+  assign direct_granted = (after_head_waits & head_direct_tag)
+                        | ((after_lent_waits | after_next_waits) & next_direct_tag);
 
   assign req_waiting = credit_ok & (ready_waiting | (direct_waiting & read_direct));
   assign req_granted = credit_ok & (ready_granted | (direct_granted & read_direct));
@@ -759,7 +768,7 @@ module drain_stream
   // head operation
   assign op_kind = op0_kind;
   assign op_tag      = op0_ends_both ? next_tag_q : head_tag;
-  assign op_read_tag = (op0_split & head_error) ? next_tag_q : head_tag;
+  assign op_read_tag = op0_borrow ? next_tag_q : head_tag;
   assign op_bank = op0_bank;
 
   // The last grant's head is still in the head register, as its shift, if
@@ -790,7 +799,10 @@ module drain_stream
       a_deliver_room: assert (!load_deliver || !(head_valid && next_valid));
       a_queue_order: assert ($onehot(read_q) && $onehot(write_q));
       a_granted_valid: assert (!granted || |(entry_valid_q & read_q));
-      a_split_other: assert (!(grant && op0_split && (head_error || op0_bank)) || next_valid);
+      a_split_other: assert (!(grant && (op0_ends_both || op0_borrow)) || next_valid);
+      a_split_page: assert (!(grant && op0_ends_both) || next_translated_q);
+      a_own_present: assert (!(grant && (op0_kind == KIND_DATA) && !op0_borrow) || head_present_kept[op0_bank]);
+      a_lent_present: assert (!(grant && op0_borrow) || (next_present_q[op0_bank] && head_translated_kept));
     end
   end
 

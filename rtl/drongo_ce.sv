@@ -190,6 +190,8 @@ module drongo_ce #(
   logic [7:0]        cut_slot;
   logic [31:0]       cut_left;
   logic              cut_two_beats;
+  logic              cut_read;
+  logic [5:0]        cut_read_block;
   logic              cut_release;
   logic              cut_page_start;
   logic              cut_last;
@@ -241,6 +243,8 @@ module drongo_ce #(
     .cut_slot             (cut_slot),
     .cut_left             (cut_left),
     .cut_two_beats        (cut_two_beats),
+    .cut_read             (cut_read),
+    .cut_read_block       (cut_read_block),
     .cut_release          (cut_release),
     .cut_page_start       (cut_page_start),
     .cut_last             (cut_last),
@@ -253,6 +257,7 @@ module drongo_ce #(
   // per-tag flags
   logic [7:0] flags_rsp_tag;
   logic [3:0] flags_rsp_stream;
+  logic       flags_rsp_read;
   logic       flags_rsp_two_beats;
   logic [5:0] flags_rsp_src_block;
   logic       flags_rsp_page_start;
@@ -264,6 +269,7 @@ module drongo_ce #(
   logic [7:0] load_link;
   logic [7:0] flags_retire_tag;
   logic       flags_retire_last;
+  logic       flags_retire_read;
   logic       flags_retire_release;
   logic [7:0] flags_retire_link;
   logic [7:0] credit_tag;
@@ -278,8 +284,9 @@ module drongo_ce #(
     .cut_valid           (cut_valid),
     .cut_tag             (cut_tag),
     .cut_stream          (cut_stream),
+    .cut_read            (cut_read),
     .cut_two_beats       (cut_two_beats),
-    .cut_src_block       (cut_src[11:6]),
+    .cut_src_block       (cut_read_block),
     .cut_release         (cut_release),
     .cut_page_start      (cut_page_start),
     .cut_last            (cut_last),
@@ -291,6 +298,7 @@ module drongo_ce #(
     .replayed_tag        (replayed_tag),
     .response_tag        (flags_rsp_tag),
     .response_stream     (flags_rsp_stream),
+    .response_read       (flags_rsp_read),
     .response_two_beats  (flags_rsp_two_beats),
     .response_src_block  (flags_rsp_src_block),
     .response_page_start (flags_rsp_page_start),
@@ -304,6 +312,7 @@ module drongo_ce #(
     .credit_link         (credit_link),
     .retire_tag          (flags_retire_tag),
     .retire_last         (flags_retire_last),
+    .retire_read         (flags_retire_read),
     .retire_release      (flags_retire_release),
     .retire_link         (flags_retire_link)
   );
@@ -390,6 +399,7 @@ module drongo_ce #(
     .mmu_rsp_dst_pa    (mmu_rsp_dst_pa),
     .flags_tag         (flags_rsp_tag),
     .flags_stream      (flags_rsp_stream),
+    .flags_read        (flags_rsp_read),
     .flags_two_beats   (flags_rsp_two_beats),
     .flags_src_block   (flags_rsp_src_block),
     .flags_page_start  (flags_rsp_page_start),
@@ -521,6 +531,7 @@ module drongo_ce #(
     .beat_bank    (beat_bank),
     .beat_data    (beat_data),
     .error_tag    (flags_retire_tag),
+    .error_read   (flags_retire_read),
     .error_resp   (flags_read_resp)
   );
 
@@ -609,8 +620,6 @@ module drongo_ce #(
     .translated_tag    (translated_tag),
     .replayed_valid    (replayed_valid),
     .replayed_tag      (replayed_tag),
-    .read_error_valid  (axi_rvalid & axi_rready & (axi_rresp != 2'd0)),
-    .read_error_tag    (axi_rid),
     .pa_read_valid     (page_read_valid),
     .pa_read_tag       (page_read_tag),
     .pa_read_data      (page_read_pa),

@@ -37,6 +37,7 @@ module read_issue (
 
   // read error of a retiring chunk
   input  logic [7:0]   error_tag,
+  input  logic         error_read,
   output logic [1:0]   error_resp
 );
 
@@ -144,7 +145,9 @@ module read_issue (
   assign beat_bank  = bank_q[r_id_q];
   assign beat_data  = r_data_q;
 
-  assign error_resp = resp_q[error_tag];
+  // A chunk without an AR never reset its tag's response, which may be the
+  // previous owner's.
+  assign error_resp = error_read ? resp_q[error_tag] : 2'd0;
 
   // assertions count from the first reset
   logic reset_seen_q;

@@ -62,6 +62,8 @@ module splitter #(
   output logic [7:0]                  cut_slot,
   output logic [31:0]                 cut_left,
   output logic                        cut_two_beats,
+  output logic                        cut_read,
+  output logic [5:0]                  cut_read_block,
   output logic                        cut_release,
   output logic                        cut_page_start,
   output logic                        cut_last,
@@ -93,6 +95,8 @@ module splitter #(
   logic [7:0]          cut_length;
   logic                cut_data_end;
   logic [N-1:0]        chunk_two_beats;
+  logic [N-1:0]        chunk_read;
+  logic [N-1:0]        chunk_skip;
   logic [N-1:0]        chunk_release;
   logic [N-1:0]        chunk_page_start;
   logic [N-1:0]        chunk_last;
@@ -120,6 +124,8 @@ module splitter #(
       .chunk_length     (chunk_length[s]),
       .chunk_data_end   (chunk_data_end[s]),
       .chunk_two_beats  (chunk_two_beats[s]),
+      .chunk_read       (chunk_read[s]),
+      .chunk_skip       (chunk_skip[s]),
       .chunk_release    (chunk_release[s]),
       .chunk_page_start (chunk_page_start[s]),
       .chunk_last       (chunk_last[s])
@@ -546,6 +552,8 @@ module splitter #(
     end
   end
 
+  logic cut_skip;
+
   always_comb begin
     cut_src        = '0;
     cut_dst        = '0;
@@ -554,6 +562,8 @@ module splitter #(
     cut_length     = '0;
     cut_data_end   = 1'b0;
     cut_two_beats  = 1'b0;
+    cut_read       = 1'b0;
+    cut_skip       = 1'b0;
     cut_release    = 1'b0;
     cut_page_start = 1'b0;
     cut_last       = 1'b0;
@@ -566,12 +576,18 @@ module splitter #(
         cut_length     = cut_length | chunk_length[s];
         cut_data_end   = cut_data_end | chunk_data_end[s];
         cut_two_beats  = cut_two_beats | chunk_two_beats[s];
+        cut_read       = cut_read | chunk_read[s];
+        cut_skip       = cut_skip | chunk_skip[s];
         cut_release    = cut_release | chunk_release[s];
         cut_page_start = cut_page_start | chunk_page_start[s];
         cut_last       = cut_last | chunk_last[s];
       end
     end
   end
+
+  // A chunk that leaves its shared first beat to the previous chunk reads
+  // from the bank 1 beat, in the same 128-byte block.
+  assign cut_read_block = {cut_src[11:7], cut_src[6] | cut_skip};
 
   // cursor advance
   assign advance_src  = cut_src + {41'd0, cut_length};

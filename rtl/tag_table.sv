@@ -1,4 +1,6 @@
-// Per-tag chunk flags and the next-tag links, written when the chunk is cut
+// Per-tag chunk flags and the next-tag links, written when the chunk is cut.
+// The read flags give the chunk's AR: none for a release chunk or a chunk that
+// lies inside a source beat that the chunk beside it reads.
 module tag_table (
   input  logic       clk,
   input  logic       reset,
@@ -8,6 +10,7 @@ module tag_table (
   input  logic       cut_valid,
   input  logic [7:0] cut_tag,
   input  logic [3:0] cut_stream,
+  input  logic       cut_read,
   input  logic       cut_two_beats,
   input  logic [5:0] cut_src_block,
   input  logic       cut_release,
@@ -25,6 +28,7 @@ module tag_table (
   // translation response
   input  logic [7:0] response_tag,
   output logic [3:0] response_stream,
+  output logic       response_read,
   output logic       response_two_beats,
   output logic [5:0] response_src_block,
   output logic       response_page_start,
@@ -44,12 +48,14 @@ module tag_table (
   // retirement
   input  logic [7:0] retire_tag,
   output logic       retire_last,
+  output logic       retire_read,
   output logic       retire_release,
   output logic [7:0] retire_link
 );
 
   // fields written at the cut
   logic [255:0][3:0] stream_q;
+  logic [255:0]      read_q;
   logic [255:0]      two_beats_q;
   logic [255:0][5:0] src_block_q;
   logic [255:0]      release_q;
@@ -77,6 +83,7 @@ module tag_table (
 
     for (genvar t = 0; t < 16; t++) begin : g_tag
       logic [3:0] stream_q_t;
+      logic       read_q_t;
       logic       two_beats_q_t;
       logic [5:0] src_block_q_t;
       logic       release_q_t;
@@ -87,6 +94,7 @@ module tag_table (
       always_ff @(posedge group_clk) begin
         if (cut_hit && (cut_tag[3:0] == t[3:0])) begin
           stream_q_t     <= cut_stream;
+          read_q_t       <= cut_read;
           two_beats_q_t  <= cut_two_beats;
           src_block_q_t  <= cut_src_block;
           release_q_t    <= cut_release;
@@ -99,6 +107,7 @@ module tag_table (
       end
 
       assign stream_q[16*g + t]     = stream_q_t;
+      assign read_q[16*g + t]       = read_q_t;
       assign two_beats_q[16*g + t]  = two_beats_q_t;
       assign src_block_q[16*g + t]  = src_block_q_t;
       assign release_q[16*g + t]    = release_q_t;
@@ -128,6 +137,7 @@ module tag_table (
   end
 
   assign response_stream     = stream_q[response_tag];
+  assign response_read       = read_q[response_tag];
   assign response_two_beats  = two_beats_q[response_tag];
   assign response_src_block  = src_block_q[response_tag];
   assign response_page_start = page_start_q[response_tag];
@@ -141,6 +151,7 @@ module tag_table (
   assign credit_link = link_q[credit_tag];
 
   assign retire_last    = last_q[retire_tag];
+  assign retire_read    = read_q[retire_tag];
   assign retire_release = release_q[retire_tag];
   assign retire_link    = link_q[retire_tag];
 

@@ -1,6 +1,6 @@
 // Translation: sends one request per chunk to the MMU, replays first, and takes
-// responses in any order. A good response of a data chunk queues its AR straight
-// from the source page address, and a page-start chunk also writes its
+// responses in any order. A good response of a chunk with a read queues its AR
+// straight from the source page address, and a page-start chunk also writes its
 // destination page address into the chunk table. A faulted response goes to the
 // fault log, and a response for a tag that is not waiting is dropped and counted.
 // A response is judged as it enters the queue, against the tag as it stood when
@@ -49,6 +49,7 @@ module translation #(
   // chunk flags of the tag in the response port register
   output logic [7:0]             flags_tag,
   input  logic [3:0]             flags_stream,
+  input  logic                   flags_read,
   input  logic                   flags_two_beats,
   input  logic [5:0]             flags_src_block,
   input  logic                   flags_page_start,
@@ -138,10 +139,10 @@ module translation #(
   logic         rsp_valid_q;
   logic [86:0]  rsp_q;
   logic         rsp_waiting;
-  logic [100:0] rsp_entry;
+  logic [101:0] rsp_entry;
   logic         rsp_fifo_empty;
   logic         rsp_fifo_full;
-  logic [100:0] rsp_head;
+  logic [101:0] rsp_head;
   logic [2:0]   rsp_fifo_count;
   logic         rsp_pop;
 
@@ -184,10 +185,10 @@ module translation #(
 
   assign flags_tag   = rsp_q[86:79];
   assign rsp_waiting = waiting_q[flags_tag] & ~(sent_q & (sent_tag_q == flags_tag));
-  assign rsp_entry   = {rsp_q, flags_stream, flags_two_beats, flags_src_block, flags_page_start, flags_release,
-                        rsp_waiting};
+  assign rsp_entry   = {rsp_q, flags_stream, flags_read, flags_two_beats, flags_src_block, flags_page_start,
+                        flags_release, rsp_waiting};
 
-  flop_fifo #(.WIDTH(101), .DEPTH(4)) u_response_queue (
+  flop_fifo #(.WIDTH(102), .DEPTH(4)) u_response_queue (
     .clk       (clk),
     .reset     (reset),
     .push      (rsp_valid_q),
@@ -221,6 +222,7 @@ module translation #(
   logic [34:0] head_src_page;
   logic [34:0] head_dst_page;
   logic [3:0]  head_stream;
+  logic        head_read;
   logic        head_two_beats;
   logic [5:0]  head_src_block;
   logic        head_page_start;
@@ -228,7 +230,7 @@ module translation #(
   logic        head_waiting;
   logic        head_faulted;
 
-  assign {head_tag, head_fault, head_code, head_src_page, head_dst_page, head_stream, head_two_beats,
+  assign {head_tag, head_fault, head_code, head_src_page, head_dst_page, head_stream, head_read, head_two_beats,
           head_src_block, head_page_start, head_release, head_waiting} = rsp_head;
 
   // action stage
@@ -241,6 +243,7 @@ module translation #(
   logic        act_stray_q;
   logic        act_faulted_q;
   logic [3:0]  act_stream_q;
+  logic        act_read_q;
   logic        act_two_beats_q;
   logic [5:0]  act_src_block_q;
   logic        act_page_start_q;
@@ -254,7 +257,7 @@ module translation #(
 
   assign act_good  = act_valid_q & ~act_stray_q & ~act_fault_q;
   assign act_bad   = act_valid_q & ~act_stray_q & act_fault_q;
-  assign act_ar_ok = act_release_q | ar_ready;
+  assign act_ar_ok = ~act_read_q | ar_ready;
   assign act_done  = act_valid_q & (act_stray_q
                    | (act_bad & fault_ready)
                    | (act_good & act_ar_ok & (~act_page_start_q | page_write_ready)));
@@ -278,6 +281,7 @@ module translation #(
       act_stray_q      <= ~head_waiting;
       act_faulted_q    <= head_faulted;
       act_stream_q     <= head_stream;
+      act_read_q       <= head_read;
       act_two_beats_q  <= head_two_beats;
       act_src_block_q  <= head_src_block;
       act_page_start_q <= head_page_start;
@@ -290,7 +294,7 @@ module translation #(
   assign translated_tag    = act_tag_q;
   assign translated_stream = act_stream_q;
 
-  assign ar_valid     = act_good & ~act_release_q & (~act_page_start_q | page_write_ready);
+  assign ar_valid     = act_good & act_read_q & (~act_page_start_q | page_write_ready);
   assign ar_tag       = act_tag_q;
   assign ar_addr      = {act_src_page_q, act_src_block_q};
   assign ar_two_beats = act_two_beats_q;
