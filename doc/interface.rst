@@ -442,9 +442,13 @@ beat that completes a chunk at the head of its stream appears on W at most 9
 ``clk`` cycles after its R handshake. The bound is for the first write with
 bytes of that beat. Where that write's block also needs later source beats
 that are already present, it leaves one cycle later for each. Where a
-destination page boundary splits a source beat with bit 6 of its address set
-between two chunks, the write of the block that ends the page counts from the
-later of the two R beats that carry that source beat. A chunk counts as at the
+destination page boundary splits a source beat between two chunks, the one R
+beat that carries it completes both, and a chunk without a read of its own is
+complete only once its translation response has also taken effect
+(*Translation port*). So where that beat has bit 6 of its address set and the
+earlier chunk reads it, the write of the block that ends the page counts from
+the later of the beat's R handshake and the cycle in which the later chunk's
+translation response takes effect. A chunk counts as at the
 head when every earlier chunk of its stream had all its data at least 3 cycles
 before the chunk's own last beat, and every earlier write of its stream has
 left on W by the cycle after that beat.
@@ -457,12 +461,7 @@ within 64 cycles, the subordinate presents read data within 256 cycles of AR
 cycles of the last W beat (counting any wait for the B channel), because 256
 tags then cover the round trip at one chunk every two cycles. A copy adds one
 drain cycle for its release and one for a final partial destination block.
-Both are W beats, so they lower the read rate and not the write rate. A
-destination page boundary inside a source beat has that beat read for both
-chunks, an R beat with no W beat of its own, and full rate does not hold for
-copies in which that happens on every destination page: six streams of 4 KiB
-copies from source offset 20 to destination offset 120 (modulo 128), with
-every other condition above met, gave 98.2% on R and 97.1% on W.
+Both are W beats, so they lower the read rate and not the write rate.
 
 Resets
 ------

@@ -29,10 +29,10 @@ A chunk goes through these steps, each in its own unit:
 #. **Translation** sends requests (replays first) and takes responses. A
    response is judged as it enters the response queue, against its tag as it
    stood when the response was taken: the first response for a waiting tag
-   ends the wait, and any other is a stray. A good response of a data chunk
-   queues an AR straight from the source PA; a chunk that starts a destination
-   page also writes its destination PA into the chunk table's write half. A
-   faulted response hands the tag to the fault log.
+   ends the wait, and any other is a stray. A good response of a chunk with a
+   read queues an AR straight from the source PA; a chunk that starts a
+   destination page also writes its destination PA into the chunk table's
+   write half. A faulted response hands the tag to the fault log.
 #. **Fault log** builds the 128-bit record into the fault buffer at the tag's
    address, sends it on ``mmu_flt_``, takes replays and re-issues the
    translation from the stored record.
@@ -78,8 +78,9 @@ accesses in one cycle (the testbench asserts this at every wrapper).
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-A chunk has one or two source beats, each a 64-byte source block. The bank of
-a beat is bit 6 of its source address, so the beats of a stream alternate
+A chunk reads at most two source beats, each a 64-byte source block, and none
+when it lies inside a beat that the chunk beside it reads (*Drain*). The bank
+of a beat is bit 6 of its source address, so the beats of a stream alternate
 between the banks, and the slot address is the tag. A bank is written from R
 and read by the drain. The drain chooses the bank of each read two cycles
 ahead (*Bank choice* under *Drain*), and a stream may ask for its head beat
@@ -131,7 +132,10 @@ therefore two single-ported macros, addressed apart:
   KiB destination boundary, and every release chunk), and read by the drain in
   the cycle after it grants the first operation of such a chunk. That read has
   priority, and a translation write waits for it. The page reaches the align
-  stage one cycle after the beat, which is still in time for the merge.
+  stage one cycle after the beat, which is still in time for the merge. A
+  chunk with a read is translated before its beat can be present, but a chunk
+  without one is not, so a drain operation that reads such a chunk's page
+  waits for the chunk's translation flag instead.
 
 Each half then sees well under one access a cycle. The source PA goes from the
 response straight into the AR queue.
@@ -199,6 +203,19 @@ walk it would otherwise hold all 256 tags by the time the fault arrives. It is t
 whose last bytes share a destination block with the next chunk retires only
 after that next chunk has been drained.
 
+Each split cursor works out the next chunk's read a cycle ahead, together
+with its length, and the cut stage writes it into the tag table: whether the
+chunk has a read, its first source block and whether it takes two beats.
+Where a chunk ends at a destination page boundary inside a source beat, the
+two chunks share that beat and only one reads it. The later chunk reads it
+when the beat is the copy's last, or when the copy starts in it and the beat
+lies in bank 1; the earlier chunk's read then stops one beat short. Otherwise
+the earlier chunk reads it, and the cursor marks the later chunk, whose read
+then starts at its bank 1 beat. A later chunk that ends in the shared bank 1
+beat has no read. A chunk without a read sends no AR and never waits for room
+in the AR queue. Read issue reports no read error for it at retirement,
+because its tag's response register still holds the previous owner's.
+
 The splitter keeps one set of adders. The picked stream's cursor advances in
 the cut stage, so a stream is picked at most once every three cycles, and one
 stream alone cuts about 43 bytes a cycle; the full rate of the interface
@@ -226,21 +243,37 @@ when its head is a translated release chunk and equals its retire pointer (every
 earlier chunk of the copy has retired). Flushes and releases read no bank.
 
 A source beat that a destination page boundary splits between two chunks is
-drained in one operation. The first chunk's slot holds the whole 64-byte beat,
-so the operation reads it there, emits the block that ends the page with the
-first page's address, and leaves the rest of the beat in the carry, where it
-starts the first block of the next page. The next chunk's own read of the beat
-is never drained. If the first chunk's read failed, the beat is read from the
-next chunk's slot instead, once present, so that the next chunk's bytes stay
-good; each chunk reports only its own read errors. In bank 1 the next chunk
-holds nothing but the rest of the beat, so the operation waits for that
-chunk's beat as well, ends both chunks and reads the next chunk's page address
-for the stream's later blocks. A copy that starts in such a bank 1 beat, and a
-split in a copy's last beat, keep two operations. A copy's last data operation
-that completes no block emits the final partial block itself, so no flush
-follows it. Without these merges a misaligned copy needs more drain operations
-than W beats, and the bench's misaligned copies could reach at most 97.90% on
-W.
+read by one of them, by the splitter's rule (*Streams, tags and slots*). The
+drain cursor makes the same choice when it reaches the beat: the later chunk
+has the beat when it is the copy's last beat, or when it lies in bank 1 and
+begins a chunk, which only the copy's first chunk can do there.
+
+Where the earlier chunk has the beat, the beat is drained in one operation from
+that chunk's slot. The operation emits the block that ends the page with the
+first page's address and leaves the rest of the beat in the carry, where it
+starts the first block of the next page. In bank 0 the next chunk runs on into
+its bank 1 beat, the only one it reads, and that operation reads the new page.
+In bank 1 the next chunk lies inside the beat and has no read, so the
+operation ends both chunks and reads the next chunk's page address for the
+stream's later blocks. It waits for that chunk's translation, which writes the
+address, instead of for a beat.
+
+Where the later chunk has the beat, the beat keeps two operations. The first
+emits the page's last block for the earlier chunk and borrows the beat from
+the next chunk's slot once it is present. It also waits for the earlier
+chunk's translation, which none of that chunk's beats shows when the chunk
+lies inside the beat. The second is the later chunk's own. The borrowed slot
+is safe to read because the later chunk retires after the earlier one, so its
+tag cannot be given out again before the operation has read it. Neither a
+bank 1 merge nor a borrowed beat is prepared in the cycle of a grant that ends
+the head, as the chunk after the new head is not yet in the window, and the
+stream waits a cycle. A read error on the shared beat is recorded only for the
+chunk that read it, and the other chunk's bytes from that beat are undefined.
+
+A copy's last data operation that completes no block emits the final partial
+block itself, so no flush follows it. Without these merges a misaligned copy
+needs more drain operations than W beats, and the bench's misaligned copies
+could reach at most 97.90% on W.
 
 The loop of request, grant and next request reads only flops. The request
 vector is a register, and each stream prepares its next request, and its
