@@ -1,6 +1,6 @@
 --- a/rtl/drain.sv
 +++ b/rtl/drain.sv
-@@ -340,13 +340,17 @@
+@@ -307,13 +307,17 @@
  
    // Arbiter. Its inputs are the request flops themselves, and the grant only
    // selects each stream's prepared next state, so the loop holds one AND-OR
@@ -22,7 +22,7 @@
      .any     ()
 --- a/rtl/splitter.sv
 +++ b/rtl/splitter.sv
-@@ -452,8 +452,8 @@
+@@ -458,8 +458,8 @@
  
    assign stream_at_mmu = at_mmu_q;
  
@@ -33,7 +33,7 @@
    (* keep *) logic hold_on_miss;
  
    sync_bit #(.RESET_VALUE(1'b0)) u_hold_sync (
-@@ -502,10 +502,14 @@
+@@ -508,10 +508,14 @@
      end
    end
  
