@@ -412,17 +412,32 @@ fill every slot and stop the other streams at the port. Software that relies on
 one stream's fault not stopping the others keeps at most 256 / ``NUM_STREAMS``
 copies outstanding in each stream.
 
-Tags. A stream may take a tag only while the free tags left after it would
-still give every other stream 2 tags of its own (a stream's own tags count
-toward its 2). A stream with a pending fault (``STREAM_FAULT``) may not take a
-tag while it holds ``TAG_SHARE`` tags or more. The limit applies from the
-second cycle after the fault takes effect (*Translation port*), because the
-splitter judges eligibility a cycle ahead of its pick. Tags taken before then
-are kept, so the stream may hold more than the limit, and up to five of its
-chunks cut before then may still wait for the request channel and be requested
-after it. A single stream can therefore hold at most 256 - 2 x
-(``NUM_STREAMS`` - 1) tags, and one stream's unserviced fault never stops the
-others.
+Tags. A stream has work from the sixth cycle after the handshake of a
+descriptor for it until its last copy has retired and every tag it took is
+free again (``TAGS_FREE``). A descriptor that is dropped, or that has no
+further effect (*Descriptor port*), gives no work. A stream with work has a
+reserve of 2 tags, less the tags it holds, and an idle stream has none. A
+stream may take a tag only while it holds fewer than 256 - 2 x
+(``NUM_STREAMS`` - 1) tags and the free tags left after it would still cover
+the reserve of every other stream with work. The reserve of a stream that
+goes idle returns together with its last tag. A stream alone therefore
+reaches exactly 256 - 2 x (``NUM_STREAMS`` - 1) tags, and beside *k* other
+streams with work that hold no tags it reaches the smaller of that and 256 -
+2 *k*. When an idle stream gets a copy while the free tags do not cover its
+reserve, no other stream takes a tag beyond its own reserve until tags have
+been freed for it.
+
+A stream with a pending fault (``STREAM_FAULT``) may not take a tag while it
+holds ``TAG_SHARE`` tags or more. The limit applies from the second cycle
+after the fault takes effect (*Translation port*), because the splitter
+judges eligibility a cycle ahead of its pick. Tags taken before then are
+kept, so the stream may hold more than the limit, and up to five of its
+chunks cut before then may still wait for the request channel and be
+requested after it. Because no stream holds more than 256 - 2 x
+(``NUM_STREAMS`` - 1) tags, the tags outside a stream with an unserviced
+fault cover a reserve for every other stream once their own chunks retire.
+One stream's unserviced fault therefore never stops the others, and an idle
+stream that gets a copy can start.
 
 Meeting on one resource. Two translation responses, or two replays, for the
 same tag cannot be outstanding at once in correct operation; the second is
@@ -442,9 +457,13 @@ beat that completes a chunk at the head of its stream appears on W at most 9
 ``clk`` cycles after its R handshake. The bound is for the first write with
 bytes of that beat. Where that write's block also needs later source beats
 that are already present, it leaves one cycle later for each. Where a
-destination page boundary splits a source beat with bit 6 of its address set
-between two chunks, the write of the block that ends the page counts from the
-later of the two R beats that carry that source beat. A chunk counts as at the
+destination page boundary splits a source beat between two chunks, the one R
+beat that carries it completes both, and a chunk without a read of its own is
+complete only once its translation response has also taken effect
+(*Translation port*). So where that beat has bit 6 of its address set and the
+earlier chunk reads it, the write of the block that ends the page counts from
+the later of the beat's R handshake and the cycle in which the later chunk's
+translation response takes effect. A chunk counts as at the
 head when every earlier chunk of its stream had all its data at least 3 cycles
 before the chunk's own last beat, and every earlier write of its stream has
 left on W by the cycle after that beat.
@@ -454,15 +473,13 @@ of cycles with an R beat and with a W beat, over a steady window) holds when
 copies are 4 KiB or more, at least four streams are active, the MMU answers
 within 64 cycles, the subordinate presents read data within 256 cycles of AR
 (waiting for a busy R channel not counted) and write responses within 128
-cycles of the last W beat (counting any wait for the B channel), because 256
-tags then cover the round trip at one chunk every two cycles. A copy adds one
+cycles of the last W beat (counting any wait for the B channel). Then 256
+tags cover the round trip at one chunk every two cycles, and the drain,
+which reads one reorder bank a cycle and each stream's beats in order, finds
+a beat in the bank whose turn it is in nearly every cycle (*Drongo-CE
+specification*, *Bank choice*). A copy adds one
 drain cycle for its release and one for a final partial destination block.
-Both are W beats, so they lower the read rate and not the write rate. A
-destination page boundary inside a source beat has that beat read for both
-chunks, an R beat with no W beat of its own, and full rate does not hold for
-copies in which that happens on every destination page: six streams of 4 KiB
-copies from source offset 20 to destination offset 120 (modulo 128), with
-every other condition above met, gave 98.2% on R and 97.1% on W.
+Both are W beats, so they lower the read rate and not the write rate.
 
 Resets
 ------

@@ -29,10 +29,10 @@ A chunk goes through these steps, each in its own unit:
 #. **Translation** sends requests (replays first) and takes responses. A
    response is judged as it enters the response queue, against its tag as it
    stood when the response was taken: the first response for a waiting tag
-   ends the wait, and any other is a stray. A good response of a data chunk
-   queues an AR straight from the source PA; a chunk that starts a destination
-   page also writes its destination PA into the chunk table's write half. A
-   faulted response hands the tag to the fault log.
+   ends the wait, and any other is a stray. A good response of a chunk with a
+   read queues an AR straight from the source PA; a chunk that starts a
+   destination page also writes its destination PA into the chunk table's
+   write half. A faulted response hands the tag to the fault log.
 #. **Fault log** builds the 128-bit record into the fault buffer at the tag's
    address, sends it on ``mmu_flt_``, takes replays and re-issues the
    translation from the stored record.
@@ -78,8 +78,9 @@ accesses in one cycle (the testbench asserts this at every wrapper).
 Reorder buffer
 ~~~~~~~~~~~~~~
 
-A chunk has one or two source beats, each a 64-byte source block. The bank of
-a beat is bit 6 of its source address, so the beats of a stream alternate
+A chunk reads at most two source beats, each a 64-byte source block, and none
+when it lies inside a beat that the chunk beside it reads (*Drain*). The bank
+of a beat is bit 6 of its source address, so the beats of a stream alternate
 between the banks, and the slot address is the tag. A bank is written from R
 and read by the drain. The drain chooses the bank of each read two cycles
 ahead (*Bank choice* under *Drain*), and a stream may ask for its head beat
@@ -93,14 +94,15 @@ ports have no spare cycle between them. A beat that arrives for the bank being
 read joins its skid while the other skid writes one beat, which moves one beat
 of backlog from one skid to the other. The backlog as a whole shrinks only in
 cycles without a read or without an R beat. With the banks read in a fixed
-turn, each skid's count followed a random walk when IDs interleaved at random,
-and full skids held R well below full rate (*Bank choice*). The drain
-therefore reads the bank with the emptier skid more often, so that the fuller
+turn, each skid's count follows a random walk when IDs interleave at random,
+and full skids hold R well below full rate. The drain therefore reads the
+bank with the emptier skid a second time when another stream asks for it, or
+when the fuller skid is about to fill (*Bank choice*), so that the fuller
 skid gets the writes. A bank is never read three cycles running, so a skid
 that is not empty writes a beat at least once in any three cycles. Each skid
-holds five beats, and ``axi_rready`` is a register, high only while each
-skid's count after this cycle plus the beat being taken is at most five, or
-at most four if the drain may read that bank in both of the next two cycles.
+holds seven beats, and ``axi_rready`` is a register, high only while each
+skid's count after this cycle plus the beat being taken is at most seven, or
+at most six if the drain may read that bank in both of the next two cycles.
 
 Presence is a bit per tag and bank, in flops, since the two beats of a chunk
 lie in different banks. A beat is marked present in the cycle it is written
@@ -131,7 +133,10 @@ therefore two single-ported macros, addressed apart:
   KiB destination boundary, and every release chunk), and read by the drain in
   the cycle after it grants the first operation of such a chunk. That read has
   priority, and a translation write waits for it. The page reaches the align
-  stage one cycle after the beat, which is still in time for the merge.
+  stage one cycle after the beat, which is still in time for the merge. A
+  chunk with a read is translated before its beat can be present, but a chunk
+  without one is not, so a drain operation that reads such a chunk's page
+  waits for the chunk's translation flag instead.
 
 Each half then sees well under one access a cycle. The source PA goes from the
 response straight into the AR queue.
@@ -190,14 +195,50 @@ and its copies by a 256 x 8-bit next-slot array. A per-stream queue of up to
 four descriptor slots holds the copies that have been started but not retired,
 so the drain and completion find each copy's descriptor without a lookup.
 
-Tags are held from split to retirement. The splitter gives a stream a tag only
-if the free tags left after it still cover every other stream's reserve of 2,
-and a stream with a pending fault only while it holds fewer than ``TAG_SHARE``
-tags. The reserve keeps one stream from taking every tag before its first fault
-is known: a stream alone cuts a chunk every two cycles, so with a long page
-walk it would otherwise hold all 256 tags by the time the fault arrives. It is two and not one because a chunk
-whose last bytes share a destination block with the next chunk retires only
-after that next chunk has been drained.
+Tags are held from split to retirement. A stream has work while a copy of it
+waits in its queue, is loaded into its split cursor or is being cut, or while
+it holds a tag. A stream with work keeps a reserve of 2 tags less the tags it
+holds, and an idle stream keeps none. The splitter gives a stream a tag only
+if the free tags left after it still cover the other streams' reserves, only
+while the stream holds fewer than 256 - 2 x (``NUM_STREAMS`` - 1) tags, and,
+for a stream with a pending fault, only while it holds fewer than
+``TAG_SHARE`` tags.
+
+The limit per stream keeps one stream from taking every tag before its first
+fault is known: a stream alone cuts a chunk every two cycles, so with a long
+page walk it would otherwise hold all 256 tags by the time the fault arrives,
+and a stream that got a copy later would find none. Under the limit, the
+tags outside a stuck stream are enough for 2 per other stream, and those
+streams' retirements return them. The reserve is two and not one because a
+chunk whose last bytes share a destination block with the next chunk retires
+only after that next chunk has been drained. Idle streams keep no reserve,
+so four active streams can use all 256 tags, as the full rate needs
+(*Bank choice*).
+
+The splitter keeps the margin, the free tags less the reserves, in a signed
+register. A free raises it a cycle late, and a stream that gets work lowers
+it by 2, which can take it below zero for the few cycles until retirements
+cover the new reserve, and no stream takes a tag beyond its own reserve
+meanwhile. The work flag is a register set from the stream's queue count,
+its load state, its cursor and its held count, and each stream has a flop
+that is set while it is below the limit, so eligibility stays a register
+prepared from flops. Counting from the descriptor's handshake, the port
+register, the queue count, the work flag, the margin and the eligibility
+register each take a cycle, so a chunk cut from the sixth cycle on leaves
+the new reserve.
+
+Each split cursor works out the next chunk's read a cycle ahead, together
+with its length, and the cut stage writes it into the tag table: whether the
+chunk has a read, its first source block and whether it takes two beats.
+Where a chunk ends at a destination page boundary inside a source beat, the
+two chunks share that beat and only one reads it. The later chunk reads it
+when the beat is the copy's last, or when the copy starts in it and the beat
+lies in bank 1; the earlier chunk's read then stops one beat short. Otherwise
+the earlier chunk reads it, and the cursor marks the later chunk, whose read
+then starts at its bank 1 beat. A later chunk that ends in the shared bank 1
+beat has no read. A chunk without a read sends no AR and never waits for room
+in the AR queue. Read issue reports no read error for it at retirement,
+because its tag's response register still holds the previous owner's.
 
 The splitter keeps one set of adders. The picked stream's cursor advances in
 the cut stage, so a stream is picked at most once every three cycles, and one
@@ -213,7 +254,8 @@ failed write is reported by the earlier copy's release.
 Full rate needs 256 tags to cover a chunk's round trip at one chunk every two
 cycles: 512 cycles of translation, read, drain and write response. The rates
 stated in *Drongo-CE interface*, section *Rates and latencies*, are chosen
-inside that bound.
+inside that bound. The round trip includes the wait at the drain behind a
+stream's earlier chunks, which grows whenever the drain loses a cycle.
 
 Drain
 -----
@@ -226,21 +268,37 @@ when its head is a translated release chunk and equals its retire pointer (every
 earlier chunk of the copy has retired). Flushes and releases read no bank.
 
 A source beat that a destination page boundary splits between two chunks is
-drained in one operation. The first chunk's slot holds the whole 64-byte beat,
-so the operation reads it there, emits the block that ends the page with the
-first page's address, and leaves the rest of the beat in the carry, where it
-starts the first block of the next page. The next chunk's own read of the beat
-is never drained. If the first chunk's read failed, the beat is read from the
-next chunk's slot instead, once present, so that the next chunk's bytes stay
-good; each chunk reports only its own read errors. In bank 1 the next chunk
-holds nothing but the rest of the beat, so the operation waits for that
-chunk's beat as well, ends both chunks and reads the next chunk's page address
-for the stream's later blocks. A copy that starts in such a bank 1 beat, and a
-split in a copy's last beat, keep two operations. A copy's last data operation
-that completes no block emits the final partial block itself, so no flush
-follows it. Without these merges a misaligned copy needs more drain operations
-than W beats, and the bench's misaligned copies could reach at most 97.90% on
-W.
+read by one of them, by the splitter's rule (*Streams, tags and slots*). The
+drain cursor makes the same choice when it reaches the beat: the later chunk
+has the beat when it is the copy's last beat, or when it lies in bank 1 and
+begins a chunk, which only the copy's first chunk can do there.
+
+Where the earlier chunk has the beat, the beat is drained in one operation from
+that chunk's slot. The operation emits the block that ends the page with the
+first page's address and leaves the rest of the beat in the carry, where it
+starts the first block of the next page. In bank 0 the next chunk runs on into
+its bank 1 beat, the only one it reads, and that operation reads the new page.
+In bank 1 the next chunk lies inside the beat and has no read, so the
+operation ends both chunks and reads the next chunk's page address for the
+stream's later blocks. It waits for that chunk's translation, which writes the
+address, instead of for a beat.
+
+Where the later chunk has the beat, the beat keeps two operations. The first
+emits the page's last block for the earlier chunk and borrows the beat from
+the next chunk's slot once it is present. It also waits for the earlier
+chunk's translation, which none of that chunk's beats shows when the chunk
+lies inside the beat. The second is the later chunk's own. The borrowed slot
+is safe to read because the later chunk retires after the earlier one, so its
+tag cannot be given out again before the operation has read it. Neither a
+bank 1 merge nor a borrowed beat is prepared in the cycle of a grant that ends
+the head, as the chunk after the new head is not yet in the window, and the
+stream waits a cycle. A read error on the shared beat is recorded only for the
+chunk that read it, and the other chunk's bytes from that beat are undefined.
+
+A copy's last data operation that completes no block emits the final partial
+block itself, so no flush follows it. Without these merges a misaligned copy
+needs more drain operations than W beats, and the bench's misaligned copies
+could reach at most 97.90% on W.
 
 The loop of request, grant and next request reads only flops. The request
 vector is a register, and each stream prepares its next request, and its
@@ -314,34 +372,64 @@ Each cycle ``request_bank_q`` takes ``prepare_bank_q``, and ``prepare_bank_q``
 changes to the other bank unless the bank is repeated. It is repeated when the
 two registers differ, and the other bank's skid, as it stands after this
 cycle's write and R beat, holds more beats than this bank's skid and either
-holds four beats or ``asks_q`` is set. The banks therefore alternate while the
+holds six beats or ``asks_q`` is set. The banks therefore alternate while the
 skids are even, and one bank is read twice in a row to give the other skid two
 writes. A repeated read needs a second stream that asks for the bank, and three
 requests for the bank read next leave two after its grant, so ``asks_q`` keeps
-most repeated reads from going unused. A skid of four repeats the bank without
-that test. The choice reads only registers and the skid counts, so it stays
-off the arbiter loop, and it adds one load to each bit of ``req_q``.
+most repeated reads from going unused. A skid of six repeats the bank without
+that test, one beat before it fills. The choice reads only registers and the
+skid counts, so it stays off the arbiter loop, and it adds one load to each
+bit of ``req_q``.
+
+Once the tags are all in use, most of them wait at the drain behind their
+streams' earlier chunks, and the drain's reads set the rate of the whole
+block. A repeated read that no stream asks for costs the drain a cycle, and
+with four active streams a second stream asks for the repeated bank less
+often than with six. We therefore repeat without ``asks_q`` only near the top
+of the skid and make the skids deep enough for that: each skid entry holds a
+512-bit beat and its tag, 520 flops, so the two skids of seven beats take
+7,280 flops.
 
 The table gives the rate with beats of different IDs returned at random among
-those ready. Each stream kept three aligned copies of 4 to 16 KiB outstanding,
-translations took 8 to 60 cycles, read data came 20 to 240 cycles after AR
-with the second beat up to 10 cycles after the first, B came oldest first 10
-to 90 cycles after W, and every ready was high. The window is 20,000 cycles
-after 3,000 cycles of warm-up, on seeds 1 to 8.
+those ready, with the traffic of the run ``workload`` on the streams named
+(seeds 1 to 16 of each row). Each active stream kept three aligned copies of
+4 to 16 KiB outstanding, 30% of them with a release, translations took 8 to 60 cycles,
+read data came 20 to 240 cycles after AR with the second beat up to 10
+cycles after the first, B came oldest first 10 to 90 cycles after W, and
+every ready was high. The other streams were idle. The window is 20,000
+cycles after 3,000 cycles of warm-up, and its cycles with ``axi_rvalid`` low
+are those in which the subordinate had no beat ready.
 
-=========================  ==============  ==============  ======================
-streams                    R beats, %      W beats, %      ``axi_rready`` low
-                                                           with a beat offered,
-                                                           cycles
-=========================  ==============  ==============  ======================
-6                          98.42 to 98.67  98.58 to 98.86  171 to 204
-8                          98.72 to 98.97  98.92 to 99.14  162 to 198
-12                         98.72 to 99.08  99.01 to 99.34  160 to 243
-6, banks in fixed turn     94.47 to 95.17  94.56 to 95.25  933 to 1,105
-=========================  ==============  ==============  ======================
+=================  ==============  ==============  ===========  ===========  =========
+active streams     R beats, %      W beats, %      ``rready``   ``rvalid``   tags in
+                                                   low, cycles  low, cycles  use, mean
+=================  ==============  ==============  ===========  ===========  =========
+4 of 6, 8 or 12    98.61 to 99.21  98.80 to 99.38  42 to 74     93 to 213    249.9
+6 of 6             99.26 to 99.50  99.52 to 99.70  20 to 45     68 to 112    249.9
+8 of 8             99.39 to 99.63  99.61 to 99.81  15 to 34     59 to 88     249.9
+12 of 12           99.55 to 99.67  99.72 to 99.92  3 to 20      53 to 76     249.9
+=================  ==============  ==============  ===========  ===========  =========
 
-Most of the remaining loss is repeated reads that found no stream asking and
-``axi_rready`` held low for a full skid, in roughly equal parts.
+Four active streams give the same figures, seed by seed, at every
+``NUM_STREAMS``, because idle streams keep no reserve. Depth and threshold go
+together, as the same traffic on four of six streams shows with the other
+choices:
+
+==========  ==============  ==============  ==============  ===========  ===========
+skid depth  repeat without  R beats, %      W beats, %      ``rready``   ``rvalid``
+            ``asks_q`` at                                   low, cycles  low, cycles
+==========  ==============  ==============  ==============  ===========  ===========
+7           6 beats         98.61 to 99.21  98.80 to 99.38  42 to 74     93 to 213
+5           4 beats         97.86 to 98.39  98.06 to 98.53  154 to 203   152 to 245
+7           4 beats         97.61 to 98.33  97.88 to 98.53  0 to 1       334 to 477
+==========  ==============  ==============  ==============  ===========  ===========
+
+Skids of seven with the repeat at four keep ``axi_rready`` high, but the
+unused repeats cost the drain about 300 cycles, and the tags then wait at the
+drain, so the subordinate runs out of beats instead. With the repeat at six,
+what remains is mostly that same wait (``axi_rvalid`` low), fed by the
+unused repeats that are left (about 90 cycles with four streams) and the
+drain cycles of releases, with a full skid now and then.
 
 Rev B preparation
 -----------------
@@ -550,7 +638,7 @@ its flop skid, synthesis gave 101,518 cells (RTL of commit 0fdd316, frozen for
 release 1.0). The repaired RTL gives 108,612 (``make synth-check``, RTL of
 commit 8a6d3b5), mostly for the per-stream write queues' responses and the
 per-tag write error marks (35,654 flops). The plan's own state explains the size: 256 tags of flags and
-links, 256 next-slot links, the reorder skids (two banks of five 512-bit
+links, 256 next-slot links, the reorder skids (two banks of seven 512-bit
 beats), the per-tag presence bits and six stream carries come to about 34,000
 flops, and an ASAP7 flop has only an inverted output, which costs about 12,400
 inverters.

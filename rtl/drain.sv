@@ -38,8 +38,6 @@ module drain
   input  logic [7:0]                     translated_tag,
   input  logic                           replayed_valid,
   input  logic [7:0]                     replayed_tag,
-  input  logic                           read_error_valid,
-  input  logic [7:0]                     read_error_tag,
 
   // chunk table write half, read in the cycle after a page-start grant
   output logic                           pa_read_valid,
@@ -155,34 +153,6 @@ module drain
   logic [3:0]   load1_stream_q;
   logic [7:0]   load1_tag_q;
 
-  // Failed reads per tag, from the R port. A split beat is read from the
-  // next chunk's slot when the head chunk's read of it failed.
-  logic         error_valid_q;
-  logic [7:0]   error_tag_q;
-  logic [255:0] error_q;
-  logic         load_error;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      error_valid_q <= 1'b0;
-      error_q       <= '0;
-    end else begin
-      error_valid_q <= read_error_valid;
-      if (append_valid) begin
-        error_q[append_tag] <= 1'b0;
-      end
-      if (error_valid_q) begin
-        error_q[error_tag_q] <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    error_tag_q <= read_error_tag;
-  end
-
-  assign load_error = error_q[load1_tag_q];
-
   localparam logic [1:0] COPY_IDLE = 2'd0;
   localparam logic [1:0] COPY_READ = 2'd1;
   localparam logic [1:0] COPY_WAIT = 2'd2;
@@ -229,7 +199,6 @@ module drain
       .deliver_replayed    (load_replayed),
       .deliver_translated  (load_translated),
       .deliver_present     (load_present),
-      .deliver_error       (load_error),
       .commit_skid         (commit_skid),
       .commit_skid_tag     (commit_skid_tag),
       .commit_direct       (commit_direct),
@@ -241,8 +210,6 @@ module drain
       .translated_tag      (translated_tag),
       .replayed_valid      (replayed_valid),
       .replayed_tag        (replayed_tag),
-      .error_valid         (error_valid_q),
-      .error_tag           (error_tag_q),
       .retire_valid        (retire_valid[s]),
       .retire_tag          (retire_tag[s]),
       .grant               (grant[s]),
@@ -270,10 +237,14 @@ module drain
   // Read bank choice. prepare_bank_q is the bank of the requests prepared now,
   // read two cycles later, and request_bank_q that of the registered requests,
   // read next cycle. The banks alternate, but the bank prepared now is read once
-  // more when the other skid ends this cycle fuller and either holds four beats
+  // more when the other skid ends this cycle fuller and either holds six beats
   // or three streams asked for this bank last cycle, so that two still ask. A
   // bank is never read three cycles running, which the reorder buffer's early
   // presence mark relies on.
+  //
+  // The six is one below the skid depth. A repeat that no stream asks for costs
+  // the drain a cycle, so a bank is repeated without asks only when the other
+  // skid is about to fill.
   logic       outside_run;
   logic [2:0] kept_prepared;
   logic [2:0] kept_other;
@@ -283,12 +254,14 @@ module drain
   logic       asks_q;
   logic       repeat_bank;
 
+  localparam logic [2:0] SKID_NEARLY_FULL = 3'd6;
+
   function automatic logic wants_repeat(
     input logic [2:0] fill_other,
     input logic [2:0] fill_prepared,
     input logic       asked
   );
-    return (fill_other > fill_prepared) & (fill_other[2] | asked);
+    return (fill_other > fill_prepared) & ((fill_other >= SKID_NEARLY_FULL) | asked);
   endfunction
 
   assign outside_run   = request_bank_q != prepare_bank_q;
