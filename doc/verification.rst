@@ -103,6 +103,8 @@ retirement, and checks:
   and VAs, on a tag that is free; a replayed request with the stored stream
   and VAs; at most 256 - 2 x (``NUM_STREAMS`` - 1) tags, 246 with six
   streams, held by one stream;
+- no tag taken beyond a stream's own reserve while the free tags left would
+  not cover the reserves of the other streams with work (*Tags*, below);
 - with ``TAG_SHARE`` enabled as a check, no new tag for a stream with a
   pending fault while it already holds ``TAG_SHARE`` tags;
 - the fence rule at the first request of a fenced copy;
@@ -136,6 +138,31 @@ free tag and slot counts the model knows a range, not a value: tags requested
 and not yet freed as a lower bound, and every chunk not yet freed as an upper
 bound. At the end of each run the block is idle and every register must match
 the model exactly.
+
+Tags
+~~~~
+
+*Tags* gives a stream with work a reserve of 2 tags less those it holds, and
+an idle stream none. The model counts a stream as having work from the sixth
+cycle after the handshake of a descriptor that gives it work until every tag
+of its copies is free again. For each new tag it checks that a stream holding
+2 or more did not take it while the free tags left would not cover the other
+streams' reserves. The cut that took the tag is not seen at the ports, so the
+take fails only if the rule forbade it in every cycle in which the cut can
+have been. That is from the stream's seventh request before this one, since
+at most five chunks wait for the request port, and from 16 cycles before the
+request while ``mmu_req_ready`` has been high and no replay has been
+requested for 64 cycles. The model counts a tag from its request and frees it
+no later than the block does, so its free count is never below the block's.
+Each run prints how many new tags were judged.
+
+The phase ``reserve_for_new_work`` of ``full_tables`` drives the case that the
+random runs seldom reach. Stream 0 fills its 246 tags behind held
+translations, and stream 1 must then take the 10 left, since the idle streams
+keep no reserve. Stream 2 gets a 4 KiB copy with no tag free and must take
+none. Stream 1's translations are then let go, and as its chunks retire, the
+first two frees must go to stream 2's reserve before stream 1 takes more.
+Both copies must retire within 6,000 cycles.
 
 Resets
 ~~~~~~
@@ -177,23 +204,26 @@ ports* below (``shared_block_latency`` in *Readings of the interface*).
 run           what it does and checks                                             review findings
 ============  ==================================================================  ============================
 workload      All six streams with three copies of 4 to 16 KiB outstanding each,  R1, R4, S4, R13, R14,
-              64-byte aligned, 30% with a release. R beats of different IDs       the 3 KiB point
-              interleaved at random (below). Prints ``read_beats_pct`` and
+              64-byte aligned, 30% with a release. R beats of different IDs       the 3 KiB point, full
+              interleaved at random (below). Prints ``read_beats_pct`` and        rate with four streams
               ``write_beats_pct`` over a fixed window and fails below 98% on
-              either. It also gives the activity for power.
+              either. It also gives the activity for power. Then the
+              full-rate phase ``four`` (*Full-rate phases*).
 latency       One stream, aligned copies, translations and reads in order with    pipeline of the
               gaps, W and AW always ready. Fails if a chunk at the head of its    specification's *Drain*
               stream reaches W later than *Rates and latencies* allows, as
               judged in *Readings of the interface*. Prints
               ``latency_max_cycles``. Then the phases ``page_split_latency``
               and ``shared_block_latency``.
-misaligned    Copies from 1 byte up at random alignments, page crossings, zero    R3
-              lengths, the top of the VA space and the top PA page, random
+misaligned    Copies from 1 byte up at random alignments, page crossings, zero    R3, full rate with
+              lengths, the top of the VA space and the top PA page, random        shared source beats
               AWREADY and WREADY, judged on correctness. Then the full-rate
               phase (below), which must write in at least 98% of the window's
-              cycles (``misaligned_write_beats_pct``). Last, six page split
+              cycles (``misaligned_write_beats_pct``). Then six page split
               bursts (below) on streams 4 and 1 must leave W idle in at most
-              42 cycles in all (``page_split_w_gaps``).
+              42 cycles in all (``page_split_w_gaps``). Last, five full-rate
+              windows of copies whose destination pages end inside source
+              beats (*Full-rate phases*).
 faults        Translation faults by rate and by page, re-faults of replays,       S3, AXI4 errors,
               stray and duplicate responses and replays, RRESP and BRESP errors,  stray replays
               descriptors for missing streams, ``mmu_flt_ready`` low for up to
@@ -213,7 +243,8 @@ full_tables   Stream 0, with its translations held, gets six 8 KiB copies and   
               256 tags are in use at once. With every translation held, 256
               copies take every slot and ``desc_ready`` stays low for 300
               cycles; then everything drains. ``desc_ready`` is checked against
-              the slot count throughout.
+              the slot count throughout. Then the phases ``reserve_carry`` and
+              ``reserve_for_new_work``.
 reorder       One stream with reversed and interleaved returns; then every        R2, R4, S4
               stream with 128-byte aligned sources returned in runs of eight, so
               that eight beats in a row hit one bank; then reversed groups of 16
@@ -235,18 +266,6 @@ long_latency  Read latency 400 to 900 cycles. Judged on correctness only; prints
 fence         Chains X to Y to Z on every stream with ``fence`` on the later      S2
               copies (Z must hold X's bytes), a fenced copy with only a release,
               and pairs without fence, where only completion is judged.
-rate_four     Four streams drawn at random active and the others idle, aligned    full rate with four
-              copies, R interleaved at random, reads and write responses up to    streams
-              their bounds (*Full-rate runs*). Fails below 98% on R or W.
-              Prints ``four_read_beats_pct``, ``four_write_beats_pct``,
-              ``four_rvalid_low_cycles``, ``four_rready_low_cycles`` and
-              ``four_tags_mean``.
-rate_split    Five windows of copies whose destination pages end inside source    full rate with shared
-              beats: six streams at random byte offsets, the same after           source beats
-              ``axi_wready`` was held low, four streams, and 4 KiB copies from
-              offset 20 to offset 120 returned oldest first and then at random.
-              Each window fails below 98% on R or W and prints
-              ``split_NAME_read_beats_pct`` and ``split_NAME_write_beats_pct``.
 ============  ==================================================================  ============================
 
 The steady window of the rate phases of ``misaligned`` and ``long_latency``
@@ -317,28 +336,30 @@ cycles in which the next write of some stream had had all its source beats
 or more, and gives the longest W gap. ``+debug_w_idle`` prints every W-idle
 cycle of the window with the state of each stream's next write.
 
-Full-rate runs
-~~~~~~~~~~~~~~
+Full-rate phases
+~~~~~~~~~~~~~~~~
 
-``rate_four`` and ``rate_split`` measure full rate in two cases that
-*Rates and latencies* covers and that ``workload`` does not reach: four
-active streams with the others idle, and copies in which a destination page
-ends inside a source beat on every page. They keep the traffic of
-``workload`` except where the table below says otherwise: three copies
-outstanding on each active stream, 30% of them with a release, translations
-of 8 to 60 cycles in random order, each read's first beat ready 20 to 240
-cycles after its AR and the second up to 10 cycles after the first, B
-responses oldest first 10 to 90 cycles after the W beat, and every ready
+Two cases that *Rates and latencies* covers are measured as closing phases of
+existing runs, since the sign-off takes at most twelve runs in a bench:
+four active streams with the others idle (the phase ``four`` of
+``workload``), and copies in which a destination page ends inside a source
+beat on every page (five windows at the end of ``misaligned``). They keep the
+traffic of ``workload`` except where the table below says otherwise: three
+copies outstanding on each active stream, 30% of them with a release,
+translations of 8 to 60 cycles in random order, each read's first beat ready
+20 to 240 cycles after its AR and the second up to 10 cycles after the first,
+B responses oldest first 10 to 90 cycles after the W beat, and every ready
 high. The active streams are drawn at random from the build's
-``NUM_STREAMS``, and idle streams keep their two tags each.
+``NUM_STREAMS``. Idle streams keep no reserve (*Tags*), so four streams may
+use every tag.
 
 Each window is 20,000 cycles and opens after 3,000 cycles of traffic. It
 counts the cycles with an R handshake and those with a W handshake, fails
 below 98% on either, and fails as a testbench fault if a translation took
 more than 64 cycles or a write response more than 128 since the window
-before. A ``rate_split`` phase starts from an idle block. Both runs end with
-the final checks of every run (memory against the expected image, records
-and counters).
+before. Every phase starts from an idle block, and ``four`` keeps the
+six-stream figures ``read_beats_pct`` and ``write_beats_pct`` of
+``workload`` as they were.
 
 ==================  =======  ===================================  ======================  =================================
 window              streams  copies                               R return order          other conditions
@@ -358,7 +379,7 @@ split_fixed_random  6        as split_fixed_oldest, continued     random interle
 ==================  =======  ===================================  ======================  =================================
 
 The figures are ``NAME_read_beats_pct`` and ``NAME_write_beats_pct`` for
-each window. ``rate_four`` also prints ``four_rvalid_low_cycles`` (no R beat
+each window. ``four`` also prints ``four_rvalid_low_cycles`` (no R beat
 offered), ``four_rready_low_cycles`` (a beat offered and not taken) and
 ``four_tags_mean``, the mean count of tags requested and not yet freed. In
 random interleave the memory sends, each cycle, a beat of a burst picked at
@@ -366,86 +387,69 @@ random among those with a beat ready. Oldest first sends the ready beat of
 the burst whose AR came first, so a burst that is not yet ready does not hold
 back the others.
 
-The reads and write responses of ``rate_four`` go up to the bounds of
-*Rates and latencies* (256 and 128 cycles), where ``workload`` stops at 240
-and 90. With the shorter times the present RTL failed seed 1 (R 97.98%, W
-98.11%) and passed seeds 2 to 4 (R 98.12 to 98.28%) at ``NUM_STREAMS`` 6,
-since the tags then cover the round trip with little to spare. The interface
-promises full rate up to its bounds, and there every draw fails.
+The reads and write responses of ``four`` are slower than those of
+``workload`` but stay inside the conditions of *Rates and latencies*. A
+read's second beat is ready at most 246 + 10 = 256 cycles after its AR, and
+waiting for a busy R channel is not counted there. A B is ready at most 118
+cycles after its W beat, and the wait for the B channel, which the interface
+does count, is judged: the window fails as a testbench fault if any write
+response took more than 128 cycles.
 
-Results on the present RTL
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Results on the merged RTL
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``rate_four`` fails on the rate in every draw tried:
+Every window but one reached 98% on R and W on seeds 1 to 4 at
+``NUM_STREAMS`` 6. The miss is ``split_fixed_random`` on seed 2, with R in
+97.88% of its cycles, so ``misaligned`` fails on that seed. The return order
+of each window is that of the table above: ``four``, ``split_six``,
+``split_wready``, ``split_four`` and ``split_fixed_random`` interleave R at
+random, and ``split_fixed_oldest`` returns oldest first.
 
-============  =====  ===========  ===========  ============  ============  ===========
-NUM_STREAMS   seed   R beats (%)  W beats (%)  rvalid low    rready low    tags (mean)
-============  =====  ===========  ===========  ============  ============  ===========
-6             1      97.52        97.78        341           155           246.0
-6             2      97.77        98.03        320           127           246.0
-6             3      97.59        97.72        311           170           246.0
-6             4      97.78        97.94        280           163           246.0
-8             1      96.97        97.17        461           146           242.0
-8             2      97.73        97.86        292           161           242.0
-8             3      97.57        97.77        333           153           242.0
-8             4      97.55        97.78        343           148           242.0
-12            1      97.17        97.24        431           135           234.0
-12            2      97.07        97.18        448           138           234.0
-12            3      97.46        97.66        367           141           234.0
-12            4      96.80        96.97        516           124           234.0
-============  =====  ===========  ===========  ============  ============  ===========
+=====  ============  ============  ============  ============  ==================  ==================
+seed   four          split_six     split_wready  split_four    split_fixed_oldest  split_fixed_random
+=====  ============  ============  ============  ============  ==================  ==================
+1      98.39, 98.60  99.00, 99.25  99.22, 99.33  98.88, 99.05  98.28, 98.59        98.02, 98.32
+2      98.58, 98.71  99.04, 99.24  99.10, 99.30  98.83, 99.02  98.21, 98.66        97.88, 98.37
+3      98.58, 98.80  99.14, 99.32  99.05, 99.22  98.48, 98.64  98.21, 98.67        98.01, 98.42
+4      98.67, 98.94  99.12, 99.34  99.08, 99.30  98.86, 98.95  98.25, 98.52        98.03, 98.54
+=====  ============  ============  ============  ============  ==================  ==================
 
-The tags in use stay six short of what four streams may take (252 at 6
-streams, 248 at 8, 240 at 12), and the subordinate runs out of beats. The
-rest of the loss is ``axi_rready`` low under the interleaved reads.
+Each cell gives R and W in percent of the window's cycles. In ``four``
+``axi_rvalid`` was low in 220 to 271 cycles and ``axi_rready`` low with a
+beat offered in 43 to 62, with 249.9 tags in use on average. The six-stream
+figures of ``workload`` were R 99.26 to 99.46% and W 99.53 to 99.65%.
+``split_fixed_random`` is the closest to the bound on every seed, since its
+copies put a destination page boundary inside a source beat on every page
+and its R beats interleave at random.
 
-``rate_split`` fails on the present RTL within its first 1,200 cycles, on the
-AR of the first chunk that should leave a shared beat out
-(seeds 1 to 4 at 6 streams, 1 and 2 at 8, 1 and 2 at 12). Its
-windows were measured with ``+shared_beat_read_twice``, which sets the
-reference model back to the rule before read-once (both chunks read a shared
-beat) and turns off the memory's second-read check, and leaves every other
-check in place. Every window then fails on W, and the run's final checks
-pass:
+At ``NUM_STREAMS`` 8 and 12 (``workload`` and ``misaligned`` only, seeds 1 to
+4) ``split_fixed_random`` missed on seven of the eight draws, and ``four``
+missed once, on seed 4 at 8 streams. The other windows reached 98%. R and W
+in percent:
 
-============  =====  ==========  ============  ==========  ==================  ==================
-NUM_STREAMS   seed   split_six   split_wready  split_four  split_fixed_oldest  split_fixed_random
-============  =====  ==========  ============  ==========  ==================  ==================
-6             1      98.83 R     98.80 R       98.67 R     98.42 R             97.94 R
-                     97.61 W     97.50 W       97.30 W     97.16 W             96.89 W
-6             2      98.77 R     98.70 R       98.72 R     98.47 R             97.95 R
-                     97.57 W     97.50 W       97.30 W     97.11 W             96.97 W
-6             3      98.90 R     98.89 R       98.52 R     98.40 R             97.94 R
-                     97.42 W     97.73 W       97.28 W     97.23 W             96.92 W
-6             4      98.78 R     98.85 R       98.43 R     98.39 R             98.00 R
-                     97.42 W     97.58 W       97.15 W     97.14 W             96.92 W
-8             1      98.95 R     98.94 R       98.22 R     98.33 R             97.94 R
-                     97.72 W     97.62 W       96.91 W     97.20 W             96.86 W
-8             2      98.65 R     98.82 R       98.31 R     98.38 R             97.81 R
-                     97.36 W     97.59 W       96.97 W     97.12 W             96.81 W
-12            1      98.90 R     98.94 R       97.42 R     98.36 R             97.95 R
-                     97.70 W     97.61 W       96.14 W     97.19 W             96.86 W
-12            2      98.94 R     98.63 R       97.94 R     98.31 R             97.83 R
-                     97.67 W     97.36 W       96.61 W     97.28 W             96.81 W
-============  =====  ==========  ============  ==========  ==================  ==================
+===========  =====  ============  ============  ============  ============  ==================  ==================
+NUM_STREAMS  seed   four          split_six     split_wready  split_four    split_fixed_oldest  split_fixed_random
+===========  =====  ============  ============  ============  ============  ==================  ==================
+8            1      98.31, 98.48  99.05, 99.31  99.03, 99.20  98.67, 98.80  98.14, 98.56        97.97, 98.42
+8            2      98.44, 98.58  99.05, 99.16  99.16, 99.39  98.73, 98.90  98.17, 98.44        97.93, 98.42
+8            3      98.40, 98.58  99.05, 99.31  99.13, 99.22  98.86, 99.00  98.11, 98.59        98.00, 98.54
+8            4      97.95, 98.27  99.08, 99.33  99.25, 99.39  98.89, 99.00  98.19, 98.53        97.90, 98.32
+12           1      98.34, 98.79  99.03, 99.22  99.30, 99.47  98.76, 98.87  98.31, 98.56        97.94, 98.40
+12           2      98.81, 98.95  99.14, 99.29  99.02, 99.17  98.80, 98.97  98.22, 98.52        97.98, 98.47
+12           3      98.36, 98.53  99.18, 99.31  99.25, 99.38  98.85, 99.02  98.23, 98.56        97.86, 98.31
+12           4      98.31, 98.50  99.16, 99.31  99.08, 99.23  98.97, 99.14  98.28, 98.56        97.86, 98.39
+===========  =====  ============  ============  ============  ============  ==================  ==================
 
-Run times
-^^^^^^^^^
+The active streams are drawn from the build's ``NUM_STREAMS``, so each size
+draws other traffic. ``four`` held 249.9 tags on average in every draw but the
+failing one (250.0), with ``axi_rvalid`` low in 178 to 360 cycles. Every miss
+is on R with W above 98%, in the windows whose R beats interleave at random.
+These misses stay listed until the RTL or the interface settles them.
 
-Alone on the machine, ``rate_four`` takes 2.2 to 2.5 s for its 25,000
-cycles, and a full ``rate_split`` (seed 1, ``+shared_beat_read_twice``) 11.5 s
-for 121,000 cycles, about 2.2 s for each 23,000-cycle window. The fourteen
-runs of ``tb/run.sh`` took 10.2 s together on seed 1, with ``rate_split``
-stopped early by its read-once errors. Once the RTL reads a shared beat once,
-``rate_split`` runs to its end and the list takes about 22 s. If that proves
-too long for the mutant and gate checks, ``split_four`` and
-``split_fixed_oldest`` can go first: the former repeats the cause that
-``split_six`` measures with fewer streams, and the latter shows the loss on
-W without the interleave, which ``split_fixed_random`` also shows.
-
-``design.json`` keeps its twelve runs, the most that the sign-off accepts in
-a bench, so the sign-off's bench, coverage and mutant checks do not run
-``rate_four`` and ``rate_split``. ``tb/run.sh`` runs them by default.
+With the phases folded in, ``workload`` runs about 51,000 cycles and
+``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 26.0 s on
+seed 1 (``NUM_STREAMS`` 6), ``workload`` 5.0 s and ``misaligned`` 13.7 s of
+it, while two builds ran beside them.
 
 Directed scenarios
 ------------------
@@ -557,8 +561,8 @@ watchdog find it.
 A bound per skid over every schedule that reads a bank at most twice running
 would not do, because such a schedule can always fill a skid that the real
 drain keeps low. A copy of the RTL whose ``axi_rready`` falls one beat early
-fails 11 of the 12 runs on the watch. The set of states has at most 216
-members (six counts per skid and six plans), so it costs little.
+fails 11 of the 12 runs on the watch. The set of states has at most 384
+members (eight counts per skid and six plans), so it costs little.
 ``skid_fill`` prints the largest count that any kept state held.
 
 ``+phases_only`` skips the random part of the runs with directed phases, so
@@ -567,8 +571,10 @@ that the phases run alone on an idle block.
 Where a scenario's wording differs from *Drongo-CE interface* or
 *Drongo-CE specification*, the phases follow those documents:
 
-- The skids have five entries (specification, *Reorder buffer*), not the six
-  of the drain model, and ``axi_rready`` is judged against five.
+- The skids have seven entries (specification, *Reorder buffer*), not the six
+  of the drain model, and ``axi_rready`` is judged against seven. A bank is
+  repeated without ``asks_q`` when the other skid holds six beats (*Bank
+  choice*).
 - An AW may lead its W beat, so "no write past A0's" in
   ``release_after_replay`` is judged on W beats and on the release's AW.
 - The interface does not say whether a write answered with an error has
@@ -632,8 +638,12 @@ page_split_latency       latency      Stream 1 copies 253 bytes from a page-alig
                                       so the page ends inside a bank 0 beat that A reads.
                                       B reads only its second beat, 5 cycles after A's, and
                                       the page's last block must reach W within 9 cycles of
-                                      A's read. Each pair of rounds starts once from an
-                                      even edge and once from an odd one.
+                                      A's read. Rounds 6 and 7 repeat rounds 2 and 3 with
+                                      B's translation response held until 6 cycles after
+                                      A's read, and the page's last block must reach W
+                                      within 9 cycles of the last cycle in which that
+                                      response can take effect. Each pair of rounds starts
+                                      once from an even edge and once from an odd one.
 =======================  ===========  =======================================================
 
 A translation response is judged against its tag as it stood when the
@@ -660,11 +670,15 @@ cycles, well above the 9 cycles seen on an RTL copy with the fence repaired
 (*Results on the present RTL*).
 
 The specification (*Drain*) drains a bank 1 source beat that a destination
-page splits as one operation, which waited for the next chunk's read of the
-same beat while both chunks read it. *Drongo-CE interface* times the page's
-last block from the later of the two reads in bank 1 alone. Now that the beat
-is read once, the bench takes that as the beat's one R handshake, whichever
-chunk read it. A split in bank 0 reads the whole
+page splits as one operation from the earlier chunk's slot. The next chunk
+lies inside the beat and has no read, and the operation reads that chunk's
+page address, so it waits for the chunk's translation instead of a beat.
+*Rates and latencies* therefore counts the page's last block from the later
+of the beat's R handshake and the cycle in which that translation response
+takes effect. Rounds 6 and 7 hold B's response back so that it is the later
+one. On the merged RTL (seed 1) the block left W 11 and 12 cycles after the
+response's handshake, 7 and 8 cycles after the last cycle in which the
+response can take effect. A split in bank 0 reads the whole
 beat from the first chunk's slot and does not wait. On an idle block the
 drain alternates the banks, and only one of the two alignments of the beats
 to that turn showed the fault. Earlier traffic may have shifted the turn, so
@@ -809,10 +823,18 @@ the R and W handshakes of each stream (``judge_latency`` and
   when its R handshake came before the chunk's last beat, and it adds one
   cycle to the limit. When it came after, the write has no bound from this
   chunk.
-- Where a destination page splits a source beat with bit 6 set, the block
-  that ends the page is counted from the later of the two reads of that beat.
-  The beat is read once (*AXI4 manager*), so that is its one R handshake, and
-  the same holds for a split beat in bank 0.
+- A source beat that a destination page splits is read once, and its one R
+  handshake completes both chunks. Where the beat has bit 6 set and the
+  earlier chunk reads it, the block that ends the page counts from the later
+  of that handshake and the last cycle in which the next chunk's translation
+  response can take effect. That cycle is 4 after the response's handshake,
+  plus one for each cycle from the handshake on in which the ports show a
+  possible wait (*Translation port*): ``axi_arvalid`` high with
+  ``axi_arready`` low, or the cycle after, and four translation faults
+  waiting for their records. The drain's reads of the chunk table are not
+  seen at the ports, so every page-start chunk that is translated and whose
+  first write had not left by the handshake adds one cycle, the most that
+  its first operation's read can cost.
 - A chunk is not judged if, in any cycle from its last beat to its W,
   ``axi_awvalid`` or ``axi_wvalid`` was high with its ready low, or another
   stream's next write had all its source beats (for a release, the B of every
@@ -873,8 +895,8 @@ package's ``NUM_STREAMS`` and passes it to ``dut``, and builds into the
 folder name with ``_streamsN`` added (``build/tb_streams8``), so builds of
 different counts can stand side by side. Without the define the testbench
 instantiates ``dut`` with its default parameters, as the sign-off requires,
-and CI and ``design.json`` stay at 6. The rate runs were measured at 8 and 12,
-and the other runs have not been tried there (``faults``, for one, sends its
+and CI and ``design.json`` stay at 6. The full-rate phases were measured at 8
+and 12, and the other runs are not judged there (``faults``, for one, sends its
 descriptors for missing streams to ``NUM_STREAMS`` + 6, which the 4-bit field
 wraps at 12).
 
@@ -899,12 +921,6 @@ plusarg                    prints
                            stream's next write and how long it has been ready
 ``+phases_only``           only the directed phases of their six runs
 =========================  =====================================================
-
-``+shared_beat_read_twice`` changes what is judged. It expects a source beat
-that a destination page splits to be read by both chunks, the rule before
-read-once, and turns off the memory's second-read check. It serves to
-measure the rate runs on an RTL that still reads such beats twice, and a run
-that passes with it has not passed.
 
 Mutation testing
 ----------------
@@ -958,6 +974,11 @@ to 64, so the bound is 42. A single stream is not enough, because it drains
 at about one operation every two cycles and hides the extra operation. Note
 that the bound is about 4 cycles from both populations, so a change to the
 drain's arbitration may call for a new measurement.
+
+With the bank choice that repeats a bank without ``asks_q`` only at six beats,
+the bursts left W idle in 30, 39, 42 and 39 cycles on seeds 1 to 4
+(``misaligned``, ``NUM_STREAMS`` 6), so seed 3 sits on the bound. The bound
+is kept at 42 until the spread is measured again over more seeds.
 
 Draw with seed 2
 ~~~~~~~~~~~~~~~~

@@ -373,7 +373,7 @@ class AxiMemory;
       b.second_ready = b.ready_cycle;
       if (second_beat_hi > 0) b.second_ready += rng.range(second_beat_lo, second_beat_hi);
       b.chunk = ref_model.on_ar(b.id, p.araddr, int'(p.arlen), cycle);
-      if (b.chunk != null && !ref_model.shared_beat_read_twice) check_read_once(b.chunk, p.araddr, b.beats);
+      if (b.chunk != null) check_read_once(b.chunk, p.araddr, b.beats);
       ars_of_id[b.id] = ars(b.id) + 1;
       ar_cycle_of_id[b.id] = cycle;
       ar_addr_of_id[b.id] = p.araddr;

@@ -108,6 +108,55 @@ function automatic logic [7:0] release_status(Write w);
   return memory.read_block(longint'(w.addr) >> 6)[64*lane + 32 +: 8];
 endfunction
 
+// ------------------------------------------------------------------ reserve_for_new_work
+
+// Idle streams keep no reserve (Tags). Stream A fills its limit behind held
+// translations and stream B takes every tag left. Stream C then gets a copy
+// with no tag free, and once B's translations are let go, B must leave its
+// first frees to C's reserve, which the reference model judges at each tag
+// that B takes.
+task automatic scenario_reserve_for_new_work();
+  int a = 0;
+  int b = 1;
+  int c = 2;
+  int copies_b;
+  int copies_c;
+  longint judged;
+  longint start;
+  scenario_begin("reserve_for_new_work");
+  mmu.latency_lo = 1;
+  mmu.latency_hi = 2;
+  mmu.hold_mask = 16'(1 << a) | 16'(1 << b);
+
+  for (int i = 0; i < 6; i++) source.push(make_copy(a, 8192, 0, 0, 0, 0));
+  start = cycle;
+  while (ref_model.held[a] < STREAM_TAG_LIMIT && cycle - start < 3000) @(posedge clk);
+  copies_b = ref_model.copies_done(b);
+  for (int i = 0; i < 2; i++) source.push(make_copy(b, 8192, 0, 0, 0, 0));
+  start = cycle;
+  while (ref_model.held_total < NUM_TAGS && cycle - start < 3000) @(posedge clk);
+  wait_cycles(200);
+  expect_that(ref_model.held[a] == STREAM_TAG_LIMIT && ref_model.held[b] == NUM_TAGS - STREAM_TAG_LIMIT,
+              $sformatf("streams A and B hold %0d and %0d tags, expected %0d and %0d, since idle streams keep no reserve",
+                        ref_model.held[a], ref_model.held[b], STREAM_TAG_LIMIT, NUM_TAGS - STREAM_TAG_LIMIT));
+
+  copies_c = ref_model.copies_done(c);
+  source.push(make_copy(c, 4096, 0, 0, 0, 0));
+  wait_cycles(200);
+  expect_that(ref_model.held[c] == 0, $sformatf("stream C holds %0d tags with none free", ref_model.held[c]));
+
+  judged = ref_model.reserve_judged;
+  mmu.hold_mask = 16'(1 << a);
+  wait_copies_done(c, copies_c + 1, 6000);
+  wait_copies_done(b, copies_b + 2, 6000);
+  expect_that(ref_model.reserve_judged > judged, "testbench: no tag of stream B or C was judged against the reserves");
+  $display("reserve_for_new_work: %0d tags judged against the reserves", ref_model.reserve_judged - judged);
+
+  mmu.hold_mask = 0;
+  wait_idle("reserve_for_new_work", 20000);
+  scenario_end();
+endtask
+
 // ------------------------------------------------------------------ reserve_carry
 
 // Stream A fills every tag it may take behind an unanswered first chunk, which
@@ -1058,6 +1107,8 @@ endtask
 
 // ------------------------------------------------------------------ page_split_latency
 
+localparam int PAGE_SPLIT_ROUNDS = 8;
+
 // Verdict of the model's latency rule on one chunk, for the phase logs
 function automatic string latency_verdict(Chunk c);
   Write w = ref_model.writes[c.stream][ref_model.last_beat_write(c)];
@@ -1065,8 +1116,9 @@ function automatic string latency_verdict(Chunk c);
   if (c.latency_note != "")
     return $sformatf("%s, %0d cycles after its last R beat, not judged: %s", timing, w.w_cycle - c.r_done_cycle,
                      c.latency_note);
-  if (w.w_cycle - c.w_latency != c.r_done_cycle)
-    return $sformatf("%s, %0d cycles after the later read of its split beat", timing, c.w_latency);
+  if (c.latency_start != c.r_done_cycle)
+    return $sformatf("%s, %0d cycles after the next chunk's translation response can take effect (cycle %0d)", timing,
+                     c.w_latency, c.latency_start);
   if (c.w_extra > 0)
     return $sformatf("%s, %0d cycles after its last R beat, %0d later source beat already present", timing,
                      c.w_latency, c.w_extra);
@@ -1082,7 +1134,10 @@ endfunction
 // 6 cycles later still, and C's first write with bytes of its last beat is
 // judged. In rounds 4 and 5 the page ends 32 bytes into a 200-byte copy,
 // inside a bank 0 beat that A reads, so B reads only its second beat, 5 cycles
-// after A's. On this idle block the drain alternates the banks, but earlier
+// after A's. Rounds 6 and 7 repeat rounds 2 and 3 with B's translation
+// response held until 6 cycles after A's read of the shared beat, so the
+// page's last block counts from the last cycle in which that response can take
+// effect. On this idle block the drain alternates the banks, but earlier
 // traffic may have shifted which bank falls on even edges, so each pair of
 // rounds starts on edges of either parity to meet both.
 task automatic scenario_page_split_latency();
@@ -1093,10 +1148,11 @@ task automatic scenario_page_split_latency();
   scenario_begin("page_split_latency");
   mmu.latency_lo = 1;
   mmu.latency_hi = 1;
-  for (int round = 0; round < 6; round++) begin
+  for (int round = 0; round < PAGE_SPLIT_ROUNDS; round++) begin
     int base = ref_model.chunks[s].size();
     int index = ref_model.copies[s].size();
-    bit bank0 = round >= 4;
+    bit bank0 = round == 4 || round == 5;
+    bit late_response = round >= 6;
     int gap = round < 2 ? 4 : 10;
     bit beats_ok;
     Copy c;
@@ -1113,8 +1169,16 @@ task automatic scenario_page_split_latency();
     memory.r_plan.push_back(chunk_key(s, base + 2));
     memory.r_plan.push_back(chunk_key(s, base + 2));
     memory.r_plan_parity = round % 2;
+    if (late_response) mmu.hold_chunk[chunk_key(s, base + 1)] = 1;
     if (bank0) source.push(make_copy(s, 200, 0, 'hfe0, 0, 0));
     else source.push(make_copy(s, 253, 0, 'hf9e, 0, 0));
+    if (late_response) begin
+      longint start = cycle;
+      while ((ref_model.chunks[s].size() <= base || ref_model.chunks[s][base].beat_cycle[1] < 0) && cycle - start < 3000)
+        @(posedge clk);
+      wait_cycles(6);
+      mmu.hold_chunk.delete(chunk_key(s, base + 1));
+    end
     wait_idle("page_split_latency", 3000);
     expect_that(memory.r_plan.size() == 0, "testbench: the planned R beats did not all leave");
     if (ref_model.copies[s].size() <= index) break;
@@ -1135,9 +1199,9 @@ task automatic scenario_page_split_latency();
                 $sformatf("testbench: round %0d, R beats at cycles %0d %0d, %0d %0d, %0d %0d", round,
                           k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[1].beat_cycle[1],
                           k[2].beat_cycle[0], k[2].beat_cycle[1]));
-    $display("page_split_latency round %0d: R beats %0d %0d, %0d %0d, %0d %0d; page's last block at cycle %0d; A: %s; C: %s",
+    $display("page_split_latency round %0d: R beats %0d %0d, %0d %0d, %0d %0d; B's translation response at cycle %0d; page's last block at cycle %0d; A: %s; C: %s",
              round, k[0].beat_cycle[0], k[0].beat_cycle[1], k[1].beat_cycle[0], k[1].beat_cycle[1], k[2].beat_cycle[0],
-             k[2].beat_cycle[1], page_end.w_cycle, latency_verdict(k[0]), latency_verdict(k[2]));
+             k[2].beat_cycle[1], k[1].translate_cycle, page_end.w_cycle, latency_verdict(k[0]), latency_verdict(k[2]));
     rounds.push_back(c);
   end
   mmu.latency_lo = lo;
@@ -1151,11 +1215,17 @@ task automatic scenario_page_split_latency();
     Write c_write = ref_model.writes[s][ref_model.last_beat_write(c)];
     expect_that(ref_model.last_beat_write(a) == a.last_write && a.latency_note == "",
                 $sformatf("testbench: round %0d, chunk A is %s", r, latency_verdict(a)));
+    if (r >= 6)
+      expect_that(a.latency_start > a.r_done_cycle,
+                  $sformatf("testbench: round %0d, B's translation response (cycle %0d) can take effect by cycle %0d, not after A's read of the shared beat at cycle %0d",
+                            r, ref_model.chunks[s][rounds[r].first_chunk + 1].translate_cycle, a.latency_start,
+                            a.r_done_cycle));
     if (a.latency_note == "")
       expect_that(a.w_latency <= 9,
-                  $sformatf("round %0d: W of the destination page's last block (VA 0x%0h) at cycle %0d, %0d cycles after %s of the split source beat; at most 9 with no back-pressure (Rates and latencies)",
+                  $sformatf("round %0d: W of the destination page's last block (VA 0x%0h) at cycle %0d, %0d cycles after %s; at most 9 with no back-pressure (Rates and latencies)",
                             r, page_end.dst_va, page_end.w_cycle, a.w_latency,
-                            "A's read"));
+                            a.latency_start > a.r_done_cycle ? $sformatf("cycle %0d, the last in which B's translation response can take effect", a.latency_start)
+                                                             : "A's read of the split source beat"));
     if (r == 2 || r == 3)
       expect_that(c.latency_note == "", $sformatf("testbench: round %0d, chunk C is %s", r, latency_verdict(c)));
     if (c.latency_note == "")
@@ -1163,7 +1233,7 @@ task automatic scenario_page_split_latency();
                   $sformatf("round %0d: W of the write to VA 0x%0h (C's first with bytes of its last beat) at cycle %0d, %0d cycles after the R beat at cycle %0d that completed C, at the head of its stream; at most 9 with no back-pressure (Rates and latencies)",
                             r, c_write.dst_va, c_write.w_cycle, c.w_latency, c.r_done_cycle));
   end
-  expect_that(rounds.size() == 6, "testbench: the six rounds did not all run");
+  expect_that(rounds.size() == PAGE_SPLIT_ROUNDS, $sformatf("testbench: %0d of the %0d rounds ran", rounds.size(), PAGE_SPLIT_ROUNDS));
   scenario_end();
 endtask
 

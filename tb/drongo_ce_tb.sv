@@ -184,7 +184,7 @@ module drongo_ce_tb;
   // the drain's reads and asks_q as free. A beat taken on R enters its bank a
   // cycle later. axi_rready must agree with the ready rule for at least one
   // kept state, and states that disagree are dropped.
-  localparam int SKID_ENTRIES = 5;
+  localparam int SKID_ENTRIES = 7;
   localparam int SKID_STATES = (SKID_ENTRIES + 1) * (SKID_ENTRIES + 1) * 8;
   bit skid_states[SKID_STATES];
   bit skid_arrival[2];
@@ -255,13 +255,13 @@ module drongo_ce_tb;
           bit pop = count[b] > 0 && !busy;
           after[b] = count[b] + int'(push) - int'(pop);
         end
-        // a skid never holds more than five
+        // a skid never holds more than SKID_ENTRIES
         if (after[0] > SKID_ENTRIES || after[1] > SKID_ENTRIES) continue;
         for (int asks = 0; asks < 2; asks++) begin
           bit repeat_bank;
           if (asks == 1 && plan[0] == plan[1]) continue;
           repeat_bank = plan[1] != plan[2] && after[1 - prepared] > after[prepared] &&
-                        (after[1 - prepared] >= 4 || asks == 1);
+                        (after[1 - prepared] >= SKID_ENTRIES - 1 || asks == 1);
           next[skid_state(after[0], after[1], {repeat_bank ? plan[2] : !plan[2], plan[2], plan[1]})] = 1;
         end
       end
@@ -295,6 +295,7 @@ module drongo_ce_tb;
     p.flt_data = mmu_flt_data;
     p.rpl_ready = mmu_rpl_ready;
     p.arvalid = axi_arvalid;
+    p.arready = axi_arready;
     p.arid = axi_arid;
     p.araddr = axi_araddr;
     p.arlen = axi_arlen;
@@ -387,6 +388,8 @@ module drongo_ce_tb;
       fired = memory.step(p);
       source.step(p.desc_ready, up_now);
       ref_model.end_cycle(cycle, !up_now);
+      ref_model.note_response_wait(cycle, p.arvalid === 1'b1 && p.arready !== 1'b1);
+      if (p.req_valid === 1'b1 && p.req_ready !== 1'b1) ref_model.note_request_busy(cycle);
       if (up_now) skid_watch(p.rready, fired[0], memory.last_r_bank());
       else skid_clear();
       if (fired[0]) run_r++;
@@ -600,6 +603,8 @@ module drongo_ce_tb;
     end
     $display("run %s seed %0d: %0d cycles, %0d R beats, %0d W beats, %0d translations, %0d faults injected, %0d replays",
              test_name, seed, cycle, run_r, run_w, mmu.responses, mmu.faults_injected, mmu.replays_sent);
+    $display("tag reserve: %0d new tags judged, %0d not judged (a stream's first requests, or a request long after the cut)",
+             ref_model.reserve_judged, ref_model.reserve_unjudged);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
     else begin
@@ -739,7 +744,6 @@ module drongo_ce_tb;
     if ($value$plusargs("debug_tag=%d", debug_tag)) ref_model.debug_tag = debug_tag;
     ref_model.debug_copies = $test$plusargs("debug_copies");
     ref_model.debug_replays = $test$plusargs("debug_replays");
-    ref_model.shared_beat_read_twice = $test$plusargs("shared_beat_read_twice");
     debug_w_idle = $test$plusargs("debug_w_idle");
     phases_only = $test$plusargs("phases_only");
     memory = new(ref_model, 64'(seed));
@@ -749,8 +753,6 @@ module drongo_ce_tb;
     test_rng = new(64'(seed) ^ 64'h7E57_0000_0000_000B);
     models_ready = 1;
     $display("run %s, seed %0d, clk period %0.3f ns, NUM_STREAMS %0d", test_name, seed, period_ns, NUM_STREAMS);
-    if (ref_model.shared_beat_read_twice)
-      $display("+shared_beat_read_twice: a source beat that a destination page splits is expected to be read by both chunks");
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;

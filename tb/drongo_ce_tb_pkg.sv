@@ -147,6 +147,7 @@ package drongo_ce_tb_pkg;
     logic [127:0] flt_data;
     logic rpl_ready;
     logic arvalid;
+    logic arready;
     logic [7:0] arid;
     logic [46:0] araddr;
     logic [7:0] arlen;

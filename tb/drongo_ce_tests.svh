@@ -111,6 +111,12 @@ task automatic keep_copies(logic [15:0] streams, int len_lo, int len_hi, int ali
   end
 endtask
 
+localparam int RATE_WARM_CYCLES = 3000;
+localparam int RATE_WINDOW_CYCLES = 20000;
+localparam int RATE_WREADY_LOW_CYCLES = 1166;
+localparam int RATE_WREADY_SETTLE_CYCLES = 2000;
+localparam int RATE_DRAIN_CYCLES = 20000;
+
 localparam int WORKLOAD_WARM_CYCLES = 3000;
 localparam int WORKLOAD_WINDOW_CYCLES = 20000;
 
@@ -121,7 +127,7 @@ task automatic test_workload();
   bit stop = 0;
   real read_pct;
   real write_pct;
-  watchdog_cycles = 40000;
+  watchdog_cycles = 80000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 20;
   memory.read_latency_hi = 240;
@@ -160,16 +166,12 @@ task automatic test_workload();
   if (read_pct < 98.0 || write_pct < 98.0)
     fail($sformatf("workload: R beats in %s%% and W beats in %s%% of the window's %0d cycles, below the full rate of 98%% with R beats of different IDs interleaved at random (Rates and latencies)",
                    percent(window_r, window_cycles), percent(window_w, window_cycles), window_cycles));
-  final_checks("workload", 20000);
+  wait_idle("workload", RATE_DRAIN_CYCLES);
+  four_window();
+  final_checks("workload", RATE_DRAIN_CYCLES);
 endtask
 
 // ------------------------------------------------------------------ full rate
-
-localparam int RATE_WARM_CYCLES = 3000;
-localparam int RATE_WINDOW_CYCLES = 20000;
-localparam int RATE_WREADY_LOW_CYCLES = 1166;
-localparam int RATE_WREADY_SETTLE_CYCLES = 2000;
-localparam int RATE_DRAIN_CYCLES = 20000;
 
 // The traffic of workload: translations 8 to 60 cycles in random order, reads
 // ready 20 to 240 cycles after AR, B oldest first 10 to 90 cycles after W
@@ -256,21 +258,21 @@ function automatic string stream_list(logic [15:0] mask);
   return text;
 endfunction
 
-// Four streams active and the others idle, aligned copies, R interleaved at random.
-// The idle streams keep their two tags each.
-task automatic test_rate_four();
+// Four streams active and the others idle, aligned copies, R interleaved at
+// random. Idle streams keep no reserve, so the four may use every tag.
+task automatic four_window();
   bit stop = 0;
   logic [15:0] streams;
-  watchdog_cycles = 60000;
   rate_traffic(R_RANDOM);
 
-  // Reads and write responses reach the bounds of Rates and latencies. With
-  // workload's 240 and 90 cycles the present RTL passed on some seeds.
+  // The first R beat comes up to 246 cycles after AR and the second up to 10
+  // later, inside the 256 cycles of Rates and latencies. B comes up to 118
+  // cycles after W, and the window fails as a testbench fault if a wait for
+  // the B channel took it past 128.
   memory.read_latency_hi = RATE_READ_CYCLES - 10;
   memory.b_latency_hi = RATE_WRITE_CYCLES - 10;
-  start_up();
   streams = pick_streams(4);
-  $display("rate_four: streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  $display("four: streams %s of %0d", stream_list(streams), NUM_STREAMS);
   mmu.response_max = 0;
   memory.clear_returns();
   fork
@@ -282,21 +284,23 @@ task automatic test_rate_four();
       stop = 1;
     end
   join
-  final_checks("rate_four", RATE_DRAIN_CYCLES);
 endtask
 
 // Copies whose destination pages end inside source beats, so that a beat is shared
 // by two chunks on every page. Every phase starts from an idle block.
-task automatic test_rate_split();
+task automatic split_windows();
   bit stop;
   logic [15:0] streams;
-  watchdog_cycles = 250000;
   rate_traffic(R_RANDOM);
-  start_up();
+  memory.ar_ready_pm = 1000;
+  memory.aw_ready_pm = 1000;
+  memory.w_ready_pm = 1000;
+  mmu.oldest_first = 0;
+  source.gap_pm = 0;
 
   // six streams at random byte offsets, then after a stall of W
   streams = pick_streams(6);
-  $display("rate_split: six streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  $display("split: six streams %s of %0d", stream_list(streams), NUM_STREAMS);
   stop = 0;
   mmu.response_max = 0;
   memory.clear_returns();
@@ -314,11 +318,11 @@ task automatic test_rate_split();
       stop = 1;
     end
   join
-  wait_idle("rate_split six streams", RATE_DRAIN_CYCLES);
+  wait_idle("split, six streams", RATE_DRAIN_CYCLES);
 
   // four streams at random byte offsets
   streams = pick_streams(4);
-  $display("rate_split: four streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  $display("split: four streams %s of %0d", stream_list(streams), NUM_STREAMS);
   stop = 0;
   fork
     keep_rate_copies(streams, 4096, 16384, 1, -1, -1, stop);
@@ -328,12 +332,12 @@ task automatic test_rate_split();
       stop = 1;
     end
   join
-  wait_idle("rate_split four streams", RATE_DRAIN_CYCLES);
+  wait_idle("split, four streams", RATE_DRAIN_CYCLES);
 
   // 4 KiB copies from source offset 20 to destination offset 120, modulo 128,
   // returned oldest first and then interleaved at random
   streams = pick_streams(6);
-  $display("rate_split: fixed offsets on streams %s of %0d", stream_list(streams), NUM_STREAMS);
+  $display("split: fixed offsets on streams %s of %0d", stream_list(streams), NUM_STREAMS);
   stop = 0;
   memory.r_order = R_OLDEST;
   fork
@@ -347,7 +351,6 @@ task automatic test_rate_split();
       stop = 1;
     end
   join
-  final_checks("rate_split", RATE_DRAIN_CYCLES);
 endtask
 
 // ------------------------------------------------------------------ latency
@@ -425,7 +428,7 @@ int page_split_streams[$] = '{4, 1};
 task automatic test_misaligned();
   desc_t d;
   bit done = 0;
-  watchdog_cycles = 40000;
+  watchdog_cycles = 200000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 10;
   memory.read_latency_hi = 150;
@@ -498,7 +501,8 @@ task automatic test_misaligned();
                    percent(window_w, window_cycles), window_w_idle, window_cycles, window_w_idle_waiting));
   wait_idle("misaligned", 20000);
   page_split_bursts();
-  final_checks("misaligned", 20000);
+  split_windows();
+  final_checks("misaligned", RATE_DRAIN_CYCLES);
 endtask
 
 // Every chunk is read before AW and W are let go, so the drain is the only
@@ -730,7 +734,7 @@ endtask
 // ------------------------------------------------------------------ full tables
 
 task automatic test_full_tables();
-  watchdog_cycles = 30000;
+  watchdog_cycles = 45000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 10;
   memory.read_latency_hi = 60;
@@ -742,6 +746,7 @@ task automatic test_full_tables();
   start_up();
   if (!phases_only) full_tables_fill();
   scenario_reserve_carry();
+  scenario_reserve_for_new_work();
   final_checks("full tables", 20000);
 endtask
 
@@ -1144,8 +1149,6 @@ task automatic run_test();
     "ring": test_ring();
     "long_latency": test_long_latency();
     "fence": test_fence();
-    "rate_four": test_rate_four();
-    "rate_split": test_rate_split();
     default: fail($sformatf("unknown run %s", test_name));
   endcase
   finish_run();

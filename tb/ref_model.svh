@@ -2,6 +2,8 @@
 class RefModel;
   localparam int HISTORY = 1024;
   localparam int HELD_HISTORY = 32;
+  localparam int RESERVE_HISTORY = 4096;
+  localparam int RESPONSE_HISTORY = 1024;
   localparam longint unsigned VA_MASK = (64'd1 << 49) - 1;
   localparam longint unsigned PA_PAGE_MASK = (64'd1 << 35) - 1;
 
@@ -80,6 +82,25 @@ class RefModel;
   int held_hist[STREAM_SLOTS][HELD_HISTORY];
   longint held_hist_cycle[HELD_HISTORY];
 
+  // Tag reserve (Tags). A stream has work from work_from until its copies have
+  // released every tag. reserve_short marks, per cycle, the streams that could
+  // not then take a tag beyond their own reserve.
+  int copies_with_tags[STREAM_SLOTS];
+  longint work_from[STREAM_SLOTS];
+  logic [15:0] reserve_short[RESERVE_HISTORY];
+  longint reserve_cycle[RESERVE_HISTORY];
+  longint request_cycles[STREAM_SLOTS][$];
+  longint reserve_judged;
+  longint reserve_unjudged;
+  longint request_busy_cycle;
+
+  // Cycles in which a translation response may wait on its way to taking
+  // effect, as far as the ports show it (Translation port)
+  int faults_unsent;
+  bit ar_held_last;
+  bit response_wait[RESPONSE_HISTORY];
+  longint response_wait_cycle[RESPONSE_HISTORY];
+
   // TAG_SHARE as the core should see it
   bit tag_share_check;
   int tag_share_value;
@@ -89,9 +110,6 @@ class RefModel;
   int debug_tag = -1;
   bit debug_copies = 0;
   bit debug_replays = 0;
-
-  // The rule before read-once: both chunks read a shared beat (+shared_beat_read_twice)
-  bit shared_beat_read_twice = 0;
 
   function void note(int tag, string msg);
     if (tag == debug_tag) $display("tag %0d cycle %0d: %s", tag, cycle, msg);
@@ -154,8 +172,19 @@ class RefModel;
       data_prefix_done[s] = -1;
       other_ready_cycle[s] = -1;
       for (int h = 0; h < HELD_HISTORY; h++) held_hist[s][h] = 0;
+      copies_with_tags[s] = 0;
+      work_from[s] = 0;
+      request_busy_cycle = -1;
+      request_cycles[s].delete();
     end
     for (int h = 0; h < HELD_HISTORY; h++) held_hist_cycle[h] = -1;
+    for (int h = 0; h < RESERVE_HISTORY; h++) begin
+      reserve_short[h] = 0;
+      reserve_cycle[h] = -1;
+    end
+    faults_unsent = 0;
+    ar_held_last = 0;
+    for (int h = 0; h < RESPONSE_HISTORY; h++) response_wait_cycle[h] = -1;
     for (int t = 0; t < NUM_TAGS; t++) begin
       tag_chunk[t] = null;
       tag_state[t] = TAG_FREE;
@@ -377,6 +406,8 @@ class RefModel;
     c.last_chunk = chunks[s].size() - 1;
     c.last_write = writes[s].size() - 1;
     c.unfreed = c.last_chunk - c.first_chunk + 1;
+    if (copies_with_tags[s] == 0) work_from[s] = cyc + 6;
+    copies_with_tags[s]++;
     c.index = copies[s].size();
     chunks[s][c.first_chunk].is_first = 1;
     chunks[s][c.last_chunk].is_last = 1;
@@ -393,7 +424,7 @@ class RefModel;
     longint unsigned beat = second.src_va >> 6;
     longint unsigned copy_first = first.copy.desc.src_va >> 6;
     longint unsigned copy_last = (first.copy.desc.src_va + first.copy.desc.length - 1) >> 6;
-    if (((first.src_va + first.length - 1) >> 6) != beat || shared_beat_read_twice) return;
+    if (((first.src_va + first.length - 1) >> 6) != beat) return;
     first.shares_last = second;
     second.shares_first = first;
     if ((copy_first == beat && beat[0]) || copy_last == beat) first.read_beats--;
@@ -425,6 +456,7 @@ class RefModel;
       tag_state[tag] = TAG_AT_MMU;
       c.request_cycle = cyc;
       at_mmu_requests[c.stream]++;
+      note_request_busy(cyc);
       return c;
     end
     if (c != null) if (!c.tag_free) begin
@@ -474,6 +506,8 @@ class RefModel;
                        stream, tag, m, share));
     end
 
+    check_reserve(stream, tag, cyc);
+
     n.tag = tag;
     n.request_cycle = cyc;
     tag_chunk[tag] = n;
@@ -491,6 +525,59 @@ class RefModel;
     return n;
   endfunction
 
+  // A stream with work keeps a reserve of 2 less the tags it holds. A tag that
+  // a stream took beyond its own reserve must have left the free tags covering
+  // every other reserve. The cut that took the tag is not seen, so the take
+  // fails only if the rule forbade it in every cycle in which the cut can have
+  // been: after the stream's request REQUEST_LAG before this one, since at most
+  // five chunks wait for the request port, and within REQUEST_PIPE cycles of the
+  // request while the port has been free of stalls and replays for
+  // REQUEST_QUIET cycles. The model counts a tag from its request and frees it
+  // no later than the block, so its margin is never below the block's.
+  function bit has_work(int s, longint cyc);
+    return copies_with_tags[s] > 0 && cyc >= work_from[s];
+  endfunction
+
+  // mmu_req_valid high with mmu_req_ready low, or a replayed request
+  function void note_request_busy(longint cyc);
+    request_busy_cycle = cyc;
+  endfunction
+
+  function void check_reserve(int stream, int tag, longint cyc);
+    localparam int REQUEST_LAG = 7;
+    localparam int REQUEST_PIPE = 16;
+    localparam int REQUEST_QUIET = 64;
+    longint from = request_cycles[stream].size() >= REQUEST_LAG ? request_cycles[stream][0] : -1;
+    request_cycles[stream].push_back(cyc);
+    if (request_cycles[stream].size() > REQUEST_LAG) void'(request_cycles[stream].pop_front());
+    if (request_busy_cycle < cyc - REQUEST_QUIET && from < cyc - REQUEST_PIPE) from = cyc - REQUEST_PIPE;
+    if (from < 0 || cyc - from >= RESERVE_HISTORY - 1) begin
+      reserve_unjudged++;
+      return;
+    end
+    reserve_judged++;
+    for (longint t = from; t < cyc; t++) begin
+      int h = int'(t % RESERVE_HISTORY);
+      if (reserve_cycle[h] != t || !reserve_short[h][stream]) return;
+    end
+    fail($sformatf("stream %0d took tag %0d beyond its reserve, holding at least 2 tags, while the free tags did not cover the reserves of the other streams with work in any cycle from %0d (Tags)",
+                   stream, tag, from));
+  endfunction
+
+  function void note_reserves(longint cyc);
+    int h = int'(cyc % RESERVE_HISTORY);
+    int reserves = 0;
+    int own[STREAM_SLOTS];
+    for (int s = 0; s < NUM_STREAMS; s++) begin
+      own[s] = has_work(s, cyc) && held[s] < 2 ? 2 - held[s] : 0;
+      reserves += own[s];
+    end
+    reserve_cycle[h] = cyc;
+    reserve_short[h] = 0;
+    for (int s = 0; s < NUM_STREAMS; s++)
+      reserve_short[h][s] = held[s] >= 2 && NUM_TAGS - held_total - 1 < reserves - own[s];
+  endfunction
+
   // Returns 1 when the response was taken as the tag's translation
   function bit on_mmu_rsp(int tag, bit fault, logic [7:0] code, longint cyc);
     Chunk c = tag_chunk[tag];
@@ -502,6 +589,7 @@ class RefModel;
     at_mmu_requests[c.stream]--;
     if (fault) begin
       tag_state[tag] = TAG_FAULT_UNSENT;
+      faults_unsent++;
       c.faults++;
       c.fault_code = code;
       c.fault_cycle = cyc;
@@ -553,6 +641,7 @@ class RefModel;
     c.copy.unfreed--;
     if (c.copy.unfreed == 0) begin
       c.copy.tags_released = 1;
+      copies_with_tags[c.stream]--;
       copies_unreleased--;
       slots_freed++;
     end
@@ -582,6 +671,7 @@ class RefModel;
         fail($sformatf("%s: expected a translation fault record with code 0x%02h for %s", what, c.fault_code, c.name()));
       if (cyc <= c.fault_cycle) fail($sformatf("%s: sent in the cycle of its response", what));
       tag_state[tag] = TAG_FAULT_SENT;
+      faults_unsent--;
       c.record_cycle = cyc;
       count[CNT_FAULTS]++;
     end else if (c.record_due && !c.record_sent) begin
@@ -802,6 +892,42 @@ class RefModel;
     return c.first_write + int'(((dst & ~64'd63) - (c.dst_va & ~64'd63)) >> 6);
   endfunction
 
+  function bit starts_page(Chunk k);
+    return k.is_release || k.is_first || (k.dst_va & 64'hFFF) == 0;
+  endfunction
+
+  // The last cycle in which chunk n's translation response can take effect: 4
+  // cycles after its handshake, plus every cycle in which it or a response
+  // ahead of it may wait. AR and fault waits come from the ports. The chunk
+  // table read that a page-start response waits for is not seen there, and
+  // each page-start chunk that might still be granted its first operation
+  // counts for one cycle. -1 when the history no longer covers the span.
+  function longint response_effect(Chunk n);
+    longint h = n.translate_cycle;
+    longint e = h + 4;
+    int table_reads = 0;
+    longint waits;
+    for (int s = 0; s < NUM_STREAMS; s++)
+      for (int i = retire_ptr[s]; i < next_request[s]; i++) begin
+        Chunk k = chunks[s][i];
+        Write w;
+        if (k == n || !starts_page(k) || k.translate_cycle < 0) continue;
+        w = writes[s][k.first_write];
+        if (!w.w_seen || w.w_cycle > h) table_reads++;
+      end
+    do begin
+      waits = table_reads;
+      for (longint t = h; t < e; t++) begin
+        int i = int'(t % RESPONSE_HISTORY);
+        if (response_wait_cycle[i] != t) return -1;
+        if (response_wait[i]) waits++;
+      end
+      if (h + 4 + waits == e) break;
+      e = h + 4 + waits;
+    end while (1);
+    return e;
+  endfunction
+
   // The next chunk, where a destination page boundary splits c's last source beat and
   // that beat has bit 6 set, or null
   function Chunk split_partner(Chunk c);
@@ -841,20 +967,33 @@ class RefModel;
   endfunction
 
   // R to W of a chunk at the head of its stream (Rates and latencies): its first write
-  // with bytes of its last beat, from that beat's R handshake, or for the block that
-  // ends a page in a split bank 1 beat from the later of the two reads of that beat
+  // with bytes of its last beat, from that beat's R handshake. Where c reads a split
+  // bank 1 beat, the block that ends the page counts from the later of that handshake
+  // and the cycle in which the next chunk's translation response takes effect.
   function void judge_latency(Chunk c, Write w, longint wcyc);
     longint start = c.r_done_cycle;
     Chunk n = split_partner(c);
+    bit effect_later = 0;
     int extra;
     int over;
     string why;
-    if (n != null) begin
-      if (n.beat_cycle[0] < 0 || n.beat_cycle[0] >= wcyc) begin
-        c.latency_note = "its W came before the later read of its split beat";
+    if (n != null && c.shares_last == n && c.read_first + c.read_beats == c.beats) begin
+      longint effect;
+      if (n.translate_cycle < 0 || n.translate_cycle >= wcyc) begin
+        c.latency_note = "its W came before the next chunk's translation response";
         return;
       end
-      if (n.beat_cycle[0] > start) start = n.beat_cycle[0];
+      effect = response_effect(n);
+      if (effect < 0) begin
+        c.latency_note = "the next chunk's translation response lies beyond the wait history";
+        if (latency_unjudged.exists(c.latency_note)) latency_unjudged[c.latency_note]++;
+        else latency_unjudged[c.latency_note] = 1;
+        return;
+      end
+      if (effect > start) begin
+        start = effect;
+        effect_later = 1;
+      end
     end
     why = latency_exemption(c, w, extra);
     c.latency_note = why;
@@ -864,6 +1003,7 @@ class RefModel;
       return;
     end
     c.w_latency = int'(wcyc - start);
+    c.latency_start = start;
     c.w_extra = extra;
     over = c.w_latency - extra;
     latency_count++;
@@ -872,7 +1012,9 @@ class RefModel;
     if (latency_limit > 0 && over > latency_limit) begin
       string from = $sformatf("the R beat at cycle %0d that completed", start);
       string allowed = "";
-      if (start != c.r_done_cycle) from = $sformatf("the later read, at cycle %0d, of the split beat that ends", start);
+      if (effect_later)
+        from = $sformatf("cycle %0d, the last in which the translation response of %s (handshake at cycle %0d) can take effect, later than the split beat that ends",
+                         start, n.name(), n.translate_cycle);
       if (extra > 0) allowed = $sformatf(", plus %0d for later source beats already present", extra);
       fail($sformatf("%s: W %0d cycles after %s %s (limit %0d%s)", w.name(), c.w_latency, from, c.name(),
                      latency_limit, allowed));
@@ -985,6 +1127,16 @@ class RefModel;
 
   // ---------------------------------------------------------------- per cycle
 
+  // A response waits while five ARs are held, which happens only while
+  // axi_arready holds an AR back and for one cycle after, and while four
+  // translation faults are queued for their records
+  function void note_response_wait(longint cyc, bit ar_held);
+    int h = int'(cyc % RESPONSE_HISTORY);
+    response_wait_cycle[h] = cyc;
+    response_wait[h] = ar_held || ar_held_last || faults_unsent >= 4;
+    ar_held_last = ar_held;
+  endfunction
+
   function void end_cycle(longint cyc, bit in_reset);
     int h = int'(cyc % HISTORY);
     int hh = int'(cyc % HELD_HISTORY);
@@ -1001,6 +1153,7 @@ class RefModel;
       held_hist[s][hh] = held[s];
     end
     note_ready_streams(cyc);
+    note_reserves(cyc);
     held_hist_cycle[hh] = cyc;
     hist_tags_lb[h] = held_total;
     hist_tags_ub[h] = unfreed_chunks > NUM_TAGS ? NUM_TAGS : unfreed_chunks;

@@ -86,6 +86,7 @@ class Chunk;
   int record_kind = -1;
   logic [7:0] record_code;
   int w_latency = -1;
+  longint latency_start = -1;
   int w_extra;
   string latency_note = "not reached";
   bit tag_free;

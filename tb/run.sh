@@ -15,8 +15,7 @@ if [ "$streams" != 6 ]; then
   out="${out}_streams$streams"
   defines=(+define+TB_NUM_STREAMS="$streams")
 fi
-runs=(workload latency misaligned faults unserviced full_tables reorder reset_core reset_ring ring long_latency fence
-      rate_four rate_split)
+runs=(workload latency misaligned faults unserviced full_tables reorder reset_core reset_ring ring long_latency fence)
 if [ $# -gt 0 ]; then runs=("$@"); fi
 seed=${SEED:-1}
 threads=${THREADS:-3}
