@@ -1288,6 +1288,27 @@ R and W beats, % of cycles (``workload_hold``)         27.39, 27.56  not run
 R and W beats, % of cycles (``workload``)              98.56, 98.70  not run
 =====================================================  ============  =============
 
+The figures above were taken with skids of five. With skids of seven and the
+repeat without ``asks_q`` at six beats, the patch keeps its skid model, which
+follows the grants and counts up to ``SKID_ENTRIES`` (7), and its bound
+tables grow to eight entries. The specification's table stops at five beats
+ahead, so a beat or a replayed head behind six or seven beats fails as having
+no bound. ``make revb-bench`` on seed 1 then fails two runs:
+
+- ``faults``: ``replay_first`` fails on its first check, "beat 1 of stream 2
+  chunk 552 ... was present 10 cycles after its R handshake, behind 4 beats
+  in its skid, above 9". The latest presence by beats ahead was 1, 5, 6, 8,
+  10, 12, 13 and 12 cycles for 0 to 7 beats, against the table's 1, 5, 6, 8,
+  9 and 9 for 0 to 5. The replayed heads stayed within their own path (no
+  wait), longest 18 cycles, mean 9.44. The table was worked out for the
+  earlier bank choice and is not yet restated for skids of seven.
+- ``workload``: the phase ``four`` gives R 97.80% and W 98.04% (streams 0, 2,
+  4 and 5), with ``axi_rvalid`` low in 414 cycles and 250.0 tags in use on
+  average. The six-stream window gives 99.42% and 99.64%.
+
+The ten other runs and ``workload_hold`` pass, and every ``split_*`` window of
+``misaligned`` reaches 98% (``split_fixed_random`` R 98.04%).
+
 On seeds 1 to 16 (``make revb-bench`` on seeds 1 to 8, ``faults`` and
 ``ring`` alone with the simulator on seeds 9 to 16), ``faults`` and ``ring``
 passed on Rev B. The longest R to W of a replayed head was 11 to 16 cycles

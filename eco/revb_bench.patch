@@ -13,7 +13,7 @@
    // what is driven now
    axi_drive_t drive;
    ReadBurst r_burst;
-@@ -296,6 +302,8 @@
+@@ -315,6 +321,8 @@
    function bit [1:0] step(port_sample_t p);
      r_fire = 0;
      w_fire = 0;
@@ -22,7 +22,7 @@
      if (!p.rst_n) begin
        reset();
        return 2'b00;
-@@ -318,6 +326,8 @@
+@@ -337,6 +345,8 @@
        r_beats++;
        r_bank = int'(b.addr[6]) ^ (beat & 1);
        b.next_beat++;
@@ -31,7 +31,7 @@
        if (b.chunk != null) ref_model.on_r(b.chunk, beat, b.resp[beat], b.next_beat == b.beats, cycle);
        if (b.next_beat == b.beats) begin
          if (cycle - b.ar_cycle > read_return_max) read_return_max = cycle - b.ar_cycle;
-@@ -388,6 +398,7 @@
+@@ -408,6 +418,7 @@
                         p.awlen, p.awsize, p.awburst));
        e.id = int'(p.awid);
        e.addr = p.awaddr;
@@ -39,7 +39,7 @@
        ref_model.on_aw(e.id, p.awaddr, cycle);
        if (e.id < NUM_STREAMS) b_queue[e.id].push_back(e);
        if (w_data.size() > 0) pair(e, w_data.pop_front(), w_strobe.pop_front(), w_cycle.pop_front());
-@@ -485,6 +496,18 @@
+@@ -517,6 +528,18 @@
      return r_bank;
    endfunction
  
@@ -60,7 +60,7 @@
    endfunction
 --- a/tb/drongo_ce_revb.svh
 +++ b/tb/drongo_ce_revb.svh
-@@ -0,0 +1,844 @@
+@@ -0,0 +1,855 @@
 +// Rev B phases and the workload_hold measurement
 +
 +// Copies on the given streams, kept at `outstanding` per stream until stop is set
@@ -228,7 +228,13 @@
 +  ahead = c.skid_ahead[beat] > SKID_ENTRIES ? SKID_ENTRIES : c.skid_ahead[beat];
 +  late = t - c.beat_cycle[beat];
 +  if (late > present_latest[ahead]) present_latest[ahead] = int'(late);
-+  if (late > PRESENT_CYCLES[ahead]) begin
++  if (PRESENT_CYCLES[ahead] < 0) begin
++    present_late_count++;
++    if (present_late_count <= 3)
++      ref_model.fail_or_note(present_late_count == 1,
++                             $sformatf("replay_first: beat %0d of %s came behind %0d beats in its skid, for which the specification gives no bound; present %0d cycles after its R handshake",
++                                       beat, c.name(), ahead, late));
++  end else if (late > PRESENT_CYCLES[ahead]) begin
 +    present_late_count++;
 +    if (present_late_count <= 3)
 +      ref_model.fail_or_note(present_late_count == 1,
@@ -434,7 +440,12 @@
 +                             $sformatf("replay_first: replayed %s reached W %0d cycles after its data, %0d more than its path allows; it waited for other streams",
 +                                       c.name(), d, d - path));
 +    end
-+    if (d > REPLAY_W_CYCLES[ahead]) begin
++    if (REPLAY_W_CYCLES[ahead] < 0) begin
++      replay_bound_count++;
++      ref_model.fail_or_note(replay_bound_count == 1,
++                             $sformatf("replay_first: a replayed chunk at the head of its stream came behind %0d beats in its skid, for which the specification gives no bound; W %0d cycles after its data (%s)",
++                                       ahead, d, c.name()));
++    end else if (d > REPLAY_W_CYCLES[ahead]) begin
 +      replay_bound_count++;
 +      ref_model.fail_or_note(replay_bound_count == 1,
 +                             $sformatf("replay_first: a replayed chunk at the head of its stream reached W %0d cycles after its data, behind %0d beats in its skid, above %0d (%s)",
@@ -907,10 +918,10 @@
 +endtask
 --- a/tb/drongo_ce_tb.sv
 +++ b/tb/drongo_ce_tb.sv
-@@ -383,8 +383,10 @@
-       fired = memory.step(p);
-       source.step(p.desc_ready, up_now);
+@@ -390,8 +390,10 @@
        ref_model.end_cycle(cycle, !up_now);
+       ref_model.note_response_wait(cycle, p.arvalid === 1'b1 && p.arready !== 1'b1);
+       if (p.req_valid === 1'b1 && p.req_ready !== 1'b1) ref_model.note_request_busy(cycle);
 -      if (up_now) skid_watch(p.rready, fired[0], memory.last_r_bank());
 -      else skid_clear();
 +      if (up_now) begin
@@ -920,7 +931,7 @@
        if (fired[0]) run_r++;
        if (fired[1]) run_w++;
        if (measuring) begin
-@@ -549,6 +551,9 @@
+@@ -556,6 +558,9 @@
        ring_read(8'h20 + 8'(k), v);
        if (k != CNT_REPLAY_WAIT && longint'(v) != ref_model.count[k])
          fail($sformatf("counter 0x%02h reads %0d, expected %0d", 8'h20 + k, v, ref_model.count[k]));
@@ -930,7 +941,7 @@
      end
    endtask
  
-@@ -677,6 +682,7 @@
+@@ -686,6 +691,7 @@
    endfunction
  
    `include "drongo_ce_scenarios.svh"
@@ -940,7 +951,7 @@
    // ------------------------------------------------------------------ start
 --- a/tb/drongo_ce_tb_pkg.sv
 +++ b/tb/drongo_ce_tb_pkg.sv
-@@ -16,6 +16,21 @@
+@@ -22,6 +22,23 @@
    // pushes to a queue in an array whose size is not a power of two.
    localparam int STREAM_SLOTS = 16;
  
@@ -955,16 +966,18 @@
 +  // Rev B: latest cycle after its R handshake at which a beat is present in the reorder
 +  // buffer, and at which a replayed chunk at the head of its stream reaches W while no
 +  // other stream's head is a replay, by the beats that its skid held when it came (the
-+  // larger count of the chunk's two beats), from Drongo-CE specification, Rev B
-+  localparam int PRESENT_CYCLES[6] = '{1, 5, 6, 8, 9, 9};
-+  localparam int REPLAY_W_CYCLES[6] = '{9, 14, 15, 17, 18, 18};
++  // larger count of the chunk's two beats), from Drongo-CE specification, Rev B. The
++  // table stops at five beats, and -1 marks the counts of a seven-beat skid that it
++  // does not cover.
++  localparam int PRESENT_CYCLES[8] = '{1, 5, 6, 8, 9, 9, -1, -1};
++  localparam int REPLAY_W_CYCLES[8] = '{9, 14, 15, 17, 18, 18, -1, -1};
 +
    // latency bounds under which full rate holds
    localparam int RATE_MMU_CYCLES = 64;
    localparam int RATE_READ_CYCLES = 256;
 --- a/tb/drongo_ce_tests.svh
 +++ b/tb/drongo_ce_tests.svh
-@@ -394,6 +394,7 @@
+@@ -585,6 +585,7 @@
    wait_cycles(200);
    mmu.stray_replay_pm = 0;
    if (mmu.idle_strays != 0) fail("idle stray responses were not all taken");
@@ -972,7 +985,7 @@
    final_checks("faults", 10000);
    if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
        (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
-@@ -818,7 +819,11 @@
+@@ -1010,7 +1011,11 @@
    wait_idle("TAG_SHARE copy", 10000);
    ref_model.tag_share_check = 0;
  
@@ -985,7 +998,7 @@
    ring_write(REG_CONTROL, 1);
    wait_ring(SNAPSHOT_AGE_RING + 4);
    mmu.latency_lo = 60;
-@@ -826,10 +831,8 @@
+@@ -1018,10 +1023,8 @@
    for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
    source.push(make_copy(2, 4096, 0, 0, 1, 0));
    wait_idle("HOLD_ON_MISS copy", 5000);
@@ -998,7 +1011,7 @@
                     ref_model.at_mmu_requests_max[2]));
    ring_write(REG_CONTROL, 0);
  
-@@ -852,6 +855,7 @@
+@@ -1044,6 +1047,7 @@
    fork
      repeat (6) read_all_status();
    join
@@ -1006,7 +1019,7 @@
    final_checks("ring", 20000);
    read_all_status();
  endtask
-@@ -957,6 +961,9 @@
+@@ -1149,6 +1153,9 @@
      "ring": test_ring();
      "long_latency": test_long_latency();
      "fence": test_fence();
@@ -1042,7 +1055,7 @@
    endfunction
 --- a/tb/ref_model.svh
 +++ b/tb/ref_model.svh
-@@ -108,6 +108,14 @@
+@@ -129,6 +129,14 @@
    longint latency_count;
    longint latency_sum;
  
@@ -1057,7 +1070,7 @@
    function new(longint unsigned seed);
      rng = new(seed ^ 64'h5EED_0F0F_0000_0001);
      map_seed = rng.next();
-@@ -125,6 +133,11 @@
+@@ -146,6 +154,11 @@
      latency_count = 0;
      latency_sum = 0;
      next_copy_id = 0;
@@ -1069,7 +1082,7 @@
      clear_state();
    endfunction
  
-@@ -400,6 +413,18 @@
+@@ -453,6 +466,18 @@
        if (stream != c.stream || src != c.src_va || dst != c.dst_va)
          fail($sformatf("replayed request of tag %0d carries stream %0d src_va 0x%0h dst_va 0x%0h, expected %s",
                         tag, stream, src, dst, c.name()));
@@ -1088,9 +1101,9 @@
        tag_state[tag] = TAG_AT_MMU;
        c.request_cycle = cyc;
        at_mmu_requests[c.stream]++;
-@@ -452,8 +477,22 @@
-                        stream, tag, m, share));
-     end
+@@ -508,8 +533,22 @@
+ 
+     check_reserve(stream, tag, cyc);
  
 +    // HOLD_ON_MISS: no chunk is cut for a stream with a chunk at the MMU or faulted
 +    if (hold_on_miss_check && cyc >= hold_on_miss_since) begin
@@ -1111,7 +1124,7 @@
      tag_chunk[tag] = n;
      tag_state[tag] = TAG_AT_MMU;
      next_request[stream]++;
-@@ -469,6 +508,24 @@
+@@ -525,6 +564,24 @@
      return n;
    endfunction
  
@@ -1133,10 +1146,10 @@
 +    else $display("note cycle %0d: %s", cycle, msg);
 +  endfunction
 +
-   // Returns 1 when the response was taken as the tag's translation
-   function bit on_mmu_rsp(int tag, bit fault, logic [7:0] code, longint cyc);
-     Chunk c = tag_chunk[tag];
-@@ -956,6 +1013,10 @@
+   // A stream with work keeps a reserve of 2 less the tags it holds. A tag that
+   // a stream took beyond its own reserve must have left the free tags covering
+   // every other reserve. The cut that took the tag is not seen, so the take
+@@ -1186,6 +1243,10 @@
        REG_COUNT_REPLAY_WAIT: begin
          if (hist_count[int'(last % HISTORY)][CNT_REPLAYS] == 0 && replays_since_reset == 0 && value != 0)
            fail($sformatf("%s: no replay has been accepted since reset", what));
@@ -1149,7 +1162,7 @@
          must = 16'hFFFF;
 --- a/tb/ref_records.svh
 +++ b/tb/ref_records.svh
-@@ -45,6 +45,7 @@
+@@ -48,6 +48,7 @@
    // translation
    int tag = -1;
    longint request_cycle = -1;
@@ -1157,9 +1170,9 @@
    bit translated;
    longint translate_cycle = -1;
    bit in_replay;
-@@ -60,6 +61,8 @@
-   int beats;
+@@ -69,6 +70,8 @@
    int beats_seen;
+   int beats_present;
    longint beat_cycle[2] = '{-1, -1};
 +  int skid_ahead[2] = '{-1, -1};
 +  longint present_cycle[2] = '{-1, -1};
