@@ -966,11 +966,11 @@
 +  // Rev B: latest cycle after its R handshake at which a beat is present in the reorder
 +  // buffer, and at which a replayed chunk at the head of its stream reaches W while no
 +  // other stream's head is a replay, by the beats that its skid held when it came (the
-+  // larger count of the chunk's two beats), from Drongo-CE specification, Rev B. The
-+  // table stops at five beats, and -1 marks the counts of a seven-beat skid that it
-+  // does not cover.
-+  localparam int PRESENT_CYCLES[8] = '{1, 5, 6, 8, 9, 9, -1, -1};
-+  localparam int REPLAY_W_CYCLES[8] = '{9, 14, 15, 17, 18, 18, -1, -1};
++  // larger count of the chunk's two beats), from the table of Drongo-CE
++  // specification, Rev B, which the replay bound script generates for skids of
++  // seven beats.
++  localparam int PRESENT_CYCLES[8] = '{1, 6, 8, 9, 11, 13, 14, 14};
++  localparam int REPLAY_W_CYCLES[8] = '{9, 15, 17, 18, 20, 22, 23, 23};
 +
    // latency bounds under which full rate holds
    localparam int RATE_MMU_CYCLES = 64;
