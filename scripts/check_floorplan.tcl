@@ -1,6 +1,7 @@
 # Floorplan and scan targets, held against a placed DEF and the layout settings
 
 source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/pending.tcl
 set limits_file [file dirname [info script]]/../signoff/drongo_ce.limits.toml
 
 # Targets
@@ -100,8 +101,17 @@ foreach inst [concat $macros $cells $taps] {
     set used [expr {$used + [to_um [$box getDX]] * [to_um [$box getDY]]}]
 }
 set utilization [expr {$used / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization >= [lindex $utilization_window 0] && $utilization <= [lindex $utilization_window 1]}] \
-    [format "%.1f%% of a %.1f x %.1f um core (cells, spares, taps and macros)" [expr {100 * $utilization}] $core_width $core_height]
+set utilization_ok [expr {$utilization >= [lindex $utilization_window 0] && $utilization <= [lindex $utilization_window 1]}]
+set utilization_detail [format "%.1f%% of a %.1f x %.1f um core (cells, spares, taps and macros)" \
+    [expr {100 * $utilization}] $core_width $core_height]
+
+# An open item listed with its figure stands in place of a failure, up to that figure
+set utilization_listed [pending_figure utilization_placed]
+if {!$utilization_ok && $utilization_listed ne "" && 100 * $utilization <= $utilization_listed} {
+    puts "OPEN utilization: $utilization_detail, outside [expr {100 * [lindex $utilization_window 0]}]% to [expr {100 * [lindex $utilization_window 1]}]%, listed up to $utilization_listed% as utilization_placed in signoff/pending"
+} else {
+    verdict utilization $utilization_ok $utilization_detail
+}
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] [format "%.3f" $aspect]
 

@@ -2,7 +2,7 @@
 
 LAYOUT_REPORT_DIR := $(BUILD)/layrep
 REPORT_LAYOUT     ?= $(PNR_DIR)/7_place_repair.odb
-REPORT_SCRIPTS    := scripts/read_layout.tcl flow/settings.tcl
+REPORT_SCRIPTS    := scripts/read_layout.tcl scripts/pending.tcl flow/settings.tcl signoff/pending
 REPORT_ENV = FLOW_PLATFORM=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) FLOW_THREADS=$(THREADS) NUM_STREAMS=$(NUM_STREAMS)
 REPORT_TABLE = sed -n '/^\(Utilization\|Vt share\|Spare coverage\|FAIL\)/,$$p'
 

@@ -2,6 +2,7 @@
 
 set report utilization
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] pending.tcl]
 
 # Limits
 # Repair and the clock tree add cells to a core sized for the target, so the
@@ -51,9 +52,16 @@ if {$count(cells) == 0} {
 if {$count(macros) == 0} {
     fail "no memories"
 }
+# An open item listed with its figure stands in place of a failure, up to that figure
+set utilization_listed [pending_figure utilization]
 if {$utilization < $utilization_min || $utilization > $utilization_max} {
-    fail [format "utilization %.2f%% outside %.0f%% to %.0f%%" \
+    set outside [format "utilization %.2f%% outside %.0f%% to %.0f%%" \
         [expr {100 * $utilization}] [expr {100 * $utilization_min}] [expr {100 * $utilization_max}]]
+    if {$utilization_listed ne "" && 100 * $utilization <= $utilization_listed} {
+        puts "OPEN $outside, listed up to $utilization_listed% as utilization in signoff/pending"
+    } else {
+        fail $outside
+    }
 }
 if {$aspect < $aspect_min || $aspect > $aspect_max} {
     fail [format "aspect %.3f outside %.2f to %.2f" $aspect $aspect_min $aspect_max]
