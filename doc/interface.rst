@@ -116,9 +116,9 @@ effect, it counts in ``COUNT_STRAY_RSP`` or updates ``STREAM_FAULT`` and
 response takes effect at most 4 cycles after its handshake, plus every cycle
 in which it, or a response ahead of it, waits:
 
-- a good response of a data chunk waits while the block holds five ARs that
-  have not been taken, which happens only while ``axi_arready`` holds them back
-  and for one cycle after;
+- a good response of a data chunk with a read waits while the block holds
+  five ARs that have not been taken, which happens only while ``axi_arready``
+  holds them back and for one cycle after;
 - a good response of a chunk that starts a destination page (every release
   chunk does) also waits for a cycle in which the drain does not read the
   chunk table (*Drongo-CE specification*, section *Chunk table*);
@@ -416,14 +416,14 @@ Tags. A stream has work from the sixth cycle after the handshake of a
 descriptor for it until its last copy has retired and every tag it took is
 free again (``TAGS_FREE``). A descriptor that is dropped, or that has no
 further effect (*Descriptor port*), gives no work. A stream with work has a
-reserve of 2 tags, less the tags it holds, and an idle stream has none. A
-stream may take a tag only while it holds fewer than 256 - 2 x
+reserve of 3 tags, less the tags it holds, and an idle stream has none. A
+stream may take a tag only while it holds fewer than 256 - 3 x
 (``NUM_STREAMS`` - 1) tags and the free tags left after it would still cover
 the reserve of every other stream with work. The reserve of a stream that
 goes idle returns together with its last tag. A stream alone therefore
-reaches exactly 256 - 2 x (``NUM_STREAMS`` - 1) tags, and beside *k* other
+reaches exactly 256 - 3 x (``NUM_STREAMS`` - 1) tags, and beside *k* other
 streams with work that hold no tags it reaches the smaller of that and 256 -
-2 *k*. When an idle stream gets a copy while the free tags do not cover its
+3 *k*. When an idle stream gets a copy while the free tags do not cover its
 reserve, no other stream takes a tag beyond its own reserve until tags have
 been freed for it.
 
@@ -433,7 +433,7 @@ after the fault takes effect (*Translation port*), because the splitter
 judges eligibility a cycle ahead of its pick. Tags taken before then are
 kept, so the stream may hold more than the limit, and up to five of its
 chunks cut before then may still wait for the request channel and be
-requested after it. Because no stream holds more than 256 - 2 x
+requested after it. Because no stream holds more than 256 - 3 x
 (``NUM_STREAMS`` - 1) tags, the tags outside a stream with an unserviced
 fault cover a reserve for every other stream once their own chunks retire.
 One stream's unserviced fault therefore never stops the others, and an idle

@@ -197,10 +197,10 @@ so the drain and completion find each copy's descriptor without a lookup.
 
 Tags are held from split to retirement. A stream has work while a copy of it
 waits in its queue, is loaded into its split cursor or is being cut, or while
-it holds a tag. A stream with work keeps a reserve of 2 tags less the tags it
+it holds a tag. A stream with work keeps a reserve of 3 tags less the tags it
 holds, and an idle stream keeps none. The splitter gives a stream a tag only
 if the free tags left after it still cover the other streams' reserves, only
-while the stream holds fewer than 256 - 2 x (``NUM_STREAMS`` - 1) tags, and,
+while the stream holds fewer than 256 - 3 x (``NUM_STREAMS`` - 1) tags, and,
 for a stream with a pending fault, only while it holds fewer than
 ``TAG_SHARE`` tags.
 
@@ -208,16 +208,25 @@ The limit per stream keeps one stream from taking every tag before its first
 fault is known: a stream alone cuts a chunk every two cycles, so with a long
 page walk it would otherwise hold all 256 tags by the time the fault arrives,
 and a stream that got a copy later would find none. Under the limit, the
-tags outside a stuck stream are enough for 2 per other stream, and those
-streams' retirements return them. The reserve is two and not one because a
-chunk whose last bytes share a destination block with the next chunk retires
-only after that next chunk has been drained. Idle streams keep no reserve,
+tags outside a stuck stream are enough for 3 per other stream, and those
+streams' retirements return them. The reserve is three because a stream may
+need three chunks at once to drain one. A chunk whose last bytes share a
+destination block with the next chunk retires only after that next chunk has
+been drained, and where a destination page ends inside the copy's last source
+beat, a chunk that lies inside that beat has no read and drains the beat from
+the next chunk's slot. For example, a 48-byte copy from source page offset
+0x070 to destination page offset 0xFE0 is cut into P (to the 128-byte source
+boundary), E (to the page end, inside the last source beat, no read) and L
+(the rest, which reads that beat). P's last block is written by E's operation,
+which waits for L's beat, so P, E and L must hold tags together. With a
+reserve of 2 and every other tag held by a stream stuck on a fault, five such
+copies stopped with two tags each. Idle streams keep no reserve,
 so four active streams can use all 256 tags, as the full rate needs
 (*Bank choice*).
 
 The splitter keeps the margin, the free tags less the reserves, in a signed
 register. A free raises it a cycle late, and a stream that gets work lowers
-it by 2, which can take it below zero for the few cycles until retirements
+it by 3, which can take it below zero for the few cycles until retirements
 cover the new reserve, and no stream takes a tag beyond its own reserve
 meanwhile. The work flag is a register set from the stream's queue count,
 its load state, its cursor and its held count, and each stream has a flop

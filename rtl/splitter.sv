@@ -358,13 +358,17 @@ module splitter #(
   logic [8:0]        free_count_q;
   logic [1:0]        free_total;
 
+  // The reserve is three tags. A chunk that lies inside the last source beat
+  // of its copy at a page end has no read and drains from the next chunk's
+  // slot, while the chunk before it waits for that drain to write its last
+  // block, so a stream may need three tags at once to make progress.
   // One stream holds at most STREAM_LIMIT tags. A stream stuck on a fault then
-  // still leaves two tags for every other stream, which the reserves alone no
+  // still leaves three tags for every other stream, which the reserves alone no
   // longer promise to a stream that is idle while the tags are taken.
-  localparam int STREAM_LIMIT = 256 - 2 * (N - 1);
+  localparam int STREAM_LIMIT = 256 - 3 * (N - 1);
 
   function automatic logic [1:0] reserve_of(input logic [8:0] held);
-    return (held == 9'd0) ? 2'd2 : ((held == 9'd1) ? 2'd1 : 2'd0);
+    return (held >= 9'd3) ? 2'd0 : 2'(3 - held);
   endfunction
 
   function automatic logic signed [9:0] kept_reserve(input logic has_work, input logic [8:0] held);
@@ -381,7 +385,7 @@ module splitter #(
       held_after_free[s] = held_q[s] - {7'd0, freed[s]};
       now_after_free[s]  = held_now[s] - {7'd0, freed[s]};
       own[s]             = reserve_of(held_q[s]);
-      take_costs[s]      = (held_after_free[s] >= 9'd2);
+      take_costs[s]      = (held_after_free[s] >= 9'd3);
       loading[s]         = (load_state_q != LOAD_IDLE) & (load_stream_q == s[3:0]);
       work[s]            = queue_busy[s] | loading[s] | active[s] | (now_after_free[s] != 9'd0);
       // a free adds a tag, less what it adds to the stream's own reserve
