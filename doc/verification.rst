@@ -395,12 +395,13 @@ cycles after its W beat, and the wait for the B channel, which the interface
 does count, is judged: the window fails as a testbench fault if any write
 response took more than 128 cycles.
 
-Results on the merged RTL
-^^^^^^^^^^^^^^^^^^^^^^^^^
+Results
+^^^^^^^
 
 Every window but one reached 98% on R and W on seeds 1 to 4 at
-``NUM_STREAMS`` 6. The miss is ``split_fixed_random`` on seed 2, with R in
-97.88% of its cycles, so ``misaligned`` fails on that seed. The return order
+``NUM_STREAMS`` 6 (``tb/run.sh``). The miss is ``split_fixed_random`` on seed
+2, with R in 97.88% of its cycles, so ``misaligned`` fails on that seed. The
+other eleven runs pass on all four seeds. The return order
 of each window is that of the table above: ``four``, ``split_six``,
 ``split_wready``, ``split_four`` and ``split_fixed_random`` interleave R at
 random, and ``split_fixed_oldest`` returns oldest first.
@@ -420,7 +421,10 @@ beat offered in 43 to 62, with 249.9 tags in use on average. The six-stream
 figures of ``workload`` were R 99.26 to 99.46% and W 99.53 to 99.65%.
 ``split_fixed_random`` is the closest to the bound on every seed, since its
 copies put a destination page boundary inside a source beat on every page
-and its R beats interleave at random.
+and its R beats interleave at random. On seeds 5 to 8 (``misaligned`` alone,
+from the same build) it gave R 97.94, 98.00, 97.89 and 97.78%, so over seeds 1
+to 8 it spans 97.78 to 98.03% and misses on seeds 2, 5, 7 and 8. The other
+windows of ``misaligned`` reached 98% on those seeds.
 
 At ``NUM_STREAMS`` 8 and 12 (``workload`` and ``misaligned`` only, seeds 1 to
 4) ``split_fixed_random`` missed on seven of the eight draws, and ``four``
@@ -447,9 +451,9 @@ is on R with W above 98%, in the windows whose R beats interleave at random.
 These misses stay listed until the RTL or the interface settles them.
 
 With the phases folded in, ``workload`` runs about 51,000 cycles and
-``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 26.0 s on
-seed 1 (``NUM_STREAMS`` 6), ``workload`` 5.0 s and ``misaligned`` 13.7 s of
-it, while two builds ran beside them.
+``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 25.5 s on
+seed 1 (``NUM_STREAMS`` 6) with nothing else running, ``workload`` 4.6 s and
+``misaligned`` 14.2 s of it.
 
 Directed scenarios
 ------------------
@@ -666,8 +670,8 @@ one (*Readings of the interface*).
 
 The interface gives no bound on the time from the retirement of the earlier
 copies to a fenced copy's first request. ``fence_records_held`` allows 200
-cycles, well above the 9 cycles seen on an RTL copy with the fence repaired
-(*Results on the present RTL*).
+cycles, well above the 11 cycles that the RTL takes on seeds 1 to 4
+(*Results of the phases*).
 
 The specification (*Drain*) drains a bank 1 source beat that a destination
 page splits as one operation from the earlier chunk's slot. The next chunk
@@ -676,23 +680,34 @@ page address, so it waits for the chunk's translation instead of a beat.
 *Rates and latencies* therefore counts the page's last block from the later
 of the beat's R handshake and the cycle in which that translation response
 takes effect. Rounds 6 and 7 hold B's response back so that it is the later
-one. On the merged RTL (seed 1) the block left W 11 and 12 cycles after the
-response's handshake, 7 and 8 cycles after the last cycle in which the
-response can take effect. A split in bank 0 reads the whole
+one. On seeds 1 to 4 the block left W 11 and 12 cycles after the response's
+handshake, 7 and 8 cycles after the last cycle in which the response can take
+effect. A split in bank 0 reads the whole
 beat from the first chunk's slot and does not wait. On an idle block the
 drain alternates the banks, and only one of the two alignments of the beats
 to that turn showed the fault. Earlier traffic may have shifted the turn, so
 the memory starts the planned beats on an edge of chosen parity and each pair
 of rounds tries both.
 
-Results on the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results of the phases
+~~~~~~~~~~~~~~~~~~~~~
 
-Every new phase and ``workload`` fail on the present RTL on seeds 1 to 6, and
-the other runs pass. The first reason of each on seed 1:
+Every phase passes on seeds 1 to 4 (``tb/run.sh``, ``NUM_STREAMS`` 6), with
+the same figures on each seed. In ``stray_before_reuse`` no AR left for tag 0
+(faulted, its record sent) or tag 5 (free) while the MMU held the answer. In
+``write_error_codes`` 42 of the 82 writes failed, over 42 chunks, and each of
+them got its own record. In ``fence_records_held`` copy B's first request came
+11 cycles after the B of A's release, with 3 records waiting. In
+``page_split_latency`` the page's last block left W 9 cycles after A's read of
+the shared beat from the even edge and 8 from the odd one in rounds 0 to 5, and
+7 and 8 cycles after the last cycle in which B's response can take effect in
+rounds 6 and 7.
+
+Each phase was seen to fail on an RTL that had the fault it reproduces, with
+these first reasons on seed 1:
 
 =======================  ==============================================================
-phase or run             first reason on the present RTL (seed 1)
+phase or run             first reason on the RTL with the fault (seed 1)
 =======================  ==============================================================
 stray_before_reuse       AR with ARID 0 and ARADDR 0x21cf78c48000, in the stray's page,
                          while the MMU still held the answer to the tag's replayed
@@ -712,54 +727,30 @@ workload                 R beats in 95.03% and W beats in 95.50% of the window's
                          938 of those cycles and R idle in 57.
 =======================  ==============================================================
 
-To see the phases pass, the three faults of the first phases were repaired in
-scratch copies of the RTL, outside the repository: responses marked stray as
-they are accepted, the fence waiting for a count of chunks not yet retired
-instead of tags held, and a failed-write list deep enough never to merge. On
-seeds 1 to 3 ``faults`` and ``fence`` then passed, with B's first request 9
-cycles after the B of A's release, and the other runs were unchanged. With
-runs of eight in place of the random interleave, ``workload`` reached 99.64%
-on R and 99.88% on W and passed. No repair of the drain was tried, so the
-bound on C's block in ``page_split_latency`` has only the specification's
-in-order path (8 cycles, 9 at most) behind it. The present RTL gives 11 cycles
-for it even from the odd edge, where the page's last block is on time, so it
-may outlast a repair of the one-cycle fault. The repaired RTL gives 10 and 11
-cycles, but C is not at the head in those rounds, so the interface sets no
-bound there and the phase now reports the figure without judging it
-(*Readings of the interface*).
+The phases' other checks were each seen to fail on a copy of the RTL with the
+faults above repaired and a single change planted: strays no longer counted
+(``COUNT_STRAY_RSP`` in ``stray_before_reuse``), copies no longer counted
+(``COUNT_COPIES`` in ``fence_records_held``), the two status bits of a release
+swapped (the statuses in ``write_error_codes`` and ``fence_records_held``),
+and a record for chunk 12 of stream 1 alone, a chunk without a failed write,
+in ``write_error_codes``.
 
-The phases' other checks were each seen to fail on one of those copies with a
-single change planted: strays no longer counted (``COUNT_STRAY_RSP`` in
-``stray_before_reuse``), copies no longer counted (``COUNT_COPIES`` in
-``fence_records_held``), the two status bits of a release swapped (the
-statuses in ``write_error_codes`` and ``fence_records_held``), and a record
-for chunk 12 of stream 1 alone, a chunk without a failed write, in
-``write_error_codes``.
+The bench keeps to the sign-off's rules (nothing reaches inside the design, no
+DPI, no file written, twelve runs), which its design and bench checks
+(``signoff run signoff/drongo_ce.toml --only design,bench``) enforce.
 
-The twelve runs took 3.9 to 6.6 s together in Verilator on seed 1, with the
-machine's load, ``workload`` the longest at 1.0 to 1.5 s (4.6 s and 1.1 s
-before these changes). The sign-off's design and bench checks
-(``signoff run signoff/drongo_ce.toml --only design,bench``) passed every rule
-on the bench (nothing reaches inside the design, no DPI, no file written, twelve
-runs), and the bench step failed exactly ``workload``, ``latency``, ``faults``
-and ``fence``. Until the faults are repaired, CI's bench step fails with it,
-and so do ``make revb-bench`` and ``make revb-bench-on-reva``. The latter ran
-with the work tree's bench: ``ring`` failed only on Rev B's expectations, as it
-must, and ``faults`` failed for another reason, the AR of
-``stray_before_reuse``, before its Rev B phase was reached.
+Read-once checks
+~~~~~~~~~~~~~~~~
 
-Read-once rule on the present RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-*AXI4 manager* now has every source beat read once. The present RTL still
-reads a shared beat for both chunks, so every run with copies whose
-destination page ends inside a source beat fails on the AR of the chunk that
-should leave the beat out. On seed 1 (``NUM_STREAMS`` 6) these are
-``latency``, ``misaligned``, ``faults``, ``unserviced``, ``reorder``,
-``reset_core``, ``reset_ring``, ``ring`` and ``fence``. ``workload``,
-``full_tables`` and ``long_latency`` copy aligned blocks only and pass.
-``misaligned`` fails the same way on seeds 1 to 4. A typical first reason
-(seed 1) is
+*AXI4 manager* has every source beat read once. The RTL does so, and the
+reference model's AR prediction and the memory's second-read check pass in
+every run on seeds 1 to 4 (``NUM_STREAMS`` 6). An RTL that reads a shared beat
+for both chunks fails every run with copies whose destination page ends inside
+a source beat, on the AR of the chunk that should leave the beat out. On seed
+1 these are ``latency``, ``misaligned``, ``faults``, ``unserviced``,
+``reorder``, ``reset_core``, ``reset_ring``, ``ring`` and ``fence``, while
+``workload``, ``full_tables`` and ``long_latency`` copy aligned blocks only and
+pass. A typical first reason (seed 1) is
 
 .. code-block:: text
 
@@ -770,8 +761,8 @@ should leave the beat out. On seed 1 (``NUM_STREAMS`` 6) these are
 
 and the memory's own check fails chunk 16's AR, which came later, as a second
 read of source block 0x222bd03c4e80. In ``latency`` the page's last block of
-``page_split_latency`` also comes 26 to 37 cycles after A's read, because the
-RTL waits for B's read of the same beat, which the phase no longer plans.
+``page_split_latency`` then comes 26 to 37 cycles after A's read, because such
+an RTL waits for B's read of the same beat, which the phase does not plan.
 
 Readings of the interface
 -------------------------
@@ -842,12 +833,10 @@ the R and W handshakes of each stream (``judge_latency`` and
 
 Only ``latency`` sets the limit. It runs one stream at a time with every
 ready high, so the last rule never excuses a chunk there. On seed 1 the
-run judged 278 chunks, longest 9 cycles and mean 8.53, and left out 90 with
-an earlier write still on its way, 5 with an earlier chunk's data too late
-and 2 whose write waited for a later beat. Under the previous reading it
-judged 350, and it held the copy's last block of ``page_split_latency`` to C's
-last beat, although that block is C's second write with bytes of the beat and
-C is not at the head.
+run judged 282 chunks, longest 9 cycles and mean 8.52, and left out 86 with
+an earlier write still on its way, 11 with an earlier chunk's data too late
+and 2 whose write waited for a later beat. Seeds 2 to 4 judged 285 to 305
+chunks, each with a longest time of 9 cycles.
 
 ``shared_block_latency`` drives the later-beat rule on stream 1. A 144-byte
 copy from source offset 0x070 to a block-aligned destination gives chunk A
@@ -866,17 +855,17 @@ stage, kept in a build folder, fails ``latency`` at its first judged chunk
 fail as well, the page's last block 10 cycles after B's read and A's shared
 write 11 cycles after A's beat.
 
-``+latency_limit=N`` sets the limit in any run. With 9 the rule finds chunks
-at the head 10 to 13 cycles late in ``reorder`` on seeds 1 to 4, in
-``full_tables`` on seed 2, in ``reset_core`` on seeds 3 and 4 and in
-``fence`` on seed 4. In each case R beats of other chunks arrived in the
-cycles around the chunk's last beat, which the interface does not list as a
-condition. The RTL of release 1.0 gives late chunks of the same kind under the
-same rule (10 and 11 cycles in ``reorder`` on seeds 1 to 4, ``fence`` on seed 1
-and ``full_tables`` on seed 2), so they come from R beats that compete for a
-bank's write port and skid, which the interface's conditions leave out, and
-not from the latest RTL changes. These cases are open, and the bound is judged
-in ``latency`` alone until the interface settles them.
+``+latency_limit=N`` sets the limit in any run. With 9, on seeds 1 to 4
+(``NUM_STREAMS`` 6), the rule finds two or three chunks at the head 10 to 12
+cycles late in ``reorder`` on every seed, and none in the other eleven runs.
+R beats of other chunks arrive in the cycles around such a chunk's last beat
+(one in every cycle from 1062 to 1072 around the first case of seed 1),
+which the interface does not list as a condition. The RTL of release 1.0 gives
+late chunks of the same kind under the same rule (10 and 11 cycles in
+``reorder`` on seeds 1 to 4, ``fence`` on seed 1 and ``full_tables`` on seed
+2), so they come from R beats that compete for a bank's write port and skid,
+which the interface's conditions leave out. These cases are open, and the
+bound is judged in ``latency`` alone until the interface settles them.
 
 Running
 -------
@@ -968,17 +957,22 @@ Each page split burst holds AWREADY and WREADY low, gives streams 4 and 1 a
 15 KiB copy with source page offset 100 and destination page offset 3, and
 lets W go after 2,000 cycles, once every chunk has been read. The offsets
 put each of the three destination page boundaries 33 bytes into a bank 1
-source beat. Over six bursts the design left W idle in 26 to 38 cycles on
-seeds 1 to 8, and a copy of the RTL with the mutant applied to stream 4 in 46
-to 64, so the bound is 42. A single stream is not enough, because it drains
-at about one operation every two cycles and hides the extra operation. Note
-that the bound is about 4 cycles from both populations, so a change to the
-drain's arbitration may call for a new measurement.
+source beat. The bound of 42 lies between two populations measured over six
+bursts on seeds 1 to 8 with the drain's earlier bank choice, which repeated a
+bank without ``asks_q`` at four beats: 26 to 38 cycles for the design and 46
+to 64 for a copy of the RTL with the mutant applied to stream 4. A single
+stream is not enough, because it drains at about one operation every two
+cycles and hides the extra operation.
 
-With the bank choice that repeats a bank without ``asks_q`` only at six beats,
-the bursts left W idle in 30, 39, 42 and 39 cycles on seeds 1 to 4
-(``misaligned``, ``NUM_STREAMS`` 6), so seed 3 sits on the bound. The bound
-is kept at 42 until the spread is measured again over more seeds.
+With the present bank choice, which repeats a bank without ``asks_q`` only at
+six beats, the bursts leave W idle in 30, 39, 42, 39, 48, 38, 35 and 40 cycles
+on seeds 1 to 8 (``misaligned``, ``NUM_STREAMS`` 6, seeds 1 to 4 from
+``tb/run.sh`` and 5 to 8 from its build), so ``misaligned`` fails on seed 5 for
+the bound as well. With the simulator (``make revb-bench``, seeds 1 to 16) it
+fails for it on seeds 4 and 14 (46 and 44 cycles). The design's spread now
+reaches the mutant's earlier one, and the mutant has not been measured with
+the present bank choice, so the bound stays at 42 and its misses stay listed
+until both populations are measured again.
 
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
@@ -1069,11 +1063,9 @@ draw (``--only bench,mutants``) still passes, with 28 of 30 caught over all
 modules and 20 of 20 in control logic. Its two survivors are the redundant
 ``TAG_SHARE`` clamp and bit 8 of the at-MMU count in the table above.
 
-On Rev B the tree was built from the work tree's bench (``make revb-bench
-REVB_FROM_WORKTREE=1``, which copies the sources from the work tree instead of
-the last commit). Every run passed there with the simulator, ``workload`` at
-99.53% and 99.48%, and both new phases passed. The same draw on that tree
-(``signoff run signoff/drongo_ce_revb.toml --only bench,coverage,mutants
+On Rev B both new phases pass with the simulator, since ``reset_core`` and
+``fence`` pass ``make revb-bench`` on seeds 1 to 16. The same draw on the Rev
+B tree (``signoff run signoff/drongo_ce_revb.toml --only bench,coverage,mutants
 --seed 2``) also caught 29 of 30 and 20 of 20, with the same survivor. Lines
 reached 99.8% (1,843 of 1,846) and branches 98.6% (775 of 786), and the
 twelve runs took 10.6 s together in Verilator.
@@ -1195,7 +1187,7 @@ which it was present, and checks that cycle against the first row of the
 table in *Drongo-CE specification*, section *Rev B*. As a check of the bench
 itself, every data grant must come at least a cycle after its beat was
 present, which fails if the grant does not lead the AW by exactly 6 cycles,
-and neither skid may hold more than 5 beats.
+and neither skid may hold more than 7 beats.
 
 A stream surely asks for the bank of a grant cycle when its next write is not
 the first of its copy and carries a beat of that bank, the beat has been
@@ -1207,7 +1199,7 @@ counted and noted, so that the phase still ends with its figures.
 
 The victim's time from the R handshake that completes its chunk to the W of
 its last byte is held to its own path and to the specification's bound for
-the larger skid count that its beats found (9 to 18 cycles). Its own path
+the larger skid count that its beats found (9 to 23 cycles). Its own path
 grants each beat at most 3 cycles after the beat was present and the second
 beat at most 2 cycles after the first, and W follows by 6 cycles. A victim that
 was not at the head of its stream when its data came is not measured. As checks
@@ -1215,10 +1207,13 @@ of the bench itself, at least 9 of the 18 victims must be measured, at least
 90% of the grants judged, and replayed heads must have won at least 50 grants
 against a waiting fresh head.
 
-The skid model's checks were each seen to fail on seed 1 on a bad input: the
-presence check with its bound for one beat ahead lowered from 5 to 4 cycles,
-the R-to-W bound with its value for empty skids lowered from 9 to 8, and the
-bench's own check with every read taken a cycle later than its AW gives. A
+The skid model's checks were each seen to fail on seed 1 on a bad input. With
+the presence bound for one beat ahead lowered from 6 to 4 cycles, ``faults``
+fails on a beat present 5 cycles after its R handshake behind one beat. With
+the R-to-W bound for empty skids lowered from 9 to 8, it fails on a replayed
+head written 9 cycles after its data. Two more checks were made with skids of
+five entries and have not been repeated on skids of seven. The bench's own
+check failed with every read taken a cycle later than its AW gives, and a
 monitor outside the bench, which read the reorder buffer's skid counts, found
 them equal to the model's on every cycle of the phase (seed 1,
 ``+test=replay_first``).
@@ -1271,63 +1266,74 @@ Figures
 ``make revb-bench`` gave these figures on seed 1, with the figures of the same
 bench on the Rev A RTL from ``make revb-bench-on-reva``:
 
-=====================================================  ============  =============
-figure (run, seed 1)                                   Rev B         Rev A RTL
-=====================================================  ============  =============
-replayed chunks measured (``faults``)                  18            16
-R to W of a replayed head, longest (``faults``)        13 cycles     24 cycles
-R to W of a replayed head, mean (``faults``)           9.22 cycles   12.62 cycles
-longest wait beyond the own path (``faults``)          0             10 cycles
-grants against the replay-first rule (``faults``)      0 of 17,480   17 of 15,922
-latest presence after R, 0 to 5 ahead (``faults``)     1/5/6/8/9/9   1/5/6/8/9/9
-requests judged with the bit set (``ring``)            406           1,530
-requests against the hold's rule (``ring``)            0             1,447
-most translations outstanding with the bit clear,      11 to 20      13 to 19
+=====================================================  ===================  ===================
+figure (run, seed 1)                                   Rev B                Rev A RTL
+=====================================================  ===================  ===================
+replayed chunks measured (``faults``)                  18                   18
+R to W of a replayed head, longest (``faults``)        18 cycles            17 cycles
+R to W of a replayed head, mean (``faults``)           9.44 cycles          11.00 cycles
+longest wait beyond the own path (``faults``)          0                    7 cycles
+grants against the replay-first rule (``faults``)      0 of 17,211          15 of 16,848
+latest presence after R, 0 to 7 ahead (``faults``)     1/5/6/8/10/12/13/12  1/5/6/8/10/12/12/-
+requests judged with the bit set (``ring``)            410                  1,682
+requests against the hold's rule (``ring``)            0                    1,590
+most translations outstanding with the bit clear,      13 to 19             13 to 18
 by stream (``ring``)
-R and W beats, % of cycles (``workload_hold``)         27.39, 27.56  not run
-R and W beats, % of cycles (``workload``)              98.56, 98.70  not run
-=====================================================  ============  =============
+R and W beats, % of cycles (``workload_hold``)         27.39, 27.56         not run
+R and W beats, % of cycles (``workload``, six          99.42, 99.64         not run
+streams)
+R and W beats, % of cycles (``workload``, ``four``)    97.80, 98.04         not run
+=====================================================  ===================  ===================
 
-The figures above were taken with skids of five. With skids of seven and the
-repeat without ``asks_q`` at six beats, the patch keeps its skid model, which
-follows the grants and counts up to ``SKID_ENTRIES`` (7), and its bound
-tables grow to eight entries. The specification's table stops at five beats
-ahead, so a beat or a replayed head behind six or seven beats fails as having
-no bound. ``make revb-bench`` on seed 1 then fails two runs:
+A dash means that no beat found seven beats in its skid. The longest R to W
+on Rev B, 18 cycles, is the chunk of round 17, whose second beat found five
+beats in its skid, so its bound is 22. Every other run and ``workload_hold``
+pass on seed 1. ``workload`` fails in its phase ``four`` (streams 0, 2, 4 and
+5), with ``axi_rvalid`` low in 414 cycles and 250.0 tags in use on average,
+which is the listed miss of *Full-rate phases*. Every ``split_*`` window of
+``misaligned`` reaches 98% (``split_fixed_random`` R 98.04%), and the page
+split bursts leave W idle in 38 cycles.
 
-- ``faults``: ``replay_first`` fails on its first check, "beat 1 of stream 2
-  chunk 552 ... was present 10 cycles after its R handshake, behind 4 beats
-  in its skid, above 9". The latest presence by beats ahead was 1, 5, 6, 8,
-  10, 12, 13 and 12 cycles for 0 to 7 beats, against the table's 1, 5, 6, 8,
-  9 and 9 for 0 to 5. The replayed heads stayed within their own path (no
-  wait), longest 18 cycles, mean 9.44. The table was worked out for the
-  earlier bank choice and is not yet restated for skids of seven.
-- ``workload``: the phase ``four`` gives R 97.80% and W 98.04% (streams 0, 2,
-  4 and 5), with ``axi_rvalid`` low in 414 cycles and 250.0 tags in use on
-  average. The six-stream window gives 99.42% and 99.64%.
+``make revb-bench`` was run on seeds 1 to 16 and ``make revb-bench-on-reva``
+on seeds 1 to 8. ``faults`` and ``ring`` passed on Rev B on every seed. The
+longest R to W of a replayed head was 11 to 18 cycles, no replayed head waited
+beyond its own path, and 375 to 426 requests were judged with the bit set.
+Victims with empty skids reached their bound of 9 cycles on every seed, and
+every victim behind other beats stayed 3 cycles or more below its bound. The
+two longest, 18 cycles on seeds 1 and 3, were behind five beats. A beat that
+found its skid empty was present 1 cycle after its R handshake, the bound, on
+every seed. Behind 1 to 7 beats the latest presence over all seeds was 5, 6,
+8, 10, 12, 13 and 13 cycles, a cycle or more inside the table's 6, 8, 9, 11,
+13, 14 and 14. On the Rev A RTL, ``faults`` failed on seeds 1 to 8 with 15 to
+52 grants against the rule, and ``ring`` on its hold, with 1,590 to 1,810
+requests against it.
 
-The ten other runs and ``workload_hold`` pass, and every ``split_*`` window of
-``misaligned`` reaches 98% (``split_fixed_random`` R 98.04%).
+The sign-off's bench step builds with Verilator, which orders events within a
+cycle differently. Built from the Rev B tree by hand with ``tb/run.sh``'s
+options, its ``faults`` run on seed 1 passes with a longest R to W of 12
+cycles (mean 9.22), and ``workload`` and ``misaligned`` pass with the figures
+of Rev A's ``tb/run.sh`` on seed 1, ``four`` at R 98.39% and W 98.60%.
 
-On seeds 1 to 16 (``make revb-bench`` on seeds 1 to 8, ``faults`` and
-``ring`` alone with the simulator on seeds 9 to 16), ``faults`` and ``ring``
-passed on Rev B. The longest R to W of a replayed head was 11 to 16 cycles
-with no wait beyond its own path, and 387 to 422 requests were judged with the
-bit set. Victims with empty skids reached their bound of 9 cycles, and none
-behind other beats reached its own: the longest, 16 cycles behind three beats,
-was one short of 17. Every seed's beats reached the presence bound for 0 and 2
-to 5 beats ahead, and nine seeds reached it for one beat ahead as well. On the
-Rev A RTL, ``faults`` failed on seeds 1 to 8 with 9 to 41 grants against the
-rule, and ``ring`` on its hold. The sign-off's bench step builds with
-Verilator, whose ``faults`` run on seed 1 records a longest R to W of 13 cycles
-(mean 9.50), since the two simulators order events within a cycle differently.
+The other runs fail only on the listed misses of *Full-rate phases* and the
+page split bound:
 
-Of the other runs, ``latency`` failed on seeds 1 to 8, each time with a W 10
-or 11 cycles after the R beat that completed a chunk starting 30 bytes into a
-destination page, against 9. ``misaligned`` failed on seed 7, with page split
-bursts leaving W idle in 44 cycles against a limit of 42. Both fail the same
-way with the Rev A bench on the Rev A RTL, so neither comes from the Rev B
-bench.
+==========================================  ==============================  ==========================
+miss (``make revb-bench``, seeds 1 to 16)   seeds                           figure
+==========================================  ==============================  ==========================
+``four`` of ``workload``, below 98% on R    1                               R 97.80%, W 98.04%
+``split_fixed_random`` of ``misaligned``,   2 to 5, 9 to 11, 14 to 16       R 97.89 to 98.00%
+below 98% on R
+page split bursts of ``misaligned``, W      4 and 14                        46 and 44 cycles
+idle above 42 cycles
+==========================================  ==============================  ==========================
+
+On the other seeds ``four`` gave R 98.06 to 98.75%, ``split_fixed_random``
+98.00 to 98.04% and the page split bursts 31 to 41 cycles. On seed 10
+``split_fixed_random`` prints 98.00% and still fails, since its count of R
+cycles lies below 98% before rounding. ``latency`` passed on every seed.
+The Rev A bench on the Rev A RTL gives the same ``workload`` and
+``misaligned`` figures with the simulator on each of seeds 1 to 16, so none of
+these misses comes from Rev B or its bench.
 
 Running
 ~~~~~~~
@@ -1381,8 +1387,8 @@ replayed heads do                              ``ring``, each on ``COUNT_REPLAY_
 Note that the grant rule of ``replay_first`` found no violation for the
 second change. Its rule for "surely asks" is strict, so it sees only some of
 the bad grants. Run alone on the Rev A RTL (``+test=replay_first``, seed 1),
-the phase finds 33 violations where ``COUNT_REPLAY_WAIT`` counts 84 cycles.
-The change is caught because the counter must stay 0, and in ``faults`` also by
+the phase finds 23 violations, while ``COUNT_REPLAY_WAIT`` reads 72 at its
+end and 82 once the block is idle. The change is caught because the counter must stay 0, and in ``faults`` also by
 the R-to-W bound (a victim 11 cycles after its data with empty skids, seed 1).
 The counter reads the same head flags as the arbiter, so a fault in those
 flags would be left to the grant rule and the R-to-W bound.
