@@ -27,23 +27,34 @@ example ``make model-messages model_messages_SET="SLOTS=2"``.
 ================  =======  ========================================================  ==========  =====
 run               model    size                                                      states      time
 ================  =======  ========================================================  ==========  =====
-messages          message  2 streams, 3 tags, reserve 1, one AXI error               920,955     42 s
-messages_stray    message  as above, no AXI error, one stray MMU message             1,045,308   45 s
-messages_carry    message  one copy a stream, 4 tags, reserve 2, misaligned copies,  770,196     47 s
+messages          message  2 streams, 3 tags, reserve 1, one AXI error               920,955     56 s
+messages_stray    message  as above, no AXI error, one stray MMU message             1,045,308   62 s
+messages_carry    message  one copy a stream, 4 tags, reserve 2, misaligned copies,  770,196     58 s
                            one-beat reads, one AXI error
-drain             drain    1 stream, 4 tags, 5-entry skids                           6,218,010   234 s
-drain_streams     drain    2 streams, 3 tags, 5-entry skids                          1,846,144   61 s
-drain_deep        drain    1 stream, 7 tags, 5-entry skids, every chunk one beat     599,445     113 s
-                           in bank 0
-drain_skid2       drain    1 stream, 6 tags, 2-entry skids, every chunk one beat     118,398     9 s
-                           in bank 0
+messages_idle     message  3 streams, one copy each, 4 tags, reserve 1, one-beat     1,597,864   197 s
+                           reads, no AXI error
+drain             drain    1 stream, 4 tags, 7-entry skids, free bank pick, no       6,218,010   78 s
+                           liveness property
+drain_rule        drain    as ``drain``, with the design's bank choice and the       1,742,830   89 s
+                           liveness property
+drain_streams     drain    2 streams, 3 tags, 7-entry skids, free bank pick          1,846,144   92 s
+drain_deep        drain    1 stream, 7 tags, 7-entry skids, free bank pick, every    599,445     158 s
+                           chunk one beat in bank 0
+drain_skid2       drain    1 stream, 6 tags, 2-entry skids, free bank pick, every    118,398     12 s
+                           chunk one beat in bank 0
+drain_rule_skid3  drain    1 stream, 7 tags, 3-entry skids, the design's bank        154,950     37 s
+                           choice, every chunk one beat in bank 0
 ================  =======  ========================================================  ==========  =====
 
-The times are the verifiers' own, on 4 threads, so the message model takes
-134 s and the drain model 417 s. Most of a drain run is rumur's final liveness
-pass, which runs on one thread (in ``drain`` the search itself takes under a
-minute). Generating and compiling the seven verifiers adds about 40 s, so the
-whole target takes 9 to 10 minutes.
+The times are the verifiers' own, on 4 threads, from one ``make model`` run,
+so the message model takes 373 s and the drain model 466 s. Most of a drain
+run is rumur's final liveness pass, which runs on one thread (in
+``drain_deep`` the search itself takes under 30 s). Generating and compiling
+the ten verifiers adds about 130 s, so the whole target takes about 16
+minutes. The machine was shared with other work during that run. On it the
+``drain`` run of 5-entry skids with the liveness property, as it was before,
+gave no result within 300 s either, with 4.4 million of its 6.2 million
+liveness constraints still open.
 
 Message model
 -------------
@@ -60,15 +71,21 @@ copy has two data chunks and a release chunk, and every data chunk is read in
 two beats. The three copies fit the three descriptor slots, so the host never
 waits. The second copy of stream 0 may have ``fence`` set. A stream's reserve
 is 1 in the 3-tag runs, because 3 tags cannot give two streams 2 each and
-still leave one to share. ``TAG_SHARE`` is 2, its smallest legal value.
+still leave one to share. ``TAG_SHARE`` is 2, its smallest legal value. The
+most tags one stream may hold, ``LIMIT``, is scaled to the model as in the
+design, ``TAGS`` - ``RESERVE`` x (``STREAMS`` - 1), which gives 2 in the 3-tag
+runs.
 
 The block follows these rules:
 
-- The splitter cuts chunks in order and gives each a free tag. A stream may
-  take a tag only if the free tags left after it cover every other stream's
-  unmet reserve, and a stream with a faulted chunk not yet translated again may
-  take one only while it holds fewer than ``TAG_SHARE`` tags. A fenced copy
-  waits at the splitter, holding no tag, until every earlier copy of its
+- The splitter cuts chunks in order and gives each a free tag. A stream has
+  work from its first descriptor until its last copy has retired and its last
+  tag is free, and only a stream with work keeps a reserve, ``RESERVE`` less
+  the tags it holds. A stream may take a tag only while it holds fewer than
+  ``LIMIT`` tags and the free tags left after it cover the reserves of the
+  other streams, and a stream with a faulted chunk not yet translated again
+  may take one only while it holds fewer than ``TAG_SHARE`` tags. A fenced
+  copy waits at the splitter, holding no tag, until every earlier copy of its
   stream has retired.
 - Every chunk, the release chunk included, is translated. The MMU answers
   requests in any order, each with a good translation or a fault. A stray
@@ -86,6 +103,25 @@ The block follows these rules:
 - B responses of a stream return in order. A chunk retires, in stream order,
   on the B of the write that carries its last byte. A chunk with an AXI error
   queues an error record and keeps its tag until that record has been sent.
+
+In the block a stream's work counts from the sixth cycle after its
+descriptor's handshake, and the stream cuts no chunk before then. The model
+gives the stream work in the step that accepts the descriptor. Nothing is lost
+by that, because a tag that another stream takes in those cycles is one that
+it could also have taken just before the descriptor, and the host may post
+the descriptor at any point.
+
+With two streams the rule gives exactly the grants of the earlier rule, in
+which every stream kept its reserve whether or not it had work. A stream below
+``LIMIT`` leaves at least ``RESERVE`` tags for the other stream either way, so
+the three 2-stream runs reach the same states as before. The difference needs
+a third stream: two streams can then hold every tag while the third is idle,
+and a copy for the third finds no tag free. The ``messages_idle`` run has three
+streams with one copy each, 4 tags, a reserve of 1 (``LIMIT`` 2), one-beat
+reads and no AXI error. A cover shows that a stream takes up work while the
+free tags do not cover the reserves. The stream must then wait for the others'
+retirements, and the progress property shows that it gets its tags, also
+while one of the other streams has its replays withheld and keeps its 2 tags.
 
 In the ``messages_carry`` run a copy may be misaligned, so a write holds the
 last bytes of one chunk and the first bytes of the next. The write issued when
@@ -112,6 +148,12 @@ fence                                         a fenced copy reads only blocks wh
                                               write has had its B
 release order                                 the release leaves with no write of its stream
                                               awaiting B and with the copy's true status
+tags                                          the tags outside any one stream cover a reserve
+                                              for every other stream (no stream holds more
+                                              than ``LIMIT``), and no stream takes a tag
+                                              beyond its own reserve while the free tags do
+                                              not cover every reserve (assertion at each
+                                              split)
 records                                       at most one unsent record per tag, none lost
                                               when a tag is freed, and every replay the MMU
                                               owes can be accepted
@@ -123,7 +165,13 @@ progress (liveness)                           from every state, each stream whos
 
 The progress property covers deadlock and the isolation of streams. A run in
 which the MMU withholds stream 0's replays passes only if stream 1 can still
-finish while stream 0 waits.
+finish while stream 0 waits. In ``messages_idle`` it also covers an idle
+stream that gets a copy after the other streams have taken every tag. The
+earlier invariant that every stream can still reach its reserve no longer
+holds as a state property, since a new stream's reserve may wait for
+retirements. The tag invariant above is what makes that wait end: a stream
+whose replays never come holds at most ``LIMIT`` tags, and the others'
+reserves fit into the rest.
 
 Drain model
 -----------
@@ -144,7 +192,7 @@ The model contains the following.
 - Per-tag presence bits, one per beat. A beat is marked present in the cycle it
   is written into its bank, or already in the cycle it enters an empty skid.
   The bits are cleared when the tag is given out again.
-- The R register and a write skid of ``SKID`` entries per bank (5 in the
+- The R register and a write skid of ``SKID`` entries per bank (7 in the
   specification). A skid writes its oldest beat whenever its bank is not read,
   and a beat from the R register joins the skid when its bank is being read or
   its skid is not empty. ``axi_rready`` is a register that is high only while
@@ -155,13 +203,20 @@ The model contains the following.
   cycle, and ``plan1`` the bank that this cycle's grant may read in the next
   cycle. At every clock edge ``phase``, the bank read in the cycle, takes
   ``plan1``, ``plan1`` takes ``plan2``, and ``plan2`` takes the bank that the
-  clock rule picks (``choice``). Any bank may be picked except one that
-  ``plan1`` and ``plan2`` both name, so no bank is read three cycles running.
-  The design picks from the skid counts and the number of streams asking
-  (*Drongo-CE specification*, section *Bank choice*), and the free pick covers
-  every choice that it can make. The bank being read comes from the grant
-  register, and writes go to the other bank, or to both when the drain reads
-  nothing.
+  clock rule picks. With ``BANK_RULE`` false the pick is free, except
+  that a bank that ``plan1`` and ``plan2`` both name is never picked, so no
+  bank is read three cycles running. Every choice of the design is among
+  these, so a run with the free pick checks the safety properties for the
+  design's choice as well. With ``BANK_RULE`` true the model picks as the
+  design does (*Drongo-CE specification*, section *Bank choice*): the bank of
+  ``plan2`` is picked again when ``plan1`` differs from it and the other skid,
+  as it stands after the cycle's write and R beat, holds more beats than this
+  bank's skid and either holds ``SKID`` - 1 beats or ``asks_q`` is set. Any
+  other cycle picks the other bank. ``asks_q`` is set when three or more
+  streams asked in a cycle outside a run of one bank, so it stays clear with
+  the one or two streams of these runs. The bank being read comes from the
+  grant register, and writes go to the other bank, or to both when the drain
+  reads nothing.
 - Each stream's window of head and next chunk with their presence. A chunk's
   presence is loaded from the flops when it enters the next position, one cycle
   before it can become head, and ORed with the marks of the same cycle.
@@ -210,17 +265,21 @@ The model follows the rule in these points:
 
 - The beats marked in a cycle, not only the beats written, set the presence
   flops and feed the window compare.
-- The skids have the specified 5 entries in every run except
-  ``drain_skid2``, with the ready rule above.
+- The skids have the specified 7 entries in every run except
+  ``drain_skid2`` and ``drain_rule_skid3``, with the ready rule above. The
+  ready rule and the repeat threshold are written in terms of ``SKID``, as
+  seven and six are in the design.
 - The write side takes the bank being read from the grant register, as the
   RTL does. Assertions check that every grant is for ``plan1`` and every read
   for ``phase``.
 - The invariant on presence allows the lag: a present beat is in its bank, or
   it is the oldest beat of its skid and its bank is not read in both of the
   next two cycles.
-- Two covers show the cases of the bank choice: a beat marked on entering its
-  empty skid whose bank is read again in the next cycle, and a grant for the
-  bank being read, which makes a second read running.
+- Two covers show the cases of the bank choice in the runs with the free
+  pick: a beat marked on entering its empty skid whose bank is read again in
+  the next cycle, and a grant for the bank being read, which makes a second
+  read running. With the design's choice a third cover shows a repeated bank
+  in every run whose skids can reach ``SKID`` - 1 beats.
 
 ==================================================  ==========================================
 property                                            how it is checked
@@ -238,6 +297,8 @@ presence leads the data by at most two cycles       invariant that a present bea
                                                     bank, or is the oldest beat of its skid
                                                     and its bank is not read in both of the
                                                     next two cycles
+no bank read three cycles running                   excluded from the free pick, and an
+                                                    assertion on the design's choice
 no skid overflow                                    assertion when a beat joins a skid
 no deadlock (liveness)                              from every state, every chunk can drain and
                                                     retire
@@ -257,6 +318,7 @@ a beat lands while its chunk is third or later in its stream         1,743,512
 the window takes a beat marked in the cycle it loads                 194,494
 the head beat waits in a skid while its slot holds no data           488,100
 a skid holds ``DEPTH`` beats                                         72,676
+the bank choice repeats a bank for a skid one beat short of full     6,750 (in ``drain_rule_skid3``)
 axi_rready falls when a skid fills                                   (only when ``DEPTH`` = ``SKID``)
 ===================================================================  ==========
 
@@ -267,31 +329,41 @@ A skid grows only in a cycle in which its bank is read and a beat for that
 bank arrives, and the drain never reads one bank three cycles running. Every
 beat that waits and every beat read meanwhile holds a tag of its own, so the
 tags bound the depth. Each run sets ``DEPTH``, the depth that a cover must see,
-to the deepest skid that the run can reach (one more fails the cover), except
-``drain_deep``, which sets it one lower.
+to the deepest skid that the run can reach (one more fails the cover). A run
+with ``DEPTH`` = ``SKID`` must also see ``axi_rready`` low.
 
 ================  =============  ===================
 run               deepest skid   axi_rready low
 ================  =============  ===================
 drain             2              never
+drain_rule        2              never
 drain_streams     1              never
-drain_deep        5 (full)       never
+drain_deep        5              never
 drain_skid2       2 (full)       6,925 states
+drain_rule_skid3  3 (full)       516 states
 ================  =============  ===================
 
 With free inputs 4 tags fill a skid to two beats, with the early mark and
 without it. For example, the drain reads bank 0 in two cycles running and a
 beat for bank 0 arrives in each. ``drain_deep`` favours one bank. Every chunk
 is one beat in bank 0, so the drain reads bank 0 in at most two cycles of
-three while R can bring a beat every cycle. With 7 tags a skid fills all five
-entries, but only when no tag has a beat left to bring, so ``axi_rready``
-never falls. A run with ``DEPTH`` = ``SKID`` also needs ``axi_rready`` to fall,
-so ``drain_deep`` sets ``DEPTH`` to 4. With 8 tags the search (about 2.8
-million states, 273 s) finds no error and sees ``axi_rready`` low in 15,690
-states, but its liveness pass had not finished after 30 minutes. Because the
-ready rule and the overflow argument do not depend on the depth, they are
-checked in ``drain_skid2``, where a 2-entry skid fills and ``axi_rready``
-falls.
+three while R can bring a beat every cycle. With 7 tags a skid reaches five
+of its seven entries, and ``axi_rready`` never falls. With 8 tags the search
+of the 5-entry model took 2.8 million states and 273 s, and its liveness pass
+had not finished after 30 minutes.
+
+The design's choice fills a skid more slowly, because it reads the banks in
+turn until a skid holds ``SKID`` - 1 beats. With one-beat chunks in bank 0 and
+7-entry skids, 8 tags reach five beats (588,567 states, 78 s), and 9 tags gave
+no result within 300 s (3 threads beside another run). No run therefore
+reaches the specified depth of seven, the repeat at six or ``axi_rready`` low
+at that depth. Because the ready rule, the threshold and the overflow argument
+are written in ``SKID`` and do not depend on its value, they are checked at a
+smaller depth: ``drain_skid2`` checks the ready rule with the free pick at two
+entries, and ``drain_rule_skid3`` checks the design's choice at three entries
+with the repeat at two, where a skid fills, the design repeats a bank and
+``axi_rready`` falls. The same run with four entries and 8 tags gave no
+result within 250 s.
 
 What the models leave out
 -------------------------
@@ -308,14 +380,29 @@ What the models leave out
   state count), so its purpose, a fair share of the rate, is left to the
   testbench.
 - Reserve 2 with sharing. With 4 tags and a reserve of 2 the tags are split
-  evenly and never shared. The 5-tag run, in which one tag is shared, had not
-  finished after 15 minutes.
+  evenly between two streams with work and never shared. The 5-tag run, in
+  which one tag is shared, had not finished after 15 minutes.
 - Two streams with 4 tags in the drain model. That run had searched about 35
   million states when it reached the limit of 300 s, so the two-stream run
   uses 3 tags.
-- Liveness while ``axi_rready`` is low at the specified skid depth (see *Skid
-  depth*), and skids deeper than two with two-beat chunks or with both banks
-  in use. These are left to the testbench.
+- Skids of more than five beats, and so the repeat at six beats and
+  ``axi_rready`` low at the specified depth of seven (see *Skid depth*). They
+  are checked at two and three entries. Skids deeper than two with two-beat
+  chunks or with both banks in use are not reached either. These are left to
+  the testbench.
+- The repeat for a second stream asking (``asks_q``). It needs three streams
+  asking at once, and no drain run has more than two, so only the repeat at
+  ``SKID`` - 1 beats is checked.
+- Liveness with the free pick at the ``drain`` size. With the liveness
+  property the run took 307 s here (6,218,010 states, the search 69 s and the
+  one-thread liveness pass the rest), past the limit, so ``drain`` runs with
+  ``PROGRESS`` false. ``drain_rule`` checks liveness at the same size with the
+  design's choice, which is what the block does, and ``drain_streams`` checks
+  it with the free pick at 2 streams and 3 tags.
+- The tag rule with three streams only at a reserve of 1, with one copy a
+  stream, no fence and no AXI error (``messages_idle``). Three streams with a
+  reserve of 2 need 7 tags. The same three streams with two-beat reads and one
+  AXI error had searched 10.5 million states when the limit was reached.
 - The host in the passing runs never posts more copies than there are free
   descriptor slots.
 
@@ -340,6 +427,14 @@ block ``desc_ready`` then stays low for every stream, so one unserviced fault
 stops the others after all. The port cannot skip a descriptor that waits, so a
 per-stream limit inside the block would not help, and the rule has to be
 given to the host.
+
+With two streams the tag rule of *Drongo-CE interface*, *Tags*, grants
+exactly what the earlier rule did (see *Message model*), so the 2-stream runs
+cannot tell them apart. With three streams the earlier rule, in which idle
+streams keep their reserve, never lets a stream take up work without its
+reserve free (the cover of ``messages_idle`` is not hit), and the new rule
+does. No run with the new tag rule or the 7-entry skids gave a
+counterexample.
 
 The first run failed on our own fence check, which expected a fenced copy to
 read the data that the earlier copy wrote. The earlier copy's write had
@@ -380,9 +475,12 @@ Decisions for the specification
 
 The models had to fix the following, and the specification must state them.
 
-#. Tags. Every stream has a reserve of 2 tags, because a chunk whose last
-   bytes share a destination block with the next chunk retires only after
-   that next chunk has been drained. A reserve of 1 hangs (see above).
+#. Tags. A stream with work has a reserve of 2 tags, because a chunk whose
+   last bytes share a destination block with the next chunk retires only
+   after that next chunk has been drained. A reserve of 1 hangs (see above).
+   An idle stream keeps none, and no stream holds more than 256 - 2 x
+   (``NUM_STREAMS`` - 1) tags, so a stream whose faults are not serviced
+   still leaves a reserve for every other stream.
 #. Fence. A fenced copy is held at the splitter, taking no tag, until every
    earlier copy of its stream has retired, whatever their responses were.
    *Drongo-CE interface* states this only as the first translation request.
@@ -410,11 +508,12 @@ The models had to fix the following, and the specification must state them.
    tag is given out again. The early mark is safe only because the drain never
    reads one bank three cycles running. Clearing at retirement would do as well,
    because no beat can arrive for a free tag.
-#. Skids. Each skid holds five beats and writes its oldest beat first. A beat
-   joins the skid whenever its skid is not empty, even if the bank is free that
-   cycle. ``axi_rready`` is a register, high only while each skid's count plus
-   the beat being taken is at most five, or four while the drain may read that
-   bank in both of the next two cycles.
+#. Skids. Each skid holds seven beats and writes its oldest beat first. A
+   beat joins the skid whenever its skid is not empty, even if the bank is
+   free that cycle. ``axi_rready`` is a register, high only while each skid's
+   count plus the beat being taken is at most seven, or six while the drain
+   may read that bank in both of the next two cycles. A bank is repeated
+   without a second stream asking only when the other skid holds six beats.
 #. Requests. The request register holds, for each stream, whether its head
    beat is present and lies in the bank that will be read two cycles later
    (grant in the next cycle, read in the one after). The grant register
@@ -432,22 +531,30 @@ Planted bugs
 Each check was seen to fail once on a planted bug. The plant was made in a
 scratch copy of the model and was not kept.
 
-=============================================================  ===============  ======================================================================
-plant                                                          run              printed
-=============================================================  ===============  ======================================================================
-presence set when a beat enters a skid that is not empty       drain_deep       ``invariant "a present beat is in its bank or is written within two cycles" failed``
-same, with that invariant removed                              drain_deep       ``Assertion failed: ... drain reads an older chunk's data``
-presence set when the skid is empty after this cycle's write   drain            ``invariant "a present beat is in its bank or is written within two cycles" failed``
-one bank read three cycles running                             drain            ``invariant "a present beat is in its bank or is written within two cycles" failed``
-same, with the presence invariant removed                      drain            ``Assertion failed: ... drain reads an older chunk's data``
-``axi_rready`` without the beat being taken                    drain_skid2      ``Assertion failed: ... write skid overflow``
-``axi_rready`` without the entry for a bank read twice         drain_skid2      ``Assertion failed: ... write skid overflow``
-window loaded without the same cycle's marks                   drain            ``invariant "the drain window agrees with the presence flops" failed``
-request not masked by ``plan2``                                drain            ``Assertion failed: ... grant for the bank of the wrong phase``
-replay accepted before the record is sent                      messages_stray   ``Assertion failed: ... second unsent record for one tag``
-release written before the earlier chunks retire               messages         ``Assertion failed: ... release issued with writes awaiting B``
-reserve of 1 with misaligned copies (a size, not a plant)      messages_carry   ``liveness property "every stream whose replays come finishes its copies" violated``
-=============================================================  ===============  ======================================================================
+=============================================================  ================  ======================================================================
+plant                                                          run               printed
+=============================================================  ================  ======================================================================
+presence set when a beat enters a skid that is not empty       drain_deep        ``invariant "a present beat is in its bank or is written within two cycles" failed``
+same, with that invariant removed                              drain_deep        ``Assertion failed: ... drain reads an older chunk's data``
+presence set when the skid is empty after this cycle's write   drain             ``invariant "a present beat is in its bank or is written within two cycles" failed``
+one bank read three cycles running                             drain             ``invariant "a present beat is in its bank or is written within two cycles" failed``
+same, with the presence invariant removed                      drain             ``Assertion failed: ... drain reads an older chunk's data``
+``axi_rready`` without the beat being taken                    drain_skid2       ``Assertion failed: ... write skid overflow``
+``axi_rready`` without the entry for a bank read twice         drain_skid2       ``Assertion failed: ... write skid overflow``
+window loaded without the same cycle's marks                   drain             ``invariant "the drain window agrees with the presence flops" failed``
+request not masked by ``plan2``                                drain             ``Assertion failed: ... grant for the bank of the wrong phase``
+replay accepted before the record is sent                      messages_stray    ``Assertion failed: ... second unsent record for one tag``
+release written before the earlier chunks retire               messages          ``Assertion failed: ... release issued with writes awaiting B``
+reserve of 1 with misaligned copies (a size, not a plant)      messages_carry    ``liveness property "every stream whose replays come finishes its copies" violated``
+``LIMIT`` one higher (3 tags for one stream of two)            messages          ``invariant "the tags outside any one stream cover every other stream's reserve" failed``
+same, with that invariant removed                              messages          ``liveness property "every stream whose replays come finishes its copies" violated``
+a tag beyond the reserve at free tags equal to the reserves    messages_idle     ``Assertion failed: ... tag taken beyond its stream's reserve while a reserve is not covered``
+idle streams keep their reserve (the earlier rule)             messages_idle     ``cover "a stream takes up work while the free tags do not cover the reserves" not hit``
+design's choice without the test that ``plan1`` differs        drain_rule_skid3  ``Assertion failed: ... one bank read three cycles running``
+design's choice repeating only at ``SKID`` beats               drain_rule_skid3  ``cover "the bank choice repeats a bank for a skid one beat short of full" not hit``
+no retirement, with the design's choice                        drain_rule        ``liveness property "every chunk can drain and retire" violated``
+``DEPTH`` 6 in ``drain_deep``                                  drain_deep        ``cover "a skid holds DEPTH beats" not hit``
+=============================================================  ================  ======================================================================
 
 The directed testbench scenarios that follow from these cases are kept in the
 test cases as *Drongo-CE directed scenarios from the protocol models*.

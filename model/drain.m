@@ -3,11 +3,13 @@
 const
   STREAMS: 1;
   TAGS: 4;
-  SKID: 5;             -- entries in each bank's write skid
+  SKID: 7;             -- entries in each bank's write skid
+  BANK_RULE: false;    -- the design's bank choice; false picks freely
   EARLY_MARK: true;    -- presence set on entry to an empty skid
   MAX_BEATS: 2;        -- beats of a chunk
   MAX_FIRST_BANK: 1;   -- 0 puts every first beat in bank 0
   DEPTH: 2;            -- skid depth that the run must reach
+  PROGRESS: true;      -- false leaves the liveness property to other runs
 
 type
   Stream: 0..STREAMS-1;
@@ -89,6 +91,7 @@ var
   r_register: BeatRef;
   r_ready: boolean;
   grant: GrantEntry;
+  asks_q: boolean;                          -- three requests, outside a run of one bank
 
 function bank_of(t: Tag; k: Beat): Bank;
 begin
@@ -130,6 +133,20 @@ begin
   return exists b: Bank do
     marks[b].valid & marks[b].tag = t & marks[b].beat = k
   endexists;
+end;
+
+-- The design repeats the prepared bank when the other skid, as it stands after
+-- this cycle, is fuller and either one beat short of full or asks_q is set.
+function rule_bank(): Bank;
+var other: Bank;
+begin
+  other := 1 - plan2;
+  if plan1 != plan2
+     & skids[other].count > skids[plan2].count
+     & (skids[other].count >= SKID - 1 | asks_q) then
+    return plan2;
+  endif;
+  return other;
 end;
 
 procedure load_window(var window: Window; t: Tag; flops: Flops);
@@ -180,6 +197,7 @@ begin
   r_ready := true;
   undefine grant;
   grant.valid := false;
+  asks_q := false;
 end;
 
 -- inputs of the cycle
@@ -229,7 +247,8 @@ end;
 ruleset retire: boolean; retire_stream: Stream; granted: boolean; pick: Stream; choice: Bank do
 rule "clock"
   stage = CLOCK
-  & !(plan1 = plan2 & choice = plan2)
+  & (BANK_RULE -> choice = 0)
+  & (!BANK_RULE -> !(plan1 = plan2 & choice = plan2))
   & (retire -> (streams[retire_stream].drained > 0
                 & tags[streams[retire_stream].chunks[0]].read
                   = tags[streams[retire_stream].chunks[0]].beats))
@@ -252,7 +271,15 @@ var
   split_stream: Stream;
   loaded: boolean;
   next_grant: GrantEntry;
+  asks: 0..STREAMS;
+  next_bank: Bank;
 begin
+  -- registered requests, for asks_q
+  asks := 0;
+  for s: Stream do
+    if streams[s].request then asks := asks + 1; endif;
+  endfor;
+
   -- presence flops as they stand at the start of the cycle
   for u: Tag do
     for j: Beat do
@@ -302,7 +329,8 @@ begin
   if r_register.valid & !r_placed then
     b := bank_of(r_register.tag, r_register.beat);
     cover "a beat enters an empty skid while its bank is read" skid_empty[b];
-    cover "a beat marked on entering an empty skid waits through a second read" skid_empty[b] & plan1 = b;
+    cover "a beat marked on entering an empty skid waits through a second read"
+      BANK_RULE | (skid_empty[b] & plan1 = b);
     if EARLY_MARK & skid_empty[b] then
       marks[b] := r_register;
     endif;
@@ -337,7 +365,8 @@ begin
     b := bank_of(t, k);
     assert streams[pick].head.present[k] "grant for a beat that is not present";
     assert b = plan1 "grant for the bank of the wrong phase";
-    cover "the drain grants the bank that it reads in this cycle" reading & grant.bank = b;
+    cover "the drain grants the bank that it reads in this cycle"
+      BANK_RULE | (reading & grant.bank = b);
     -- only the early mark lets a beat be granted before its bank write
     cover "a beat is granted in the cycle its skid writes it"
       !EARLY_MARK | (skid_write[b] & writes[b].tag = t & writes[b].beat = k);
@@ -446,9 +475,20 @@ begin
   r_ready := forall c: Bank do
                skids[c].count + (r_register.valid ? 1 : 0) + ((plan1 = c & plan2 = c) ? 1 : 0) <= SKID
              endforall;
+  if BANK_RULE then
+    next_bank := rule_bank();
+    asks_q := asks >= 3 & plan1 != plan2;
+  else
+    next_bank := choice;
+  endif;
+  assert !(plan1 = plan2 & next_bank = plan2) "one bank read three cycles running";
+  -- a run whose skids reach SKID - 1 must see the design repeat a bank for it
+  cover "the bank choice repeats a bank for a skid one beat short of full"
+    !BANK_RULE | DEPTH < SKID - 1
+    | (next_bank = plan2 & skids[1 - plan2].count = SKID - 1);
   phase := plan1;
   plan1 := plan2;
-  plan2 := choice;
+  plan2 := next_bank;
 end;
 end;
 
@@ -509,4 +549,4 @@ cover "axi_rready falls when a skid fills"
   DEPTH < SKID | !r_ready;
 
 liveness "every chunk can drain and retire"
-  forall t: Tag do !tags[t].held endforall;
+  !PROGRESS | forall t: Tag do !tags[t].held endforall;

@@ -8,7 +8,8 @@ const
   DATA_CHUNKS: 2;      -- data chunks per copy, then the release chunk
   BEATS: 2;            -- read beats per data chunk
   SLOTS: 3;            -- descriptor slots shared by the streams
-  RESERVE: 1;          -- tags reserved for every stream
+  RESERVE: 1;          -- tags reserved for every stream with work
+  LIMIT: TAGS - RESERVE * (STREAMS - 1);   -- tags one stream may hold
   TAG_SHARE: 2;        -- tag limit for a stream with a pending fault
   MISALIGNED: false;   -- allow copies whose chunks share destination blocks
   ERROR_BUDGET: 1;     -- AXI error responses in one run
@@ -152,14 +153,37 @@ begin
   return n;
 end;
 
+-- A stream has work from its descriptor until its last copy has retired and
+-- its last tag is free. Only a stream with work keeps a reserve.
+function has_work(s: Stream): boolean;
+begin
+  return streams[s].accepted > streams[s].completed | held_by(s) > 0;
+end;
+
+function reserve_of(s: Stream): TagCount;
+begin
+  if has_work(s) & held_by(s) < RESERVE then return RESERVE - held_by(s); endif;
+  return 0;
+end;
+
 function unmet_reserve(s: Stream): TagCount;
 var n: TagCount;
 begin
   n := 0;
   for other: Stream do
-    if other != s & held_by(other) < RESERVE then
-      n := n + RESERVE - held_by(other);
-    endif;
+    if other != s then n := n + reserve_of(other); endif;
+  endfor;
+  return n;
+end;
+
+-- free tags less every reserve, below zero after a stream takes up work
+-- while the others hold the tags
+function margin(): -TAGS * STREAMS..TAGS;
+var n: -TAGS * STREAMS..TAGS;
+begin
+  n := free_tags();
+  for s: Stream do
+    n := n - reserve_of(s);
   endfor;
   return n;
 end;
@@ -175,6 +199,7 @@ function may_take_tag(s: Stream): boolean;
 begin
   if free_tags() = 0 then return false; endif;
   if free_tags() - 1 < unmet_reserve(s) then return false; endif;
+  if held_by(s) >= LIMIT then return false; endif;
   if fault_pending(s) & held_by(s) >= TAG_SHARE then return false; endif;
   return true;
 end;
@@ -368,11 +393,12 @@ ruleset s: Stream; t: Tag do
        | !streams[s].fence[streams[s].split / (DATA_CHUNKS + 1)]
        | streams[s].completed = streams[s].split / (DATA_CHUNKS + 1))
   ==>
-  var c: Copy; j: Chunk;
+  var c: Copy; j: Chunk; beyond: boolean;
   begin
     c := streams[s].split / (DATA_CHUNKS + 1);
     j := streams[s].split % (DATA_CHUNKS + 1);
     streams[s].split := streams[s].split + 1;
+    beyond := held_by(s) >= RESERVE;
 
     tags[t].held := true;
     tags[t].stream := s;
@@ -393,6 +419,9 @@ ruleset s: Stream; t: Tag do
 
     streams[s].chunks[streams[s].count] := t;
     streams[s].count := streams[s].count + 1;
+
+    assert !beyond | margin() >= 0
+      "tag taken beyond its stream's reserve while a reserve is not covered";
   end;
 end;
 
@@ -674,10 +703,15 @@ invariant "chunks sit in split order"
     endforall
   endforall;
 
-invariant "every stream can still reach its reserve"
+invariant "the tags outside any one stream cover every other stream's reserve"
   forall s: Stream do
-    held_by(s) >= RESERVE | free_tags() >= RESERVE - held_by(s) + unmet_reserve(s)
+    TAGS - held_by(s) >= RESERVE * (STREAMS - 1)
   endforall;
+
+-- Only with three streams or more can the others hold the tags that a new
+-- stream's reserve needs.
+cover "a stream takes up work while the free tags do not cover the reserves"
+  STREAMS < 3 | margin() < 0;
 
 invariant "the MMU never answers a tag that is not waiting"
   stray_sent = 0 -> stray_responses = 0;

@@ -7,7 +7,8 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 
 # Each run is a source model with some of its constants changed.
-MODEL_RUNS := messages messages_stray messages_carry drain drain_streams drain_deep drain_skid2
+MODEL_RUNS := messages messages_stray messages_carry messages_idle \
+  drain drain_rule drain_streams drain_deep drain_skid2 drain_rule_skid3
 
 model_messages_SOURCE := messages
 model_messages_SET :=
@@ -15,14 +16,20 @@ model_messages_stray_SOURCE := messages
 model_messages_stray_SET := ERROR_BUDGET=0 STRAY_BUDGET=1
 model_messages_carry_SOURCE := messages
 model_messages_carry_SET := MISALIGNED=true TAGS=4 RESERVE=2 BEATS=1 COPIES=1
+model_messages_idle_SOURCE := messages
+model_messages_idle_SET := STREAMS=3 TAGS=4 COPIES=1 SLOTS=3 BEATS=1 ERROR_BUDGET=0
 model_drain_SOURCE := drain
-model_drain_SET :=
+model_drain_SET := PROGRESS=false
+model_drain_rule_SOURCE := drain
+model_drain_rule_SET := BANK_RULE=true
 model_drain_streams_SOURCE := drain
 model_drain_streams_SET := STREAMS=2 TAGS=3 DEPTH=1
 model_drain_deep_SOURCE := drain
-model_drain_deep_SET := TAGS=7 MAX_BEATS=1 MAX_FIRST_BANK=0 DEPTH=4
+model_drain_deep_SET := TAGS=7 MAX_BEATS=1 MAX_FIRST_BANK=0 DEPTH=5
 model_drain_skid2_SOURCE := drain
 model_drain_skid2_SET := TAGS=6 MAX_BEATS=1 MAX_FIRST_BANK=0 SKID=2 DEPTH=2
+model_drain_rule_skid3_SOURCE := drain
+model_drain_rule_skid3_SET := BANK_RULE=true TAGS=7 MAX_BEATS=1 MAX_FIRST_BANK=0 SKID=3 DEPTH=3
 
 .PHONY: model $(addprefix model-,$(MODEL_RUNS))
 
