@@ -475,12 +475,20 @@ Decisions for the specification
 
 The models had to fix the following, and the specification must state them.
 
-#. Tags. A stream with work has a reserve of 2 tags, because a chunk whose
-   last bytes share a destination block with the next chunk retires only
-   after that next chunk has been drained. A reserve of 1 hangs (see above).
-   An idle stream keeps none, and no stream holds more than 256 - 2 x
-   (``NUM_STREAMS`` - 1) tags, so a stream whose faults are not serviced
-   still leaves a reserve for every other stream.
+#. Tags. A stream with work has a reserve of 2 tags in the message model,
+   because a chunk whose last bytes share a destination block with the next
+   chunk retires only after that next chunk has been drained. A reserve of 1
+   hangs (see above). An idle stream keeps none, and no stream holds more
+   than ``TAGS`` - ``RESERVE`` x (``STREAMS`` - 1) tags, so a stream whose
+   faults are not serviced still leaves a reserve for every other stream.
+   The design's reserve is 3 (256 - 3 x (``NUM_STREAMS`` - 1) for the cap),
+   because the design reads a source beat that a destination page splits
+   only once, and a chunk inside the copy's last source beat then drains that
+   beat from the next chunk's slot, so three chunks of a stream can need tags
+   together (*Drongo-CE specification*, section *Streams, tags and slots*).
+   The message model reads each chunk's beats for itself and does not model
+   that borrowing, so it does not check the third tag; the testbench's
+   ``unserviced`` run does, with the case that showed it.
 #. Fence. A fenced copy is held at the splitter, taking no tag, until every
    earlier copy of its stream has retired, whatever their responses were.
    *Drongo-CE interface* states this only as the first translation request.
