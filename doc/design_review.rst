@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and later a second time on the same basis. The
 repairs of the translation, completion, fence, drain and reorder buffer were
 reviewed a third time, from the specification and the interface, with the RTL
-at hand to check a case. Each
+at hand to check a case, and the full-rate repairs a fourth time on the same
+basis. Each
 finding below was worked through as a concrete case, and the plan was changed
 where the case held. Severity is given by section for the first review and by column for the
 second. The last column names the bench run (``+test=NAME`` of the
@@ -161,4 +162,37 @@ T4    moderate  Six streams of 4 KiB copies from source offset 20 to          Th
 T5    lesser    Sentences and comments still said that the drain reads the    Rewritten for the chosen bank (specification, protocol       ``make model``
                 banks in alternate cycles (model comments, testbench          models, model comments, testbench).
                 comments and the skid watch's premise).
+====  ========  ============================================================  ===========================================================  ====================================
+
+Fourth review
+-------------
+
+The fourth review worked the full-rate repairs (every source beat read once,
+a tag reserve only for streams with work, and skids of seven beats with their
+bank choice) through concrete cases, and reproduced its one hang in
+simulation:
+
+====  ========  ============================================================  ===========================================================  ====================================
+id    severity  failing case                                                  fix                                                          covered by
+====  ========  ============================================================  ===========================================================  ====================================
+U1    serious   A misaligned copy ends inside a source beat that a            The reserve of a stream with work is 3 and one stream holds  ``unserviced``, closing phase
+                destination page splits, so the chunk E inside that beat has  at most 256 - 3 x (NUM_STREAMS - 1) tags (241 at six
+                no read and drains from the next chunk L's slot, and the      streams); the specification's tag text gives the case.
+                chunk P before E waits for E's operation to write its last
+                block. With stream 0 stuck on an unserviced fault at the cap
+                of 246 tags, five streams with one 48-byte copy each (source
+                offset 0x070, destination offset 0xFE0) stopped holding P
+                and E, with no tag left for L.
+U2    moderate  The specification's four-stream rates (R 98.61 to 99.21%)     The two use different traffic: the specification's table     ``workload``, phase ``four``
+                were not reproduced by the bench's phase ``four`` (R 98.27    takes reads up to 240 cycles and B up to 90, the bench's
+                to 99.04% on seeds 1 to 8), and the Rev B bench's ``four``    phase reads up to 246 and B up to 118; each document states
+                gave R 97.80% on seed 1.                                      its own. The Rev B miss stays open (signoff/pending).
+U3    lesser    The Rev B bound has no case for a replayed chunk without a    *Rev B* says that the table covers replayed chunks that      none yet
+                read of its own, which also waits for its translation after   read their own beats and that no bound is derived for one
+                the replay.                                                   without a read. Open.
+U4    lesser    The size and floorplan figures were those of five-beat        Synthesis and the layout were run again and the figures      ``make synth-check``, ``make
+                skids.                                                        restated; routed utilization is 55.12% against 52%, open in  utilization``
+                                                                              signoff/pending.
+U5    lesser    *Translation port* said that every good data-chunk response   The sentence names a data chunk with a read.                 text only
+                waits for AR room, which a chunk without a read never does.
 ====  ========  ============================================================  ===========================================================  ====================================

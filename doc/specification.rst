@@ -651,9 +651,10 @@ The first synthesis of the full RTL gave 113,920 cells at eight streams and
 streams, and the cell ceiling is twice the planned size, 202,000 cells, which
 the cell report reads from the locked limits. After the write staging unit lost
 its flop skid, synthesis gave 101,518 cells (RTL of commit 0fdd316, frozen for
-release 1.0). The repaired RTL gives 108,612 (``make synth-check``, RTL of
-commit 8a6d3b5), mostly for the per-stream write queues' responses and the
-per-tag write error marks (35,654 flops). The plan's own state explains the size: 256 tags of flags and
+release 1.0). The RTL of the full-rate repairs gives 112,089 cells, 37,766 of
+them flops (``make synth-check``, RTL of commit 2809427): the per-stream write
+queues' responses and the per-tag write error marks of the earlier repairs, and
+2,080 flops for two more beats in each reorder skid. The plan's own state explains the size: 256 tags of flags and
 links, 256 next-slot links, the reorder skids (two banks of seven 512-bit
 beats), the per-tag presence bits and six stream carries come to about 34,000
 flops, and an ASAP7 flop has only an inverted output, which costs about 12,400
@@ -683,10 +684,12 @@ total                                        42,929
 
 At 52% utilization the core is 82,555 um2, so at an aspect of 1.6 it is
 363.5 x 227.3 um, long side east-west (die 367.8 x 231.7 um). The routed block
-then read 51.8% (run record *Outline*). That outline stays fixed at RTL freeze:
-the repaired RTL fills the same core, where the floorplan stage estimates
-53.2% and the routed block reads 53.88% (``make utilization`` on the layout of
-commit ac3a47c, run record *Repairs of the RTL, laid out once*). The reorder-buffer lanes stand along the south edge,
+then read 51.8% (run record *Outline*). That outline stays fixed at RTL freeze,
+and the die (85,228 um2) is within 0.3% of the ceiling of 85,500 um2, so a
+larger RTL fills the same core. The RTL of the full-rate repairs places at
+52.6% and routes at 55.12% (``make check-floorplan`` and ``make utilization``
+on the layout of commit 2809427, run record *Full rate, laid out once*), above
+the 52% that the core was sized for; that stays open. The reorder-buffer lanes stand along the south edge,
 lanes 0 and 1 in the south-west and 2 and 3 in the south-east: each lane pairs
 its bank 0 macro (mirrored) and bank 1 macro with their pins facing a 16 um
 channel, and the backs of neighbouring lanes abut. The two staging macros sit
