@@ -101,7 +101,7 @@ retirement, and checks:
 
 - translation requests of a stream in cutting order, with the chunk's stream
   and VAs, on a tag that is free; a replayed request with the stored stream
-  and VAs; at most 256 - 2 x (``NUM_STREAMS`` - 1) tags, 246 with six
+  and VAs; at most 256 - 3 x (``NUM_STREAMS`` - 1) tags, 241 with six
   streams, held by one stream;
 - no tag taken beyond a stream's own reserve while the free tags left would
   not cover the reserves of the other streams with work (*Tags*, below);
@@ -142,11 +142,11 @@ the model exactly.
 Tags
 ~~~~
 
-*Tags* gives a stream with work a reserve of 2 tags less those it holds, and
+*Tags* gives a stream with work a reserve of 3 tags less those it holds, and
 an idle stream none. The model counts a stream as having work from the sixth
 cycle after the handshake of a descriptor that gives it work until every tag
 of its copies is free again. For each new tag it checks that a stream holding
-2 or more did not take it while the free tags left would not cover the other
+3 or more did not take it while the free tags left would not cover the other
 streams' reserves. The cut that took the tag is not seen at the ports, so the
 take fails only if the rule forbade it in every cycle in which the cut can
 have been. That is from the stream's seventh request before this one, since
@@ -157,12 +157,13 @@ no later than the block does, so its free count is never below the block's.
 Each run prints how many new tags were judged.
 
 The phase ``reserve_for_new_work`` of ``full_tables`` drives the case that the
-random runs seldom reach. Stream 0 fills its 246 tags behind held
-translations, and stream 1 must then take the 10 left, since the idle streams
+random runs seldom reach. Stream 0 fills its 241 tags behind held
+translations, and stream 1 must then take the 15 left, since the idle streams
 keep no reserve. Stream 2 gets a 4 KiB copy with no tag free and must take
 none. Stream 1's translations are then let go, and as its chunks retire, the
-first two frees must go to stream 2's reserve before stream 1 takes more.
-Both copies must retire within 6,000 cycles.
+first three frees must go to stream 2's reserve before stream 1 takes more.
+Both copies must retire within 6,000 cycles. With 8 and 12 streams the limit
+is 235 and 223 tags, and stream 1 takes 21 and 33.
 
 Resets
 ~~~~~~
@@ -237,9 +238,9 @@ unserviced    Stream 0 starts a 48 KiB copy with 300-cycle translations; its    
               then replayed and completes. Then, with ``TAG_SHARE`` at 0 and
               then 1, streams 1 and 2 each fault on a one-chunk copy and start
               a 4 KiB copy while the fault is held, and must reach exactly 2
-              tags.
+              tags, since values below 2 act as 2.
 full_tables   Stream 0, with its translations held, gets six 8 KiB copies and     S1
-              must reach exactly 246 tags; the others still complete, and all
+              must reach exactly 241 tags; the others still complete, and all
               256 tags are in use at once. With every translation held, 256
               copies take every slot and ``desc_ready`` stays low for 300
               cycles; then everything drains. ``desc_ready`` is checked against
@@ -478,11 +479,11 @@ before the read (24 ``ring_clk`` cycles later).
 scenario                 run          what the phase drives and checks
 =======================  ===========  =======================================================
 reserve_carry            full_tables  ``TAG_SHARE`` at 256; stream 0's 64 KiB copy with A0's
-                                      response held until ``TAGS_FREE`` reads 10 (246 held),
+                                      response held until ``TAGS_FREE`` reads 15 (241 held),
                                       then A0 faults and is not replayed. Stream 1's 512-byte
                                       copy (offsets 0x10 and 0x30, six chunks) must be
                                       translated, read and retired with release status 0,
-                                      while stream 0 stays at 246 tags without a write. After
+                                      while stream 0 stays at 241 tags without a write. After
                                       the replay stream 0 completes.
 slots_exhausted          unserviced   Stream 0 opens 32 copies behind a held fault, stream 1
                                       one more: ``desc_ready`` high throughout,
@@ -940,7 +941,7 @@ a clamp to 0                           synchronized value has no other load, so 
                                        now checks the rule itself and fails when
                                        both clamps are changed.
 ``splitter.sv``, bit 8 of a stream's   Cannot be caught. A stream holds at most
-at-MMU count stuck at 0                256 - 2 x 5 = 246 tags, so its at-MMU count
+at-MMU count stuck at 0                256 - 3 x 5 = 241 tags, so its at-MMU count
                                        never reaches 256 and bit 8 is never set.
 ``drain_stream.sv``, the update of     Caught by ``misaligned`` through its page
 stream 4's ``in_chunk_q`` inverted     split bursts, in the sign-off check as well.

@@ -161,7 +161,7 @@ endtask
 
 // Stream A fills every tag it may take behind an unanswered first chunk, which
 // then faults. Stream B's first two chunks share a destination block, so B needs
-// both tags of its reserve at once.
+// two tags of its reserve at once.
 task automatic scenario_reserve_carry();
   int a = 0;
   int b = 1;

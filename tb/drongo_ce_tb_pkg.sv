@@ -12,7 +12,9 @@ package drongo_ce_tb_pkg;
 `endif
   localparam int NUM_TAGS = 256;
   localparam int NUM_SLOTS = 256;
-  localparam int STREAM_TAG_LIMIT = NUM_TAGS - 2 * (NUM_STREAMS - 1);
+  // tag reserve of a stream with work, and tags one stream may hold (Tags)
+  localparam int TAG_RESERVE = 3;
+  localparam int STREAM_TAG_LIMIT = NUM_TAGS - TAG_RESERVE * (NUM_STREAMS - 1);
   localparam logic [15:0] ALL_STREAMS = 16'((32'd1 << NUM_STREAMS) - 1);
   localparam int RING_PERIOD_PS = 5000;
   localparam int SNAPSHOT_AGE_RING = 16;

@@ -525,7 +525,7 @@ class RefModel;
     return n;
   endfunction
 
-  // A stream with work keeps a reserve of 2 less the tags it holds. A tag that
+  // A stream with work keeps a reserve of 3 less the tags it holds. A tag that
   // a stream took beyond its own reserve must have left the free tags covering
   // every other reserve. The cut that took the tag is not seen, so the take
   // fails only if the rule forbade it in every cycle in which the cut can have
@@ -560,8 +560,8 @@ class RefModel;
       int h = int'(t % RESERVE_HISTORY);
       if (reserve_cycle[h] != t || !reserve_short[h][stream]) return;
     end
-    fail($sformatf("stream %0d took tag %0d beyond its reserve, holding at least 2 tags, while the free tags did not cover the reserves of the other streams with work in any cycle from %0d (Tags)",
-                   stream, tag, from));
+    fail($sformatf("stream %0d took tag %0d beyond its reserve, holding at least %0d tags, while the free tags did not cover the reserves of the other streams with work in any cycle from %0d (Tags)",
+                   stream, tag, TAG_RESERVE, from));
   endfunction
 
   function void note_reserves(longint cyc);
@@ -569,13 +569,13 @@ class RefModel;
     int reserves = 0;
     int own[STREAM_SLOTS];
     for (int s = 0; s < NUM_STREAMS; s++) begin
-      own[s] = has_work(s, cyc) && held[s] < 2 ? 2 - held[s] : 0;
+      own[s] = has_work(s, cyc) && held[s] < TAG_RESERVE ? TAG_RESERVE - held[s] : 0;
       reserves += own[s];
     end
     reserve_cycle[h] = cyc;
     reserve_short[h] = 0;
     for (int s = 0; s < NUM_STREAMS; s++)
-      reserve_short[h][s] = held[s] >= 2 && NUM_TAGS - held_total - 1 < reserves - own[s];
+      reserve_short[h][s] = held[s] >= TAG_RESERVE && NUM_TAGS - held_total - 1 < reserves - own[s];
   endfunction
 
   // Returns 1 when the response was taken as the tag's translation
