@@ -165,6 +165,57 @@ first three frees must go to stream 2's reserve before stream 1 takes more.
 Both copies must retire within 6,000 cycles. With 8 and 12 streams the limit
 is 235 and 223 tags, and stream 1 takes 21 and 33.
 
+The phase ``reserve_chain`` of ``unserviced`` drives the case that sets the
+reserve at three. With ``TAG_SHARE`` at 256, stream 0 gets a 64 KiB copy whose
+first chunk faults and is not replayed, so it stops at its limit and leaves
+exactly 3 free tags for each other stream. Each other stream then copies 48
+bytes from source page offset 0x070 to destination page offset 0xFE0. The copy
+is cut into P (16 bytes, up to the 128-byte source boundary), E (16 bytes, up
+to the page end, inside the copy's last source beat, so it has no read) and L
+(the last 16 bytes, which reads that beat). P's last block is written by E's
+operation, which drains L's beat, so the stream must hold three tags at once.
+Every other stream must retire its copy within the bound below, while stream
+0 still holds its limit, has retired nothing and reads as faulted in
+``STREAM_FAULT``. Stream 0 is then replayed and the run ends with its usual
+checks. As checks of the case itself, each copy must have been cut into P, E
+without a read and L, and each stream must have held three tags at once.
+
+The bound counts from the cycle in which the descriptors are handed to the
+source. It adds up the steps seen at the ports, each at its longest under the
+phase's settings, and takes every queue as if all the chains went through it
+one item a cycle. With *n* = ``NUM_STREAMS`` - 1 other streams there are 3\ *n*
+chunks, 2\ *n* reads and 2\ *n* writes:
+
+==========================================================  ======================  ===========
+step                                                        cycles                  six streams
+==========================================================  ======================  ===========
+descriptors, one a cycle                                    *n*                     5
+work from the sixth cycle (*Tags*), then one cut a cycle    6 + 3\ *n*              21
+(specification, *Streams, tags and slots*)
+translation requests, one a cycle                           3\ *n*                  15
+translation (8 to 30 cycles in the phase)                   30                      30
+response taking effect (*Translation port*)                 4                       4
+responses, one a cycle                                      3\ *n*                  15
+ARs, one a cycle                                            2\ *n*                  10
+read (first beat 20 to 80 cycles after the AR)              80                      80
+R beats, one a cycle                                        2\ *n*                  10
+R beat to W at the head (*Rates and latencies*)             9                       9
+W beats, one a cycle                                        2\ *n*                  10
+B (4 to 40 cycles after the W beat)                         40                      40
+credit steps, 2 cycles after the B and then one in every    2 + 3 (*n* + 1)         20
+``NUM_STREAMS`` cycles for each of a stream's three chunks
+retirement, 3 cycles after the step and 2 more for each     3 + 2 (3\ *n* - 1)      31
+chunk retiring in between
+total                                                       25\ *n* + 175           300
+==========================================================  ======================  ===========
+
+The bound is 300 cycles with six streams, 350 with eight and 450 with twelve.
+On the RTL with a reserve of 2 and a limit of 246 tags, 10 tags are left for
+the five other streams, each takes P and E, and none can take a tag for L
+until stream 0 is replayed, so the phase fails. The other streams took 174 to
+178 cycles on seeds 1 to 4 at six streams, 182 and 186 at eight and 205 and
+199 at twelve (seeds 1 and 2).
+
 Resets
 ~~~~~~
 
@@ -238,7 +289,11 @@ unserviced    Stream 0 starts a 48 KiB copy with 300-cycle translations; its    
               then replayed and completes. Then, with ``TAG_SHARE`` at 0 and
               then 1, streams 1 and 2 each fault on a one-chunk copy and start
               a 4 KiB copy while the fault is held, and must reach exactly 2
-              tags, since values below 2 act as 2.
+              tags, since values below 2 act as 2. Then the phases
+              ``slots_exhausted`` and ``reserve_chain`` (*Tags*): with
+              stream 0 stuck at its limit, every other stream copies 48
+              bytes that need three tags at once and must retire them
+              within 300 cycles (six streams) while stream 0 still waits.
 full_tables   Stream 0, with its translations held, gets six 8 KiB copies and     S1
               must reach exactly 241 tags; the others still complete, and all
               256 tags are in use at once. With every translation held, 256

@@ -229,6 +229,115 @@ task automatic scenario_reserve_carry();
   scenario_end();
 endtask
 
+// ------------------------------------------------------------------ reserve_chain
+
+// Stream A sits at its tag limit behind a first chunk whose replay is held, so
+// the free tags are just the reserves of the other streams. Each of them copies
+// 48 bytes from source offset 0x070 to destination offset 0xFE0, which is cut
+// into P, E and L. E lies in the copy's last source beat at the page end and has
+// no read, P's last block is written by E's operation, and that operation
+// drains L's beat, so each stream needs three tags at once.
+task automatic scenario_reserve_chain();
+  int a = 0;
+  int others = NUM_STREAMS - 1;
+  int chunks = 3 * others;
+  int reads = 2 * others;
+  int writes = 2 * others;
+  int base_a;
+  int tag_a0;
+  int bound;
+  int base[STREAM_SLOTS];
+  int held_most[STREAM_SLOTS];
+  string held_list = "";
+  bit done;
+  logic [31:0] v;
+  longint start;
+  longint took;
+  scenario_begin("reserve_chain");
+  mmu.latency_lo = 8;
+  mmu.latency_hi = 30;
+  memory.read_latency_lo = 20;
+  memory.read_latency_hi = 80;
+  memory.b_latency_lo = 4;
+  memory.b_latency_hi = 40;
+  source.gap_pm = 0;
+  wait_tag_share(256);
+
+  // stream A at its limit, its replay held
+  base_a = ref_model.chunks[a].size();
+  mmu.fault_chunk[chunk_key(a, base_a)] = 1;
+  mmu.replay_hold_mask[a] = 1;
+  source.push(make_copy(a, 64 * 1024, 0, 0, 0, 0));
+  wait_requested(a, base_a, 1000, tag_a0);
+  start = cycle;
+  while (ref_model.held[a] < STREAM_TAG_LIMIT && cycle - start < 3000) @(posedge clk);
+
+  // A's reads done, so that R carries only the chains
+  wait_cycles(400);
+  expect_that(ref_model.held[a] == STREAM_TAG_LIMIT,
+              $sformatf("stream A holds %0d tags, expected %0d", ref_model.held[a], STREAM_TAG_LIMIT));
+  expect_that(ref_model.chunks[a][base_a].faults > 0, "stream A's first chunk did not fault");
+  for (int i = base_a + 1; i < base_a + ref_model.held[a]; i++)
+    if (ref_model.chunks[a][i].beats_present != ref_model.chunks[a][i].beats)
+      expect_that(0, $sformatf("testbench: stream A chunk %0d still waits for its beats", i));
+
+  // one chain on every other stream
+  for (int s = 1; s < NUM_STREAMS; s++) begin
+    base[s] = ref_model.chunks[s].size();
+    held_most[s] = 0;
+    source.push(make_copy(s, 48, 'h070, 'hFE0, 0, 0));
+  end
+
+  // Bound from the ports: every step at its longest, every queue one item a cycle
+  bound = others + 6 + chunks                           // descriptors, work, cuts
+        + chunks + mmu.latency_hi + 4 + chunks          // requests, MMU, effect, responses
+        + reads + memory.read_latency_hi + reads        // ARs, read, R beats
+        + 9 + writes + memory.b_latency_hi              // R to W, W beats, B
+        + 2 + 3 * NUM_STREAMS + 3 + 2 * (chunks - 1);   // credit steps, retirement
+  start = cycle;
+  do begin
+    @(posedge clk);
+    done = source.pending() == 0;
+    for (int s = 1; s < NUM_STREAMS; s++) begin
+      if (ref_model.held[s] > held_most[s]) held_most[s] = ref_model.held[s];
+      if (!ref_model.stream_idle(s)) done = 0;
+    end
+  end while (!done && cycle - start < bound);
+  took = cycle - start;
+  for (int s = 1; s < NUM_STREAMS; s++) held_list = {held_list, $sformatf(" %0d", held_most[s])};
+  if (!done) begin
+    expect_that(0, $sformatf("streams 1 to %0d did not retire their copies within %0d cycles while stream A waited; they held at most%s tags",
+                             NUM_STREAMS - 1, bound, held_list));
+    ref_model.report_outstanding();
+  end
+  else $display("FIGURE reserve_chain_cycles %0d", took);
+  $display("reserve_chain: streams 1 to %0d %s in %0d cycles (bound %0d), holding at most%s tags, while stream A held %0d",
+           NUM_STREAMS - 1, choose(done, "retired their copies", "did not finish"), took, bound, held_list,
+           ref_model.held[a]);
+
+  // stream A still waits
+  read_settled(REG_STREAM_FAULT, v);
+  expect_that(v[a], $sformatf("STREAM_FAULT reads 0x%0h while stream A waits for its replay", v));
+  expect_that(ref_model.retire_ptr[a] == base_a && ref_model.held[a] == STREAM_TAG_LIMIT,
+              $sformatf("stream A retired %0d chunks and holds %0d tags before its replay", ref_model.retire_ptr[a] - base_a,
+                        ref_model.held[a]));
+
+  // the case itself: three chunks, E without a read, three tags at once
+  for (int s = 1; s < NUM_STREAMS; s++) begin
+    expect_that(ref_model.chunks[s].size() - base[s] == 3 && ref_model.chunks[s][base[s] + 1].read_beats == 0,
+                $sformatf("testbench: stream %0d's copy is not cut into P, E without a read, and L", s));
+    if (done)
+      expect_that(held_most[s] == 3,
+                  $sformatf("stream %0d held at most %0d tags at once, expected 3 for P, E and L", s, held_most[s]));
+  end
+
+  mmu.replay_hold_mask[a] = 0;
+  mmu.release_replays();
+  wait_idle("reserve_chain", 20000);
+  wait_tag_share(TAG_SHARE_RESET);
+  scenario_end();
+endtask
+
 // ------------------------------------------------------------------ slots_exhausted
 
 // Stream A keeps 32 copies open behind its unserviced fault, B still runs

@@ -644,7 +644,7 @@ endtask
 // ------------------------------------------------------------------ unserviced fault
 
 task automatic test_unserviced();
-  watchdog_cycles = 30000;
+  watchdog_cycles = 40000;
   memory.r_order = R_RANDOM;
   memory.read_latency_lo = 20;
   memory.read_latency_hi = 80;
@@ -658,6 +658,7 @@ task automatic test_unserviced();
   wait_tag_share(TAG_SHARE_RESET);
   mmu.stream_latency[0] = -1;
   scenario_slots_exhausted();
+  scenario_reserve_chain();
   final_checks("unserviced", 15000);
 endtask
 
