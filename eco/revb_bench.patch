@@ -951,7 +951,7 @@
    // ------------------------------------------------------------------ start
 --- a/tb/drongo_ce_tb_pkg.sv
 +++ b/tb/drongo_ce_tb_pkg.sv
-@@ -22,6 +22,23 @@
+@@ -24,6 +24,23 @@
    // pushes to a queue in an array whose size is not a power of two.
    localparam int STREAM_SLOTS = 16;
  
@@ -985,7 +985,7 @@
    final_checks("faults", 10000);
    if (ref_model.count[CNT_FAULTS] == 0 || ref_model.count[CNT_STRAY_RSP] == 0 || ref_model.count[CNT_REPLAY_DROPS] == 0 ||
        (ref_model.count[CNT_AXI_ERRORS] == 0 && !phases_only))
-@@ -1010,7 +1011,11 @@
+@@ -1011,7 +1012,11 @@
    wait_idle("TAG_SHARE copy", 10000);
    ref_model.tag_share_check = 0;
  
@@ -998,7 +998,7 @@
    ring_write(REG_CONTROL, 1);
    wait_ring(SNAPSHOT_AGE_RING + 4);
    mmu.latency_lo = 60;
-@@ -1018,10 +1023,8 @@
+@@ -1019,10 +1024,8 @@
    for (int s = 0; s < NUM_STREAMS; s++) ref_model.at_mmu_requests_max[s] = 0;
    source.push(make_copy(2, 4096, 0, 0, 1, 0));
    wait_idle("HOLD_ON_MISS copy", 5000);
@@ -1011,7 +1011,7 @@
                     ref_model.at_mmu_requests_max[2]));
    ring_write(REG_CONTROL, 0);
  
-@@ -1044,6 +1047,7 @@
+@@ -1045,6 +1048,7 @@
    fork
      repeat (6) read_all_status();
    join
@@ -1019,7 +1019,7 @@
    final_checks("ring", 20000);
    read_all_status();
  endtask
-@@ -1149,6 +1153,9 @@
+@@ -1150,6 +1154,9 @@
      "ring": test_ring();
      "long_latency": test_long_latency();
      "fence": test_fence();
@@ -1146,7 +1146,7 @@
 +    else $display("note cycle %0d: %s", cycle, msg);
 +  endfunction
 +
-   // A stream with work keeps a reserve of 2 less the tags it holds. A tag that
+   // A stream with work keeps a reserve of 3 less the tags it holds. A tag that
    // a stream took beyond its own reserve must have left the free tags covering
    // every other reserve. The cut that took the tag is not seen, so the take
 @@ -1186,6 +1243,10 @@
