@@ -1418,7 +1418,7 @@ reach, since a fresh head is granted only while no replayed head asks. The
 mutant check caught 28 of 30 mutants over all modules and 20 of 20 in control
 logic. The two survivors are those of Rev A's check (*Mutation testing*
 above), the ``TAG_SHARE`` clamp and bit 8 of a stream's at-MMU count. In Rev B
-that count also feeds the hold, but a stream still holds at most 246 tags, so
+that count also feeds the hold, but a stream still holds at most 241 tags, so
 bit 8 is never set.
 
 Changes planted in the Rev B RTL

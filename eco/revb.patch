@@ -22,7 +22,7 @@
      .any     ()
 --- a/rtl/splitter.sv
 +++ b/rtl/splitter.sv
-@@ -480,8 +480,8 @@
+@@ -484,8 +484,8 @@
  
    assign stream_at_mmu = at_mmu_q;
  
@@ -33,7 +33,7 @@
    (* keep *) logic hold_on_miss;
  
    sync_bit #(.RESET_VALUE(1'b0)) u_hold_sync (
-@@ -530,10 +530,14 @@
+@@ -534,10 +534,14 @@
      end
    end
  
