@@ -175,7 +175,7 @@ simulation:
 ====  ========  ============================================================  ===========================================================  ====================================
 id    severity  failing case                                                  fix                                                          covered by
 ====  ========  ============================================================  ===========================================================  ====================================
-U1    serious   A misaligned copy ends inside a source beat that a            The reserve of a stream with work is 3 and one stream holds  ``unserviced``, closing phase
+U1    serious   A misaligned copy ends inside a source beat that a            The reserve of a stream with work is 3 and one stream holds  ``unserviced``, phase ``reserve_chain``
                 destination page splits, so the chunk E inside that beat has  at most 256 - 3 x (NUM_STREAMS - 1) tags (241 at six
                 no read and drains from the next chunk L's slot, and the      streams); the specification's tag text gives the case.
                 chunk P before E waits for E's operation to write its last
