@@ -18,4 +18,6 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 16_make_signoff_both,101518,signoff,82.5,0,3.3,0,0,42864,7.14,make signoff of both levels side by side from a clean clone of commit 7704591: SIGNOFF PASS on Rev A (28 checks) and Rev B (29; setup +86.5 ps; hold +4.6 ps; IR 1.23% and 1.78%); own checks pass on both; 6 h 3 min
 17_release_1_0,101518,signoff,82.5,0,3.3,0,0,42864,7.14,make signoff RELEASE=1 from a clean clone of commit 5db6e79: SIGNOFF PASS with the release bars on Rev A (29 checks; record 23 of 23) and Rev B (30; record 26 of 26); figures equal to the recorded run; own checks pass on both; 2 h 41 min
 18_rtl_repairs,108612,signoff,60.6,0,10.8,0,0,44540,6.32,repaired RTL laid out on the frozen outline (flow of commit ac3a47c): make signoff passed 22 checks of Rev A and 21 of Rev B with none failing (electrical port buffers mended) and had not ended; clk 333.4 ps and 54.1 ps; Rev B gates 12 and 11
-19_signoff_repaired,108612,signoff,60.6,0,10.8,0,0,44540,6.32,sign-off command of commit 1953c25 on the layouts of flow ac3a47c: SIGNOFF PASS on Rev A (28 checks; 5 h 47 min) and Rev B (29; setup +63.1 ps; hold +10.8 ps; IR 1.24% and 1.79%); own checks, Rev B XOR and hand-off views pass; seed 2 mutant draw 29 of 30 and 20 of 20 on both levels
+19_signoff_repaired,108612,signoff,60.6,0,10.8,0,0,44540,6.32,sign-off command of commit 1953c25 on the layouts of flow ac3a47c: SIGNOFF PASS on Rev A (28 checks; 5 h 47 min) and Rev B (29; setup +63.1 ps; hold +10.8 ps; IR 1.24% and 1.79%); own checks and Rev B XOR and hand-off views pass; seed 2 mutant draw 29 of 30 and 20 of 20 on both levels
+20_full_rate,112089,finish,43.6,0,9.9,0,0,45564,6.34,RTL of commit 2809427 (every source beat read once; tag reserve of 3 for streams with work only; skids of seven) on the frozen outline: routed utilization 55.12% (open); sign-off timer func setup SS +57.8 ps and hold SS +28.8 ps; Rev B gates 12 and 11; own checks of both levels pass; sign-off command not yet run on this layout
+21_bank_choice,,bench,,,,,,,,six bank-choice rules tried on commit 14b88bc: the best lifts split_fixed_random to 98.12-98.27% on R but loses in the four-stream phase (97.95%); none kept
