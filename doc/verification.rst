@@ -212,9 +212,9 @@ total                                                       25\ *n* + 175       
 The bound is 300 cycles with six streams, 350 with eight and 450 with twelve.
 On the RTL with a reserve of 2 and a limit of 246 tags, 10 tags are left for
 the five other streams, each takes P and E, and none can take a tag for L
-until stream 0 is replayed, so the phase fails. The other streams took 174 to
-178 cycles on seeds 1 to 4 at six streams, 182 and 186 at eight and 205 and
-199 at twelve (seeds 1 and 2).
+until stream 0 is replayed, so the phase fails. The other streams took 160 to
+185 cycles on seeds 1 to 8 at six streams, and 176 to 198 at eight and 199 to
+218 at twelve on seeds 1 to 4 (``tb/run.sh``, ``reserve_chain_cycles``).
 
 Resets
 ~~~~~~
@@ -454,62 +454,67 @@ response took more than 128 cycles.
 Results
 ^^^^^^^
 
-Every window but one reached 98% on R and W on seeds 1 to 4 at
-``NUM_STREAMS`` 6 (``tb/run.sh``). The miss is ``split_fixed_random`` on seed
-2, with R in 97.88% of its cycles, so ``misaligned`` fails on that seed. The
-other eleven runs pass on all four seeds. The return order
-of each window is that of the table above: ``four``, ``split_six``,
-``split_wready``, ``split_four`` and ``split_fixed_random`` interleave R at
-random, and ``split_fixed_oldest`` returns oldest first.
+At ``NUM_STREAMS`` 6 (``tb/run.sh``, seeds 1 to 8) every window reached 98%
+on R and W except ``split_fixed_random`` on seeds 2 to 6, with R in 97.87 to
+97.97% of its cycles, so ``misaligned`` fails on those five seeds. The other
+eleven runs pass on all eight seeds. The return order of each window is that
+of the table above: ``four``, ``split_six``, ``split_wready``, ``split_four``
+and ``split_fixed_random`` interleave R at random, and ``split_fixed_oldest``
+returns oldest first.
 
 =====  ============  ============  ============  ============  ==================  ==================
 seed   four          split_six     split_wready  split_four    split_fixed_oldest  split_fixed_random
 =====  ============  ============  ============  ============  ==================  ==================
-1      98.39, 98.60  99.00, 99.25  99.22, 99.33  98.88, 99.05  98.28, 98.59        98.02, 98.32
-2      98.58, 98.71  99.04, 99.24  99.10, 99.30  98.83, 99.02  98.21, 98.66        97.88, 98.37
-3      98.58, 98.80  99.14, 99.32  99.05, 99.22  98.48, 98.64  98.21, 98.67        98.01, 98.42
-4      98.67, 98.94  99.12, 99.34  99.08, 99.30  98.86, 98.95  98.25, 98.52        98.03, 98.54
+1      98.56, 98.74  99.00, 99.25  99.22, 99.33  98.89, 99.17  98.12, 98.53        98.09, 98.41
+2      98.58, 98.72  99.17, 99.32  99.08, 99.32  98.86, 99.01  98.25, 98.53        97.97, 98.53
+3      98.44, 98.67  99.02, 99.28  99.19, 99.36  98.66, 98.81  98.27, 98.56        97.94, 98.42
+4      98.62, 98.80  99.09, 99.30  99.17, 99.31  98.75, 98.95  98.25, 98.53        97.88, 98.44
+5      98.27, 98.53  99.12, 99.38  99.22, 99.37  98.69, 98.93  98.16, 98.57        97.97, 98.39
+6      98.02, 98.14  99.16, 99.39  99.15, 99.33  98.97, 99.16  98.13, 98.61        97.87, 98.34
+7      98.82, 98.92  99.22, 99.27  99.21, 99.48  98.81, 98.95  98.24, 98.53        98.02, 98.50
+8      98.61, 98.86  99.11, 99.33  99.14, 99.41  98.92, 99.09  98.20, 98.59        98.03, 98.47
 =====  ============  ============  ============  ============  ==================  ==================
 
 Each cell gives R and W in percent of the window's cycles. In ``four``
-``axi_rvalid`` was low in 220 to 271 cycles and ``axi_rready`` low with a
-beat offered in 43 to 62, with 249.9 tags in use on average. The six-stream
-figures of ``workload`` were R 99.26 to 99.46% and W 99.53 to 99.65%.
-``split_fixed_random`` is the closest to the bound on every seed, since its
-copies put a destination page boundary inside a source beat on every page
-and its R beats interleave at random. On seeds 5 to 8 (``misaligned`` alone,
-from the same build) it gave R 97.94, 98.00, 97.89 and 97.78%, so over seeds 1
-to 8 it spans 97.78 to 98.03% and misses on seeds 2, 5, 7 and 8. The other
-windows of ``misaligned`` reached 98% on those seeds.
+``axi_rvalid`` was low in 178 to 341 cycles and ``axi_rready`` low with a
+beat offered in 34 to 58, with 249.9 tags in use on average (250.0 on seed
+6). The six-stream figures of ``workload`` were R 99.26 to 99.48% and W 99.53
+to 99.65%. ``split_fixed_random`` is the closest to the bound on every seed,
+since its copies put a destination page boundary inside a source beat on
+every page and its R beats interleave at random. Over seeds 1 to 8 it spans
+97.87 to 98.09% on R.
 
-At ``NUM_STREAMS`` 8 and 12 (``workload`` and ``misaligned`` only, seeds 1 to
-4) ``split_fixed_random`` missed on seven of the eight draws, and ``four``
-missed once, on seed 4 at 8 streams. The other windows reached 98%. R and W
-in percent:
+At ``NUM_STREAMS`` 8 and 12 (``workload``, ``misaligned``, ``unserviced`` and
+``full_tables``, seeds 1 to 4) ``split_fixed_random`` missed on five of the
+eight draws, and every other window reached 98%. ``unserviced`` and
+``full_tables`` passed on every draw, and so did ``workload``. At 8 streams
+``misaligned`` also failed the page split bound on seeds 2 and 4
+(*Mutation testing*). R and W in percent:
 
 ===========  =====  ============  ============  ============  ============  ==================  ==================
 NUM_STREAMS  seed   four          split_six     split_wready  split_four    split_fixed_oldest  split_fixed_random
 ===========  =====  ============  ============  ============  ============  ==================  ==================
-8            1      98.31, 98.48  99.05, 99.31  99.03, 99.20  98.67, 98.80  98.14, 98.56        97.97, 98.42
-8            2      98.44, 98.58  99.05, 99.16  99.16, 99.39  98.73, 98.90  98.17, 98.44        97.93, 98.42
-8            3      98.40, 98.58  99.05, 99.31  99.13, 99.22  98.86, 99.00  98.11, 98.59        98.00, 98.54
-8            4      97.95, 98.27  99.08, 99.33  99.25, 99.39  98.89, 99.00  98.19, 98.53        97.90, 98.32
-12           1      98.34, 98.79  99.03, 99.22  99.30, 99.47  98.76, 98.87  98.31, 98.56        97.94, 98.40
-12           2      98.81, 98.95  99.14, 99.29  99.02, 99.17  98.80, 98.97  98.22, 98.52        97.98, 98.47
-12           3      98.36, 98.53  99.18, 99.31  99.25, 99.38  98.85, 99.02  98.23, 98.56        97.86, 98.31
-12           4      98.31, 98.50  99.16, 99.31  99.08, 99.23  98.97, 99.14  98.28, 98.56        97.86, 98.39
+8            1      98.46, 98.61  99.02, 99.25  99.23, 99.41  98.69, 98.94  98.14, 98.43        97.98, 98.36
+8            2      98.83, 98.98  99.20, 99.35  99.27, 99.47  98.93, 99.04  98.22, 98.56        97.98, 98.41
+8            3      98.66, 98.88  99.06, 99.31  99.27, 99.40  98.91, 99.03  98.25, 98.61        97.83, 98.31
+8            4      98.36, 98.67  99.19, 99.36  99.19, 99.39  98.80, 99.02  98.33, 98.59        98.03, 98.42
+12           1      98.19, 98.66  99.19, 99.37  99.20, 99.42  98.76, 98.84  98.28, 98.47        97.94, 98.41
+12           2      98.81, 98.98  99.07, 99.28  99.03, 99.33  98.52, 98.67  98.21, 98.51        97.95, 98.39
+12           3      98.72, 98.94  99.23, 99.36  99.14, 99.31  98.70, 98.81  98.27, 98.66        98.03, 98.53
+12           4      98.32, 98.53  99.22, 99.39  99.14, 99.33  98.83, 99.03  98.16, 98.50        98.02, 98.53
 ===========  =====  ============  ============  ============  ============  ==================  ==================
 
 The active streams are drawn from the build's ``NUM_STREAMS``, so each size
-draws other traffic. ``four`` held 249.9 tags on average in every draw but the
-failing one (250.0), with ``axi_rvalid`` low in 178 to 360 cycles. Every miss
-is on R with W above 98%, in the windows whose R beats interleave at random.
-These misses stay listed until the RTL or the interface settles them.
+draws other traffic. ``four`` held 249.9 tags on average in every draw, with
+``axi_rvalid`` low in 190 to 303 cycles. Every rate miss is on R with W above
+98%, in ``split_fixed_random``, whose R beats interleave at random. These
+misses stay listed until the RTL or the interface settles them.
 
 With the phases folded in, ``workload`` runs about 51,000 cycles and
-``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 25.5 s on
-seed 1 (``NUM_STREAMS`` 6) with nothing else running, ``workload`` 4.6 s and
-``misaligned`` 14.2 s of it.
+``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 29.6 s on
+seed 1 (``NUM_STREAMS`` 6), ``workload`` 4.9 s and ``misaligned`` 18.4 s of
+it. Seeds 2 to 8, run while builds and other simulations shared the machine,
+took 28 to 53 s.
 
 Directed scenarios
 ------------------
@@ -726,7 +731,7 @@ one (*Readings of the interface*).
 
 The interface gives no bound on the time from the retirement of the earlier
 copies to a fenced copy's first request. ``fence_records_held`` allows 200
-cycles, well above the 11 cycles that the RTL takes on seeds 1 to 4
+cycles, well above the 11 cycles that the RTL takes on seeds 1 to 8
 (*Results of the phases*).
 
 The specification (*Drain*) drains a bank 1 source beat that a destination
@@ -736,7 +741,7 @@ page address, so it waits for the chunk's translation instead of a beat.
 *Rates and latencies* therefore counts the page's last block from the later
 of the beat's R handshake and the cycle in which that translation response
 takes effect. Rounds 6 and 7 hold B's response back so that it is the later
-one. On seeds 1 to 4 the block left W 11 and 12 cycles after the response's
+one. On seeds 1 to 8 the block left W 11 and 12 cycles after the response's
 handshake, 7 and 8 cycles after the last cycle in which the response can take
 effect. A split in bank 0 reads the whole
 beat from the first chunk's slot and does not wait. On an idle block the
@@ -748,11 +753,12 @@ of rounds tries both.
 Results of the phases
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every phase passes on seeds 1 to 4 (``tb/run.sh``, ``NUM_STREAMS`` 6), with
-the same figures on each seed. In ``stray_before_reuse`` no AR left for tag 0
-(faulted, its record sent) or tag 5 (free) while the MMU held the answer. In
-``write_error_codes`` 42 of the 82 writes failed, over 42 chunks, and each of
-them got its own record. In ``fence_records_held`` copy B's first request came
+Every phase passes on seeds 1 to 8 (``tb/run.sh``, ``NUM_STREAMS`` 6), with
+the same figures on each seed, and the phases of ``unserviced`` and
+``full_tables`` also pass at 8 and 12 streams on seeds 1 to 4. In
+``stray_before_reuse`` no AR left for tag 0 (faulted, its record sent) or tag
+5 (free) while the MMU held the answer. In ``write_error_codes`` 42 of the 82
+writes failed, over 42 chunks, and each of them got its own record. In ``fence_records_held`` copy B's first request came
 11 cycles after the B of A's release, with 3 records waiting. In
 ``page_split_latency`` the page's last block left W 9 cycles after A's read of
 the shared beat from the even edge and 8 from the odd one in rounds 0 to 5, and
@@ -800,7 +806,7 @@ Read-once checks
 
 *AXI4 manager* has every source beat read once. The RTL does so, and the
 reference model's AR prediction and the memory's second-read check pass in
-every run on seeds 1 to 4 (``NUM_STREAMS`` 6). An RTL that reads a shared beat
+every run on seeds 1 to 8 (``NUM_STREAMS`` 6). An RTL that reads a shared beat
 for both chunks fails every run with copies whose destination page ends inside
 a source beat, on the AR of the chunk that should leave the beat out. On seed
 1 these are ``latency``, ``misaligned``, ``faults``, ``unserviced``,
@@ -891,7 +897,7 @@ Only ``latency`` sets the limit. It runs one stream at a time with every
 ready high, so the last rule never excuses a chunk there. On seed 1 the
 run judged 282 chunks, longest 9 cycles and mean 8.52, and left out 86 with
 an earlier write still on its way, 11 with an earlier chunk's data too late
-and 2 whose write waited for a later beat. Seeds 2 to 4 judged 285 to 305
+and 2 whose write waited for a later beat. Seeds 2 to 8 judged 285 to 305
 chunks, each with a longest time of 9 cycles.
 
 ``shared_block_latency`` drives the later-beat rule on stream 1. A 144-byte
@@ -911,16 +917,21 @@ stage, kept in a build folder, fails ``latency`` at its first judged chunk
 fail as well, the page's last block 10 cycles after B's read and A's shared
 write 11 cycles after A's beat.
 
-``+latency_limit=N`` sets the limit in any run. With 9, on seeds 1 to 4
-(``NUM_STREAMS`` 6), the rule finds two or three chunks at the head 10 to 12
-cycles late in ``reorder`` on every seed, and none in the other eleven runs.
-R beats of other chunks arrive in the cycles around such a chunk's last beat
-(one in every cycle from 1062 to 1072 around the first case of seed 1),
+``+latency_limit=N`` sets the limit in any run. With 9, on seeds 1 to 8
+(``NUM_STREAMS`` 6), the rule finds one to four chunks at the head 10 to 12
+cycles late in ``reorder`` on every seed but 5, and one chunk each in
+``workload`` on seed 1 (11 cycles), ``reset_core`` on seed 5 (11) and
+``fence`` on seed 6 (12). The other runs have none. In every case but the
+last, an R beat was taken in each of the 14 or more cycles up to the chunk's
+last beat (cycles 1049 to 1070 for the first case of ``reorder`` on seed 1),
 which the interface does not list as a condition. The RTL of release 1.0 gives
-late chunks of the same kind under the same rule (10 and 11 cycles in
+late chunks of that kind under the same rule (10 and 11 cycles in
 ``reorder`` on seeds 1 to 4, ``fence`` on seed 1 and ``full_tables`` on seed
 2), so they come from R beats that compete for a bank's write port and skid,
-which the interface's conditions leave out. These cases are open, and the
+which the interface's conditions leave out. The case of ``fence`` on seed 6
+does not fit that pattern. It is a 2-byte chunk whose write also needs a later
+beat already present, and R was idle for the ten cycles before the three
+beats that ended with its own, so its cause has not been found yet. These cases are open, and the
 bound is judged in ``latency`` alone until the interface settles them.
 
 Running
@@ -1021,14 +1032,16 @@ stream is not enough, because it drains at about one operation every two
 cycles and hides the extra operation.
 
 With the present bank choice, which repeats a bank without ``asks_q`` only at
-six beats, the bursts leave W idle in 30, 39, 42, 39, 48, 38, 35 and 40 cycles
-on seeds 1 to 8 (``misaligned``, ``NUM_STREAMS`` 6, seeds 1 to 4 from
-``tb/run.sh`` and 5 to 8 from its build), so ``misaligned`` fails on seed 5 for
-the bound as well. With the simulator (``make revb-bench``, seeds 1 to 16) it
-fails for it on seeds 4 and 14 (46 and 44 cycles). The design's spread now
-reaches the mutant's earlier one, and the mutant has not been measured with
-the present bank choice, so the bound stays at 42 and its misses stay listed
-until both populations are measured again.
+six beats, the bursts leave W idle in 30, 42, 39, 39, 27, 41, 36 and 33
+cycles on seeds 1 to 8 (``misaligned``, ``NUM_STREAMS`` 6, ``tb/run.sh``),
+all within the bound. At 8 streams they take 38, 43, 38 and 43 cycles on
+seeds 1 to 4, so ``misaligned`` fails for the bound on seeds 2 and 4, and at
+12 streams 41, 41, 38 and 36. With the simulator (``make revb-bench``, seeds 1
+to 16) it fails for it on seeds 5, 10, 11 and 12 (44, 44, 45 and 44 cycles).
+The design's spread, 27 to 45 cycles, now comes within a cycle of the
+mutant's earlier one, and the mutant has not been measured with the present
+bank choice, so the bound stays at 42 and its misses stay listed until both
+populations are measured again.
 
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
@@ -1065,8 +1078,8 @@ closes the run on an idle block. It clears ``HOLD_ON_MISS``, which in Rev B
 would stop the stream at one tag, and turns on the reference model's share
 rule. Stream 3 then starts a 24 KiB copy whose first chunk faults and whose
 replay is held, and 300 cycles after it reaches the share it must hold exactly
-90 tags. The design held 90 on seeds 1 to 6. A copy of the RTL with the mutant
-held 64 and failed the run. ``CONTROL`` needs no such resend, because
+90 tags. The design held 90 on seeds 1 to 8 (``tb/run.sh``). A copy of the
+RTL with the mutant held 64 and failed the run. ``CONTROL`` needs no such resend, because
 ``HOLD_ON_MISS`` crosses as a level through a synchronizer.
 
 Completion then kept a stream's failed writes as up to four ranges of chunk
@@ -1325,12 +1338,12 @@ bench on the Rev A RTL from ``make revb-bench-on-reva``:
 =====================================================  ===================  ===================
 figure (run, seed 1)                                   Rev B                Rev A RTL
 =====================================================  ===================  ===================
-replayed chunks measured (``faults``)                  18                   18
-R to W of a replayed head, longest (``faults``)        18 cycles            17 cycles
-R to W of a replayed head, mean (``faults``)           9.44 cycles          11.00 cycles
+replayed chunks measured (``faults``)                  17                   18
+R to W of a replayed head, longest (``faults``)        14 cycles            17 cycles
+R to W of a replayed head, mean (``faults``)           10.24 cycles         11.00 cycles
 longest wait beyond the own path (``faults``)          0                    7 cycles
-grants against the replay-first rule (``faults``)      0 of 17,211          15 of 16,848
-latest presence after R, 0 to 7 ahead (``faults``)     1/5/6/8/10/12/13/12  1/5/6/8/10/12/12/-
+grants against the replay-first rule (``faults``)      0 of 17,498          15 of 16,848
+latest presence after R, 0 to 7 ahead (``faults``)     1/4/6/8/10/12/13/13  1/5/6/8/10/12/12/-
 requests judged with the bit set (``ring``)            410                  1,682
 requests against the hold's rule (``ring``)            0                    1,590
 most translations outstanding with the bit clear,      13 to 19             13 to 18
@@ -1338,58 +1351,57 @@ by stream (``ring``)
 R and W beats, % of cycles (``workload_hold``)         27.39, 27.56         not run
 R and W beats, % of cycles (``workload``, six          99.42, 99.64         not run
 streams)
-R and W beats, % of cycles (``workload``, ``four``)    97.80, 98.04         not run
+R and W beats, % of cycles (``workload``, ``four``)    98.60, 98.76         not run
 =====================================================  ===================  ===================
 
-A dash means that no beat found seven beats in its skid. The longest R to W
-on Rev B, 18 cycles, is the chunk of round 17, whose second beat found five
-beats in its skid, so its bound is 22. Every other run and ``workload_hold``
-pass on seed 1. ``workload`` fails in its phase ``four`` (streams 0, 2, 4 and
-5), with ``axi_rvalid`` low in 414 cycles and 250.0 tags in use on average,
-which is the listed miss of *Full-rate phases*. Every ``split_*`` window of
-``misaligned`` reaches 98% (``split_fixed_random`` R 98.04%), and the page
-split bursts leave W idle in 38 cycles.
+A dash means that no beat found seven beats in its skid. On Rev B the victim
+of round 14 was not at the head of its stream when its data came, so 17 were
+measured. The longest R to W, 14 cycles, is the chunk of round 2, whose second
+beat found four beats in its skid, so its bound is 20. Every run and
+``workload_hold`` pass on seed 1. Every ``split_*`` window of ``misaligned``
+reaches 98% (``split_fixed_random`` R 98.14%), and the page split bursts
+leave W idle in 39 cycles.
 
 ``make revb-bench`` was run on seeds 1 to 16 and ``make revb-bench-on-reva``
 on seeds 1 to 8. ``faults`` and ``ring`` passed on Rev B on every seed. The
-longest R to W of a replayed head was 11 to 18 cycles, no replayed head waited
-beyond its own path, and 375 to 426 requests were judged with the bit set.
-Victims with empty skids reached their bound of 9 cycles on every seed, and
-every victim behind other beats stayed 3 cycles or more below its bound. The
-two longest, 18 cycles on seeds 1 and 3, were behind five beats. A beat that
-found its skid empty was present 1 cycle after its R handshake, the bound, on
-every seed. Behind 1 to 7 beats the latest presence over all seeds was 5, 6,
-8, 10, 12, 13 and 13 cycles, a cycle or more inside the table's 6, 8, 9, 11,
-13, 14 and 14. On the Rev A RTL, ``faults`` failed on seeds 1 to 8 with 15 to
-52 grants against the rule, and ``ring`` on its hold, with 1,590 to 1,810
-requests against it.
+phase measured 17 or 18 victims a seed, the longest R to W of a replayed head
+was 11 to 18 cycles, no replayed head waited beyond its own path, and 375 to
+426 requests were judged with the bit set. Victims with empty skids reached
+their bound of 9 cycles on every seed, and every victim behind other beats
+stayed 2 cycles or more below its bound. The longest, 18 cycles on seed 7,
+was behind four beats, with a bound of 20. A beat that found its skid empty
+was present 1 cycle after its R handshake, the bound, on every seed. Behind 1
+to 7 beats the latest presence over all seeds was 5, 6, 8, 10, 12, 13 and 13
+cycles, a cycle or more inside the table's 6, 8, 9, 11, 13, 14 and 14. On the
+Rev A RTL, ``faults`` failed on seeds 1 to 8 with 15 to 44 grants against the
+rule, and ``ring`` on its hold, with 1,590 to 1,810 requests against it.
 
 The sign-off's bench step builds with Verilator, which orders events within a
 cycle differently. Built from the Rev B tree by hand with ``tb/run.sh``'s
-options, its ``faults`` run on seed 1 passes with a longest R to W of 12
-cycles (mean 9.22), and ``workload`` and ``misaligned`` pass with the figures
-of Rev A's ``tb/run.sh`` on seed 1, ``four`` at R 98.39% and W 98.60%.
+options, all twelve runs pass on seed 1. ``faults`` gives a longest R to W
+of 12 cycles (mean 9.22), and ``workload`` and ``misaligned`` give the figures
+of Rev A's ``tb/run.sh`` on seed 1, ``four`` at R 98.56% and W 98.74%.
 
-The other runs fail only on the listed misses of *Full-rate phases* and the
-page split bound:
+Over seeds 1 to 16 the runs fail only on the listed misses of *Full-rate
+phases* and the page split bound, all in ``misaligned``:
 
 ==========================================  ==============================  ==========================
 miss (``make revb-bench``, seeds 1 to 16)   seeds                           figure
 ==========================================  ==============================  ==========================
-``four`` of ``workload``, below 98% on R    1                               R 97.80%, W 98.04%
-``split_fixed_random`` of ``misaligned``,   2 to 5, 9 to 11, 14 to 16       R 97.89 to 98.00%
+``split_fixed_random`` of ``misaligned``,   3, 4, 6, 10 to 13 and 16        R 97.82 to 98.00%
 below 98% on R
-page split bursts of ``misaligned``, W      4 and 14                        46 and 44 cycles
+page split bursts of ``misaligned``, W      5, 10, 11 and 12                44, 44, 45 and 44 cycles
 idle above 42 cycles
 ==========================================  ==============================  ==========================
 
-On the other seeds ``four`` gave R 98.06 to 98.75%, ``split_fixed_random``
-98.00 to 98.04% and the page split bursts 31 to 41 cycles. On seed 10
-``split_fixed_random`` prints 98.00% and still fails, since its count of R
-cycles lies below 98% before rounding. ``latency`` passed on every seed.
-The Rev A bench on the Rev A RTL gives the same ``workload`` and
-``misaligned`` figures with the simulator on each of seeds 1 to 16, so none of
-these misses comes from Rev B or its bench.
+On the other seeds ``split_fixed_random`` gave 98.00 to 98.14% and the page
+split bursts 29 to 40 cycles. On seed 6 ``split_fixed_random`` prints 98.00%
+and still fails, since its count of R cycles lies below 98% before rounding,
+while seed 8 prints 98.00% and passes. ``four`` reached 98% on every seed (R
+98.08 to 98.86%, W 98.26 to 98.87%), and ``latency`` passed on every seed.
+The Rev A bench on the Rev A RTL, run by hand with the simulator, gives the
+same ``workload`` and ``misaligned`` figures and verdicts on each of seeds 1
+to 16, so none of these misses comes from Rev B or its bench.
 
 Running
 ~~~~~~~
