@@ -164,6 +164,7 @@ T5    lesser    Sentences and comments still said that the drain reads the    Re
                 comments and the skid watch's premise).
 ====  ========  ============================================================  ===========================================================  ====================================
 
+
 Fourth review
 -------------
 
@@ -186,12 +187,13 @@ U1    serious   A misaligned copy ends inside a source beat that a            Th
 U2    moderate  The specification's four-stream rates (R 98.61 to 99.21%)     The two use different traffic: the specification's table     ``workload``, phase ``four``
                 were not reproduced by the bench's phase ``four`` (R 98.27    takes reads up to 240 cycles and B up to 90, the bench's
                 to 99.04% on seeds 1 to 8), and the Rev B bench's ``four``    phase reads up to 246 and B up to 118; each document states
-                gave R 97.80% on seed 1.                                      its own. The Rev B miss stays open (signoff/pending).
+                gave R 97.80% on seed 1.                                      its own. With the reserve of 3 the Rev B bench's phase
+                                                                              gives R 98.08 to 98.86% over seeds 1 to 16.
 U3    lesser    The Rev B bound has no case for a replayed chunk without a    *Rev B* says that the table covers replayed chunks that      none yet
                 read of its own, which also waits for its translation after   read their own beats and that no bound is derived for one
                 the replay.                                                   without a read. Open.
-U4    lesser    The size and floorplan figures were those of five-beat        Synthesis and the layout were run again and the figures      ``make synth-check``, ``make
-                skids.                                                        restated; routed utilization is 55.12% against 52%, open in  utilization``
+U4    lesser    The size and floorplan figures were those of five-beat        Synthesis and the layout were run again and the figures      ``make synth-check``, ``make utilization``
+                skids.                                                        restated; routed utilization is 55.12% against 52%, open in
                                                                               signoff/pending.
 U5    lesser    *Translation port* said that every good data-chunk response   The sentence names a data chunk with a read.                 text only
                 waits for AR room, which a chunk without a read never does.

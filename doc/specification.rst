@@ -401,7 +401,10 @@ of the skid and make the skids deep enough for that: each skid entry holds a
 
 The table gives the rate with beats of different IDs returned at random among
 those ready, with the traffic of the run ``workload`` on the streams named
-(seeds 1 to 16 of each row). Each active stream kept three aligned copies of
+(seeds 1 to 16 of each row), measured on the RTL of commit 1938153, before
+the read-once rule and the reserve of three, with a copy of ``workload`` made
+for the measurement. The bench's own full-rate phases on the present RTL are
+in *Drongo-CE verification*, section *Full-rate phases*. Each active stream kept three aligned copies of
 4 to 16 KiB outstanding, 30% of them with a release, translations took 8 to 60 cycles,
 read data came 20 to 240 cycles after AR with the second beat up to 10
 cycles after the first, B came oldest first 10 to 90 cycles after W, and

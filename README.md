@@ -10,67 +10,72 @@ with spare cells (Rev A) and then respun metal-only (Rev B).
 
 ![Drongo-CE Rev A, routed](runs/layout.png)
 
-The routed block (cells and memories of the final layout of commit ac3a47c):
-reorder-buffer lanes along the south edge, write staging in the south centre,
-descriptor memories in the north-west, chunk table and fault buffer along the
-north edge. The core is 363.5 x 227.3 um.
+The routed block (cells and memories of the final layout of commit 2809427's
+RTL): reorder-buffer lanes along the south edge, write staging in the south
+centre, descriptor memories in the north-west, chunk table and fault buffer
+along the north edge. The core is 363.5 x 227.3 um.
 
 ## Status
 
 Release 1.0, the checkout of commit 5db6e79, was signed off on both revisions
-with the release bars. Five faults were then seen at the ports of its RTL: a
-stray translation response taken as the answer to its tag's next request,
-write errors charged to the wrong chunks, a fenced copy waiting for an earlier
-copy's error record, a page split in a bank 1 beat reaching W a cycle late,
-and full rate lost when R beats of different IDs interleave at random. Each is
-mended at its cause, each has a bench phase or run that fails on the RTL of
-release 1.0 and passes now, and the repaired RTL was laid out once on the same
-outline, with Rev B's two changes made again as its metal-only ECO (run record
-*Repairs of the RTL, laid out once*).
+with the release bars. Five faults seen at its ports were then repaired, and
+that design, the checkout of commit 2e8ee77, was signed off on both levels
+(SIGNOFF PASS, run record *Sign-off of the repaired layout*).
 
-The repaired design is **signed off** on both levels: SIGNOFF PASS on Rev A
-(28 checks passed) and on Rev B (29), with the pending list empty, from the
-sign-off command of commit 1953c25 on the layouts that the flow of commit
-ac3a47c built (run record *Sign-off of the repaired layout*). The own checks
-of both levels passed on the same layouts, Rev B's XOR against the new Rev A
-shows no difference below M1, and the hand-off views of both levels were
-rebuilt (`make handoff`). No release run (`make signoff RELEASE=1`) of the
-repaired design has been made, so the last release is still release 1.0, the
-checkout of commit 5db6e79.
+Two cases of the interface's full-rate conditions still missed 98% at the
+ports of that design: four active streams with R beats of different IDs
+interleaved at random, and copies whose destination pages end inside a source
+beat. The RTL now reads every source beat once, keeps a tag reserve only for
+streams with work, and has reorder skids of seven beats with a bank repeated
+without a second stream asking only at six. A fourth review of the change
+found one hang, mended by a reserve of three tags. The bench measures both
+cases in closing phases of `workload` and `misaligned`, each failing on the
+earlier RTL, and the RTL was laid out once on the same outline, with Rev B's
+two changes made again as its metal-only ECO (run record *Full rate, laid out
+once*).
+
+This design is **not signed off**: the sign-off command has not judged the new
+layout (`make signoff` has not been run on it), and the last signed-off design
+is that of commit 2e8ee77, with release 1.0 the last release. Every own check
+of both levels passes on the new layouts, with routed utilization open in
+signoff/pending.
 
 **Rev A** is the base layout. **Rev B**, the metal-only respin, is built on
 Rev A's routed database by two ECO stages (`make revb`), one a change, with
 12 and 11 of Rev A's spare gates and nothing below M1 changed (KLayout XOR,
-`make revb-xor`). The edit scripts of release 1.0's layout, which the new
-layout no longer needs, stay in `eco/release_1_0/`, outside the build and CI;
-they run at commit 5db6e79.
+`make revb-xor`). The edit scripts of earlier layouts, which the new layout no
+longer needs, stay outside the build and CI: `eco/release_1_0/` runs at
+commit 5db6e79 and `eco/repaired_rtl/` at commit 2e8ee77.
 
-The RTL is that of commit 8a6d3b5: `rtl/` and `models/` have not changed
-since, and Rev B's RTL change is `eco/revb.patch`, applied to a copy. Unless
-a row says otherwise, the figures below come from the run of record
-*Sign-off of the repaired layout*: the layouts of both levels that the flow of
-commit ac3a47c built (four threads), the sign-off command's reports of commit
-1953c25 on them, and both levels' own checks on the same layouts. Bench
-figures are seed 1 unless a range is given.
+The RTL is that of commit 2809427; Rev B's RTL change is `eco/revb.patch`,
+applied to a copy. Unless a row says otherwise, the figures below come from
+the layouts of both levels that the flow built from that RTL at four threads
+(run record *Full rate, laid out once*), with the sign-off command's timer run
+alone on Rev A's layout (`signoff run --only slack,electrical`), and bench
+figures from `tb/run.sh` at `NUM_STREAMS` = 6. A figure marked as from the
+layout of commit ac3a47c is the signed-off layout's and has not been measured
+on the new one.
 
 | target (the specification's) | Rev A | Rev B | run |
 | --- | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +59.7 ps on extracted wires; sign-off's timer: +60.6 ps at SS, +207.0 ps at TT, +263.4 ps at FF in `func`, +803.4, +871.6 and +906.2 ps in `shift` | sign-off's timer: +63.1 ps at SS, +206.6 ps at TT, +263.4 ps at FF in `func`, `shift` as Rev A | finish stage, `signoff run` (slack) |
-| hold at SS and FF, 8 ps uncertainty | +10.9 ps at FF on extracted wires; sign-off's timer: +25.1, +16.2 and +10.8 ps at SS, TT and FF in both modes | the same | finish stage, `signoff run` (slack) |
-| Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 80.2 ps; (b) 11 gates, 92.1 ps; loops keep 389.4 and 354.4 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 153 endpoints that the changed nets reach: worst +15.2 ps (was +17.1), largest loss 10.7 ps; the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference on the 36 layers below M1; sign-off's frozen check passes | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor`, `signoff run` (frozen) |
-| static IR drop at most 2% of the supply | VDD 1.24% (7.8 mV), VSS 1.79% (11.3 mV), an estimate (the memories' power only as their Liberty gives it); 128.2 mW on `workload` at SS | the same; 128.2 mW | `signoff run` (ir, power) |
-| insertion at most 350 ps, skew within 80 ps | clk 333.4 ps and 54.1 ps over 35,899 register and memory clock pins; ring_clk 160.7 ps and 8.6 ps (extracted) | the same, to 0.1 ps | `make clock-report CLOCK_EXTRACT=1` |
-| SLVT at most 32% of cells | 6.32% of 145,162 cells | the same | `make vt-share` |
-| rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | 53.88% routed, aspect 1.599, core 363.6 x 227.3 um | the same outline | `make utilization` |
-| one spare group within 30 um of any point, about 2% of cell area | 25.4 um at most; 2.04% of cell area; 8 low-Vt groups at each loop | | `make spare-coverage` |
-| cells: planned about 101,000, ceiling 202,000 | 108,612 at `NUM_STREAMS` = 6 | 108,770 from the Rev B RTL, for its equivalence check | `make synth-check`, Rev B's own checks |
-| read and write beats at 98% of cycles | workload with random interleave, seeds 1 to 4: read 98.67 to 98.75%, write 98.83 to 98.94% | | bench `+test=workload` |
-| misaligned copies at 98% on W with WREADY high | 99.01 to 99.35% on seeds 1 to 4 | | bench `+test=misaligned` |
-| in-order read beat on W within 9 cycles | at most 9 | a replayed chunk within 18 cycles behind a full skid (14 on seed 1) | bench `+test=latency`, `make revb-bench` |
-| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | 28 of 30 and 20 of 20; seed 2 draw 29 of 30 and 20 of 20 | 28 of 30 and 20 of 20; seed 2 draw 29 of 30 and 20 of 20 | `signoff run` (coverage, mutants), `signoff run --only mutants --seed 2` |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +43.6 ps on extracted wires; sign-off's timer in `func`: +57.8 ps at SS, +184.1 ps at TT, +246.5 ps at FF | +43.6 ps on extracted wires | finish stage, `signoff run --only slack` |
+| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off's timer in `func`: +28.8 ps at SS, +16.9 ps at TT, +9.3 ps at FF | +9.9 ps at FF on extracted wires | finish stage, `signoff run --only slack` |
+| Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 46.8 ps; (b) 11 gates, 88.4 ps; loops keep 414.3 and 378.3 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 152 endpoints that the changed nets reach: worst +22.7 ps (was +17.8), largest loss 8.8 ps; the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference on the 36 layers below M1 | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor` |
+| static IR drop at most 2% of the supply | not measured on the new layout; VDD 1.24%, VSS 1.79% and 128.2 mW on the layout of commit ac3a47c | the same | `signoff run` (ir, power) |
+| insertion at most 350 ps, skew within 80 ps | clk 324.6 ps and 60.6 ps over 38,011 register and memory clock pins; ring_clk 164.3 ps and 9.5 ps (extracted) | the same | `make clock-report CLOCK_EXTRACT=1` |
+| SLVT at most 32% of cells | 6.34% of 150,861 cells | the same | `make vt-share` |
+| rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | **55.12% routed, open** (52.6% placed), aspect 1.599, core 363.6 x 227.3 um, die 85,228 um2 | the same outline | `make utilization`, `make check-floorplan` |
+| one spare group within 30 um of any point, about 2% of cell area | 25.4 um at most; 1.96% of cell area; 8 low-Vt groups at each loop | | `make spare-coverage` |
+| cells: planned about 101,000, ceiling 202,000 | 112,089 at `NUM_STREAMS` = 6 | 112,258 from the Rev B RTL, for its equivalence check | `make synth-check`, Rev B's own checks |
+| read and write beats at 98% of cycles, six streams, R interleaved at random | seeds 1 to 8: R 99.26 to 99.48%, W 99.53 to 99.65% | seed 1: R 99.42%, W 99.64% | `workload`, `make revb-bench` |
+| the same, four streams active, R interleaved at random, reads up to 246 cycles and B up to 118 | seeds 1 to 8: R 98.02 to 98.82%, W 98.14 to 98.92% | seed 1: R 98.60%, W 98.76% | `workload`, phase `four` |
+| the same, misaligned copies at random byte offsets, six and four streams, R interleaved at random | seeds 1 to 8: R 98.66 to 99.22%, W 98.81 to 99.48% over `split_six`, `split_wready` and `split_four` | | `misaligned` |
+| the same, 4 KiB copies from source offset 20 to destination offset 120 | seeds 1 to 8, oldest first: R 98.12 to 98.27%, W 98.53 to 98.61%; R interleaved at random: **R 97.87 to 98.09%, below 98% on seeds 2 to 6**, W 98.34 to 98.53% | | `misaligned`, `split_fixed_oldest` and `split_fixed_random` |
+| in-order read beat on W within 9 cycles | at most 9 | a replayed chunk at the head of its stream within 11 to 18 cycles of R over seeds 1 to 16, inside the specification's *Rev B* table | `latency`, `make revb-bench` |
+| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.95%, branches 98.89%; mutants 28 of 30 and 20 of 20 (the two survivors mark redundant logic, *Drongo-CE verification*, *Mutation testing*) | not run on the new RTL | `signoff run` (coverage, mutants) |
 
-The two surviving mutants of the whole draw, the same on both revisions, mark
-redundant logic (*Drongo-CE verification*, *Mutation testing*).
+The verification plan (*Drongo-CE verification*) gives every rate figure by
+seed and at 8 and 12 streams.
 
 `make signoff` builds every level from the committed files to GDS, Rev B's
 ECO included, runs the sign-off command on each level (seven jobs) and then
@@ -83,34 +88,45 @@ figures with that file, so a level needs a recorded run before its release
 run. It needs the machine to itself.
 
 What is closed: the specification, interface and review table; the protocol
-models (`make model`); the full-size RTL with the five repairs; the bench,
-with twelve runs on each revision and a failing-before, passing-after phase
-or run for each repair; constraints by mode; the flow from floorplan to GDS
-with scan chains, spare groups, the clock tree and routing; Rev B's ECO stages and its bench; the project's own checks, each seen failing
-on a bad input; the sign-off of both levels at the repaired layout, with
-their own checks and hand-off views.
+models (`make model`); the full-size RTL with the earlier repairs and the
+full-rate repairs; the bench, with twelve runs on each revision, its
+full-rate phases and a failing-before, passing-after phase or run for each
+repair; constraints by mode; the flow from floorplan to GDS with scan chains,
+spare groups, the clock tree and routing; Rev B's ECO stages and its bench;
+the project's own checks, each seen failing on a bad input, passing on both
+new layouts.
 
 What is open:
 
-- Copies in which every destination page boundary falls inside a source beat
-  reach about 97% of cycles on W, as they did before the repairs; the full-rate
-  target covers them only as *Drongo-CE interface*, *Rates and latencies*,
-  states.
+- The sign-off of the new layouts (`make signoff`, about six hours with both
+  levels side by side), and then a release run (`make signoff RELEASE=1`).
+- Full rate for 4 KiB copies from source offset 20 to destination offset 120
+  with R interleaved at random: R 97.87 to 98.09% on seeds 1 to 8 at six
+  streams and 97.83 to 98.03% at 8 and 12, so `misaligned` fails on seeds 2
+  to 6 (seed 1, which CI and the sign-off command use, passes at 98.09%).
+  The Rev B bench misses on the same window on some seeds. The
+  drain still loses cycles to a read bank that no stream asks for; a bank
+  choice that follows the streams' asks lifted this window above 98% but lost
+  in the four-stream phase (run record *Bank choice from the streams' asks*).
+  The page split bound of `misaligned` (42 idle W cycles) is exceeded on some
+  seeds (43 at 8 streams on seeds 2 and 4, 44 and 45 on some seeds of the Rev
+  B bench).
+- Routed utilization 55.12% against the specification's 52%: the skids' 2,080
+  flops came into an outline whose die is at the ceiling (signoff/pending).
+- No bound is derived for a replayed chunk without a read of its own
+  (*Drongo-CE design review*, row U3), and the protocol models do not model a
+  chunk that drains from the next chunk's slot.
 - Read with the interface's 9-cycle latency rule over every run, chunks at the
-  head of their stream reach W 10 to 13 cycles after their last R beat when R
-  beats of other chunks compete for the same bank in the cycles around it
-  (`reorder`, `full_tables`, `reset_core`, `fence`). The RTL of release 1.0
-  does the same; the interface's conditions leave that contention out, so the
-  bound is judged in `latency` alone (*Drongo-CE verification*, *Latency
-  bound*).
-- One surviving mutant of the seed 2 mutant draw, in the intake's
-  descriptor-read arbiter, which moves an internal read by a cycle or two that
-  the interface leaves free, so no test at the ports can catch it
-  (*Drongo-CE verification*, *Draw with seed 2*). That draw was run again on
-  the repaired design, with the same single survivor on both revisions. The
-  DRC draws with seeds 2 to 5 ran on release 1.0's layouts and have not been
-  run on the repaired layout.
-- A release run (`make signoff RELEASE=1`) of the repaired design.
+  head of their stream reach W 10 to 12 cycles after their last R beat when R
+  beats of other chunks compete for the same bank (`reorder` and single
+  chunks of other runs); the interface's conditions leave that contention
+  out, so the bound is judged in `latency` alone (*Drongo-CE verification*,
+  *Latency bound*). One late chunk, a 2-byte chunk of `fence` on seed 6 that
+  reached W 12 cycles after its R beat with R idle before it, has no known
+  cause.
+- The intake arbiter's mutant of the seed 2 draw survives (*Drongo-CE
+  verification*, *Draw with seed 2*); that draw and the DRC draws with seeds
+  2 to 5 have not been run on the new RTL and layout.
 
 ## Building and testing
 
@@ -147,4 +163,4 @@ equivalence checker are named, with their versions and the step each runs, in
 | `runs/` | the table of runs and a record of each run that decided something |
 | `scripts/` | the project's own checks (cell count, floorplan and scan targets, clock, utilization, SLVT, spares, loop margins), the GDS merge, the bump feed points and pictures |
 | `tests/` | unit benches, the netlist checks (`tests/netlist/`) and test inputs written here (`tests/cases/`) |
-| `eco/` | Rev B: the RTL and bench patches, applied to a copy only, and the edit script of each change; `eco/release_1_0/` holds release 1.0's edit scripts, which run at commit 5db6e79 only |
+| `eco/` | Rev B: the RTL and bench patches, applied to a copy only, and the edit script of each change; `eco/release_1_0/` and `eco/repaired_rtl/` hold the edit scripts of earlier layouts, which run at commits 5db6e79 and 2e8ee77 only |
