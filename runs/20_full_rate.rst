@@ -124,12 +124,20 @@ reached)
 ==================================  ======================  ======================
 
 The sign-off timer's figures are from ``signoff run --only slack,electrical``
-on Rev A's layout, one corner at a time. Every own check of both levels passes (``make
-own-checks``, ``make own-checks-revb``): Rev B's XOR shows no difference on the
-36 layers below M1 and its routed netlist equals the Rev B RTL. Routed
-utilization is 55.12%, above the check's 49% to 55% about the specification's
-52%: the 2,080 skid flops come into an outline whose die is within 0.3% of the
-specification's ceiling, so the row ``utilization`` in signoff/pending keeps
+on Rev A's layout, one corner at a time, which passed both checks. In
+``shift`` setup was +797.3, +867.7 and +903.9 ps at SS, TT and FF, and hold as
+in ``func``::
+
+    PASS  electrical   13 of 13 items passed, 5855 s
+    PASS  slack        39 of 39 items passed, 5862 s
+    figures: period_ns=1 setup_slack_ns=0.057811 hold_slack_ns=0.009323
+
+Every own check of both levels passes (``make own-checks``, ``make
+own-checks-revb``): Rev B's XOR shows no difference on the 36 layers below M1
+and its routed netlist equals the Rev B RTL. Routed utilization is 55.12%,
+above the check's 49% to 55% about the specification's 52%: the 2,080 skid
+flops come into an outline whose die is within 0.3% of the specification's
+ceiling, so the row ``utilization`` in signoff/pending keeps
 it open. The placed block reads 52.6%, inside 47% to 53%.
 
 Not done

@@ -58,8 +58,8 @@ on the new one.
 
 | target (the specification's) | Rev A | Rev B | run |
 | --- | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +43.6 ps on extracted wires; sign-off's timer in `func`: +57.8 ps at SS, +184.1 ps at TT, +246.5 ps at FF | +43.6 ps on extracted wires | finish stage, `signoff run --only slack` |
-| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off's timer in `func`: +28.8 ps at SS, +16.9 ps at TT, +9.3 ps at FF | +9.9 ps at FF on extracted wires | finish stage, `signoff run --only slack` |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +43.6 ps on extracted wires; sign-off's timer in `func`: +57.8 ps at SS, +184.1 ps at TT, +246.5 ps at FF; +797.3, +867.7 and +903.9 ps in `shift` | +43.6 ps on extracted wires | finish stage, `signoff run --only slack,electrical` (both passed) |
+| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off's timer: +28.8, +16.9 and +9.3 ps at SS, TT and FF in both modes | +9.9 ps at FF on extracted wires | finish stage, `signoff run --only slack,electrical` (both passed) |
 | Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 46.8 ps; (b) 11 gates, 88.4 ps; loops keep 414.3 and 378.3 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 152 endpoints that the changed nets reach: worst +22.7 ps (was +17.8), largest loss 8.8 ps; the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference on the 36 layers below M1 | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor` |
 | static IR drop at most 2% of the supply | not measured on the new layout; VDD 1.24%, VSS 1.79% and 128.2 mW on the layout of commit ac3a47c | the same | `signoff run` (ir, power) |
 | insertion at most 350 ps, skew within 80 ps | clk 324.6 ps and 60.6 ps over 38,011 register and memory clock pins; ring_clk 164.3 ps and 9.5 ps (extracted) | the same | `make clock-report CLOCK_EXTRACT=1` |
