@@ -968,9 +968,9 @@
 +  // other stream's head is a replay, by the beats that its skid held when it came (the
 +  // larger count of the chunk's two beats), from the table of Drongo-CE
 +  // specification, Rev B, which the replay bound script generates for skids of
-+  // seven beats.
-+  localparam int PRESENT_CYCLES[8] = '{1, 6, 8, 9, 11, 13, 14, 14};
-+  localparam int REPLAY_W_CYCLES[8] = '{9, 15, 17, 18, 20, 22, 23, 23};
++  // nine beats.
++  localparam int PRESENT_CYCLES[10] = '{1, 6, 9, 11, 12, 14, 16, 18, 19, 19};
++  localparam int REPLAY_W_CYCLES[10] = '{9, 15, 18, 20, 21, 23, 25, 27, 28, 28};
 +
    // latency bounds under which full rate holds
    localparam int RATE_MMU_CYCLES = 64;

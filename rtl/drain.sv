@@ -32,7 +32,7 @@ module drain
   input  logic [1:0][7:0]                commit_skid_tag,
   input  logic [1:0]                     commit_direct,
   input  logic [7:0]                     commit_direct_tag,
-  input  logic [1:0][2:0]                skid_kept,
+  input  logic [1:0][3:0]                skid_kept,
   input  logic [1:0]                     skid_push,
   input  logic                           translated_valid,
   input  logic [7:0]                     translated_tag,
@@ -237,28 +237,28 @@ module drain
   // Read bank choice. prepare_bank_q is the bank of the requests prepared now,
   // read two cycles later, and request_bank_q that of the registered requests,
   // read next cycle. The banks alternate, but the bank prepared now is read once
-  // more when the other skid ends this cycle fuller and either holds six beats
+  // more when the other skid ends this cycle fuller and either holds eight beats
   // or three streams asked for this bank last cycle, so that two still ask. A
   // bank is never read three cycles running, which the reorder buffer's early
   // presence mark relies on.
   //
-  // The six is one below the skid depth. A repeat that no stream asks for costs
+  // The eight is one below the skid depth. A repeat that no stream asks for costs
   // the drain a cycle, so a bank is repeated without asks only when the other
   // skid is about to fill.
   logic       outside_run;
-  logic [2:0] kept_prepared;
-  logic [2:0] kept_other;
+  logic [3:0] kept_prepared;
+  logic [3:0] kept_other;
   logic       push_prepared;
   logic       push_other;
   logic [1:0] asks;
   logic       asks_q;
   logic       repeat_bank;
 
-  localparam logic [2:0] SKID_NEARLY_FULL = 3'd6;
+  localparam logic [3:0] SKID_NEARLY_FULL = 4'd8;
 
   function automatic logic wants_repeat(
-    input logic [2:0] fill_other,
-    input logic [2:0] fill_prepared,
+    input logic [3:0] fill_other,
+    input logic [3:0] fill_prepared,
     input logic       asked
   );
     return (fill_other > fill_prepared) & ((fill_other >= SKID_NEARLY_FULL) | asked);
@@ -273,8 +273,8 @@ module drain
   // The R beat's push is known late, so it selects among the three outcomes.
   always_comb begin
     case ({push_other, push_prepared})
-      2'b10:   repeat_bank = wants_repeat(kept_other + 3'd1, kept_prepared, asks_q);
-      2'b01:   repeat_bank = wants_repeat(kept_other, kept_prepared + 3'd1, asks_q);
+      2'b10:   repeat_bank = wants_repeat(kept_other + 4'd1, kept_prepared, asks_q);
+      2'b01:   repeat_bank = wants_repeat(kept_other, kept_prepared + 4'd1, asks_q);
       default: repeat_bank = wants_repeat(kept_other, kept_prepared, asks_q);
     endcase
     repeat_bank = repeat_bank & outside_run;

@@ -558,7 +558,7 @@ module drongo_ce #(
   logic [1:0]        load_present;
   logic              next_read_bank;
   logic              later_read_bank;
-  logic [1:0][2:0]   skid_kept;
+  logic [1:0][3:0]   skid_kept;
   logic [1:0]        skid_push;
 
   reorder_buffer u_rob (

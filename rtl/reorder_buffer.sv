@@ -28,7 +28,7 @@ module reorder_buffer (
 
   // skids after this cycle's writes, and the R beat joining one, for the
   // drain's bank choice
-  output logic [1:0][2:0] skid_kept,
+  output logic [1:0][3:0] skid_kept,
   output logic [1:0]      skid_push,
 
   // beats now present: a skid's head written, or the R beat written or sure to
@@ -45,7 +45,7 @@ module reorder_buffer (
   output logic [1:0]      lookup_present
 );
 
-  localparam int SKID = 7;
+  localparam int SKID = 9;
 
   logic [1:0]                 bank_busy;
   logic [1:0]                 to_bank;
@@ -53,10 +53,10 @@ module reorder_buffer (
   logic [1:0]                 write_skid;
   logic [1:0]                 write_direct;
   logic [1:0]                 skid_pop;
-  logic [1:0][2:0]            skid_count_q;
-  logic [1:0][2:0]            skid_count_next;
-  logic [1:0][2:0]            skid_write_q;
-  logic [1:0][2:0]            skid_read_q;
+  logic [1:0][3:0]            skid_count_q;
+  logic [1:0][3:0]            skid_count_next;
+  logic [1:0][3:0]            skid_write_q;
+  logic [1:0][3:0]            skid_read_q;
   logic [1:0][SKID-1:0][7:0]  skid_tag_q;
   logic [1:0][SKID-1:0][511:0] skid_data_q;
   logic [1:0][SKID-1:0]       skid_clk;
@@ -77,13 +77,13 @@ module reorder_buffer (
   logic [1:0][7:0]   skid_head_tag;
   logic [1:0][7:0]   skid_head_tag_q;
   logic [1:0][511:0] skid_head_data;
-  logic [1:0][2:0]   skid_read_next;
+  logic [1:0][3:0]   skid_read_next;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       skid_head_data[b] = '0;
       for (int e = 0; e < SKID; e++) begin
-        if (skid_read_q[b] == 3'(e)) begin
+        if (skid_read_q[b] == 4'(e)) begin
           skid_head_data[b] = skid_head_data[b] | skid_data_q[b][e];
         end
       end
@@ -98,7 +98,7 @@ module reorder_buffer (
     for (int b = 0; b < 2; b++) begin
       skid_next_tag[b] = '0;
       for (int e = 0; e < SKID; e++) begin
-        if (skid_read_next[b] == 3'(e)) begin
+        if (skid_read_next[b] == 4'(e)) begin
           skid_next_tag[b] = skid_next_tag[b] | skid_tag_q[b][e];
         end
       end
@@ -117,13 +117,13 @@ module reorder_buffer (
     for (int b = 0; b < 2; b++) begin
       bank_busy[b]       = read_valid & (read_bank == b[0]);
       to_bank[b]         = beat_valid & (beat_bank == b[0]);
-      skid_busy[b]       = (skid_count_q[b] != 3'd0);
+      skid_busy[b]       = (skid_count_q[b] != 4'd0);
       write_skid[b]      = skid_busy[b] & ~bank_busy[b];
       write_direct[b]    = to_bank[b] & ~skid_busy[b] & ~bank_busy[b];
       skid_push[b]       = to_bank[b] & ~write_direct[b];
       skid_pop[b]        = write_skid[b];
-      skid_kept[b]       = skid_count_q[b] - {2'b0, skid_pop[b]};
-      skid_count_next[b] = skid_kept[b] + {2'b0, skid_push[b]};
+      skid_kept[b]       = skid_count_q[b] - {3'b0, skid_pop[b]};
+      skid_count_next[b] = skid_kept[b] + {3'b0, skid_push[b]};
       ram_write[b]       = write_skid[b] | write_direct[b];
       ram_read[b]        = bank_busy[b];
       write_tag[b]       = skid_busy[b] ? skid_head_tag[b] : beat_tag;
@@ -148,7 +148,7 @@ module reorder_buffer (
     for (int b = 0; b < 2; b++) begin
       skid_read_next[b] = skid_read_q[b];
       if (skid_pop[b]) begin
-        skid_read_next[b] = (skid_read_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_read_q[b] + 3'd1;
+        skid_read_next[b] = (skid_read_q[b] == 4'(SKID - 1)) ? 4'd0 : skid_read_q[b] + 4'd1;
       end
     end
   end
@@ -162,7 +162,7 @@ module reorder_buffer (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       read_twice[b] = (next_read_bank == b[0]) & (later_read_bank == b[0]);
-      skid_room[b]  = ({1'b0, skid_count_next[b]} + {3'd0, beat_taken} + {3'd0, read_twice[b]}) <= 4'(SKID);
+      skid_room[b]  = ({1'b0, skid_count_next[b]} + {4'd0, beat_taken} + {4'd0, read_twice[b]}) <= 5'(SKID);
     end
   end
 
@@ -177,9 +177,9 @@ module reorder_buffer (
     end else begin
       for (int b = 0; b < 2; b++) begin
         skid_count_q[b] <= skid_count_next[b];
-        skid_busy_q[b]  <= (skid_count_next[b] != 3'd0);
+        skid_busy_q[b]  <= (skid_count_next[b] != 4'd0);
         if (skid_push[b]) begin
-          skid_write_q[b] <= (skid_write_q[b] == 3'(SKID - 1)) ? 3'd0 : skid_write_q[b] + 3'd1;
+          skid_write_q[b] <= (skid_write_q[b] == 4'(SKID - 1)) ? 4'd0 : skid_write_q[b] + 4'd1;
         end
         skid_read_q[b] <= skid_read_next[b];
       end
@@ -194,7 +194,7 @@ module reorder_buffer (
     for (genvar e = 0; e < SKID; e++) begin : g_entry
       logic load;
 
-      assign load = skid_push[b] & (skid_write_q[b] == e[2:0]);
+      assign load = skid_push[b] & (skid_write_q[b] == e[3:0]);
 
       clock_gate u_gate (
         .clk         (clk),
@@ -346,7 +346,7 @@ module reorder_buffer (
 
   always_ff @(posedge clk) begin
     if (reset_seen_q && !reset) begin
-      a_skid_bound: assert (!(skid_push[0] && (skid_kept[0] == 3'(SKID))) && !(skid_push[1] && (skid_kept[1] == 3'(SKID))));
+      a_skid_bound: assert (!(skid_push[0] && (skid_kept[0] == 4'(SKID))) && !(skid_push[1] && (skid_kept[1] == 4'(SKID))));
       a_read_planned: assert (!read_valid || (read_bank == planned_bank_q));
       a_third_read: assert (!(read_valid && read_q && read_before_q && (read_bank == read_bank_q)
                               && (read_bank == read_bank_before_q)));

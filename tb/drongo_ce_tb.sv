@@ -184,7 +184,7 @@ module drongo_ce_tb;
   // the drain's reads and asks_q as free. A beat taken on R enters its bank a
   // cycle later. axi_rready must agree with the ready rule for at least one
   // kept state, and states that disagree are dropped.
-  localparam int SKID_ENTRIES = 7;
+  localparam int SKID_ENTRIES = 9;
   localparam int SKID_STATES = (SKID_ENTRIES + 1) * (SKID_ENTRIES + 1) * 8;
   bit skid_states[SKID_STATES];
   bit skid_arrival[2];
