@@ -33,12 +33,12 @@ messages_carry    message  one copy a stream, 4 tags, reserve 2, misaligned copi
                            one-beat reads, one AXI error
 messages_idle     message  3 streams, one copy each, 4 tags, reserve 1, one-beat     1,597,864   197 s
                            reads, no AXI error
-drain             drain    1 stream, 4 tags, 7-entry skids, free bank pick, no       6,218,010   78 s
+drain             drain    1 stream, 4 tags, 9-entry skids, free bank pick, no       6,218,010   93 s
                            liveness property
-drain_rule        drain    as ``drain``, with the design's bank choice and the       1,742,830   89 s
+drain_rule        drain    as ``drain``, with the design's bank choice and the       1,742,830   78 s
                            liveness property
-drain_streams     drain    2 streams, 3 tags, 7-entry skids, free bank pick          1,846,144   92 s
-drain_deep        drain    1 stream, 7 tags, 7-entry skids, free bank pick, every    599,445     158 s
+drain_streams     drain    2 streams, 3 tags, 9-entry skids, free bank pick          1,846,144   105 s
+drain_deep        drain    1 stream, 7 tags, 9-entry skids, free bank pick, every    599,445     151 s
                            chunk one beat in bank 0
 drain_skid2       drain    1 stream, 6 tags, 2-entry skids, free bank pick, every    118,398     12 s
                            chunk one beat in bank 0
@@ -46,8 +46,12 @@ drain_rule_skid3  drain    1 stream, 7 tags, 3-entry skids, the design's bank   
                            choice, every chunk one beat in bank 0
 ================  =======  ========================================================  ==========  =====
 
-The times are the verifiers' own, on 4 threads, from one ``make model`` run,
-so the message model takes 373 s and the drain model 466 s. Most of a drain
+The times are the verifiers' own, on 4 threads. The four drain runs with
+9-entry skids were run again after the skids grew to nine (``make
+model-drain model-drain_rule model-drain_streams model-drain_deep``, beside a
+layout run) and reached the same states as with seven; the other rows are from
+one earlier ``make model`` run, in which the message model took 373 s and the
+drain model 466 s. Most of a drain
 run is rumur's final liveness pass, which runs on one thread (in
 ``drain_deep`` the search itself takes under 30 s). Generating and compiling
 the ten verifiers adds about 130 s, so the whole target takes about 16
@@ -265,10 +269,10 @@ The model follows the rule in these points:
 
 - The beats marked in a cycle, not only the beats written, set the presence
   flops and feed the window compare.
-- The skids have the specified 7 entries in every run except
+- The skids have the specified 9 entries in every run except
   ``drain_skid2`` and ``drain_rule_skid3``, with the ready rule above. The
   ready rule and the repeat threshold are written in terms of ``SKID``, as
-  seven and six are in the design.
+  nine and eight are in the design.
 - The write side takes the bank being read from the grant register, as the
   RTL does. Assertions check that every grant is for ``plan1`` and every read
   for ``phase``.
@@ -348,7 +352,7 @@ without it. For example, the drain reads bank 0 in two cycles running and a
 beat for bank 0 arrives in each. ``drain_deep`` favours one bank. Every chunk
 is one beat in bank 0, so the drain reads bank 0 in at most two cycles of
 three while R can bring a beat every cycle. With 7 tags a skid reaches five
-of its seven entries, and ``axi_rready`` never falls. With 8 tags the search
+of its nine entries, and ``axi_rready`` never falls. With 8 tags the search
 of the 5-entry model took 2.8 million states and 273 s, and its liveness pass
 had not finished after 30 minutes.
 
@@ -356,7 +360,7 @@ The design's choice fills a skid more slowly, because it reads the banks in
 turn until a skid holds ``SKID`` - 1 beats. With one-beat chunks in bank 0 and
 7-entry skids, 8 tags reach five beats (588,567 states, 78 s), and 9 tags gave
 no result within 300 s (3 threads beside another run). No run therefore
-reaches the specified depth of seven, the repeat at six or ``axi_rready`` low
+reaches the specified depth of nine, the repeat at eight or ``axi_rready`` low
 at that depth. Because the ready rule, the threshold and the overflow argument
 are written in ``SKID`` and do not depend on its value, they are checked at a
 smaller depth: ``drain_skid2`` checks the ready rule with the free pick at two
@@ -385,8 +389,8 @@ What the models leave out
 - Two streams with 4 tags in the drain model. That run had searched about 35
   million states when it reached the limit of 300 s, so the two-stream run
   uses 3 tags.
-- Skids of more than five beats, and so the repeat at six beats and
-  ``axi_rready`` low at the specified depth of seven (see *Skid depth*). They
+- Skids of more than five beats, and so the repeat at eight beats and
+  ``axi_rready`` low at the specified depth of nine (see *Skid depth*). They
   are checked at two and three entries. Skids deeper than two with two-beat
   chunks or with both banks in use are not reached either. These are left to
   the testbench.
@@ -516,12 +520,12 @@ The models had to fix the following, and the specification must state them.
    tag is given out again. The early mark is safe only because the drain never
    reads one bank three cycles running. Clearing at retirement would do as well,
    because no beat can arrive for a free tag.
-#. Skids. Each skid holds seven beats and writes its oldest beat first. A
+#. Skids. Each skid holds nine beats and writes its oldest beat first. A
    beat joins the skid whenever its skid is not empty, even if the bank is
    free that cycle. ``axi_rready`` is a register, high only while each skid's
-   count plus the beat being taken is at most seven, or six while the drain
+   count plus the beat being taken is at most nine, or eight while the drain
    may read that bank in both of the next two cycles. A bank is repeated
-   without a second stream asking only when the other skid holds six beats.
+   without a second stream asking only when the other skid holds eight beats.
 #. Requests. The request register holds, for each stream, whether its head
    beat is present and lies in the bank that will be read two cycles later
    (grant in the next cycle, read in the one after). The grant register

@@ -3,7 +3,7 @@
 const
   STREAMS: 1;
   TAGS: 4;
-  SKID: 7;             -- entries in each bank's write skid
+  SKID: 9;             -- entries in each bank's write skid
   BANK_RULE: false;    -- the design's bank choice; false picks freely
   EARLY_MARK: true;    -- presence set on entry to an empty skid
   MAX_BEATS: 2;        -- beats of a chunk

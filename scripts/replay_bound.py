@@ -321,8 +321,8 @@ def table(counts, present_row, grant_row):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--depth", type=int, default=7, help="skid entries per bank")
-    parser.add_argument("--repeat-at", type=int, default=6, help="skid count that repeats a bank without asks_q")
+    parser.add_argument("--depth", type=int, default=9, help="skid entries per bank")
+    parser.add_argument("--repeat-at", type=int, default=8, help="skid count that repeats a bank without asks_q")
     parser.add_argument("--mutant", choices=["none", "no-early-mark", "asks-in-run"], default="none")
     parser.add_argument("--expect-present", help="expected beat-present row from s = 0, comma separated")
     parser.add_argument("--expect-grant", help="expected last-grant row from s = 0, comma separated")
