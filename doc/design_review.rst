@@ -193,8 +193,19 @@ U3    lesser    The Rev B bound has no case for a replayed chunk without a    *R
                 read of its own, which also waits for its translation after   read their own beats and that no bound is derived for one
                 the replay.                                                   without a read. Open.
 U4    lesser    The size and floorplan figures were those of five-beat        Synthesis and the layout were run again and the figures      ``make synth-check``, ``make utilization``
-                skids.                                                        restated; routed utilization is 55.12% against 52%, open in
-                                                                              signoff/pending.
+                skids.                                                        restated; routed utilization is 57.00% against 52% with the
+                                                                              skids of nine, open in signoff/pending.
 U5    lesser    *Translation port* said that every good data-chunk response   The sentence names a data chunk with a read.                 text only
                 waits for AR room, which a chunk without a read never does.
 ====  ========  ============================================================  ===========================================================  ====================================
+
+The skids were later deepened from seven beats to nine, with the repeat
+without a second stream at eight instead of six, because copies whose
+destination pages end inside source beats still missed 98% on R with reads
+interleaved at random (*Drongo-CE specification*, *Bank choice*). The change
+is one of size only. The ready rule, the repeat threshold and the skid
+overflow assertion are written in the skid depth, the drain still never reads
+one bank three cycles running, on which the early presence mark rests, and
+the Rev B replay bound was generated again for the new depth. These points
+were checked against the RTL, but the change has not had a review round of
+its own, so the table gains no row.

@@ -100,9 +100,9 @@ bank with the emptier skid a second time when another stream asks for it, or
 when the fuller skid is about to fill (*Bank choice*), so that the fuller
 skid gets the writes. A bank is never read three cycles running, so a skid
 that is not empty writes a beat at least once in any three cycles. Each skid
-holds seven beats, and ``axi_rready`` is a register, high only while each
-skid's count after this cycle plus the beat being taken is at most seven, or
-at most six if the drain may read that bank in both of the next two cycles.
+holds nine beats, and ``axi_rready`` is a register, high only while each
+skid's count after this cycle plus the beat being taken is at most nine, or
+at most eight if the drain may read that bank in both of the next two cycles.
 
 Presence is a bit per tag and bank, in flops, since the two beats of a chunk
 lie in different banks. A beat is marked present in the cycle it is written
@@ -381,11 +381,11 @@ Each cycle ``request_bank_q`` takes ``prepare_bank_q``, and ``prepare_bank_q``
 changes to the other bank unless the bank is repeated. It is repeated when the
 two registers differ, and the other bank's skid, as it stands after this
 cycle's write and R beat, holds more beats than this bank's skid and either
-holds six beats or ``asks_q`` is set. The banks therefore alternate while the
+holds eight beats or ``asks_q`` is set. The banks therefore alternate while the
 skids are even, and one bank is read twice in a row to give the other skid two
 writes. A repeated read needs a second stream that asks for the bank, and three
 requests for the bank read next leave two after its grant, so ``asks_q`` keeps
-most repeated reads from going unused. A skid of six repeats the bank without
+most repeated reads from going unused. A skid of eight repeats the bank without
 that test, one beat before it fills. The choice reads only registers and the
 skid counts, so it stays off the arbiter loop, and it adds one load to each
 bit of ``req_q``.
@@ -396,13 +396,19 @@ block. A repeated read that no stream asks for costs the drain a cycle, and
 with four active streams a second stream asks for the repeated bank less
 often than with six. We therefore repeat without ``asks_q`` only near the top
 of the skid and make the skids deep enough for that: each skid entry holds a
-512-bit beat and its tag, 520 flops, so the two skids of seven beats take
-7,280 flops.
+512-bit beat and its tag, 520 flops, so the two skids of nine beats take
+9,360 flops. Seven beats with the repeat at six were enough for aligned
+copies, as the tables below show, but not for copies whose destination pages
+end inside source beats with reads interleaved at random, where every page
+adds a chunk and the tags run out sooner. In the bench's window
+``split_fixed_random`` (*Drongo-CE verification*, *Full-rate phases*) skids of
+seven gave R beats in 97.87 to 98.09% of the cycles on seeds 1 to 8, and
+skids of nine give 98.04 to 98.28%.
 
 The table gives the rate with beats of different IDs returned at random among
 those ready, with the traffic of the run ``workload`` on the streams named
 (seeds 1 to 16 of each row), measured on the RTL of commit 1938153, before
-the read-once rule and the reserve of three, with a copy of ``workload`` made
+the read-once rule, the reserve of three and the skids of nine, with a copy of ``workload`` made
 for the measurement. The bench's own full-rate phases on the present RTL are
 in *Drongo-CE verification*, section *Full-rate phases*. Each active stream kept three aligned copies of
 4 to 16 KiB outstanding, 30% of them with a release, translations took 8 to 60 cycles,
@@ -522,13 +528,13 @@ The table covers a replayed chunk that reads its own beats. A replayed chunk
 without a read of its own (*Drongo-CE interface*, *AXI4 manager*) also waits
 for its translation flag after the replay, and no bound is derived for it:
 
-===================================  ===  ===  ===  ===  ===  ===  ===  ===
-beats ahead in the skid, *s*         0    1    2    3    4    5    6    7
-===================================  ===  ===  ===  ===  ===  ===  ===  ===
-beat present, cycle                  1    6    8    9    11   13   14   14
-last beat granted, cycle             3    9    11   12   14   16   17   17
-write of the last byte, cycle        9    15   17   18   20   22   23   23
-===================================  ===  ===  ===  ===  ===  ===  ===  ===
+===================================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+beats ahead in the skid, *s*         0    1    2    3    4    5    6    7    8    9
+===================================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+beat present, cycle                  1    6    9    11   12   14   16   18   19   19
+last beat granted, cycle             3    9    12   14   15   17   19   21   22   22
+write of the last byte, cycle        9    15   18   20   21   23   25   27   28   28
+===================================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
 A bank is read twice running only when the other skid ends the cycle fuller.
 With empty skids a repeat against the beat would be chosen in cycle 1 and need
@@ -537,11 +543,12 @@ so the beat was written at once and its skid is empty. The beat is therefore
 granted at most 2 cycles after it is present, as in the in-order path. Behind
 other beats the worst case repeats the other bank just as the beat is written,
 because a later beat of its bank has arrived and three streams asked. Behind
-four beats, for example, the drain reads the beat's bank in cycles 1, 3, 5, 7,
-9 and 10, the read in cycle 10 being a repeat for the other skid, which was
-fuller when three streams asked. The skid therefore writes in cycles 2, 4, 6,
-8 and 11, the requests prepared in cycles 11 and 12 are for the other bank,
-and the grant comes in cycle 14, so the write leaves in cycle 20. Each
+four beats, for example, the beat joins its skid in cycle 2, and the drain
+reads the beat's bank in cycles 1, 3, 5, 7, 8, 10 and 11, the reads in cycles
+8 and 11 being repeats for the other skid, which was fuller when three streams
+asked. The skid therefore writes in cycles 2, 4, 6, 9 and 12, the last of
+these writes being the beat itself, and the grant comes in cycle 15, so the
+write leaves in cycle 21 (``scripts/replay_bound.py --trace 4``). Each
 other stream with a replayed head asking for the same bank may take one grant
 of that bank ahead of each beat, 3 cycles more. In Rev A the chunk also waits
 its round-robin turn: up to N - 1 = 5 other grants of its bank, up to 15
@@ -654,12 +661,12 @@ The first synthesis of the full RTL gave 113,920 cells at eight streams and
 streams, and the cell ceiling is twice the planned size, 202,000 cells, which
 the cell report reads from the locked limits. After the write staging unit lost
 its flop skid, synthesis gave 101,518 cells (RTL of commit 0fdd316, frozen for
-release 1.0). The RTL of the full-rate repairs gives 112,089 cells, 37,766 of
-them flops (``make synth-check``, RTL of commit 2809427): the per-stream write
-queues' responses and the per-tag write error marks of the earlier repairs, and
-2,080 flops for two more beats in each reorder skid. The plan's own state explains the size: 256 tags of flags and
-links, 256 next-slot links, the reorder skids (two banks of seven 512-bit
-beats), the per-tag presence bits and six stream carries come to about 34,000
+release 1.0). The present RTL gives 117,227 cells, 39,852 of them flops
+(``make synth-check``, RTL of commit aa23259): the per-stream write queues'
+responses and the per-tag write error marks of the earlier repairs, and 4,160
+flops for four more beats in each reorder skid for full rate. The plan's own
+state explains the size: 256 tags of flags and links, 256 next-slot links,
+the reorder skids (two banks of nine 512-bit beats), the per-tag presence bits and six stream carries come to about 34,000
 flops, and an ASAP7 flop has only an inverted output, which costs about 12,400
 inverters.
 

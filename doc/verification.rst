@@ -454,67 +454,66 @@ response took more than 128 cycles.
 Results
 ^^^^^^^
 
-At ``NUM_STREAMS`` 6 (``tb/run.sh``, seeds 1 to 8) every window reached 98%
-on R and W except ``split_fixed_random`` on seeds 2 to 6, with R in 97.87 to
-97.97% of its cycles, so ``misaligned`` fails on those five seeds. The other
-eleven runs pass on all eight seeds. The return order of each window is that
-of the table above: ``four``, ``split_six``, ``split_wready``, ``split_four``
-and ``split_fixed_random`` interleave R at random, and ``split_fixed_oldest``
-returns oldest first.
+At ``NUM_STREAMS`` 6 (``tb/run.sh``, seeds 1 to 8, RTL of commit aa23259)
+every window reached 98% on R and W, and all twelve runs passed on every
+seed. The return order of each window is that of the table above: ``four``,
+``split_six``, ``split_wready``, ``split_four`` and ``split_fixed_random``
+interleave R at random, and ``split_fixed_oldest`` returns oldest first.
 
 =====  ============  ============  ============  ============  ==================  ==================
 seed   four          split_six     split_wready  split_four    split_fixed_oldest  split_fixed_random
 =====  ============  ============  ============  ============  ==================  ==================
-1      98.56, 98.74  99.00, 99.25  99.22, 99.33  98.89, 99.17  98.12, 98.53        98.09, 98.41
-2      98.58, 98.72  99.17, 99.32  99.08, 99.32  98.86, 99.01  98.25, 98.53        97.97, 98.53
-3      98.44, 98.67  99.02, 99.28  99.19, 99.36  98.66, 98.81  98.27, 98.56        97.94, 98.42
-4      98.62, 98.80  99.09, 99.30  99.17, 99.31  98.75, 98.95  98.25, 98.53        97.88, 98.44
-5      98.27, 98.53  99.12, 99.38  99.22, 99.37  98.69, 98.93  98.16, 98.57        97.97, 98.39
-6      98.02, 98.14  99.16, 99.39  99.15, 99.33  98.97, 99.16  98.13, 98.61        97.87, 98.34
-7      98.82, 98.92  99.22, 99.27  99.21, 99.48  98.81, 98.95  98.24, 98.53        98.02, 98.50
-8      98.61, 98.86  99.11, 99.33  99.14, 99.41  98.92, 99.09  98.20, 98.59        98.03, 98.47
+1      98.67, 98.85  99.17, 99.36  99.41, 99.50  98.91, 99.16  98.34, 98.59        98.19, 98.52
+2      98.74, 98.88  99.33, 99.46  99.28, 99.45  98.96, 99.19  98.25, 98.53        98.28, 98.72
+3      98.52, 98.67  99.33, 99.58  99.28, 99.47  99.28, 99.41  98.28, 98.75        98.25, 98.64
+4      98.68, 99.00  99.38, 99.54  99.25, 99.39  99.16, 99.25  98.33, 98.55        98.04, 98.61
+5      98.42, 98.67  99.27, 99.47  99.24, 99.47  99.03, 99.21  98.31, 98.78        98.20, 98.60
+6      98.66, 98.80  99.36, 99.60  99.36, 99.54  99.14, 99.33  98.26, 98.62        98.28, 98.70
+7      99.05, 99.20  99.41, 99.47  99.26, 99.53  99.08, 99.22  98.35, 98.66        98.14, 98.62
+8      98.89, 99.23  99.28, 99.50  99.32, 99.58  98.78, 98.96  98.25, 98.69        98.19, 98.55
 =====  ============  ============  ============  ============  ==================  ==================
 
 Each cell gives R and W in percent of the window's cycles. In ``four``
-``axi_rvalid`` was low in 178 to 341 cycles and ``axi_rready`` low with a
-beat offered in 34 to 58, with 249.9 tags in use on average (250.0 on seed
-6). The six-stream figures of ``workload`` were R 99.26 to 99.48% and W 99.53
-to 99.65%. ``split_fixed_random`` is the closest to the bound on every seed,
-since its copies put a destination page boundary inside a source beat on
-every page and its R beats interleave at random. Over seeds 1 to 8 it spans
-97.87 to 98.09% on R.
+``axi_rvalid`` was low in 186 to 315 cycles and ``axi_rready`` low with a
+beat offered in 2 to 10, with 249.9 tags in use on average. The six-stream
+figures of ``workload`` were R 99.53 to 99.69% and W 99.77 to 99.88%.
+``split_fixed_random`` is the closest to the bound on every seed, since its
+copies put a destination page boundary inside a source beat on every page and
+its R beats interleave at random. Over seeds 1 to 8 it spans 98.04 to 98.28%
+on R. With skids of seven and the repeat at six (commit 406d675) the same
+window gave 97.87 to 98.09% and failed on seeds 2 to 6, and ``four`` gave
+98.02 to 98.82%.
 
 At ``NUM_STREAMS`` 8 and 12 (``workload``, ``misaligned``, ``unserviced`` and
-``full_tables``, seeds 1 to 4) ``split_fixed_random`` missed on five of the
-eight draws, and every other window reached 98%. ``unserviced`` and
-``full_tables`` passed on every draw, and so did ``workload``. At 8 streams
-``misaligned`` also failed the page split bound on seeds 2 and 4
-(*Mutation testing*). R and W in percent:
+``full_tables``, seeds 1 to 4) every window reached 98%, and ``workload``,
+``unserviced`` and ``full_tables`` passed on every draw. At 8 streams
+``misaligned`` failed the page split bound on seeds 2 and 4, as it did with
+skids of seven (*Mutation testing*). ``workload`` gave R 99.58 to 99.67% at 8
+and 99.67 to 99.80% at 12. R and W in percent:
 
 ===========  =====  ============  ============  ============  ============  ==================  ==================
 NUM_STREAMS  seed   four          split_six     split_wready  split_four    split_fixed_oldest  split_fixed_random
 ===========  =====  ============  ============  ============  ============  ==================  ==================
-8            1      98.46, 98.61  99.02, 99.25  99.23, 99.41  98.69, 98.94  98.14, 98.43        97.98, 98.36
-8            2      98.83, 98.98  99.20, 99.35  99.27, 99.47  98.93, 99.04  98.22, 98.56        97.98, 98.41
-8            3      98.66, 98.88  99.06, 99.31  99.27, 99.40  98.91, 99.03  98.25, 98.61        97.83, 98.31
-8            4      98.36, 98.67  99.19, 99.36  99.19, 99.39  98.80, 99.02  98.33, 98.59        98.03, 98.42
-12           1      98.19, 98.66  99.19, 99.37  99.20, 99.42  98.76, 98.84  98.28, 98.47        97.94, 98.41
-12           2      98.81, 98.98  99.07, 99.28  99.03, 99.33  98.52, 98.67  98.21, 98.51        97.95, 98.39
-12           3      98.72, 98.94  99.23, 99.36  99.14, 99.31  98.70, 98.81  98.27, 98.66        98.03, 98.53
-12           4      98.32, 98.53  99.22, 99.39  99.14, 99.33  98.83, 99.03  98.16, 98.50        98.02, 98.53
+8            1      99.03, 99.09  99.32, 99.50  99.40, 99.52  99.14, 99.28  98.39, 98.65        98.21, 98.61
+8            2      98.92, 99.03  99.35, 99.47  99.22, 99.42  98.81, 99.02  98.29, 98.72        98.03, 98.57
+8            3      98.55, 98.72  99.28, 99.49  99.35, 99.50  99.16, 99.31  98.23, 98.64        98.14, 98.53
+8            4      99.22, 99.43  99.25, 99.53  99.23, 99.42  99.09, 99.21  98.33, 98.56        98.14, 98.69
+12           1      98.70, 98.82  99.33, 99.50  99.35, 99.58  99.16, 99.20  98.28, 98.50        98.09, 98.53
+12           2      99.10, 99.22  99.28, 99.43  99.35, 99.55  98.86, 99.00  98.38, 98.64        98.15, 98.50
+12           3      98.39, 98.55  99.41, 99.56  99.33, 99.49  98.77, 98.98  98.30, 98.67        98.14, 98.60
+12           4      98.47, 98.51  99.31, 99.50  99.36, 99.50  99.17, 99.41  98.33, 98.71        98.17, 98.60
 ===========  =====  ============  ============  ============  ============  ==================  ==================
 
 The active streams are drawn from the build's ``NUM_STREAMS``, so each size
 draws other traffic. ``four`` held 249.9 tags on average in every draw, with
-``axi_rvalid`` low in 190 to 303 cycles. Every rate miss is on R with W above
-98%, in ``split_fixed_random``, whose R beats interleave at random. These
-misses stay listed until the RTL or the interface settles them.
+``axi_rvalid`` low in 149 to 317 cycles. ``split_fixed_random`` is again the
+closest to the bound, 98.03 to 98.21% on R; with skids of seven it missed on
+five of these eight draws.
 
 With the phases folded in, ``workload`` runs about 51,000 cycles and
-``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 29.6 s on
-seed 1 (``NUM_STREAMS`` 6), ``workload`` 4.9 s and ``misaligned`` 18.4 s of
-it. Seeds 2 to 8, run while builds and other simulations shared the machine,
-took 28 to 53 s.
+``misaligned`` about 151,000. The twelve runs of ``tb/run.sh`` took 25.7 s on
+seed 1 (``NUM_STREAMS`` 6), ``workload`` 5.2 s and ``misaligned`` 14.1 s of
+it, with the layout and the sign-off command sharing the machine.
 
 Directed scenarios
 ------------------
@@ -625,9 +624,10 @@ watchdog find it.
 
 A bound per skid over every schedule that reads a bank at most twice running
 would not do, because such a schedule can always fill a skid that the real
-drain keeps low. A copy of the RTL whose ``axi_rready`` falls one beat early
-fails 11 of the 12 runs on the watch. The set of states has at most 384
-members (eight counts per skid and six plans), so it costs little.
+drain keeps low. A copy of the RTL with skids of seven whose ``axi_rready``
+falls one beat early failed 11 of the 12 runs on the watch. The set of states
+has at most 600 members (ten counts per skid and six plans), so it costs
+little.
 ``skid_fill`` prints the largest count that any kept state held.
 
 ``+phases_only`` skips the random part of the runs with directed phases, so
@@ -636,9 +636,9 @@ that the phases run alone on an idle block.
 Where a scenario's wording differs from *Drongo-CE interface* or
 *Drongo-CE specification*, the phases follow those documents:
 
-- The skids have seven entries (specification, *Reorder buffer*), not the six
-  of the drain model, and ``axi_rready`` is judged against seven. A bank is
-  repeated without ``asks_q`` when the other skid holds six beats (*Bank
+- The skids have nine entries (specification, *Reorder buffer*), not the six
+  of the drain model, and ``axi_rready`` is judged against nine. A bank is
+  repeated without ``asks_q`` when the other skid holds eight beats (*Bank
   choice*).
 - An AW may lead its W beat, so "no write past A0's" in
   ``release_after_replay`` is judged on W beats and on the release's AW.
@@ -1032,16 +1032,16 @@ stream is not enough, because it drains at about one operation every two
 cycles and hides the extra operation.
 
 With the present bank choice, which repeats a bank without ``asks_q`` only at
-six beats, the bursts leave W idle in 30, 42, 39, 39, 27, 41, 36 and 33
-cycles on seeds 1 to 8 (``misaligned``, ``NUM_STREAMS`` 6, ``tb/run.sh``),
-all within the bound. At 8 streams they take 38, 43, 38 and 43 cycles on
-seeds 1 to 4, so ``misaligned`` fails for the bound on seeds 2 and 4, and at
-12 streams 41, 41, 38 and 36. With the simulator (``make revb-bench``, seeds 1
-to 16) it fails for it on seeds 5, 10, 11 and 12 (44, 44, 45 and 44 cycles).
-The design's spread, 27 to 45 cycles, now comes within a cycle of the
-mutant's earlier one, and the mutant has not been measured with the present
-bank choice, so the bound stays at 42 and its misses stay listed until both
-populations are measured again.
+eight beats of a nine-beat skid, the bursts leave W idle in 30, 28, 39, 39,
+36, 41, 36 and 33 cycles on seeds 1 to 8 (``misaligned``, ``NUM_STREAMS`` 6,
+``tb/run.sh``), all within the bound. At 8 streams they take 38, 43, 38 and
+43 cycles on seeds 1 to 4, so ``misaligned`` fails for the bound on seeds 2
+and 4, and at 12 streams 40, 41, 38 and 36. With the simulator (``make
+revb-bench``, seeds 1 to 16) it fails for it on seeds 10, 11 and 12 (44, 45
+and 44 cycles). The design's spread, 27 to 45 cycles, comes within a cycle of
+the mutant's earlier one, and the mutant has not been measured with the
+present bank choice, so the bound stays at 42 and its misses stay listed until
+both populations are measured again.
 
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
@@ -1256,7 +1256,7 @@ which it was present, and checks that cycle against the first row of the
 table in *Drongo-CE specification*, section *Rev B*. As a check of the bench
 itself, every data grant must come at least a cycle after its beat was
 present, which fails if the grant does not lead the AW by exactly 6 cycles,
-and neither skid may hold more than 7 beats.
+and neither skid may hold more than 9 beats.
 
 A stream surely asks for the bank of a grant cycle when its next write is not
 the first of its copy and carries a beat of that bank, the beat has been
@@ -1268,7 +1268,7 @@ counted and noted, so that the phase still ends with its figures.
 
 The victim's time from the R handshake that completes its chunk to the W of
 its last byte is held to its own path and to the specification's bound for
-the larger skid count that its beats found (9 to 23 cycles). Its own path
+the larger skid count that its beats found (9 to 28 cycles). Its own path
 grants each beat at most 3 cycles after the beat was present and the second
 beat at most 2 cycles after the first, and W follows by 6 cycles. A victim that
 was not at the head of its stream when its data came is not measured. As checks
@@ -1281,7 +1281,7 @@ the presence bound for one beat ahead lowered from 6 to 4 cycles, ``faults``
 fails on a beat present 5 cycles after its R handshake behind one beat. With
 the R-to-W bound for empty skids lowered from 9 to 8, it fails on a replayed
 head written 9 cycles after its data. Two more checks were made with skids of
-five entries and have not been repeated on skids of seven. The bench's own
+five entries and have not been repeated on skids of seven or nine. The bench's own
 check failed with every read taken a cycle later than its AW gives, and a
 monitor outside the bench, which read the reorder buffer's skid counts, found
 them equal to the model's on every cycle of the phase (seed 1,
@@ -1335,73 +1335,66 @@ Figures
 ``make revb-bench`` gave these figures on seed 1, with the figures of the same
 bench on the Rev A RTL from ``make revb-bench-on-reva``:
 
-=====================================================  ===================  ===================
-figure (run, seed 1)                                   Rev B                Rev A RTL
-=====================================================  ===================  ===================
-replayed chunks measured (``faults``)                  17                   18
-R to W of a replayed head, longest (``faults``)        14 cycles            17 cycles
-R to W of a replayed head, mean (``faults``)           10.24 cycles         11.00 cycles
-longest wait beyond the own path (``faults``)          0                    7 cycles
-grants against the replay-first rule (``faults``)      0 of 17,498          15 of 16,848
-latest presence after R, 0 to 7 ahead (``faults``)     1/4/6/8/10/12/13/13  1/5/6/8/10/12/12/-
-requests judged with the bit set (``ring``)            410                  1,682
-requests against the hold's rule (``ring``)            0                    1,590
-most translations outstanding with the bit clear,      13 to 19             13 to 18
+=====================================================  =========================  =========================
+figure (run, seed 1)                                   Rev B                      Rev A RTL
+=====================================================  =========================  =========================
+replayed chunks measured (``faults``)                  18                         18
+R to W of a replayed head, longest (``faults``)        13 cycles                  17 cycles
+R to W of a replayed head, mean (``faults``)           9.00 cycles                10.78 cycles
+longest wait beyond the own path (``faults``)          0                          4 cycles
+grants against the replay-first rule (``faults``)      0 of 16,887                10 of 17,675
+latest presence after R, 0 to 9 ahead (``faults``)     1/5/6/8/10/12/14/15/16/-   1/4/6/8/10/12/13/-/-/-
+requests judged with the bit set (``ring``)            420                        1,648
+requests against the hold's rule (``ring``)            0                          1,567
+most translations outstanding with the bit clear,      14 to 17                   14 to 18
 by stream (``ring``)
-R and W beats, % of cycles (``workload_hold``)         27.39, 27.56         not run
-R and W beats, % of cycles (``workload``, six          99.42, 99.64         not run
+R and W beats, % of cycles (``workload_hold``)         27.39, 27.56               not run
+R and W beats, % of cycles (``workload``, six          99.62, 99.81               not run
 streams)
-R and W beats, % of cycles (``workload``, ``four``)    98.60, 98.76         not run
-=====================================================  ===================  ===================
+R and W beats, % of cycles (``workload``, ``four``)    98.69, 99.02               not run
+=====================================================  =========================  =========================
 
-A dash means that no beat found seven beats in its skid. On Rev B the victim
-of round 14 was not at the head of its stream when its data came, so 17 were
-measured. The longest R to W, 14 cycles, is the chunk of round 2, whose second
-beat found four beats in its skid, so its bound is 20. Every run and
-``workload_hold`` pass on seed 1. Every ``split_*`` window of ``misaligned``
-reaches 98% (``split_fixed_random`` R 98.14%), and the page split bursts
-leave W idle in 39 cycles.
+A dash means that no beat found that many beats in its skid. The longest R
+to W on Rev B, 13 cycles, is the chunk of round 8, whose second beat found two
+beats in its skid, so its bound is 18. Every run and ``workload_hold`` pass on
+seed 1. Every ``split_*`` window of ``misaligned`` reaches 98%
+(``split_fixed_random`` R 98.15%), and the page split bursts leave W idle in
+39 cycles.
 
 ``make revb-bench`` was run on seeds 1 to 16 and ``make revb-bench-on-reva``
-on seeds 1 to 8. ``faults`` and ``ring`` passed on Rev B on every seed. The
-phase measured 17 or 18 victims a seed, the longest R to W of a replayed head
-was 11 to 18 cycles, no replayed head waited beyond its own path, and 375 to
-426 requests were judged with the bit set. Victims with empty skids reached
-their bound of 9 cycles on every seed, and every victim behind other beats
-stayed 2 cycles or more below its bound. The longest, 18 cycles on seed 7,
-was behind four beats, with a bound of 20. A beat that found its skid empty
-was present 1 cycle after its R handshake, the bound, on every seed. Behind 1
-to 7 beats the latest presence over all seeds was 5, 6, 8, 10, 12, 13 and 13
-cycles, a cycle or more inside the table's 6, 8, 9, 11, 13, 14 and 14. On the
-Rev A RTL, ``faults`` failed on seeds 1 to 8 with 15 to 44 grants against the
-rule, and ``ring`` on its hold, with 1,590 to 1,810 requests against it.
+on seeds 1 to 8 (RTL of commit aa23259, skids of nine). ``faults`` and
+``ring`` passed on Rev B on every seed. The phase measured 17 or 18 victims a
+seed, the longest R to W of a replayed head was 12 to 18 cycles, no replayed
+head waited beyond its own path, and 372 to 427 requests were judged with the
+bit set. The longest, 18 cycles on seed 7, was behind four beats, with a bound
+of 21. A beat that found its skid empty was present 1 cycle after its R
+handshake, the bound, on every seed. Behind 1 to 9 beats the latest presence
+over all seeds was 5, 6, 8, 10, 12, 14, 16, 17 and 17 cycles, inside the
+table's 6, 9, 11, 12, 14, 16, 18, 19 and 19. On the Rev A RTL, ``faults``
+failed on seeds 1 to 8 with 10 to 50 grants against the rule, and ``ring`` on
+its hold, with 1,567 to 1,896 requests against it.
 
 The sign-off's bench step builds with Verilator, which orders events within a
-cycle differently. Built from the Rev B tree by hand with ``tb/run.sh``'s
-options, all twelve runs pass on seed 1. ``faults`` gives a longest R to W
-of 12 cycles (mean 9.22), and ``workload`` and ``misaligned`` give the figures
-of Rev A's ``tb/run.sh`` on seed 1, ``four`` at R 98.56% and W 98.74%.
+cycle differently, and runs the twelve runs of the Rev B tree on seed 1.
 
-Over seeds 1 to 16 the runs fail only on the listed misses of *Full-rate
-phases* and the page split bound, all in ``misaligned``:
+Over seeds 1 to 16 the runs fail only in ``misaligned``:
 
 ==========================================  ==============================  ==========================
 miss (``make revb-bench``, seeds 1 to 16)   seeds                           figure
 ==========================================  ==============================  ==========================
-``split_fixed_random`` of ``misaligned``,   3, 4, 6, 10 to 13 and 16        R 97.82 to 98.00%
+``split_fixed_random`` of ``misaligned``,   4                               R 97.97%
 below 98% on R
-page split bursts of ``misaligned``, W      5, 10, 11 and 12                44, 44, 45 and 44 cycles
+page split bursts of ``misaligned``, W      10, 11 and 12                   44, 45 and 44 cycles
 idle above 42 cycles
 ==========================================  ==============================  ==========================
 
-On the other seeds ``split_fixed_random`` gave 98.00 to 98.14% and the page
-split bursts 29 to 40 cycles. On seed 6 ``split_fixed_random`` prints 98.00%
-and still fails, since its count of R cycles lies below 98% before rounding,
-while seed 8 prints 98.00% and passes. ``four`` reached 98% on every seed (R
-98.08 to 98.86%, W 98.26 to 98.87%), and ``latency`` passed on every seed.
-The Rev A bench on the Rev A RTL, run by hand with the simulator, gives the
-same ``workload`` and ``misaligned`` figures and verdicts on each of seeds 1
-to 16, so none of these misses comes from Rev B or its bench.
+On the other seeds ``split_fixed_random`` gave 98.00 to 98.25% and the page
+split bursts 27 to 42 cycles. ``four`` reached 98% on every seed (R 98.05 to
+99.22%, W 98.36 to 99.33%), and ``latency`` passed on every seed. With skids
+of seven the same bench missed ``split_fixed_random`` on eight of the sixteen
+seeds (R 97.82 to 98.00%). Whether the seed 4 miss also shows with the Rev A
+bench on the Rev A RTL under the simulator was not run; Rev A's own bench
+under Verilator gives 98.04% on seed 4.
 
 Running
 ~~~~~~~
