@@ -696,10 +696,10 @@ At 52% utilization the core is 82,555 um2, so at an aspect of 1.6 it is
 363.5 x 227.3 um, long side east-west (die 367.8 x 231.7 um). The routed block
 then read 51.8% (run record *Outline*). That outline stays fixed at RTL freeze,
 and the die (85,228 um2) is within 0.3% of the ceiling of 85,500 um2, so a
-larger RTL fills the same core. The RTL of the full-rate repairs places at
-52.6% and routes at 55.12% (``make check-floorplan`` and ``make utilization``
-on the layout of commit 2809427, run record *Full rate, laid out once*), above
-the 52% that the core was sized for; that stays open. The reorder-buffer lanes stand along the south edge,
+larger RTL fills the same core. The present RTL, with its skids of nine
+beats, places at 54.0% and routes at 57.00% (``make check-floorplan`` and
+``make utilization`` on the layout of commit aa23259, run record *Skids of
+nine beats*), above the 52% that the core was sized for; that stays open. The reorder-buffer lanes stand along the south edge,
 lanes 0 and 1 in the south-west and 2 and 3 in the south-east: each lane pairs
 its bank 0 macro (mirrored) and bank 1 macro with their pins facing a 16 um
 channel, and the backs of neighbouring lanes abut. The two staging macros sit

@@ -212,9 +212,10 @@ total                                                       25\ *n* + 175       
 The bound is 300 cycles with six streams, 350 with eight and 450 with twelve.
 On the RTL with a reserve of 2 and a limit of 246 tags, 10 tags are left for
 the five other streams, each takes P and E, and none can take a tag for L
-until stream 0 is replayed, so the phase fails. The other streams took 160 to
-185 cycles on seeds 1 to 8 at six streams, and 176 to 198 at eight and 199 to
-218 at twelve on seeds 1 to 4 (``tb/run.sh``, ``reserve_chain_cycles``).
+until stream 0 is replayed, so the phase fails. The other streams took 158 to
+192 cycles on seeds 1 to 8 at six streams, and 174 to 198 at eight and 197 to
+230 at twelve on seeds 1 to 4 (``tb/run.sh``, ``reserve_chain_cycles``, RTL of
+commit aa23259).
 
 Resets
 ~~~~~~
@@ -918,21 +919,20 @@ fail as well, the page's last block 10 cycles after B's read and A's shared
 write 11 cycles after A's beat.
 
 ``+latency_limit=N`` sets the limit in any run. With 9, on seeds 1 to 8
-(``NUM_STREAMS`` 6), the rule finds one to four chunks at the head 10 to 12
-cycles late in ``reorder`` on every seed but 5, and one chunk each in
-``workload`` on seed 1 (11 cycles), ``reset_core`` on seed 5 (11) and
-``fence`` on seed 6 (12). The other runs have none. In every case but the
-last, an R beat was taken in each of the 14 or more cycles up to the chunk's
-last beat (cycles 1049 to 1070 for the first case of ``reorder`` on seed 1),
-which the interface does not list as a condition. The RTL of release 1.0 gives
-late chunks of that kind under the same rule (10 and 11 cycles in
-``reorder`` on seeds 1 to 4, ``fence`` on seed 1 and ``full_tables`` on seed
-2), so they come from R beats that compete for a bank's write port and skid,
-which the interface's conditions leave out. The case of ``fence`` on seed 6
-does not fit that pattern. It is a 2-byte chunk whose write also needs a later
-beat already present, and R was idle for the ten cycles before the three
-beats that ended with its own, so its cause has not been found yet. These cases are open, and the
-bound is judged in ``latency`` alone until the interface settles them.
+(``NUM_STREAMS`` 6, RTL of commit aa23259), the rule finds one to six chunks
+at the head 10 or 11 cycles late in ``reorder`` on seeds 1, 2, 4, 6, 7 and 8,
+and one chunk each in ``fence`` on seed 1 (10 cycles) and ``unserviced`` on
+seed 4 (13). The other runs have none. The chunks of ``reorder`` were not
+traced on this RTL. On every earlier RTL since release 1.0 such chunks came
+after an R beat taken in each of the cycles up to the chunk's last beat,
+beats that compete for a bank's write port and skid and that the interface's
+conditions leave out. The chunk of ``unserviced`` is a
+16-byte chunk of the phase ``reserve_chain`` (copies that end inside a source
+beat split by a page boundary), with R idle in most of the cycles before its
+beat, and its cause has not been found. The 12-cycle chunk of ``fence`` on
+seed 6, seen with skids of seven, no longer appears, and the one on seed 1
+has not been traced. These cases are open, and the bound is judged in
+``latency`` alone until the interface settles them.
 
 Running
 -------
