@@ -22,23 +22,27 @@ with the release bars. Five faults seen at its ports were then repaired, and
 that design, the checkout of commit 2e8ee77, was signed off on both levels
 (SIGNOFF PASS, run record *Sign-off of the repaired layout*).
 
-Two cases of the interface's full-rate conditions still missed 98% at the
-ports of that design: four active streams with R beats of different IDs
-interleaved at random, and copies whose destination pages end inside a source
-beat. The RTL now reads every source beat once, keeps a tag reserve only for
-streams with work, and has reorder skids of seven beats with a bank repeated
-without a second stream asking only at six. A fourth review of the change
-found one hang, mended by a reserve of three tags. The bench measures both
-cases in closing phases of `workload` and `misaligned`, each failing on the
-earlier RTL, and the RTL was laid out once on the same outline, with Rev B's
-two changes made again as its metal-only ECO (run record *Full rate, laid out
-once*).
+Two cases of the interface's full-rate conditions then missed 98% at the
+ports: four active streams with R beats of different IDs interleaved at
+random, and copies whose destination pages end inside a source beat. The RTL
+now reads every source beat once, keeps a tag reserve only for streams with
+work, and has reorder skids of nine beats with a bank repeated without a
+second stream asking only at eight. A fourth review of the change found one
+hang, mended by a reserve of three tags. The bench measures both cases in
+closing phases of `workload` and `misaligned`, and every full-rate window now
+reaches 98% on the Rev A bench over seeds 1 to 8 at six streams and 1 to 4 at
+8 and 12 (run records *Full rate, laid out once* and *Skids of nine beats*).
 
-This design is **not signed off**: the sign-off command has not judged the new
-layout (`make signoff` has not been run on it), and the last signed-off design
-is that of commit 2e8ee77, with release 1.0 the last release. Every own check
-of both levels passes on the new layouts, with routed utilization open in
-signoff/pending.
+This design is **not signed off**. `make signoff` ran on the layouts of
+commit ded1258 (both levels side by side, seven jobs each) and every check that
+ended passed: 20 checks on Rev A and 20 on Rev B, slack, electrical, DRC, LVS,
+IR and mutants among them. The work stopped before its constraint audits
+(`exceptions`, `constrained`, `clocks`, `sdc`), `routing`, `goals` and
+`record`, and before the own checks that `make signoff` runs after each
+verdict, so there is no SIGNOFF PASS yet. The same own checks were run by hand
+on identical layouts and pass on both levels, with utilization open in
+signoff/pending. The last signed-off design is that of commit 2e8ee77, with
+release 1.0 the last release.
 
 **Rev A** is the base layout. **Rev B**, the metal-only respin, is built on
 Rev A's routed database by two ECO stages (`make revb`), one a change, with
@@ -47,32 +51,29 @@ Rev A's routed database by two ECO stages (`make revb`), one a change, with
 longer needs, stay outside the build and CI: `eco/release_1_0/` runs at
 commit 5db6e79 and `eco/repaired_rtl/` at commit 2e8ee77.
 
-The RTL is that of commit 2809427; Rev B's RTL change is `eco/revb.patch`,
+The RTL is that of commit aa23259; Rev B's RTL change is `eco/revb.patch`,
 applied to a copy. Unless a row says otherwise, the figures below come from
 the layouts of both levels that the flow built from that RTL at four threads
-(run record *Full rate, laid out once*), with the sign-off command's timer run
-alone on Rev A's layout (`signoff run --only slack,electrical`), and bench
-figures from `tb/run.sh` at `NUM_STREAMS` = 6. A figure marked as from the
-layout of commit ac3a47c is the signed-off layout's and has not been measured
-on the new one.
+(run record *Skids of nine beats*; the layouts of `make signoff` were the same
+to the byte), and bench figures from `tb/run.sh` at `NUM_STREAMS` = 6.
 
 | target (the specification's) | Rev A | Rev B | run |
 | --- | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | WNS +43.6 ps on extracted wires; sign-off's timer in `func`: +57.8 ps at SS, +184.1 ps at TT, +246.5 ps at FF; +797.3, +867.7 and +903.9 ps in `shift` | +43.6 ps on extracted wires | finish stage, `signoff run --only slack,electrical` (both passed) |
-| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off's timer: +28.8, +16.9 and +9.3 ps at SS, TT and FF in both modes | +9.9 ps at FF on extracted wires | finish stage, `signoff run --only slack,electrical` (both passed) |
-| Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 46.8 ps; (b) 11 gates, 88.4 ps; loops keep 414.3 and 378.3 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 152 endpoints that the changed nets reach: worst +22.7 ps (was +17.8), largest loss 8.8 ps; the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference on the 36 layers below M1 | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor` |
-| static IR drop at most 2% of the supply | not measured on the new layout; VDD 1.24%, VSS 1.79% and 128.2 mW on the layout of commit ac3a47c | the same | `signoff run` (ir, power) |
-| insertion at most 350 ps, skew within 80 ps | clk 324.6 ps and 60.6 ps over 38,011 register and memory clock pins; ring_clk 164.3 ps and 9.5 ps (extracted) | the same | `make clock-report CLOCK_EXTRACT=1` |
-| SLVT at most 32% of cells | 6.34% of 150,861 cells | the same | `make vt-share` |
-| rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | **55.12% routed, open** (52.6% placed), aspect 1.599, core 363.6 x 227.3 um, die 85,228 um2 | the same outline | `make utilization`, `make check-floorplan` |
-| one spare group within 30 um of any point, about 2% of cell area | 25.4 um at most; 1.96% of cell area; 8 low-Vt groups at each loop | | `make spare-coverage` |
-| cells: planned about 101,000, ceiling 202,000 | 112,089 at `NUM_STREAMS` = 6 | 112,258 from the Rev B RTL, for its equivalence check | `make synth-check`, Rev B's own checks |
-| read and write beats at 98% of cycles, six streams, R interleaved at random | seeds 1 to 8: R 99.26 to 99.48%, W 99.53 to 99.65% | seed 1: R 99.42%, W 99.64% | `workload`, `make revb-bench` |
-| the same, four streams active, R interleaved at random, reads up to 246 cycles and B up to 118 | seeds 1 to 8: R 98.02 to 98.82%, W 98.14 to 98.92% | seed 1: R 98.60%, W 98.76% | `workload`, phase `four` |
-| the same, misaligned copies at random byte offsets, six and four streams, R interleaved at random | seeds 1 to 8: R 98.66 to 99.22%, W 98.81 to 99.48% over `split_six`, `split_wready` and `split_four` | | `misaligned` |
-| the same, 4 KiB copies from source offset 20 to destination offset 120 | seeds 1 to 8, oldest first: R 98.12 to 98.27%, W 98.53 to 98.61%; R interleaved at random: **R 97.87 to 98.09%, below 98% on seeds 2 to 6**, W 98.34 to 98.53% | | `misaligned`, `split_fixed_oldest` and `split_fixed_random` |
-| in-order read beat on W within 9 cycles | at most 9 | a replayed chunk at the head of its stream within 11 to 18 cycles of R over seeds 1 to 16, inside the specification's *Rev B* table | `latency`, `make revb-bench` |
-| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | lines 99.95%, branches 98.89%; mutants 28 of 30 and 20 of 20 (the two survivors mark redundant logic, *Drongo-CE verification*, *Mutation testing*) | not run on the new RTL | `signoff run` (coverage, mutants) |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +86.8 ps on extracted wires; sign-off's `slack`: PASS, 39 of 39 items | +13.3 ps on extracted wires against the drain loop's Rev A reserve (a 781 ps path limit); sign-off's `slack`: PASS, 39 of 39 | finish stage, `make signoff` (commit ded1258) |
+| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off's hold reports: +27.1, +16.0 and +8.5 ps at SS, TT and FF | +9.9 ps at FF on extracted wires | finish stage, `make signoff` |
+| Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 94.4 ps; (b) 11 gates, 115.7 ps; loops keep 385.9 and 392.9 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 153 endpoints that the changed nets reach: worst +21.3 ps (was +18.1); the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference below M1 | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor` |
+| static IR drop at most 2% of the supply | VDD 1.26% (7.97 mV), VSS 1.85% (11.7 mV), estimates | not reached before the stop | `make signoff` (ir) |
+| insertion at most 350 ps, skew within 80 ps | clk 323.0 ps and 62.1 ps over 40,125 register and memory clock pins; ring_clk 172.8 ps and 5.6 ps (extracted) | the same | `make clock-report CLOCK_EXTRACT=1` |
+| SLVT at most 32% of cells | 6.89% of 160,024 cells | the same | `make vt-share` |
+| rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | **57.00% routed, open** (54.0% placed, open), aspect 1.599, core 363.6 x 227.3 um, die 85,228 um2 | the same outline | `make utilization`, `make check-floorplan` |
+| one spare group within 30 um of any point, about 2% of cell area | 25.4 um at most; 1.92% of cell area; 8 low-Vt groups at each loop | | `make spare-coverage` |
+| cells: planned about 101,000, ceiling 202,000 | 117,227 at `NUM_STREAMS` = 6 | | `make synth-check` |
+| read and write beats at 98% of cycles, six streams, R interleaved at random | seeds 1 to 8: R 99.53 to 99.69%, W 99.77 to 99.88% | seed 1: R 99.62%, W 99.81% | `workload`, `make revb-bench` |
+| the same, four streams active, R interleaved at random, reads up to 246 cycles and B up to 118 | seeds 1 to 8: R 98.42 to 99.05%, W 98.67 to 99.23% | seeds 1 to 16: R 98.05 to 99.22% | `workload`, phase `four` |
+| the same, misaligned copies at random byte offsets, six and four streams, R interleaved at random | seeds 1 to 8: R 98.78 to 99.41%, W 98.96 to 99.60% over `split_six`, `split_wready` and `split_four` | | `misaligned` |
+| the same, 4 KiB copies from source offset 20 to destination offset 120 | seeds 1 to 8, oldest first: R 98.25 to 98.35%, W 98.53 to 98.78%; R interleaved at random: R 98.04 to 98.28%, W 98.52 to 98.72% | R interleaved at random, seeds 1 to 16: R 97.97 to 98.25%, **below 98% on seed 4** | `misaligned`, `split_fixed_oldest` and `split_fixed_random` |
+| in-order read beat on W within 9 cycles | at most 9 | a replayed chunk at the head of its stream within 12 to 18 cycles of R over seeds 1 to 16, inside the specification's *Rev B* table | `latency`, `make revb-bench` |
+| bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | sign-off's `coverage` and `mutants`: PASS | PASS | `make signoff` |
 
 The verification plan (*Drongo-CE verification*) gives every rate figure by
 seed and at 8 and 12 streams.
@@ -98,21 +99,15 @@ new layouts.
 
 What is open:
 
-- The sign-off of the new layouts (`make signoff`, about six hours with both
-  levels side by side), and then a release run (`make signoff RELEASE=1`).
-- Full rate for 4 KiB copies from source offset 20 to destination offset 120
-  with R interleaved at random: R 97.87 to 98.09% on seeds 1 to 8 at six
-  streams and 97.83 to 98.03% at 8 and 12, so `misaligned` fails on seeds 2
-  to 6 (seed 1, which CI and the sign-off command use, passes at 98.09%).
-  The Rev B bench misses on the same window on some seeds. The
-  drain still loses cycles to a read bank that no stream asks for; a bank
-  choice that follows the streams' asks lifted this window above 98% but lost
-  in the four-stream phase (run record *Bank choice from the streams' asks*).
-  The page split bound of `misaligned` (42 idle W cycles) is exceeded on some
-  seeds (43 at 8 streams on seeds 2 and 4, 44 and 45 on some seeds of the Rev
-  B bench).
-- Routed utilization 55.12% against the specification's 52%: the skids' 2,080
-  flops came into an outline whose die is at the ceiling (signoff/pending).
+- The end of `make signoff` on both levels (its audits, routing, goals and
+  record, and its own checks), then a release run (`make signoff RELEASE=1`).
+- The Rev B bench misses `split_fixed_random` on seed 4 (R 97.97%) of seeds 1
+  to 16; Rev A's bench reaches 98% on every draw, the lowest 98.03%. The page
+  split bound of `misaligned` (42 idle W cycles) is exceeded at 8 streams on
+  seeds 2 and 4 (43) and on Rev B's seeds 10 to 12 (44, 45, 44).
+- Utilization, 54.0% placed and 57.00% routed against the specification's
+  52%: the skids' 4,160 flops came into an outline whose die is at the
+  ceiling (signoff/pending).
 - No bound is derived for a replayed chunk without a read of its own
   (*Drongo-CE design review*, row U3), and the protocol models do not model a
   chunk that drains from the next chunk's slot.
@@ -121,9 +116,9 @@ What is open:
   beats of other chunks compete for the same bank (`reorder` and single
   chunks of other runs); the interface's conditions leave that contention
   out, so the bound is judged in `latency` alone (*Drongo-CE verification*,
-  *Latency bound*). One late chunk, a 2-byte chunk of `fence` on seed 6 that
-  reached W 12 cycles after its R beat with R idle before it, has no known
-  cause.
+  *Latency bound*). One late chunk, a 16-byte chunk of `unserviced` on seed 4
+  (phase `reserve_chain`) that reached W 13 cycles after its R beat with R
+  mostly idle before it, has no known cause.
 - The intake arbiter's mutant of the seed 2 draw survives (*Drongo-CE
   verification*, *Draw with seed 2*); that draw and the DRC draws with seeds
   2 to 5 have not been run on the new RTL and layout.
