@@ -926,10 +926,41 @@ seed 4 (13). The other runs have none. The chunks of ``reorder`` were not
 traced on this RTL. On every earlier RTL since release 1.0 such chunks came
 after an R beat taken in each of the cycles up to the chunk's last beat,
 beats that compete for a bank's write port and skid and that the interface's
-conditions leave out. The chunk of ``unserviced`` is a
-16-byte chunk of the phase ``reserve_chain`` (copies that end inside a source
-beat split by a page boundary), with R idle in most of the cycles before its
-beat, and its cause has not been found. The 12-cycle chunk of ``fence`` on
+conditions leave out.
+
+The chunk of ``unserviced`` is chunk 68 of stream 4 (tag 249), in the phase
+``reserve_chain``. Its copy moves 48 bytes from source offset 0x070 to
+destination offset 0xfe0, so a page boundary splits the copy's last source
+beat (bank 0) between chunk 69, which lies inside it, and chunk 70, which
+reads it. Write 130 carries the page's last 32 bytes, 16 of chunk 68's beat
+and 16 of that last beat, so its bound is 10 cycles. A monitor of the drain
+added to a copy of the testbench outside the repository (RTL of commit
+aa23259, seed 4) shows where the 3 extra cycles go. No other stream asked in
+these cycles.
+
+=======  ==========================================================
+cycle    event
+=======  ==========================================================
+23416    R beat of chunk 70 (tag 253)
+23425    R beat of chunk 68, which completes it
+23426    stream 4 asks and is granted
+23427    chunk 68's operation (16 bytes into the carry, no block)
+23428    window shifts: chunk 69 is head, the next place is empty
+23429    chunk 70 enters the window as next, its bank 0 beat present
+23430    request bank is 1, so the borrowed operation cannot ask
+23431    request bank 0: stream 4 asks and is granted
+23432    chunk 69's operation, borrowing chunk 70's beat
+23438    write 130 on W
+=======  ==========================================================
+
+A chunk that borrows its beat needs the presence of the chunk after it, but
+the window holds only the head and the next chunk and loads a chunk only when
+one leaves. So the borrowing chunk waits for the window load and then for its
+bank's turn, and a copy that ends this way can reach W 3 cycles after the
+bound. The interface's bound does not make an exception for this case, so
+this is a miss of the design against it, open until the window loads the
+chunk after next ahead of time or the interface states the case. The 12-cycle
+chunk of ``fence`` on
 seed 6, seen with skids of seven, no longer appears, and the one on seed 1
 has not been traced. These cases are open, and the bound is judged in
 ``latency`` alone until the interface settles them.
@@ -1042,6 +1073,35 @@ and 44 cycles). The design's spread, 27 to 45 cycles, comes within a cycle of
 the mutant's earlier one, and the mutant has not been measured with the
 present bank choice, so the bound stays at 42 and its misses stay listed until
 both populations are measured again.
+
+A monitor of the drain added to a copy of the testbench outside the repository
+(RTL of commit aa23259, seed 6, 41 cycles in all) followed the first two
+bursts, which left W idle in 12 cycles. Each idle W cycle was traced back to
+the drain cycle, five before it in the monitor's count, that issued no
+operation or none that completed a block:
+
+=====  ==============================================================
+idle   drain cycle without an operation
+=====  ==============================================================
+6      the tail of a burst, after stream 1's copy had ended: stream 4
+       alone drains a chunk's two beats in two cycles and then waits
+       two for its window to take the next chunk
+2      the start of the burst
+2      a split operation on stream 1 ended two chunks at once and
+       emptied its window, while stream 4's next beat lay in the
+       bank that was not read
+2      stream 1 was taking its next chunk into its window, and
+       stream 4 held a present head beat before a chunk inside a
+       split beat and did not ask (not traced further)
+=====  ==============================================================
+
+Half of the idle cycles come from the tail, whose length depends on how far
+one stream's copy runs ahead of the other's, and that varies from draw to
+draw. The bound therefore measures the merge together with the tail, which
+is why the design's spread reaches it. Both the tail and the window refill
+after a split operation come from the drain window, which holds only the head
+and the next chunk and takes in one chunk a cycle once one leaves. The same
+refill delays the chunk of ``unserviced`` in *Latency bound*.
 
 Draw with seed 2
 ~~~~~~~~~~~~~~~~
@@ -1392,9 +1452,17 @@ On the other seeds ``split_fixed_random`` gave 98.00 to 98.25% and the page
 split bursts 27 to 42 cycles. ``four`` reached 98% on every seed (R 98.05 to
 99.22%, W 98.36 to 99.33%), and ``latency`` passed on every seed. With skids
 of seven the same bench missed ``split_fixed_random`` on eight of the sixteen
-seeds (R 97.82 to 98.00%). Whether the seed 4 miss also shows with the Rev A
-bench on the Rev A RTL under the simulator was not run; Rev A's own bench
-under Verilator gives 98.04% on seed 4.
+seeds (R 97.82 to 98.00%).
+
+The misses are Rev A's as well. Rev A's own bench on the Rev A RTL of commit
+aa23259, built by the simulator from the same sources as ``make revb-bench``
+(``misaligned``, seeds 1 to 16), gives the same figures: ``split_fixed_random``
+R 97.97% on seed 4 and the page split bursts 44, 45 and 44 cycles on seeds 10
+to 12, with 98.00 to 98.25% and 27 to 42 cycles on the other seeds. Under
+Verilator the same bench gives 98.04% on seed 4, because the two simulators
+order events within a cycle differently and so draw different traffic from
+one seed. Change (a) and change (b) leave these windows as they are, since no
+chunk faults there and the hold bit stays clear.
 
 Running
 ~~~~~~~

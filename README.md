@@ -71,7 +71,7 @@ to the byte), and bench figures from `tb/run.sh` at `NUM_STREAMS` = 6.
 | read and write beats at 98% of cycles, six streams, R interleaved at random | seeds 1 to 8: R 99.53 to 99.69%, W 99.77 to 99.88% | seed 1: R 99.62%, W 99.81% | `workload`, `make revb-bench` |
 | the same, four streams active, R interleaved at random, reads up to 246 cycles and B up to 118 | seeds 1 to 8: R 98.42 to 99.05%, W 98.67 to 99.23% | seeds 1 to 16: R 98.05 to 99.22% | `workload`, phase `four` |
 | the same, misaligned copies at random byte offsets, six and four streams, R interleaved at random | seeds 1 to 8: R 98.78 to 99.41%, W 98.96 to 99.60% over `split_six`, `split_wready` and `split_four` | | `misaligned` |
-| the same, 4 KiB copies from source offset 20 to destination offset 120 | seeds 1 to 8, oldest first: R 98.25 to 98.35%, W 98.53 to 98.78%; R interleaved at random: R 98.04 to 98.28%, W 98.52 to 98.72% | R interleaved at random, seeds 1 to 16: R 97.97 to 98.25%, **below 98% on seed 4** | `misaligned`, `split_fixed_oldest` and `split_fixed_random` |
+| the same, 4 KiB copies from source offset 20 to destination offset 120 | seeds 1 to 8, oldest first: R 98.25 to 98.35%, W 98.53 to 98.78%; R interleaved at random: R 98.04 to 98.28%, W 98.52 to 98.72% | R interleaved at random, seeds 1 to 16 under the simulator: R 97.97 to 98.25%, **below 98% on seed 4**, as on the Rev A RTL under the simulator | `misaligned`, `split_fixed_oldest` and `split_fixed_random` |
 | in-order read beat on W within 9 cycles | at most 9 | a replayed chunk at the head of its stream within 12 to 18 cycles of R over seeds 1 to 16, inside the specification's *Rev B* table | `latency`, `make revb-bench` |
 | bench coverage and mutants (sign-off's bars: 90%, 26 of 30, 14 of 20) | sign-off's `coverage` and `mutants`: PASS | PASS | `make signoff` |
 
@@ -101,10 +101,16 @@ What is open:
 
 - The end of `make signoff` on both levels (its audits, routing, goals and
   record, and its own checks), then a release run (`make signoff RELEASE=1`).
-- The Rev B bench misses `split_fixed_random` on seed 4 (R 97.97%) of seeds 1
-  to 16; Rev A's bench reaches 98% on every draw, the lowest 98.03%. The page
-  split bound of `misaligned` (42 idle W cycles) is exceeded at 8 streams on
-  seeds 2 and 4 (43) and on Rev B's seeds 10 to 12 (44, 45, 44).
+- `split_fixed_random` misses 98% on seed 4 of seeds 1 to 16 under the
+  simulator (R 97.97%), with the same figure on the Rev A RTL and bench as on
+  Rev B's; under Verilator Rev A's bench reaches 98% on seeds 1 to 8, the
+  lowest 98.03%. The page split bound of `misaligned` (42 idle W cycles) is
+  exceeded at 8 streams on seeds 2 and 4 (43) and under the simulator on
+  seeds 10 to 12 of both revisions (44, 45, 44). Traced on one draw, half of
+  the bursts' idle W cycles come from their tail, in which one stream drains
+  alone, and the rest mostly from the drain window, which holds only two
+  chunks and takes in one a cycle (*Drongo-CE verification*, *Mutation
+  testing*).
 - Utilization, 54.0% placed and 57.00% routed against the specification's
   52%: the skids' 4,160 flops came into an outline whose die is at the
   ceiling (signoff/pending).
@@ -116,9 +122,12 @@ What is open:
   beats of other chunks compete for the same bank (`reorder` and single
   chunks of other runs); the interface's conditions leave that contention
   out, so the bound is judged in `latency` alone (*Drongo-CE verification*,
-  *Latency bound*). One late chunk, a 16-byte chunk of `unserviced` on seed 4
-  (phase `reserve_chain`) that reached W 13 cycles after its R beat with R
-  mostly idle before it, has no known cause.
+  *Latency bound*). One late chunk without contention, a 16-byte chunk of
+  `unserviced` on seed 4 (phase `reserve_chain`), reaches W 13 cycles after
+  its R beat against a bound of 10: the next chunk borrows its beat from the
+  chunk after it, which enters the drain window only once the head leaves, so
+  that chunk's operation waits for the window and then for its bank's turn.
+  This is a miss of the design against the interface.
 - The intake arbiter's mutant of the seed 2 draw survives (*Drongo-CE
   verification*, *Draw with seed 2*); that draw and the DRC draws with seeds
   2 to 5 have not been run on the new RTL and layout.
