@@ -1205,6 +1205,25 @@ caught 29 of 30 mutants over all modules and 20 of 20 in control logic on
 both revisions, with the intake arbiter's mutant the only survivor (run
 record *Sign-off of the repaired layout*).
 
+On the RTL of the nine-beat skids (commit aa23259) and the bench of commit
+b373d28 the same draw caught 29 of 30 and 20 of 20 on Rev B, with the intake
+arbiter's mutant the only survivor, but 28 of 30 and 19 of 20 on Rev A, with
+two more survivors that Rev B's ``faults`` catches (run record *Sign-off of
+the nine-beat skids*). Both pass the sign-off's bars, and both want a better
+Rev A test:
+
+=====================================  ===============================================
+mutant                                 status
+=====================================  ===============================================
+``tag_table.sv``, the release flag     Survives on Rev A, caught by Rev B's
+of tag 112 (group 7, tag 0) inverted   ``faults``. Not yet studied.
+when that tag is cut
+``drain_stream.sv``, stream 4's        Survives on Rev A, caught by Rev B's
+``entry_borrow_q`` written in the      ``faults``. Not yet studied.
+cycles in which its entry is not
+pushed
+=====================================  ===============================================
+
 Faults planted for the directed phases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -10,7 +10,7 @@ with spare cells (Rev A) and then respun metal-only (Rev B).
 
 ![Drongo-CE Rev A, routed](runs/layout.png)
 
-The routed block (cells and memories of the final layout of commit 2809427's
+The routed block (cells and memories of the final layout of commit aa23259's
 RTL): reorder-buffer lanes along the south edge, write staging in the south
 centre, descriptor memories in the north-west, chunk table and fault buffer
 along the north edge. The core is 363.5 x 227.3 um.
@@ -33,16 +33,16 @@ closing phases of `workload` and `misaligned`, and every full-rate window now
 reaches 98% on the Rev A bench over seeds 1 to 8 at six streams and 1 to 4 at
 8 and 12 (run records *Full rate, laid out once* and *Skids of nine beats*).
 
-This design is **not signed off**. `make signoff` ran on the layouts of
-commit ded1258 (both levels side by side, seven jobs each) and every check that
-ended passed: 20 checks on Rev A and 20 on Rev B, slack, electrical, DRC, LVS,
-IR and mutants among them. The work stopped before its constraint audits
-(`exceptions`, `constrained`, `clocks`, `sdc`), `routing`, `goals` and
-`record`, and before the own checks that `make signoff` runs after each
-verdict, so there is no SIGNOFF PASS yet. The same own checks were run by hand
-on identical layouts and pass on both levels, with utilization open in
-signoff/pending. The last signed-off design is that of commit 2e8ee77, with
-release 1.0 the last release.
+This design is **not signed off**. A second `make signoff`, from commit
+b373d28 on the same layouts (both levels side by side, seven jobs each), had
+passed every check that had ended when this commit was made: 21 on each
+level, among them slack, electrical, DRC, LVS, mutants and, on Rev A, IR.
+The constraint audits, `routing`, `goals`, `record` and the own checks were
+still running (run record *Sign-off of the nine-beat skids*). The own checks
+pass on both levels when run by hand on identical layouts, with utilization
+open in signoff/pending. The last signed-off design is that of commit
+2e8ee77, with release 1.0 the last release. The hand-off views of both
+levels were rebuilt for the present layouts.
 
 **Rev A** is the base layout. **Rev B**, the metal-only respin, is built on
 Rev A's routed database by two ECO stages (`make revb`), one a change, with
@@ -59,10 +59,10 @@ to the byte), and bench figures from `tb/run.sh` at `NUM_STREAMS` = 6.
 
 | target (the specification's) | Rev A | Rev B | run |
 | --- | --- | --- | --- |
-| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +86.8 ps on extracted wires; sign-off's `slack`: PASS, 39 of 39 items | +13.3 ps on extracted wires against the drain loop's Rev A reserve (a 781 ps path limit); sign-off's `slack`: PASS, 39 of 39 | finish stage, `make signoff` (commit ded1258) |
-| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off's hold reports: +27.1, +16.0 and +8.5 ps at SS, TT and FF | +9.9 ps at FF on extracted wires | finish stage, `make signoff` |
+| core clock 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | +86.8 ps on extracted wires; sign-off timer +89.4 ps, `slack`: PASS, 39 of 39 items | +13.3 ps on extracted wires against the drain loop's Rev A reserve (a 781 ps path limit); sign-off timer +86.3 ps, `slack`: PASS, 39 of 39 | finish stage, `make signoff` (commit b373d28) |
+| hold at SS and FF, 8 ps uncertainty | +9.9 ps at FF on extracted wires; sign-off timer: +25.5, +15.0 and +8.5 ps at SS, TT and FF | +9.9 ps at FF on extracted wires; sign-off timer: the same | finish stage, `make signoff` (commit b373d28) |
 | Rev B: each change within 30 spare gates, no cell added, moved or resized | dry run: change (a) 12 gates, worst slack 94.4 ps; (b) 11 gates, 115.7 ps; loops keep 385.9 and 392.9 ps | change (a) 12 gates, (b) 11 gates, of 6 AO22x1 and 6 or 5 INVx1 each; 0 cells added, removed or resized; hold at FF on the 153 endpoints that the changed nets reach: worst +21.3 ps (was +18.1); the routed netlist equals the Rev B RTL; XOR against Rev A's GDS: no difference below M1 | `make revb-dry-run`, `make loop-margin`, `make revb-gates revb-hold revb-equiv revb-xor` |
-| static IR drop at most 2% of the supply | VDD 1.26% (7.97 mV), VSS 1.85% (11.7 mV), estimates | not reached before the stop | `make signoff` (ir) |
+| static IR drop at most 2% of the supply | VDD 1.26% (7.97 mV), VSS 1.85% (11.7 mV), estimates | not reached when this commit was made | `make signoff` (ir) of commit ded1258 |
 | insertion at most 350 ps, skew within 80 ps | clk 323.0 ps and 62.1 ps over 40,125 register and memory clock pins; ring_clk 172.8 ps and 5.6 ps (extracted) | the same | `make clock-report CLOCK_EXTRACT=1` |
 | SLVT at most 32% of cells | 6.89% of 160,024 cells | the same | `make vt-share` |
 | rectangle near 1.6:1 at 52% utilization, die at most 85,500 um2 | **57.00% routed, open** (54.0% placed, open), aspect 1.599, core 363.6 x 227.3 um, die 85,228 um2 | the same outline | `make utilization`, `make check-floorplan` |
@@ -101,6 +101,10 @@ What is open:
 
 - The end of `make signoff` on both levels (its audits, routing, goals and
   record, and its own checks), then a release run (`make signoff RELEASE=1`).
+- Two mutants of the seed 2 draw survive on Rev A and are caught only by Rev
+  B's `faults`: tag 112's release flag inverted at its cut, and stream 4's
+  `entry_borrow_q` written out of turn (*Drongo-CE verification*, *Draw with
+  seed 2*). The DRC draws with seeds 2 to 5 have not been run on this layout.
 - `split_fixed_random` misses 98% on seed 4 of seeds 1 to 16 under the
   simulator (R 97.97%), with the same figure on the Rev A RTL and bench as on
   Rev B's; under Verilator Rev A's bench reaches 98% on seeds 1 to 8, the
@@ -128,9 +132,8 @@ What is open:
   chunk after it, which enters the drain window only once the head leaves, so
   that chunk's operation waits for the window and then for its bank's turn.
   This is a miss of the design against the interface.
-- The intake arbiter's mutant of the seed 2 draw survives (*Drongo-CE
-  verification*, *Draw with seed 2*); that draw and the DRC draws with seeds
-  2 to 5 have not been run on the new RTL and layout.
+- The intake arbiter's mutant of the seed 2 draw survives on both levels
+  (*Drongo-CE verification*, *Draw with seed 2*).
 
 ## Building and testing
 
