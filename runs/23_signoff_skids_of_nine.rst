@@ -40,7 +40,7 @@ The audits are the long step. Rev B's ``func`` audit ran from 18:27 to 20:20
 (113 min, against 90 min in run record *Sign-off of the repaired layout*) and
 its ``shift`` audit then began. Rev A's ``func`` audit began at 18:49, behind
 its ``macros`` check, and was still running at 20:35. With two audits a level,
-one after the other, ``make signoff`` of both levels needs about 7.5 hours
+one after the other, ``make signoff`` of both levels needs seven to eight hours
 from a built layout, so it must start at the beginning of a working session
 and have the machine to itself.
 
