@@ -82,8 +82,10 @@ seed and at 8 and 12 streams.
 ECO included, runs the sign-off command on each level (seven jobs) and then
 that level's own checks, and fails when any of them fails. The levels run one
 at a time unless `SIGNOFF_PARALLEL=2` is given: side by side they took about
-six hours and needed swap beside the 48 GiB, since the command held up to 21
-GB in its DRC step. A plain run records the figures in `runs/signoff.csv`;
+six hours on the layouts of release 1.0 and of the repairs, and need seven to
+eight on the present layouts, most of it in the constraint audits, which time
+each mode in turn. They also need swap beside the 48 GiB, since the command
+held up to 21 GB in its DRC step. A plain run records the figures in `runs/signoff.csv`;
 `make signoff RELEASE=1` runs the release bars instead, which compare the
 figures with that file, so a level needs a recorded run before its release
 run. It needs the machine to itself.
