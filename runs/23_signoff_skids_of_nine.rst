@@ -112,3 +112,34 @@ shift, fast     +897.3            +9.9              219.3, 43.0
 
 ``ring_clk`` has 172.8, 134.6 and 115.5 ps of insertion and 5.6, 6.1 and 7.0
 ps of skew at the three corners.
+
+Trial of a third window place
+-----------------------------
+
+The traces of *Drongo-CE verification* (sections *Latency bound* and
+*Mutation testing*) put the late borrowed chunk and half of the page split
+gaps on the drain window, which holds only the head and the next chunk. A
+copy of ``drain_stream.sv`` outside the repository added a third place, the
+chunk after next, loaded ahead like the others, so that a shift brings the
+next chunk up at once and a borrowed operation after a grant that ends the
+head can ask in the same cycle. Bench of the copy (``tb/run.sh`` build,
+``NUM_STREAMS`` 6, seeds 1 to 8, all twelve runs):
+
+==============================  ========================  ========================
+figure                          RTL of commit aa23259     third window place
+==============================  ========================  ========================
+page split bursts, idle W       28 to 41                  7 to 27
+cycles (bound 42)
+``four``, R                     98.42 to 99.05%           98.77 to 99.38%
+``workload``, R                 99.53 to 99.69%           99.56 to 99.72%
+``split_fixed_random``, R       98.04 to 98.28%           97.93 to 98.25%
+late chunks at the head with    ``reorder`` (6 seeds),    ``reorder`` (3 seeds),
+the limit of 9                  ``fence`` seed 1,         ``fence`` seed 8 (14
+                                ``unserviced`` seed 4     cycles, a 1-byte chunk)
+==============================  ========================  ========================
+
+95 of the 96 runs passed. ``misaligned`` failed on seed 4 for
+``split_fixed_random`` (R 97.93%, mean 249.5 tags held), so the third place
+does not raise that window, which is bound by the tags and not by the drain.
+The copy was not kept: it is not laid out, and the new late chunk of
+``fence`` on seed 8 has not been traced.
