@@ -116,7 +116,10 @@ What is open:
   the bursts' idle W cycles come from their tail, in which one stream drains
   alone, and the rest mostly from the drain window, which holds only two
   chunks and takes in one a cycle (*Drongo-CE verification*, *Mutation
-  testing*).
+  testing*). A trial with a third window place (run record *Sign-off of the
+  nine-beat skids*) cut the bursts' idle cycles to 7 to 27 and removed the
+  late borrowed chunk below, but `split_fixed_random` then missed on seed 4
+  under Verilator (97.93%): that window is bound by the 256 tags.
 - Utilization, 54.0% placed and 57.00% routed against the specification's
   52%: the skids' 4,160 flops came into an outline whose die is at the
   ceiling (signoff/pending).
