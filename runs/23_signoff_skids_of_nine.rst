@@ -44,6 +44,15 @@ one after the other, ``make signoff`` of both levels needs seven to eight hours
 from a built layout, so it must start at the beginning of a working session
 and have the machine to itself.
 
+The run did not end. At 22:05 UTC, 7 h 7 min in, both levels were in their
+``shift`` audits: Rev A's began at 20:44, after a ``func`` audit of 115 min,
+and Rev B's at 20:20. Nothing had failed. Rev A's ``macros`` and Rev B's
+``power`` and ``ir`` were waiting behind the audits, so neither level could
+reach ``routing``, ``goals`` and ``record`` before the working session ended,
+and the run was left to be stopped with it. The next run should therefore
+take one level per working session (``make signoff SIGNOFF_LEVELS=drongo_ce``,
+then ``SIGNOFF_LEVELS=drongo_ce_revb``), with nothing else on the machine.
+
 Worst slack of the sign-off timer on the extracted wires, in ps, read from
 each level's timing tables:
 

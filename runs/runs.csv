@@ -22,4 +22,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_ps,overflow_edges,drc,area_um2,slvt_p
 20_full_rate,112089,finish,43.6,0,9.9,0,0,45564,6.34,RTL of commit 2809427 (every source beat read once; tag reserve of 3 for streams with work only; skids of seven) on the frozen outline: routed utilization 55.12% (open); sign-off timer func setup SS +57.8 ps and hold SS +28.8 ps; Rev B gates 12 and 11; own checks of both levels pass; sign-off command not yet run on this layout
 21_bank_choice,,bench,,,,,,,,six bank-choice rules tried on commit 14b88bc: the best lifts split_fixed_random to 98.12-98.27% on R but loses in the four-stream phase (97.95%); none kept
 22_skids_of_nine,117227,signoff (partial),86.8,0,9.9,0,0,47113,6.89,RTL of commit aa23259 (skids of nine): every full-rate window at 98% on the Rev A bench; Rev B seed 4 split_fixed_random 97.97%; routed utilization 57.00% (open); make signoff of ded1258 stopped with every ended check passing (slack electrical drc lvs ir on Rev A)
-23_signoff_skids_of_nine,117227,signoff (partial),89.4,0,8.5,0,0,47113,6.89,make signoff of commit b373d28 on the layouts of run 22 (both levels side by side): 21 checks passed on each level and none failed by 19:00; audits; routing; goals and record still running; seed 2 mutant draw: 28 of 30 on Rev A and 29 of 30 on Rev B
+23_signoff_skids_of_nine,117227,signoff (partial),89.4,0,8.5,0,0,47113,6.89,make signoff of commit b373d28 on the layouts of run 22 (both levels side by side): 21 checks passed on each level and none failed; after 7 h both levels were still in their constraint audits and the run did not end; seed 2 mutant draw: 28 of 30 on Rev A and 29 of 30 on Rev B

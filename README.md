@@ -34,11 +34,13 @@ reaches 98% on the Rev A bench over seeds 1 to 8 at six streams and 1 to 4 at
 8 and 12 (run records *Full rate, laid out once* and *Skids of nine beats*).
 
 This design is **not signed off**. A second `make signoff`, from commit
-b373d28 on the same layouts (both levels side by side, seven jobs each), had
-passed every check that had ended when this commit was made: 21 on each
-level, among them slack, electrical, DRC, LVS, mutants and, on Rev A, IR.
-The constraint audits, `routing`, `goals`, `record` and the own checks were
-still running (run record *Sign-off of the nine-beat skids*). The own checks
+b373d28 on the same layouts (both levels side by side, seven jobs each),
+passed every check that ended: 21 on each level, among them slack,
+electrical, DRC, LVS, mutants and, on Rev A, IR. After 7 hours both levels
+were still in their constraint audits, with `routing`, `goals`, `record`
+and the own checks (and Rev B's power and IR) behind them, so the run could
+not end within the working session (run record *Sign-off of the nine-beat
+skids*). The next run takes one level at a time. The own checks
 pass on both levels when run by hand on identical layouts, with utilization
 open in signoff/pending. The last signed-off design is that of commit
 2e8ee77, with release 1.0 the last release. The hand-off views of both
@@ -101,8 +103,11 @@ new layouts.
 
 What is open:
 
-- The end of `make signoff` on both levels (its audits, routing, goals and
-  record, and its own checks), then a release run (`make signoff RELEASE=1`).
+- A whole `make signoff` of each level (its audits, routing, goals and
+  record, Rev B's power and IR, and the own checks), one level per working
+  session (`make signoff SIGNOFF_LEVELS=drongo_ce`, then
+  `SIGNOFF_LEVELS=drongo_ce_revb`), then a release run (`make signoff
+  RELEASE=1`).
 - Two mutants of the seed 2 draw survive on Rev A and are caught only by Rev
   B's `faults`: tag 112's release flag inverted at its cut, and stream 4's
   `entry_borrow_q` written out of turn (*Drongo-CE verification*, *Draw with
